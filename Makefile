@@ -1,0 +1,24 @@
+# =============================================================================
+# Makefile  Build, check and hand-off targets of the PTI
+# =============================================================================
+
+BUILD    ?= build
+LEVEL    := pti
+THREADS  ?= 8
+
+export BUILD LEVEL THREADS
+
+.PHONY: all help
+all: place
+
+help:
+	@echo "make model | sim | synth | floorplan | place | ci-checks | signoff"
+
+# -----------------------------------------------------------------------------
+# Stage fragments
+# -----------------------------------------------------------------------------
+-include tools/tools.mk
+-include mk/model.mk
+-include mk/sim.mk
+-include mk/flow.mk
+-include mk/checks.mk
