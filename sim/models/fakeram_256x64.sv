@@ -1,0 +1,29 @@
+// =============================================================================
+// fakeram_256x64.sv  Behavioural model of the 256x64 SRAM macro
+// =============================================================================
+
+module fakeram_256x64 (
+  output logic [63:0]  rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [63:0]  wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [63:0]  mem [256];
+
+  // Read data is only defined in the cycle after a read, so that any use of
+  // stale read data shows up as unknown.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
