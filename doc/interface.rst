@@ -116,8 +116,12 @@ in the cycle that the pipe samples at edge 6. Announcements that are not
 accepted produce nothing, so live vectors are never held, reordered or
 replaced.
 
-Each injection sends the next test of the test list. Test ``i`` (0 to
-``COUNT`` - 1) uses trace entry ``e = (BASE + 13 i) mod 256``. Its vector
+Arming is a ``CTRL`` write that changes ``ARM`` from 0 to 1. A write of
+``ARM`` 1 while armed neither restarts the test list nor sets the capture
+enable again. Each injection sends the next test of the test list. Test ``i`` (0 to
+``COUNT`` - 1) uses trace entry ``e = (BASE + 13 i) mod 256``. A ``TESTS``
+write while armed takes effect at the next injection, and a test pointer at
+or beyond a smaller ``COUNT`` restarts at test 0. Its vector
 is entry ``e``, and ``inj_entry`` is ``e``. Arming restarts the list at
 test 0, and after test ``COUNT`` - 1 the list starts again at test 0.
 Arming also sets the capture enable.
@@ -143,7 +147,8 @@ and is entered in the mismatch log.
 The debug bus must keep to the following contract, where ``D`` is the
 capture buffer depth (``CAPTURE_DEPTH``, 2 to 4, read in ``STATUS``): at
 most one capture in a cycle, and at most ``12 + (D - 2)`` captures in any
-16 consecutive cycles. Within the contract no capture is dropped. A capture
+16 consecutive cycles. Within the contract no capture is dropped, and captures are checked and
+logged in the order in which they were sampled. A capture
 that finds no free buffer entry is dropped, counted in ``DROPS`` and flags
 ``CAPTURE_OVERFLOW``.
 
@@ -327,10 +332,12 @@ AHB transfer while the fabric domain is in   ERROR, no effect
 reset
 Transfer to the pipe domain while it is in   ERROR, no effect
 reset, including a last-word write
-Pipe reset during a bridge access            ERROR. The access may or may not
-                                             have taken effect
+Pipe reset during a bridge access            ERROR. The access may have taken
+                                             effect before the ERROR, never
+                                             after it
 Fabric reset during a bridge access          The transfer is abandoned. The
-                                             access may or may not complete
+                                             access is performed before the
+                                             reset ends, or not at all
 Partial or out-of-order row write            ERROR on the last word, nothing
                                              written
 ===========================================  =====================================
