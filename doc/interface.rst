@@ -58,9 +58,10 @@ change only in a cycle with ``inj_valid`` high. ``shr_action`` changes only
 with ``shr_valid`` high, and ``shr_hit`` is 0 after reset and otherwise
 holds the value of the last result. ``inj_data``, ``inj_entry`` and
 ``shr_action`` are undefined from power-up until the first transfer that
-loads them. ``inj_valid``, ``shr_valid``, ``shr_hit``, ``ahb_hreadyout`` and
-``ahb_hresp`` are never unknown once the reset of their domain has taken
-effect.
+loads them. ``inj_valid``, ``shr_valid`` and ``shr_hit`` are never unknown once the
+pipe reset has taken effect. ``ahb_hreadyout`` and ``ahb_hresp`` come from
+a responder with no reset, which settles after one idle ``fab_clk`` cycle,
+so the bus must be idle for at least one cycle while ``fab_rst_n`` is low.
 
 2 Clocks, Resets and Modes
 ==========================
@@ -148,7 +149,12 @@ The debug bus must keep to the following contract, where ``D`` is the
 capture buffer depth (``CAPTURE_DEPTH``, 2 to 4, read in ``STATUS``): at
 most one capture in a cycle, and at most ``12 + (D - 2)`` captures in any
 16 consecutive cycles. Within the contract no capture is dropped, and captures are checked and
-logged in the order in which they were sampled. A capture
+logged in the order in which they were sampled. Each expected read that an
+injection refuses leaves one capture waiting, and each cycle with neither a
+new capture nor an inject read serves one. A capture that arrives with
+``D`` captures already waiting is dropped, so the contract holds with
+margin and a drop needs a capture in every cycle across ``D`` refused
+reads. A capture
 that finds no free buffer entry is dropped, counted in ``DROPS`` and flags
 ``CAPTURE_OVERFLOW``.
 

@@ -1,0 +1,870 @@
+..
+   ===========================================================================
+   spec.rst  Specification of the packet-trace replay injector
+   ===========================================================================
+
+==============================================
+Packet-Trace Replay Injector: Specification
+==============================================
+
+1 Design
+========
+
+The packet-trace replay injector (PTI) is the debug partition of one
+1.6 Tb/s switch pipe, and each of the eight pipes of the 12.8 Tb/s switch
+carries one copy. It replays stored 1,024-bit header vectors into empty
+slots of the pipe, takes back what each of the twelve stages makes of them,
+and compares every capture with an expected vector under a container mask.
+Mismatches are counted per stage and entered in a log. Tagged vectors look
+up a 2-way shadow exact-match table instead of the live table, so the live
+counters are never touched. An AHB-Lite slave on the fabric clock loads the
+memories and reads the counters and the log.
+
+The block is one hardened level, ``pti``, with the top module ``pti_top``.
+It is built flat in ASAP7 with eleven SRAM macros and a planned size of
+about 50,000 instances. Its ports, registers and ordering rules are given
+in Packet-Trace Replay Injector: Interface, which governs wherever it is
+more precise than this specification.
+
+The targets of the block are listed below.
+
+=====================  ======================================================
+Target                 Value
+=====================  ======================================================
+``pipe_clk``           1.1 GHz (909 ps) at the slow corner (SS, 0.63 V, 100 C)
+``fab_clk``            400 MHz (2.5 ns), asynchronous to ``pipe_clk``
+Scan shift             100 MHz on eight chains, full scan with clock gating
+Inject latency         Exactly 6 cycles from announcement to inject sample
+Shadow latency         Exactly 6 cycles from key to result sample
+Capture rate           One capture per cycle
+Stage checks           Twelve per injection at one injection per 16 slots
+Static IR drop         At most 2% on each rail
+Vt mix                 SLVT on at most 32% of cells, LVT unrestricted
+Routing layers         Signals on M1 to M7, power on M8 and M9
+Outline                L-shaped, northeast quarter notched out for the
+                       deparser, 50% starting utilization, fixed at RTL
+                       freeze
+=====================  ======================================================
+
+The pipe clock is set by line rate. A 165-byte packet takes 1,480 bits on
+the line with its preamble and gap, so 1.6 Tb/s carries 1.081 G packets/s
+and 1.7% of the 1.1 G slots per second are empty. The scheduler can
+therefore inject at the full pacing of one vector per 16 slots only when
+the pipe is lightly loaded. At line rate the empty slots set the rate.
+
+2 Clocks, Resets and Modes
+==========================
+
+2.1 Clocks
+----------
+
+The two clocks are listed below. They are asynchronous in the functional
+mode. In shift mode both ports carry the tester's 100 MHz scan clock, and
+the two trees are timed as one synchronous clock.
+
+==========  ========  ========  ============  ============  ===============================
+Clock       func      shift     Setup         Hold          Logic
+                                uncertainty   uncertainty
+==========  ========  ========  ============  ============  ===============================
+pipe_clk    0.909 ns  10 ns     30 ps         8 ps          Everything but the AHB front
+                                                            end
+fab_clk     2.5 ns    10 ns     75 ps         8 ps          AHB-Lite slave, staging buffer,
+                                                            fabric side of the bridge
+==========  ========  ========  ============  ============  ===============================
+
+Every path between the two clocks starts or ends at a synchronizer or at
+the bridge payload (section 8). These paths are bounded to 909 ps, one
+``pipe_clk`` period, with no hold check. The bound keeps the payload
+stable for at least one cycle before the synchronized request lets the
+receiving side sample it.
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset, ``pipe_rst_n`` and
+``fab_rst_n``. Each passes a two-stage synchronizer of plain flip-flops
+(``pti_reset_sync``) in its own domain, for assertion as well as release,
+and the logic behind it is reset synchronously. A reset therefore takes
+effect at the second rising edge after the port falls and ends at the
+second rising edge after it rises, and both edges are timed paths. The
+synchronizers have no asynchronous reset, because no ASAP7 scan flip-flop
+has one, and they are scanned like every other flip-flop (section 12).
+Every clock gate enable is ORed with its domain's reset, so that gated
+registers also see the reset. Both clocks must run during a reset.
+
+Each reset must stay low for at least 16 ``fab_clk`` cycles (40 ns). The
+length is set by the slowest activity that a reset must see to its end,
+which is a bridge handshake in flight. Every phase of the handshake passes
+a two-stage synchronizer and one cycle of the receiving side's logic, so it
+takes at most three cycles of the slower clock. The table below adds up the
+length.
+
+==============================================  =====================
+Term                                            ``fab_clk`` cycles
+==============================================  =====================
+Port edge to the first sampling edge            1
+Two synchronizer stages                         2
+Four handshake phases of three cycles each      12
+Sum                                             15
+Minimum reset length, with one cycle of margin  16
+==============================================  =====================
+
+In ``pipe_clk`` cycles the same 40 ns is 44 cycles, far more than the pipe
+synchronizer needs. Within that length the fabric side is certain to see a
+pipe reset, and a handshake that was in flight when either reset started
+has returned to idle when it ends. The first access after the reset
+therefore finds the bridge idle.
+
+A reset of one domain alone has the following effects.
+
+* A pipe reset disarms the scheduler. It clears the capture enable, the
+  capture buffer, the counters, the log, the status flags and the shadow
+  valid bits, and holds ``inj_valid`` and ``shr_valid`` low. A key or
+  capture sampled while the pipe domain is in reset gets no result and is
+  not counted. The fabric domain keeps running, and every AHB transfer
+  that needs the pipe domain ends with ERROR until the reset has ended.
+* A fabric reset returns the AHB slave and the fabric side of the bridge
+  to idle and clears the word valid bits of the staging buffer. All pipe
+  domain state is untouched, so an armed test goes on and its results
+  can be read after the reset.
+
+The SRAM contents survive every reset. Control registers return to their
+reset values, given in the Interface (section 4.3). No port accepts a
+transfer while the logic behind it is in reset.
+
+2.3 Modes
+---------
+
+The block has two modes, ``func`` and ``shift``, selected by
+``scan_mode`` and ``scan_en`` as the Interface (section 2) states. In
+``shift`` the reset synchronizers are bypassed by the reset ports, every
+clock gate is enabled through its test input, and every SRAM chip enable
+is held low. No capture mode is provided. After ``scan_mode`` falls, both
+resets must be asserted for their minimum length before functional use,
+because the synchronizers hold shifted bits that could otherwise pulse a
+reset or start a bridge request.
+
+3 Units
+=======
+
+The RTL is divided into the units below, one module to a file. SRAMs,
+clock gates and synchronizers are used only through their wrappers.
+
+======================  ===========================  ======  ==========================================
+Unit                    Module                       Clock   Function
+======================  ===========================  ======  ==========================================
+Top                     ``pti_top``                  both    Instances and interconnect only
+Injection scheduler     ``pti_inject_sched``         pipe    Announce register, pacing counter, stage
+                                                             hold-off, test pointer, inject request
+Store control           ``pti_store_ctrl``           pipe    Trace store port arbiter, address and
+                                                             enables to nine macros
+Trace slice (x8)        ``pti_trace_slice``          pipe    One 256x128 macro, local read register,
+                                                             capture buffer slice, compare of 128 bits
+Inject output           ``pti_inject_out``           pipe    West-edge output register of the inject bus
+Capture front end       ``pti_capture_in``           pipe    Debug input register, buffer allocation,
+                                                             expected-read request
+Check and log           ``pti_check``                pipe    Mask macro, masked reduction, per-stage
+                                                             counters, mismatch log
+Shadow table            ``pti_shadow``               pipe    Key pipeline, CRC-8 set index, valid bits,
+                                                             two way macros, compare, result pipeline
+Bridge                  ``pti_bridge_fab``,          fab,    Four-phase request and acknowledge between
+                        ``pti_bridge_pipe``          pipe    the domains
+AHB-Lite slave          ``pti_ahb_slave``            fab     Decode, wait states, responses, 128-bit
+                                                             staging buffer
+Register file           ``pti_regs``                 pipe    Control, status, test list, counter and
+                                                             log read-out
+Wrappers                ``pti_sram_256x128``,                Macros, clock gates and synchronizers
+                        ``pti_sram_256x64``,
+                        ``pti_clock_gate``,
+                        ``pti_sync``,
+                        ``pti_reset_sync``
+======================  ===========================  ======  ==========================================
+
+4 Ports and Budgets
+===================
+
+The port table is given in the Interface (section 1). Ports are grouped by
+interface, each with its own prefix and edge, and the prefixes are fixed
+because the port budgets match on them. The functional budgets are listed
+below, with the time that each leaves inside the block after the clock
+uncertainty.
+
+==========  ======  ====  ===================  =======================
+Prefix      Edge    Dir   Budget (func)        Left inside the block
+==========  ======  ====  ===================  =======================
+``ann_``    west    in    400 ps input         479 ps
+``dbg_``    west    in    400 ps input         479 ps
+``inj_``    west    out   360 ps output        519 ps
+``shk_``    south   in    450 ps input         429 ps
+``shr_``    south   out   450 ps output        429 ps
+``ahb_``    north   both  1.1 ns each way      1,325 ps
+``scan_``   north   both  none                 not timed in func
+==========  ======  ====  ===================  =======================
+
+In shift mode every port has a budget of 2.5 ns each way. The minimum
+input and output delays are 0 for every port. Every input is driven by
+``BUFx4_ASAP7_75t_L``. Every output drives 5 fF, except the ``ahb_`` and
+``scan_`` outputs, which drive 10 fF.
+
+No port has a combinational path to an output. Each interface's input and
+output budgets together leave too little of the period for one (119 ps on
+the west edge, none on the south edge and 225 ps on the AHB side), so every
+output, ``ahb_hreadyout`` and ``ahb_hresp`` included, comes from a
+register. ``scan_out`` is gated with ``scan_mode`` and the scan inputs
+reach only pins that case analysis holds constant in ``func``, so no scan
+port needs a functional budget.
+
+5 Memories and Entry Layouts
+============================
+
+5.1 Macros
+----------
+
+The eleven macros are listed below. The withdrawn 256x256 shape is removed
+from the run-time macro list by the kit set-up script, so an instance of it
+fails synthesis.
+
+===========  ====================  ==========================================
+Name         Macro                 Contents
+===========  ====================  ==========================================
+T0 to T7     ``fakeram_256x128``   Trace store, bits ``[128k+127:128k]`` of
+                                   each 1,024-bit entry in Tk
+M            ``fakeram_256x64``    Container masks
+S0, S1       ``fakeram_256x128``   Shadow ways 0 and 1
+===========  ====================  ==========================================
+
+Each macro is single-port, with one address, a chip enable and a write
+enable, and measures 16.72 by 84 um (the 256x64 is 42 um tall). All its
+signal pins lie on M4 along one long edge, and M1 to M4 are blocked over
+it. The kit's behavioural model returns X after a cycle with the chip
+enable low and ORs a write into the old word, so the project simulates its
+own model of each macro. No logic uses read data except in the cycle after
+the read.
+
+5.2 Macro Timing
+----------------
+
+The macros have a typical Liberty view only. Their figures, as they are
+used throughout this specification, are listed below. They rest on that
+typical-only model and are estimates.
+
+==========================  ===========  ======================================
+Figure                      Value        Source
+==========================  ===========  ======================================
+Clock to read data          240 ps       218 ps typical, derated by 10%
+Setup, every input          50 ps        Liberty, flat table
+Hold, every input           50 ps        Liberty, flat table
+Clock pin energy            1.345 pJ     Liberty, each rising and falling edge
+Leakage                     129 uW       Liberty
+==========================  ===========  ======================================
+
+5.3 Entry Layouts
+-----------------
+
+The entry layout of each memory is given below. Container ``j`` (0 to 63)
+is bits ``[16j+15:16j]`` of a 1,024-bit vector, so slice ``k`` holds
+containers ``8k`` to ``8k+7``.
+
+===============  ===========  ==============================================
+Memory           Entry width  Layout
+===============  ===========  ==============================================
+Trace store      1,024 bits   Bits ``[128k+127:128k]`` in macro Tk
+Container masks  64 bits      Bit ``j`` of mask entry ``n`` enables
+                              container ``j`` of trace entry ``n``
+Shadow way       128 bits     Key in ``[127:32]``, action in ``[31:0]``.
+                              The valid bit is a flip-flop, 2 x 256 in all
+===============  ===========  ==============================================
+
+Because the shadow valid bits are flip-flops, a pipe reset or one write of
+``CLEAR`` empties the table in one cycle.
+
+5.4 Test Cases
+--------------
+
+A test case occupies 13 consecutive trace entries from its base entry
+``e``, counted modulo 256, as the table below shows.
+
+==================  =====================================================
+Entry               Contents
+==================  =====================================================
+``e``               Vector to inject, sent with ``inj_entry`` = ``e``
+``e + 1 + s``       Expected output of stage ``s`` (0 to 11), with its
+                    mask at mask entry ``e + 1 + s``
+==================  =====================================================
+
+The test list is a base entry ``BASE`` and a count ``COUNT``, and test
+``i`` starts at entry ``BASE + 13 i``. Nineteen tests take 247 entries, so
+``COUNT`` is saturated at 19 and the tests never overlap. At 20, test 19
+would check stages 8 to 11 against the first entries of test 0.
+
+6 Pipelines
+===========
+
+Edges are counted from the rising edge of ``pipe_clk`` at which the block
+samples the request. The pipe samples the block's outputs at edge 6. Every
+tag (entry, stage, key) travels with its request through each stage, so
+back-to-back requests never mix.
+
+6.1 Inject Path
+---------------
+
+The inject path uses all six cycles that the pipe allows. The trace store
+is read at edge 3, and its read data crosses the block in the cycle after
+the read. The table below gives each edge.
+
+======  ==================================================  ===============
+Edge    Inject path                                         Where
+======  ==================================================  ===============
+0       ``ann_valid`` sampled into the announce register    West strip
+1       Scheduler decision registered (request, entry)      West strip
+2       Inject address registered in the store control      West strip
+3       T0 to T7 sample the address                         Slices
+4       Local read register captures 128 bits per slice     Slices
+5       Inject output register, after the crossing cycle    West strip
+6       The pipe samples ``inj_*``
+======  ==================================================  ===============
+
+While armed, the scheduler accepts an announcement when at least 16 cycles
+have passed since the last accepted one and the stage hold-off has ended.
+An accepted announcement is always injected, including one accepted just
+before a disarm, and announcements that are not accepted produce nothing.
+Live vectors are therefore never held, reordered or replaced.
+
+The chosen stage is ``CTRL.STAGE``, driven on ``inj_stage``. An
+announcement is made six cycles ahead of one stage, so a stage change with
+an injection in flight, or while armed, could put a vector into a slot that
+is empty only at the old stage and so replace a live vector. The stage is
+therefore written only while the scheduler is disarmed and
+``STATUS.INFLIGHT`` is 0, and a ``CTRL`` write at any other time takes only
+its ``ARM`` bit. The pipe follows a change of ``inj_stage`` within 8
+cycles, so every announcement sampled in the 8 cycles after
+``inj_stage`` changes is ignored. A write may change the stage and arm in
+one access.
+
+6.2 Shadow Path
+---------------
+
+The shadow path also takes exactly six cycles. Both ways are compared in
+the read cycle, across the wire between the two macros, as the table below
+shows.
+
+======  ==================================================  ===============
+Edge    Shadow path                                         Where
+======  ==================================================  ===============
+0       ``shk_valid`` and ``shk_key`` sampled               South edge
+1       CRC-8 set index and key registered                  Shadow
+2       S0 and S1 sample the index, key and valid bits      Shadow
+        registered again
+3       Both ways compared, hit and action registered       Between S0, S1
+4       Result pipeline register                            Shadow
+5       Result output register                              South edge
+6       The pipe samples ``shr_*``
+======  ==================================================  ===============
+
+A shadow load is written in a cycle with no lookup at the macros, and waits
+while lookups come in every cycle. The CRC-8 and the hit rules are given in
+the Interface (section 3.3).
+
+6.3 Capture Path
+----------------
+
+The capture path has no fixed latency, because an expected read can be
+refused. The table below gives the edges of a capture sampled at edge
+``c`` whose read is granted at once.
+
+=========  ================================================  ===============
+Edge       Capture path                                      Where
+=========  ================================================  ===============
+``c``      Capture sampled into the debug input register.    West strip
+           Expected address ``dbg_entry + 1 + dbg_stage``
+           requested in the same cycle
+``c+1``    Capture written into a free buffer entry. The     Slices, M
+           trace macros and M sample the expected address
+``c+2``    Each slice registers eight container mismatch     Slices
+           bits, compared with the read data in cycle
+           ``c+1``
+``c+3``    The check unit registers the 64 bits with the     Check unit
+           mask
+``c+4``    Log and counters updated                          Check unit
+=========  ================================================  ===============
+
+A capture whose read is refused waits in its entry and is retried from it
+in the next cycle. A retry wins over a new request. An entry whose compare
+runs in cycle ``t`` can be written again at edge ``t+1``. Captures are
+taken only while the capture enable is set. Arming sets it, and a pipe
+reset or ``CLEAR`` bit 0 clears it, so the captures of vectors still in the
+pipe after a disarm are checked, and those from before a pipe reset are
+not.
+
+The log keeps the first 16 mismatching checks after a clear or a pipe
+reset, in order, and then stays unchanged until it is cleared. A mismatch
+that finds the log full is still counted and sets the sticky
+``LOG_OVERFLOW`` bit. The log and the counters have their own clear bits,
+so neither needs a pipe reset, which would also empty the shadow table.
+
+6.4 Store Port Arbitration
+--------------------------
+
+Every trace macro and M share one address from the store control, and the
+port is granted in a fixed order: the inject read, then an expected read
+(a retry before a new one), then a bridge access. The inject address is
+registered at edge 2, so in the cycle after edge 2 the store control
+refuses any expected read, which would also reach the macros at edge 3.
+Each injection therefore refuses at most one expected read. A bridge access
+is served in the first cycle with neither, and within the debug bus
+contract of section 7 it waits at most 16 cycles. A loaded row is written
+in one cycle, so an injection or expected read of that entry sees the whole
+old or the whole new row, in the order of the grants.
+
+7 Debug Bus Contract
+====================
+
+The capture buffer depth is the parameter ``CAPTURE_DEPTH`` (``D``), read
+in ``STATUS``, and is 2 to 4. The pipe's debug bus must keep to the
+contract below, within which no capture is dropped.
+
+=====  ==========================  ============================================
+D      Captures in any 16          Use
+       consecutive cycles
+=====  ==========================  ============================================
+2      12                          One capture per stage of each injection
+3      13                          One capture delayed from the previous
+                                   interval by the pipe's debug arbiter
+4      14                          Two such captures
+=====  ==========================  ============================================
+
+At every depth there is at most one capture in a cycle. The contract
+follows from how the buffer fills. A refused read leaves one capture
+waiting, which holds its entry for one cycle more than usual. While
+captures arrive in every cycle, each retry displaces the next new request,
+so the number of waiting captures stays the same. Each refused read adds
+one waiting capture, and every cycle without a new capture or an inject
+read serves one. A capture is dropped only when it arrives with ``D``
+captures already waiting. Refused reads are at least 16 cycles apart,
+because injections are, so while any 16 consecutive cycles hold an idle
+cycle (at most 15 captures), no more than one capture waits and two
+entries suffice. The contract leaves at least two idle cycles in every 16
+at each depth, so it holds with margin. Each entry beyond two lets one more
+capture wait, so the debug bus can run at one capture per cycle across one
+more refused read.
+
+A depth of 1 fails at any pacing. Take an injection announced at edge
+``A``. A capture X sampled at ``A+2`` is refused and waits in the only
+entry until its compare in cycle ``A+4``. A capture Y sampled at ``A+3``
+needs an entry at edge ``A+4`` and finds none, so Y is dropped. Pacing
+cannot prevent this, because the captures of earlier vectors arrive at any
+time relative to the next injection. Slowing the pacing to 24 slots would
+also miss the throughput of one injection per 16 slots. The depth is
+therefore 2 to 4, and 2 unless the pipe needs the longer runs at one
+capture per cycle.
+
+A capture that finds no free entry is dropped. It increments ``DROPS`` and
+sets the sticky ``CAPTURE_OVERFLOW`` bit, and it is neither checked nor
+counted as a check. Exceeding the contract drops nothing by itself, so a
+test of the dropping rule must send a capture in every cycle across ``D``
+refused reads.
+
+8 Bridge and Reset Behaviour
+============================
+
+8.1 Handshake
+-------------
+
+Every pipe-domain target is reached through one bridge with a four-phase
+handshake. Its phases are listed below.
+
+=====  ==============================================  =========================================
+Phase  Fabric side                                     Pipe side
+=====  ==============================================  =========================================
+1      Raises the request, with the target, address,
+       write flag and 128 bits of data held stable
+2                                                      Sees the request through its
+                                                       synchronizer, performs the access in a
+                                                       free cycle of the target, raises the
+                                                       acknowledge with 32 bits of read data
+                                                       held stable
+3      Sees the acknowledge, ends the AHB transfer,
+       drops the request
+4                                                      Sees the request low, drops the
+                                                       acknowledge
+=====  ==============================================  =========================================
+
+The AHB transfer is held with wait states from phase 1 to phase 3. The
+payload registers have no reset, so a fabric reset cannot change the
+payload while the pipe side may still sample it.
+
+8.2 Resets and the Bridge
+-------------------------
+
+The fabric side keeps a synchronized copy of the pipe reset status, which
+resets to asserted. The pipe side's request synchronizer resets to high.
+After any reset, only a fresh rising request can therefore start an access,
+and the fabric side starts one only when it sees the acknowledge low and
+the pipe domain out of reset. When the fabric side sees the pipe domain in
+reset during a transfer, it ends the transfer with ERROR and drops the
+request at once, so the pipe side cannot perform it again after its reset.
+
+An ERROR caused by a pipe reset means that the access may or may not have
+taken effect. A fabric reset during an access abandons the transfer, and
+the access may or may not complete. A transfer while the fabric domain is
+in reset, the synchronizer's tail included, gets the two-cycle ERROR from a
+small responder whose flip-flops are not held by the reset. The responder
+settles to idle after one cycle of an idle bus and keeps ``ahb_hreadyout``
+high while the bus is idle.
+
+8.3 Row Writes
+--------------
+
+Writes to a memory window are collected row by row in the 128-bit staging
+buffer, which keeps the row address and one valid bit per word. A write to
+another row first empties the buffer. The write to the last word of a row
+sends the row across the bridge only when every word of that row was
+written since the buffer last emptied. Otherwise the last-word write ends
+with ERROR and writes nothing, because the macros have no byte or word
+enables and a partial row would store stale words. The buffer is empty
+after a last-word write in either case. The row sizes and word order are
+given in the Interface (section 4.2).
+
+9 Floorplan
+===========
+
+9.1 Outline and Regions
+-----------------------
+
+The outline is an L whose bounding box is about 260 by 210 um, with the
+northeast quarter notched out for the deparser. Each quarter is then about
+130 by 105 um, and an 84 um macro fits upright in it. The L covers
+40,950 um², of which the eleven macros take 14,750 um². At 50% utilization
+of cells and macros this leaves room for about 5,700 um² of cells. The
+outline is sized again from the first synthesis and is then frozen at RTL
+freeze.
+
+The floorplan follows the data flow. Its regions are listed below.
+
+==================  ========================  =========================================
+Region              Place                     Contents
+==================  ========================  =========================================
+West strip          x 0 to 12 um, full        Registers of the 2,077 west pins,
+                    height                    scheduler, capture front end, store
+                                              control, ``pipe_clk`` pin at mid-height
+Trace columns 0-3   West arm, x 12 to 115 um  Per column one channel of slice logic
+                                              (about 9 um) and one macro, Tk in the
+                                              northwest and T(k+4) in the southwest
+Bands               Above and below each      No logic, for the nets of section 9.2
+                    macro row
+AHB corner          West arm, north edge,     AHB slave, fabric side of the bridge,
+                    beside the notch          ``fab_clk`` pin
+Inner corner        Around the inner corner   M, check unit, register file, pipe
+                    of the L                  side of the bridge
+Shadow              Southeast quarter, south  S0 and S1 mirrored to face each other,
+                    edge                      key compare between them, ``shk_`` and
+                                              ``shr_`` pins below it
+==================  ========================  =========================================
+
+Every macro stands upright (R0 or MY), because its M4 pins need horizontal
+access. In the trace columns every macro is at R0, with its pin edge facing
+west onto its own slice channel. Each row of four macros is centred in its
+quarter, which leaves bands of about 10.5 um along the north and south
+edges and about 21 um between the two rows.
+
+9.2 Crossing Nets
+-----------------
+
+Each slice exchanges 256 nets with the west strip (128 bits of capture data
+in, 128 bits of read data out). Over a macro only M6 runs east to west,
+because M1 to M4 are blocked, M5 and M7 are vertical, and M8 carries power.
+An 84 um macro spans 1,312 M6 tracks at the 64 nm pitch, and about 980 of
+them are left after the router's layer adjustment and the power grid's
+vias. The target is at most about 700 nets over any macro, which leaves
+about 30% of those tracks free. Nets beyond that take the bands, which
+offer M4 and M6 at about 27 usable tracks per um (the same share of the
+36.5 tracks per um). The north and south bands then hold about 287 tracks
+each and the middle band about 575.
+
+With each slice channel west of its macro, the slice nets that cross each
+macro are those of the slices east of it. The table below gives the count
+for each row of each column. These counts are estimates from this
+placement.
+
+========  ==========  ===========  ===========  =========  ====================
+Column    Macros      Slice nets   Over the     To a band  Share of the 980
+                      that cross   macro                   M6 tracks
+========  ==========  ===========  ===========  =========  ====================
+0         T0, T4      768          700          68         71%
+1         T1, T5      512          512          0          52%
+2         T2, T6      256          256          0          26%
+3         T3, T7      0            0            0          0%
+========  ==========  ===========  ===========  =========  ====================
+
+About 200 shared nets also cross every column (store address, enables and
+write data, capture buffer controls, mismatch bits, register fields to the
+strip). They run in the middle band and drop into the channels on the
+vertical layers. At column 0 the middle band then carries about 336 nets,
+the shared ones and both rows' overflow, against about 575 tracks (58%).
+With each slice east of its macro instead, T0 would carry all four slices
+and about 30 control nets, 1,054 nets against about 980 tracks.
+
+If the trial route overflows over the west arm, T6 and T7 move into the
+southeast quarter beside the inner corner, west of the shadow pair, and the
+southwest row keeps T4 and T5 in columns 0 and 1 against the south edge.
+T4 then carries 256 nets and T5 none. The 512 nets of slices 6 and 7 run
+west in the middle band, which widens to about 31 um (about 860 tracks), so
+with the shared nets it carries about 712 (83%), and the 68 overflow nets of
+the northwest row take the north band. The fallback relieves the
+southwest row but loads the middle band, so it serves only where the trial
+route overflows over T4 rather than in the bands. The read data of T6 and
+T7 then travels about 230 um and still crosses in one cycle (section 13).
+Global route congestion at the trial placement confirms the choice before
+the outline is frozen.
+
+9.3 Pins
+--------
+
+The pins of each interface stand on the edge that the Interface (section
+1) gives it, and the east edge and the notch carry none. West pins are
+placed slice by slice, so that bits ``[128k+127:128k]`` of ``dbg_data`` and
+``inj_data`` face slice ``k``. The 2,077 west pins average 0.10 um apart
+over 210 um. On every second track of M4 and M6 (0.096 and 0.128 um) the
+edge offers about 3,800 places, so the pins use both layers. North and
+south pins use M5 and M7.
+
+10 Power Grid and IR Drop
+=========================
+
+The grid has M1 and M2 rails, M5 and M6 straps over the cells, M5 straps
+over each macro onto its M4 supply pins, and M7, M8 and M9 straps up to the
+block's supply pins, ``VDD`` and ``VSS``, on M9. Signals never use M8 or
+M9.
+
+The block is assumed to be fed from a bump array over it at a 50 um pitch,
+with VDD and VSS bumps alternating. About 16 bump sites fall over the L,
+about 8 for each net. For the IR analysis each bump is modelled as source
+points on the M9 straps under its pad. If the chip's bump map differs, the
+analysis must be repeated with its sites.
+
+The macros' power in the analysis is made up as shown below. The Liberty
+views state clock pin energy and leakage, and the specification's figures
+at full read rate (2.5 mW for each 256x128 and 1.2 mW for the 256x64) are
+added on top. The analysed drop is therefore conservative. These figures
+rest on the typical-only SRAM model and are estimates.
+
+======================  ==========  =========  =====  ===========
+Macro                   Liberty     Added      Count  Analysed
+======================  ==========  =========  =====  ===========
+``fakeram_256x128``     3.1 mW      2.5 mW     10     56.0 mW
+``fakeram_256x64``      3.1 mW      1.2 mW     1      4.3 mW
+All macros                                            60.3 mW
+======================  ==========  =========  =====  ===========
+
+The Liberty figure is 2 x 1.345 pJ x 1.1 GHz + 129 uW. The logic's power is
+taken from the workload run on the final netlist. The static drop must stay
+within 2% of the supply on each rail (14 mV at the typical 0.7 V), and the
+grid is sized for about 1.5% (10.5 mV). The estimate in the Design Review
+(finding R11), with bumps as single points 50 um apart, was about 2.5%,
+which is why the bumps are modelled over their pads and the grid is sized
+with margin. The drop of the block is measured by the sign-off power and
+IR analysis, which has not been run yet.
+
+11 Clocks and the Tree
+======================
+
+The ``pipe_clk`` pin is at the middle of the west edge, and its tree is
+built from a point at the centre of the west arm, which is nearest on
+average to the strip, the eight slices and the inner corner. The registers
+of each interface are balanced within 30 ps of their mean arrival. The tree
+is built to meet the clock slew limit at the slow corner.
+
+The macros' clock pins are balanced about 50 ps ahead of the registers
+that drive their inputs. Each macro input needs 50 ps of hold, and the
+early clock meets it on all 1,454 macro inputs without hold buffers. Read
+paths gain the same 50 ps, and the request paths into the macros lose it
+(section 13).
+
+The ``fab_clk`` tree is local to the AHB corner, which holds every fabric
+register. In shift mode both trees carry the same tester clock, and the
+lockup latch of chain 7 (section 12) covers the difference in their
+insertion delays.
+
+12 Scan
+=======
+
+Every flip-flop is on one of eight chains, and the chains are equal in
+length within one flip-flop. With the estimate of section 14, a chain holds
+about 1,110 flip-flops. Chains 0 to 6 are in the pipe domain. Chain 7
+starts with the fabric-domain flip-flops (about 360) and continues in the
+pipe domain after a lockup latch. The macros are not on the chains, and
+their chip enables are held low in shift.
+
+The reset synchronizers are plain flip-flops and are on the chains like
+every other flip-flop. In shift the logic takes its reset from the port,
+so the shifted bits never reach it. No chain ends on the first stage of a
+synchronizer, because that stage samples an asynchronous input and may
+still be unresolved when shifting starts. One more stage on the chain gives
+it a full shift cycle to settle before the value reaches ``scan_out``.
+
+Clock gates are the kit's integrated clock gate behind ``pti_clock_gate``,
+with the test input tied to ``scan_en``. ``scan_out`` is gated with
+``scan_mode``, so it is 0 in ``func``. Flip-flops are swapped for scan
+flip-flops after the floorplan, and the chains are stitched by location
+after the first global placement.
+
+13 Budgets
+==========
+
+The budgets are first estimates at the slow corner. Of the 909 ps period,
+30 ps of setup uncertainty and 30 ps of skew leave 849 ps, and 5% OCV on
+the data path leaves about 800 ps for its delay. Wire is taken at 0.8 ps
+per um when buffered. The paths are listed below. The macro figures rest on
+the typical-only SRAM model.
+
+==================================  =============================================  ======
+Path                                Terms                                          Sum
+==================================  =============================================  ======
+Shadow read cycle                   240 macro, 40 wire between the macros, 100     475 ps
+                                    compare of 96 bits, 70 hit and action
+                                    select, 25 setup
+Expected read request               50 clock to output, 80 add of 8 bits, 40       470 ps
+                                    arbitration, 200 wire (250 um), 50 macro
+                                    setup, 50 for the early macro clock
+Slice compare                       240 macro, 60 XOR and 16-input OR, 25 setup    325 ps
+Read data crossing                  50 clock to output, 240 wire (300 um), 25      315 ps
+                                    setup
+Inject output register to pin       50 clock to output, 30 wire, 360 budget        440 ps
+Debug input pin to register         400 budget, 30 wire, 25 setup                  455 ps
+Shadow key pin to register          450 budget, 30 wire, 25 setup                  505 ps
+Shadow result register to pin       50 clock to output, 30 wire, 450 budget        530 ps
+==================================  =============================================  ======
+
+The early macro clock takes 50 ps off the shadow read cycle and the slice
+compare, which the table does not count. The crossing row allows 300 um,
+and the placement of section 9 needs about 170 um from the farthest slice,
+or 230 um in the fallback. The AHB paths have 2,425 ps of the 2.5 ns
+period after uncertainty, of which each 1.1 ns budget takes less than
+half.
+
+14 Size
+=======
+
+The first estimate is about 8,900 flip-flops at a depth of 2, broken down
+below. It will be replaced by the count of the first synthesis, which then
+becomes the planned size.
+
+=============================================  ============
+Unit                                           Flip-flops
+=============================================  ============
+Debug input register                           1,037
+Inject output and announce registers           1,034
+Trace slices                                   3,136
+Capture front end                              40
+Check and log                                  2,190
+Shadow table                                   920
+Scheduler, store control, register file        110
+Bridge, pipe side                              45
+Bridge fabric side, AHB slave, staging buffer  360
+Reset synchronizers                            4
+Total                                          8,876
+=============================================  ============
+
+Each slice holds 392 of these (128 in the local read register, 2 x 128 in
+the capture buffer and 8 mismatch bits). The check unit holds the mask and
+mismatch registers, 24 counters of 32 bits, ``DROPS``, ``INJECTED`` and 16
+log entries of 76 bits. The shadow table holds the key pipeline, the set
+index, the 512 valid bits and the result pipeline.
+
+Synthesis is expected to give 20,000 to 30,000 cells, and repair, hold and
+clock tree buffers roughly 8,000 more, so the placed count may stay well
+under 50,000 instances. Each further capture buffer entry adds 1,024
+flip-flops and about 2,070 cells. If the first synthesis is off the planned
+size, the planned size is corrected and nothing is added to reach it. The
+SLVT share is held to 32% of cells, with LVT as the default.
+
+15 Verification
+===============
+
+15.1 Testbench
+--------------
+
+The testbench is self-checking against a Python reference model, is
+written from this specification by a different author than the RTL, and
+takes less than 40 seconds for all its runs together.
+Its runs are listed below. None of them has been built yet.
+
+===================  ==========================================================
+Run                  Checks
+===================  ==========================================================
+``+test=workload``   Sustained injection at full pacing with twelve captures
+                     per injection. Prints the figures of section 15.2 and
+                     gives the activity for power
+``+test=latency``    Inject and shadow latency cycle-exact, from every phase
+                     of the pacing counter
+``+test=linerate``   1.7% empty slots at random. Injection only into accepted
+                     announcements, no live vector held or reordered
+``+test=capture``    A refused read followed by back-to-back captures at each
+                     depth, the contract limit, and captures in every cycle
+                     across ``D`` refused reads to provoke a drop
+``+test=masks``      Each container alone, masked differences ignored
+``+test=shadow``     A key every cycle, hits in one and both ways, misses,
+                     loads and clears during lookups
+``+test=ahb``        Address map, sizes, ERROR responses, reads of memory
+                     windows, partial and out-of-order row writes
+``+test=resets``     Each reset alone in mid-traffic, an access in the first
+                     cycle after each reset ends, a reset during a store write
+                     and with vectors in the pipe
+``+test=sweep``      From a random start, each reset alone and both together
+                     at 16 ``fab_clk`` cycles, on every ``pipe_clk`` edge from
+                     the rise of a bridge request to the fall of its
+                     acknowledge
+``+test=control``    Arming, stage changes and the hold-off, ``COUNT`` of 0
+                     and 20, log full and overflow, clears and their
+                     collisions
+===================  ==========================================================
+
+15.2 Figures
+------------
+
+The workload run prints the figures below on lines of the form
+``FIGURE name value``. Sign-off reads them with the prefix ``bench_`` and
+holds them to the goals.
+
+==========================  ==================================================  ==============
+Figure                      Meaning                                             Goal
+==========================  ==================================================  ==============
+``inject_latency``          Edges from an announcement to the inject sample     Exactly 6
+``shadow_latency``          Edges from a key to the result sample               Exactly 6
+``injection_interval``      Mean slots between injections, every slot empty     At most 16
+``checks_per_injection``    Stage checks completed per injection                At least 12
+``capture_overflows``       Captures dropped in the workload                    0
+==========================  ==================================================  ==============
+
+15.3 Protocol Models
+--------------------
+
+Two small Murphi models check the protocols below. They are run by
+``make model`` outside continuous integration.
+
+=====================  ======================================================
+Model                  Contents
+=====================  ======================================================
+``model/bridge.m``     The bridge handshake as messages, with both resets at
+                       any point. A message that a state does not expect is
+                       an error. Checks that no access is performed twice or
+                       lost without ERROR, that read data belongs to its
+                       request, and that the bridge cannot deadlock
+``model/capture.m``    The capture pipeline cycle by cycle, with the store
+                       port arbitration and the buffer at depths 1 to 4 and
+                       their pacing. Checks that each entry is compared with
+                       its own expected read, that nothing is dropped within
+                       the contract, and that depth 1 drops
+=====================  ======================================================
+
+Neither model has been run yet. Their results, what they leave out and
+each counterexample's test are to be entered here when they have run.
+
+15.4 Own Checks
+---------------
+
+Besides the sign-off command, the project runs a scan shift simulation
+through every chain, a four-state simulation in which no control output is
+unknown after reset, and a check in continuous integration that holds the
+placed design and the flow settings to the floorplan and scan rules of
+sections 9 and 12. None of them has been run yet.
