@@ -1,0 +1,102 @@
+# =============================================================================
+# config.tcl  Layout settings of the PTI, by stage
+# =============================================================================
+
+set design_top       pti_top
+set site_name        asap7sc7p5t
+set platform_dir     $::env(PLATFORM_DIR)
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# The outline is an L: the bounding box with its northeast quarter removed.
+set target_utilization   0.50
+set outline_aspect       [expr {210.0 / 260.0}]
+set core_margin          2.160
+# Die width steps keep half the width on sites and on M3 and M5 tracks,
+# height steps keep half the height on an even row.
+set die_step_x           0.864
+set die_step_y           1.080
+set signal_layers        M2-M7
+set clock_layers         M4-M7
+set signal_layer_top     M7
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+set trace_macro          fakeram_256x128
+set mask_macro           fakeram_256x64
+set macro_halo           2.0
+# The macro grid's own halo stays inside the row halo, so the rails beside a
+# macro still meet the core straps
+set macro_grid_halo      1.0
+# Width of the west strip that holds the port registers
+set strip_width          12.0
+# Least channel between a macro and the next macro or core edge. Row pieces
+# under about 14 um beside a macro get no tap, so channels stay above that.
+set min_channel          16.2
+# Shares of the free west arm height for the bands above, between and below
+# the two macro rows
+set band_weights         {north 1.0 center 2.0 south 1.0}
+set shadow_channel       20.0
+set macro_grid_x         0.108
+set macro_grid_y         0.048
+# Usable M6 tracks over one trace macro after the router's adjustment
+set m6_usable_tracks     980
+set crossing_target      700
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+set west_pin_layers      {M4 M6}
+set edge_pin_layers      {M5 M7}
+set pin_corner_keepout   4.0
+set pin_track_step       2
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+set tap_cell             TAPCELL_ASAP7_75t_L
+set tap_distance         25
+set rail_width           0.018
+set rail_pitch           0.540
+set m5_strap             {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
+set m6_strap             {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
+set m7_strap             {width 0.544 spacing 0.160 pitch 10.800 offset 2.000}
+set m8_strap             {width 1.600 spacing 1.000 pitch 10.800 offset 2.000}
+set m9_strap             {width 1.600 spacing 1.000 pitch 10.800 offset 2.000}
+set macro_m5_strap       {width 0.120 spacing 0.072 pitch 2.160 offset 1.000}
+# Closer vias break V6 spacing and the M9 wire rules
+set m6_m7_cut_pitch      0.078
+set m8_m9_cut_pitch      0.114
+# The platform gives M8 and M9 no resistance, which stops the grid check
+set m8_resistance        8.4e-3
+set m9_resistance        8.9e-3
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+set scan_chains          8
+set scan_twin            {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_latch         DLLx1_ASAP7_75t_L
+set scan_out_gate        AND2x2_ASAP7_75t_L
+set scan_enable_buffer   BUFx4_ASAP7_75t_L
+set scan_enable_leaf     24
+set scan_enable_branch   12
+# Stitching order follows horizontal bands of this height, in a snake
+set scan_band_height     10.8
+# Synchronizer flip-flops, by instance name
+set sync_patterns        {{(^|[./])u_(pipe|fab)_reset[./]} {(^|[./])u_\w*sync\w*[./]}}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place_density        0.62
+set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* *_SL}
+set place_repair_timing  1
+set period_pipe_ps       909.0
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+set layer_adjustment     {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}

@@ -1,0 +1,125 @@
+# =============================================================================
+# flow.mk  Floorplan, power grid, scan and placement stages
+# =============================================================================
+
+# OpenROAD-compatible runner of the stage scripts; tools/tools.mk names the
+# router that the team uses.
+PNR          ?= openroad -no_init -exit
+# Pinned, so that a stage gives the same layout on every run
+PNR_THREADS  ?= 6
+
+PTI_OUT      := $(BUILD)/$(LEVEL)
+KIT_DIR      ?= $(BUILD)/kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NETLIST_IN   ?= $(PTI_OUT)/synth/pti.v
+FUNC_SDC     ?= constraints/pti_func.sdc
+PICTURE_RUN  ?= openroad -no_init -exit
+
+FLOW_ENV := PTI_OUT=$(PTI_OUT) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+            PTI_NETLIST=$(NETLIST_IN) PTI_FUNC_SDC=$(FUNC_SDC) PNR_THREADS=$(PNR_THREADS)
+
+FLOW_COMMON := flow/common.tcl flow/config.tcl $(KIT_DIR)/kit.tcl
+
+.PHONY: floorplan place picture check-floorplan grt FORCE
+FORCE:
+
+floorplan: $(PTI_OUT)/scan_swap/pti.odb
+place: $(PTI_OUT)/place/pti.odb
+grt: $(PTI_OUT)/grt/pti.odb
+picture: $(PTI_OUT)/picture/pti.png
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each stamp holds the sums of the inputs and is rewritten only when they
+# differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "PNR=$(PNR) PNR_THREADS=$(PNR_THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one stage script, keeps its log, and leaves no database behind a failure.
+define run_stage
+	@echo "=== $(1)"
+	@{ $(FLOW_ENV) $(PNR) flow/$(1).tcl; echo $$? > $(@D)/exit_code; } 2>&1 | tee $(@D)/stage.log
+	@code=$$(cat $(@D)/exit_code); if [ "$$code" != 0 ]; then rm -f $@; echo "$(1) failed, see $(@D)/stage.log"; exit 1; fi
+endef
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+FLOORPLAN_IN   := flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST_IN)
+MACROS_IN      := flow/macros.tcl $(FLOW_COMMON) $(PTI_OUT)/floorplan/pti.odb
+PINS_IN        := flow/pins.tcl $(FLOW_COMMON) $(PTI_OUT)/macros/pti.odb
+PDN_IN         := flow/pdn.tcl $(FLOW_COMMON) $(PTI_OUT)/pins/pti.odb
+SCAN_SWAP_IN   := flow/scan_swap.tcl $(FLOW_COMMON) $(PTI_OUT)/pdn/pti.odb
+GLOBAL_IN      := flow/global_place.tcl $(FLOW_COMMON) $(FUNC_SDC) $(PTI_OUT)/scan_swap/pti.odb
+STITCH_IN      := flow/scan_stitch.tcl $(FLOW_COMMON) $(PTI_OUT)/global_place/pti.odb
+PLACE_IN       := flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC) $(PTI_OUT)/scan_stitch/pti.odb
+GRT_IN         := flow/global_route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(PTI_OUT)/place/pti.odb
+
+$(PTI_OUT)/floorplan/inputs.sha256: FORCE $(FLOORPLAN_IN)
+	$(call stamp,$(FLOORPLAN_IN))
+$(PTI_OUT)/floorplan/pti.odb: $(PTI_OUT)/floorplan/inputs.sha256
+	$(call run_stage,floorplan)
+
+$(PTI_OUT)/macros/inputs.sha256: FORCE $(MACROS_IN)
+	$(call stamp,$(MACROS_IN))
+$(PTI_OUT)/macros/pti.odb: $(PTI_OUT)/macros/inputs.sha256
+	$(call run_stage,macros)
+
+$(PTI_OUT)/pins/inputs.sha256: FORCE $(PINS_IN)
+	$(call stamp,$(PINS_IN))
+$(PTI_OUT)/pins/pti.odb: $(PTI_OUT)/pins/inputs.sha256
+	$(call run_stage,pins)
+
+$(PTI_OUT)/pdn/inputs.sha256: FORCE $(PDN_IN)
+	$(call stamp,$(PDN_IN))
+$(PTI_OUT)/pdn/pti.odb: $(PTI_OUT)/pdn/inputs.sha256
+	$(call run_stage,pdn)
+
+$(PTI_OUT)/scan_swap/inputs.sha256: FORCE $(SCAN_SWAP_IN)
+	$(call stamp,$(SCAN_SWAP_IN))
+$(PTI_OUT)/scan_swap/pti.odb: $(PTI_OUT)/scan_swap/inputs.sha256
+	$(call run_stage,scan_swap)
+
+$(PTI_OUT)/global_place/inputs.sha256: FORCE $(GLOBAL_IN)
+	$(call stamp,$(GLOBAL_IN))
+$(PTI_OUT)/global_place/pti.odb: $(PTI_OUT)/global_place/inputs.sha256
+	$(call run_stage,global_place)
+
+$(PTI_OUT)/scan_stitch/inputs.sha256: FORCE $(STITCH_IN)
+	$(call stamp,$(STITCH_IN))
+$(PTI_OUT)/scan_stitch/pti.odb: $(PTI_OUT)/scan_stitch/inputs.sha256
+	$(call run_stage,scan_stitch)
+
+$(PTI_OUT)/place/inputs.sha256: FORCE $(PLACE_IN)
+	$(call stamp,$(PLACE_IN))
+$(PTI_OUT)/place/pti.odb: $(PTI_OUT)/place/inputs.sha256
+	$(call run_stage,place)
+
+$(PTI_OUT)/grt/inputs.sha256: FORCE $(GRT_IN)
+	$(call stamp,$(GRT_IN))
+$(PTI_OUT)/grt/pti.odb: $(PTI_OUT)/grt/inputs.sha256
+	$(call run_stage,global_route)
+
+# -----------------------------------------------------------------------------
+# Picture and floorplan check
+# -----------------------------------------------------------------------------
+# The picture is drawn by OpenROAD from the placed DEF.
+PICTURE_IN := flow/picture.tcl $(PTI_OUT)/place/pti.odb
+
+$(PTI_OUT)/picture/inputs.sha256: FORCE $(PICTURE_IN)
+	$(call stamp,$(PICTURE_IN))
+$(PTI_OUT)/picture/pti.png: $(PTI_OUT)/picture/inputs.sha256
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PTI_OUT=$(PTI_OUT) KIT_DIR=$(KIT_DIR) \
+	  $(PICTURE_RUN) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	@test -s $@
+
+check-floorplan: $(PTI_OUT)/place/pti.odb
+	python3 scripts/check_floorplan.py --def $(PTI_OUT)/place/pti.def \
+	  --floorplan-def $(PTI_OUT)/floorplan/pti.def --chains $(PTI_OUT)/scan/chains.txt \
+	  --config flow/config.tcl --kit $(KIT_DIR)/kit.json

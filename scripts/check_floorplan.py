@@ -1,0 +1,312 @@
+#!/usr/bin/env python3
+# =============================================================================
+# check_floorplan.py  Placed design held to the floorplan and scan targets
+# =============================================================================
+"""Checks a placed DEF and the layout settings against the floorplan plan.
+
+Exits 0 when every check passes and 1 when one fails or cannot be made.
+"""
+
+import argparse
+import json
+import re
+import sys
+
+WEST_PREFIXES = ("ann_", "dbg_", "inj_", "pipe_")
+NORTH_PREFIXES = ("ahb_", "scan_", "fab_")
+SOUTH_PREFIXES = ("shk_", "shr_")
+UPRIGHT = {"N", "FN"}
+
+
+class CheckError(Exception):
+    pass
+
+
+# -----------------------------------------------------------------------------
+# Readers
+# -----------------------------------------------------------------------------
+def read_config(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "SIZE" and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "blockages": [], "rows": [], "die": None, "units": None}
+    section = None
+    pin = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            head = words[0]
+            if head == "UNITS":
+                design["units"] = float(words[3])
+            elif head == "DIEAREA":
+                numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+                design["die"] = list(zip(numbers[0::2], numbers[1::2]))
+            elif head == "ROW":
+                design["rows"].append((words[2], float(words[3]), float(words[4]), int(words[7]), int(words[9]), float(words[11])))
+            elif head in ("COMPONENTS", "PINS", "BLOCKAGES"):
+                section = head
+            elif head == "END" and len(words) > 1 and words[1] == section:
+                section = None
+            elif section == "COMPONENTS" and head == "-":
+                match = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", line)
+                place = (match.group(1), float(match.group(2)), float(match.group(3)), match.group(4)) if match else None
+                design["components"][words[1]] = (words[2], place)
+            elif section == "PINS":
+                if head == "-":
+                    pin = words[1]
+                    design["pins"][pin] = {"layer": None, "place": None}
+                match = re.search(r"\+ LAYER (\w+)", line)
+                if match and pin:
+                    design["pins"][pin]["layer"] = match.group(1)
+                match = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", line)
+                if match and pin:
+                    design["pins"][pin]["place"] = (float(match.group(2)), float(match.group(3)))
+            elif section == "BLOCKAGES" and "PLACEMENT" in line:
+                numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+                design["blockages"].append(numbers[-4:])
+    if design["die"] is None or design["units"] is None:
+        raise CheckError(f"{path}: no DIEAREA or UNITS")
+    return design
+
+
+def polygon_area(points):
+    area = 0.0
+    for index, (x0, y0) in enumerate(points):
+        x1, y1 = points[(index + 1) % len(points)]
+        area += x0 * y1 - x1 * y0
+    return abs(area) / 2.0
+
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def result(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def outline(design):
+    units = design["units"]
+    points = [(x / units, y / units) for x, y in design["die"]]
+    width = max(x for x, _ in points)
+    height = max(y for _, y in points)
+    return points, width, height
+
+
+def check_outline(checker, design):
+    points, width, height = outline(design)
+    expected = {(0, 0), (width, 0), (width, height / 2), (width / 2, height / 2), (width / 2, height), (0, height)}
+    found = {(round(x, 3), round(y, 3)) for x, y in points}
+    expected = {(round(x, 3), round(y, 3)) for x, y in expected}
+    checker.result("outline", found == expected and len(points) == 6,
+                   f"die {width:.3f} x {height:.3f} um, {len(points)} vertices, notch {width / 2:.3f} x {height / 2:.3f} um")
+
+
+def check_utilization(checker, floorplan, sizes, target):
+    units = floorplan["units"]
+    row_y = sorted({y for _, _, y, _, _, _ in floorplan["rows"]})
+    row_height = min(upper - lower for lower, upper in zip(row_y, row_y[1:])) / units
+    core_area = sum(count * step for _, _, _, count, _, step in floorplan["rows"]) / units * row_height
+    used = 0.0
+    missing = set()
+    for master, _ in floorplan["components"].values():
+        if master not in sizes:
+            missing.add(master)
+            continue
+        width, height = sizes[master]
+        used += width * height
+    if missing:
+        checker.result("utilization", False, f"no LEF size for {sorted(missing)[:3]}")
+        return
+    utilization = used / core_area
+    checker.result("utilization", abs(utilization - target) <= 0.02,
+                   f"{utilization:.3f} of the L core ({core_area:.0f} um2) at the floorplan, target {target:.2f}")
+
+
+def check_keepouts(checker, design, sizes, halo):
+    units = design["units"]
+    _, width, height = outline(design)
+    in_notch = []
+    in_band = []
+    in_halo = []
+    macros = [(name, master, place) for name, (master, place) in design["components"].items()
+              if master.startswith("fakeram")]
+    boxes = []
+    for name, master, place in macros:
+        w, h = sizes[master]
+        x, y = place[1] / units, place[2] / units
+        boxes.append((x - halo, y - halo, x + w + halo, y + h + halo))
+    bands = [[value / units for value in box] for box in design["blockages"]]
+    for name, (master, place) in design["components"].items():
+        if place is None or master.startswith("fakeram"):
+            continue
+        w, h = sizes.get(master, (0.0, 0.0))
+        x0, y0 = place[1] / units, place[2] / units
+        x1, y1 = x0 + w, y0 + h
+        if x1 > width / 2 + 1e-6 and y1 > height / 2 + 1e-6:
+            in_notch.append(name)
+        for bx0, by0, bx1, by1 in bands:
+            if x0 < bx1 - 1e-6 and bx0 < x1 - 1e-6 and y0 < by1 - 1e-6 and by0 < y1 - 1e-6:
+                in_band.append(name)
+        for bx0, by0, bx1, by1 in boxes:
+            if x0 < bx1 - 1e-6 and bx0 < x1 - 1e-6 and y0 < by1 - 1e-6 and by0 < y1 - 1e-6:
+                in_halo.append(name)
+    checker.result("notch empty", not in_notch, f"{len(in_notch)} cells in the notch {in_notch[:3]}")
+    checker.result("bands free", not in_band and len(bands) > 0,
+                   f"{len(bands)} band blockages, {len(in_band)} cells in them {in_band[:3]}")
+    checker.result("macro halos", not in_halo, f"{len(in_halo)} cells within {halo} um of a macro {in_halo[:3]}")
+
+
+def check_pins(checker, design):
+    units = design["units"]
+    _, width, height = outline(design)
+    wrong = []
+    unplaced = []
+    for name, pin in design["pins"].items():
+        if name in ("VDD", "VSS"):
+            continue
+        if pin["place"] is None:
+            unplaced.append(name)
+            continue
+        x, y = pin["place"][0] / units, pin["place"][1] / units
+        if name.startswith(WEST_PREFIXES):
+            side_ok = x < 0.5 and pin["layer"] in ("M4", "M6")
+            if side_ok and name.startswith(("dbg_data[", "inj_data[")):
+                bit = int(re.search(r"\[(\d+)\]", name).group(1))
+                side_ok = (y > height / 2) == (bit // 128 < 4)
+        elif name.startswith(NORTH_PREFIXES):
+            side_ok = y > height - 0.5 and x < width / 2 and pin["layer"] in ("M5", "M7")
+        elif name.startswith(SOUTH_PREFIXES):
+            side_ok = y < 0.5 and x > width / 2 and pin["layer"] in ("M5", "M7")
+        else:
+            side_ok = False
+        if not side_ok:
+            wrong.append(f"{name} at ({x:.2f}, {y:.2f}) on {pin['layer']}")
+    checker.result("pin sides", not wrong and not unplaced,
+                   f"{len(design['pins'])} pins, {len(wrong)} on a wrong side or layer {wrong[:2]}, {len(unplaced)} unplaced")
+
+
+def check_macros(checker, design):
+    roles = {}
+    for name, (master, place) in design["components"].items():
+        if not master.startswith("fakeram"):
+            continue
+        match = re.search(r"slice(?:_|\\?\[)(\d+)", name)
+        way = re.search(r"way(\d)", name)
+        if master == "fakeram_256x128" and match:
+            roles[f"T{match.group(1)}"] = place
+        elif master == "fakeram_256x128" and way:
+            roles[f"S{way.group(1)}"] = place
+        elif master == "fakeram_256x64":
+            roles["M"] = place
+    expected = [f"T{index}" for index in range(8)] + ["S0", "S1", "M"]
+    missing = [role for role in expected if role not in roles or roles[role] is None]
+    if missing:
+        checker.result("macro orientation", False, f"missing or unplaced {missing}")
+        return
+    upright = all(roles[role][3] in UPRIGHT for role in expected)
+    fixed = all(roles[role][0] in ("FIXED", "FIRM") for role in expected)
+    facing = roles["S0"][3] == "FN" and roles["S1"][3] == "N" and roles["S0"][1] < roles["S1"][1]
+    orients = " ".join(f"{role}:{roles[role][3]}" for role in expected)
+    checker.result("macro orientation", upright and fixed and facing, orients)
+
+
+def check_chains(checker, design, chains_path, chain_count):
+    flops = {name for name, (master, _) in design["components"].items() if master.startswith("SDF")}
+    lengths = {}
+    listed = []
+    with open(chains_path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            chain, position, name = line.split()
+            master = design["components"].get(name.replace("\\", ""), design["components"].get(name, (None, None)))[0]
+            if master is None:
+                raise CheckError(f"{chains_path}: {name} is not in the layout")
+            if master.startswith("SDF"):
+                lengths[int(chain)] = lengths.get(int(chain), 0) + 1
+                listed.append(name)
+    spread = max(lengths.values()) - min(lengths.values()) if lengths else -1
+    unlisted = len(flops) - len(set(listed))
+    checker.result("scan chains", len(lengths) == chain_count and 0 <= spread <= 1 and unlisted == 0
+                   and len(listed) == len(set(listed)),
+                   f"{len(lengths)} chains of {min(lengths.values(), default=0)} to {max(lengths.values(), default=0)} flip-flops, "
+                   f"{unlisted} scan flip-flops missing")
+
+
+def check_layers(checker, design, settings):
+    signal = settings.get("signal_layers", "")
+    top = settings.get("signal_layer_top", "")
+    match = re.fullmatch(r"M(\d)-M(\d)", signal)
+    in_range = bool(match) and 1 <= int(match.group(1)) and int(match.group(2)) == 7 and top == "M7"
+    high = [name for name, pin in design["pins"].items()
+            if name not in ("VDD", "VSS") and pin["layer"] and int(pin["layer"][1:]) > 7]
+    checker.result("routing layers", in_range and not high,
+                   f"signals on {signal}, top {top}, {len(high)} signal pins above M7")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="placed", required=True)
+    parser.add_argument("--floorplan-def", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--kit", required=True, help="kit.json of the run-time kit")
+    arguments = parser.parse_args()
+
+    checker = Checker()
+    try:
+        settings = read_config(arguments.config)
+        with open(arguments.kit) as handle:
+            kit = json.load(handle)
+        sizes = read_lef_sizes(kit["cell_lefs"] + kit["macro_lefs"])
+        placed = read_def(arguments.placed)
+        floorplan = read_def(arguments.floorplan_def)
+        check_outline(checker, placed)
+        check_utilization(checker, floorplan, sizes, float(settings["target_utilization"]))
+        check_keepouts(checker, placed, sizes, float(settings["macro_halo"]))
+        check_pins(checker, placed)
+        check_macros(checker, placed)
+        check_chains(checker, placed, arguments.chains, int(settings["scan_chains"]))
+        check_layers(checker, placed, settings)
+    except (CheckError, OSError, KeyError, ValueError) as error:
+        print(f"FAIL  cannot check: {error}")
+        return 1
+    print(f"check_floorplan: {'FAIL' if checker.failures else 'PASS'}, {checker.failures} failed")
+    return 1 if checker.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
