@@ -1,0 +1,47 @@
+# =============================================================================
+# pti.toml  Sign-off configuration of the trace injector
+# =============================================================================
+include = "signoff/pti.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/pti/synth/pti.v"
+def   = "build/pti/final/pti.def"
+gds   = "build/pti/final/pti.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/pti_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pti_shift.sdc"]
+
+# =============================================================================
+# Macros
+# =============================================================================
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
+# =============================================================================
+# Scan
+# =============================================================================
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains, the lockup latch and the scan port gates are added by the layout flow"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_7"]
+reason = "lockup latch where chain 7 passes from the fab_clk domain to the pipe_clk domain"
