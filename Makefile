@@ -22,3 +22,4 @@ help:
 -include mk/sim.mk
 -include mk/flow.mk
 -include mk/checks.mk
+-include mk/own_checks.mk
