@@ -18,6 +18,7 @@ help:
 # Stage fragments
 # -----------------------------------------------------------------------------
 -include tools/tools.mk
+-include tools/sim_rtl.mk
 -include mk/model.mk
 -include mk/sim.mk
 -include mk/flow.mk

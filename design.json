@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/config.tcl",
     "sdc": [
-      "constraints/pti_func.sdc",
-      "constraints/pti_shift.sdc"
+      "constraints/pti_func.sdc"
     ]
   },
   "goal": {

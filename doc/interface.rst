@@ -300,7 +300,9 @@ injection is in flight (``STATUS.INFLIGHT`` 0). A ``CTRL`` write at any
 other time leaves the stage unchanged and takes only its ``ARM`` bit. A
 write may change the stage and arm in one access. The pipe follows a change
 of ``inj_stage`` within 8 cycles, so the scheduler ignores every
-announcement sampled in the 8 cycles after ``inj_stage`` changes. Disarming
+announcement sampled at the edge that changes ``inj_stage`` and at the 8
+edges after it. The first announcement that can be accepted is sampled at
+the ninth edge after the change. Disarming
 stops new acceptances, and accepted announcements are still injected.
 
 5.2 Requests on One Resource

@@ -337,8 +337,8 @@ is empty only at the old stage and so replace a live vector. The stage is
 therefore written only while the scheduler is disarmed and
 ``STATUS.INFLIGHT`` is 0, and a ``CTRL`` write at any other time takes only
 its ``ARM`` bit. The pipe follows a change of ``inj_stage`` within 8
-cycles, so every announcement sampled in the 8 cycles after
-``inj_stage`` changes is ignored. A write may change the stage and arm in
+cycles, so every announcement sampled at the edge that changes
+``inj_stage`` and at the 8 edges after it is ignored. A write may change the stage and arm in
 one access.
 
 6.2 Shadow Path

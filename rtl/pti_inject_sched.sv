@@ -17,7 +17,7 @@ module pti_inject_sched (
 );
 
   localparam logic [3:0] PACE_RELOAD    = 4'd15;
-  localparam logic [3:0] HOLDOFF_CYCLES = 4'd8;
+  localparam logic [3:0] HOLDOFF_CYCLES = 4'd9;
   localparam logic [7:0] TEST_STRIDE    = 8'd13;
 
   logic       announce;
@@ -67,7 +67,7 @@ module pti_inject_sched (
   assign inflight = pace[3] & (pace[2] | (pace[1] & pace[0]));
 
   // Stage hold-off, announcements sampled at the edge that changes the stage
-  // and the seven after it are ignored
+  // and the eight after it are ignored
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       holdoff <= 4'd0;
