@@ -410,6 +410,19 @@ def ahb_run():
     script.write(row + 12, words[3])
     lookup(key)
     assert model.lookup(key) == (True, action)
+
+    # A last word alone, after a stored row and after a refused one. Its key
+    # bits give a key of the same set, which would hit if either were stored.
+    upper = next(value for value in range(0x5A5A0000, 1 << 32) if pm.crc8(value << 64) == 0)
+    other_key = key ^ upper << 64
+    assert pm.crc8(other_key) == pm.crc8(key)
+    for word in range(4):
+        script.write(row + 4 * word, words[word])
+    for _ in range(2):
+        assert script.write(row + 12, other_key >> 64) == pm.ERROR
+        lookup(key)
+        lookup(other_key)
+    assert model.lookup(key) == (True, action) and model.lookup(other_key) == (False, 0)
     script.segment()
 
     # Zero wait writes, back to back, with idle and busy transfers between them
@@ -476,6 +489,52 @@ def control_run():
     script.save("control.memh", "control run: parameters and register checks")
 
 
+def shadow_table():
+    """Every entry of both ways, a table clear, then one way at each index."""
+    table_rng = random.Random(SEED + 1)
+
+    # The CRC is linear and maps the low key byte one to one, so that byte
+    # sets the index.
+    low_byte = {pm.crc8(value): value for value in range(256)}
+    assert len(low_byte) == 256
+
+    def key_at(index):
+        high = table_rng.getrandbits(88) << 8
+        key = high | low_byte[pm.crc8(high) ^ index]
+        assert pm.crc8(key) == index
+        return key
+
+    loads = []
+    for index in range(256):
+        key_0 = key_at(index)
+        key_1 = key_0 if index % 32 == 7 else key_at(index)
+        loads.append((0, key_0, table_rng.getrandbits(32)))
+        loads.append((1, key_1, table_rng.getrandbits(32)))
+    keys = [key for _, key, _ in loads]
+    assert len(set(keys)) == 512 - 8
+    reloads = [(way, key, action ^ MASK32) for way, key, action in loads if way == pm.crc8(key) % 2]
+
+    model = pm.Pti()
+    for way, key, action in loads:
+        load_shadow(model, way, key, action)
+    full = lookup_lines(model, keys)
+    assert all(line >> 128 for line in full)
+    assert model.lookup(loads[14][1]) == (True, loads[14][2])
+    assert model.ahb_write(pm.CLEAR, 0x8) == pm.OKAY
+    assert not any(line >> 128 for line in lookup_lines(model, keys))
+    for way, key, action in reloads:
+        load_shadow(model, way, key, action)
+    half = lookup_lines(model, keys)
+    assert sum(line >> 128 for line in half) == 256 + 8
+
+    write_memh("shadow_table.memh", 140,
+               [way << 136 | pm.crc8(key) << 128 | key << 32 | action for way, key, action in loads + reloads],
+               "full shadow table (lines 0 to 511), then way 0 at even and way 1 at odd indices: "
+               "way, set index, key, action")
+    write_memh("shadow_table_keys.memh", 132, full + half,
+               "lookups of the full table (lines 0 to 511), then after a clear and the reload: hit, key, action")
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     common()
@@ -483,6 +542,7 @@ def main():
     masks_run()
     ahb_run()
     control_run()
+    shadow_table()
 
 
 if __name__ == "__main__":
