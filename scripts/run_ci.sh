@@ -33,7 +33,7 @@ step() {
 }
 
 # Function
-step function   signoff run "$CONFIG" --only lock,design,bench,mutants --out "$BUILD/signoff/ci-function"
+step function   signoff run "$CONFIG" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function"
 step withdrawn  make check-withdrawn
 step xcheck     make xcheck
 
@@ -42,6 +42,8 @@ step synth      make synth
 step place      make place
 step floorplan  make check-floorplan
 step early      signoff run "$CONFIG" --early "$PLACED"
+step own        make own-checks LAYOUT_STAGE=place
+step negative   make own-checks-negative LAYOUT_STAGE=place
 step equivalence make equivalence NETLIST="$STITCHED"
 
 echo "ci: $passed passed, $failed failed"
