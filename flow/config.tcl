@@ -41,6 +41,7 @@ set band_weights         {north 1.0 center 2.0 south 1.0}
 set shadow_channel       20.0
 set macro_grid_x         0.108
 set macro_grid_y         0.048
+set macro_pair_gap       0.072
 # Usable M6 tracks over one trace macro after the router's adjustment
 set m6_usable_tracks     980
 set crossing_target      700
@@ -100,3 +101,78 @@ set period_pipe_ps       909.0
 # Global route
 # -----------------------------------------------------------------------------
 set layer_adjustment     {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+set cts_corners          {ss ff}
+set port_buffer_cell     BUFx2_ASAP7_75t_L
+set clock_wire_layer     M5
+# SLVT tree cells cut the insertion delay, and with it the 5% derate gap
+# between early and late arrivals that every port hold check pays
+set clock_root_buffer    BUFx24_ASAP7_75t_SL
+set clock_buffers        {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+
+# Delay cells that bring the fab_clk insertion up to that of pipe_clk, and
+# the delay of one at the slow corner in ps
+set fab_delay_cell       BUFx4f_ASAP7_75t_L
+set fab_delay_step       20.0
+set fab_delay_stages     12
+
+# Macro clock pins run this far ahead of the registers that feed them, which
+# covers the macros' 50 ps input hold
+set macro_clock_lead     50.0
+set macro_clock_tolerance 10.0
+set macro_clock_buffer   BUFx4f_ASAP7_75t_SL
+set macro_clock_cells    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                          BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+# Tree nets tried for each macro buffer, and rounds over all macros
+set macro_clock_candidates 24
+set macro_clock_passes   3
+# Least delay of a macro clock buffer with its wire in ps, and the r times c
+# of an M5 clock wire in ps per square micron
+set macro_buffer_least_delay 8.0
+set clock_wire_ps_per_um2 0.0033
+
+set cts_setup_margin     10.0
+set cts_hold_margin      5.0
+# Delay cells for hold, barred in placement with the other *xp* cells
+set hold_cells           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent  40
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# M6 is the only horizontal layer over the macros. Its reserve is cut to
+# half that of the trial route, which left one edge over T5 one track beyond
+# the reserve with free tracks under it (GRT-9010). Detailed routing of the
+# same design cleared every marker within ten rounds.
+set route_layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.2}
+set route_congestion_iterations 100
+set route_setup_margin   5.0
+set route_hold_margin    3.0
+# Detailed routing starts only when setup on global routes misses by less
+set route_wns_limit      20.0
+set route_end_iter       64
+set route_time_limit     5400
+set route_cleanup_rounds 2
+# Fillers of both flavors, since a gap takes the implant of its neighbours
+set filler_cells         {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                          DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                          DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
+                          DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# -----------------------------------------------------------------------------
+# Final database
+# -----------------------------------------------------------------------------
+set final_corners        {ss tt ff}
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+set handoff_corners      {ss tt ff}
+set physical_cells       {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                          DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L
+                          DECAPx10_ASAP7_75t_L DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
+                          DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}

@@ -43,10 +43,13 @@ if {$middle_channel < $min_channel || $strip_width + $first_channel < $min_chann
     stop "west arm too narrow: channels [format %.1f $first_channel] and [format %.1f $middle_channel] um"
 }
 
+# Macros of a back-to-back pair stand one wide-metal spacing apart, because
+# their M4 blockages and supply pins reach the macro edge and break the
+# 0.072 um spacing when the grid snap leaves only 0.020 um between them.
 set column_x(0) [expr {$core_left + $strip_width + $first_channel}]
-set column_x(1) [expr {$column_x(0) + $macro_width}]
+set column_x(1) [expr {[snap $column_x(0) $macro_grid_x ceil] + $macro_width + $macro_pair_gap}]
 set column_x(2) [expr {$column_x(1) + $macro_width + $middle_channel}]
-set column_x(3) [expr {$column_x(2) + $macro_width}]
+set column_x(3) [expr {[snap $column_x(2) $macro_grid_x ceil] + $macro_width + $macro_pair_gap}]
 set column_orient {R0 MY R0 MY}
 
 # -----------------------------------------------------------------------------

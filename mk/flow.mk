@@ -123,3 +123,124 @@ check-floorplan: $(PTI_OUT)/place/pti.odb
 	python3 scripts/check_floorplan.py --def $(PTI_OUT)/place/pti.def \
 	  --floorplan-def $(PTI_OUT)/floorplan/pti.def --chains $(PTI_OUT)/scan/chains.txt \
 	  --config flow/config.tcl --kit $(KIT_DIR)/kit.json
+
+# =============================================================================
+# Clock trees, routing, GDS and hand-off views
+# =============================================================================
+# The later stages run on their own pinned thread count.
+LATE_THREADS ?= 8
+SHIFT_SDC    ?= constraints/pti_shift.sdc
+LATE_ENV     := $(FLOW_ENV) PNR_THREADS=$(LATE_THREADS) PTI_SHIFT_SDC=$(SHIFT_SDC)
+PYTHON_EXE   ?= python3
+
+define late_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "PNR=$(PNR) LATE_THREADS=$(LATE_THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_late_stage
+	@echo "=== $(1)"
+	@{ $(LATE_ENV) $(PNR) flow/$(1).tcl; echo $$? > $(@D)/exit_code; } 2>&1 | tee $(@D)/stage.log
+	@code=$$(cat $(@D)/exit_code); if [ "$$code" != 0 ]; then rm -f $@; echo "$(1) failed, see $(@D)/stage.log"; exit 1; fi
+endef
+
+.PHONY: cts route final gds handoff clock-report
+
+cts: $(PTI_OUT)/cts/pti.odb
+route: $(PTI_OUT)/route/pti.odb
+final: $(PTI_OUT)/final/pti.odb
+
+LATE_COMMON := $(FLOW_COMMON) flow/corners.tcl
+CTS_IN      := flow/cts.tcl $(LATE_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(PTI_OUT)/place/pti.odb
+
+$(PTI_OUT)/cts/inputs.sha256: FORCE $(CTS_IN)
+	$(call late_stamp,$(CTS_IN))
+$(PTI_OUT)/cts/pti.odb: $(PTI_OUT)/cts/inputs.sha256
+	$(call run_late_stage,cts)
+
+# -----------------------------------------------------------------------------
+# Clock report
+# -----------------------------------------------------------------------------
+# Arrivals at every register and macro clock pin, one session a corner, then
+# the skew and insertion table. CLOCK_STAGE picks the database.
+CLOCK_STAGE   ?= final
+CLOCK_CORNERS ?= ss tt ff
+CLOCK_DIR     := $(PTI_OUT)/clock/$(CLOCK_STAGE)
+
+clock-report: $(PTI_OUT)/$(CLOCK_STAGE)/pti.odb
+	@mkdir -p $(CLOCK_DIR)
+	@for corner in $(CLOCK_CORNERS); do \
+	    $(LATE_ENV) PTI_STAGE=$(CLOCK_STAGE) PTI_CORNER=$$corner PTI_ARRIVALS=$(CLOCK_DIR)/arrivals_$$corner.tsv \
+	        $(PNR) flow/clock_report.tcl > $(CLOCK_DIR)/arrivals_$$corner.log 2>&1 \
+	        || { tail -n 20 $(CLOCK_DIR)/arrivals_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/clock_report.py --lead $$(sed -n 's/^set macro_clock_lead *//p' flow/config.tcl) \
+	    $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/arrivals_$(corner).tsv) | tee $(CLOCK_DIR)/clock_report.txt
+
+# -----------------------------------------------------------------------------
+# Routing and final database
+# -----------------------------------------------------------------------------
+ROUTE_IN := flow/route.tcl $(LATE_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(PTI_OUT)/cts/pti.odb
+
+$(PTI_OUT)/route/inputs.sha256: FORCE $(ROUTE_IN)
+	$(call late_stamp,$(ROUTE_IN))
+$(PTI_OUT)/route/pti.odb: $(PTI_OUT)/route/inputs.sha256
+	$(call run_late_stage,route)
+
+FINAL_IN := flow/finish.tcl $(LATE_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(PTI_OUT)/route/pti.odb
+
+$(PTI_OUT)/final/inputs.sha256: FORCE $(FINAL_IN)
+	$(call late_stamp,$(FINAL_IN))
+$(PTI_OUT)/final/pti.odb: $(PTI_OUT)/final/inputs.sha256
+	$(call run_late_stage,finish)
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# The fakeram macros have no layout in the kit. As in the kit's own flow they
+# stay empty cells, which sign-off treats as black boxes.
+-include $(KIT_DIR)/kit.mk
+GDS_ALLOW_EMPTY ?= fakeram.*
+KLAYOUT_TECH    ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+gds: $(PTI_OUT)/final/pti.gds
+
+$(PTI_OUT)/final/pti.gds: $(PTI_OUT)/final/pti.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(PTI_OUT)/final/pti.def --lyt $(KLAYOUT_TECH) \
+	    $(foreach lef,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(KIT_CELL_GDS),--gds $(gds)) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    --out $(@D)/partial.gds > $(@D)/gds.log 2>&1 || { tail -n 5 $(@D)/gds.log; rm -f $(@D)/partial.gds; exit 1; }
+	@tail -n 1 $(@D)/gds.log
+	mv $(@D)/partial.gds $@
+
+# -----------------------------------------------------------------------------
+# Bump feed points for the IR analysis
+# -----------------------------------------------------------------------------
+.PHONY: bump-sources
+bump-sources: $(PTI_OUT)/final/power_sources.toml
+
+$(PTI_OUT)/final/power_sources.toml: $(PTI_OUT)/final/pti.odb scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py --def $(PTI_OUT)/final/pti.def > $@.part || { rm -f $@.part; exit 1; }
+	mv $@.part $@
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# Abstract, netlist and constraints in one session, then parasitics and a
+# timing model in one session for each corner.
+HANDOFF_DIR     := $(PTI_OUT)/handoff
+HANDOFF_CORNERS := $(shell sed -n 's/^set handoff_corners *{\(.*\)}/\1/p' flow/config.tcl)
+HANDOFF_IN      := flow/handoff.tcl $(LATE_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(PTI_OUT)/final/pti.odb
+
+handoff: $(HANDOFF_DIR)/pti.lef $(PTI_OUT)/final/pti.gds
+
+$(HANDOFF_DIR)/inputs.sha256: FORCE $(HANDOFF_IN)
+	$(call late_stamp,$(HANDOFF_IN))
+$(HANDOFF_DIR)/pti.lef: $(HANDOFF_DIR)/inputs.sha256
+	@for view in views $(HANDOFF_CORNERS); do \
+	    $(LATE_ENV) PTI_VIEW=$$view $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$$view.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF_DIR)/$$view.log; rm -f $@; exit 1; }; \
+	    grep -h "setup wns" $(HANDOFF_DIR)/$$view.log || true; \
+	done
+	@ls $(HANDOFF_DIR)

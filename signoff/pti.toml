@@ -1,7 +1,7 @@
 # =============================================================================
 # pti.toml  Sign-off configuration of the trace injector
 # =============================================================================
-include = "signoff/pti.limits.toml"
+include = ["signoff/pti.limits.toml", "signoff/pti_power.toml"]
 design  = "design.json"
 patience = 4
 
@@ -45,3 +45,30 @@ reason = "scan flops, chains, the lockup latch and the scan port gates are added
 what   = "latch"
 names  = ["scan_lockup_7"]
 reason = "lockup latch where chain 7 passes from the fab_clk domain to the pipe_clk domain"
+
+# =============================================================================
+# Power
+# =============================================================================
+# The bump feed points come from scripts/bump_sources.py on the final layout
+[power]
+from_ns = "stream_start_ns"
+to_ns   = "stream_end_ns"
+
+[[rebuilt]]
+committed = "signoff/pti_power.toml"
+built     = "build/pti/final/power_sources.toml"
+
+# =============================================================================
+# Crossings
+# =============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["pipe_rst_n", "fab_rst_n"]
+modes  = ["func"]
+reason = "each reset port passes its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["pipe_rst_n", "fab_rst_n"]
+modes  = ["shift"]
+reason = "shift mode takes the resets straight from the ports, past the synchronizers"
