@@ -15,10 +15,11 @@ cases through it and recomputing its budgets. Only faults shown with a
 failing case were kept. Each was fixed in the architecture, and the fix
 now stands in the Specification and the Interface. A second review of the
 fixed architecture gave four more cases, S1 to S4, which are settled in the
-same documents.
+same documents. The protocol models then found two faults in the bridge
+(B1, B2), and the testbench found one in the RTL (T1). Each was fixed.
 
-The findings are listed below. "Planned" marks a test or run that has not
-been built yet, so none of the findings is covered so far.
+The findings are listed below. Each named run passes, and "planned" marks a
+run that has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +40,10 @@ been built yet, so none of the findings is covered so far.
      - Depth 2 to 4. An entry compared in cycle t can be written at edge
        t+1, and a retry wins over a new request (Specification, sections
        6.3 and 7).
-     - ``+test=capture``, a refused read followed by back-to-back captures
-       at each depth (planned). ``model/capture.m`` (planned).
+     - ``+test=capture``, an announcement followed by captures at its second,
+       third and fourth edges, the first refused by the inject read, with no
+       drop and one check each (depth 2). ``model/capture.m``, in which depth
+       1 at a pacing of 24 drops and depths 2 to 4 do not.
    * - R2
      - serious
      - A write in the cycle after ``fab_rst_n`` rises meets a slave still
@@ -50,8 +53,10 @@ been built yet, so none of the findings is covered so far.
      - A reset ends at its synchronizer's release. Transfers during a
        reset, or to a pipe domain in reset, get the two-cycle ERROR from a
        responder that the reset does not hold.
-     - ``+test=resets``, an AHB access in each cycle around the release of
-       each reset (planned).
+     - ``+test=resets``, transfers during each reset, and a shadow row and a
+       ``TESTS`` write in each of the first ``fab_clk`` cycles around the
+       release of each reset, which end OKAY and take effect or end with
+       ERROR and have none.
    * - R3
      - serious
      - A pipe reset clears the acknowledge of a finished write before the
@@ -60,7 +65,10 @@ been built yet, so none of the findings is covered so far.
      - The fabric side drops the request when it sees the pipe reset. The
        pipe side's request synchronizer resets high, and the fabric side's
        copy of the pipe reset status resets to asserted.
-     - ``+test=sweep`` (planned). ``model/bridge.m`` (planned).
+     - ``+test=sweep``, in which neither the interrupted write nor an earlier
+       shadow row store is performed again after a reset. ``+test=resets``,
+       transfers during a pipe reset. ``model/bridge.m``, no access performed
+       twice or after its transfer ended.
    * - R4
      - serious
      - A synchronizer output that falls asynchronously into synchronous
@@ -69,9 +77,12 @@ been built yet, so none of the findings is covered so far.
        values.
      - Assertion and release both pass the synchronizer and are timed.
        Every clock gate enable is ORed with its domain's reset.
-     - ``+test=resets``, a reset during a store write that checks the other
-       entries (planned). The same run on the netlists in sign-off
-       (planned). Sign-off crossings and timing (planned).
+     - ``+test=resets``, a pipe reset at each pipe cycle of the last word
+       of a trace row write and a fabric reset at four points of it, after
+       which the entry is the whole old or the whole new row and the twelve
+       expected entries still compare clean. Sign-off timing of the routed
+       design, reset paths included. The same run on the netlists and
+       sign-off crossings (planned).
    * - R5
      - serious
      - The testbench had no reset test from a random start, at the minimum
@@ -79,41 +90,50 @@ been built yet, so none of the findings is covered so far.
      - A run asserts each reset alone and both together at 16 ``fab_clk``
        cycles, on every ``pipe_clk`` edge from the rise of a bridge request
        to the fall of its acknowledge, from a random state.
-     - ``+test=sweep`` (planned).
+     - ``+test=sweep``, from random register values, 132 resets over the
+       cycles of a bridged write.
    * - R6
      - minor
      - Vectors injected before a pipe reset return after it and are counted
        in the cleared counters.
      - A capture enable, set by arming and cleared by a pipe reset or by
        software.
-     - ``+test=resets``, a reset with vectors in the pipe (planned).
+     - ``+test=resets``, a pipe reset in traffic whose earlier vectors
+       return after it and are not counted, then eight injections after
+       re-arming that give 96 checks.
    * - R7
      - minor
      - On leaving shift, the synchronizers hold shifted bits that can pulse
        a reset or start a random bridge request.
      - Both resets must be asserted for their minimum length after
        ``scan_mode`` falls.
-     - Scan shift simulation followed by both resets and a functional check
-       (planned).
+     - Netlist scan shift simulation (``make scan-sim``) through all eight
+       chains, followed by both resets at their minimum length and AHB
+       accesses to ``TESTS``, ``CTRL`` and ``STATUS``, on the placed and the
+       final netlists.
    * - R8
      - minor
      - A test count of 20 makes test 19 check stages 8 to 11 against the
        entries of test 0.
      - ``COUNT`` is saturated at 19.
-     - ``+test=control``, a count of 20 (planned).
+     - ``+test=control``, ``COUNT`` written as 0 and 20 and read back, then
+       injections through a list of 19 tests.
    * - R9
      - minor
      - Keys on consecutive cycles overwrite the key register before the
        compare, so the first lookup gets the second one's result.
      - The key and every other tag travel with their request through each
        stage.
-     - ``+test=shadow``, a key in every cycle (planned).
+     - ``+test=shadow``, keys in every cycle in both orders, each result
+       checked against its own key.
    * - R10
      - minor
      - The 16-entry log could be emptied only by a pipe reset, which also
        empties the shadow table.
      - Separate clear bits for the log and for the counters.
-     - ``+test=control``, a log clear in mid-run (planned).
+     - ``+test=masks``, a counter clear that keeps the log, and a log clear
+       while mismatches stream in, after which the log holds them in order
+       from the clear.
    * - R11
      - serious
      - The fakeram Liberty views carry 1.345 pJ per clock edge, so with the
@@ -122,18 +142,23 @@ been built yet, so none of the findings is covered so far.
      - The analysed power is stated as conservative. Each bump is modelled
        as source points on the M9 straps under its pad, and the grid is
        sized for about 1.5%.
-     - Sign-off power and ir at the first full pass (planned).
+     - Sign-off power and ir at the first full pass (planned). The bump
+       feed points are generated by ``scripts/bump_sources.py`` into
+       ``signoff/pti_power.toml``.
    * - R12
      - serious
      - Choosing the depth by size could pick depth 1, which misses the
        pacing goal, or add entries that the debug bus contract does not
        need.
-     - Depth 2 to 4. The Specification (section 7) states the contract for
-       each depth and what each entry beyond two adds. The planned size is
-       corrected from the first synthesis, and nothing is added to reach
-       it.
-     - Cell count at the first synthesis (planned). ``+test=capture`` at
-       the contract limit of the chosen depth (planned).
+     - Depth 2 to 4, kept at 2. Entries beyond two are never occupied below
+       16 captures in 16 cycles, so they do not absorb one more capture
+       each, and serve only runs of a capture in every cycle. The contract
+       of ``12 + (D - 2)`` stays safe (Specification, section 7). The
+       planned size is corrected to the first synthesis, and nothing is
+       added to reach it.
+     - ``model/capture.m``, two entries drop nothing at up to 15 captures in
+       any 16 cycles. First synthesis at depth 2 (``make synth``), 21,035
+       instances. ``+test=capture`` at the contract limit of 12.
    * - R13
      - serious
      - Only M6 runs east to west over a macro. The four northwest slices
@@ -142,8 +167,11 @@ been built yet, so none of the findings is covered so far.
        more than about 700 crossing nets, and the bands above and below
        each macro row are kept free of logic for the rest. The AHB slave
        stands beside the notch (Specification, section 9).
-     - Global route congestion at the trial placement, before the outline
-       is frozen (planned).
+     - Global route congestion at the trial placement, recorded with counts
+       for each macro in Run 01: Trial Placement. No overflow, at most 590
+       crossing nets over any macro. One M6 edge over T5 later overflowed
+       by one track and was cleared in the route stage (Run 02: Clock Trees
+       and Routing).
    * - P1
      - proposal
      - Prefetching the next inject vector into the local read registers
@@ -158,35 +186,74 @@ been built yet, so none of the findings is covered so far.
        takes effect after an announcement for the old stage. The vector
        goes into a slot that is empty only at the old stage and replaces a
        live vector.
-     - Settled. The stage changes only while disarmed with
-       ``STATUS.INFLIGHT`` 0, and announcements sampled in the 8 cycles
-       after ``inj_stage`` changes are ignored (Interface, section 5.1).
-     - ``+test=control``, stage writes while armed and in flight, and
-       announcements in the hold-off (planned).
+     - Fixed. The stage changes only while disarmed with
+       ``STATUS.INFLIGHT`` 0, and announcements sampled at the edge that
+       changes ``inj_stage`` and the 8 edges after it are ignored
+       (Interface, section 5.1). The RTL's hold-off was one edge short (T1).
+     - ``+test=control``, arming with a stage change while every slot is
+       announced, a write while armed that takes only ``ARM``, and disarms
+       around an announcement.
    * - S2
      - minor
      - The architecture gave the reset synchronizers asynchronous resets,
        against its own reset scheme. No ASAP7 scan flip-flop has one, so
        those stages could not be scanned as planned.
-     - Settled. The synchronizers are plain flip-flops without reset, on
-       the chains like every other, and no chain ends on a first stage
-       (Specification, sections 2.2 and 12).
-     - Scan shift simulation through every chain (planned). Sign-off
-       timing of the reset paths (planned).
+     - Already handled. The synchronizers are plain flip-flops without
+       reset, on the chains like every other, and no chain ends on a first
+       stage (Specification, sections 2.2 and 12). The reset ports are timed
+       to the first stage by ``set_max_delay``.
+     - Netlist scan shift simulation through all eight chains. Netlist
+       four-state check (``make netlist-xcheck``), which fails when the
+       first pipe reset stage is tied high. Sign-off timing of the routed
+       design.
    * - S3
      - serious
      - A row written without all its words, or with words of two rows,
        would store stale words from the staging buffer.
-     - Settled. The staging buffer keeps the row address and a valid bit
-       per word, and a last-word write without all the row's words ends
-       with ERROR and writes nothing (Interface, section 4.2).
-     - ``+test=ahb``, partial and out-of-order row writes (planned).
+     - Already handled. The staging buffer keeps the row address and a
+       valid bit per word, and a last-word write without all the row's
+       words ends with ERROR and writes nothing (Interface, section 4.2).
+     - ``+test=ahb``, partial rows, a row in descending word order, a row
+       broken by another row, and lone last-word writes after a stored row
+       and after a refused one.
    * - S4
      - minor
      - The architecture did not say whether a full log keeps the first or
        the latest mismatches, so the testbench and the RTL could disagree
        from the seventeenth on.
-     - Settled. The log keeps the first 16 mismatches until it is cleared,
-       and a mismatch that finds it full sets the sticky ``LOG_OVERFLOW``
-       and is still counted (Interface, section 4.5).
-     - ``+test=control``, more than 16 mismatches, then a clear (planned).
+     - Already handled. The log keeps the first 16 mismatches until it is
+       cleared, and a mismatch that finds it full sets the sticky
+       ``LOG_OVERFLOW`` and is still counted (Interface, section 4.5).
+     - ``+test=masks``, the log filled, full with ``LOG_OVERFLOW`` set, and
+       cleared, and a log clear while mismatches stream in.
+   * - B1
+     - serious
+     - A fabric reset drops the request of a shadow load that waits for a
+       cycle without lookups. The pipe side still holds the load when the
+       reset ends, and the next access is acknowledged as if it were the
+       old one.
+     - The pipe side drops an access whose request falls before it is
+       performed (Specification, section 8.2).
+     - ``model/bridge.m``. ``+test=resets``, a fabric reset while a shadow
+       load waits under lookups every cycle, after which the load is never
+       performed and a ``TESTS`` write and read end OKAY.
+   * - B2
+     - serious
+     - After a pipe reset the fabric side can raise a request before the
+       pipe side's request synchronizer, reset high, has seen it low. No
+       rising request is seen and the transfer never ends. The bridge
+       relied on ``pipe_clk`` being faster than ``fab_clk``.
+     - The pipe side reports itself ready only after it has seen the
+       request low after a reset (Specification, section 8.2).
+     - ``model/bridge.m``. ``+test=resets``, accesses in the first cycles
+       after a pipe reset ends, at the specified clocks only. The run with
+       the clocks swapped is not made.
+   * - T1
+     - serious
+     - The scheduler accepted the announcement sampled at the eighth edge
+       after ``inj_stage`` changed, one edge inside the hold-off. Found by
+       ``+test=control``.
+     - The RTL's hold-off was lengthened by one cycle, so that it covers the
+       changing edge and the 8 edges after it.
+     - ``+test=control``, arming with a stage change while every slot is
+       announced.

@@ -21,10 +21,11 @@ counters are never touched. An AHB-Lite slave on the fabric clock loads the
 memories and reads the counters and the log.
 
 The block is one hardened level, ``pti``, with the top module ``pti_top``.
-It is built flat in ASAP7 with eleven SRAM macros and a planned size of
-about 50,000 instances. Its ports, registers and ordering rules are given
-in Packet-Trace Replay Injector: Interface, which governs wherever it is
-more precise than this specification.
+It is built flat in ASAP7. The first synthesis gave 21,035 instances, the
+eleven SRAM macros included, and this count replaces the planned size of
+about 50,000 instances (section 14). Its ports, registers and ordering
+rules are given in Packet-Trace Replay Injector: Interface, which governs
+wherever it is more precise than this specification.
 
 The targets of the block are listed below.
 
@@ -446,7 +447,12 @@ cycle (at most 15 captures), no more than one capture waits and two
 entries suffice. The contract leaves at least two idle cycles in every 16
 at each depth, so it holds with margin. Each entry beyond two lets one more
 capture wait, so the debug bus can run at one capture per cycle across one
-more refused read.
+more refused read. The capture model (section 15.3) confirms this. Two
+entries drop nothing at up to 15 captures in any 16 cycles, and entries 3
+and 4 are never occupied below 16 captures in 16 cycles. The contract of
+``12 + (D - 2)`` captures is therefore safe at every depth, but the 13th
+and 14th captures of the deeper contracts do not need the extra entries,
+which serve only runs of a capture in every cycle.
 
 A depth of 1 fails at any pacing. Take an injection announced at edge
 ``A``. A capture X sampled at ``A+2`` is refused and waits in the only
@@ -504,13 +510,23 @@ the pipe domain out of reset. When the fabric side sees the pipe domain in
 reset during a transfer, it ends the transfer with ERROR and drops the
 request at once, so the pipe side cannot perform it again after its reset.
 
-An ERROR caused by a pipe reset means that the access may or may not have
-taken effect. A fabric reset during an access abandons the transfer, and
-the access may or may not complete. A transfer while the fabric domain is
-in reset, the synchronizer's tail included, gets the two-cycle ERROR from a
-small responder whose flip-flops are not held by the reset. The responder
-settles to idle after one cycle of an idle bus and keeps ``ahb_hreadyout``
-high while the bus is idle.
+The pipe side reports itself out of reset only after its request
+synchronizer has seen the request low after the reset. Without this, a
+fabric side on a faster clock could raise a request that the pipe side
+never sees rise, and the bridge would depend on the ratio of the clocks.
+
+When the pipe side sees the request fall before it has performed the
+access, it drops the access. A fabric reset during an access abandons the
+transfer, and the access is then performed before that reset ends or not
+at all, so it is never acknowledged to the next access. Both rules come
+from the bridge model (section 15.3).
+
+An ERROR caused by a pipe reset means that the access may have taken
+effect before the ERROR, never after it. A transfer while the fabric
+domain is in reset, the synchronizer's tail included, gets the two-cycle
+ERROR from a small responder whose flip-flops are not held by the reset.
+The responder settles to idle after one cycle of an idle bus and keeps
+``ahb_hreadyout`` high while the bus is idle.
 
 8.3 Row Writes
 --------------
@@ -614,8 +630,15 @@ the northwest row take the north band. The fallback relieves the
 southwest row but loads the middle band, so it serves only where the trial
 route overflows over T4 rather than in the bands. The read data of T6 and
 T7 then travels about 230 um and still crosses in one cycle (section 13).
-Global route congestion at the trial placement confirms the choice before
-the outline is frozen.
+
+Global routing of the trial placement ended without overflow, so the
+fallback was not needed and the outline was kept. No macro had more than
+590 crossing nets after placement, or 550 nets on M6 over it after global
+routing (Run 01: Trial Placement, section 3). The placer pulled most slice
+logic into the west strip rather than into the channels, so the westmost
+columns carry the most nets. After the clock trees, one M6 edge over T5
+overflowed by one track, and the route stage's M6 adjustment was lowered
+from 0.2 to 0.1 (Run 02: Clock Trees and Routing).
 
 9.3 Pins
 --------
@@ -637,10 +660,15 @@ block's supply pins, ``VDD`` and ``VSS``, on M9. Signals never use M8 or
 M9.
 
 The block is assumed to be fed from a bump array over it at a 50 um pitch,
-with VDD and VSS bumps alternating. About 16 bump sites fall over the L,
-about 8 for each net. For the IR analysis each bump is modelled as source
-points on the M9 straps under its pad. If the chip's bump map differs, the
-analysis must be repeated with its sites.
+with VDD and VSS bumps in a checkerboard centred on the die. Each bump is
+taken to have a 16 um pad, and a bump counts only when its pad lies wholly
+inside the L. That gives 14 bumps, 7 for each net. For the IR analysis each
+bump is modelled as three points on each M9 strap of its net under the pad,
+30 points for VDD and 27 for VSS. ``scripts/bump_sources.py`` derives the
+points from the routed layout and writes them to
+``signoff/pti_power.toml``. The pad size is an assumption of this block. If
+the chip's bump map differs, the points must be generated again from its
+sites and the analysis repeated.
 
 The macros' power in the analysis is made up as shown below. The Liberty
 views state clock pin energy and leakage, and the specification's figures
@@ -663,36 +691,64 @@ grid is sized for about 1.5% (10.5 mV). The estimate in the Design Review
 (finding R11), with bumps as single points 50 um apart, was about 2.5%,
 which is why the bumps are modelled over their pads and the grid is sized
 with margin. The drop of the block is measured by the sign-off power and
-IR analysis, which has not been run yet.
+IR analysis with the points of ``signoff/pti_power.toml``, which has not
+been run yet.
 
 11 Clocks and the Tree
 ======================
 
-The ``pipe_clk`` pin is at the middle of the west edge, and its tree is
-built from a point at the centre of the west arm, which is nearest on
-average to the strip, the eight slices and the inner corner. The registers
-of each interface are balanced within 30 ps of their mean arrival. The tree
-is built to meet the clock slew limit at the slow corner.
+The ``pipe_clk`` pin is at the middle of the west edge. Its tree is built
+from a root at about (59, 94) um, near the centre of the west arm, which is
+nearest on average to the strip, the eight slices and the inner corner. The
+tree uses SLVT clock cells and is built with the wire values of M5.
 
-The macros' clock pins are balanced about 50 ps ahead of the registers
-that drive their inputs. Each macro input needs 50 ps of hold, and the
-early clock meets it on all 1,454 macro inputs without hold buffers. Read
-paths gain the same 50 ps, and the request paths into the macros lose it
-(section 13).
+The macros' clock pins are taken off the clock net before the tree is
+built. Each macro then gets its own buffer, hung on the register tree and
+tuned so that the macro's clock leads the registers that drive its inputs.
+Read paths gain the lead, and the request paths into the macros lose it
+(section 13). Setup and hold at the macro pins are left to sign-off
+timing.
 
 The ``fab_clk`` tree is local to the AHB corner, which holds every fabric
-register. In shift mode both trees carry the same tester clock, and the
-lockup latch of chain 7 (section 12) covers the difference in their
-insertion delays.
+register. It carries seven delay stages at its root, so that its insertion
+delay matches that of ``pipe_clk``. Shift mode times both trees as one
+tester clock, and without the stages hold missed by 74 ps on the bridge
+paths from ``fab_clk`` to ``pipe_clk`` registers. The lockup latch of
+chain 7 (section 12) is on the scan path alone, so it does not cover that
+difference.
+
+The clock report of the routed design (``make clock-report``, extracted)
+gives the figures below, in ps. They are the figures of Run 02: Clock Trees
+and Routing (section 3).
+
+===============================  ============  ============  ============
+Figure                           Slow          Typical       Fast
+===============================  ============  ============  ============
+``pipe_clk`` register arrival    198 to 240    147 to 182    119 to 151
+``pipe_clk`` mean and skew       218, 42       164, 35       135, 32
+``fab_clk`` register arrival     215 to 220    160 to 163    128 to 131
+Macro lead over the registers    39.5 to 51.3  31.6 to 38.1  23.2 to 33.1
+that drive the macro
+Largest slew at a clock pin      70            48            36
+===============================  ============  ============  ============
+
+The macro clocks lie within 12 ps of each other at the slow corner. The
+registers of each interface are held within 30 ps of their mean arrival by
+sign-off's clocks check. That check passes on the routed design together
+with the slack and electrical checks
+(``signoff run signoff/pti.toml --only slack,electrical,clocks``).
+Sign-off limits the clock slew to 60 ps at the typical corner, which the
+tree meets. At the slow corner the largest slew is 70 ps. The constraints
+set no clock slew limit of their own.
 
 12 Scan
 =======
 
 Every flip-flop is on one of eight chains, and the chains are equal in
-length within one flip-flop. With the estimate of section 14, a chain holds
-about 1,110 flip-flops. Chains 0 to 6 are in the pipe domain. Chain 7
-starts with the fabric-domain flip-flops (about 360) and continues in the
-pipe domain after a lockup latch. The macros are not on the chains, and
+length within one flip-flop. The 8,987 flip-flops form three chains of
+1,124 and five of 1,123. Chains 0 to 6 are in the pipe domain. Chain 7
+starts with the 358 fabric-domain flip-flops and continues in the pipe
+domain after a lockup latch. The macros are not on the chains, and
 their chip enables are held low in shift.
 
 The reset synchronizers are plain flip-flops and are on the chains like
@@ -745,9 +801,33 @@ half.
 14 Size
 =======
 
-The first estimate is about 8,900 flip-flops at a depth of 2, broken down
-below. It will be replaced by the count of the first synthesis, which then
-becomes the planned size.
+The first synthesis of the full RTL at a capture buffer depth of 2
+(``make synth``) gave the instances below. The other cells include the
+flip-flops and clock gates.
+
+=====================================  ============
+Class                                  Instances
+=====================================  ============
+SRAM macros                            11
+Inverters                              4,777
+Buffers                                8
+Tie cells                              1
+Other cells                            16,238
+Flip-flops, among the other cells      8,987
+Clock gates, among the other cells     75
+Total                                  21,035
+=====================================  ============
+
+The planned size of about 50,000 instances is corrected to this count, and
+nothing was added to reach it. SLVT cells are 2.6% of the cells, against
+the limit of 32%, with LVT as the default. The trial placement holds 28,840
+instances with well taps and scan (Run 01: Trial Placement). The final
+routed design holds 38,874 cells without fill, among them about 1,229 port
+buffers, the seven delay stages of the ``fab_clk`` root and about 6,000
+hold cells.
+
+Before synthesis the flip-flops were estimated by unit, as below. The
+estimate was 111 short of the synthesized count.
 
 =============================================  ============
 Unit                                           Flip-flops
@@ -771,12 +851,10 @@ mismatch registers, 24 counters of 32 bits, ``DROPS``, ``INJECTED`` and 16
 log entries of 76 bits. The shadow table holds the key pipeline, the set
 index, the 512 valid bits and the result pipeline.
 
-Synthesis is expected to give 20,000 to 30,000 cells, and repair, hold and
-clock tree buffers roughly 8,000 more, so the placed count may stay well
-under 50,000 instances. Each further capture buffer entry adds 1,024
-flip-flops and about 2,070 cells. If the first synthesis is off the planned
-size, the planned size is corrected and nothing is added to reach it. The
-SLVT share is held to 32% of cells, with LVT as the default.
+The capture buffer depth stays at 2, because entries 3 and 4 are never
+occupied below 16 captures in 16 cycles (section 15.3). Each further entry
+would add 1,024 flip-flops and, by estimate, about 2,070 cells that the
+debug bus contract never uses.
 
 15 Verification
 ===============
@@ -784,10 +862,11 @@ SLVT share is held to 32% of cells, with LVT as the default.
 15.1 Testbench
 --------------
 
-The testbench is self-checking against a Python reference model, is
-written from this specification by a different author than the RTL, and
-takes less than 40 seconds for all its runs together.
-Its runs are listed below. None of them has been built yet.
+The testbench is self-checking against a Python reference model and is
+written from this specification by a different author than the RTL. Its
+runs are listed below. Every run passes in the two-state and in the
+four-state simulator (``make sim``, ``make sim-4state``), at the built
+depth of 2.
 
 ===================  ==========================================================
 Run                  Checks
@@ -799,42 +878,69 @@ Run                  Checks
                      of the pacing counter
 ``+test=linerate``   1.7% empty slots at random. Injection only into accepted
                      announcements, no live vector held or reordered
-``+test=capture``    A refused read followed by back-to-back captures at each
-                     depth, the contract limit, and captures in every cycle
-                     across ``D`` refused reads to provoke a drop
-``+test=masks``      Each container alone, masked differences ignored
+``+test=capture``    A refused read followed by back-to-back captures, six
+                     intervals at the contract limit with mismatches and
+                     masked differences, and captures in every cycle across
+                     ``D + 2`` injections to provoke drops
+``+test=masks``      Each container alone, masked differences ignored, the
+                     log filled, full with ``LOG_OVERFLOW`` and cleared, a
+                     log clear while mismatches stream in, stages above 11
+                     and a clear capture enable
 ``+test=shadow``     A key every cycle, hits in one and both ways, misses,
                      loads and clears during lookups
 ``+test=ahb``        Address map, sizes, ERROR responses, reads of memory
-                     windows, partial and out-of-order row writes
+                     windows, partial, descending and interrupted row writes,
+                     lone last-word writes
 ``+test=resets``     Each reset alone in mid-traffic, an access in the first
-                     cycle after each reset ends, a reset during a store write
-                     and with vectors in the pipe
+                     cycles after each reset ends, a reset during a store
+                     write and with vectors in the pipe, a fabric reset while
+                     a shadow load waits under lookups every cycle, row
+                     writes in shift mode
 ``+test=sweep``      From a random start, each reset alone and both together
                      at 16 ``fab_clk`` cycles, on every ``pipe_clk`` edge from
                      the rise of a bridge request to the fall of its
                      acknowledge
-``+test=control``    Arming, stage changes and the hold-off, ``COUNT`` of 0
-                     and 20, log full and overflow, clears and their
-                     collisions
+``+test=control``    Arming with a stage change and the hold-off, writes
+                     while armed, a disarm around an announcement, ``COUNT``
+                     of 0 and 20, a stage above 11
 ===================  ==========================================================
+
+The stage hold-off of the RTL was first one edge short, and accepted the
+announcement sampled at the eighth edge after ``inj_stage`` changed.
+``+test=control`` found it, and the RTL was fixed.
 
 15.2 Figures
 ------------
 
 The workload run prints the figures below on lines of the form
 ``FIGURE name value``. Sign-off reads them with the prefix ``bench_`` and
-holds them to the goals.
+holds them to the goals. Sign-off's bench check passes with the results
+below.
 
-==========================  ==================================================  ==============
-Figure                      Meaning                                             Goal
-==========================  ==================================================  ==============
-``inject_latency``          Edges from an announcement to the inject sample     Exactly 6
-``shadow_latency``          Edges from a key to the result sample               Exactly 6
-``injection_interval``      Mean slots between injections, every slot empty     At most 16
-``checks_per_injection``    Stage checks completed per injection                At least 12
-``capture_overflows``       Captures dropped in the workload                    0
-==========================  ==================================================  ==============
+==========================  ==================================================  ============  ======
+Figure                      Meaning                                             Goal          Result
+==========================  ==================================================  ============  ======
+``inject_latency``          Edges from an announcement to the inject sample     Exactly 6     6
+``shadow_latency``          Edges from a key to the result sample               Exactly 6     6
+``injection_interval``      Mean slots between injections, every slot empty     At most 16    16
+``checks_per_injection``    Stage checks completed per injection                At least 12   12
+``capture_overflows``       Captures dropped in the workload                    0             0
+==========================  ==================================================  ============  ======
+
+The run also prints ``stream_start_ns`` and ``stream_end_ns``, which bound
+the stream with every slot empty and so the window of activity used for
+power.
+
+Sign-off's coverage check measures 99.1% of lines and 97.8% of branches.
+Its mutants check catches 27 of 30 mutants, and 20 of 20 in the control
+logic. The three survivors are taken to be unobservable at the ports, by
+the reasoning below rather than by a proof.
+
+* Two are clock gate enables of the shadow key registers, ORed with the
+  reset. These registers have no reset and are used only together with the
+  valid flag that travels with them.
+* One is a staging buffer word write on a last-word write. The word is
+  overwritten before the row can be sent.
 
 15.3 Protocol Models
 --------------------
@@ -857,14 +963,64 @@ Model                  Contents
                        the contract, and that depth 1 drops
 =====================  ======================================================
 
-Neither model has been run yet. Their results, what they leave out and
-each counterexample's test are to be entered here when they have run.
+``make model`` gives the expected result in all 12 of its runs. The runs
+that must fail do so with the counterexamples below, and each of these is
+a test of the testbench.
+
+==========  ====================================================  ====================================
+Case        Fault shown by the failing run                        Test
+==========  ====================================================  ====================================
+B1          Without the abort rule of section 8.2, an access      ``+test=resets``, a fabric reset
+            abandoned by a fabric reset is acknowledged to the    while a shadow load waits under
+            next access                                           lookups every cycle
+B2          Without the ready rule of section 8.2, a request      ``+test=resets``, an access in the
+            raised after a pipe reset is never seen rising, when  first cycles after a pipe reset
+            ``fab_clk`` is faster than ``pipe_clk``               ends, at the specified clocks
+C1          At depth 1 and a pacing of 24, the capture after a    ``+test=capture``, a refused read
+            refused read is dropped                               followed by back-to-back captures
+C2          At 16 captures in 16 cycles, a drop at every depth    ``+test=capture``, captures in
+                                                                  every cycle across ``D + 2``
+                                                                  injections
+==========  ====================================================  ====================================
+
+The bridge model led to both rules of section 8.2. The capture model shows
+that two entries drop nothing at up to 15 captures in any 16 cycles, and
+that entries 3 and 4 are never occupied below 16 captures in 16 cycles.
+The depth therefore stays at 2 (section 14).
+
+The bridge model leaves out the AHB timing, the responder for transfers
+during a fabric reset, the staging buffer and the targets. It does not
+model synchronizer latency or the ratio of the clocks. The capture model
+leaves out the data, masks, stages and entries, the compare pipeline after
+the compare cycle, the log and counters, the capture enable and the pipe
+reset. Some tests that the models point to are not run. B2 is run only at
+the specified clocks, not with the clocks swapped. Three captures at
+consecutive edges with no injection, and captures in 15 of every 16 cycles
+with the free cycle at random places, are not in the testbench, and the
+capture run covers depth 2 alone.
 
 15.4 Own Checks
 ---------------
 
-Besides the sign-off command, the project runs a scan shift simulation
-through every chain, a four-state simulation in which no control output is
-unknown after reset, and a check in continuous integration that holds the
-placed design and the flow settings to the floorplan and scan rules of
-sections 9 and 12. None of them has been run yet.
+Besides the sign-off command, the project runs the checks below. Each
+passes, and each was seen to fail on the faulty input given.
+
+=============================  ============================  ==========================================
+Check                          Command                       Faulty input
+=============================  ============================  ==========================================
+Scan shift simulation through  ``make scan-sim``             ``scan_in[2]`` and ``scan_in[5]`` swapped,
+all eight chains, on the                                     or one flip-flop skipped on chain 3
+placed and the final netlists
+Four-state check of the        ``make netlist-xcheck``       First stage of the pipe reset
+netlist                                                      synchronizer tied high
+SLVT share                     ``make check-slvt``           A netlist with 40% SLVT, a netlist cut
+                                                             off mid-file
+Utilization of the L core      ``make check-utilization``    A DEF cut off mid-file
+Floorplan and scan rules, in   ``make check-floorplan``      A faulty placed design, not kept as a
+continuous integration                                       case
+=============================  ============================  ==========================================
+
+The scan shift simulation is followed by both resets at their minimum
+length and by AHB accesses to ``TESTS``, ``CTRL`` and ``STATUS``. The
+netlist benches have no cell delays, so the lockup latch and the shift
+timing are left to static timing in shift mode.

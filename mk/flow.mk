@@ -244,3 +244,11 @@ $(HANDOFF_DIR)/pti.lef: $(HANDOFF_DIR)/inputs.sha256
 	    grep -h "setup wns" $(HANDOFF_DIR)/$$view.log || true; \
 	done
 	@ls $(HANDOFF_DIR)
+
+# The routed layout for the README, drawn from the final DEF
+.PHONY: picture-final
+picture-final: $(PTI_OUT)/final/pti.odb
+	@mkdir -p $(PTI_OUT)/picture
+	QT_QPA_PLATFORM=offscreen PTI_OUT=$(PTI_OUT) KIT_DIR=$(KIT_DIR) PICTURE_STAGE=final \
+	  $(PICTURE_RUN) flow/picture.tcl > $(PTI_OUT)/picture/final.log 2>&1 || { tail -20 $(PTI_OUT)/picture/final.log; exit 1; }
+	@test -s $(PTI_OUT)/picture/pti_final.png

@@ -42,6 +42,11 @@ stage  = "layout"
 reason = "scan flops, chains, the lockup latch and the scan port gates are added by the layout flow"
 
 [[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "AHB-Lite burst type, protection and the SEQ/NONSEQ bit are not needed by a slave that takes every beat as a single transfer"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_7"]
 reason = "lockup latch where chain 7 passes from the fab_clk domain to the pipe_clk domain"
@@ -68,7 +73,18 @@ modes  = ["func"]
 reason = "each reset port passes its own two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from   = ["pipe_rst_n", "fab_rst_n"]
-modes  = ["shift"]
-reason = "shift mode takes the resets straight from the ports, past the synchronizers"
+scheme = "synchroniser"
+from   = ["u_bridge_fab.req", "u_bridge_pipe.ack", "u_bridge_pipe.ready"]
+reason = "bridge request, acknowledge and pipe-side ready, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge_fab.req_write", "u_bridge_fab.req_addr", "u_bridge_fab.req_wdata"]
+to     = ["u_bridge_pipe.acc_write", "u_bridge_pipe.acc_addr", "u_bridge_pipe.acc_wdata"]
+reason = "bridge payload, held while the request is high and loaded on the synchronized request's rise"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge_pipe.ack_rdata"]
+to     = ["u_bridge_fab.xfer_rdata"]
+reason = "read data, held while the acknowledge is high and loaded when the synchronized acknowledge is seen"
