@@ -12,7 +12,7 @@ export BUILD LEVEL THREADS
 all: place
 
 help:
-	@echo "make model | sim | synth | floorplan | place | ci-checks | signoff"
+	@echo "make ci | model | sim | synth | place | final | gds | handoff | signoff"
 
 # -----------------------------------------------------------------------------
 # Stage fragments

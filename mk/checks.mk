@@ -15,3 +15,14 @@ signoff-function:
 
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(LEVEL)/place/$(LEVEL).def
+
+# -----------------------------------------------------------------------------
+# Full sign-off
+# -----------------------------------------------------------------------------
+# Rebuilds every stage from the RTL to the GDS and the hand-off views, then
+# runs the sign-off command and the project's own checks. Every part runs,
+# and the target fails if any of them failed. RECORD=1 writes the figures to
+# runs/signoff.csv.
+.PHONY: signoff
+signoff:
+	@bash scripts/run_signoff.sh $(if $(RECORD),--record)
