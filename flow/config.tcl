@@ -11,6 +11,9 @@ set platform_dir     $::env(PLATFORM_DIR)
 # -----------------------------------------------------------------------------
 # The outline is an L: the bounding box with its northeast quarter removed.
 set target_utilization   0.50
+# Outline frozen at RTL freeze: die bounding box width and height in um. The
+# L's die area is 39,093 um2 and its core 37,128 um2.
+set frozen_outline       {254.016 205.200}
 set outline_aspect       [expr {210.0 / 260.0}]
 set core_margin          2.160
 # Die width steps keep half the width on sites and on M3 and M5 tracks,
@@ -64,8 +67,11 @@ set rail_pitch           0.540
 set m5_strap             {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
 set m6_strap             {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
 set m7_strap             {width 0.544 spacing 0.160 pitch 10.800 offset 2.000}
-set m8_strap             {width 1.600 spacing 1.000 pitch 10.800 offset 2.000}
-set m9_strap             {width 1.600 spacing 1.000 pitch 10.800 offset 2.000}
+# M8 and M9 carry most of the drop from the bumps. Their straps are at the
+# 2 um width limit of both layers and the 1 um wide-metal spacing, so only
+# the pitch adds metal. A 16 um pad covers two or three straps of its net.
+set m8_strap             {width 2.000 spacing 1.000 pitch 6.000 offset 2.000}
+set m9_strap             {width 2.000 spacing 1.000 pitch 6.000 offset 2.000}
 set macro_m5_strap       {width 0.120 spacing 0.072 pitch 2.160 offset 1.000}
 # Closer vias break V6 spacing and the M9 wire rules
 set m6_m7_cut_pitch      0.078

@@ -52,6 +52,12 @@ if {$height < $least_height} {
 }
 set width [expr {$die_step_x * ceil($width / $die_step_x)}]
 set height [expr {$die_step_y * ceil($height / $die_step_y)}]
+# Since RTL freeze the outline stays put, and only the utilization follows
+# the netlist
+if {[info exists frozen_outline]} {
+    puts "note: outline frozen at [lindex $frozen_outline 0] x [lindex $frozen_outline 1] um, [format %.3f $width] x [format %.3f $height] um would fit this netlist"
+    lassign $frozen_outline width height
+}
 set mid_x [expr {$width / 2.0}]
 set mid_y [expr {$height / 2.0}]
 
