@@ -547,13 +547,26 @@ given in the Interface (section 4.2).
 9.1 Outline and Regions
 -----------------------
 
-The outline is an L whose bounding box is about 260 by 210 um, with the
-northeast quarter notched out for the deparser. Each quarter is then about
-130 by 105 um, and an 84 um macro fits upright in it. The L covers
-40,950 um², of which the eleven macros take 14,750 um². At 50% utilization
-of cells and macros this leaves room for about 5,700 um² of cells. The
-outline is sized again from the first synthesis and is then frozen at RTL
-freeze.
+The outline is an L with the northeast quarter of its bounding box
+notched out for the deparser. It was sized from the synthesized netlist
+for 50% utilization of cells and macros over the L-shaped core, and it is
+frozen at RTL freeze with the figures below. Each quarter is about 127 by
+103 um, and an 84 um macro fits upright in it.
+
+==============================  ===============================
+Figure                          Frozen value
+==============================  ===============================
+Die bounding box                254.016 by 205.200 um
+Die area of the L               39,093 um²
+Core area of the L              37,128 um² (2.16 um margin)
+Macro area                      14,747 um²
+Utilization at the floorplan    49.9%
+Utilization routed, no fill     54.6%
+==============================  ===============================
+
+RTL freeze is declared at Run 06, whose layout signed off. From then on
+the RTL changes only through an ECO, and the floorplan script takes the
+outline above instead of sizing it from the netlist.
 
 The floorplan follows the data flow. Its regions are listed below.
 
@@ -691,8 +704,22 @@ grid is sized for about 1.5% (10.5 mV). The estimate in the Design Review
 (finding R11), with bumps as single points 50 um apart, was about 2.5%,
 which is why the bumps are modelled over their pads and the grid is sized
 with margin. The drop of the block is measured by the sign-off power and
-IR analysis with the points of ``signoff/pti_power.toml``, which has not
-been run yet.
+IR analysis with the points of ``signoff/pti_power.toml``.
+
+The first grid, with M8 and M9 straps of 1.6 um at a 10.8 um pitch, read
+2.18% on VDD and 2.40% on VSS, almost all of it spreading sideways through
+M8 and M9 from the feed points. Their width is capped at 2.0 um, so the
+straps now stand 2.0 um wide at a 6.0 um pitch, and each pad lies over two
+or three straps of its net (54 VDD and 60 VSS feed points). The sign-off
+run of Run 06 reads the results below, at a block power of 74.8 mW of which
+the macros take 62.1 mW.
+
+=======  ========  ========
+Rail     Drop      Limit
+=======  ========  ========
+VDD      1.39%     2%
+VSS      1.29%     2%
+=======  ========  ========
 
 11 Clocks and the Tree
 ======================

@@ -31,8 +31,8 @@ crossings     178 unlisted crossings of the bridge, and a      The request, ackn
               shift-mode reset entry that matched nothing      synchronizers and the two held
                                                                payloads listed. Shift mode is not
                                                                searched, so its entry was dropped
-ir            VDD 2.18%, 15.3 mV at                            Open. The grid is being reworked
-              ``clkbuf_3_0_0_pipe_clk``; VSS 2.40%, 16.8 mV
+ir            VDD 2.18%, 15.3 mV at                            Fixed by the grid of run 05, and
+              ``clkbuf_3_0_0_pipe_clk``; VSS 2.40%, 16.8 mV    passed in run 06
               near the clock root
 ============  ===============================================  ======================================
 

@@ -22,9 +22,11 @@ Run      Stage reached           WNS       TNS      Hold      Overflow   DRC    
 02 be-2  Global route (stopped)  +38.2     0        +6.2      1          n/a        n/a
 02 be-5  Final                   +39.7     0        +5.2      0          1,756      5,568
 03       Final                   +32.2     0        +3.6      0          0          5,534
-04       Sign-off                +41.8     0        +3.7      0          0          5,351
+04       Sign-off (IR failed)    +41.8     0        +3.7      0          0          5,351
+05       Final (new grid)        +20.9     0        +4.3      0          0          5,534
+06       Sign-off, passed        +30.0     0        +3.8      0          0          5,351
 =======  ======================  ========  =======  ========  =========  =========  ==============
 
-The sign-off figures of run 04 are the command's own, with parasitics
-extracted afresh. The flow's figures of the same layout are those of run
-03. The picture of the routed layout is ``layout.png``.
+The sign-off figures of runs 04 and 06 are the command's own, with
+parasitics extracted afresh. The flow's figures of the same layouts are
+those of runs 03 and 05. The picture of the routed layout is ``layout.png``.

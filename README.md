@@ -19,38 +19,43 @@ on the south edge, and the mask macro sits at the inner corner.
 
 ## Status
 
-**Not signed off.** The last full sign-off run (`signoff run
-signoff/pti.toml`, run record 04) ended with SIGNOFF FAIL: 26 checks
-passed, and three failed. Two of those were configuration gaps, since
-fixed: the crossings of the bridge were not listed, and the AHB-Lite inputs
-that the slave does not need were not allowed as unread. The third is the
-static IR drop, which is open at 2.18% on VDD and 2.40% on VSS against the
-2% limit. All figures below come from the layout built by commit `eafc76a`,
-judged with the configuration of commit `528a00b`.
+**Signed off.** `make signoff` on commit `49d18b9` rebuilt the block from
+the RTL to GDS and the hand-off views and ended with SIGNOFF PASS: 29
+checks passed, and four had nothing to judge (no ECO start, no antenna
+rules in the kit, no hardened sub-block, no project fault listed). The
+project's own checks passed in the same run (run record 06). All figures
+below come from that run. The RTL is frozen at that commit, with the
+outline of 254.016 by 205.200 um (an L of 39,093 um², core 37,128 um²).
+
+What the sign-off rests on, and what stays an estimate: the SRAM views are
+typical only, so paths through the macros and their power are estimates;
+ASAP7 has no LVS deck, so LVS traced the GDS's metal to the cells' pins
+without device extraction; the DRC deck ran on a sample of windows. The
+smallest margin is hold at the fast corner, +3.8 ps.
 
 ## Targets and Results
 
 | Target | Goal | Result | From |
 |---|---|---|---|
-| `pipe_clk` | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | setup slack +41.8 ps at SS | sign-off slack, run 04 |
-| `fab_clk` | 400 MHz, asynchronous | setup slack met at every corner | sign-off slack, run 04 |
-| Hold, every mode and corner | not negative | +3.7 ps (shift, FF) | sign-off slack, run 04 |
-| Scan shift | 100 MHz on 8 chains | setup +4.69 ns at SS; chains of 1,123 and 1,124 flops shift intact | sign-off slack; `make scan-sim` |
-| Clock uncertainty, port budgets, derates | as specified | met | sign-off sdc, run 04 |
+| `pipe_clk` | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | setup slack +30.0 ps at SS | sign-off slack, run 06 |
+| `fab_clk` | 400 MHz, asynchronous | met at every corner | sign-off slack, run 06 |
+| Hold, every mode and corner | not negative | +3.8 ps (shift, FF) | sign-off slack, run 06 |
+| Scan shift | 100 MHz on 8 chains | setup +4.67 ns at SS; chains of 1,123 and 1,124 flops shift intact | sign-off slack; `make scan-sim` |
+| Clock uncertainty, port budgets, derates | as specified | met; port skew 21 ps | sign-off sdc and clocks, run 06 |
 | Inject latency | exactly 6 cycles | 6 | bench `+test=workload` |
 | Shadow latency | exactly 6 cycles | 6 | bench `+test=workload` |
 | Injection interval | at most 16 slots | 16 | bench `+test=workload` |
 | Checks per injection | at least 12 | 12 | bench `+test=workload` |
 | Capture overflows | 0 | 0 | bench `+test=workload` |
-| SLVT share | at most 32% of cells | 1.66% | `make check-slvt` |
-| Outline and utilization | L, 50% at the floorplan | 49.8% at the floorplan, 54.6% routed (L core) | `make check-utilization` |
+| SLVT share | at most 32% of cells | 1.7% | `make check-slvt`, run 06 |
+| Outline and utilization | L, 50% at the floorplan | 49.9% at the floorplan, 54.6% routed (L core) | floorplan report; `make check-utilization` |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | sign-off routing |
-| Static IR drop | at most 2% per rail | **2.18% VDD, 2.40% VSS (open)** | sign-off ir, run 04 |
+| Static IR drop | at most 2% per rail | 1.39% VDD, 1.29% VSS | sign-off ir, run 06 |
 | DRC, LVS | clean | 0 violations; LVS by metal trace | sign-off drc, lvs |
-| Size | about 50,000 instances planned | 20,884 synthesized cells, 32,586 placed | sign-off size, placement |
-| Power | | 74.8 mW (estimate, macros dominate) | sign-off power |
+| Size | about 50,000 instances planned | 20,893 synthesized cells, 32,593 placed | sign-off size, placement |
+| Power | | 74.8 mW (estimate, macros 62.1 mW) | sign-off power |
 | Coverage | 90% lines and branches | 99.1% and 97.8% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants |
 
 The planned size of about 50,000 instances was an estimate before trial
 synthesis. At a capture buffer depth of 2, which the capture model shows
