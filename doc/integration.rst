@@ -173,21 +173,26 @@ Power            No data beyond the Liberty clock energy and leakage. The
 10 Hand-off Views
 =================
 
-The views handed to chip integration are listed below. None exists yet.
-All are to be produced by the hand-off targets of the Makefile, from the
-routed database, under the build folder.
+The views handed to chip integration are listed below. ``make gds`` and
+``make handoff`` build them from the routed database under
+``build/pti/final`` and ``build/pti/handoff``. The views of the signed-off
+layout were built by Run 06. Each Liberty view is written in a session of
+its own corner, from the functional constraints without the driving cell,
+so that a view never carries another corner's clock-to-output. ASAP7 has
+one set of extraction rules, so the three SPEF files come from the same
+extraction.
 
-===========================  ==================================================
-View                         Contents
-===========================  ==================================================
-GDS                          Routed block, macros as empty cells
-LEF                          Abstract with pins, obstructions and supply pins
-Liberty                      Timing model at the slow (SS, 0.63 V, 100 C),
+===========================  ==================================================  ==================================
+View                         Contents                                            File
+===========================  ==================================================  ==================================
+GDS                          Routed block, macros as empty cells                 ``final/pti.gds``
+LEF                          Abstract with pins, obstructions and supply pins    ``handoff/pti.lef``
+Liberty                      Timing model at the slow (SS, 0.63 V, 100 C),       ``handoff/pti_{ss,tt,ff}.lib``
                              typical (TT, 0.7 V, 25 C) and fast (FF, 0.77 V,
                              0 C) corners
-Netlist                      Final netlist with scan chains stitched
-SPEF                         Extracted parasitics of the routed block
-SDC                          Constraints of the ``func`` and ``shift`` modes
-Pin order                    West pin order for the pipe
-Kit set-up script            Run-time macro list without the withdrawn shape
-===========================  ==================================================
+Netlist                      Final netlist with scan chains stitched             ``handoff/pti.v``
+SPEF                         Extracted parasitics of the routed block            ``handoff/pti_{ss,tt,ff}.spef``
+SDC                          Constraints of the ``func`` and ``shift`` modes     ``handoff/pti_{func,shift}.sdc``
+Pin order                    Every signal pin by edge, in order along it         ``handoff/pti_pins.txt``
+Kit set-up script            Run-time macro list without the withdrawn shape     ``scripts/kit_setup.py``
+===========================  ==================================================  ==================================

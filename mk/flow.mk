@@ -231,7 +231,8 @@ $(PTI_OUT)/final/power_sources.toml: $(PTI_OUT)/final/pti.odb scripts/bump_sourc
 # timing model in one session for each corner.
 HANDOFF_DIR     := $(PTI_OUT)/handoff
 HANDOFF_CORNERS := $(shell sed -n 's/^set handoff_corners *{\(.*\)}/\1/p' flow/config.tcl)
-HANDOFF_IN      := flow/handoff.tcl $(LATE_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(PTI_OUT)/final/pti.odb
+HANDOFF_IN      := flow/handoff.tcl $(LATE_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(PTI_OUT)/final/pti.odb \
+                   scripts/pin_order.py
 
 handoff: $(HANDOFF_DIR)/pti.lef $(PTI_OUT)/final/pti.gds
 
@@ -243,6 +244,8 @@ $(HANDOFF_DIR)/pti.lef: $(HANDOFF_DIR)/inputs.sha256
 	        || { tail -n 20 $(HANDOFF_DIR)/$$view.log; rm -f $@; exit 1; }; \
 	    grep -h "setup wns" $(HANDOFF_DIR)/$$view.log || true; \
 	done
+	$(PYTHON) scripts/pin_order.py --def $(PTI_OUT)/final/pti.def > $(HANDOFF_DIR)/pti_pins.txt \
+	    || { rm -f $@; exit 1; }
 	@ls $(HANDOFF_DIR)
 
 # The routed layout for the README, drawn from the final DEF
