@@ -89,7 +89,7 @@ Other targets:
 
 | Target | Result |
 |---|---|
-| `make sim`, `make sim-poppy` | The ten testbench runs in the two-state and four-state simulators |
+| `make sim`, `make sim-4state` | The ten testbench runs in the two-state and four-state simulators |
 | `make model` | The two protocol models at every buffer depth (outside CI) |
 | `make synth`, `make place`, `make final`, `make gds`, `make handoff` | Each layout stage, restarted from the last one whose inputs are unchanged |
 | `make signoff` | The whole rebuild to GDS, the sign-off command, and the project's own checks (scan shift, netlist four-state, SLVT share, L-core utilization, clock skew and insertion) |
