@@ -81,8 +81,10 @@ run that has not been made yet.
        of a trace row write and a fabric reset at four points of it, after
        which the entry is the whole old or the whole new row and the twelve
        expected entries still compare clean. Sign-off timing of the routed
-       design, reset paths included. The same run on the netlists and
-       sign-off crossings (planned).
+       design, reset paths included. The same run on the synthesized and
+       final netlists from three random starts and all ones (sign-off
+       gatesim), and the reset and bridge crossings (sign-off crossings),
+       both passed in Run 06.
    * - R5
      - serious
      - The testbench had no reset test from a random start, at the minimum
