@@ -70,6 +70,24 @@ are listed below.
 The SRAM contents survive every reset. A pipe reset empties the shadow
 table, so the table must be loaded again afterwards.
 
+The block's clock trees and its timing margins at sign-off (Run 06) are
+given below. Hold at the fast corner keeps only 3.8 ps. The chip's own
+timing of the block must therefore be read with the block's hand-off
+views, and a top-level tree that arrives later at the block's clock ports
+than the block's own insertion eats into that margin first. A wider hold
+margin was tried and needs more room for the crossing nets over the south
+macro row (Run 07).
+
+==============================  ====================================
+Figure                          Value
+==============================  ====================================
+Setup slack, ``func`` at SS     +30.0 ps
+Hold slack, worst               +3.8 ps (``shift`` at FF)
+``pipe_clk`` insertion (SS)     198 to 240 ps, mean 218 ps
+``fab_clk`` insertion (SS)      215 to 220 ps, mean 218 ps
+Clock skew at sign-off          42 ps
+==============================  ====================================
+
 4 Scan
 ======
 

@@ -25,6 +25,7 @@ Run      Stage reached           WNS       TNS      Hold      Overflow   DRC    
 04       Sign-off (IR failed)    +41.8     0        +3.7      0          0          5,351
 05       Final (new grid)        +20.9     0        +4.3      0          0          5,534
 06       Sign-off, passed        +30.0     0        +3.8      0          0          5,351
+07       Global route (stopped)  +28.7     0        +12.0     1          n/a        5,480
 =======  ======================  ========  =======  ========  =========  =========  ==============
 
 The sign-off figures of runs 04 and 06 are the command's own, with
