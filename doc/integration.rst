@@ -83,8 +83,8 @@ Figure                          Value
 ==============================  ====================================
 Setup slack, ``func`` at SS     +30.0 ps
 Hold slack, worst               +3.8 ps (``shift`` at FF)
-``pipe_clk`` insertion (SS)     198 to 240 ps, mean 218 ps
-``fab_clk`` insertion (SS)      215 to 220 ps, mean 218 ps
+``pipe_clk`` insertion (SS)     198 to 238 ps, mean 218 ps
+``fab_clk`` insertion (SS)      222 to 227 ps, mean 225 ps
 Clock skew at sign-off          42 ps
 ==============================  ====================================
 

@@ -61,3 +61,17 @@ metal and vias to the cells' pins without extracting devices, and the
 macros, which have no layout, were taken as their LEF pins. The DRC deck
 ran on a sample of the die's windows. Hold at the fast corner keeps 3.8 ps,
 the smallest margin of the block.
+
+4 Clock Report
+==============
+
+The project's clock report on the same layout (``make clock-report``,
+midway between early and late arrival) reads::
+
+   clock      corner  registers      min      max     mean     skew  max slew
+   pipe_clk   ss           8629    197.9    238.2    217.9     40.3      70.5
+   pipe_clk   tt           8629    148.3    180.7    166.4     32.4      48.1
+   pipe_clk   ff           8629    121.6    154.2    139.3     32.6      36.2
+   fab_clk    ss            358    222.2    226.6    224.5      4.4      33.1
+   fab_clk    tt            358    163.7    168.4    166.1      4.8      24.0
+   fab_clk    ff            358    130.3    135.4    132.9      5.1      19.6
