@@ -149,12 +149,14 @@ The debug bus must keep to the following contract, where ``D`` is the
 capture buffer depth (``CAPTURE_DEPTH``, 2 to 4, read in ``STATUS``): at
 most one capture in a cycle, and at most ``12 + (D - 2)`` captures in any
 16 consecutive cycles. Within the contract no capture is dropped, and captures are checked and
-logged in the order in which they were sampled. Each expected read that an
-injection refuses leaves one capture waiting, and each cycle with neither a
-new capture nor an inject read serves one. A capture that arrives with
-``D`` captures already waiting is dropped, so the contract holds with
-margin and a drop needs a capture in every cycle across ``D`` refused
-reads. A capture
+logged in the order in which they were sampled. An expected read that an
+injection refuses leaves its capture waiting. In every cycle without an
+inject read the oldest waiting capture is served before a new one, and a
+new capture that is not served waits. A capture that arrives while ``D``
+captures wait is dropped, and in that cycle, too, the oldest waiting one
+is served when there is no inject read. The contract therefore holds with
+margin, and a drop needs a capture in nearly every cycle across ``D``
+refused reads. A capture
 that finds no free buffer entry is dropped, counted in ``DROPS`` and flags
 ``CAPTURE_OVERFLOW``.
 

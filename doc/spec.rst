@@ -905,10 +905,14 @@ Run                  Checks
                      of the pacing counter
 ``+test=linerate``   1.7% empty slots at random. Injection only into accepted
                      announcements, no live vector held or reordered
-``+test=capture``    A refused read followed by back-to-back captures, six
-                     intervals at the contract limit with mismatches and
-                     masked differences, and captures in every cycle across
-                     ``D + 2`` injections to provoke drops
+``+test=capture``    Three captures at consecutive edges with no injection,
+                     24 intervals of 15 captures in 16 cycles with the free
+                     cycle at a seeded random place and the drops predicted
+                     cycle by cycle, a refused read followed by back-to-back
+                     captures, six intervals at the contract limit with
+                     mismatches and masked differences, and captures in
+                     every cycle across ``D + 2`` injections to provoke
+                     drops
 ``+test=masks``      Each container alone, masked differences ignored, the
                      log filled, full with ``LOG_OVERFLOW`` and cleared, a
                      log clear while mismatches stream in, stages above 11
@@ -1021,10 +1025,8 @@ model synchronizer latency or the ratio of the clocks. The capture model
 leaves out the data, masks, stages and entries, the compare pipeline after
 the compare cycle, the log and counters, the capture enable and the pipe
 reset. Some tests that the models point to are not run. B2 is run only at
-the specified clocks, not with the clocks swapped. Three captures at
-consecutive edges with no injection, and captures in 15 of every 16 cycles
-with the free cycle at random places, are not in the testbench, and the
-capture run covers depth 2 alone.
+the specified clocks, not with the clocks swapped. The capture run covers
+depth 2 alone.
 
 15.4 Own Checks
 ---------------
