@@ -21,7 +21,9 @@ of run 05 and the frozen outline) to GDS and hand-off views, and ran
    clock-report: PASS
    make signoff: every part passed
 
-Four checks had nothing to judge: no ECO start is frozen, the kit has no
+The same target on commit ``f89b18c``, after two more capture tests in the
+bench, gave the same verdict and a byte-identical layout, with all 20
+control-logic mutants caught. Four checks had nothing to judge: no ECO start is frozen, the kit has no
 antenna rules, no macro is a hardened block, and no project fault is
 listed. The figures are in ``runs/signoff.csv``.
 

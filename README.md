@@ -23,8 +23,11 @@ on the south edge, and the mask macro sits at the inner corner.
 the RTL to GDS and the hand-off views and ended with SIGNOFF PASS: 29
 checks passed, and four had nothing to judge (no ECO start, no antenna
 rules in the kit, no hardened sub-block, no project fault listed). The
-project's own checks passed in the same run (run record 06). All figures
-below come from that run. The RTL is frozen at that commit, with the
+project's own checks passed in the same run (run record 06). The run was
+repeated on commit `f89b18c`, after the last testbench additions, with the
+same verdict, the same layout and the same figures, but for the mutants of
+the control logic, of which all 20 were caught. All figures below come
+from that repeat. The RTL is frozen at that commit, with the
 outline of 254.016 by 205.200 um (an L of 39,093 um², core 37,128 um²).
 
 What the sign-off rests on, and what stays an estimate: the SRAM views are
@@ -55,7 +58,7 @@ smallest margin is hold at the fast corner, +3.8 ps.
 | Size | about 50,000 instances planned | 20,893 synthesized cells, 32,593 placed | sign-off size, placement |
 | Power | | 74.8 mW (estimate, macros 62.1 mW) | sign-off power |
 | Coverage | 90% lines and branches | 99.1% and 97.8% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off mutants |
 
 The planned size of about 50,000 instances was an estimate before trial
 synthesis. At a capture buffer depth of 2, which the capture model shows
