@@ -3,7 +3,7 @@
 // =============================================================================
 
 module pti_regs #(
-  parameter int CAPTURE_DEPTH = 2
+  parameter int CAPTURE_DEPTH = 4
 ) (
   input  logic              clk,
   input  logic              rst_n,

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module pti_top #(
-  parameter int CAPTURE_DEPTH = 2
+  parameter int CAPTURE_DEPTH = 4
 ) (
   input  logic          pipe_clk,
   input  logic          pipe_rst_n,
