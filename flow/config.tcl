@@ -12,8 +12,8 @@ set platform_dir     $::env(PLATFORM_DIR)
 # The outline is an L: the bounding box with its northeast quarter removed.
 set target_utilization   0.50
 # Outline frozen at RTL freeze: die bounding box width and height in um. The
-# L's die area is 39,093 um2 and its core 37,128 um2.
-set frozen_outline       {254.016 205.200}
+# L's die area is 40,731 um2 and its core 38,724 um2.
+set frozen_outline       {259.200 209.520}
 set outline_aspect       [expr {210.0 / 260.0}]
 set core_margin          2.160
 # Die width steps keep half the width on sites and on M3 and M5 tracks,
@@ -167,6 +167,14 @@ set filler_cells         {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7
                           DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                           DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
                           DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# -----------------------------------------------------------------------------
+# Hold repair on the routed layout
+# -----------------------------------------------------------------------------
+# The block keeps at least 10 ps of hold for the chip top, and sign-off
+# has read up to 2 ps below the router's extraction.
+set eco_corners          {ss ff}
+set eco_hold_margin      13.0
 
 # -----------------------------------------------------------------------------
 # Final database

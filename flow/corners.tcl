@@ -27,6 +27,28 @@ proc add_shift_mode {corners sdc} {
     set_mode func
 }
 
+# The same two modes for a session that extracts before it reads the
+# constraints: the scenes exist first, so that extraction reaches both, and
+# the port budgets then take their reference register from routed arrivals.
+proc define_shift_scenes {corners} {
+    global kit_libs kit_macro_libs
+    set_mode shift
+    foreach corner $corners {
+        define_scene ${corner}_shift -mode shift \
+            -liberty [concat $kit_libs($corner,LVT) $kit_libs($corner,SLVT) $kit_macro_libs]
+    }
+    set_mode func
+}
+
+proc read_mode_constraints {func_sdc shift_sdc} {
+    read_constraints $func_sdc
+    set_propagated_clock [all_clocks]
+    set_mode shift
+    read_constraints $shift_sdc
+    set_propagated_clock [all_clocks]
+    set_mode func
+}
+
 proc scene_names {} {
     return [lmap scene [sta::scenes] {$scene name}]
 }

@@ -5,13 +5,11 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/corners.tcl
 
-open_stage route
+open_stage hold_eco
 set_mode func
 read_corner_libraries $final_corners
 set ::clock_tree_built 1
-read_constraints $::env(PTI_FUNC_SDC)
-set_propagated_clock [all_clocks]
-add_shift_mode $final_corners $::env(PTI_SHIFT_SDC)
+define_shift_scenes $final_corners
 set_layer_resistances
 
 set report_dir $out_dir/final
@@ -40,6 +38,7 @@ write_verilog $out_dir/final/pti.v
 # -----------------------------------------------------------------------------
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
+read_mode_constraints $::env(PTI_FUNC_SDC) $::env(PTI_SHIFT_SDC)
 report_corner_timing $report_dir
 report_clock_skew -digits 1 > $report_dir/clock_skew.rpt
 set handle [open $report_dir/summary.rpt a]

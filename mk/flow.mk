@@ -145,10 +145,11 @@ define run_late_stage
 	@code=$$(cat $(@D)/exit_code); if [ "$$code" != 0 ]; then rm -f $@; echo "$(1) failed, see $(@D)/stage.log"; exit 1; fi
 endef
 
-.PHONY: cts route final gds handoff clock-report
+.PHONY: cts route hold-eco final gds handoff clock-report
 
 cts: $(PTI_OUT)/cts/pti.odb
 route: $(PTI_OUT)/route/pti.odb
+hold-eco: $(PTI_OUT)/hold_eco/pti.odb
 final: $(PTI_OUT)/final/pti.odb
 
 LATE_COMMON := $(FLOW_COMMON) flow/corners.tcl
@@ -178,6 +179,13 @@ clock-report: $(PTI_OUT)/$(CLOCK_STAGE)/pti.odb
 	$(PYTHON) scripts/clock_report.py --lead $$(sed -n 's/^set macro_clock_lead *//p' flow/config.tcl) \
 	    $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/arrivals_$(corner).tsv) | tee $(CLOCK_DIR)/clock_report.txt
 
+# Worst setup path of each function at the slow corner, on the final layout
+.PHONY: path-groups
+path-groups: $(PTI_OUT)/final/pti.odb
+	@$(LATE_ENV) $(PNR) flow/path_groups.tcl > $(PTI_OUT)/final/path_groups.log 2>&1 \
+	    || { tail -n 20 $(PTI_OUT)/final/path_groups.log; exit 1; }
+	@cat $(PTI_OUT)/final/path_groups.rpt
+
 # -----------------------------------------------------------------------------
 # Routing and final database
 # -----------------------------------------------------------------------------
@@ -188,7 +196,14 @@ $(PTI_OUT)/route/inputs.sha256: FORCE $(ROUTE_IN)
 $(PTI_OUT)/route/pti.odb: $(PTI_OUT)/route/inputs.sha256
 	$(call run_late_stage,route)
 
-FINAL_IN := flow/finish.tcl $(LATE_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(PTI_OUT)/route/pti.odb
+HOLD_ECO_IN := flow/hold_eco.tcl $(LATE_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(PTI_OUT)/route/pti.odb
+
+$(PTI_OUT)/hold_eco/inputs.sha256: FORCE $(HOLD_ECO_IN)
+	$(call late_stamp,$(HOLD_ECO_IN))
+$(PTI_OUT)/hold_eco/pti.odb: $(PTI_OUT)/hold_eco/inputs.sha256
+	$(call run_late_stage,hold_eco)
+
+FINAL_IN := flow/finish.tcl $(LATE_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(PTI_OUT)/hold_eco/pti.odb
 
 $(PTI_OUT)/final/inputs.sha256: FORCE $(FINAL_IN)
 	$(call late_stamp,$(FINAL_IN))
