@@ -392,7 +392,8 @@ module pti_netlist_tb;
     ahb_read_check(16'hc004, 32'h000b_0042);
     ahb_write(16'hc000, 32'h0000_0700);
     ahb_read_check(16'hc000, 32'h0000_0700);
-    ahb_read_check(16'hc00c, 32'h0002_0000);
+    // STATUS after reset shows the built capture buffer depth of 4
+    ahb_read_check(16'hc00c, 32'h0004_0000);
     repeat (4) @(negedge pipe_clock);
     if (inj_stage !== 4'd7) fail($sformatf("inj_stage %b after the CTRL write, expected 0111", inj_stage));
   endtask
