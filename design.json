@@ -68,7 +68,9 @@
       "+test=ahb",
       "+test=resets",
       "+test=sweep +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=control"
+      "+test=control",
+      "+test=bridge +fab_period_ns=0.4 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=bridge +fab_period_ns=0.909 +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/spec.rst",

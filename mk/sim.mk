@@ -8,13 +8,26 @@ SIM_RTL      ?= rtl/files.f
 SIM_MODELS   := $(sort $(wildcard sim/models/*.sv))
 SIM_BENCH    := tb/files.f
 SIM_PERIOD   := +period_ns=0.909
-SIM_RUNS     ?= workload latency linerate capture masks shadow ahb resets sweep control
+SIM_RUNS     ?= workload latency linerate capture masks shadow ahb resets sweep control bridge-fast bridge-equal
 SIM_SEED     ?= 7
+SIM_DEPTHS   ?= 2 3 4
 XCHECK_RTL   ?= $(SIM_RTL)
 
 SIM_SOURCES   = $(shell cat $(SIM_RTL) $(SIM_BENCH)) $(SIM_MODELS) $(SIM_BENCH) $(SIM_RTL)
 
-.PHONY: cases sim sim-4state xcheck
+.PHONY: cases sim sim-4state sim-depths xcheck
+
+# -----------------------------------------------------------------------------
+# Run plusargs
+# -----------------------------------------------------------------------------
+# A run is named after its test, with a suffix where the clocks differ. The
+# sweep and bridge runs start from random register values.
+SIM_RANDOM_RUNS         := sweep bridge-fast bridge-equal
+FAB_PERIOD_bridge-fast  := 0.4
+FAB_PERIOD_bridge-equal := 0.909
+
+run_test = +test=$(firstword $(subst -, ,$(1)))$(if $(FAB_PERIOD_$(1)), +fab_period_ns=$(FAB_PERIOD_$(1)))
+run_seed = $(if $(filter $(1),$(SIM_RANDOM_RUNS)),$(SIM_SEED))
 
 # -----------------------------------------------------------------------------
 # Case files
@@ -25,11 +38,11 @@ cases:
 # -----------------------------------------------------------------------------
 # Two-state runs
 # -----------------------------------------------------------------------------
-# The sweep run starts from random register values
 VERILATOR     ?= verilator
 VERILATOR_DIR := $(SIM_DIR)/verilator
 VERILATOR_BIN := $(VERILATOR_DIR)/simv
-run_plusargs   = +test=$(1) $(if $(filter sweep,$(1)),+verilator+rand+reset+2 +verilator+seed+$(SIM_SEED)) $(SIM_PERIOD)
+
+verilator_args = $(call run_test,$(1)) $(if $(call run_seed,$(1)),+verilator+rand+reset+2 +verilator+seed+$(SIM_SEED) )$(SIM_PERIOD)
 
 $(VERILATOR_BIN): $(SIM_SOURCES)
 	@mkdir -p $(VERILATOR_DIR)
@@ -39,22 +52,25 @@ $(VERILATOR_BIN): $(SIM_SOURCES)
 	    || { tail -20 $(VERILATOR_DIR)/build.log; exit 1; }
 
 # A run passes when it exits 0, prints no BENCH FAIL, and its last line before
-# the simulator's closing report is BENCH PASS.
+# the simulator's closing report is BENCH PASS. Arguments: binary, run name,
+# plusargs and log folder.
+define verilator_run
+	log=$(4)/$(2).log; \
+	start=$$(date +%s%N); \
+	$(1) $(3) > $$log 2>&1; code=$$?; \
+	milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf '%-12s pass  %6d ms\n' $(2) $$milliseconds; \
+	else \
+	    printf '%-12s FAIL  %6d ms  %s\n' $(2) $$milliseconds "$$(grep -m1 'BENCH FAIL' $$log)"; \
+	    failed="$$failed $(2)"; \
+	fi;
+endef
+
 sim: $(VERILATOR_BIN)
 	@mkdir -p $(SIM_DIR)/logs; failed=""; \
-	for run in $(SIM_RUNS); do \
-	    log=$(SIM_DIR)/logs/$$run.log; \
-	    start=$$(date +%s%N); \
-	    $(VERILATOR_BIN) $(call run_plusargs,$$run) > $$log 2>&1; code=$$?; \
-	    milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	    last=$$(grep -v '^- ' $$log | tail -1); \
-	    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	        printf '%-10s pass  %6d ms\n' $$run $$milliseconds; \
-	    else \
-	        printf '%-10s FAIL  %6d ms  %s\n' $$run $$milliseconds "$$(grep -m1 'BENCH FAIL' $$log)"; \
-	        failed="$$failed $$run"; \
-	    fi; \
-	done; \
+	$(foreach run,$(SIM_RUNS),$(call verilator_run,$(VERILATOR_BIN),$(run),$(call verilator_args,$(run)),$(SIM_DIR)/logs)) \
 	test -z "$$failed" || { echo "failed runs:$$failed"; exit 1; }
 
 # -----------------------------------------------------------------------------
@@ -66,9 +82,9 @@ sim: $(VERILATOR_BIN)
 define check_4state_log
 	last=$$(tail -1 $(1)); \
 	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1); then \
-	    printf '%-10s pass\n' $(2); \
+	    printf '%-12s pass\n' $(2); \
 	else \
-	    printf '%-10s FAIL  %s\n' $(2) "$$(grep -m1 'BENCH FAIL' $(1))"; \
+	    printf '%-12s FAIL  %s\n' $(2) "$$(grep -m1 'BENCH FAIL' $(1))"; \
 	    failed="$$failed $(2)"; \
 	fi
 endef
@@ -76,17 +92,34 @@ endef
 sim-4state:
 	@test -n "$(rtl_sim)" || { echo "sim-4state: rtl_sim is not defined in tools/" >&2; exit 1; }
 	@mkdir -p $(SIM_DIR)/logs_4state; failed=""; \
-	for run in $(SIM_RUNS); do \
-	    log=$(SIM_DIR)/logs_4state/$$run.log; \
-	    if [ $$run = sweep ]; then \
-	        $(call rtl_sim,pti_tb,-f $(SIM_RTL) $(SIM_MODELS) -f $(SIM_BENCH),+test=$$run $(SIM_PERIOD),$(SIM_SEED)) \
-	            > $$log 2>&1; code=$$?; \
-	    else \
-	        $(call rtl_sim,pti_tb,-f $(SIM_RTL) $(SIM_MODELS) -f $(SIM_BENCH),+test=$$run $(SIM_PERIOD),) \
-	            > $$log 2>&1; code=$$?; \
-	    fi; \
-	    $(call check_4state_log,$$log,$$run); \
-	done; \
+	$(foreach run,$(SIM_RUNS), \
+	    $(call rtl_sim,pti_tb,-f $(SIM_RTL) $(SIM_MODELS) -f $(SIM_BENCH),$(call run_test,$(run)) $(SIM_PERIOD),$(call run_seed,$(run))) \
+	        > $(SIM_DIR)/logs_4state/$(run).log 2>&1; code=$$?; \
+	    $(call check_4state_log,$(SIM_DIR)/logs_4state/$(run).log,$(run));) \
+	test -z "$$failed" || { echo "failed runs:$$failed"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Capture runs at each buffer depth
+# -----------------------------------------------------------------------------
+# The sign-off bench keeps the design's own depth, so these builds set it
+# through the bench define PTI_TB_CAPTURE_DEPTH, in both simulators.
+DEPTH_BIN = $(SIM_DIR)/depth$(1)/simv
+
+$(SIM_DIR)/depth%/simv: $(SIM_SOURCES)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps --top-module pti_tb -j $(SIM_THREADS) \
+	    -Wno-fatal -Wno-lint -Wno-style -Mdir $(@D) -o simv +define+PTI_TB_CAPTURE_DEPTH=$* \
+	    -f $(SIM_RTL) $(SIM_MODELS) -f $(SIM_BENCH) > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
+
+sim-depths: $(foreach depth,$(SIM_DEPTHS),$(call DEPTH_BIN,$(depth)))
+	@test -n "$(rtl_sim)" || { echo "sim-depths: rtl_sim is not defined in tools/" >&2; exit 1; }
+	@mkdir -p $(SIM_DIR)/logs_depths; failed=""; \
+	$(foreach depth,$(SIM_DEPTHS), \
+	    $(call verilator_run,$(call DEPTH_BIN,$(depth)),capture-d$(depth),+test=capture $(SIM_PERIOD),$(SIM_DIR)/logs_depths) \
+	    $(call rtl_sim,pti_tb,+define+PTI_TB_CAPTURE_DEPTH=$(depth) -f $(SIM_RTL) $(SIM_MODELS) -f $(SIM_BENCH),+test=capture $(SIM_PERIOD),) \
+	        > $(SIM_DIR)/logs_depths/capture-d$(depth)-4state.log 2>&1; code=$$?; \
+	    $(call check_4state_log,$(SIM_DIR)/logs_depths/capture-d$(depth)-4state.log,capture-d$(depth)-4state);) \
 	test -z "$$failed" || { echo "failed runs:$$failed"; exit 1; }
 
 # No control output may be unknown once its reset has taken effect. The
