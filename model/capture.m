@@ -10,6 +10,8 @@ const
   LIMIT   : 12;      -- captures allowed in any 16 consecutive cycles
   PACING  : 16;      -- cycles between accepted announcements
   WINDOW  : 16;
+  BOUND   : 16;      -- cycles that a bridge access may wait
+  CHECK_BOUND : true;
 
 type
   Entry      : 1..DEPTH;
@@ -31,6 +33,7 @@ var
   -- scheduler pacing and the bridge
   since          : Since;
   bridge_pending : boolean;
+  bridge_wait    : 0..BOUND+1;
 
   -- captures of the last WINDOW - 1 cycles
   history        : array [1..WINDOW-1] of boolean;
@@ -83,6 +86,7 @@ begin
   undefine read_age;
   since := PACING;
   bridge_pending := false;
+  bridge_wait := 0;
   for i : 1..WINDOW-1 do
     history[i] := false;
   end;
@@ -163,6 +167,9 @@ begin
   end;
   if bridge_pending & !port_busy then
     bridge_pending := false;
+    bridge_wait := 0;
+  elsif bridge_pending then
+    if bridge_wait <= BOUND then bridge_wait := bridge_wait + 1; end;
   end;
 
   -- pacing
@@ -187,6 +194,9 @@ end;
 -- =============================================================================
 invariant "buffer count matches the entries"
   held = occupied();
+
+invariant "bridge wait bound"
+  !CHECK_BOUND | bridge_wait <= BOUND;
 
 invariant "at most one read in flight"
   forall e : Entry do
