@@ -249,9 +249,11 @@ run that has not been made yet.
        relied on ``pipe_clk`` being faster than ``fab_clk``.
      - The pipe side reports itself ready only after it has seen the
        request low after a reset (Specification, section 8.2).
-     - ``model/bridge.m``. ``+test=resets``, accesses in the first cycles
-       after a pipe reset ends, at the specified clocks only. The run with
-       the clocks swapped is not made.
+     - ``model/bridge.m``. ``+test=bridge`` with ``fab_clk`` at 0.4 ns,
+       faster than ``pipe_clk``, and at 0.909 ns, accesses in each of the
+       first fabric cycles after a pipe reset ends and the reset sweep. A
+       copy of the RTL without the rule stalls at 0.4 ns only, so
+       ``+test=resets`` at the specified clocks had not covered it.
    * - T1
      - serious
      - The scheduler accepted the announcement sampled at the eighth edge
@@ -261,3 +263,118 @@ run that has not been made yet.
        changing edge and the 8 edges after it.
      - ``+test=control``, arming with a stage change while every slot is
        announced.
+
+2 Review of Capture Buffer Depth 4
+==================================
+
+The change of the capture buffer depth from 2 to 4, with the outline
+derived again and frozen, was reviewed in the same way. The review worked
+through a fill with a capture in every cycle at depth 4, the contract of
+14 captures in 16 cycles with the worst placement of refused reads and
+bridge accesses, a pipe reset in mid-burst, and the size, outline, crossing
+and path budgets. It found no case within the contract that drops a
+capture, compares against the wrong entry or holds a bridge access for
+more than 16 cycles. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - high
+     - Within the contract at most one capture waits, at depth 2 as at
+       depth 4, so entries 3 and 4 hold no waiting capture. They serve only
+       runs of a capture in every cycle across three or more refused
+       reads, where the first drop moves from edge 19 to edge 51. The 3,020
+       added instances were chosen by nearness to the planned size.
+     - None in the RTL. The sizing rule of the project sets the depth
+       within the accepted range of 1 to 4 to come nearest the planned
+       size, and only then corrects the planned size (Specification,
+       section 14.2). The entries serve the function of section 7, runs at
+       one capture per cycle across two more refused reads than at depth 2,
+       and nothing else was added.
+     - ``+test=capture`` at depths 2, 3 and 4 (``make sim-depths``), with
+       the drops predicted cycle by cycle across D refused reads.
+   * - D2
+     - medium
+     - At 15 captures in 16 cycles, with the idle cycle right after each
+       refused read, the retry takes every idle cycle and a bridge access
+       waits without bound (model and RTL). At 14 in 16 the wait reaches 15
+       cycles, so the contract had no margin for the bridge, against the
+       statement that it held with margin.
+     - Section 7 gives the bridge bound as the source of the limit of 14
+       and drops the claim of margin. The capture model checks the wait
+       bound.
+     - ``model/capture.m``: no wait over 15 cycles at 14 in 16, a wait
+       over 16 at 15 in 16 and over 14 at 14 in 16 (``make model``).
+   * - D3
+     - medium
+     - The slice compare row of the budgets gave 325 ps, but the late input
+       at depth 4 is the compare select, registered in the capture front
+       end and fanned out to 1,024 select pins: 786 ps on global routes at
+       the slow corner, +35.9 ps of slack, the second worst pipe path
+       there. The expected read row left out the four-way tag select.
+     - Both rows now give the select (section 13). On the routed block the
+       path keeps +115.8 ps at the slow corner, so the select stays as it
+       is.
+     - ``make path-groups`` in ``make signoff`` (capture compare group),
+       and sign-off's slack check.
+   * - D4
+     - medium
+     - Section 9.2 cited crossing counts of a depth-2 run and an older
+       outline, 9.1 described single macro columns at R0 while the scripts
+       build back-to-back pairs, and the band heights of 9.3 and 18.6 um
+       give 251 and 502 tracks, not 287 and 575. Placed at depth 4, T1 and
+       T5 carry 823 and 732 nets, over the plan's 700.
+     - Sections 9.1 and 9.2 describe the built pairs and give the placed
+       counts and M6 use at depth 4 (Run 08).
+     - Global routing without overflow and detailed routing without a DRC
+       marker in the closing run. Sign-off's routing and drc checks.
+   * - D5
+     - medium
+     - The outline frozen at depth 2 was moved after RTL freeze, with no
+       layout run on the new outline at the time of the review.
+     - The RTL was opened again for the review of the sizing rule, and the
+       outline was derived again by the floorplan's own rule and frozen
+       (section 9.1). The new outline now has its runs.
+     - Runs 08 to 10 and the closing ``make signoff``.
+   * - D6
+     - medium
+     - Section 15.3 still said that the depth stays at 2 and that the
+       capture run covers depth 2 alone.
+     - Section 15.3 updated with the change.
+     - Section 15.3.
+   * - D7
+     - low
+     - "Entries 3 and 4 are never occupied" is false for the RTL, whose
+       write pointer moves on at every allocation, so all entries are
+       written in turn.
+     - Section 7 states the occupancy in terms of waiting captures.
+     - Section 7.
+   * - D8
+     - low
+     - The dropping test C2 gave no expected ``DROPS`` value per depth. At
+       depth 4, six injections with a capture in every cycle give three
+       drops.
+     - Section 15.3 gives the expected drops per depth.
+     - ``+test=capture`` at each depth (``make sim-depths``).
+   * - D9
+     - low
+     - A capture of a vector injected just before a pipe reset can arrive
+       after the next arming and is then checked against the new test's
+       vector, because the entry tags carry no mark of the test.
+     - No RTL change. Software waits for the pipe's injection-to-capture
+       time after a pipe reset before it arms (section 6.3 and the
+       integration notes).
+     - Not covered by a test. The rule is on software.
+   * - D10
+     - low
+     - The flip-flop table by unit estimated rows that the RTL counts
+       exactly (capture front end 77, check unit 2,209).
+     - Section 14.3 gives the RTL counts.
+     - Section 14.3.

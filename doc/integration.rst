@@ -66,6 +66,11 @@ are listed below.
   domain is in reset. Software should wait for the end of a pipe reset,
   which a read of ``STATUS`` that ends with OKAY shows, before it loads
   memories or arms a test.
+* After a pipe reset, software must also wait for the pipe's longest time
+  from an injection to the last stage's capture before it arms a test.
+  Captures of vectors injected before the reset that arrive after the new
+  arming would otherwise be checked against the new test's vectors
+  (Specification, section 6.3).
 
 The SRAM contents survive every reset. A pipe reset empties the shadow
 table, so the table must be loaded again afterwards.
@@ -117,10 +122,13 @@ low in shift.
 
 The pipe may send at most one capture in a cycle and at most 12 + (D - 2)
 captures in any 16 consecutive cycles, where D is the capture buffer depth
-(2 to 4, read in ``STATUS.CAPTURE_DEPTH``). Within the contract no capture
-is dropped. The Specification (section 7) gives the derivation and the
-exact condition under which a capture is dropped. Dropped captures are
-counted in ``DROPS`` and flagged in ``CAPTURE_OVERFLOW``.
+(2 to 4, read in ``STATUS.CAPTURE_DEPTH``). The block is built at D = 4,
+so the contract is 14 captures in 16 cycles. Within the contract no capture
+is dropped and an AHB access that needs the store port waits at most 16
+``pipe_clk`` cycles for it. At 15 captures in 16 cycles that wait has no
+bound. The Specification (section 7) gives the derivation and the exact
+condition under which a capture is dropped. Dropped captures are counted in
+``DROPS`` and flagged in ``CAPTURE_OVERFLOW``.
 
 6 Register Map
 ==============

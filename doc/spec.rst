@@ -21,11 +21,12 @@ counters are never touched. An AHB-Lite slave on the fabric clock loads the
 memories and reads the counters and the log.
 
 The block is one hardened level, ``pti``, with the top module ``pti_top``.
-It is built flat in ASAP7. The first synthesis gave 21,035 instances, the
-eleven SRAM macros included, and this count replaces the planned size of
-about 50,000 instances (section 14). Its ports, registers and ordering
-rules are given in Packet-Trace Replay Injector: Interface, which governs
-wherever it is more precise than this specification.
+It is built flat in ASAP7 at a capture buffer depth of 4. Its synthesis
+gives 23,924 instances, the eleven SRAM macros included, and this count
+replaces the planned size of about 50,000 instances (section 14). Its
+ports, registers and ordering rules are given in Packet-Trace Replay
+Injector: Interface, which governs wherever it is more precise than this
+specification.
 
 The targets of the block are listed below.
 
@@ -114,7 +115,10 @@ In ``pipe_clk`` cycles the same 40 ns is 44 cycles, far more than the pipe
 synchronizer needs. Within that length the fabric side is certain to see a
 pipe reset, and a handshake that was in flight when either reset started
 has returned to idle when it ends. The first access after the reset
-therefore finds the bridge idle.
+therefore finds the bridge idle. The derivation counts cycles of the
+slower clock, which is ``fab_clk`` at the specified periods. Where the
+clocks run at other periods, the minimum is 16 cycles of whichever clock
+is slower.
 
 A reset of one domain alone has the following effects.
 
@@ -395,7 +399,12 @@ runs in cycle ``t`` can be written again at edge ``t+1``. Captures are
 taken only while the capture enable is set. Arming sets it, and a pipe
 reset or ``CLEAR`` bit 0 clears it, so the captures of vectors still in the
 pipe after a disarm are checked, and those from before a pipe reset are
-not.
+not until the next arming. The entry tags carry no mark of the test that
+injected them, so a capture of a vector injected before a pipe reset that
+arrives after the next ``ARM`` is checked against the new test's expected
+vector. Software must therefore wait, after a pipe reset ends, for the
+longest time that the pipe takes from an injection to the last stage's
+capture before it arms again.
 
 The log keeps the first 16 mismatching checks after a clear or a pipe
 reset, in order, and then stays unchanged until it is cleared. A mismatch
@@ -444,15 +453,27 @@ read serves one. A capture is dropped only when it arrives with ``D``
 captures already waiting. Refused reads are at least 16 cycles apart,
 because injections are, so while any 16 consecutive cycles hold an idle
 cycle (at most 15 captures), no more than one capture waits and two
-entries suffice. The contract leaves at least two idle cycles in every 16
-at each depth, so it holds with margin. Each entry beyond two lets one more
-capture wait, so the debug bus can run at one capture per cycle across one
-more refused read. The capture model (section 15.3) confirms this. Two
-entries drop nothing at up to 15 captures in any 16 cycles, and entries 3
-and 4 are never occupied below 16 captures in 16 cycles. The contract of
-``12 + (D - 2)`` captures is therefore safe at every depth, but the 13th
-and 14th captures of the deeper contracts do not need the extra entries,
-which serve only runs of a capture in every cycle.
+entries suffice. Each entry beyond two lets one more capture wait, so the
+debug bus can run at one capture per cycle across one more refused read.
+With announcements at edges 0, 16, 32 and 48 and a capture at every edge
+from edge 2, the reads refused in cycles 2, 18, 34 and 50 raise the
+waiting captures to 1, 2, 3 and 4, and the capture sampled at edge 51 is
+the first that is dropped at depth 4. At depth 2 the first drop is the
+capture of edge 19. After the first drop, every further injection drops
+one capture at every depth.
+
+The contract's limit does not come from the buffer alone. The store port
+serves a bridge access only in a cycle with neither an inject read nor an
+expected read (section 6.4), and with 14 captures in any 16 cycles an
+access waits at most 15 cycles. With 15 captures in 16 cycles, each idle
+cycle can fall in the cycle after a refused read, where the retry takes
+it, so a bridge access can wait without bound. The limit of 14 at depth 4
+therefore stands at the bridge bound, without margin. The capture model
+(section 15.3) confirms both: no drop and a bridge wait of at most 15
+cycles at 14 captures in 16, and an unbounded wait at 15. In the RTL the
+write pointer moves on at every allocation, so all entries are written in
+turn at any rate. Within the contract at most one capture waits, and at
+most two entries hold a capture that is waiting or under compare.
 
 A depth of 1 fails at any pacing. Take an injection announced at edge
 ``A``. A capture X sampled at ``A+2`` is refused and waits in the only
@@ -461,8 +482,9 @@ needs an entry at edge ``A+4`` and finds none, so Y is dropped. Pacing
 cannot prevent this, because the captures of earlier vectors arrive at any
 time relative to the next injection. Slowing the pacing to 24 slots would
 also miss the throughput of one injection per 16 slots. The depth is
-therefore 2 to 4, and 2 unless the pipe needs the longer runs at one
-capture per cycle.
+therefore 2 to 4. The block is built at 4, the depth whose size comes
+nearest the planned size (section 14), so the debug bus can run at one
+capture per cycle across two more refused reads than at depth 2.
 
 A capture that finds no free entry is dropped. It increments ``DROPS`` and
 sets the sticky ``CAPTURE_OVERFLOW`` bit, and it is neither checked nor
@@ -548,25 +570,33 @@ given in the Interface (section 4.2).
 -----------------------
 
 The outline is an L with the northeast quarter of its bounding box
-notched out for the deparser. It was sized from the synthesized netlist
-for 50% utilization of cells and macros over the L-shaped core, and it is
-frozen at RTL freeze with the figures below. Each quarter is about 127 by
-103 um, and an 84 um macro fits upright in it.
+notched out for the deparser. The floorplan script sizes it from the
+synthesized netlist for 50% utilization of cells and macros over the
+L-shaped core, with a 2.16 um core margin and an aspect of 210 to 260, and
+rounds the width to 0.864 um and the height to 1.080 um. The outline was
+derived again from the synthesis at capture buffer depth 4 by the same
+rule, and it is frozen at RTL freeze with the figures below. Each quarter
+is about 130 by 105 um, and an 84 um macro fits upright in it.
 
 ==============================  ===============================
 Figure                          Frozen value
 ==============================  ===============================
-Die bounding box                254.016 by 205.200 um
-Die area of the L               39,093 um²
-Core area of the L              37,128 um² (2.16 um margin)
+Die bounding box                259.200 by 209.520 um
+Notch                           129.600 by 104.760 um
+Die area of the L               40,731 um²
+Core bounding box               254.880 by 205.200 um
+Core area of the L              38,724 um²
+Cell area, synthesized          4,547 um²
 Macro area                      14,747 um²
-Utilization at the floorplan    49.9%
-Utilization routed, no fill     54.6%
+Utilization at the floorplan    49.8%
 ==============================  ===============================
 
-RTL freeze is declared at Run 06, whose layout signed off. From then on
-the RTL changes only through an ECO, and the floorplan script takes the
-outline above instead of sizing it from the netlist.
+RTL freeze is declared on this outline at capture buffer depth 4. The
+block was first frozen at depth 2 on a bounding box of 254.016 by
+205.200 um, and the RTL was opened again only to set the buffer depth by
+the sizing rule of section 14.2. From now on the RTL changes only for a
+reason from a report, a review or a failing test, and the floorplan script
+takes the outline above instead of sizing it from the netlist.
 
 The floorplan follows the data flow. Its regions are listed below.
 
@@ -576,9 +606,11 @@ Region              Place                     Contents
 West strip          x 0 to 12 um, full        Registers of the 2,077 west pins,
                     height                    scheduler, capture front end, store
                                               control, ``pipe_clk`` pin at mid-height
-Trace columns 0-3   West arm, x 12 to 115 um  Per column one channel of slice logic
-                                              (about 9 um) and one macro, Tk in the
-                                              northwest and T(k+4) in the southwest
+Trace pairs         West arm, x 14 to 127 um  Two back-to-back macro pairs in each
+                                              row (T0 and T1, T2 and T3 in the
+                                              northwest, T4 to T7 below them) and the
+                                              three slice channels of 10.1, 20.1 and
+                                              16.2 um between and beside them
 Bands               Above and below each      No logic, for the nets of section 9.2
                     macro row
 AHB corner          West arm, north edge,     AHB slave, fabric side of the bridge,
@@ -591,10 +623,13 @@ Shadow              Southeast quarter, south  S0 and S1 mirrored to face each ot
 ==================  ========================  =========================================
 
 Every macro stands upright (R0 or MY), because its M4 pins need horizontal
-access. In the trace columns every macro is at R0, with its pin edge facing
-west onto its own slice channel. Each row of four macros is centred in its
-quarter, which leaves bands of about 10.5 um along the north and south
-edges and about 21 um between the two rows.
+access. The trace macros of a row stand in two back-to-back pairs, T0 at
+R0 and T1 at MY, then T2 at R0 and T3 at MY, so the pins of T0 face the
+channel beside the port strip, those of T1 and T2 face the middle channel,
+and those of T3 face the channel beside the notch. The pairs replaced the
+plan's four single columns (Run 03: Macro Spacing). The free height of the
+west arm goes to bands of 9.3 um along the north and south edges and
+18.6 um between the two rows.
 
 9.2 Crossing Nets
 -----------------
@@ -607,13 +642,16 @@ them are left after the router's layer adjustment and the power grid's
 vias. The target is at most about 700 nets over any macro, which leaves
 about 30% of those tracks free. Nets beyond that take the bands, which
 offer M4 and M6 at about 27 usable tracks per um (the same share of the
-36.5 tracks per um). The north and south bands then hold about 287 tracks
-each and the middle band about 575.
+36.5 tracks per um). At the built band heights the north and south bands
+hold about 251 tracks each and the middle band about 502.
 
-With each slice channel west of its macro, the slice nets that cross each
-macro are those of the slices east of it. The table below gives the count
-for each row of each column. These counts are estimates from this
-placement.
+The plan placed each slice channel west of its own macro, so that the
+slice nets that cross each macro are those of the slices east of it. The
+table below gives the count that the plan estimated for each column. The
+built pairs change it, because slice 1 faces the middle channel and
+slice 3 the channel beside the notch: counted the same way, T1 carries
+768 nets and T3 carries 256. The placed counts follow at the end of this
+section.
 
 ========  ==========  ===========  ===========  =========  ====================
 Column    Macros      Slice nets   Over the     To a band  Share of the 980
@@ -652,6 +690,36 @@ logic into the west strip rather than into the channels, so the westmost
 columns carry the most nets. After the clock trees, one M6 edge over T5
 overflowed by one track, and the route stage's M6 adjustment was lowered
 from 0.2 to 0.1 (Run 02: Clock Trees and Routing).
+
+At a capture buffer depth of 4 each slice holds 648 flip-flops instead of
+392, and the placer spreads more of them between the port strip and the
+channels. The placed counts are listed below with the M6 segments that
+global routing lays across the middle of each macro (Run 08: Outline at
+Depth 4). The westmost pair of each row carries more than the planned 700
+nets, at up to 78% of the usable M6 tracks.
+
+=====  ==============  =============  ==============
+Macro  Crossing nets   Crossing nets  M6 segments,
+       at depth 2      at depth 4     depth 4
+=====  ==============  =============  ==============
+T0     505             660            765
+T1     609             823            766
+T2     404             408            306
+T3     277             280            315
+T4     561             678            610
+T5     577             732            620
+T6     389             371            347
+T7     262             243            350
+=====  ==============  =============  ==============
+
+The room for these nets comes from two changes. The depth-4 outline is
+4.3 um taller, and all of that height goes to the bands, which grow to
+9.3, 18.6 and 9.3 um from 8.2, 16.4 and 8.2 um. Hold delay is no longer
+added on global routes beyond the margins of Run 06, where 1,600 extra
+buffers on estimated paths overflowed an M6 edge over T5 (Run 07: Hold
+Margin). It is added after detailed routing instead, on extracted paths,
+where a buffer lands beside the register it delays and only its own nets
+are routed again (section 11).
 
 9.3 Pins
 --------
@@ -806,10 +874,13 @@ Path                                Terms                                       
 Shadow read cycle                   240 macro, 40 wire between the macros, 100     475 ps
                                     compare of 96 bits, 70 hit and action
                                     select, 25 setup
-Expected read request               50 clock to output, 80 add of 8 bits, 40       470 ps
-                                    arbitration, 200 wire (250 um), 50 macro
-                                    setup, 50 for the early macro clock
-Slice compare                       240 macro, 60 XOR and 16-input OR, 25 setup    325 ps
+Expected read request               50 clock to output, 80 four-way tag select,    550 ps
+                                    80 add of 8 bits, 40 arbitration, 200 wire
+                                    (250 um), 50 macro setup, 50 for the early
+                                    macro clock
+Slice compare                       80 clock to output, 340 select fan-out to      785 ps
+                                    1,024 pins, 90 four-way select, 250 XOR and
+                                    16-input OR, 25 setup
 Read data crossing                  50 clock to output, 240 wire (300 um), 25      315 ps
                                     setup
 Inject output register to pin       50 clock to output, 30 wire, 360 budget        440 ps
@@ -818,8 +889,14 @@ Shadow key pin to register          450 budget, 30 wire, 25 setup               
 Shadow result register to pin       50 clock to output, 30 wire, 450 budget        530 ps
 ==================================  =============================================  ======
 
-The early macro clock takes 50 ps off the shadow read cycle and the slice
-compare, which the table does not count. The crossing row allows 300 um,
+The slice compare is timed from the compare select, which the capture
+front end registers and which reaches the buffer select of all 1,024 bits,
+because at a depth of 4 that select arrives later than the macro's read
+data. The row gives the split of a routed path at the slow corner on
+global-route parasitics. The worst path of each function on the routed
+block is listed in the run record of the closing run. The early macro
+clock takes 50 ps off the shadow read cycle, which the table does not
+count. The crossing row allows 300 um,
 and the placement of section 9 needs about 170 um from the farthest slice,
 or 230 um in the fallback. The AHB paths have 2,425 ps of the 2.5 ns
 period after uncertainty, of which each 1.1 ns budget takes less than
@@ -828,60 +905,89 @@ half.
 14 Size
 =======
 
-The first synthesis of the full RTL at a capture buffer depth of 2
-(``make synth``) gave the instances below. The other cells include the
+14.1 Count by Class
+-------------------
+
+Instances are counted as the leaf instances of ``pti_top`` in the
+synthesized netlist at the slow corner (``make synth``), with the eleven
+SRAM macros included. Well taps, scan gates, the lockup latch, clock tree
+buffers and the buffers and delay cells of timing repair are added in
+layout and are not counted. The synthesis of the RTL at the built capture
+buffer depth of 4 gave the instances below. The other cells include the
 flip-flops and clock gates.
 
 =====================================  ============
 Class                                  Instances
 =====================================  ============
 SRAM macros                            11
-Inverters                              4,777
+Inverters                              4,774
 Buffers                                8
 Tie cells                              1
-Other cells                            16,238
-Flip-flops, among the other cells      8,987
-Clock gates, among the other cells     75
-Total                                  21,035
+Other cells                            19,130
+Flip-flops, among the other cells      11,067
+Clock gates, among the other cells     91
+Total                                  23,924
 =====================================  ============
 
-The planned size of about 50,000 instances is corrected to this count, and
-nothing was added to reach it. SLVT cells are 2.6% of the cells, against
-the limit of 32%, with LVT as the default. The trial placement holds 28,840
-instances with well taps and scan (Run 01: Trial Placement). The final
-routed design holds 38,874 cells without fill, among them about 1,229 port
-buffers, the seven delay stages of the ``fab_clk`` root and about 6,000
-hold cells.
+SLVT cells are 1.4% of the cells, against the limit of 32%, with LVT as
+the default.
 
-Before synthesis the flip-flops were estimated by unit, as below. The
-estimate was 111 short of the synthesized count.
+14.2 Planned Size and Buffer Depth
+----------------------------------
+
+The requirements plan about 50,000 instances and name the capture buffer
+depth as the parameter that moves the size most, at 1 to 4 entries. Once
+the cells were counted, the depth was set within its range to come nearest
+the planned size. The same RTL synthesized at each legal depth gave the
+counts below.
+
+=====  ============  ============
+Depth  Flip-flops    Instances
+=====  ============  ============
+2      8,987         20,904
+3      10,027        21,937
+4      11,067        23,924
+=====  ============  ============
+
+Depth 4 comes nearest, and even there the block is about half the planned
+size, so the planned size is corrected to the count at depth 4. Nothing
+was added beyond the two further entries, and both serve the function
+(section 7). The limits that sign-off applies set a ceiling of 100,000
+cells for its size check, twice the planned estimate. The ceiling bounds
+the block and does not restate its planned size.
+
+14.3 Flip-Flops by Unit
+-----------------------
+
+The flip-flops of the synthesized netlist are divided among the units as
+below.
 
 =============================================  ============
 Unit                                           Flip-flops
 =============================================  ============
 Debug input register                           1,037
 Inject output and announce registers           1,034
-Trace slices                                   3,136
-Capture front end                              40
-Check and log                                  2,190
+Trace slices                                   5,184
+Capture front end                              77
+Check and log                                  2,209
 Shadow table                                   920
 Scheduler, store control, register file        110
 Bridge, pipe side                              45
 Bridge fabric side, AHB slave, staging buffer  360
 Reset synchronizers                            4
-Total                                          8,876
+Total by unit                                  10,980
 =============================================  ============
 
-Each slice holds 392 of these (128 in the local read register, 2 x 128 in
-the capture buffer and 8 mismatch bits). The check unit holds the mask and
-mismatch registers, 24 counters of 32 bits, ``DROPS``, ``INJECTED`` and 16
-log entries of 76 bits. The shadow table holds the key pipeline, the set
-index, the 512 valid bits and the result pipeline.
-
-The capture buffer depth stays at 2, because entries 3 and 4 are never
-occupied below 16 captures in 16 cycles (section 15.3). Each further entry
-would add 1,024 flip-flops and, by estimate, about 2,070 cells that the
-debug bus contract never uses.
+Each slice holds 648 of these (128 in the local read register, 4 x 128 in
+the capture buffer and 8 mismatch bits). The capture front end holds four
+entry tags of 12 bits, the waiting bits and the two ring pointers (12),
+and the compare tag (17). The
+check unit holds the mask and mismatch registers, 24 counters of 32 bits,
+``DROPS``, ``INJECTED`` and 16 log entries of 76 bits. The shadow table
+holds the key pipeline, the set index, the 512 valid bits and the result
+pipeline. The rows of the capture front end and the check unit are
+counted from the RTL, and the others are estimates by unit. The table is
+87 short of the synthesized count.
 
 15 Verification
 ===============
@@ -893,7 +999,9 @@ The testbench is self-checking against a Python reference model and is
 written from this specification by a different author than the RTL. Its
 runs are listed below. Every run passes in the two-state and in the
 four-state simulator (``make sim``, ``make sim-4state``), at the built
-depth of 2.
+depth of 4. Unless a run sets other periods, ``pipe_clk`` runs at 0.909 ns
+and ``fab_clk`` at 2.5 ns, starting 0.37 ns later. The twelve runs take
+under 3 s together in the two-state simulator (sign-off bench check).
 
 ===================  ==========================================================
 Run                  Checks
@@ -909,10 +1017,13 @@ Run                  Checks
                      24 intervals of 15 captures in 16 cycles with the free
                      cycle at a seeded random place and the drops predicted
                      cycle by cycle, a refused read followed by back-to-back
-                     captures, six intervals at the contract limit with
-                     mismatches and masked differences, and captures in
-                     every cycle across ``D + 2`` injections to provoke
-                     drops
+                     captures, six intervals at the contract limit of
+                     ``12 + (D - 2)`` captures with mismatches and masked
+                     differences, and a capture in every cycle across
+                     ``D - 1``, ``D`` and ``D + 2`` refused reads. Each
+                     dropped capture is predicted cycle by cycle and checked
+                     through the stage counters, ``DROPS`` and
+                     ``CAPTURE_OVERFLOW``
 ``+test=masks``      Each container alone, masked differences ignored, the
                      log filled, full with ``LOG_OVERFLOW`` and cleared, a
                      log clear while mismatches stream in, stages above 11
@@ -928,13 +1039,45 @@ Run                  Checks
                      a shadow load waits under lookups every cycle, row
                      writes in shift mode
 ``+test=sweep``      From a random start, each reset alone and both together
-                     at 16 ``fab_clk`` cycles, on every ``pipe_clk`` edge from
+                     at their minimum length, on every ``pipe_clk`` edge from
                      the rise of a bridge request to the fall of its
                      acknowledge
 ``+test=control``    Arming with a stage change and the hold-off, writes
                      while armed, a disarm around an announcement, ``COUNT``
                      of 0 and 20, a stage above 11
+``+test=bridge``     Run twice from a random start, with ``fab_clk`` at
+                     0.4 ns (``+fab_period_ns=0.4``) and at 0.909 ns
+                     (``+fab_period_ns=0.909``). Register writes and reads,
+                     memory rows sent by their last words and read back
+                     through injections, compares and lookups, memory reads
+                     that end with ERROR, an access in each of the first
+                     fabric cycles after each reset ends, and the sweep of
+                     ``+test=sweep``
 ===================  ==========================================================
+
+At other clock periods a reset lasts 16 cycles of the slower clock, which
+is ``fab_clk`` at the specified periods, because section 2.2 derives the
+minimum length from cycles of the slower clock. Accesses that start at
+least 8 ``pipe_clk`` and 4 ``fab_clk`` cycles after a reset ends, and no
+fewer than 8 ``fab_clk`` cycles, must end OKAY.
+
+The bridge run at 0.4 ns is the one that shows fault B2 of section 15.3.
+On a copy of the RTL whose pipe side reports the bare synchronized reset
+as ready, a request raised in the first cycles after a pipe reset is never
+seen rising, and the access stalls. The fault needs the request high at
+the first ``pipe_clk`` edge after the pipe reset ends, and the fabric side
+raises it no sooner than its third edge after that, so ``fab_clk`` must be
+faster than half the ``pipe_clk`` period. The same copy passes the bridge
+run at 0.45, 0.5, 0.6 and 0.909 ns.
+
+The sign-off bench cannot override the capture buffer depth, so the
+capture run is also built at depths 2, 3 and 4 through the testbench
+define ``PTI_TB_CAPTURE_DEPTH`` (``make sim-depths``). It passes at each
+depth in both simulators. With a capture in every cycle, ``D - 1`` refused
+reads drop nothing, and ``D`` refused reads drop exactly the capture
+sampled just after the last refused one. The log, which holds the 16
+captures around it each with its own mismatching container, shows that
+capture missing and the others in sampling order.
 
 The stage hold-off of the RTL was first one edge short, and accepted the
 announcement sampled at the eighth edge after ``inj_stage`` changed.
@@ -991,10 +1134,17 @@ Model                  Contents
                        port arbitration and the buffer at depths 1 to 4 and
                        their pacing. Checks that each entry is compared with
                        its own expected read, that nothing is dropped within
-                       the contract, and that depth 1 drops
+                       the contract, that a bridge access waits at most 16
+                       cycles, and that depth 1 drops
 =====================  ======================================================
 
-``make model`` gives the expected result in all 12 of its runs. The runs
+``make model`` gives the expected result in all 15 of its runs. At the
+contract of each depth (12, 13 and 14 captures in 16 cycles at depths 2,
+3 and 4) no capture is dropped and no bridge access waits more than 16
+cycles. The depth-4 run checks 1,244,656 states in about 25 s. Two more
+runs show that the bridge bound has no margin: at 14 captures in 16 a
+bound of 15 cycles holds and one of 14 fails. At 15 captures in 16, two
+entries drop nothing, but a bridge access can wait without bound. The runs
 that must fail do so with the counterexamples below, and each of these is
 a test of the testbench.
 
@@ -1004,29 +1154,36 @@ Case        Fault shown by the failing run                        Test
 B1          Without the abort rule of section 8.2, an access      ``+test=resets``, a fabric reset
             abandoned by a fabric reset is acknowledged to the    while a shadow load waits under
             next access                                           lookups every cycle
-B2          Without the ready rule of section 8.2, a request      ``+test=resets``, an access in the
-            raised after a pipe reset is never seen rising, when  first cycles after a pipe reset
-            ``fab_clk`` is faster than ``pipe_clk``               ends, at the specified clocks
+B2          Without the ready rule of section 8.2, a request      ``+test=bridge`` with ``fab_clk``
+            raised after a pipe reset is never seen rising, when  at 0.4 ns, an access in each of
+            ``fab_clk`` is faster than ``pipe_clk``               the first fabric cycles after a
+                                                                  pipe reset ends
 C1          At depth 1 and a pacing of 24, the capture after a    ``+test=capture``, a refused read
             refused read is dropped                               followed by back-to-back captures
-C2          At 16 captures in 16 cycles, a drop at every depth    ``+test=capture``, captures in
-                                                                  every cycle across ``D + 2``
-                                                                  injections
+C2          At 16 captures in 16 cycles, a drop at every depth.   ``+test=capture`` at depths 2, 3
+            With a capture in every cycle and an injection every  and 4 (``make sim-depths``), a
+            16 cycles, ``D`` refused reads drop one capture and   capture in every cycle across
+            ``D + 2`` drop three                                  ``D - 1``, ``D`` and ``D + 2``
+                                                                  refused reads
+C3          At 15 captures in 16 cycles, a bridge access waits    None. The debug bus contract
+            without bound                                         excludes it
 ==========  ====================================================  ====================================
 
 The bridge model led to both rules of section 8.2. The capture model shows
-that two entries drop nothing at up to 15 captures in any 16 cycles, and
-that entries 3 and 4 are never occupied below 16 captures in 16 cycles.
-The depth therefore stays at 2 (section 14).
+that within the contract at most one capture waits at any depth, so the
+entries beyond two serve only runs of a capture in every cycle across more
+refused reads (section 7). The block is built at depth 4 by the sizing rule
+of section 14.2.
 
 The bridge model leaves out the AHB timing, the responder for transfers
 during a fabric reset, the staging buffer and the targets. It does not
-model synchronizer latency or the ratio of the clocks. The capture model
-leaves out the data, masks, stages and entries, the compare pipeline after
-the compare cycle, the log and counters, the capture enable and the pipe
-reset. Some tests that the models point to are not run. B2 is run only at
-the specified clocks, not with the clocks swapped. The capture run covers
-depth 2 alone.
+model synchronizer latency or the ratio of the clocks, which the bridge
+runs of the testbench cover at three ratios. The capture model leaves out
+the data, masks, stages and entries, the compare pipeline after the
+compare cycle, the log and counters, the capture enable and the pipe
+reset. B2 was first tested by ``+test=resets`` at the specified clocks
+only, where it cannot show: on a copy of the RTL without the ready rule the
+access stalls only with ``fab_clk`` at 0.4 ns or faster (section 15.1).
 
 15.4 Own Checks
 ---------------
