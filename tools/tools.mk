@@ -41,6 +41,11 @@ $(KIT_STAMP): FORCE
 $(KIT_TCL): $(KIT_STAMP)
 	$(PYTHON) scripts/kit_setup.py --platform $(ASAP7) --out $(KIT_DIR)
 
+# The layout makefile includes kit.mk, so in an empty build folder make
+# builds the kit first and reads its own makefiles again.
+$(KIT_DIR)/kit.mk: $(KIT_TCL)
+	@test -f $@
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
