@@ -24,3 +24,4 @@ help:
 -include mk/flow.mk
 -include mk/checks.mk
 -include mk/own_checks.mk
+-include mk/formal.mk
