@@ -50,8 +50,6 @@ while {[gets $source line] >= 0} {
 close $source
 close $target
 
-read_constraints $model_sdc
-set_propagated_clock [all_clocks]
 set_layer_resistances
 
 # ASAP7 has one set of extraction rules, so the slow, typical and fast
@@ -60,6 +58,11 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics
 write_spef $handoff_dir/pti_$corner.spef
 read_spef $handoff_dir/pti_$corner.spef
+
+# Read after the parasitics, so that the port budgets take their reference
+# register from routed arrivals, as in the final stage
+read_constraints $model_sdc
+set_propagated_clock [all_clocks]
 
 write_timing_model -corner $corner -library_name pti_top_$corner -cell_name pti_top $handoff_dir/pti_$corner.lib
 puts [format "%s: setup wns %.1f ps, hold wns %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
