@@ -159,7 +159,8 @@ run that has not been made yet.
        each, and serve only runs of a capture in every cycle. The contract
        of ``12 + (D - 2)`` stays safe (Specification, section 7). The
        planned size is corrected to the first synthesis, and nothing is
-       added to reach it.
+       added to reach it. The depth was later set to 4 by the sizing rule
+       (finding D1).
      - ``model/capture.m``, two entries drop nothing at up to 15 captures in
        any 16 cycles. First synthesis at depth 2 (``make synth``), 21,035
        instances. ``+test=capture`` at the contract limit of 12.

@@ -75,22 +75,27 @@ are listed below.
 The SRAM contents survive every reset. A pipe reset empties the shadow
 table, so the table must be loaded again afterwards.
 
-The block's clock trees and its timing margins at sign-off (Run 06) are
-given below. Hold at the fast corner keeps only 3.8 ps. The chip's own
-timing of the block must therefore be read with the block's hand-off
-views, and a top-level tree that arrives later at the block's clock ports
-than the block's own insertion eats into that margin first. A wider hold
-margin was tried and needs more room for the crossing nets over the south
-macro row (Run 07).
+The block's clock trees and its timing margins at sign-off (Run 10) are
+given below. Hold at the fast corner keeps at least 10 ps in both modes
+(+11.5 ps at sign-off), so that the chip's timing of the block, which
+reads a block's inner hold a few ps worse than the block alone, keeps a
+positive margin. A top-level tree that arrives later at the block's clock
+ports than the block's own insertion eats into that margin first, so the
+chip's timing must be read with the block's hand-off views. The flow
+repairs hold on the routed layout to 13 ps at ff (Specification, section
+11).
 
 ==============================  ====================================
 Figure                          Value
 ==============================  ====================================
-Setup slack, ``func`` at SS     +30.0 ps
-Hold slack, worst               +3.8 ps (``shift`` at FF)
-``pipe_clk`` insertion (SS)     198 to 238 ps, mean 218 ps
-``fab_clk`` insertion (SS)      222 to 227 ps, mean 225 ps
-Clock skew at sign-off          42 ps
+Setup slack, ``func`` at SS     +35.4 ps
+Hold slack, ``func`` at FF      +11.5 ps
+Hold slack, ``shift`` at FF     +11.5 ps
+``pipe_clk`` insertion (SS)     206 to 235 ps, mean 219 ps
+``fab_clk`` insertion (SS)      233 to 239 ps, mean 235 ps
+Clock skew, ``pipe_clk`` (SS)   29 ps
+Port skew at the port           14 ps (``pipe_clk``, SS)
+registers
 ==============================  ====================================
 
 4 Scan
@@ -110,11 +115,10 @@ Port              Width  Hook-up
                          is 0
 ================  =====  ====================================================
 
-The chains are equal within one flip-flop, at about 1,110 flip-flops each
-by the first estimate. The final lengths come from the stitched netlist.
-Chain 7 starts in the fabric domain and continues in the pipe domain after
-a lockup latch, so both clock ports must carry the same tester clock in
-shift. The macros are not on the chains, and their chip enables are held
+The chains are equal within one flip-flop: three chains of 1,384 and five
+of 1,383 flip-flops in the signed-off netlist. Chain 7 starts in the
+fabric domain and continues in the pipe domain after a lockup latch, so
+both clock ports must carry the same tester clock in shift. The macros are not on the chains, and their chip enables are held
 low in shift.
 
 5 Debug Bus Contract
@@ -202,7 +206,7 @@ Power            No data beyond the Liberty clock energy and leakage. The
 The views handed to chip integration are listed below. ``make gds`` and
 ``make handoff`` build them from the routed database under
 ``build/pti/final`` and ``build/pti/handoff``. The views of the signed-off
-layout were built by Run 06. Each Liberty view is written in a session of
+layout were built by Run 10. Each Liberty view is written in a session of
 its own corner, from the functional constraints without the driving cell,
 so that a view never carries another corner's clock-to-output. ASAP7 has
 one set of extraction rules, so the three SPEF files come from the same

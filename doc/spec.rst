@@ -778,15 +778,15 @@ The first grid, with M8 and M9 straps of 1.6 um at a 10.8 um pitch, read
 2.18% on VDD and 2.40% on VSS, almost all of it spreading sideways through
 M8 and M9 from the feed points. Their width is capped at 2.0 um, so the
 straps now stand 2.0 um wide at a 6.0 um pitch, and each pad lies over two
-or three straps of its net (54 VDD and 60 VSS feed points). The sign-off
-run of Run 06 reads the results below, at a block power of 74.8 mW of which
-the macros take 62.1 mW.
+or three straps of its net (60 VDD and 54 VSS feed points on the depth-4
+outline). The sign-off run of Run 10 reads the results below, at a block
+power of 76.6 mW of which the macros take 61.9 mW.
 
 =======  ========  ========
 Rail     Drop      Limit
 =======  ========  ========
-VDD      1.39%     2%
-VSS      1.29%     2%
+VDD      1.09%     2%
+VSS      1.04%     2%
 =======  ========  ========
 
 11 Clocks and the Tree
@@ -813,21 +813,21 @@ chain 7 (section 12) is on the scan path alone, so it does not cover that
 difference.
 
 The clock report of the routed design (``make clock-report``, extracted)
-gives the figures below, in ps. They are the figures of Run 02: Clock Trees
-and Routing (section 3).
+gives the figures below, in ps. They are the figures of Run 10: Sign-Off
+at Depth 4.
 
 ===============================  ============  ============  ============
 Figure                           Slow          Typical       Fast
 ===============================  ============  ============  ============
-``pipe_clk`` register arrival    198 to 240    147 to 182    119 to 151
-``pipe_clk`` mean and skew       218, 42       164, 35       135, 32
-``fab_clk`` register arrival     215 to 220    160 to 163    128 to 131
-Macro lead over the registers    39.5 to 51.3  31.6 to 38.1  23.2 to 33.1
+``pipe_clk`` register arrival    206 to 235    156 to 180    128 to 152
+``pipe_clk`` mean and skew       219, 29       167, 25       140, 24
+``fab_clk`` register arrival     233 to 239    173 to 180    138 to 147
+Macro lead over the registers    39.4 to 58.6  30.3 to 38.1  24.0 to 27.6
 that drive the macro
-Largest slew at a clock pin      70            48            36
+Largest slew at a clock pin      53            37            28
 ===============================  ============  ============  ============
 
-The macro clocks lie within 12 ps of each other at the slow corner. The
+The macro clocks lie within 15 ps of each other at the slow corner. The
 registers of each interface are held within 30 ps of their mean arrival by
 sign-off's clocks check. That check passes on the routed design together
 with the slack and electrical checks
@@ -836,12 +836,24 @@ Sign-off limits the clock slew to 60 ps at the typical corner, which the
 tree meets. At the slow corner the largest slew is 70 ps. The constraints
 set no clock slew limit of their own.
 
+Hold is repaired in three places. The tree stage and the global route
+stage repair to margins of 5 and 3 ps, and a repair stage on the routed
+layout (``hold_eco``) then repairs to 13 ps at ff, with the slow and fast
+corners loaded and the constraints read after extraction. The port budgets
+count from the register nearest the mean clock arrival, and that register
+is chosen when the constraints are read. Read before extraction it is
+chosen on unrouted arrivals, and the routed block then read 6 ps more hold
+at the ports than sign-off does. The stage places only its new and resized
+cells and routes their nets again. The block keeps at least 10 ps of hold
+at ff in both modes for the chip top, which reads a block's inner hold a
+few ps worse than the block alone (Run 09: Hold Repair).
+
 12 Scan
 =======
 
 Every flip-flop is on one of eight chains, and the chains are equal in
-length within one flip-flop. The 8,987 flip-flops form three chains of
-1,124 and five of 1,123. Chains 0 to 6 are in the pipe domain. Chain 7
+length within one flip-flop. The 11,067 flip-flops form three chains of
+1,384 and five of 1,383. Chains 0 to 6 are in the pipe domain. Chain 7
 starts with the 358 fabric-domain flip-flops and continues in the pipe
 domain after a lockup latch. The macros are not on the chains, and
 their chip enables are held low in shift.
@@ -930,7 +942,11 @@ Total                                  23,924
 =====================================  ============
 
 SLVT cells are 1.4% of the cells, against the limit of 32%, with LVT as
-the default.
+the default. The routed block of Run 10 holds 41,393 cells in its netlist
+and 47,825 instances without fill in its database, among them the well
+taps, scan gates, port buffers, the clock trees and about 13,700 hold
+cells, of which the repair on the routed layout added 4,762. Its SLVT
+share is 2.3%.
 
 14.2 Planned Size and Buffer Depth
 ----------------------------------
@@ -1105,16 +1121,40 @@ The run also prints ``stream_start_ns`` and ``stream_end_ns``, which bound
 the stream with every slot empty and so the window of activity used for
 power.
 
-Sign-off's coverage check measures 99.1% of lines and 97.8% of branches.
-Its mutants check catches 27 of 30 mutants, and 20 of 20 in the control
-logic. The three survivors are taken to be unobservable at the ports, by
-the reasoning below rather than by a proof.
+Sign-off's coverage check measures 99.1% of lines and 98.3% of branches.
+Its mutants check catches 28 of 30 mutants, and 20 of 20 in the control
+logic, with four more set aside by the check's own rule (Run 10). The
+mutants that no run catches are proved not to change the block's ports by
+miter proofs (``make formal-mutants``, in continuous integration). A miter
+holds the RTL and a copy of the module with the mutation, gives both the
+same inputs in every cycle, and proves by k-induction that the outputs of
+the smallest enclosing unit are equal in every cycle from reset. The
+proofs are listed below.
 
-* Two are clock gate enables of the shadow key registers, ORed with the
-  reset. These registers have no reset and are used only together with the
-  valid flag that travels with them.
-* One is a staging buffer word write on a last-word write. The word is
-  overwritten before the row can be sent.
+=========================  ======================================  ==============================
+Mutant                     Change                                  Proved equal at
+=========================  ======================================  ==============================
+21                         Clock gate enable of the shadow key     Outputs of ``pti_shadow``
+                           registers of stage 1 held on. The same
+                           change at the other key and result
+                           gates is proved too
+24                         Staging buffer word written on a        Outputs of the AHB slave and
+                           last-word write                         the fabric side of the
+                                                                   bridge, and of the pipe side
+                                                                   with the unused payload bits
+                                                                   free
+109                        Slice mismatch register loaded in       Outputs of a slice, the check
+                           every cycle, at depths 2, 3 and 4       unit and the register file
+=========================  ======================================  ==============================
+
+Mutant 24 changes the write data that the bridge carries, but only in the
+bits of a payload that the pipe side ignores, and mutant 109 changes log
+entries that are loaded during a reset and never read. At the narrower
+boundaries of the AHB slave alone and of the slice alone both differ, and
+those runs are kept as expected counterexamples in
+``make formal-mutants-negative``, together with a real fault for each
+miter. The proofs assume equal power-up states in both copies and hold
+the scan inputs at 0, and they cover zero-delay RTL only.
 
 15.3 Protocol Models
 --------------------
@@ -1204,6 +1244,11 @@ SLVT share                     ``make check-slvt``           A netlist with 40% 
 Utilization of the L core      ``make check-utilization``    A DEF cut off mid-file
 Floorplan and scan rules, in   ``make check-floorplan``      A faulty placed design, not kept as a
 continuous integration                                       case
+Miter proofs of the surviving  ``make formal-mutants``       A real fault for each miter, and the
+mutants                                                      mutants at narrower boundaries
+                                                             (``make formal-mutants-negative``)
+Worst setup path of each       ``make path-groups``          A group that matches no endpoint or has
+function at ss                                               no constrained path stops the run
 =============================  ============================  ==========================================
 
 The scan shift simulation is followed by both resets at their minimum

@@ -26,8 +26,17 @@ Run      Stage reached           WNS       TNS      Hold      Overflow   DRC    
 05       Final (new grid)        +20.9     0        +4.3      0          0          5,534
 06       Sign-off, passed        +30.0     0        +3.8      0          0          5,351
 07       Global route (stopped)  +28.7     0        +12.0     1          n/a        5,480
+08       Final, depth 4          +30.6     0        +5.0      0          0          6,541
+09 A     Sign-off slack          +35.3     0        +4.6      0          0          6,784
+09 B     Sign-off (slew failed)  +35.2     0        +13.0     0          0          6,914
+09 C     Sign-off slack          +35.1     0        +13.1     0          0          6,914
+10       Sign-off, passed        +35.4     0        +11.5     0          0          6,635
 =======  ======================  ========  =======  ========  =========  =========  ==============
 
-The sign-off figures of runs 04 and 06 are the command's own, with
-parasitics extracted afresh. The flow's figures of the same layouts are
-those of runs 03 and 05. The picture of the routed layout is ``layout.png``.
+The sign-off figures of runs 04, 06, 09 and 10 are the command's own, with
+parasitics extracted afresh, and so is the area of runs 06 and 10. The
+flow's figures of the layouts of runs 04 and 06 are those of runs 03 and
+05, and the other rows give the flow's own figures. Runs 01 to 07 are at a
+capture buffer depth of 2 on the first outline, and runs 08 to 10 at depth
+4 on the outline frozen for it. The picture of the routed layout of run 10
+is ``layout.png``.

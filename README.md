@@ -12,58 +12,77 @@ the shadow ways and one 256x64 for the container masks.
 
 ![Routed layout](runs/layout.png)
 
-The L-shaped outline is 254.0 by 205.2 um with its northeast quarter left
-to the deparser. The trace macros stand in two rows of four in the west
-arm behind the pipe's port strip, the shadow pair faces its compare channel
-on the south edge, and the mask macro sits at the inner corner.
+The L-shaped outline is 259.2 by 209.5 um with its northeast quarter left
+to the deparser. The trace macros stand in two rows of two back-to-back
+pairs in the west arm behind the pipe's port strip, the shadow pair faces
+its compare channel on the south edge, and the mask macro sits at the
+inner corner.
 
 ## Status
 
-**Signed off.** `make signoff` on commit `49d18b9` rebuilt the block from
-the RTL to GDS and the hand-off views and ended with SIGNOFF PASS: 29
-checks passed, and four had nothing to judge (no ECO start, no antenna
-rules in the kit, no hardened sub-block, no project fault listed). The
-project's own checks passed in the same run (run record 06). The run was
-repeated on commit `f89b18c`, after the last testbench additions, with the
-same verdict, the same layout and the same figures, but for the mutants of
-the control logic, of which all 20 were caught. All figures below come
-from that repeat. The RTL is frozen at that commit, with the
-outline of 254.016 by 205.200 um (an L of 39,093 um², core 37,128 um²).
+**Signed off at a capture buffer depth of 4.** `make signoff RECORD=1`,
+run in a fresh clone of commit `7ca396f` with an empty build folder,
+synthesized the RTL, rebuilt the block to GDS and the hand-off views and
+ended with SIGNOFF PASS: 28 checks passed, and six had nothing to judge
+(the lock, which CI checks, no ECO start, no antenna rules in the kit, no
+hardened sub-block, no project fault listed, and the record, which the run
+wrote). Every project check passed in the same run: scan shift through all
+eight chains, the netlist and RTL four-state checks, SLVT share, L-core
+utilization, clock skew, insertion and slew, and the worst path of each
+function (run record 10). All figures below come from that run. Later
+commits change only documents, the CI steps, the miter proofs and the
+constraint order of the hand-off timing views.
+
+The RTL was opened again after the first sign-off at depth 2 for one
+reason, a review of the sizing rule: once the cells are counted, the
+capture buffer depth is set within its accepted range of 1 to 4 to come
+nearest the planned size of about 50,000 instances. Depth 4 comes nearest
+(23,924 instances against 20,904 at depth 2), and its two further entries
+let the debug bus run at one capture per cycle across two more refused
+reads. The planned size is corrected to the depth-4 count, and nothing
+else was added. **RTL freeze is declared again** at depth 4, with the
+outline derived by the floorplan's own rule at 50% starting utilization
+and frozen: a bounding box of 259.200 by 209.520 um (54,308 um²), an L of
+40,731 um² with a core of 38,724 um². From now on the RTL changes only
+for a reason from a report, a review or a failing test.
 
 What the sign-off rests on, and what stays an estimate: the SRAM views are
 typical only, so paths through the macros and their power are estimates;
 ASAP7 has no LVS deck, so LVS traced the GDS's metal to the cells' pins
-without device extraction; the DRC deck ran on a sample of windows. The
-smallest margin is hold at the fast corner, +3.8 ps.
+without device extraction; the DRC deck ran on a sample of windows. Open
+items: none of the targets. The review of the depth change (doc/design_review.rst,
+D1 to D10) left one finding without a test: a capture of a vector injected
+just before a pipe reset can be checked after the next arming, which a
+software rule covers (integration notes). The smallest margin is hold at
+the fast corner, +11.5 ps in both modes.
 
 ## Targets and Results
 
 | Target | Goal | Result | From |
 |---|---|---|---|
-| `pipe_clk` | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | setup slack +30.0 ps at SS | sign-off slack, run 06 |
-| `fab_clk` | 400 MHz, asynchronous | met at every corner | sign-off slack, run 06 |
-| Hold, every mode and corner | not negative | +3.8 ps (shift, FF) | sign-off slack, run 06 |
-| Scan shift | 100 MHz on 8 chains | setup +4.67 ns at SS; chains of 1,123 and 1,124 flops shift intact | sign-off slack; `make scan-sim` |
-| Clock uncertainty, port budgets, derates | as specified | met; port skew 21 ps | sign-off sdc and clocks, run 06 |
+| `pipe_clk` | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | setup slack +35.4 ps at SS | sign-off slack, run 10 |
+| `fab_clk` | 400 MHz, asynchronous | met at every corner | sign-off slack, run 10 |
+| Hold, every mode and corner | not negative; at least 10 ps at FF for the chip top | +11.5 ps at FF in func and in shift | sign-off slack, run 10 |
+| Scan shift | 100 MHz on 8 chains | setup +4.67 ns at SS; chains of 1,383 and 1,384 flops shift intact | sign-off slack; `make scan-sim` |
+| Clock uncertainty, port budgets, derates | as specified | met; port skew 14 ps | sign-off sdc and clocks, run 10 |
 | Inject latency | exactly 6 cycles | 6 | bench `+test=workload` |
 | Shadow latency | exactly 6 cycles | 6 | bench `+test=workload` |
 | Injection interval | at most 16 slots | 16 | bench `+test=workload` |
 | Checks per injection | at least 12 | 12 | bench `+test=workload` |
 | Capture overflows | 0 | 0 | bench `+test=workload` |
-| SLVT share | at most 32% of cells | 1.7% | `make check-slvt`, run 06 |
-| Outline and utilization | L, 50% at the floorplan | 49.9% at the floorplan, 54.6% routed (L core) | floorplan report; `make check-utilization` |
+| SLVT share | at most 32% of cells | 2.3% | `make check-slvt`, run 10 |
+| Outline and utilization | L, 50% at the floorplan | 49.8% at the floorplan, 55.7% routed (L core) | floorplan report; `make check-utilization` |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | sign-off routing |
-| Static IR drop | at most 2% per rail | 1.39% VDD, 1.29% VSS | sign-off ir, run 06 |
+| Static IR drop | at most 2% per rail | 1.09% VDD, 1.04% VSS | sign-off ir, run 10 |
 | DRC, LVS | clean | 0 violations; LVS by metal trace | sign-off drc, lvs |
-| Size | about 50,000 instances planned | 20,893 synthesized cells, 32,593 placed | sign-off size, placement |
-| Power | | 74.8 mW (estimate, macros 62.1 mW) | sign-off power |
-| Coverage | 90% lines and branches | 99.1% and 97.8% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off mutants |
+| Size | about 50,000 instances planned; the limits' ceiling 100,000 | 23,913 synthesized cells, 41,393 routed | sign-off size, placement |
+| Power | | 76.6 mW (estimate, macros 61.9 mW) | sign-off power |
+| Coverage | 90% lines and branches | 99.1% and 98.3% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the two survivors proved unobservable | sign-off mutants; `make formal-mutants` |
 
 The planned size of about 50,000 instances was an estimate before trial
-synthesis. At a capture buffer depth of 2, which the capture model shows
-to be enough for the debug bus contract, the design is smaller, and nothing
-was added to reach the estimate.
+synthesis. The limits that sign-off applies give 100,000 cells as a ceiling
+for the size check, twice that estimate, not a restated planned size.
 
 ## Tools
 
@@ -73,7 +92,8 @@ tool, a four-state simulator and an equivalence checker, which are named,
 with their versions and the steps they run, in [tools/README.rst](tools/README.rst).
 Verilator, OpenROAD (pictures), KLayout (GDS merge), Python 3 and GNU make
 are used as installed on the machine, and the ASAP7 platform is read from
-`$FLOW_HOME/platforms/asap7`. The protocol models need `rumur`.
+`$FLOW_HOME/platforms/asap7`. The protocol models need `rumur`, and the
+miter proofs SymbiYosys (`sby`) with Yosys and Z3.
 
 ## Use
 
@@ -83,19 +103,23 @@ The test command, which CI runs, is:
 
 It runs the function checks of the sign-off command (lock, design, bench,
 coverage, mutants), the withdrawn-macro case, the RTL four-state check,
-synthesis, the layout through global placement, the floorplan and scan
-check, the early sign-off on the placed design, the project's netlist
-checks and their failure cases, and equivalence of the placed netlist with
-the RTL. It takes about five minutes.
+the capture run at depths 2, 3 and 4, the miter proofs of the surviving
+mutants and their failure cases, synthesis, the layout through global
+placement, the floorplan and scan check, the early sign-off on the placed
+design, the project's netlist checks and their failure cases, and
+equivalence of the placed netlist with the RTL. It takes about six
+minutes.
 
 Other targets:
 
 | Target | Result |
 |---|---|
-| `make sim`, `make sim-4state` | The ten testbench runs in the two-state and four-state simulators |
+| `make sim`, `make sim-4state` | The twelve testbench runs in the two-state and four-state simulators |
+| `make sim-depths` | The capture run at depths 2, 3 and 4 |
+| `make formal-mutants` | Miter proofs that the surviving mutants leave the ports unchanged |
 | `make model` | The two protocol models at every buffer depth (outside CI) |
-| `make synth`, `make place`, `make final`, `make gds`, `make handoff` | Each layout stage, restarted from the last one whose inputs are unchanged |
-| `make signoff` | The whole rebuild to GDS, the sign-off command, and the project's own checks (scan shift, netlist four-state, SLVT share, L-core utilization, clock skew and insertion) |
+| `make synth`, `make place`, `make route`, `make hold-eco`, `make final`, `make gds`, `make handoff` | Each layout stage, restarted from the last one whose inputs are unchanged |
+| `make signoff` | The whole rebuild to GDS, the sign-off command, and the project's own checks (scan shift, netlist four-state, SLVT share, L-core utilization, clock skew and insertion, worst path of each function) |
 
 `build/` is the working folder. Outputs are never committed.
 
