@@ -33,6 +33,11 @@ target from an empty build folder stopped at the GDS merge, which got no
 LEF or GDS files because make read the kit's makefile before the kit
 existed. The kit is now built first (commit ``7ca396f``).
 
+The same target in a fresh clone of commit ``5db89e5``, which adds the
+continuous integration steps, the miter proofs, the constraint order of the
+hand-off timing views and the documents, gave the same verdict and wrote
+the same figures in 17 minutes.
+
 A trial of the same layout in a work tree before the commit had passed
 every check but the record, whose figures were still those of run 06, and
 the scan shift simulation, which still expected ``STATUS`` to show a depth

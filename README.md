@@ -29,9 +29,11 @@ hardened sub-block, no project fault listed, and the record, which the run
 wrote). Every project check passed in the same run: scan shift through all
 eight chains, the netlist and RTL four-state checks, SLVT share, L-core
 utilization, clock skew, insertion and slew, and the worst path of each
-function (run record 10). All figures below come from that run. Later
-commits change only documents, the CI steps, the miter proofs and the
-constraint order of the hand-off timing views.
+function (run record 10). The same target, run again in a fresh clone of
+commit `5db89e5`, which adds the CI steps, the miter proofs, the
+constraint order of the hand-off timing views and these documents, gave
+the same verdict and the same figures. All figures below come from those
+runs.
 
 The RTL was opened again after the first sign-off at depth 2 for one
 reason, a review of the sizing rule: once the cells are counted, the
@@ -107,8 +109,8 @@ the capture run at depths 2, 3 and 4, the miter proofs of the surviving
 mutants and their failure cases, synthesis, the layout through global
 placement, the floorplan and scan check, the early sign-off on the placed
 design, the project's netlist checks and their failure cases, and
-equivalence of the placed netlist with the RTL. It takes about six
-minutes.
+equivalence of the placed netlist with the RTL. From a fresh clone with
+an empty HOME it passed all 13 steps in about ten minutes.
 
 Other targets:
 
