@@ -871,6 +871,20 @@ with the test input tied to ``scan_en``. ``scan_out`` is gated with
 flip-flops after the floorplan, and the chains are stitched by location
 after the first global placement.
 
+The stitch order follows the clock gates. A shift step from a flip-flop
+to its chain neighbour holds only as long as the neighbour's clock does
+not arrive much later, and two flip-flops behind different clock gates
+sit in different subtrees of the tree. Stitched in plain snake order,
+almost every step crossed subtrees, and the hold margin of 13 ps at ff
+(section 11) took a delay cell at most scan inputs, about 13,700 hold
+cells in all. The flip-flops are therefore grouped by the clock gate that
+drives them, and each group is split at the trace macro pairs, so that no
+step within a group crosses a macro. The part of the core east of the
+pairs comes first, beside the fabric flip-flops of chain 7, then the
+middle channel and the west channel, with the groups of each in snake
+order of their centres and each group in snake order within. The block
+then needs about 5,600 hold cells (Run 11: Scan Order by Clock Gate).
+
 13 Budgets
 ==========
 

@@ -141,6 +141,68 @@ proc snake_order {insts} {
     return $ordered
 }
 
+# Flip-flops behind one clock gate share a subtree of the clock tree, so
+# the neighbours of a chain are kept in one gate's group. A chain step
+# between two gates' subtrees met hold in shift only through a delay cell
+# at nearly every scan input. A group is also split at the trace macro
+# pairs, so that no chain step crosses a macro within a group. The core
+# east of the pairs comes first, next to the fabric flip-flops of chain 7,
+# then the middle channel and the west channel, and the groups of each in
+# snake order of their centres.
+set pair_edges {}
+foreach role {T0 T2} {
+    lappend pair_edges [um [[[dict get [pti_macros] $role] getBBox] xMin]]
+}
+
+proc chain_region {inst} {
+    global pair_edges
+    lassign [$inst getLocation] x y
+    set region 0
+    foreach edge $pair_edges {
+        if {[um $x] > $edge} {
+            incr region
+        }
+    }
+    return $region
+}
+
+proc clock_gate_of {inst} {
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] getName]
+    }
+    return ""
+}
+
+proc gate_group_order {insts} {
+    global scan_band_height shape
+    set groups {}
+    foreach inst $insts {
+        dict lappend groups [list [chain_region $inst] [clock_gate_of $inst]] $inst
+    }
+    set keyed {}
+    dict for {key members} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {$sum_x / [llength $members]}]
+        set y [expr {$sum_y / [llength $members]}]
+        set band [expr {int(([dict get $shape height] - [um $y]) / $scan_band_height)}]
+        set along [expr {$band % 2 == 0 ? $x : -$x}]
+        lappend keyed [list [lindex $key 0] $band $along $key]
+    }
+    set ordered {}
+    set sorted [lsort -index 0 -integer -decreasing [lsort -index 1 -integer [lsort -index 2 -real [lsort -index 3 $keyed]]]]
+    foreach item $sorted {
+        set ordered [concat $ordered [snake_order [dict get $groups [lindex $item 3]]]]
+    }
+    return $ordered
+}
+
 # -----------------------------------------------------------------------------
 # Chains
 # -----------------------------------------------------------------------------
@@ -158,8 +220,8 @@ if {[llength $fab_flops] > $length($last_chain)} {
     stop "[llength $fab_flops] fabric flip-flops do not fit in chain $last_chain"
 }
 
-set pipe_order [snake_order $pipe_flops]
-set fab_order [snake_order $fab_flops]
+set pipe_order [gate_group_order $pipe_flops]
+set fab_order [gate_group_order $fab_flops]
 set pipe_share [expr {$length($last_chain) - [llength $fab_flops]}]
 set members($last_chain) [concat $fab_order [lrange $pipe_order 0 [expr {$pipe_share - 1}]]]
 set next $pipe_share
