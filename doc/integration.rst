@@ -75,9 +75,9 @@ are listed below.
 The SRAM contents survive every reset. A pipe reset empties the shadow
 table, so the table must be loaded again afterwards.
 
-The block's clock trees and its timing margins at sign-off (Run 10) are
+The block's clock trees and its timing margins at sign-off (Run 11) are
 given below. Hold at the fast corner keeps at least 10 ps in both modes
-(+11.5 ps at sign-off), so that the chip's timing of the block, which
+(+12.8 ps at sign-off), so that the chip's timing of the block, which
 reads a block's inner hold a few ps worse than the block alone, keeps a
 positive margin. A top-level tree that arrives later at the block's clock
 ports than the block's own insertion eats into that margin first, so the
@@ -88,12 +88,12 @@ repairs hold on the routed layout to 13 ps at ff (Specification, section
 ==============================  ====================================
 Figure                          Value
 ==============================  ====================================
-Setup slack, ``func`` at SS     +35.4 ps
-Hold slack, ``func`` at FF      +11.5 ps
-Hold slack, ``shift`` at FF     +11.5 ps
-``pipe_clk`` insertion (SS)     206 to 235 ps, mean 219 ps
-``fab_clk`` insertion (SS)      233 to 239 ps, mean 235 ps
-Clock skew, ``pipe_clk`` (SS)   29 ps
+Setup slack, ``func`` at SS     +49.0 ps
+Hold slack, ``func`` at FF      +12.8 ps
+Hold slack, ``shift`` at FF     +12.8 ps
+``pipe_clk`` insertion (SS)     207 to 241 ps, mean 226 ps
+``fab_clk`` insertion (SS)      236 to 240 ps, mean 237 ps
+Clock skew, ``pipe_clk`` (SS)   35 ps
 Port skew at the port           14 ps (``pipe_clk``, SS)
 registers
 ==============================  ====================================
@@ -206,7 +206,7 @@ Power            No data beyond the Liberty clock energy and leakage. The
 The views handed to chip integration are listed below. ``make gds`` and
 ``make handoff`` build them from the routed database under
 ``build/pti/final`` and ``build/pti/handoff``. The views of the signed-off
-layout were built by Run 10. Each Liberty view is written in a session of
+layout were built by Run 11. Each Liberty view is written in a session of
 its own corner, from the functional constraints without the driving cell,
 so that a view never carries another corner's clock-to-output. ASAP7 has
 one set of extraction rules, so the three SPEF files come from the same

@@ -779,14 +779,14 @@ The first grid, with M8 and M9 straps of 1.6 um at a 10.8 um pitch, read
 M8 and M9 from the feed points. Their width is capped at 2.0 um, so the
 straps now stand 2.0 um wide at a 6.0 um pitch, and each pad lies over two
 or three straps of its net (60 VDD and 54 VSS feed points on the depth-4
-outline). The sign-off run of Run 10 reads the results below, at a block
-power of 76.6 mW of which the macros take 61.9 mW.
+outline). The sign-off run of Run 11 reads the results below, at a block
+power of 76.1 mW of which the macros take 61.9 mW.
 
 =======  ========  ========
 Rail     Drop      Limit
 =======  ========  ========
-VDD      1.09%     2%
-VSS      1.04%     2%
+VDD      1.06%     2%
+VSS      1.07%     2%
 =======  ========  ========
 
 11 Clocks and the Tree
@@ -813,18 +813,18 @@ chain 7 (section 12) is on the scan path alone, so it does not cover that
 difference.
 
 The clock report of the routed design (``make clock-report``, extracted)
-gives the figures below, in ps. They are the figures of Run 10: Sign-Off
-at Depth 4.
+gives the figures below, in ps. They are the figures of Run 11: Scan
+Order by Clock Gate.
 
 ===============================  ============  ============  ============
 Figure                           Slow          Typical       Fast
 ===============================  ============  ============  ============
-``pipe_clk`` register arrival    206 to 235    156 to 180    128 to 152
-``pipe_clk`` mean and skew       219, 29       167, 25       140, 24
-``fab_clk`` register arrival     233 to 239    173 to 180    138 to 147
-Macro lead over the registers    39.4 to 58.6  30.3 to 38.1  24.0 to 27.6
+``pipe_clk`` register arrival    207 to 241    157 to 185    130 to 156
+``pipe_clk`` mean and skew       226, 35       172, 28       143, 26
+``fab_clk`` register arrival     236 to 240    175 to 180    140 to 146
+Macro lead over the registers    40.8 to 55.9  32.3 to 38.2  28.0 to 33.6
 that drive the macro
-Largest slew at a clock pin      53            37            28
+Largest slew at a clock pin      70            47            36
 ===============================  ============  ============  ============
 
 The macro clocks lie within 15 ps of each other at the slow corner. The
@@ -956,11 +956,11 @@ Total                                  23,924
 =====================================  ============
 
 SLVT cells are 1.4% of the cells, against the limit of 32%, with LVT as
-the default. The routed block of Run 10 holds 41,393 cells in its netlist
-and 47,825 instances without fill in its database, among them the well
-taps, scan gates, port buffers, the clock trees and about 13,700 hold
-cells, of which the repair on the routed layout added 4,762. Its SLVT
-share is 2.3%.
+the default. The routed block of Run 11 holds 33,189 cells in its netlist
+and 39,621 instances without fill in its database, among them the well
+taps, scan gates, port buffers, the clock trees and about 5,600 hold
+cells, of which the repair on the routed layout added 3,132. Its SLVT
+share is 2.4%.
 
 14.2 Planned Size and Buffer Depth
 ----------------------------------
@@ -1137,7 +1137,9 @@ power.
 
 Sign-off's coverage check measures 99.1% of lines and 98.3% of branches.
 Its mutants check catches 28 of 30 mutants, and 20 of 20 in the control
-logic, with four more set aside by the check's own rule (Run 10). The
+logic, with four more set aside by the check's own rule (Run 11). Mutant
+109 of the control logic is set aside in some runs and survives in
+others, because the check's analysis of it is bounded in time. The
 mutants that no run catches are proved not to change the block's ports by
 miter proofs (``make formal-mutants``, in continuous integration). A miter
 holds the RTL and a copy of the module with the mutation, gives both the

@@ -31,12 +31,14 @@ Run      Stage reached           WNS       TNS      Hold      Overflow   DRC    
 09 B     Sign-off (slew failed)  +35.2     0        +13.0     0          0          6,914
 09 C     Sign-off slack          +35.1     0        +13.1     0          0          6,914
 10       Sign-off, passed        +35.4     0        +11.5     0          0          6,635
+11       Sign-off, passed        +49.0     0        +12.8     0          0          6,131
 =======  ======================  ========  =======  ========  =========  =========  ==============
 
-The sign-off figures of runs 04, 06, 09 and 10 are the command's own, with
-parasitics extracted afresh, and so is the area of runs 06 and 10. The
+The sign-off figures of runs 04, 06, 09, 10 and 11 are the command's own,
+with parasitics extracted afresh, and so is the area of runs 06, 10 and
+11. The
 flow's figures of the layouts of runs 04 and 06 are those of runs 03 and
 05, and the other rows give the flow's own figures. Runs 01 to 07 are at a
 capture buffer depth of 2 on the first outline, and runs 08 to 10 at depth
-4 on the outline frozen for it. The picture of the routed layout of run 10
+4 on the outline frozen for it. The picture of the routed layout of run 11
 is ``layout.png``.

@@ -21,7 +21,7 @@ inner corner.
 ## Status
 
 **Signed off at a capture buffer depth of 4.** `make signoff RECORD=1`,
-run in a fresh clone of commit `7ca396f` with an empty build folder,
+run in a fresh clone of commit `c04df57` with an empty build folder,
 synthesized the RTL, rebuilt the block to GDS and the hand-off views and
 ended with SIGNOFF PASS: 28 checks passed, and six had nothing to judge
 (the lock, which CI checks, no ECO start, no antenna rules in the kit, no
@@ -29,11 +29,10 @@ hardened sub-block, no project fault listed, and the record, which the run
 wrote). Every project check passed in the same run: scan shift through all
 eight chains, the netlist and RTL four-state checks, SLVT share, L-core
 utilization, clock skew, insertion and slew, and the worst path of each
-function (run record 10). The same target, run again in a fresh clone of
-commit `5db89e5`, which adds the CI steps, the miter proofs, the
-constraint order of the hand-off timing views and these documents, gave
-the same verdict and the same figures. All figures below come from those
-runs.
+function (run record 11). All figures below come from that run. Later
+commits change only documents. The first sign-off at depth 4 (run record
+10) had the same verdict; run 11 then stitched the scan chains by clock
+gate, which took 8,100 hold cells out of the block.
 
 The RTL was opened again after the first sign-off at depth 2 for one
 reason, a review of the sizing rule: once the cells are counted, the
@@ -56,31 +55,31 @@ items: none of the targets. The review of the depth change (doc/design_review.rs
 D1 to D10) left one finding without a test: a capture of a vector injected
 just before a pipe reset can be checked after the next arming, which a
 software rule covers (integration notes). The smallest margin is hold at
-the fast corner, +11.5 ps in both modes.
+the fast corner, +12.8 ps in both modes.
 
 ## Targets and Results
 
 | Target | Goal | Result | From |
 |---|---|---|---|
-| `pipe_clk` | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | setup slack +35.4 ps at SS | sign-off slack, run 10 |
-| `fab_clk` | 400 MHz, asynchronous | met at every corner | sign-off slack, run 10 |
-| Hold, every mode and corner | not negative; at least 10 ps at FF for the chip top | +11.5 ps at FF in func and in shift | sign-off slack, run 10 |
-| Scan shift | 100 MHz on 8 chains | setup +4.67 ns at SS; chains of 1,383 and 1,384 flops shift intact | sign-off slack; `make scan-sim` |
-| Clock uncertainty, port budgets, derates | as specified | met; port skew 14 ps | sign-off sdc and clocks, run 10 |
+| `pipe_clk` | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | setup slack +49.0 ps at SS | sign-off slack, run 11 |
+| `fab_clk` | 400 MHz, asynchronous | met at every corner | sign-off slack, run 11 |
+| Hold, every mode and corner | not negative; at least 10 ps at FF for the chip top | +12.8 ps at FF in func and in shift | sign-off slack, run 11 |
+| Scan shift | 100 MHz on 8 chains | setup +4.79 ns at SS; chains of 1,383 and 1,384 flops shift intact | sign-off slack; `make scan-sim` |
+| Clock uncertainty, port budgets, derates | as specified | met; port skew 14 ps | sign-off sdc and clocks, run 11 |
 | Inject latency | exactly 6 cycles | 6 | bench `+test=workload` |
 | Shadow latency | exactly 6 cycles | 6 | bench `+test=workload` |
 | Injection interval | at most 16 slots | 16 | bench `+test=workload` |
 | Checks per injection | at least 12 | 12 | bench `+test=workload` |
 | Capture overflows | 0 | 0 | bench `+test=workload` |
-| SLVT share | at most 32% of cells | 2.3% | `make check-slvt`, run 10 |
-| Outline and utilization | L, 50% at the floorplan | 49.8% at the floorplan, 55.7% routed (L core) | floorplan report; `make check-utilization` |
+| SLVT share | at most 32% of cells | 2.4% | `make check-slvt`, run 11 |
+| Outline and utilization | L, 50% at the floorplan | 49.8% at the floorplan, 54.4% routed (L core) | floorplan report; `make check-utilization` |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | sign-off routing |
-| Static IR drop | at most 2% per rail | 1.09% VDD, 1.04% VSS | sign-off ir, run 10 |
+| Static IR drop | at most 2% per rail | 1.06% VDD, 1.07% VSS | sign-off ir, run 11 |
 | DRC, LVS | clean | 0 violations; LVS by metal trace | sign-off drc, lvs |
-| Size | about 50,000 instances planned; the limits' ceiling 100,000 | 23,913 synthesized cells, 41,393 routed | sign-off size, placement |
-| Power | | 76.6 mW (estimate, macros 61.9 mW) | sign-off power |
+| Size | about 50,000 instances planned; the limits' ceiling 100,000 | 23,913 synthesized cells, 33,189 routed | sign-off size, placement |
+| Power | | 76.1 mW (estimate, macros 61.9 mW) | sign-off power |
 | Coverage | 90% lines and branches | 99.1% and 98.3% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the two survivors proved unobservable | sign-off mutants; `make formal-mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the survivors proved unobservable | sign-off mutants; `make formal-mutants` |
 
 The planned size of about 50,000 instances was an estimate before trial
 synthesis. The limits that sign-off applies give 100,000 cells as a ceiling
