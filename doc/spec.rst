@@ -719,7 +719,11 @@ added on global routes beyond the margins of Run 06, where 1,600 extra
 buffers on estimated paths overflowed an M6 edge over T5 (Run 07: Hold
 Margin). It is added after detailed routing instead, on extracted paths,
 where a buffer lands beside the register it delays and only its own nets
-are routed again (section 11).
+are routed again (section 11). The scan order by clock gate (section 12)
+then took about 8,100 hold cells out of the block. In the closing layout
+T1 and T5 carry 814 and 730 placed crossing nets, global routing ends
+without overflow, and detailed routing without a marker (Run 11: Scan
+Order by Clock Gate).
 
 9.3 Pins
 --------
