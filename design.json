@@ -70,7 +70,9 @@
       "+test=sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=control",
       "+test=bridge +fab_period_ns=0.4 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=bridge +fab_period_ns=0.909 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=bridge +fab_period_ns=0.909 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=rearm",
+      "+test=earlyarm"
     ]
   },
   "spec": "doc/spec.rst",

@@ -372,7 +372,13 @@ more than 16 cycles. Its findings are listed below.
      - No RTL change. Software waits for the pipe's injection-to-capture
        time after a pipe reset before it arms (section 6.3 and the
        integration notes).
-     - Not covered by a test. The rule is on software.
+     - ``+test=rearm``, a pipe reset in the middle of a burst with 36
+       captures still in the pipe, then the wait of the rule and a test with
+       other expected vectors on the same entries. The captures arrive after
+       the reset ends and before the arming, and nothing mismatches.
+       ``+test=earlyarm``, the same test armed 440 edges after the reset.
+       Each late capture is counted and logged as a mismatch with its
+       predicted stage, entry and container.
    * - D10
      - low
      - The flip-flop table by unit estimated rows that the RTL counts

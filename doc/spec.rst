@@ -1087,6 +1087,19 @@ Run                  Checks
                      that end with ERROR, an access in each of the first
                      fabric cycles after each reset ends, and the sweep of
                      ``+test=sweep``
+``+test=rearm``      A pipe reset of minimum length after three injections of
+                     a burst, whose 36 captures the pipe model returns 800 to
+                     844 edges after each injection (900 at most). After a
+                     ``STATUS`` read that ends OKAY and a wait of 900 edges,
+                     one row of each of the test's 13 entries is changed and
+                     the test is armed again. Every late capture arrives
+                     after the reset and before the arming, and no mismatch
+                     is counted or logged
+``+test=earlyarm``   The same test armed as soon as its rows are loaded, 440
+                     edges after the reset. The 36 late captures are checked
+                     against the new vectors, and each is counted and logged
+                     as a mismatch with its predicted stage, entry and
+                     container
 ===================  ==========================================================
 
 At other clock periods a reset lasts 16 cycles of the slower clock, which

@@ -8,7 +8,7 @@ SIM_RTL      ?= rtl/files.f
 SIM_MODELS   := $(sort $(wildcard sim/models/*.sv))
 SIM_BENCH    := tb/files.f
 SIM_PERIOD   := +period_ns=0.909
-SIM_RUNS     ?= workload latency linerate capture masks shadow ahb resets sweep control bridge-fast bridge-equal
+SIM_RUNS     ?= workload latency linerate capture masks shadow ahb resets sweep control bridge-fast bridge-equal rearm earlyarm
 SIM_SEED     ?= 7
 SIM_DEPTHS   ?= 2 3 4
 XCHECK_RTL   ?= $(SIM_RTL)

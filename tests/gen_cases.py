@@ -535,6 +535,44 @@ def shadow_table():
                "lookups of the full table (lines 0 to 511), then after a clear and the reload: hit, key, action")
 
 
+def rearm_run():
+    """New vectors for one test, each one container away from the old vector."""
+    base, stage = 170, 6
+    rearm_rng = random.Random(SEED + 2)
+    entries = [(base + offset) % 256 for offset in range(13)]
+    containers = []
+    vectors = []
+    for entry in entries:
+        compared = [c for c in range(64) if MASK[entry] >> c & 1 and c not in containers]
+        container = rearm_rng.choice(compared)
+        containers.append(container)
+        vectors.append(TRACE[entry] ^ 1 << (16 * container + rearm_rng.randrange(16)))
+
+    # A pipe reset between an injection and its captures. After the new test
+    # is armed, each capture of the old vector mismatches in its one
+    # container, and each capture of the new vector matches.
+    model = pm.Pti()
+    load_tests(model, base, 1)
+    assert model.ahb_write(pm.TESTS, 1 << 16 | base) == pm.OKAY
+    assert model.arm(stage) == pm.OKAY
+    assert model.next_injection() == (base, TRACE[base])
+    model.set_pipe_reset(True)
+    model.set_pipe_reset(False)
+    for entry, vector in zip(entries, vectors):
+        for word in range(32):
+            assert model.ahb_write(128 * entry + 4 * word, vector >> (32 * word)) == pm.OKAY
+    assert model.ahb_write(pm.TESTS, 1 << 16 | base) == pm.OKAY
+    assert model.arm(stage) == pm.OKAY
+    assert model.next_injection() == (base, vectors[0])
+    for s in range(STAGES):
+        assert model.capture(s, base, TRACE[entries[1 + s]]) == 1 << containers[1 + s]
+        assert model.capture(s, base, vectors[1 + s]) == 0
+    assert [logged[0] for logged in model.log] == list(range(STAGES))
+
+    write_memh("rearm.memh", 1032, [entry << 1024 | vector for entry, vector in zip(entries, vectors)],
+               "new test vectors after a pipe reset: entry, vector")
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     common()
@@ -543,6 +581,7 @@ def main():
     ahb_run()
     control_run()
     shadow_table()
+    rearm_run()
 
 
 if __name__ == "__main__":
