@@ -104,6 +104,28 @@ set place_repair_timing  1
 set period_pipe_ps       909.0
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# One group beside each unit that later changes are most likely to touch,
+# about 1% of the instances in all. AO22 with an inverter makes the 2:1 mux
+# that the library lacks. Group, register name pattern and flop clocks.
+set spare_groups {
+    sched    {^u_sched\.}                       {pipe_clk}
+    capture  {^u_capture\.}                     {pipe_clk}
+    check    {^u_check\.}                       {pipe_clk}
+    shadow   {^u_shadow\.}                      {pipe_clk}
+    bridge   {^u_bridge_(pipe|fab)\.}           {pipe_clk fab_clk}
+}
+set spare_mix            {NAND2x1_ASAP7_75t_L 16  NOR2x1_ASAP7_75t_L 16  INVx1_ASAP7_75t_L 12
+                          BUFx2_ASAP7_75t_L 8  AO22x1_ASAP7_75t_L 8  AND2x2_ASAP7_75t_L 4
+                          OR2x2_ASAP7_75t_L 4  XOR2x1_ASAP7_75t_L 4  OAI22x1_ASAP7_75t_L 4
+                          SDFHx1_ASAP7_75t_L 4}
+set spare_tie_cell       TIELOx1_ASAP7_75t_L
+set spare_tie_pin        L
+set spare_cells_per_tie  8
+set spare_column_pitch   2.0
+
+# -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
 set layer_adjustment     {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
@@ -156,7 +178,6 @@ set hold_buffer_percent  40
 set route_layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.2}
 set route_congestion_iterations 100
 set route_setup_margin   5.0
-set route_hold_margin    3.0
 # Detailed routing starts only when setup on global routes misses by less
 set route_wns_limit      20.0
 set route_end_iter       64

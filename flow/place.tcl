@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-open_stage scan_stitch
+open_stage spares
 read_timing_libraries
 read_constraints $::env(PTI_FUNC_SDC)
 set_layer_resistances

@@ -15,7 +15,6 @@ add_shift_mode $cts_corners $::env(PTI_SHIFT_SDC)
 set_layer_resistances
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 
 set report_dir $out_dir/route
 file mkdir $report_dir
@@ -52,10 +51,12 @@ if {$over_total > 0} {
 # -----------------------------------------------------------------------------
 # Timing on global routes
 # -----------------------------------------------------------------------------
+# Hold is left to the repair after detailed routing. On estimated wires a
+# few ps of miss here took over 2,000 buffers, which were mostly added again
+# on the extracted wires.
 estimate_parasitics -global_routing
-if {[worst_slack -max -corner ss] < 0 || [worst_slack -min] < 0} {
+if {[worst_slack -max -corner ss] < 0} {
     repair_timing -setup -setup_margin $route_setup_margin
-    repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
     repair_design
     detailed_placement
     global_route -start_incremental

@@ -20,7 +20,7 @@ FLOW_ENV := PTI_OUT=$(PTI_OUT) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 
 FLOW_COMMON := flow/common.tcl flow/config.tcl $(KIT_DIR)/kit.tcl
 
-.PHONY: floorplan place picture check-floorplan grt FORCE
+.PHONY: floorplan place picture check-floorplan check-floorplan-negative grt FORCE
 FORCE:
 
 floorplan: $(PTI_OUT)/scan_swap/pti.odb
@@ -57,7 +57,8 @@ PDN_IN         := flow/pdn.tcl $(FLOW_COMMON) $(PTI_OUT)/pins/pti.odb
 SCAN_SWAP_IN   := flow/scan_swap.tcl $(FLOW_COMMON) $(PTI_OUT)/pdn/pti.odb
 GLOBAL_IN      := flow/global_place.tcl $(FLOW_COMMON) $(FUNC_SDC) $(PTI_OUT)/scan_swap/pti.odb
 STITCH_IN      := flow/scan_stitch.tcl $(FLOW_COMMON) $(PTI_OUT)/global_place/pti.odb
-PLACE_IN       := flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC) $(PTI_OUT)/scan_stitch/pti.odb
+SPARES_IN      := flow/spares.tcl $(FLOW_COMMON) $(PTI_OUT)/scan_stitch/pti.odb
+PLACE_IN       := flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC) $(PTI_OUT)/spares/pti.odb
 GRT_IN         := flow/global_route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(PTI_OUT)/place/pti.odb
 
 $(PTI_OUT)/floorplan/inputs.sha256: FORCE $(FLOORPLAN_IN)
@@ -95,6 +96,11 @@ $(PTI_OUT)/scan_stitch/inputs.sha256: FORCE $(STITCH_IN)
 $(PTI_OUT)/scan_stitch/pti.odb: $(PTI_OUT)/scan_stitch/inputs.sha256
 	$(call run_stage,scan_stitch)
 
+$(PTI_OUT)/spares/inputs.sha256: FORCE $(SPARES_IN)
+	$(call stamp,$(SPARES_IN))
+$(PTI_OUT)/spares/pti.odb: $(PTI_OUT)/spares/inputs.sha256
+	$(call run_stage,spares)
+
 $(PTI_OUT)/place/inputs.sha256: FORCE $(PLACE_IN)
 	$(call stamp,$(PLACE_IN))
 $(PTI_OUT)/place/pti.odb: $(PTI_OUT)/place/inputs.sha256
@@ -123,6 +129,32 @@ check-floorplan: $(PTI_OUT)/place/pti.odb
 	python3 scripts/check_floorplan.py --def $(PTI_OUT)/place/pti.def \
 	  --floorplan-def $(PTI_OUT)/floorplan/pti.def --chains $(PTI_OUT)/scan/chains.txt \
 	  --config flow/config.tcl --kit $(KIT_DIR)/kit.json
+
+# Two bad inputs: a spare flip-flop added to chain 0, and a spare cell taken
+# out of the placed DEF. Passes only when the check fails on each.
+FLOORPLAN_BAD := $(BUILD)/checks/floorplan_negative
+
+check-floorplan-negative: $(PTI_OUT)/place/pti.odb
+	@mkdir -p $(FLOORPLAN_BAD)
+	@spare=$$(grep -o -m 1 '^ *- spare_[a-z]*_[0-9]*_sdfhx1 ' $(PTI_OUT)/place/pti.def | awk '{print $$2}'); \
+	test -n "$$spare" || { echo "check-floorplan-negative: FAIL, no spare flip-flop in the placed DEF"; exit 1; }; \
+	{ cat $(PTI_OUT)/scan/chains.txt; echo "0 99999 $$spare"; } > $(FLOORPLAN_BAD)/chains_spare.txt; \
+	sed '0,/^ *- spare_[a-z]*_[0-9]*_nand2x1 /{/^ *- spare_[a-z]*_[0-9]*_nand2x1 /d}' $(PTI_OUT)/place/pti.def \
+	    > $(FLOORPLAN_BAD)/missing_spare.def; \
+	for case in "chains_spare scan chains" "missing_spare spare cells"; do \
+	    set -- $$case; name=$$1; shift; check="$$*"; \
+	    chains=$(PTI_OUT)/scan/chains.txt; placed=$(PTI_OUT)/place/pti.def; \
+	    [ $$name = chains_spare ] && chains=$(FLOORPLAN_BAD)/chains_spare.txt; \
+	    [ $$name = missing_spare ] && placed=$(FLOORPLAN_BAD)/missing_spare.def; \
+	    if python3 scripts/check_floorplan.py --def $$placed --floorplan-def $(PTI_OUT)/floorplan/pti.def \
+	            --chains $$chains --config flow/config.tcl --kit $(KIT_DIR)/kit.json > $(FLOORPLAN_BAD)/$$name.log 2>&1; then \
+	        echo "check-floorplan-negative: FAIL, $$name passed"; exit 1; \
+	    elif grep -q "^FAIL  $$check " $(FLOORPLAN_BAD)/$$name.log; then \
+	        echo "check-floorplan-negative: $$name fails as expected: $$(grep "^FAIL  $$check " $(FLOORPLAN_BAD)/$$name.log)"; \
+	    else \
+	        cat $(FLOORPLAN_BAD)/$$name.log; echo "check-floorplan-negative: FAIL, $$name failed for another reason"; exit 1; \
+	    fi; \
+	done
 
 # =============================================================================
 # Clock trees, routing, GDS and hand-off views

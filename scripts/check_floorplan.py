@@ -28,10 +28,19 @@ class CheckError(Exception):
 def read_config(path):
     settings = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+        text = handle.read()
+    for match in re.finditer(r"^set\s+(\w+)\s+(.+?)\s*$", text, re.M):
+        value = match.group(2)
+        # A braced value may run over several lines
+        if value.startswith("{") and value.count("{") != value.count("}"):
+            depth = 0
+            start = match.start(2)
+            for index in range(start, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[index], 0)
+                if depth == 0:
+                    value = text[start:index + 1]
+                    break
+        settings[match.group(1)] = value
     return settings
 
 
@@ -243,8 +252,14 @@ def check_macros(checker, design):
     checker.result("macro orientation", upright and fixed and facing, orients)
 
 
+def is_spare(name):
+    return name.replace("\\", "").startswith("spare_")
+
+
 def check_chains(checker, design, chains_path, chain_count):
-    flops = {name for name, (master, _) in design["components"].items() if master.startswith("SDF")}
+    flops = {name for name, (master, _) in design["components"].items()
+             if master.startswith("SDF") and not is_spare(name)}
+    spares_listed = 0
     lengths = {}
     listed = []
     with open(chains_path) as handle:
@@ -255,15 +270,41 @@ def check_chains(checker, design, chains_path, chain_count):
             master = design["components"].get(name.replace("\\", ""), design["components"].get(name, (None, None)))[0]
             if master is None:
                 raise CheckError(f"{chains_path}: {name} is not in the layout")
-            if master.startswith("SDF"):
+            if is_spare(name):
+                spares_listed += 1
+            elif master.startswith("SDF"):
                 lengths[int(chain)] = lengths.get(int(chain), 0) + 1
                 listed.append(name)
     spread = max(lengths.values()) - min(lengths.values()) if lengths else -1
     unlisted = len(flops) - len(set(listed))
     checker.result("scan chains", len(lengths) == chain_count and 0 <= spread <= 1 and unlisted == 0
-                   and len(listed) == len(set(listed)),
+                   and len(listed) == len(set(listed)) and spares_listed == 0,
                    f"{len(lengths)} chains of {min(lengths.values(), default=0)} to {max(lengths.values(), default=0)} flip-flops, "
-                   f"{unlisted} scan flip-flops missing")
+                   f"{unlisted} scan flip-flops missing, {spares_listed} spare flip-flops in a chain")
+
+
+# Spare cells are named spare_GROUP_..., one group for each entry of
+# spare_groups, and stay out of the scan chains
+def check_spares(checker, design, settings):
+    groups = re.findall(r"^\s*(\w+)\s+\{", settings["spare_groups"].strip()[1:-1], re.M)
+    mix = settings["spare_mix"].strip("{} \n").split()
+    per_group = sum(int(count) for count in mix[1::2])
+    per_tie = int(settings["spare_cells_per_tie"])
+    expected = per_group + (per_group + per_tie - 1) // per_tie
+    counts = {group: 0 for group in groups}
+    strays = 0
+    for name in design["components"]:
+        if not is_spare(name):
+            continue
+        group = name.replace("\\", "").split("_")[1]
+        if group in counts:
+            counts[group] += 1
+        else:
+            strays += 1
+    total = sum(counts.values())
+    share = 100.0 * total / max(1, len(design["components"]))
+    checker.result("spare cells", bool(groups) and all(count == expected for count in counts.values()) and strays == 0,
+                   f"{total} in {len(groups)} groups of {expected} ({share:.2f}% of the instances), {strays} outside a group")
 
 
 def check_layers(checker, design, settings):
@@ -300,6 +341,7 @@ def main():
         check_pins(checker, placed)
         check_macros(checker, placed)
         check_chains(checker, placed, arguments.chains, int(settings["scan_chains"]))
+        check_spares(checker, placed, settings)
         check_layers(checker, placed, settings)
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"FAIL  cannot check: {error}")

@@ -44,6 +44,7 @@ step formal-negative make formal-mutants-negative
 step synth      make synth
 step place      make place
 step floorplan  make check-floorplan
+step floorplan-negative make check-floorplan-negative
 step early      signoff run "$CONFIG" --early "$PLACED"
 step own        make own-checks LAYOUT_STAGE=place
 step negative   make own-checks-negative LAYOUT_STAGE=place
