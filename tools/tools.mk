@@ -77,7 +77,8 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP) $(KIT_TCL)
 # -----------------------------------------------------------------------------
 # Withdrawn macro
 # -----------------------------------------------------------------------------
-# Passes only when synthesis of the case stops at the unknown module
+# Passes only when synthesis of the RTL case stops at the unknown module and
+# the layout refuses to link the netlist case
 WITHDRAWN_CASE ?= tests/cases/withdrawn_macro
 WITHDRAWN_DIR  := $(BUILD)/$(LEVEL)/synth/withdrawn_macro
 
@@ -94,6 +95,17 @@ check-withdrawn: $(KIT_TCL)
 	else \
 	    tail -n 20 $(WITHDRAWN_DIR)/synth.log; \
 	    echo "check-withdrawn: FAIL, synthesis failed for another reason"; exit 1; \
+	fi
+	@if PTI_OUT=$(BUILD)/$(LEVEL) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(ASAP7) PNR_THREADS=1 \
+	        PTI_NETLIST=$(WITHDRAWN_CASE)/withdrawn_netlist.v PTI_NETLIST_TOP=withdrawn_netlist \
+	        $(PNR) flow/link_netlist.tcl > $(WITHDRAWN_DIR)/link.log 2>&1; then \
+	    echo "check-withdrawn: FAIL, the layout linked a netlist with $$(cat $(KIT_DIR)/withdrawn.txt)"; exit 1; \
+	elif grep -q "ORD-2013.*master $$(head -n 1 $(KIT_DIR)/withdrawn.txt) not found" $(WITHDRAWN_DIR)/link.log; then \
+	    grep "ORD-2013" $(WITHDRAWN_DIR)/link.log; \
+	    echo "check-withdrawn: PASS, the layout refused a netlist with the withdrawn macro"; \
+	else \
+	    tail -n 20 $(WITHDRAWN_DIR)/link.log; \
+	    echo "check-withdrawn: FAIL, linking the netlist failed for another reason"; exit 1; \
 	fi
 
 # -----------------------------------------------------------------------------
