@@ -25,3 +25,4 @@ help:
 -include mk/checks.mk
 -include mk/own_checks.mk
 -include mk/formal.mk
+-include mk/handoff.mk

@@ -14,6 +14,113 @@ set_mode func
 set ::clock_tree_built 1
 
 # -----------------------------------------------------------------------------
+# Delivered views
+# -----------------------------------------------------------------------------
+# Views are compared with their committed copies, so their headers name the
+# inputs relative to the working or build folder.
+proc source_name {path} {
+    global out_dir
+    set path [file normalize $path]
+    foreach base [list [file normalize $out_dir] [pwd]] {
+        if {[string first $base/ $path] == 0} {
+            return [string range $path [string length $base/] end]
+        }
+    }
+    return [file tail $path]
+}
+
+# Copies a view under its header, in place of the comments that the writer
+# put before its first statement (tool, version and the libraries it read).
+# A line that names the build or working folder stops the step.
+proc deliver_view {raw target header} {
+    global out_dir
+    set folders [list [file normalize $out_dir] [pwd]]
+    set source [open $raw]
+    set view [open $target.part w]
+    puts $view $header
+    set leading 1
+    set in_comment 0
+    while {[gets $source line] >= 0} {
+        if {$in_comment} {
+            set in_comment [expr {[string first */ $line] < 0}]
+            continue
+        }
+        if {$leading} {
+            if {[regexp {^\s*(#.*)?$} $line]} {
+                continue
+            }
+            if {[regexp {^\s*/\*} $line]} {
+                set in_comment [expr {[string first */ $line] < 0}]
+                continue
+            }
+            set leading 0
+        }
+        foreach folder $folders {
+            if {[string first $folder $line] >= 0} {
+                close $source
+                close $view
+                stop "$target would name the folder $folder"
+            }
+        }
+        puts $view $line
+    }
+    close $source
+    close $view
+    file rename -force $target.part $target
+    file delete $raw
+}
+
+proc ruled_header {mark lines} {
+    set rule [string repeat = 77]
+    set text [list "$mark $rule"]
+    foreach line $lines {
+        lappend text "$mark $line"
+    }
+    lappend text "$mark $rule"
+    return [join $text "\n"]
+}
+
+# Rectangles that tile a rectilinear polygon, in slabs between its vertex
+# heights, with equal slabs above each other merged.
+proc polygon_rects {points} {
+    set edges {}
+    set count [llength $points]
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $points $i] x0 y0
+        lassign [lindex $points [expr {($i + 1) % $count}]] x1 y1
+        if {$x0 == $x1 && $y0 != $y1} {
+            lappend edges [list $x0 [expr {min($y0, $y1)}] [expr {max($y0, $y1)}]]
+        }
+    }
+    set heights [lsort -integer -unique [lmap point $points {lindex $point 1}]]
+    set rects {}
+    foreach bottom [lrange $heights 0 end-1] top [lrange $heights 1 end] {
+        set crossings {}
+        foreach edge $edges {
+            lassign $edge x low high
+            if {$low <= $bottom && $high >= $top} {
+                lappend crossings $x
+            }
+        }
+        foreach {left right} [lsort -integer $crossings] {
+            set merged 0
+            for {set i 0} {$i < [llength $rects]} {incr i} {
+                lassign [lindex $rects $i] rx0 ry0 rx1 ry1
+                if {$rx0 == $left && $rx1 == $right && $ry1 == $bottom} {
+                    lset rects $i [list $rx0 $ry0 $rx1 $top]
+                    set merged 1
+                    break
+                }
+            }
+            if {!$merged} {
+                lappend rects [list $left $bottom $right $top]
+            }
+        }
+    }
+    return $rects
+}
+
+# -----------------------------------------------------------------------------
 # Abstract, netlist and constraints
 # -----------------------------------------------------------------------------
 if {$view eq "views"} {
@@ -22,10 +129,80 @@ if {$view eq "views"} {
     set_propagated_clock [all_clocks]
     add_shift_mode [lindex $handoff_corners 0] $::env(PTI_SHIFT_SDC)
 
-    write_abstract_lef -bloat_occupied_layers $handoff_dir/pti.lef
+    # The tool's abstract keeps its pins and supply pins. Its obstructions
+    # cover the whole bounding box and are replaced by the L below. It stays
+    # in the build folder as the bounding-box case of the abstract checks.
+    write_abstract_lef -bloat_occupied_layers $handoff_dir/abstract_box.lef
+
+    # L outline and obstructed layers
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set outline_rects [polygon_rects [[$block getDieAreaPolygon] getPoints]]
+    set top_level 0
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set top_level [expr {max($top_level, [[$box getTechLayer] getRoutingLevel])}]
+            }
+        }
+    }
+    # The kit's technology LEF leaves the OVERLAP layer commented out. A top
+    # that reads it without that layer drops the OVERLAP shapes with a
+    # warning and keeps the obstructions of the routing layers.
+    set obstructed {OVERLAP}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        set level [$layer getRoutingLevel]
+        if {[$layer getType] eq "ROUTING" && $level >= 1 && $level <= $top_level} {
+            lappend obstructed [$layer getName]
+        }
+    }
+
+    set obs_lines {"  OBS"}
+    foreach layer $obstructed {
+        lappend obs_lines "    LAYER $layer ;"
+        foreach rect $outline_rects {
+            lassign $rect x0 y0 x1 y1
+            lappend obs_lines [format "      RECT %.3f %.3f %.3f %.3f ;" \
+                [um [expr {$x0 - [$die xMin]}]] [um [expr {$y0 - [$die yMin]}]] \
+                [um [expr {$x1 - [$die xMin]}]] [um [expr {$y1 - [$die yMin]}]]]
+        }
+    }
+    lappend obs_lines "  END"
+
+    set source [open $handoff_dir/abstract_box.lef]
+    set target [open $handoff_dir/abstract_l.lef w]
+    set obs_blocks 0
+    set skipping 0
+    while {[gets $source line] >= 0} {
+        if {$skipping} {
+            set skipping [expr {![regexp {^\s*END\s*$} $line]}]
+        } elseif {[regexp {^\s*OBS\s*$} $line]} {
+            incr obs_blocks
+            set skipping 1
+            puts $target [join $obs_lines "\n"]
+        } else {
+            puts $target $line
+        }
+    }
+    close $source
+    close $target
+    if {$obs_blocks != 1 || $skipping} {
+        stop "abstract_box.lef has $obs_blocks obstruction sections, expected one closed section"
+    }
+
+    set database [source_name $out_dir/final/pti.odb]
+    deliver_view $handoff_dir/abstract_l.lef $handoff_dir/pti.lef [ruled_header "#" [list \
+        "Abstract of $design_top, generated by flow/handoff.tcl from $database" \
+        "OVERLAP and obstructions of [join [lrange $obstructed 1 end] {, }] cover the L outline only"]]
+
     write_verilog -remove_cells $physical_cells $handoff_dir/pti.v
-    write_sdc -mode func $handoff_dir/pti_func.sdc
-    write_sdc -mode shift $handoff_dir/pti_shift.sdc
+
+    foreach {mode sdc} [list func $::env(PTI_FUNC_SDC) shift $::env(PTI_SHIFT_SDC)] {
+        write_sdc -mode $mode $handoff_dir/written_$mode.sdc
+        deliver_view $handoff_dir/written_$mode.sdc $handoff_dir/pti_$mode.sdc [ruled_header "#" [list \
+            "Constraints of the $mode mode of $design_top, generated by flow/handoff.tcl" \
+            "from [source_name $sdc] on $database"]]
+    }
     exit 0
 }
 
@@ -64,5 +241,9 @@ read_spef $handoff_dir/pti_$corner.spef
 read_constraints $model_sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -corner $corner -library_name pti_top_$corner -cell_name pti_top $handoff_dir/pti_$corner.lib
+write_timing_model -corner $corner -library_name pti_top_$corner -cell_name pti_top $handoff_dir/written_$corner.lib
+set header [ruled_header "  " [list \
+    "Timing model of $design_top at the $corner corner, generated by flow/handoff.tcl" \
+    "from [source_name $out_dir/final/pti.odb] and [source_name $::env(PTI_FUNC_SDC)] without set_driving_cell"]]
+deliver_view $handoff_dir/written_$corner.lib $handoff_dir/pti_$corner.lib "/* [string range $header 3 end] */"
 puts [format "%s: setup wns %.1f ps, hold wns %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
