@@ -25,4 +25,5 @@ help:
 -include mk/checks.mk
 -include mk/own_checks.mk
 -include mk/formal.mk
+-include mk/model_check.mk
 -include mk/handoff.mk
