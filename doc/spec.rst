@@ -736,6 +736,62 @@ over 210 um. On every second track of M4 and M6 (0.096 and 0.128 um) the
 edge offers about 3,800 places, so the pins use both layers. North and
 south pins use M5 and M7.
 
+9.4 Spare Cells
+---------------
+
+Spare cells are placed before the clock tree and routing, so that a later
+functional change can be made in the metal layers alone. Each of the five
+groups below holds the same 80 cells and 10 tie cells, 450 instances in
+all, or about 1% of the routed block. A group is placed at the mean
+location of its unit's registers after the first global placement and
+legalized with the other cells. The locations are those of the closing
+layout (Run 12: Spare Cells).
+
+==========  ========================  =====================  ==================
+Group       Unit                      Placed area (um)       Centre of the unit
+                                                             registers (um)
+==========  ========================  =====================  ==================
+sched       Injection scheduler       113.7 to 125.4,        (121.2, 86.0)
+                                      84.0 to 88.0
+capture     Capture front end         13.6 to 22.0,          (29.9, 106.4)
+                                      94.2 to 117.2
+check       Check unit and log        127.4 to 146.3,        (137.9, 39.6)
+                                      37.8 to 42.1
+shadow      Shadow compare            168.1 to 193.3,        (178.1, 53.8)
+                                      51.0 to 56.4
+bridge      Bridge, both domains      113.7 to 127.2,        (119.8, 120.4)
+                                      118.5 to 122.0
+==========  ========================  =====================  ==================
+
+Every group holds the cells listed below, all LVT. The library has no 2:1
+multiplexer, so an AO22 with an inverter serves as one.
+
+===========  =====  ==================================================
+Cell         Count  Use
+===========  =====  ==================================================
+NAND2x1      16     Logic
+NOR2x1       16     Logic
+INVx1        12     Logic, multiplexer select
+BUFx2        8      Drive and delay
+AO22x1       8      2:1 multiplexer
+AND2x2       4      Logic
+OR2x2        4      Logic
+XOR2x1       4      Compare and parity
+OAI22x1      4      Logic
+SDFHx1       4      Register
+TIELOx1      10     Tie of eight cells' inputs each
+===========  =====  ==================================================
+
+Spare cells are named ``spare_GROUP_NNN_CELL`` and their tie cells
+``spare_GROUP_tie_NN``. Every input is tied low and every output is open.
+The gates and tie cells are marked dont_touch, so that no repair resizes,
+moves or removes them. The spare flip-flops take their clock from the
+``pipe_clk`` tree (in the bridge group, two from each tree), so that a
+change can use one without a new clock connection, and they are not on the
+scan chains. A flip-flop under dont_touch would stop the tree builder, so
+the flip-flops are left free. The floorplan check counts the groups and
+fails when a spare flip-flop is on a chain.
+
 10 Power Grid and IR Drop
 =========================
 
@@ -840,9 +896,9 @@ Sign-off limits the clock slew to 60 ps at the typical corner, which the
 tree meets. At the slow corner the largest slew is 70 ps. The constraints
 set no clock slew limit of their own.
 
-Hold is repaired in three places. The tree stage and the global route
-stage repair to margins of 5 and 3 ps, and a repair stage on the routed
-layout (``hold_eco``) then repairs to 13 ps at ff, with the slow and fast
+Hold is repaired in two places. The tree stage repairs to a margin of
+5 ps, and a repair stage on the routed layout (``hold_eco``) then repairs
+to 13 ps at ff, with the slow and fast
 corners loaded and the constraints read after extraction. The port budgets
 count from the register nearest the mean clock arrival, and that register
 is chosen when the constraints are read. Read before extraction it is
@@ -850,14 +906,18 @@ chosen on unrouted arrivals, and the routed block then read 6 ps more hold
 at the ports than sign-off does. The stage places only its new and resized
 cells and routes their nets again. The block keeps at least 10 ps of hold
 at ff in both modes for the chip top, which reads a block's inner hold a
-few ps worse than the block alone (Run 09: Hold Repair).
+few ps worse than the block alone (Run 09: Hold Repair). The global route
+stage repairs setup alone. With the spare cells in place, a hold miss of
+4 ps on estimated wires took 2,225 buffers there, and the routed repair
+then added 3,449 more (Run 12: Spare Cells).
 
 12 Scan
 =======
 
-Every flip-flop is on one of eight chains, and the chains are equal in
-length within one flip-flop. The 11,067 flip-flops form three chains of
-1,384 and five of 1,383. Chains 0 to 6 are in the pipe domain. Chain 7
+Every flip-flop of the function is on one of eight chains, and the chains
+are equal in length within one flip-flop. The 11,067 flip-flops form three
+chains of 1,384 and five of 1,383. The 20 spare flip-flops (section 9.4)
+are not on the chains. Chains 0 to 6 are in the pipe domain. Chain 7
 starts with the 358 fabric-domain flip-flops and continues in the pipe
 domain after a lockup latch. The macros are not on the chains, and
 their chip enables are held low in shift.

@@ -83,7 +83,8 @@ foreach {group pattern clocks} $spare_groups {
             set tie [odb::dbInst_create $block [master_of $spare_tie_cell] [format "spare_%s_tie_%02d" $group $column]]
             $tie setLocation [expr {$x + $pitch_x / 2}] $y
             $tie setPlacementStatus PLACED
-            set tie_net [odb::dbNet_create $block [format "spare_%s_tie_%02d" $group $column]]
+            # A net may not share its name with an instance in the netlist
+            set tie_net [odb::dbNet_create $block [format "spare_%s_low_%02d" $group $column]]
             [$tie findITerm $spare_tie_pin] connect $tie_net
             lappend held $tie $tie_net
             incr created

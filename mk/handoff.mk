@@ -64,7 +64,7 @@ check-notch: $(NOTCH_TECH_LEF)
 # -----------------------------------------------------------------------------
 # All checks
 # -----------------------------------------------------------------------------
-HANDOFF_CHECK_TARGETS := check-abstract check-pin-order check-notch
+HANDOFF_CHECK_TARGETS := check-abstract check-pin-order check-notch check-timing-model
 
 # Every check runs, also after a failure
 check-handoff:

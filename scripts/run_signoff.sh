@@ -19,7 +19,8 @@ make gds handoff bump-sources picture-final > "$LOGS/build.log" 2>&1 \
 signoff run "$CONFIG" "$@" 2>&1 | tee "$LOGS/signoff.log"
 [ "${PIPESTATUS[0]}" -eq 0 ] || failed="$failed signoff"
 
-for target in xcheck own-checks clock-report path-groups; do
+for target in xcheck own-checks clock-report path-groups check-floorplan check-floorplan-negative \
+              check-handoff check-handoff-negative check-timing-model-negative; do
     if make "$target" > "$LOGS/$target.log" 2>&1; then
         echo "$target: PASS"
     else

@@ -64,6 +64,39 @@ committed = "signoff/pti_power.toml"
 built     = "build/pti/final/power_sources.toml"
 
 # =============================================================================
+# Hand-off views
+# =============================================================================
+# The committed views are those that make handoff builds from the final
+# layout (make handoff-update copies them)
+[[rebuilt]]
+committed = "handoff/pti.lef"
+built     = "build/pti/handoff/pti.lef"
+
+[[rebuilt]]
+committed = "handoff/pti_ss.lib"
+built     = "build/pti/handoff/pti_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/pti_tt.lib"
+built     = "build/pti/handoff/pti_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/pti_ff.lib"
+built     = "build/pti/handoff/pti_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/pti_func.sdc"
+built     = "build/pti/handoff/pti_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/pti_shift.sdc"
+built     = "build/pti/handoff/pti_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/pti_pins.txt"
+built     = "build/pti/handoff/pti_pins.txt"
+
+# =============================================================================
 # Crossings
 # =============================================================================
 [[crossing]]
