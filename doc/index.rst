@@ -18,8 +18,11 @@ Title                                                  Contents
 Packet-Trace Replay Injector: Specification            Design, clocks, pipelines, floorplan,
                                                        power, scan, budgets and verification
 Packet-Trace Replay Injector: Interface                Ports, registers and ordering rules
-Packet-Trace Replay Injector: Integration              Clocks, resets, scan, pins, power and
-                                                       views for the chip
+Packet-Trace Replay Injector: Integration              Clocks, resets, timing models, scan,
+                                                       pins, power, spare cells and views for
+                                                       the chip
 Packet-Trace Replay Injector: Design Review            Findings against the architecture and
                                                        their fixes
+Packet-Trace Replay Injector: Release Notes            Delivered views, figures, limitations
+                                                       and open items of each release
 =====================================================  ==========================================

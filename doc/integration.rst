@@ -70,35 +70,145 @@ are listed below.
   from an injection to the last stage's capture before it arms a test.
   Captures of vectors injected before the reset that arrive after the new
   arming would otherwise be checked against the new test's vectors
-  (Specification, section 6.3).
+  (Specification, section 6.3). The testbench runs ``+test=rearm`` and
+  ``+test=earlyarm`` show the rule kept and broken: armed after the wait,
+  no capture of the old test is checked, and armed 440 cycles after the
+  reset, every late capture is logged as a false mismatch.
+
+Each reset port passes a two-flop synchronizer of its own clock
+(``u_pipe_reset`` and ``u_fab_reset``), whose output resets the domain
+synchronously. The ports are timed only to the synchronizer's first stage,
+by a bound that ignores clock latency: 909 ps for ``pipe_rst_n`` and
+2.5 ns for ``fab_rst_n``. The timing model cannot carry such a bound
+(section 4.3), so the top must apply it to its own reset tree.
 
 The SRAM contents survive every reset. A pipe reset empties the shadow
 table, so the table must be loaded again afterwards.
 
-The block's clock trees and its timing margins at sign-off (Run 11) are
-given below. Hold at the fast corner keeps at least 10 ps in both modes
-(+12.8 ps at sign-off), so that the chip's timing of the block, which
-reads a block's inner hold a few ps worse than the block alone, keeps a
-positive margin. A top-level tree that arrives later at the block's clock
-ports than the block's own insertion eats into that margin first, so the
-chip's timing must be read with the block's hand-off views. The flow
-repairs hold on the routed layout to 13 ps at ff (Specification, section
-11).
+The insertion delays of the block's trees are listed below, in ps from the
+clock port to the register clock pins, midway between early and late
+arrival (``make clock-report`` on the routed layout of Run 12: Spare
+Cells). The chip's tree must deliver both clocks to the block's ports with
+the latency that the top's own registers see at the interfaces, because the
+port budgets of section 4 count from the block's ports.
 
-==============================  ====================================
+=============  ========  =============  =============  =============
+Clock          Corner    Registers      Mean           Skew
+=============  ========  =============  =============  =============
+``pipe_clk``   SS        196 to 230     213            34
+``pipe_clk``   TT        148 to 177     163            29
+``pipe_clk``   FF        121 to 150     136            29
+``fab_clk``    SS        216 to 223     218            6
+``fab_clk``    TT        161 to 168     163            7
+``fab_clk``    FF        129 to 137     131            8
+=============  ========  =============  =============  =============
+
+The ``fab_clk`` tree carries delay stages at its root, so that its
+insertion matches that of ``pipe_clk`` within a few ps at every corner.
+Both ports must carry the same tester clock in shift, and the bridge's
+shift paths from ``fab_clk`` to ``pipe_clk`` registers rely on that match.
+The macro clock pins lead the registers that feed them by 42 to 59 ps at
+SS (Specification, section 11).
+
+4 Timing at the Ports
+=====================
+
+4.1 Budgets
+-----------
+
+The block was closed against the port budgets listed below, which are the
+Specification's (section 4). Every input is driven by
+``BUFx4_ASAP7_75t_L``, and every output drives 5 fF, or 10 fF on the
+``ahb_`` and ``scan_`` ports. The budgets count from the mean clock arrival
+at the interface's registers, so a chip tree that is balanced to that
+arrival sees them as stated. No port has a combinational path to an
+output.
+
+==========  ======  ====  ====================  ===================
+Prefix      Edge    Dir   ``func`` budget       ``shift`` budget
+==========  ======  ====  ====================  ===================
+``ann_``    west    in    400 ps                2.5 ns
+``dbg_``    west    in    400 ps                2.5 ns
+``inj_``    west    out   360 ps                2.5 ns
+``shk_``    south   in    450 ps                2.5 ns
+``shr_``    south   out   450 ps                2.5 ns
+``ahb_``    north   both  1.1 ns                2.5 ns
+``scan_``   north   both  not timed             2.5 ns
+==========  ======  ====  ====================  ===================
+
+The minimum input and output delays are 0 on every port. Clock
+uncertainty is 30 ps for setup on ``pipe_clk``, 75 ps on ``fab_clk`` and
+8 ps for hold on both, and every delay is derated by 5% early and late.
+
+4.2 Margins
+-----------
+
+Sign-off of Run 12: Spare Cells reads the slacks below. Hold at FF keeps at
+least 10 ps in both modes, because the chip's flat timing reads a block's
+inner hold a few ps worse than the block alone. A chip tree that arrives at
+the block's clock ports later than the budgets assume eats into that margin
+first.
+
+==============================  ====================
 Figure                          Value
-==============================  ====================================
-Setup slack, ``func`` at SS     +49.0 ps
-Hold slack, ``func`` at FF      +12.8 ps
-Hold slack, ``shift`` at FF     +12.8 ps
-``pipe_clk`` insertion (SS)     207 to 241 ps, mean 226 ps
-``fab_clk`` insertion (SS)      236 to 240 ps, mean 237 ps
-Clock skew, ``pipe_clk`` (SS)   35 ps
-Port skew at the port           14 ps (``pipe_clk``, SS)
-registers
-==============================  ====================================
+==============================  ====================
+Setup slack, ``func`` at SS     +31.9 ps
+Hold slack, ``func`` at FF      +12.4 ps
+Hold slack, ``shift`` at FF     +12.4 ps
+Least flat hold at an input,    4.4 ps (``ahb_haddr[1]``)
+FF, model constraints
+==============================  ====================
 
-4 Scan
+4.3 Using the Timing Models
+---------------------------
+
+The Liberty models ``pti_ss.lib``, ``pti_tt.lib`` and ``pti_ff.lib`` were
+each written in a session of their own corner from the routed block, its
+extracted parasitics and the ``func`` constraints without
+``set_driving_cell``. ``make check-timing-model`` compares the SS and FF
+models with flat timing of the routed block under the same constraints,
+port by port, and every setup, hold and clock-to-output figure agrees
+within 1 ps or 1% of the arc (worst differences 1.11 ps at SS and
+1.23 ps at FF, each within its arc's limit).
+The models hold the figures below only when the top applies them as
+stated.
+
+* Clocks must be propagated at the top. With ideal clocks a timer takes
+  the model's internal tree insertion (``max_clock_tree_path``) out of
+  every arc.
+* The clock-to-output arcs are written without derate. The top applies
+  ``set_timing_derate -cell_delay`` 0.95 early and 1.05 late to the
+  block's arcs, as the block's constraints do. The input constraints
+  already hold the derate.
+* The models leave the input driving cell out, because a driving cell on
+  the clock port would enter every arc. The top times the model with its
+  real drivers, or, where it checks the block against its budgets alone,
+  with ``set_driving_cell -lib_cell BUFx4_ASAP7_75t_L`` on the data
+  inputs. The driver then adds 6 to 14 ps of hold and takes 8 to 16 ps of
+  setup at FF (up to 31 and 40 ps at SS on ``ann_valid``, which has the
+  longest wire). With the driver the model reproduces flat timing within
+  0.4 ps, except ``ann_valid`` at 1.3 ps. The driver's share differs from
+  bit to bit by up to 3 ps at FF, so a fixed credit per port group must not
+  be used in its place.
+* The reset ports are not carried. Flat timing bounds them by
+  ``set_max_delay -ignore_clock_latency`` (909 ps for ``pipe_rst_n``,
+  2.5 ns for ``fab_rst_n``), for which Liberty has no form, and the model
+  writes a setup arc that counts the clock insertion. The top must bound
+  its reset tree to each pin itself: the path inside the block takes at
+  most 128 ps (``pipe_rst_n``) and 145 ps (``fab_rst_n``) at SS,
+  with setup, so the top has the rest of the bound.
+* Flat output slack holds a clock reconvergence credit between the
+  launching register and the budget's reference register (up to 21 ps on
+  ``ahb_`` outputs at SS and 14 ps at FF), which the model cannot carry.
+  The top reads those outputs that much worse than the block did.
+
+The FF model at the budget's context reads 4.4 ps of hold at
+``ahb_haddr[1]``, where flat timing with the input driver reads about
+15 ps. Applied as above, the top sees the driver's share again. The
+figures of this section come from ``make check-timing-model`` on the
+views of Run 12: Spare Cells.
+
+5 Scan
 ======
 
 The block has full scan on eight chains, for shift at 100 MHz only. No
@@ -116,12 +226,24 @@ Port              Width  Hook-up
 ================  =====  ====================================================
 
 The chains are equal within one flip-flop: three chains of 1,384 and five
-of 1,383 flip-flops in the signed-off netlist. Chain 7 starts in the
-fabric domain and continues in the pipe domain after a lockup latch, so
-both clock ports must carry the same tester clock in shift. The macros are not on the chains, and their chip enables are held
+of 1,383 flip-flops in the signed-off netlist, 11,067 in all. Chains 0 to
+6 and ``scan_in[0:6]`` are in the pipe domain. Chain 7 starts in the
+fabric domain at ``scan_in[7]`` and continues in the pipe domain after a
+lockup latch, so both clock ports must carry the same tester clock in
+shift. Each scan flip-flop shifts out the complement of its input, so the
+chains of odd length invert from ``scan_in`` to ``scan_out`` and those of
+even length do not. The macros and the 20 spare
+flip-flops are not on the chains, and the macros' chip enables are held
 low in shift.
 
-5 Debug Bus Contract
+In shift, ``scan_en`` and ``scan_mode`` are held at 1 by case analysis and
+every scan port is timed with 2.5 ns each way against the 10 ns tester
+clock. ``scan_en`` reaches the flip-flops through a buffer tree of three
+levels, so it must settle at the block's port within that budget before
+the first shift edge, and stay low through any capture cycle that the
+chip's test adds.
+
+6 Debug Bus Contract
 ====================
 
 The pipe may send at most one capture in a cycle and at most 12 + (D - 2)
@@ -134,20 +256,20 @@ bound. The Specification (section 7) gives the derivation and the exact
 condition under which a capture is dropped. Dropped captures are counted in
 ``DROPS`` and flagged in ``CAPTURE_OVERFLOW``.
 
-6 Register Map
+7 Register Map
 ==============
 
 The AHB-Lite slave is 32-bit, on ``fab_clk``, with a 16-bit byte address.
 The address map, the registers and the transfer timing are given in the
 Interface (section 4), and the outcome of colliding requests in its
-section 5.
+section 5. The software rules for arming after a reset are those of
+section 3.
 
-7 Pins
-======
+8 Pins and Pin Order
+====================
 
 The pins of each interface stand on one edge, as listed below. The east
-edge and the edges of the notch carry no pins. The pin order that the pipe
-needs is part of the hand-off.
+edge and the edges of the notch carry no pins.
 
 ===========  ====================================================  ===========
 Edge         Ports                                                 Layers
@@ -158,29 +280,54 @@ South        ``shk_``, ``shr_``, below the shadow pair             M5, M7
 North        ``fab_clk``, ``fab_rst_n``, ``ahb_``, ``scan_``       M5, M7
 ===========  ====================================================  ===========
 
-Signals stay on M1 to M7. The port budgets, drivers and loads that the
-block was closed against are given in the Specification (section 4).
+Signals stay on M1 to M7. The pin order file ``handoff/pti_pins.txt`` lists
+every signal pin, 2,325 in all, in the format below. Lines that begin with
+``#`` are comments, and the last of them gives the count on each edge. The
+west and east edges run from south to north, the north and south edges from
+west to east, and positions count from 0 on each edge. Coordinates are the
+pin's placement in um from the block's origin, the southwest corner of the
+bounding box.
 
-8 Power
+===========  ===============================================================
+Column       Contents
+===========  ===============================================================
+edge         ``west``, ``north``, ``east`` or ``south``
+position     Order along the edge, from 0
+pin          Port name with its bit, as in the netlist
+direction    ``INPUT`` or ``OUTPUT``
+layer        Metal layer of the pin
+x, y         Pin location in um
+===========  ===============================================================
+
+``make check-handoff`` holds the file to the abstract: every signal port
+in both, on the same edge, in the same order.
+
+9 Power
 =======
 
-The supply pins ``VDD`` and ``VSS`` are straps on M9, and M8 and M9 carry
-nothing but power. The block's IR analysis assumes a bump array over the
-block at a 50 um pitch with VDD and VSS alternating, each bump modelled as
-source points on the M9 straps under its pad. The block's static drop is
-held within 2% on each rail, from those points to its cells. That limit is
-the block's share only, because the drops of the levels add, so the drop of
-the package and of the chip's grid above the bumps must be budgeted
-separately. If the chip's bump map differs from the assumption, the block's
-analysis must be repeated with the real sites.
+The supply pins ``VDD`` and ``VSS`` are straps on M9, 2.0 um wide at a
+6.0 um pitch, and M8 and M9 carry nothing but power. Below them the grid
+has M7 straps, M5 and M6 straps over the cells, M5 straps over each macro
+onto its M4 supply pins, and M1 and M2 rails (Specification, section 10).
+The chip joins the block on M9 from its bumps or from a grid above.
 
-9 Macros
-========
+The block's IR analysis assumes a bump array over the block at a 50 um
+pitch with VDD and VSS alternating, each bump a 16 um pad modelled as
+source points on the M9 straps under it. From those points to its cells the
+block drops 0.97% on VDD and 1.02% on VSS at 76.3 mW (Run 12: Spare Cells,
+of which the macros take 61.9 mW). The requirement of 2% per rail is the
+chip's budget, and the drops of the levels add, so the block takes about
+half of it and the package, bumps and any chip grid above M9 must stay
+within the rest (about 0.9% on each rail). If the chip's bump map differs
+from the assumption, ``scripts/bump_sources.py`` must be run again on the
+real sites and the block's analysis repeated.
+
+10 Macros and the Kit Set-up
+============================
 
 The block instantiates ten ``fakeram_256x128`` and one
-``fakeram_256x64`` from the ASAP7 platform. The withdrawn 256x256 shape is
-removed from the run-time macro list by the kit set-up script, which is
-part of the hand-off. The views of the macros are listed below.
+``fakeram_256x64`` from the ASAP7 platform. The views of the macros are
+listed below.
 
 ===============  ===========================================================
 View             State
@@ -200,29 +347,124 @@ Power            No data beyond the Liberty clock energy and leakage. The
                  256x64
 ===============  ===========================================================
 
-10 Hand-off Views
+Every figure that passes through a macro is therefore an estimate: the
+macro read and write paths at every corner (the shadow read cycle, the
+expected read and the read data crossing), the macro clock lead, the
+block's power and its IR drop. The hold and setup figures at SS and FF of
+those paths use the typical view with the 10% derate. When the memory
+release brings views at every corner, the block's timing and power must be
+signed off again.
+
+The kit set-up script, ``scripts/kit_setup.py``, builds the run-time views
+that synthesis and the layout read (``make kit``, or by hand
+``python3 scripts/kit_setup.py --platform PLATFORM --out build/kit``). It
+copies the technology LEF, the LVT and SLVT cell LEFs, Liberty at SS, TT
+and FF and GDS, and every SRAM macro that has both a LEF and a Liberty
+view, into the output folder, and writes the macro list (``macros.txt``),
+the withdrawn list (``withdrawn.txt``) and the set-up files that the flow
+reads (``kit.tcl``, ``kit.mk``, ``kit.json``). The withdrawn 256x256 shape
+(``fakeram7_256x256``) is left out of every view, and the script stops if
+its name is still found in one. ``--withdraw NAME`` replaces that list.
+The platform itself is never changed, and nothing outside the output
+folder is written. ``make check-withdrawn`` shows both consequences: the
+synthesis of an RTL case that instantiates the withdrawn shape stops at
+the unknown module, and the layout refuses to link a gate netlist of it
+(``tests/cases/withdrawn_macro``).
+
+11 Spare Cells
+==============
+
+Five groups of spare cells are placed for changes in the metal layers
+alone, 450 instances or about 1% of the block, listed with their contents
+in the Specification (section 9.4). Each group stands beside the unit
+that later changes are most likely to touch, at the locations below
+(Run 12: Spare Cells, in um from the block's origin).
+
+==========  ========================  ==================================
+Group       Unit                      Placed area
+==========  ========================  ==================================
+sched       Injection scheduler       x 113.7 to 125.4, y 84.0 to 88.0
+capture     Capture front end         x 13.6 to 22.0, y 94.2 to 117.2
+check       Check unit and log        x 127.4 to 146.3, y 37.8 to 42.1
+shadow      Shadow compare            x 168.1 to 193.3, y 51.0 to 56.4
+bridge      Bridge, both domains      x 113.7 to 127.2, y 118.5 to 122.0
+==========  ========================  ==================================
+
+Each group holds 16 NAND2, 16 NOR2, 12 inverters, 8 buffers, 8 AO22
+(a 2:1 multiplexer with an inverter), 4 each of AND2, OR2, XOR2 and OAI22,
+4 scan flip-flops and 10 tie cells. Every input is tied low through a tie
+cell that serves eight cells, and every output is open. The spare
+flip-flops are clocked from the ``pipe_clk`` tree (two of the bridge
+group's from the ``fab_clk`` tree) and are not on the scan chains. Their
+scan inputs are tied low like the rest, so a change that uses one keeps
+it off the chains or must stitch it into one.
+
+A change through the trace pairs has little room on M6, the only layer
+that runs east to west over a macro. After placement T1 and T5 carry 805
+and 728 crossing nets against about 980 usable M6 tracks (175 and 252 left,
+Run 12: Spare Cells), and the other macros fewer than 700.
+
+12 Hand-off Views
 =================
 
-The views handed to chip integration are listed below. ``make gds`` and
-``make handoff`` build them from the routed database under
-``build/pti/final`` and ``build/pti/handoff``. The views of the signed-off
-layout were built by Run 11. Each Liberty view is written in a session of
-its own corner, from the functional constraints without the driving cell,
-so that a view never carries another corner's clock-to-output. ASAP7 has
-one set of extraction rules, so the three SPEF files come from the same
-extraction.
+The views handed to chip integration are listed below. The abstract, the
+timing models, the constraints and the pin order are committed in
+``handoff/`` as generated files, each with a header that names its
+generator. ``make handoff`` builds them again from the routed database,
+and sign-off holds the committed views equal to the ones just built
+(``[[rebuilt]]`` in ``signoff/pti.toml``, with Liberty figures within 1%
+or 0.5 ps). The GDS, DEF, netlist and SPEF are not committed. ``make gds
+handoff`` rebuilds them from a clean checkout in about 6 minutes on 8
+threads, and their sizes are those of Run 12: Spare Cells.
 
-===========================  ==================================================  ==================================
-View                         Contents                                            File
-===========================  ==================================================  ==================================
-GDS                          Routed block, macros as empty cells                 ``final/pti.gds``
-LEF                          Abstract with pins, obstructions and supply pins    ``handoff/pti.lef``
-Liberty                      Timing model at the slow (SS, 0.63 V, 100 C),       ``handoff/pti_{ss,tt,ff}.lib``
-                             typical (TT, 0.7 V, 25 C) and fast (FF, 0.77 V,
-                             0 C) corners
-Netlist                      Final netlist with scan chains stitched             ``handoff/pti.v``
-SPEF                         Extracted parasitics of the routed block            ``handoff/pti_{ss,tt,ff}.spef``
-SDC                          Constraints of the ``func`` and ``shift`` modes     ``handoff/pti_{func,shift}.sdc``
-Pin order                    Every signal pin by edge, in order along it         ``handoff/pti_pins.txt``
-Kit set-up script            Run-time macro list without the withdrawn shape     ``scripts/kit_setup.py``
-===========================  ==================================================  ==================================
+===========  =============================================  ==================================  ========
+View         Contents                                       File                                Size
+===========  =============================================  ==================================  ========
+LEF          Abstract: pins, M9 supply pins, an OVERLAP     ``handoff/pti.lef``                 0.4 MB
+             shape of the L and obstructions of M1 to M9
+             over the L only
+Liberty      Timing models at SS (0.63 V, 100 C), TT        ``handoff/pti_{ss,tt,ff}.lib``      6 MB each
+             (0.7 V, 25 C) and FF (0.77 V, 0 C)
+SDC          Constraints of ``func`` and ``shift``, as      ``handoff/pti_{func,shift}.sdc``    1.1 MB each
+             read on the routed block
+Pin order    Every signal pin by edge, in order             ``handoff/pti_pins.txt``            0.2 MB
+GDS          Routed block, macros as empty cells            ``build/pti/final/pti.gds``         53 MB
+DEF          Routed block                                   ``build/pti/final/pti.def``         48 MB
+Netlist      Final netlist with the scan chains and spare   ``build/pti/handoff/pti.v``         4.6 MB
+             cells, without fill, taps and decaps
+SPEF         Extracted parasitics, one file a corner        ``build/pti/handoff/pti_*.spef``    54 MB each
+Kit set-up   Run-time views without the withdrawn shape     ``scripts/kit_setup.py``
+===========  =============================================  ==================================  ========
+
+The abstract's notch must stay free for the deparser. Its OVERLAP shape
+covers only the L, but the kit's technology LEF leaves the OVERLAP layer
+commented out, and a tool that reads it so drops the shape with a warning
+and takes the whole bounding box for the block. The top must read a
+technology LEF with that layer enabled. ``make check-handoff`` places the
+abstract in a small test top with a deparser of 129.6 by 104.76 um in the
+notch, abutting the block on both inner edges, and finds no overlap. It
+also holds every pin of the abstract, with its layer and rectangle, to the
+routed DEF and GDS. The pins lie under obstructions of their own layers,
+and no top-level route has tried pin access yet.
+
+13 Not Covered by Sign-off
+==========================
+
+The sign-off command and the project's own checks passed on Run 12: Spare
+Cells, with the limits listed below.
+
+* LVS: ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
+  cells' pins, and no device was extracted.
+* DRC: the deck ran on a sample of the die's windows (110 of 546), and
+  markers in the rules that stock ASAP7 blocks also break are not judged.
+* Antennas: the kit has no antenna rules, so none were checked.
+* SRAM views: typical only, so macro timing, the block's power and its IR
+  drop are estimates (section 10). The macros are black boxes in the GDS
+  and in LVS.
+* Clock slew: sign-off limits it at the typical corner, where the block
+  reads 54 ps. The largest slew at SS is 81 ps.
+* Power: the activity is that of the bench's workload run, and leakage is
+  taken at TT.
+* The timing models are compared with flat timing at SS and FF only, at
+  the budgets' context, and the clock pins' own arcs (tree paths, pulse
+  width, period) are not compared.

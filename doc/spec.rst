@@ -720,10 +720,10 @@ buffers on estimated paths overflowed an M6 edge over T5 (Run 07: Hold
 Margin). It is added after detailed routing instead, on extracted paths,
 where a buffer lands beside the register it delays and only its own nets
 are routed again (section 11). The scan order by clock gate (section 12)
-then took about 8,100 hold cells out of the block. In the closing layout
-T1 and T5 carry 814 and 730 placed crossing nets, global routing ends
-without overflow, and detailed routing without a marker (Run 11: Scan
-Order by Clock Gate).
+then took about 8,100 hold cells out of the block. With the spare cells
+of section 9.4, T1 and T5 carry 805 and 728 placed crossing nets, which
+leaves 175 and 252 of their usable M6 tracks. Global routing ends without
+overflow, and detailed routing without a marker (Run 12: Spare Cells).
 
 9.3 Pins
 --------
@@ -839,14 +839,14 @@ The first grid, with M8 and M9 straps of 1.6 um at a 10.8 um pitch, read
 M8 and M9 from the feed points. Their width is capped at 2.0 um, so the
 straps now stand 2.0 um wide at a 6.0 um pitch, and each pad lies over two
 or three straps of its net (60 VDD and 54 VSS feed points on the depth-4
-outline). The sign-off run of Run 11 reads the results below, at a block
-power of 76.1 mW of which the macros take 61.9 mW.
+outline). The sign-off run of Run 12: Spare Cells reads the results below,
+at a block power of 76.3 mW of which the macros take 61.9 mW.
 
 =======  ========  ========
 Rail     Drop      Limit
 =======  ========  ========
-VDD      1.06%     2%
-VSS      1.07%     2%
+VDD      0.97%     2%
+VSS      1.02%     2%
 =======  ========  ========
 
 11 Clocks and the Tree
@@ -873,27 +873,27 @@ chain 7 (section 12) is on the scan path alone, so it does not cover that
 difference.
 
 The clock report of the routed design (``make clock-report``, extracted)
-gives the figures below, in ps. They are the figures of Run 11: Scan
-Order by Clock Gate.
+gives the figures below, in ps. They are the figures of Run 12: Spare
+Cells.
 
 ===============================  ============  ============  ============
 Figure                           Slow          Typical       Fast
 ===============================  ============  ============  ============
-``pipe_clk`` register arrival    207 to 241    157 to 185    130 to 156
-``pipe_clk`` mean and skew       226, 35       172, 28       143, 26
-``fab_clk`` register arrival     236 to 240    175 to 180    140 to 146
-Macro lead over the registers    40.8 to 55.9  32.3 to 38.2  28.0 to 33.6
+``pipe_clk`` register arrival    196 to 230    148 to 177    121 to 150
+``pipe_clk`` mean and skew       213, 34       163, 29       136, 29
+``fab_clk`` register arrival     216 to 223    161 to 168    129 to 137
+Macro lead over the registers    42.1 to 59.0  32.3 to 42.2  26.6 to 33.6
 that drive the macro
-Largest slew at a clock pin      70            47            36
+Largest slew at a clock pin      81            54            39
 ===============================  ============  ============  ============
 
-The macro clocks lie within 15 ps of each other at the slow corner. The
+The macro clocks lie within 16 ps of each other at the slow corner. The
 registers of each interface are held within 30 ps of their mean arrival by
 sign-off's clocks check. That check passes on the routed design together
 with the slack and electrical checks
 (``signoff run signoff/pti.toml --only slack,electrical,clocks``).
 Sign-off limits the clock slew to 60 ps at the typical corner, which the
-tree meets. At the slow corner the largest slew is 70 ps. The constraints
+tree meets. At the slow corner the largest slew is 81 ps. The constraints
 set no clock slew limit of their own.
 
 Hold is repaired in two places. The tree stage repairs to a margin of
@@ -1020,11 +1020,11 @@ Total                                  23,924
 =====================================  ============
 
 SLVT cells are 1.4% of the cells, against the limit of 32%, with LVT as
-the default. The routed block of Run 11 holds 33,189 cells in its netlist
-and 39,621 instances without fill in its database, among them the well
-taps, scan gates, port buffers, the clock trees and about 5,600 hold
-cells, of which the repair on the routed layout added 3,132. Its SLVT
-share is 2.4%.
+the default. The routed block of Run 12: Spare Cells holds 34,417 cells
+in its netlist and 40,849 instances without fill in its database, among
+them the well taps, scan gates, port buffers, the clock trees, 450 spare
+cells and about 6,100 hold cells, of which the repair on the routed layout
+added 3,549. Its SLVT share is 3.3%.
 
 14.2 Planned Size and Buffer Depth
 ----------------------------------
