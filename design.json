@@ -60,10 +60,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=linerate",
-      "+test=capture",
-      "+test=masks",
+      "+test=linerate,latency",
+      "+test=capture,masks",
       "+test=shadow",
       "+test=ahb",
       "+test=resets",

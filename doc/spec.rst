@@ -1094,73 +1094,88 @@ written from this specification by a different author than the RTL. Its
 runs are listed below. Every run passes in the two-state and in the
 four-state simulator (``make sim``, ``make sim-4state``), at the built
 depth of 4. Unless a run sets other periods, ``pipe_clk`` runs at 0.909 ns
-and ``fab_clk`` at 2.5 ns, starting 0.37 ns later. The twelve runs take
-under 3 s together in the two-state simulator (sign-off bench check).
+and ``fab_clk`` at 2.5 ns, starting 0.37 ns later. The twelve runs took
+2.1 s together in the two-state simulator, measured with ``make sim``
+without the build.
 
-===================  ==========================================================
-Run                  Checks
-===================  ==========================================================
-``+test=workload``   Sustained injection at full pacing with twelve captures
-                     per injection. Prints the figures of section 15.2 and
-                     gives the activity for power
-``+test=latency``    Inject and shadow latency cycle-exact, from every phase
-                     of the pacing counter
-``+test=linerate``   1.7% empty slots at random. Injection only into accepted
-                     announcements, no live vector held or reordered
-``+test=capture``    Three captures at consecutive edges with no injection,
-                     24 intervals of 15 captures in 16 cycles with the free
-                     cycle at a seeded random place and the drops predicted
-                     cycle by cycle, a refused read followed by back-to-back
-                     captures, six intervals at the contract limit of
-                     ``12 + (D - 2)`` captures with mismatches and masked
-                     differences, and a capture in every cycle across
-                     ``D - 1``, ``D`` and ``D + 2`` refused reads. Each
-                     dropped capture is predicted cycle by cycle and checked
-                     through the stage counters, ``DROPS`` and
-                     ``CAPTURE_OVERFLOW``
-``+test=masks``      Each container alone, masked differences ignored, the
-                     log filled, full with ``LOG_OVERFLOW`` and cleared, a
-                     log clear while mismatches stream in, stages above 11
-                     and a clear capture enable
-``+test=shadow``     A key every cycle, hits in one and both ways, misses,
-                     loads and clears during lookups
-``+test=ahb``        Address map, sizes, ERROR responses, reads of memory
-                     windows, partial, descending and interrupted row writes,
-                     lone last-word writes
-``+test=resets``     Each reset alone in mid-traffic, an access in the first
-                     cycles after each reset ends, a reset during a store
-                     write and with vectors in the pipe, a fabric reset while
-                     a shadow load waits under lookups every cycle, row
-                     writes in shift mode
-``+test=sweep``      From a random start, each reset alone and both together
-                     at their minimum length, on every ``pipe_clk`` edge from
-                     the rise of a bridge request to the fall of its
-                     acknowledge
-``+test=control``    Arming with a stage change and the hold-off, writes
-                     while armed, a disarm around an announcement, ``COUNT``
-                     of 0 and 20, a stage above 11
-``+test=bridge``     Run twice from a random start, with ``fab_clk`` at
-                     0.4 ns (``+fab_period_ns=0.4``) and at 0.909 ns
-                     (``+fab_period_ns=0.909``). Register writes and reads,
-                     memory rows sent by their last words and read back
-                     through injections, compares and lookups, memory reads
-                     that end with ERROR, an access in each of the first
-                     fabric cycles after each reset ends, and the sweep of
-                     ``+test=sweep``
-``+test=rearm``      A pipe reset of minimum length after three injections of
-                     a burst, whose 36 captures the pipe model returns 800 to
-                     844 edges after each injection (900 at most). After a
-                     ``STATUS`` read that ends OKAY and a wait of 900 edges,
-                     one row of each of the test's 13 entries is changed and
-                     the test is armed again. Every late capture arrives
-                     after the reset and before the arming, and no mismatch
-                     is counted or logged
-``+test=earlyarm``   The same test armed as soon as its rows are loaded, 440
-                     edges after the reset. The 36 late captures are checked
-                     against the new vectors, and each is counted and logged
-                     as a mismatch with its predicted stage, entry and
-                     container
-===================  ==========================================================
+==========================  ==========================================================
+Run                         Checks
+==========================  ==========================================================
+``+test=workload``          Sustained injection at full pacing with twelve captures
+                            per injection. Prints the figures of section 15.2 and
+                            gives the activity for power
+``+test=linerate,latency``  Line rate: 1.7% empty slots at random. Injection only
+                            into accepted announcements, no live vector held or
+                            reordered. Latency: inject and shadow latency
+                            cycle-exact, from every phase of the pacing counter
+``+test=capture,masks``     Capture: three captures at consecutive edges with no
+                            injection, 24 intervals of 15 captures in 16 cycles
+                            with the free cycle at a seeded random place and the
+                            drops predicted cycle by cycle, a refused read followed
+                            by back-to-back captures, six intervals at the contract
+                            limit of ``12 + (D - 2)`` captures with mismatches and
+                            masked differences, and a capture in every cycle
+                            across ``D - 1``, ``D`` and ``D + 2`` refused reads.
+                            Each dropped capture is predicted cycle by cycle and
+                            checked through the stage counters, ``DROPS`` and
+                            ``CAPTURE_OVERFLOW``. Masks: each container alone,
+                            masked differences ignored, the log filled, full with
+                            ``LOG_OVERFLOW`` and cleared, a log clear while
+                            mismatches stream in, stages above 11 and a clear
+                            capture enable
+``+test=shadow``            A key every cycle, hits in one and both ways, misses,
+                            loads and clears during lookups
+``+test=ahb``               Address map, sizes, ERROR responses, reads of memory
+                            windows, partial, descending and interrupted row writes,
+                            lone last-word writes
+``+test=resets``            Each reset alone in mid-traffic, an access in the first
+                            cycles after each reset ends, a reset during a store
+                            write and with vectors in the pipe, a fabric reset while
+                            a shadow load waits under lookups every cycle, row
+                            writes in shift mode
+``+test=sweep``             From a random start, each reset alone and both together
+                            at their minimum length, on every ``pipe_clk`` edge from
+                            the rise of a bridge request to the fall of its
+                            acknowledge
+``+test=control``           Arming with a stage change and the hold-off, writes
+                            while armed, a disarm around an announcement, ``COUNT``
+                            of 0 and 20, a stage above 11
+``+test=bridge``            Run twice from a random start, with ``fab_clk`` at
+                            0.4 ns (``+fab_period_ns=0.4``) and at 0.909 ns
+                            (``+fab_period_ns=0.909``). Register writes and reads,
+                            memory rows sent by their last words and read back
+                            through injections, compares and lookups, memory reads
+                            that end with ERROR, an access in each of the first
+                            fabric cycles after each reset ends, and the sweep of
+                            ``+test=sweep``
+``+test=rearm``             A pipe reset of minimum length after three injections of
+                            a burst, whose 36 captures the pipe model returns 800 to
+                            844 edges after each injection (900 at most). After a
+                            ``STATUS`` read that ends OKAY and a wait of 900 edges,
+                            one row of each of the test's 13 entries is changed and
+                            the test is armed again. Every late capture arrives
+                            after the reset and before the arming, and no mismatch
+                            is counted or logged
+``+test=earlyarm``          The same test armed as soon as its rows are loaded, 440
+                            edges after the reset. The 36 late captures are checked
+                            against the new vectors, and each is counted and logged
+                            as a mismatch with its predicted stage, entry and
+                            container
+==========================  ==========================================================
+
+A run may name several tests, separated by commas, and runs them in that
+order. Before each test after the first, the testbench stops the traffic of
+the one before, waits until its captures and lookups have drained, and
+returns its own models to their power-up state. The start-up of the next
+test then holds both resets asserted together for their minimum length
+with both clocks running, as at power-up. The SRAM contents survive, so
+each test loads the rows that it uses, as it does from power-up. Each test
+of such a run prints ``TEST PASS`` or ``TEST FAIL`` with its name after
+its own result lines, and the run ends with ``BENCH PASS`` only when every
+test passed. The line rate test comes first in its run because its empty
+slots are drawn from a generator that advances in every cycle, so it
+draws the same slots as when run alone only from power-up. Every test can
+still be run alone as ``+test=NAME``.
 
 At other clock periods a reset lasts 16 cycles of the slower clock, which
 is ``fab_clk`` at the specified periods, because section 2.2 derives the
@@ -1178,12 +1193,12 @@ faster than half the ``pipe_clk`` period. The same copy passes the bridge
 run at 0.45, 0.5, 0.6 and 0.909 ns.
 
 The sign-off bench cannot override the capture buffer depth, so the
-capture run is also built at depths 2, 3 and 4 through the testbench
-define ``PTI_TB_CAPTURE_DEPTH`` (``make sim-depths``). It passes at each
-depth in both simulators. With a capture in every cycle, ``D - 1`` refused
-reads drop nothing, and ``D`` refused reads drop exactly the capture
-sampled just after the last refused one. The log, which holds the 16
-captures around it each with its own mismatching container, shows that
+capture test is also run alone at depths 2, 3 and 4, built through the
+testbench define ``PTI_TB_CAPTURE_DEPTH`` (``make sim-depths``). It passes
+at each depth in both simulators. With a capture in every cycle, ``D - 1``
+refused reads drop nothing, and ``D`` refused reads drop exactly the
+capture sampled just after the last refused one. The log, which holds the
+16 captures around it each with its own mismatching container, shows that
 capture missing and the others in sampling order.
 
 The stage hold-off of the RTL was first one edge short, and accepted the

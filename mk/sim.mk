@@ -8,7 +8,7 @@ SIM_RTL      ?= rtl/files.f
 SIM_MODELS   := $(sort $(wildcard sim/models/*.sv))
 SIM_BENCH    := tb/files.f
 SIM_PERIOD   := +period_ns=0.909
-SIM_RUNS     ?= workload latency linerate capture masks shadow ahb resets sweep control bridge-fast bridge-equal rearm earlyarm
+SIM_RUNS     ?= workload linerate+latency capture+masks shadow ahb resets sweep control bridge-fast bridge-equal rearm earlyarm
 SIM_SEED     ?= 7
 SIM_DEPTHS   ?= 2 3 4
 XCHECK_RTL   ?= $(SIM_RTL)
@@ -20,13 +20,15 @@ SIM_SOURCES   = $(shell cat $(SIM_RTL) $(SIM_BENCH)) $(SIM_MODELS) $(SIM_BENCH) 
 # -----------------------------------------------------------------------------
 # Run plusargs
 # -----------------------------------------------------------------------------
-# A run is named after its test, with a suffix where the clocks differ. The
-# sweep and bridge runs start from random register values.
+# A run is named after its test, with a suffix where the clocks differ. A run
+# of several tests joins their names with + in make and with commas in the
+# plusarg. The sweep and bridge runs start from random register values.
 SIM_RANDOM_RUNS         := sweep bridge-fast bridge-equal
 FAB_PERIOD_bridge-fast  := 0.4
 FAB_PERIOD_bridge-equal := 0.909
+comma                   := ,
 
-run_test = +test=$(firstword $(subst -, ,$(1)))$(if $(FAB_PERIOD_$(1)), +fab_period_ns=$(FAB_PERIOD_$(1)))
+run_test = +test=$(subst +,$(comma),$(firstword $(subst -, ,$(1))))$(if $(FAB_PERIOD_$(1)), +fab_period_ns=$(FAB_PERIOD_$(1)))
 run_seed = $(if $(filter $(1),$(SIM_RANDOM_RUNS)),$(SIM_SEED))
 
 # -----------------------------------------------------------------------------
@@ -61,9 +63,9 @@ define verilator_run
 	milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	last=$$(grep -v '^- ' $$log | tail -1); \
 	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	    printf '%-12s pass  %6d ms\n' $(2) $$milliseconds; \
+	    printf '%-16s pass  %6d ms\n' $(2) $$milliseconds; \
 	else \
-	    printf '%-12s FAIL  %6d ms  %s\n' $(2) $$milliseconds "$$(grep -m1 'BENCH FAIL' $$log)"; \
+	    printf '%-16s FAIL  %6d ms  %s\n' $(2) $$milliseconds "$$(grep -m1 'BENCH FAIL' $$log)"; \
 	    failed="$$failed $(2)"; \
 	fi;
 endef
@@ -82,9 +84,9 @@ sim: $(VERILATOR_BIN)
 define check_4state_log
 	last=$$(tail -1 $(1)); \
 	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1); then \
-	    printf '%-12s pass\n' $(2); \
+	    printf '%-16s pass\n' $(2); \
 	else \
-	    printf '%-12s FAIL  %s\n' $(2) "$$(grep -m1 'BENCH FAIL' $(1))"; \
+	    printf '%-16s FAIL  %s\n' $(2) "$$(grep -m1 'BENCH FAIL' $(1))"; \
 	    failed="$$failed $(2)"; \
 	fi
 endef

@@ -32,6 +32,7 @@ Run      Stage reached           WNS       TNS      Hold      Overflow   DRC    
 09 C     Sign-off slack          +35.1     0        +13.1     0          0          6,914
 10       Sign-off, passed        +35.4     0        +11.5     0          0          6,635
 11       Sign-off, passed        +49.0     0        +12.8     0          0          6,131
+12       Sign-off (bench list)   +31.9     0        +12.4     0          0          6,217
 =======  ======================  ========  =======  ========  =========  =========  ==============
 
 The sign-off figures of runs 04, 06, 09, 10 and 11 are the command's own,
