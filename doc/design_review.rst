@@ -19,7 +19,9 @@ same documents. The protocol models then found two faults in the bridge
 (B1, B2), and the testbench found one in the RTL (T1). Each was fixed.
 
 The findings are listed below. Each named run passes, and "planned" marks a
-run that has not been made yet.
+run that has not been made yet. A run is named by its test
+(``+test=NAME``). Some tests share a bench run with another test, which
+the Specification (section 15.1) lists, and each can also be run alone.
 
 .. list-table::
    :header-rows: 1
