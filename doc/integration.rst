@@ -450,8 +450,9 @@ and no top-level route has tried pin access yet.
 13 Not Covered by Sign-off
 ==========================
 
-The sign-off command and the project's own checks passed on Run 12: Spare
-Cells, with the limits listed below.
+The sign-off command and the project's own checks passed on the release
+run (Run 13: Release 1.0), on the same layout as Run 12: Spare Cells, with
+the limits listed below.
 
 * LVS: ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.

@@ -33,13 +33,14 @@ Run      Stage reached           WNS       TNS      Hold      Overflow   DRC    
 10       Sign-off, passed        +35.4     0        +11.5     0          0          6,635
 11       Sign-off, passed        +49.0     0        +12.8     0          0          6,131
 12       Sign-off (bench list)   +31.9     0        +12.4     0          0          6,217
+13       Sign-off, passed        +31.9     0        +12.4     0          0          6,217
 =======  ======================  ========  =======  ========  =========  =========  ==============
 
-The sign-off figures of runs 04, 06, 09, 10 and 11 are the command's own,
-with parasitics extracted afresh, and so is the area of runs 06, 10 and
-11. The
-flow's figures of the layouts of runs 04 and 06 are those of runs 03 and
-05, and the other rows give the flow's own figures. Runs 01 to 07 are at a
-capture buffer depth of 2 on the first outline, and runs 08 to 10 at depth
-4 on the outline frozen for it. The picture of the routed layout of run 11
-is ``layout.png``.
+The sign-off figures of runs 04, 06 and 09 to 13 are the command's own,
+with parasitics extracted afresh, and so is the area of runs 06 and 10 to
+13. The flow's figures of the layouts of runs 04 and 06 are those of runs
+03 and 05, and the other rows give the flow's own figures. Runs 01 to 07
+are at a capture buffer depth of 2 on the first outline, and runs 08 to 13
+at depth 4 on the outline frozen for it. Runs 12 and 13 hold the spare
+cells, and run 13 is the release run. The picture of the routed layout of
+run 13 is ``layout.png``, and ``signoff.csv`` holds its recorded figures.

@@ -6,16 +6,16 @@ pti,bench_injection_interval,16
 pti,bench_shadow_latency,6
 pti,bench_stream_end_ns,65230.6
 pti,bench_stream_start_ns,60811.7
-pti,cell_area_um2,6130.93
+pti,cell_area_um2,6216.96
 pti,core_area_um2,52301.4
 pti,die_area_um2,54307.6
 pti,excepted_endpoints,362
 pti,exceptions,12
-pti,hold_slack_ns,0.012825
+pti,hold_slack_ns,0.012442
 pti,max_delays_ns,3.409
 pti,period_ns,0.909
-pti,power_mw,76.1446
-pti,setup_slack_ns,0.048985
+pti,power_mw,76.3253
+pti,setup_slack_ns,0.031897
 pti,synth_cells,23913
 pti,timed_endpoints,49559
-pti,wire_length_um,428753
+pti,wire_length_um,429817

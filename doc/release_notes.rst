@@ -1,0 +1,111 @@
+..
+   ===========================================================================
+   release_notes.rst  Release notes of the PTI hand-off
+   ===========================================================================
+
+==============================================
+Packet-Trace Replay Injector: Release Notes
+==============================================
+
+1 Release 1.0
+=============
+
+Release 1.0 is the first hand-off of the PTI to chip integration: the
+routed block ``pti`` (top module ``pti_top``) at a capture buffer depth of
+4, on the L outline frozen at 259.200 by 209.520 um, with eleven SRAM
+macros and both six-cycle latencies unchanged. It was signed off by
+``make signoff RECORD=1`` in a clean checkout of commit ``401e55d`` with an
+empty build folder (Run 13: Release 1.0), which ended with SIGNOFF PASS
+under the locked limits and with every project check passing.
+
+2 Delivered Views
+=================
+
+The views below are delivered. The first four are committed in
+``handoff/`` and held equal to the views just built by sign-off. The rest
+are rebuilt from the checkout by ``make gds handoff``. The Integration
+notes (section 12) give their contents and sizes.
+
+===========================  ================================================
+View                         File
+===========================  ================================================
+Abstract (LEF)               ``handoff/pti.lef``
+Timing models (Liberty)      ``handoff/pti_ss.lib``, ``pti_tt.lib``,
+                             ``pti_ff.lib``
+Constraints (SDC)            ``handoff/pti_func.sdc``, ``pti_shift.sdc``
+Pin order                    ``handoff/pti_pins.txt``
+Routed layout (GDS, DEF)     ``build/pti/final/pti.gds``, ``pti.def``
+Netlist                      ``build/pti/handoff/pti.v``
+Parasitics (SPEF)            ``build/pti/handoff/pti_{ss,tt,ff}.spef``
+Kit set-up script            ``scripts/kit_setup.py``
+===========================  ================================================
+
+3 Figures
+=========
+
+The figures of the release run are listed below.
+
+================================  ==========================================
+Figure                            Release 1.0
+================================  ==========================================
+Setup slack, ``func`` at SS       +31.9 ps (909 ps period)
+Hold slack at FF, both modes      +12.4 ps
+Static IR drop, VDD and VSS       0.97% and 1.02% (limit 2%)
+Power at TT, workload run         76.3 mW (estimate, macros 61.9 mW)
+Cell area                         6,217 um²
+Instances without fill            40,849, of which 450 spare cells
+Synthesized cells                 23,913
+SLVT share                        3.3% (limit 32%)
+Coverage, lines and branches      99.1% and 98.3%
+Mutants caught                    28 of 30, 19 of 20 in control
+Inject and shadow latency         6 and 6 cycles
+DRC markers judged                0
+================================  ==========================================
+
+4 Changes since the Closing Sign-off of Run 11
+==============================================
+
+* Spare cells: five groups of 80 cells and 10 tie cells beside the
+  scheduler, capture front end, check unit, shadow table and bridge, for
+  changes in metal alone (Specification, section 9.4).
+* The abstract leaves the deparser's notch free: its OVERLAP shape and
+  its obstructions cover only the L.
+* The hand-off views are committed and compared by sign-off, and project
+  checks hold the abstract to the routed DEF and GDS, the pin order to the
+  abstract, and the timing models to flat timing of the routed block.
+* The route stage repairs setup alone, and hold is repaired after detailed
+  routing.
+* The bench runs a pipe reset in mid-burst with the re-arming wait of the
+  software rule and without it (review finding D9).
+* The withdrawn-macro case also shows that the layout refuses to link a
+  gate netlist with the 256x256 shape.
+
+5 Known Limitations
+===================
+
+* The SRAM views are typical only, so paths through the macros, the
+  block's power and its IR drop are estimates.
+* ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells'
+  pins, and no device was extracted. The macros are black boxes.
+* The DRC deck ran on a sample of the die's windows, and the kit has no
+  antenna rules.
+* The timing models cannot carry the reset ports' bound, the input
+  driving cell or the output reconvergence credit. The Integration notes
+  (section 4.3) say how the top applies each.
+* The kit's technology LEF has the OVERLAP layer commented out. A top that
+  reads it drops the abstract's OVERLAP shape and takes the whole bounding
+  box for the block.
+* The trace pairs T1 and T5 carry 805 and 728 placed crossing nets, above
+  the plan's 700, with 175 and 252 of their usable M6 tracks left.
+* Three mutants survive the bench. Miter proofs show that they leave the
+  block's ports unchanged, under the proofs' assumptions of equal power-up
+  states, zero delay and scan held at 0.
+
+6 Open Items
+============
+
+* No target is open.
+* The spare cells have not been used for a change, and no top has routed
+  to the abstract's pins.
+* Pipe latency in the D9 runs is the testbench's own figure, because the
+  pipe's injection-to-capture time is not specified to the block.
