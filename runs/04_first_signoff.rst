@@ -24,7 +24,7 @@ The three failures and what followed are listed below.
 ============  ===============================================  ======================================
 Check         Report                                           Action
 ============  ===============================================  ======================================
-structure     8 unread inputs: ``ahb_hburst``, ``ahb_hprot``,   Listed under ``[[allow]]``: a slave
+structure     8 unread inputs: ``ahb_hburst``, ``ahb_hprot``,  Listed under ``[[allow]]``: a slave
               ``ahb_htrans[0]``                                that takes every beat as a single
                                                                transfer needs none of them
 crossings     178 unlisted crossings of the bridge, and a      The request, acknowledge and ready

@@ -23,7 +23,8 @@ M9                                       7.1       8.2       1.49
 M8, V8 and M9                            5.7       6.7       0.45
 M2 to M9                                 3.8       4.0       0.03
 M7 at twice the conductance              14.7      16.0      6.75
-V7 or V8                                 14.6-15.0 15.9-16.6
+V7 or V8                                 14.6 to   15.9 to
+                                         15.0      16.6
 =======================================  ========  ========  ===========
 
 Most of the drop is current spreading sideways through M8 and M9 from the

@@ -17,7 +17,7 @@ Run      Stage reached           WNS       TNS      Hold      Overflow   DRC    
 =======  ======================  ========  =======  ========  =========  =========  ==============
 01a      Placement, no repair    -33.4     -114.6   n/a       n/a        n/a        4,600
 01b      Placement               +54.6     0        +0.8 ss   0          n/a        4,631
-02 be-0  Clock tree             n/a       n/a      -17.8     n/a        n/a        n/a
+02 be-0  Clock tree              n/a       n/a      -17.8     n/a        n/a        n/a
 02 be-1  Final                   +46.4     0        +4.4      0          4 router   n/a
 02 be-2  Global route (stopped)  +38.2     0        +6.2      1          n/a        n/a
 02 be-5  Final                   +39.7     0        +5.2      0          1,756      5,568
