@@ -1228,10 +1228,11 @@ the stream with every slot empty and so the window of activity used for
 power.
 
 Sign-off's coverage check measures 99.1% of lines and 98.3% of branches.
-Its mutants check catches 28 of 30 mutants, and 20 of 20 in the control
-logic, with four more set aside by the check's own rule (Run 11). Mutant
-109 of the control logic is set aside in some runs and survives in
-others, because the check's analysis of it is bounded in time. The
+Its mutants check catches 28 of 30 mutants, and 19 of 20 in the control
+logic, with three more set aside by the check's own rule (Run 13: Release
+1.0). Mutant 109 of the control logic survived there and was set aside in
+Run 11 (20 of 20), because the check's analysis of it is bounded in
+time. The
 mutants that no run catches are proved not to change the block's ports by
 miter proofs (``make formal-mutants``, in continuous integration). A miter
 holds the RTL and a copy of the module with the mutation, gives both the
