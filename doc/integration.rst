@@ -88,9 +88,11 @@ table, so the table must be loaded again afterwards.
 The insertion delays of the block's trees are listed below, in ps from the
 clock port to the register clock pins, midway between early and late
 arrival (``make clock-report`` on the routed layout of Run 12: Spare
-Cells). The chip's tree must deliver both clocks to the block's ports with
-the latency that the top's own registers see at the interfaces, because the
-port budgets of section 4 count from the block's ports.
+Cells). The port budgets of section 4 count from the mean arrival at the
+block's interface registers, that is from the clock port plus this
+insertion. The chip's tree must therefore reach each of the block's clock
+ports earlier than the top's own interface registers by about the mean
+insertion, so that both sides of an interface see the same edge.
 
 =============  ========  =============  =============  =============
 Clock          Corner    Registers      Mean           Skew
@@ -120,9 +122,9 @@ The block was closed against the port budgets listed below, which are the
 Specification's (section 4). Every input is driven by
 ``BUFx4_ASAP7_75t_L``, and every output drives 5 fF, or 10 fF on the
 ``ahb_`` and ``scan_`` ports. The budgets count from the mean clock arrival
-at the interface's registers, so a chip tree that is balanced to that
-arrival sees them as stated. No port has a combinational path to an
-output.
+at the block's registers of the interface, so a chip tree that is balanced
+to that arrival (section 3) sees them as stated. No port has a
+combinational path to an output.
 
 ==========  ======  ====  ====================  ===================
 Prefix      Edge    Dir   ``func`` budget       ``shift`` budget
@@ -232,9 +234,8 @@ fabric domain at ``scan_in[7]`` and continues in the pipe domain after a
 lockup latch, so both clock ports must carry the same tester clock in
 shift. Each scan flip-flop shifts out the complement of its input, so the
 chains of odd length invert from ``scan_in`` to ``scan_out`` and those of
-even length do not. The macros and the 20 spare
-flip-flops are not on the chains, and the macros' chip enables are held
-low in shift.
+even length do not. The macros and the 20 spare flip-flops are not on the
+chains, and the macros' chip enables are held low in shift.
 
 In shift, ``scan_en`` and ``scan_mode`` are held at 1 by case analysis and
 every scan port is timed with 2.5 ns each way against the 10 ns tester
