@@ -36,7 +36,7 @@ step() {
 step function   signoff run "$CONFIG" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function"
 step withdrawn  make check-withdrawn
 step xcheck     make xcheck
-step depths     make sim-depths
+step depths     make -j3 sim-depths
 step formal     make formal-mutants
 step formal-negative make formal-mutants-negative
 
