@@ -25,13 +25,14 @@ checkout of commit `401e55d` with an empty build folder, synthesized the
 RTL, rebuilt the block to GDS and the hand-off views and ended with
 SIGNOFF PASS under the locked limits: 29 checks passed, and five had
 nothing to judge (no ECO start, no antenna rules in the kit, no hardened
-sub-block, no project fault listed, and the record, which the run wrote). Every project check passed
-in the same run: scan shift through all eight chains, the netlist and RTL
-four-state checks, SLVT share, L-core utilization, clock skew, insertion
-and slew, the worst path of each function, the floorplan and spare-cell
-check, and the hand-off checks with their failure cases (run record 13).
-All figures below come from that run, and later commits change only
-documents and run records.
+sub-block, no project fault listed, and the record, which the run wrote).
+Every project check passed in the same run: scan shift through all eight
+chains, the netlist and RTL four-state checks, SLVT share, L-core
+utilization, clock skew, insertion and slew, the worst path of each
+function, the floorplan and spare-cell check, and the hand-off checks
+with their failure cases (run record 13). All figures below come from
+that run. Later commits change only documents, run records and the CI
+script, which now builds the three depth runs in parallel.
 
 The release delivers the routed block with its abstract, timing models,
 constraints and pin order, committed in [handoff/](handoff) and compared
@@ -110,8 +111,9 @@ mutants and their failure cases, synthesis, the layout through global
 placement, the floorplan and scan check, the early sign-off on the placed
 design, the project's netlist checks and their failure cases, and
 equivalence of the placed netlist with the RTL, with the floorplan check's
-failure cases. From a fresh clone of the release commit with an empty HOME
-it passed all 14 steps in 22 minutes, beside the release run.
+failure cases. From a fresh clone with an empty HOME it passed all 14
+steps in 22 minutes beside the release run, and in 16 minutes alone on
+commit `17a6c34`.
 
 Other targets:
 
