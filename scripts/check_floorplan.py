@@ -256,10 +256,11 @@ def is_spare(name):
     return name.replace("\\", "").startswith("spare_")
 
 
-def check_chains(checker, design, chains_path, chain_count):
+def check_chains(checker, design, chains_path, chain_count, chain_spare=None):
     flops = {name for name, (master, _) in design["components"].items()
              if master.startswith("SDF") and not is_spare(name)}
-    spares_listed = 0
+    spares_listed = []
+    spare_places = []
     lengths = {}
     listed = []
     with open(chains_path) as handle:
@@ -270,17 +271,35 @@ def check_chains(checker, design, chains_path, chain_count):
             master = design["components"].get(name.replace("\\", ""), design["components"].get(name, (None, None)))[0]
             if master is None:
                 raise CheckError(f"{chains_path}: {name} is not in the layout")
-            if is_spare(name):
-                spares_listed += 1
+            if chain_spare and name.replace("\\", "") == chain_spare and master.startswith("SDF"):
+                spare_places.append(f"chain {chain} position {position}")
+                lengths[int(chain)] = lengths.get(int(chain), 0) + 1
+            elif is_spare(name):
+                spares_listed.append(name)
             elif master.startswith("SDF"):
                 lengths[int(chain)] = lengths.get(int(chain), 0) + 1
                 listed.append(name)
     spread = max(lengths.values()) - min(lengths.values()) if lengths else -1
     unlisted = len(flops) - len(set(listed))
-    checker.result("scan chains", len(lengths) == chain_count and 0 <= spread <= 1 and unlisted == 0
-                   and len(listed) == len(set(listed)) and spares_listed == 0,
-                   f"{len(lengths)} chains of {min(lengths.values(), default=0)} to {max(lengths.values(), default=0)} flip-flops, "
-                   f"{unlisted} scan flip-flops missing, {spares_listed} spare flip-flops in a chain")
+    detail = (f"{len(lengths)} chains of {min(lengths.values(), default=0)} to {max(lengths.values(), default=0)} flip-flops, "
+              f"{unlisted} scan flip-flops missing, {len(spares_listed)} spare flip-flops in a chain")
+    if spares_listed:
+        detail += f" {spares_listed[:3]}"
+    passed = (len(lengths) == chain_count and 0 <= spread <= 1 and unlisted == 0
+              and len(listed) == len(set(listed)) and not spares_listed)
+
+    # The named spare flip-flop must stand in exactly one place when given
+    if chain_spare:
+        master = design["components"].get(chain_spare, (None, None))[0]
+        if not is_spare(chain_spare) or master is None or not master.startswith("SDF"):
+            detail += f", {chain_spare} is not a spare flip-flop of the layout"
+            passed = False
+        elif len(spare_places) != 1:
+            detail += f", {chain_spare} found {len(spare_places)} times in the chains"
+            passed = False
+        else:
+            detail += f", {chain_spare} allowed at {spare_places[0]}"
+    checker.result("scan chains", passed, detail)
 
 
 # Spare cells are named spare_GROUP_..., one group for each entry of
@@ -325,7 +344,12 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--kit", required=True, help="kit.json of the run-time kit")
+    parser.add_argument("--chain-spare", action="append", default=[],
+                        help="spare flip-flop that a metal change has put on a chain")
     arguments = parser.parse_args()
+    if len(arguments.chain_spare) > 1:
+        parser.error("--chain-spare may be given once")
+    chain_spare = arguments.chain_spare[0] if arguments.chain_spare else None
 
     checker = Checker()
     try:
@@ -340,7 +364,7 @@ def main():
         check_keepouts(checker, placed, sizes, float(settings["macro_halo"]))
         check_pins(checker, placed)
         check_macros(checker, placed)
-        check_chains(checker, placed, arguments.chains, int(settings["scan_chains"]))
+        check_chains(checker, placed, arguments.chains, int(settings["scan_chains"]), chain_spare)
         check_spares(checker, placed, settings)
         check_layers(checker, placed, settings)
     except (CheckError, OSError, KeyError, ValueError) as error:
