@@ -22,6 +22,8 @@ help:
 -include mk/model.mk
 -include mk/sim.mk
 -include mk/flow.mk
+-include mk/eco.mk
+-include mk/eco_checks.mk
 -include mk/checks.mk
 -include mk/own_checks.mk
 -include mk/formal.mk

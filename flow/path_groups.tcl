@@ -5,7 +5,9 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/corners.tcl
 
-open_stage final
+# Release 1.0 hands off its final stage, release 1.1 the patched one
+set routed_stage [expr {[info exists ::env(PTI_ROUTED)] ? $::env(PTI_ROUTED) : "final"}]
+open_stage $routed_stage
 set_mode func
 read_corner_libraries {ss}
 set ::clock_tree_built 1
@@ -42,7 +44,7 @@ set groups [list \
     "expected read and store" {u_slice_*.u_sram.u_macro/* u_check.u_mask.u_macro/* u_store.*/D u_capture.*/D} \
     "scheduler"               {u_sched.*/D u_regs.*/D}]
 
-set report $out_dir/final/path_groups.rpt
+set report $out_dir/$routed_stage/path_groups.rpt
 set handle [open $report w]
 set header [format "%-24s %9s  %-44s %s" group "slack ps" endpoint startpoint]
 puts $header

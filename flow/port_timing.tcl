@@ -9,14 +9,18 @@ set corner $::env(PTI_CORNER)
 set sdc    $::env(PTI_TIMING_SDC)
 set table  $::env(PTI_PORT_TABLE)
 
-open_stage final
+# Release 1.0 hands off its final stage, release 1.1 the patched one
+set routed_stage [expr {[info exists ::env(PTI_ROUTED)] ? $::env(PTI_ROUTED) : "final"}]
+set handoff_dir [expr {[info exists ::env(PTI_HANDOFF_DIR)] ? $::env(PTI_HANDOFF_DIR) : "$out_dir/handoff"}]
+
+open_stage $routed_stage
 set_mode func
 set ::clock_tree_built 1
 read_corner_libraries [list $corner]
 
 # The views' own parasitics, read ahead of the constraints so that the port
 # budgets take their reference register from routed arrivals
-set spef $out_dir/handoff/pti_$corner.spef
+set spef $handoff_dir/pti_$corner.spef
 if {![file exists $spef]} {
     stop "$spef is missing: build the hand-off views first"
 }

@@ -15,6 +15,11 @@ NETLIST_IN   ?= $(PTI_OUT)/synth/pti.v
 FUNC_SDC     ?= constraints/pti_func.sdc
 PICTURE_RUN  ?= openroad -no_init -exit
 
+# Release 1.1 is a metal-only change of the release 1.0 layout, so its
+# routed stage is eco, built on release 1.0's final.
+RELEASE      ?= 1.1
+ROUTED       := $(if $(filter 1.0,$(RELEASE)),final,eco)
+
 FLOW_ENV := PTI_OUT=$(PTI_OUT) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
             PTI_NETLIST=$(NETLIST_IN) PTI_FUNC_SDC=$(FUNC_SDC) PNR_THREADS=$(PNR_THREADS)
 
@@ -125,14 +130,27 @@ $(PTI_OUT)/picture/pti.png: $(PTI_OUT)/picture/inputs.sha256
 	  $(PICTURE_RUN) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	@test -s $@
 
+# Release 1.1 puts the stage-error flag, a spare flip-flop, on chain 7
+ifeq ($(RELEASE),1.0)
 check-floorplan: $(PTI_OUT)/place/pti.odb
 	python3 scripts/check_floorplan.py --def $(PTI_OUT)/place/pti.def \
 	  --floorplan-def $(PTI_OUT)/floorplan/pti.def --chains $(PTI_OUT)/scan/chains.txt \
 	  --config flow/config.tcl --kit $(KIT_DIR)/kit.json
+else
+check-floorplan: $(PTI_OUT)/eco_patch/pti.odb
+	python3 scripts/check_floorplan.py --def $(PTI_OUT)/place/pti.def \
+	  --floorplan-def $(PTI_OUT)/floorplan/pti.def --chains $(PTI_OUT)/eco_patch/chains.txt \
+	  --config flow/config.tcl --kit $(KIT_DIR)/kit.json \
+	  --chain-spare $$(sed -n 's/^set eco_flag_flop *//p' flow/eco_config.tcl)
+endif
 
-# Two bad inputs: a spare flip-flop added to chain 0, and a spare cell taken
-# out of the placed DEF. Passes only when the check fails on each.
+# Three bad inputs: a spare flip-flop added to chain 0, a spare cell taken
+# out of the placed DEF, and a chain list with the flag flip-flop of the ECO
+# settings and one more spare flip-flop inserted into chain 3. The third is
+# checked with the flag flip-flop allowed and must fail on the other spare
+# alone. Passes only when the check fails on each as expected.
 FLOORPLAN_BAD := $(BUILD)/checks/floorplan_negative
+ECO_SETTINGS  := flow/eco_config.tcl
 
 check-floorplan-negative: $(PTI_OUT)/place/pti.odb
 	@mkdir -p $(FLOORPLAN_BAD)
@@ -141,15 +159,24 @@ check-floorplan-negative: $(PTI_OUT)/place/pti.odb
 	{ cat $(PTI_OUT)/scan/chains.txt; echo "0 99999 $$spare"; } > $(FLOORPLAN_BAD)/chains_spare.txt; \
 	sed '0,/^ *- spare_[a-z]*_[0-9]*_nand2x1 /{/^ *- spare_[a-z]*_[0-9]*_nand2x1 /d}' $(PTI_OUT)/place/pti.def \
 	    > $(FLOORPLAN_BAD)/missing_spare.def; \
-	for case in "chains_spare scan chains" "missing_spare spare cells"; do \
+	allowed=$$(sed -n 's/^set eco_flag_flop *//p' $(ECO_SETTINGS)); \
+	other=$$(grep -o '^ *- spare_[a-z]*_[0-9]*_sdfhx1 ' $(PTI_OUT)/place/pti.def | awk '{print $$2}' | grep -v -x -m 1 "$$allowed"); \
+	test -n "$$allowed" -a -n "$$other" || { echo "check-floorplan-negative: FAIL, no eco_flag_flop in $(ECO_SETTINGS) or no other spare flip-flop"; exit 1; }; \
+	python3 tests/cases/eco/insert_chain_spare.py --chains $(PTI_OUT)/scan/chains.txt --chain 3 --after 100 \
+	    --spare $$allowed --spare $$other --out $(FLOORPLAN_BAD)/chains_other_spare.txt > /dev/null || exit 1; \
+	for case in "chains_spare scan chains" "missing_spare spare cells" "chains_other_spare scan chains"; do \
 	    set -- $$case; name=$$1; shift; check="$$*"; \
-	    chains=$(PTI_OUT)/scan/chains.txt; placed=$(PTI_OUT)/place/pti.def; \
+	    chains=$(PTI_OUT)/scan/chains.txt; placed=$(PTI_OUT)/place/pti.def; option=; expected="^FAIL  $$check "; \
 	    [ $$name = chains_spare ] && chains=$(FLOORPLAN_BAD)/chains_spare.txt; \
 	    [ $$name = missing_spare ] && placed=$(FLOORPLAN_BAD)/missing_spare.def; \
+	    if [ $$name = chains_other_spare ]; then \
+	        chains=$(FLOORPLAN_BAD)/chains_other_spare.txt; option="--chain-spare $$allowed"; \
+	        expected="^FAIL  $$check .* 1 spare flip-flops in a chain \['$$other'\], $$allowed allowed at chain 3 position 101"; \
+	    fi; \
 	    if python3 scripts/check_floorplan.py --def $$placed --floorplan-def $(PTI_OUT)/floorplan/pti.def \
-	            --chains $$chains --config flow/config.tcl --kit $(KIT_DIR)/kit.json > $(FLOORPLAN_BAD)/$$name.log 2>&1; then \
+	            --chains $$chains --config flow/config.tcl --kit $(KIT_DIR)/kit.json $$option > $(FLOORPLAN_BAD)/$$name.log 2>&1; then \
 	        echo "check-floorplan-negative: FAIL, $$name passed"; exit 1; \
-	    elif grep -q "^FAIL  $$check " $(FLOORPLAN_BAD)/$$name.log; then \
+	    elif grep -q "$$expected" $(FLOORPLAN_BAD)/$$name.log; then \
 	        echo "check-floorplan-negative: $$name fails as expected: $$(grep "^FAIL  $$check " $(FLOORPLAN_BAD)/$$name.log)"; \
 	    else \
 	        cat $(FLOORPLAN_BAD)/$$name.log; echo "check-floorplan-negative: FAIL, $$name failed for another reason"; exit 1; \
@@ -197,7 +224,7 @@ $(PTI_OUT)/cts/pti.odb: $(PTI_OUT)/cts/inputs.sha256
 # -----------------------------------------------------------------------------
 # Arrivals at every register and macro clock pin, one session a corner, then
 # the skew and insertion table. CLOCK_STAGE picks the database.
-CLOCK_STAGE   ?= final
+CLOCK_STAGE   ?= $(ROUTED)
 CLOCK_CORNERS ?= ss tt ff
 CLOCK_DIR     := $(PTI_OUT)/clock/$(CLOCK_STAGE)
 
@@ -211,12 +238,12 @@ clock-report: $(PTI_OUT)/$(CLOCK_STAGE)/pti.odb
 	$(PYTHON) scripts/clock_report.py --lead $$(sed -n 's/^set macro_clock_lead *//p' flow/config.tcl) \
 	    $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/arrivals_$(corner).tsv) | tee $(CLOCK_DIR)/clock_report.txt
 
-# Worst setup path of each function at the slow corner, on the final layout
+# Worst setup path of each function at the slow corner, on the routed layout
 .PHONY: path-groups
-path-groups: $(PTI_OUT)/final/pti.odb
-	@$(LATE_ENV) $(PNR) flow/path_groups.tcl > $(PTI_OUT)/final/path_groups.log 2>&1 \
-	    || { tail -n 20 $(PTI_OUT)/final/path_groups.log; exit 1; }
-	@cat $(PTI_OUT)/final/path_groups.rpt
+path-groups: $(PTI_OUT)/$(ROUTED)/pti.odb
+	@$(LATE_ENV) PTI_ROUTED=$(ROUTED) $(PNR) flow/path_groups.tcl > $(PTI_OUT)/$(ROUTED)/path_groups.log 2>&1 \
+	    || { tail -n 20 $(PTI_OUT)/$(ROUTED)/path_groups.log; exit 1; }
+	@cat $(PTI_OUT)/$(ROUTED)/path_groups.rpt
 
 # -----------------------------------------------------------------------------
 # Routing and final database
@@ -251,10 +278,10 @@ $(PTI_OUT)/final/pti.odb: $(PTI_OUT)/final/inputs.sha256
 GDS_ALLOW_EMPTY ?= fakeram.*
 KLAYOUT_TECH    ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-gds: $(PTI_OUT)/final/pti.gds
+gds: $(PTI_OUT)/$(ROUTED)/pti.gds
 
-$(PTI_OUT)/final/pti.gds: $(PTI_OUT)/final/pti.odb scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(PTI_OUT)/final/pti.def --lyt $(KLAYOUT_TECH) \
+$(PTI_OUT)/%/pti.gds: $(PTI_OUT)/%/pti.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(PTI_OUT)/$*/pti.def --lyt $(KLAYOUT_TECH) \
 	    $(foreach lef,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(KIT_CELL_GDS),--gds $(gds)) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	    --out $(@D)/partial.gds > $(@D)/gds.log 2>&1 || { tail -n 5 $(@D)/gds.log; rm -f $(@D)/partial.gds; exit 1; }
@@ -265,10 +292,10 @@ $(PTI_OUT)/final/pti.gds: $(PTI_OUT)/final/pti.odb scripts/merge_gds.py
 # Bump feed points for the IR analysis
 # -----------------------------------------------------------------------------
 .PHONY: bump-sources
-bump-sources: $(PTI_OUT)/final/power_sources.toml
+bump-sources: $(PTI_OUT)/$(ROUTED)/power_sources.toml
 
-$(PTI_OUT)/final/power_sources.toml: $(PTI_OUT)/final/pti.odb scripts/bump_sources.py
-	$(PYTHON) scripts/bump_sources.py --def $(PTI_OUT)/final/pti.def > $@.part || { rm -f $@.part; exit 1; }
+$(PTI_OUT)/%/power_sources.toml: $(PTI_OUT)/%/pti.odb scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py --def $(PTI_OUT)/$*/pti.def > $@.part || { rm -f $@.part; exit 1; }
 	mv $@.part $@
 
 # -----------------------------------------------------------------------------
@@ -276,29 +303,30 @@ $(PTI_OUT)/final/power_sources.toml: $(PTI_OUT)/final/pti.odb scripts/bump_sourc
 # -----------------------------------------------------------------------------
 # Abstract, netlist and constraints in one session, then parasitics and a
 # timing model in one session for each corner.
-HANDOFF_DIR     := $(PTI_OUT)/handoff
+HANDOFF_DIR     := $(PTI_OUT)/$(if $(filter 1.0,$(RELEASE)),handoff_1_0,handoff)
 HANDOFF_CORNERS := $(shell sed -n 's/^set handoff_corners *{\(.*\)}/\1/p' flow/config.tcl)
-HANDOFF_IN      := flow/handoff.tcl $(LATE_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(PTI_OUT)/final/pti.odb \
+HANDOFF_IN      := flow/handoff.tcl $(LATE_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(PTI_OUT)/$(ROUTED)/pti.odb \
                    scripts/pin_order.py
 
-handoff: $(HANDOFF_DIR)/pti.lef $(PTI_OUT)/final/pti.gds
+handoff: $(HANDOFF_DIR)/pti.lef $(PTI_OUT)/$(ROUTED)/pti.gds
 
 $(HANDOFF_DIR)/inputs.sha256: FORCE $(HANDOFF_IN)
 	$(call late_stamp,$(HANDOFF_IN))
 $(HANDOFF_DIR)/pti.lef: $(HANDOFF_DIR)/inputs.sha256
 	@for view in views $(HANDOFF_CORNERS); do \
-	    $(LATE_ENV) PTI_VIEW=$$view $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$$view.log 2>&1 \
+	    $(LATE_ENV) PTI_VIEW=$$view PTI_ROUTED=$(ROUTED) PTI_HANDOFF_DIR=$(HANDOFF_DIR) \
+	        $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$$view.log 2>&1 \
 	        || { tail -n 20 $(HANDOFF_DIR)/$$view.log; rm -f $@; exit 1; }; \
 	    grep -h "setup wns" $(HANDOFF_DIR)/$$view.log || true; \
 	done
-	$(PYTHON) scripts/pin_order.py --def $(PTI_OUT)/final/pti.def > $(HANDOFF_DIR)/pti_pins.txt \
+	$(PYTHON) scripts/pin_order.py --def $(PTI_OUT)/$(ROUTED)/pti.def > $(HANDOFF_DIR)/pti_pins.txt \
 	    || { rm -f $@; exit 1; }
 	@ls $(HANDOFF_DIR)
 
-# The routed layout for the README, drawn from the final DEF
+# The routed layout for the README, drawn from the routed DEF
 .PHONY: picture-final
-picture-final: $(PTI_OUT)/final/pti.odb
+picture-final: $(PTI_OUT)/$(ROUTED)/pti.odb
 	@mkdir -p $(PTI_OUT)/picture
-	QT_QPA_PLATFORM=offscreen PTI_OUT=$(PTI_OUT) KIT_DIR=$(KIT_DIR) PICTURE_STAGE=final \
-	  $(PICTURE_RUN) flow/picture.tcl > $(PTI_OUT)/picture/final.log 2>&1 || { tail -20 $(PTI_OUT)/picture/final.log; exit 1; }
-	@test -s $(PTI_OUT)/picture/pti_final.png
+	QT_QPA_PLATFORM=offscreen PTI_OUT=$(PTI_OUT) KIT_DIR=$(KIT_DIR) PICTURE_STAGE=$(ROUTED) \
+	  $(PICTURE_RUN) flow/picture.tcl > $(PTI_OUT)/picture/$(ROUTED).log 2>&1 || { tail -20 $(PTI_OUT)/picture/$(ROUTED).log; exit 1; }
+	@test -s $(PTI_OUT)/picture/pti_$(ROUTED).png

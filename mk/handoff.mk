@@ -2,14 +2,14 @@
 # handoff.mk  Committed hand-off views and their checks
 # =============================================================================
 
-HANDOFF_COMMITTED := handoff
+HANDOFF_COMMITTED := handoff$(if $(filter 1.0,$(RELEASE)),/release_1_0)
 HANDOFF_VIEWS     := pti.lef pti_ss.lib pti_tt.lib pti_ff.lib pti_func.sdc pti_shift.sdc pti_pins.txt
 HANDOFF_CHECKS    := $(PTI_OUT)/handoff_checks
 HANDOFF_CASES     := tests/cases/handoff
 
 ABSTRACT_LEF  ?= $(HANDOFF_COMMITTED)/pti.lef
-ABSTRACT_DEF  ?= $(PTI_OUT)/final/pti.def
-ABSTRACT_GDS  ?= $(PTI_OUT)/final/pti.gds
+ABSTRACT_DEF  ?= $(PTI_OUT)/$(ROUTED)/pti.def
+ABSTRACT_GDS  ?= $(PTI_OUT)/$(ROUTED)/pti.gds
 PIN_ORDER     ?= $(HANDOFF_COMMITTED)/pti_pins.txt
 NOTCH_LOG     ?= $(HANDOFF_CHECKS)/notch_top.log
 
@@ -64,7 +64,17 @@ check-notch: $(NOTCH_TECH_LEF)
 # -----------------------------------------------------------------------------
 # All checks
 # -----------------------------------------------------------------------------
-HANDOFF_CHECK_TARGETS := check-abstract check-pin-order check-notch check-timing-model
+HANDOFF_CHECK_TARGETS := check-abstract check-pin-order check-notch check-timing-model \
+                         $(if $(filter 1.0,$(RELEASE)),,check-pins-kept)
+
+# A metal-only release keeps the abstract's pins and the pin order of
+# release 1.0
+EARLIER_VIEWS ?= handoff/release_1_0
+
+.PHONY: check-pins-kept
+check-pins-kept:
+	@$(PYTHON) scripts/check_pins_kept.py --lef $(ABSTRACT_LEF) --pins $(PIN_ORDER) \
+	    --earlier-lef $(EARLIER_VIEWS)/pti.lef --earlier-pins $(EARLIER_VIEWS)/pti_pins.txt
 
 # Every check runs, also after a failure
 check-handoff:
@@ -119,4 +129,6 @@ check-handoff-negative: $(NOTCH_TECH_LEF)
 	$(call expect_handoff_failure,check-notch ABSTRACT_LEF=$(HANDOFF_NEGATIVE)/pin_in_notch.lef NOTCH_LOG=$(HANDOFF_NEGATIVE)/notch_pin_top.log,notch_pin_in_notch,PIN fab_clk .* intersects the deparser)
 	$(call expect_handoff_failure,check-notch ABSTRACT_LEF=$(HANDOFF_NEGATIVE)/missing.lef NOTCH_LOG=$(HANDOFF_NEGATIVE)/notch_missing_top.log,notch_missing_lef,check-notch: FAIL. the test top ended)
 	$(call expect_handoff_failure,check-notch NOTCH_TECH_LEF=$(KIT_TECH_LEF) NOTCH_LOG=$(HANDOFF_NEGATIVE)/notch_plain_tech_top.log,notch_plain_tech,no OVERLAP shape)
+	$(if $(filter 1.0,$(RELEASE)),,$(call expect_handoff_failure,check-pins-kept ABSTRACT_LEF=$(HANDOFF_NEGATIVE)/moved_pin.lef,pins_kept_moved_pin,abstract pins differ: 0 added .* 1 changed .pipe_clk))
+	$(if $(filter 1.0,$(RELEASE)),,$(call expect_handoff_failure,check-pins-kept PIN_ORDER=$(HANDOFF_NEGATIVE)/swapped_pins.txt,pins_kept_swapped,pin order differs from row))
 	@echo "check-handoff-negative: PASS, every check failed on its faulty input"

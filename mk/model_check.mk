@@ -19,8 +19,8 @@ define port_table_rule
 $(MODEL_CHECK_DIR)/ports_$(1)_$(2).txt: flow/port_timing.tcl flow/common.tcl flow/config.tcl flow/corners.tcl $(3) \
         $(HANDOFF_DIR)/pti_$(1).spef $(HANDOFF_DIR)/pti_$(1).lib
 	@mkdir -p $$(@D)
-	@test -f $(PTI_OUT)/final/pti.odb || { echo "port timing: no final database in $(PTI_OUT)/final"; exit 1; }
-	@$$(LATE_ENV) PNR_THREADS=$(MODEL_CHECK_THREADS) PTI_CORNER=$(1) PTI_TIMING_SDC=$(3) PTI_PORT_TABLE=$$@ \
+	@test -f $(PTI_OUT)/$(ROUTED)/pti.odb || { echo "port timing: no routed database in $(PTI_OUT)/$(ROUTED)"; exit 1; }
+	@$$(LATE_ENV) PNR_THREADS=$(MODEL_CHECK_THREADS) PTI_ROUTED=$(ROUTED) PTI_HANDOFF_DIR=$(HANDOFF_DIR) PTI_CORNER=$(1) PTI_TIMING_SDC=$(3) PTI_PORT_TABLE=$$@ \
 	    $$(PNR) flow/port_timing.tcl > $(MODEL_CHECK_DIR)/ports_$(1)_$(2).log 2>&1 \
 	    || { tail -n 20 $(MODEL_CHECK_DIR)/ports_$(1)_$(2).log; rm -f $$@; exit 1; }
 	@grep -h "^port timing" $(MODEL_CHECK_DIR)/ports_$(1)_$(2).log

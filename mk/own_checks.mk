@@ -15,16 +15,20 @@ CHECK_RUN      ?= main
 CHECK_TIMEOUT  ?= 900
 CHECK_DIR       = $(CHECKS_OUT)/$(CHECK_RUN)
 
-# The routed design once it exists, else the placed one. NETLIST from the
-# command line wins, while the default that synthesis gives it does not.
-LAYOUT_STAGE   := $(if $(wildcard $(BUILD)/$(LEVEL)/final/$(LEVEL).v),final,place)
+# The routed design once it exists, else the placed one. Release 1.1 is the
+# patched release 1.0 layout, whose chain list the patch extends. NETLIST
+# from the command line wins, while the default that synthesis gives it does
+# not.
+RELEASE        ?= 1.1
+ROUTED         := $(if $(filter 1.0,$(RELEASE)),final,eco)
+LAYOUT_STAGE   := $(if $(wildcard $(BUILD)/$(LEVEL)/$(ROUTED)/$(LEVEL).v),$(ROUTED),place)
 ifneq ($(filter command line environment,$(origin NETLIST)),)
 CHECK_NETLIST  ?= $(NETLIST)
 else
 CHECK_NETLIST  ?= $(BUILD)/$(LEVEL)/$(LAYOUT_STAGE)/$(LEVEL).v
 endif
 CHECK_DEF      ?= $(BUILD)/$(LEVEL)/$(LAYOUT_STAGE)/$(LEVEL).def
-CHAIN_LIST     ?= $(BUILD)/$(LEVEL)/scan/chains.txt
+CHAIN_LIST     ?= $(BUILD)/$(LEVEL)/$(if $(filter eco,$(LAYOUT_STAGE)),eco_patch,scan)/chains.txt
 CHECK_KIT      ?= $(BUILD)/kit/kit.json
 
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell

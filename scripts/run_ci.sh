@@ -7,6 +7,7 @@ set -uo pipefail
 BUILD=${BUILD:-build}
 LEVEL=${LEVEL:-pti}
 CONFIG=signoff/$LEVEL.toml
+CONFIG_1_0=signoff/${LEVEL}_1_0.toml
 PLACED=$BUILD/$LEVEL/place/$LEVEL.def
 STITCHED=$BUILD/$LEVEL/place/$LEVEL.v
 LOGS=$BUILD/ci
@@ -34,18 +35,21 @@ step() {
 
 # Function
 step function   signoff run "$CONFIG" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function"
+step function-1.0 signoff run "$CONFIG_1_0" --only lock,design,bench --out "$BUILD/signoff/ci-function-1.0"
 step withdrawn  make check-withdrawn
 step xcheck     make xcheck
 step depths     make -j3 sim-depths
 step formal     make formal-mutants
 step formal-negative make formal-mutants-negative
 
-# Flow through global placement
+# Flow through global placement, which release 1.1 shares with release 1.0
 step synth      make synth
+step synth-1.1  make synth-1.1
 step place      make place
-step floorplan  make check-floorplan
+step floorplan  make check-floorplan RELEASE=1.0
 step floorplan-negative make check-floorplan-negative
-step early      signoff run "$CONFIG" --early "$PLACED"
+step early      signoff run "$CONFIG_1_0" --early "$PLACED"
+step pins-kept  make check-pins-kept
 step own        make own-checks LAYOUT_STAGE=place
 step negative   make own-checks-negative LAYOUT_STAGE=place
 step equivalence make equivalence NETLIST="$STITCHED"

@@ -6,21 +6,31 @@ set -uo pipefail
 
 BUILD=${BUILD:-build}
 LEVEL=${LEVEL:-pti}
-CONFIG=signoff/$LEVEL.toml
-LOGS=$BUILD/signoff-logs
+RELEASE=${RELEASE:-1.1}
+export RELEASE
+case "$RELEASE" in
+    1.1) CONFIG=signoff/$LEVEL.toml; LOGS=$BUILD/signoff-logs ;;
+    1.0) CONFIG=signoff/${LEVEL}_1_0.toml; LOGS=$BUILD/signoff-logs-1.0 ;;
+    *)   echo "signoff: no release $RELEASE"; exit 1 ;;
+esac
 mkdir -p "$LOGS"
 
 failed=""
 
-# Layout to GDS and views, then the committed feed points against the built
-make gds handoff bump-sources picture-final > "$LOGS/build.log" 2>&1 \
+# Layout to GDS and views, then the committed feed points against the built.
+# Release 1.1 also needs its resynthesized netlist.
+targets="gds handoff bump-sources picture-final"
+[ "$RELEASE" = 1.1 ] && targets="synth-1.1 $targets"
+make $targets > "$LOGS/build.log" 2>&1 \
     || { tail -n 40 "$LOGS/build.log"; echo "signoff: the build failed"; exit 1; }
 
 signoff run "$CONFIG" "$@" 2>&1 | tee "$LOGS/signoff.log"
 [ "${PIPESTATUS[0]}" -eq 0 ] || failed="$failed signoff"
 
-for target in xcheck own-checks clock-report path-groups check-floorplan check-floorplan-negative \
-              check-handoff check-handoff-negative check-timing-model-negative; do
+checks="xcheck own-checks clock-report path-groups check-floorplan check-floorplan-negative \
+        check-handoff check-handoff-negative check-timing-model-negative"
+[ "$RELEASE" = 1.1 ] && checks="$checks check-digest check-digest-negative sim-netlist-stageerr"
+for target in $checks; do
     if make "$target" > "$LOGS/$target.log" 2>&1; then
         echo "$target: PASS"
     else
@@ -31,7 +41,7 @@ for target in xcheck own-checks clock-report path-groups check-floorplan check-f
 done
 
 if [ -n "$failed" ]; then
-    echo "make signoff: failed:$failed"
+    echo "make signoff (release $RELEASE): failed:$failed"
     exit 1
 fi
-echo "make signoff: every part passed"
+echo "make signoff (release $RELEASE): every part passed"

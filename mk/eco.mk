@@ -1,0 +1,64 @@
+# =============================================================================
+# eco.mk  Release 1.1 change in metal on the release 1.0 layout
+# =============================================================================
+
+ECO_CONFIG    := flow/eco_config.tcl
+ECO_FLAG_FLOP := $(shell sed -n 's/^set eco_flag_flop *//p' $(ECO_CONFIG))
+SYNTH_1_1_DIR := $(BUILD)/$(LEVEL)/synth_1_1
+ECO_COMMON    := $(LATE_COMMON) $(ECO_CONFIG)
+
+.PHONY: eco synth-1.1
+
+eco: $(PTI_OUT)/eco/pti.gds
+
+# -----------------------------------------------------------------------------
+# Release 1.1 netlist
+# -----------------------------------------------------------------------------
+# The resynthesized release 1.1 RTL, which the patched netlist must equal
+synth-1.1 $(SYNTH_1_1_DIR)/$(LEVEL).v: FORCE
+	@$(MAKE) --no-print-directory synth RTL_FILES=rtl/files_1_1.f SYNTH_DIR=$(SYNTH_1_1_DIR)
+
+# -----------------------------------------------------------------------------
+# Patch, route and final database
+# -----------------------------------------------------------------------------
+# The change starts only from the release 1.0 layout that the committed
+# digest names (check-digest).
+ECO_PATCH_IN  := flow/eco_patch.tcl $(ECO_COMMON) eco/release_1_0.digest $(PTI_OUT)/final/pti.odb $(PTI_OUT)/scan/chains.txt
+ECO_ROUTE_IN  := flow/eco_route.tcl $(ECO_COMMON) scripts/eco_splice.py $(PTI_OUT)/eco_patch/pti.odb
+ECO_FINISH_IN := flow/eco_finish.tcl $(ECO_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(PTI_OUT)/eco_route/pti.def
+
+$(PTI_OUT)/eco_patch/inputs.sha256: FORCE $(ECO_PATCH_IN)
+	$(call late_stamp,$(ECO_PATCH_IN))
+$(PTI_OUT)/eco_patch/pti.odb: $(PTI_OUT)/eco_patch/inputs.sha256 $(PTI_OUT)/final/pti.gds
+	@$(MAKE) --no-print-directory check-digest || { rm -f $@; echo "eco: the base is not the release 1.0 layout"; exit 1; }
+	$(call run_late_stage,eco_patch)
+
+$(PTI_OUT)/eco_route/inputs.sha256: FORCE $(ECO_ROUTE_IN)
+	$(call late_stamp,$(ECO_ROUTE_IN))
+$(PTI_OUT)/eco_route/pti.def: $(PTI_OUT)/eco_route/inputs.sha256
+	$(call run_late_stage,eco_route)
+	$(PYTHON) scripts/eco_splice.py --base $(PTI_OUT)/final/pti.def --patched $(PTI_OUT)/eco_patch/pti.def \
+	    --routed $(PTI_OUT)/eco_route/scratch.def --nets $(PTI_OUT)/eco_patch/touched_nets.txt \
+	    --out $@.part --summary $(PTI_OUT)/eco_route/splice.txt || { rm -f $@.part; exit 1; }
+	mv $@.part $@
+
+# The final database is written again from the spliced DEF, so its nets
+# outside the patch are compared with the base once more.
+$(PTI_OUT)/eco/inputs.sha256: FORCE $(ECO_FINISH_IN)
+	$(call late_stamp,$(ECO_FINISH_IN))
+$(PTI_OUT)/eco/pti.odb: $(PTI_OUT)/eco/inputs.sha256
+	$(call run_late_stage,eco_finish)
+	$(PYTHON) scripts/eco_splice.py --base $(PTI_OUT)/final/pti.def --patched $(PTI_OUT)/eco/pti.def \
+	    --routed $(PTI_OUT)/eco/pti.def --nets $(PTI_OUT)/eco_patch/touched_nets.txt \
+	    --out /dev/null --summary $(PTI_OUT)/eco/change.txt || { rm -f $@; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Picture of the patch
+# -----------------------------------------------------------------------------
+.PHONY: picture-eco
+picture-eco: $(PTI_OUT)/eco/pti.odb
+	@mkdir -p $(PTI_OUT)/picture
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(PTI_OUT)/eco/pti.def \
+	    $(foreach lef,$(KIT_CELL_LEFS) $(KIT_MACRO_LEFS),--lef $(lef)) \
+	    --spares $(PTI_OUT)/eco_patch/used_spares.txt --nets $(PTI_OUT)/eco_patch/touched_nets.txt \
+	    --out $(PTI_OUT)/picture/pti_eco_region.png
