@@ -4,6 +4,10 @@
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/eco_config.tcl
+# Settings of a faulty case, for the check's own failure cases
+if {[info exists ::env(PTI_ECO_CASE)]} {
+    source $::env(PTI_ECO_CASE)
+}
 
 open_stage final
 set block [ord::get_db_block]
@@ -104,6 +108,15 @@ foreach {inst_name pin net_name} $eco_connections {
             stop "$inst_name/$pin is not on a tie net"
         }
     }
+    # An output may only drive a net of its own
+    if {[$iterm isOutputSignal]} {
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && $other ne $iterm} {
+                stop "$inst_name/$pin would drive $net_name, which [[$other getInst] getName] drives"
+            }
+        }
+    }
+
     # A held cell or net refuses a change of its pins
     set held_inst [$inst isDoNotTouch]
     $inst setDoNotTouch 0

@@ -62,3 +62,31 @@ picture-eco: $(PTI_OUT)/eco/pti.odb
 	    $(foreach lef,$(KIT_CELL_LEFS) $(KIT_MACRO_LEFS),--lef $(lef)) \
 	    --spares $(PTI_OUT)/eco_patch/used_spares.txt --nets $(PTI_OUT)/eco_patch/touched_nets.txt \
 	    --out $(PTI_OUT)/picture/pti_eco_region.png
+
+# -----------------------------------------------------------------------------
+# Failure cases of the patch stage
+# -----------------------------------------------------------------------------
+# Each runs the patch on the release 1.0 layout with faulty settings in a
+# folder of its own, and must stop with its message.
+ECO_BAD := $(BUILD)/checks/eco_negative
+
+define expect_eco_failure
+	@mkdir -p $(ECO_BAD)/$(1)
+	@ln -sfn $(abspath $(PTI_OUT)/final) $(ECO_BAD)/$(1)/final
+	@ln -sfn $(abspath $(PTI_OUT)/scan) $(ECO_BAD)/$(1)/scan
+	@if $(LATE_ENV) PTI_OUT=$(ECO_BAD)/$(1) PTI_ECO_CASE=tests/cases/eco/$(1).tcl $(PNR) flow/eco_patch.tcl \
+	        > $(ECO_BAD)/$(1).log 2>&1; then \
+	    echo "check-eco-negative: FAIL, $(1) passed"; exit 1; \
+	elif grep -q -E "$(2)" $(ECO_BAD)/$(1).log; then \
+	    echo "check-eco-negative: $(1) stops as expected: $$(grep -E "$(2)" $(ECO_BAD)/$(1).log | head -n 1)"; \
+	else \
+	    tail -n 5 $(ECO_BAD)/$(1).log; echo "check-eco-negative: FAIL, $(1) stopped for another reason"; exit 1; \
+	fi
+endef
+
+.PHONY: check-eco-negative
+check-eco-negative: $(PTI_OUT)/final/pti.odb
+	$(call expect_eco_failure,fab_flag,spare_bridge_077_sdfhx1 is clocked from 'fab_clk', not from pipe_clk)
+	$(call expect_eco_failure,used_input,spare_check_029_nor2x1/A is not on a tie net)
+	$(call expect_eco_failure,second_driver,spare_check_030_nor2x1/Y would drive _13639_)
+	@echo "check-eco-negative: PASS, the patch stage stops on each faulty case"

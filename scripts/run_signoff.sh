@@ -29,7 +29,7 @@ signoff run "$CONFIG" "$@" 2>&1 | tee "$LOGS/signoff.log"
 
 checks="xcheck own-checks clock-report path-groups check-floorplan check-floorplan-negative \
         check-handoff check-handoff-negative check-timing-model-negative"
-[ "$RELEASE" = 1.1 ] && checks="$checks check-digest check-digest-negative sim-netlist-stageerr"
+[ "$RELEASE" = 1.1 ] && checks="$checks check-digest check-digest-negative check-eco-negative sim-netlist-stageerr"
 for target in $checks; do
     if make "$target" > "$LOGS/$target.log" 2>&1; then
         echo "$target: PASS"
