@@ -33,7 +33,7 @@ set eco_chain_before     {u_regs.test_count[2]$_DFFE_PP_}
 #   net1865, net2083            OR to ~capture_clear (CLEAR[0] write)
 #   net4148                     capture enable clear or pipe reset
 #   port_dbg_valid3829          dbg_valid after its port buffer
-#   dbg_stage[3]                the port itself
+#   net5777                     dbg_stage[3] after its first hold buffer
 #   port_dbg_stage_2_3828       dbg_stage[2] after its port buffer
 #   _13184_                     counter clear or pipe reset (CLEAR[2])
 #   _13639_                     low when STATUS is addressed
@@ -53,7 +53,7 @@ set eco_connections {
     spare_capture_000_nand2x1 A   port_dbg_valid3829
     spare_capture_000_nand2x1 B   eco_capture_ready
     spare_capture_000_nand2x1 Y   eco_valid_n
-    spare_capture_001_nand2x1 A   dbg_stage[3]
+    spare_capture_001_nand2x1 A   net5777
     spare_capture_001_nand2x1 B   port_dbg_stage_2_3828
     spare_capture_001_nand2x1 Y   eco_stage_low_n
     spare_capture_064_or2x2   A   eco_stage_low_n

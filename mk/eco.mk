@@ -90,3 +90,14 @@ check-eco-negative: $(PTI_OUT)/final/pti.odb
 	$(call expect_eco_failure,used_input,spare_check_029_nor2x1/A is not on a tie net)
 	$(call expect_eco_failure,second_driver,spare_check_030_nor2x1/Y would drive _13639_)
 	@echo "check-eco-negative: PASS, the patch stage stops on each faulty case"
+
+# -----------------------------------------------------------------------------
+# Masks that the change remakes
+# -----------------------------------------------------------------------------
+.PHONY: eco-layers
+eco-layers: $(PTI_OUT)/eco/layers.txt
+
+$(PTI_OUT)/eco/layers.txt: $(PTI_OUT)/final/pti.gds $(PTI_OUT)/eco/pti.gds scripts/layer_changes.py
+	$(PYTHON_EXE) scripts/layer_changes.py --before $(PTI_OUT)/final/pti.gds --after $(PTI_OUT)/eco/pti.gds \
+	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@.part || { rm -f $@.part; exit 1; }
+	mv $@.part $@
