@@ -9,3 +9,8 @@ NETLIST_SIMULATOR ?= poppy
 # are off, and the run exits non-zero on $fatal.
 netlist_sim = $(NETLIST_SIMULATOR) sim --top pti_netlist_tb --timescale 1ns/1ps -nospecify \
               --threads $(CHECK_THREADS) -I $(1) $(2) $(3)
+
+# Runs the bench top $(1) on the netlist and model files $(2) with the
+# plusargs $(3), four-state from unknown values and without cell timing
+netlist_tb_sim = $(NETLIST_SIMULATOR) sim --top $(1) --timescale 1ns/1ps -nospecify \
+                 --threads $(SIM_THREADS) $(2) $(3)
