@@ -14,10 +14,10 @@
     "rtl/pti_store_ctrl.sv",
     "rtl/pti_trace_slice.sv",
     "rtl/pti_inject_out.sv",
-    "rtl/pti_capture_in.sv",
+    "rtl/release_1_1/pti_capture_in.sv",
     "rtl/pti_check.sv",
-    "rtl/pti_regs.sv",
-    "rtl/pti_top.sv"
+    "rtl/release_1_1/pti_regs.sv",
+    "rtl/release_1_1/pti_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -66,7 +66,7 @@
       "+test=ahb",
       "+test=resets",
       "+test=sweep +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=control",
+      "+test=control,stageerr",
       "+test=bridge +fab_period_ns=0.4 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=bridge +fab_period_ns=0.909 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=rearm",

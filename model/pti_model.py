@@ -13,6 +13,7 @@ TEST_STRIDE = 13
 COUNT_MAX = 19
 LOG_DEPTH = 16
 MASK32 = 0xFFFFFFFF
+RELEASES = ("1.0", "1.1")
 
 # -----------------------------------------------------------------------------
 # Address map
@@ -63,9 +64,11 @@ def memory_row(addr):
 
 class Pti:
 
-    def __init__(self, depth=2):
+    def __init__(self, depth=2, release="1.1"):
         assert 2 <= depth <= 4
+        assert release in RELEASES
         self.depth = depth
+        self.release = release
         self.trace = [0] * 256
         self.mask = [0] * 256
         self.shadow_key = [[0] * 256 for _ in range(2)]
@@ -106,6 +109,7 @@ class Pti:
         self.drops = 0
         self.injected = 0
         self.capture_overflow = False
+        self.stage_error = False
 
     def clear_log(self):
         self.log = []
@@ -214,6 +218,7 @@ class Pti:
                 | int(self.capture_overflow) << 2
                 | int(self.log_overflow) << 3
                 | int(self.inflight) << 4
+                | int(self.stage_error) << 5
                 | len(self.log) << 8
                 | self.depth << 16)
 
@@ -266,7 +271,11 @@ class Pti:
 
     def capture(self, stage, entry, data, dropped=False):
         """Check one capture. Returns the 64 mismatch bits, or None when not taken."""
-        if not self.capture_enable or self.pipe_in_reset or stage >= STAGES:
+        if not self.capture_enable or self.pipe_in_reset:
+            return None
+        if stage >= STAGES:
+            if self.release != "1.0":
+                self.stage_error = True
             return None
         if dropped:
             self.drops = (self.drops + 1) & MASK32
@@ -395,6 +404,41 @@ def self_test():
     check("capture enable clear", pti.capture(4, 5, bad), None)
     pti.arm(0)
     check("rearm keeps enable off", pti.capture(4, 5, bad), None)
+
+    # Stage error flag
+    def readable(pti):
+        return [pti.ahb_read(addr)[1] for addr in range(DROPS, LOG_END, 4) if pti.ahb_read(addr)[0] == OKAY]
+
+    for release in RELEASES:
+        flagged = int(release != "1.0")
+        pti = Pti(release=release)
+        for stage in (0, 11):
+            write_trace(pti, 5 + 1 + stage, expected)
+            write_mask(pti, 5 + 1 + stage, (1 << 64) - 1)
+        check(f"{release} stage error after reset", pti.status() >> 5 & 1, 0)
+        check(f"{release} stage 12 before arming", (pti.capture(12, 5, bad), pti.status() >> 5 & 1), (None, 0))
+        pti.ahb_write(CTRL, 1)
+        pti.ahb_write(CTRL, 0)
+        pti.capture(0, 5, bad)
+        pti.capture(11, 5, expected)
+        check(f"{release} stages 0 and 11", pti.status() >> 5 & 1, 0)
+        for stage in range(12, 16):
+            before = readable(pti)
+            check(f"{release} stage {stage}", pti.capture(stage, 5, bad), None)
+            check(f"{release} stage {stage} flag", pti.status() >> 5 & 1, flagged)
+            check(f"{release} stage {stage} leaves counters and log", readable(pti), before)
+            pti.ahb_write(CLEAR, 0xB)
+            check(f"{release} stage {stage} kept by other clears", pti.status() >> 5 & 1, flagged)
+            check(f"{release} enable clear", pti.capture(stage, 5, bad), None)
+            pti.ahb_write(CTRL, 1)
+            pti.ahb_write(CTRL, 0)
+            pti.ahb_write(CLEAR, 4)
+            check(f"{release} stage {stage} counter clear", pti.status() >> 5 & 1, 0)
+        pti.capture(15, 5, bad)
+        pti.reset_fab()
+        check(f"{release} fabric reset keeps the flag", pti.status() >> 5 & 1, flagged)
+        pti.reset_pipe()
+        check(f"{release} pipe reset clears the flag", pti.status() >> 5 & 1, 0)
 
     # Shadow table
     pti = Pti()
