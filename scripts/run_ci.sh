@@ -38,6 +38,8 @@ step function   signoff run "$CONFIG" --only lock,design,bench,coverage,mutants 
 step function-1.0 signoff run "$CONFIG_1_0" --only lock,design,bench --out "$BUILD/signoff/ci-function-1.0"
 step withdrawn  make check-withdrawn
 step xcheck     make xcheck
+step stageerr-negative make sim-stageerr-negative
+step stageerr-mutants make mutants-stage-error
 step depths     make -j3 sim-depths
 step formal     make formal-mutants
 step formal-negative make formal-mutants-negative

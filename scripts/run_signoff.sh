@@ -20,7 +20,7 @@ failed=""
 # Layout to GDS and views, then the committed feed points against the built.
 # Release 1.1 also needs its resynthesized netlist.
 targets="gds handoff bump-sources picture-final"
-[ "$RELEASE" = 1.1 ] && targets="synth-1.1 $targets"
+[ "$RELEASE" = 1.1 ] && targets="synth-1.1 $targets eco-layers picture-eco"
 make $targets > "$LOGS/build.log" 2>&1 \
     || { tail -n 40 "$LOGS/build.log"; echo "signoff: the build failed"; exit 1; }
 
@@ -29,7 +29,7 @@ signoff run "$CONFIG" "$@" 2>&1 | tee "$LOGS/signoff.log"
 
 checks="xcheck own-checks clock-report path-groups check-floorplan check-floorplan-negative \
         check-handoff check-handoff-negative check-timing-model-negative"
-[ "$RELEASE" = 1.1 ] && checks="$checks check-digest check-digest-negative check-eco-negative sim-netlist-stageerr"
+[ "$RELEASE" = 1.1 ] && checks="$checks check-digest check-digest-negative check-eco-negative sim-netlist-stageerr mutants-stage-error"
 for target in $checks; do
     if make "$target" > "$LOGS/$target.log" 2>&1; then
         echo "$target: PASS"

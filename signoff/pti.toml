@@ -1,14 +1,26 @@
 # =============================================================================
-# pti.toml  Sign-off configuration of the trace injector
+# pti.toml  Sign-off configuration of release 1.1
 # =============================================================================
 include = ["signoff/pti.limits.toml", "signoff/pti_power.toml"]
 design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/pti/synth/pti.v"
-def   = "build/pti/final/pti.def"
-gds   = "build/pti/final/pti.gds"
+synth = "build/pti/synth_1_1/pti.v"
+def   = "build/pti/eco/pti.def"
+gds   = "build/pti/eco/pti.gds"
+
+# =============================================================================
+# Metal-only change on the release 1.0 layout
+# =============================================================================
+# The start is the release 1.0 layout, built from the release 1.0 inputs and
+# checked against its committed digest before the change starts. The patch
+# is routed on M2 to M6 with their vias, and every layer from V6 up is held.
+[frozen]
+start  = "build/pti/final/pti.def"
+keep   = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 1.1 adds STATUS.STAGE_ERROR on spare cells in metal and vias up to M6 alone"
 
 # =============================================================================
 # Modes
@@ -61,12 +73,12 @@ to_ns   = "stream_end_ns"
 
 [[rebuilt]]
 committed = "signoff/pti_power.toml"
-built     = "build/pti/final/power_sources.toml"
+built     = "build/pti/eco/power_sources.toml"
 
 # =============================================================================
 # Hand-off views
 # =============================================================================
-# The committed views are those that make handoff builds from the final
+# The committed views are those that make handoff builds from the patched
 # layout (make handoff-update copies them)
 [[rebuilt]]
 committed = "handoff/pti.lef"
