@@ -387,3 +387,83 @@ more than 16 cycles. Its findings are listed below.
        exactly (capture front end 77, check unit 2,209).
      - Section 14.3 gives the RTL counts.
      - Section 14.3.
+
+3 Review of the Release 1.1 Metal Change
+========================================
+
+Release 1.1 adds ``STATUS.STAGE_ERROR`` to the release 1.0 layout in metal
+and vias alone, on the spare cells of the Specification, section 9.4. The
+change was reviewed for the ways in which such a change can go wrong
+without any functional test noticing. Each risk is listed below with the
+check or run that covers it. All of them run in ``make signoff`` of
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - high
+     - The change starts from a layout that resembles release 1.0 but is
+       not it, for example one rebuilt from changed inputs or with a
+       different thread count, so that the remade masks do not fit the
+       base layers already made.
+     - The patch stage runs only after ``make check-digest`` has compared
+       the start with ``eco/release_1_0.digest``: every component's name,
+       master, place and orientation, and each base layer of the GDS below
+       M1. Release 1.0 keeps its own RTL list (``rtl/files.f``), so the
+       same checkout rebuilds it.
+     - ``make check-digest`` and ``make check-digest-negative`` (a moved
+       cell, a swapped master, a lost fill cell, a truncated DEF and an
+       added Active shape each fail). Sign-off's ``frozen`` check, which
+       keeps ports, base layers, pins, pin order, outline and clock tree
+       against the release 1.0 DEF.
+   * - M2
+     - high
+     - The patch needs more than the spares hold, or takes a cell or pin
+       that is not free: a logic input, a spare input already used, or an
+       output onto a net that has a driver.
+     - The patch is a list of connections (``flow/eco_config.tcl``). The
+       stage stops if a spare input is not on its tie net, if an output
+       would give a net a second driver, or if the cell count changes.
+     - ``make check-eco-negative`` (three faulty lists stop). Sign-off's
+       ``frozen`` (base layers) and ``equiv`` against the resynthesized
+       release 1.1 netlist, and ``rtl`` against the release 1.1 RTL.
+   * - M3
+     - high
+     - The router rips up and moves nets beside the patch, or wires on M7
+       and above, so that more masks change than planned.
+     - Every net outside the patch is held as special wiring while the
+       patch nets are routed on M2 to M6, and only the patch nets' routes
+       are spliced into the DEF. The splice fails if any other net
+       differs from the release 1.0 DEF, once after routing and once on
+       the final database.
+     - ``scripts/eco_splice.py`` in the ``eco_route`` and ``eco`` stages.
+       Sign-off's ``frozen`` check with V6, M7, V7, M8, V8, M9, V9 and Pad
+       held, and its ``nets_rerouted`` figure.
+   * - M4
+     - medium
+     - The flag flip-flop joins a chain that is already 1,384 long, lands
+       on a fabric-domain stretch, or another spare ends up on a chain, so
+       that the shift length or the lockup latches change.
+     - The flag joins chain 7, one of the five chains of 1,383, between two
+       registers on its own clock leaf, with no lockup latch. The
+       floorplan check allows that one named spare and fails on any other.
+     - ``make check-floorplan`` (8 chains of 1,383 to 1,384),
+       ``make check-floorplan-negative`` (another spare on the chain fails),
+       and ``make scan-sim`` on the patched netlist, which flushes chain 7
+       with 1,384 flip-flops.
+   * - M5
+     - medium
+     - The flag flip-flop is one of the two spare flip-flops of the bridge
+       group clocked by ``fab_clk``, so a pipe-domain set term crosses into
+       the fabric domain with no synchronizer.
+     - The patch stage traces the flag's clock pin through the tree to a
+       port and stops unless it is ``pipe_clk``.
+     - ``make check-eco-negative`` (the fab_clk spare stops). Sign-off's
+       ``crossings`` and ``clocks`` checks on the patched netlist.

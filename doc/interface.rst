@@ -136,8 +136,14 @@ stages on the debug bus, with ``dbg_entry`` equal to the vector's
 enable is set, each capture with ``dbg_stage`` from 0 to 11 is checked
 against the expected vector in trace entry ``x = (dbg_entry + 1 +
 dbg_stage) mod 256``, under the container mask of mask entry ``x``.
-Captures with ``dbg_stage`` above 11, and captures while the enable is
-clear, are ignored.
+Captures while the enable is clear are ignored.
+
+A capture with ``dbg_stage`` from 12 to 15 is ignored as well. It is not
+buffered, checked, counted, dropped or logged. In release 1.1 such a
+capture sets the sticky ``STATUS.STAGE_ERROR`` bit when it is sampled
+while the capture enable is set, except in the cycle of a capture enable
+clear (section 5.2). A pipe that sends bad stage numbers can therefore be
+told from one that sends no captures.
 
 Container ``j`` (0 to 63) is bits ``[16j+15:16j]``. It mismatches when
 mask bit ``j`` is 1 and the sixteen bits differ from the expected vector.
@@ -236,8 +242,9 @@ Offset   Name      Access  Bits        Function
                            [20:16]     COUNT, 1 to 19 (reset value 1)
 0xC008   CLEAR     W       [0]         Clear the capture enable
                            [1]         Clear the log and ``LOG_OVERFLOW``
-                           [2]         Clear the counters, ``DROPS`` and
-                                       ``CAPTURE_OVERFLOW``
+                           [2]         Clear the counters, ``DROPS``,
+                                       ``CAPTURE_OVERFLOW`` and
+                                       ``STAGE_ERROR``
                            [3]         Clear the shadow valid bits
 0xC00C   STATUS    RO      [0]         ARMED
                            [1]         CAPTURE_ENABLE
@@ -245,6 +252,8 @@ Offset   Name      Access  Bits        Function
                            [3]         LOG_OVERFLOW, sticky
                            [4]         INFLIGHT, an accepted announcement
                                        is not yet injected
+                           [5]         STAGE_ERROR, sticky, a capture of
+                                       stage 12 to 15 (release 1.1)
                            [12:8]      LOG_COUNT, 0 to 16
                            [18:16]     CAPTURE_DEPTH, constant
 0xC010   DROPS     RO      [31:0]      Captures dropped
@@ -254,6 +263,10 @@ Offset   Name      Access  Bits        Function
 ``CLEAR`` reads as 0. A ``STAGE`` value above 11 is stored as 11. A
 ``COUNT`` of 0 is stored as 1, and a value above 19 as 19, so that the
 tests never overlap. Counters wrap at 2\ :sup:`32`.
+
+``STAGE_ERROR`` is present from release 1.1 on. Release 1.0 has no such
+flag, and its ``STATUS`` bit 5 reads as 0. The bit is in the pipe domain,
+so a pipe reset clears it and a fabric reset leaves it (section 2).
 
 4.4 Counters
 ------------
@@ -312,42 +325,45 @@ stops new acceptances, and accepted announcements are still injected.
 
 The table gives the outcome wherever two requests can meet.
 
-===========================================  =====================================
-Case                                         Outcome
-===========================================  =====================================
-Load of a trace row of a test that is        The row is written in one cycle of
-armed                                        the store port. An injection or
-                                             expected read of that entry sees
-                                             the whole old or the whole new row,
-                                             in the order of the port grants
-Load of a shadow entry while lookups run     Written in a cycle with no lookup
-                                             at the macros. A lookup sees the
-                                             old or new entry. The load waits
-                                             while lookups come every cycle
-Shadow clear during lookups                  Lookups that read the valid bits
-                                             after the clear miss, earlier ones
-                                             see the old bits
-Store port requests in one cycle             Inject read, then expected read,
-                                             then a bridge access
-Capture with the buffer full                 Dropped, counted in ``DROPS``,
-                                             ``CAPTURE_OVERFLOW`` set
-Log full                                     Entry not logged, ``LOG_OVERFLOW``
-                                             set, counters count
-Counter clear and an increment in one cycle  The clear wins
-Log clear and a new mismatch in one cycle    The clear wins, the mismatch is not
-                                             logged
-Capture enable clear and a capture in one    The capture is ignored. Captures
-cycle                                        already buffered are checked
-AHB transfer while the fabric domain is in   ERROR, no effect
-reset
-Transfer to the pipe domain while it is in   ERROR, no effect
-reset, including a last-word write
-Pipe reset during a bridge access            ERROR. The access may have taken
-                                             effect before the ERROR, never
-                                             after it
-Fabric reset during a bridge access          The transfer is abandoned. The
-                                             access is performed before the
-                                             reset ends, or not at all
-Partial or out-of-order row write            ERROR on the last word, nothing
-                                             written
-===========================================  =====================================
+=======================================================  =====================================
+Case                                                     Outcome
+=======================================================  =====================================
+Load of a trace row of a test that is armed              The row is written in one cycle of
+                                                         the store port. An injection or
+                                                         expected read of that entry sees
+                                                         the whole old or the whole new row,
+                                                         in the order of the port grants
+Load of a shadow entry while lookups run                 Written in a cycle with no lookup
+                                                         at the macros. A lookup sees the
+                                                         old or new entry. The load waits
+                                                         while lookups come every cycle
+Shadow clear during lookups                              Lookups that read the valid bits
+                                                         after the clear miss, earlier ones
+                                                         see the old bits
+Store port requests in one cycle                         Inject read, then expected read,
+                                                         then a bridge access
+Capture with the buffer full                             Dropped, counted in ``DROPS``,
+                                                         ``CAPTURE_OVERFLOW`` set
+Log full                                                 Entry not logged, ``LOG_OVERFLOW``
+                                                         set, counters count
+Counter clear and an increment in one cycle              The clear wins
+Counter clear and a stage 12 to 15 capture in one cycle  The clear wins, ``STAGE_ERROR`` is
+                                                         0 after that cycle (release 1.1)
+Log clear and a new mismatch in one cycle                The clear wins, the mismatch is not
+                                                         logged
+Capture enable clear and a capture in one cycle          The capture is ignored, and at
+                                                         stage 12 to 15 it does not set
+                                                         ``STAGE_ERROR``. Captures already
+                                                         buffered are checked
+AHB transfer while the fabric domain is in reset         ERROR, no effect
+Transfer to the pipe domain while it is in reset         ERROR, no effect, also for a
+                                                         last-word write
+Pipe reset during a bridge access                        ERROR. The access may have taken
+                                                         effect before the ERROR, never
+                                                         after it
+Fabric reset during a bridge access                      The transfer is abandoned. The
+                                                         access is performed before the
+                                                         reset ends, or not at all
+Partial or out-of-order row write                        ERROR on the last word, nothing
+                                                         written
+=======================================================  =====================================

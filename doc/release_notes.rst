@@ -7,7 +7,42 @@
 Packet-Trace Replay Injector: Release Notes
 ==============================================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 is the first functional change to the PTI after the sign-off
+of release 1.0. It adds the sticky ``STAGE_ERROR`` bit to ``STATUS``,
+listed below, and changes nothing else that is seen at the ports and
+registers.
+
+========  ======  ===========  ================================================
+Register  Bits    Name         Function
+========  ======  ===========  ================================================
+STATUS    [5]     STAGE_ERROR  Sticky, set by a capture of stage 12 to 15.
+                               Cleared by ``CLEAR`` bit 2 and a pipe reset
+========  ======  ===========  ================================================
+
+A capture sampled with ``dbg_valid`` high, the capture enable set and
+``dbg_stage`` above 11 sets the bit. A capture in the cycle of a capture
+enable clear (a ``CLEAR`` bit 0 write) is ignored and does not set it, as
+for any capture. ``CLEAR`` bit 2 clears the bit together with the
+counters, ``DROPS`` and ``CAPTURE_OVERFLOW``, and wins over a setting
+capture in the same cycle. A fabric reset leaves the bit. Apart from
+setting the bit, such a capture is ignored as in release 1.0. It is not
+buffered, checked, counted, dropped or logged. The Interface (sections
+3.2, 4.3 and 5.2) gives the rules in full, and the Specification (section
+9.1) says how the release 1.1 RTL is kept apart from that of release 1.0.
+
+For software, the bit tells a pipe that sends bad stage numbers from one
+that sends no captures at all, because neither changes the counters or
+the log. Software should clear it with the counters before a test and read
+it with ``STATUS`` afterwards. Release 1.0 reads bit 5 as 0, so software
+written for release 1.0 is unaffected. The block has no release register,
+and on release 1.0 a 0 in bit 5 does not show that every capture had a
+valid stage, so software that runs on both releases must be told which
+release the chip carries.
+
+2 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of the PTI to chip integration: the
@@ -18,7 +53,7 @@ macros and both six-cycle latencies unchanged. It was signed off by
 empty build folder (Run 13: Release 1.0), which ended with SIGNOFF PASS
 under the locked limits and with every project check passing.
 
-2 Delivered Views
+3 Delivered Views
 =================
 
 The views below are delivered. The first four are committed in
@@ -40,7 +75,7 @@ Parasitics (SPEF)            ``build/pti/handoff/pti_{ss,tt,ff}.spef``
 Kit set-up script            ``scripts/kit_setup.py``
 ===========================  ================================================
 
-3 Figures
+4 Figures
 =========
 
 The figures of the release run are listed below.
@@ -62,7 +97,7 @@ Inject and shadow latency         6 and 6 cycles
 DRC markers judged                0
 ================================  ==========================================
 
-4 Changes since the Closing Sign-off of Run 11
+5 Changes since the Closing Sign-off of Run 11
 ==============================================
 
 * Spare cells: five groups of 80 cells and 10 tie cells beside the
@@ -80,7 +115,7 @@ DRC markers judged                0
 * The withdrawn-macro case also shows that the layout refuses to link a
   gate netlist with the 256x256 shape.
 
-5 Known Limitations
+6 Known Limitations
 ===================
 
 * The SRAM views are typical only, so paths through the macros, the
@@ -101,7 +136,7 @@ DRC markers judged                0
   block's ports unchanged, under the proofs' assumptions of equal power-up
   states, zero delay and scan held at 0.
 
-6 Open Items
+7 Open Items
 ============
 
 * No target is open.

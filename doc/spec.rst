@@ -26,7 +26,9 @@ gives 23,924 instances, the eleven SRAM macros included, and this count
 replaces the planned size of about 50,000 instances (section 14). Its
 ports, registers and ordering rules are given in Packet-Trace Replay
 Injector: Interface, which governs wherever it is more precise than this
-specification.
+specification. Release 1.1 differs from release 1.0 in one status bit
+only (section 6.3). The figures of this specification are those of
+release 1.0 unless a section says otherwise.
 
 The targets of the block are listed below.
 
@@ -406,6 +408,20 @@ vector. Software must therefore wait, after a pipe reset ends, for the
 longest time that the pipe takes from an injection to the last stage's
 capture before it arms again.
 
+A capture with ``dbg_stage`` from 12 to 15 is never taken. It requests no
+expected read and is not buffered, checked, counted, dropped or logged. In
+release 1.1 it sets the sticky ``STAGE_ERROR`` flag at edge ``c`` under
+the same condition that takes a capture of stage 0 to 11: ``dbg_valid``
+high, the capture enable set and no ``CLEAR`` bit 0 written in that cycle.
+The capture front end forms the set request from the ``dbg_`` inputs in
+cycle ``c``, and the flag is a flip-flop of the register file in the pipe
+domain, read as bit 5 of ``STATUS``. ``CLEAR`` bit 2 clears it together
+with the counters, ``DROPS`` and ``CAPTURE_OVERFLOW``, and a pipe reset
+clears it. A clear wins over a set in the same cycle, and a fabric reset
+leaves the flag. Release 1.0 has no flag, and its ``STATUS`` read data
+holds 0 in bit 5. The flag lets software tell a pipe that sends bad stage
+numbers from one that sends no captures.
+
 The log keeps the first 16 mismatching checks after a clear or a pipe
 reset, in order, and then stays unchanged until it is cleared. A mismatch
 that finds the log full is still counted and sets the sticky
@@ -597,6 +613,13 @@ block was first frozen at depth 2 on a bounding box of 254.016 by
 the sizing rule of section 14.2. From now on the RTL changes only for a
 reason from a report, a review or a failing test, and the floorplan script
 takes the outline above instead of sizing it from the netlist.
+
+Release 1.1 opens the RTL again for one change only, the ``STAGE_ERROR``
+flag of section 6.3, and keeps that change apart from the release 1.0
+RTL. The three changed files (``pti_capture_in.sv``, ``pti_regs.sv`` and
+``pti_top.sv``) stand in ``rtl/release_1_1/``, and ``rtl/files_1_1.f``
+lists the release 1.1 RTL. ``rtl/files.f`` still lists the release 1.0
+RTL, so release 1.0 still builds to the same layout.
 
 The floorplan follows the data flow. Its regions are listed below.
 
@@ -790,7 +813,41 @@ moves or removes them. The spare flip-flops take their clock from the
 change can use one without a new clock connection, and they are not on the
 scan chains. A flip-flop under dont_touch would stop the tree builder, so
 the flip-flops are left free. The floorplan check counts the groups and
-fails when a spare flip-flop is on a chain.
+fails when a spare flip-flop is on a chain, except for the one flip-flop
+that release 1.1 has put on chain 7.
+
+Release 1.1 uses ten of the spare cells for ``STATUS.STAGE_ERROR``
+(section 6.3), in the metal and via layers alone. The start is the release
+1.0 layout, checked against its committed digest, and the connections are
+listed in ``flow/eco_config.tcl``. The set term is formed in the capture
+group beside the debug bus ports, one net carries it east to the flag
+flip-flop in the scheduler group, and the flag's read joins the read data's
+bit 5 in the check group beside the bridge's read data register. The cells
+used are listed below (Run 14: Stage-Error Change).
+
+==========  ============================  ===========================================
+Group       Cells used                    Function
+==========  ============================  ===========================================
+capture     NOR2x1 016, 017               Capture enable clear or pipe reset, with
+                                          ``CLEAR`` bit 0 written
+capture     NAND2x1 000, 001              ``dbg_valid`` gated, ``dbg_stage`` bits 3
+                                          and 2 both set
+capture     OR2x2 064                     Set term, active low, to the scheduler group
+sched       SDFHx1 076                    ``STAGE_ERROR`` flip-flop, on the
+                                          ``pipe_clk`` leaf of the test count
+                                          registers, chain 7
+sched       AND2x2 060, NOR2x1 031        Hold or set, and clear by ``CLEAR`` bit 2 or
+                                          pipe reset
+check       NOR2x1 029                    Flag read when ``STATUS`` is addressed
+check       OR2x2 067                     Joined into the read data's bit 5 ahead of
+                                          the bridge's hold multiplexer
+==========  ============================  ===========================================
+
+The other 390 cells stay spare: 75 in the capture group, 77 in the
+scheduler group, 78 in the check group and all 80 of the shadow and bridge
+groups, with every tie cell. The change reroutes 29 nets on M2 to M6 and
+remakes the masks of M2 to M6 and V1 to V5. The base layers, M1 and every
+layer from V6 up keep their release 1.0 shapes.
 
 10 Power Grid and IR Drop
 =========================
@@ -1137,9 +1194,16 @@ Run                         Checks
                             at their minimum length, on every ``pipe_clk`` edge from
                             the rise of a bridge request to the fall of its
                             acknowledge
-``+test=control``           Arming with a stage change and the hold-off, writes
-                            while armed, a disarm around an announcement, ``COUNT``
-                            of 0 and 20, a stage above 11
+``+test=control,stageerr``  Control: arming with a stage change and the hold-off,
+                            writes while armed, a disarm around an announcement,
+                            ``COUNT`` of 0 and 20, a stage above 11. Stageerr
+                            (release 1.1): each of stages 12 to 15 sets
+                            ``STAGE_ERROR`` and stages 0 and 11 don't, nothing sets
+                            it with the enable clear or in the cycle of its clear,
+                            ``CLEAR`` bit 2 wins in its own cycle, a pipe reset
+                            clears it and a fabric reset keeps it, and counters,
+                            ``DROPS`` and the log are unchanged, each read through
+                            the bridge. ``+release=1.0`` expects bit 5 at 0
 ``+test=bridge``            Run twice from a random start, with ``fab_clk`` at
                             0.4 ns (``+fab_period_ns=0.4``) and at 0.909 ns
                             (``+fab_period_ns=0.909``). Register writes and reads,
