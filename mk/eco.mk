@@ -14,8 +14,10 @@ eco: $(PTI_OUT)/eco/pti.gds
 # -----------------------------------------------------------------------------
 # Release 1.1 netlist
 # -----------------------------------------------------------------------------
-# The resynthesized release 1.1 RTL, which the patched netlist must equal
-synth-1.1 $(SYNTH_1_1_DIR)/$(LEVEL).v: FORCE
+# The resynthesized release 1.1 RTL, which the patched netlist must equal.
+# The sub-make's own synthesis rule writes the netlist, so no rule here may
+# name that file.
+synth-1.1:
 	@$(MAKE) --no-print-directory synth RTL_FILES=rtl/files_1_1.f SYNTH_DIR=$(SYNTH_1_1_DIR)
 
 # -----------------------------------------------------------------------------
