@@ -96,10 +96,12 @@ check-eco-negative: $(PTI_OUT)/final/pti.odb
 # -----------------------------------------------------------------------------
 # Masks that the change remakes
 # -----------------------------------------------------------------------------
+# Fails when a layer that the settings hold differs from release 1.0
 .PHONY: eco-layers
 eco-layers: $(PTI_OUT)/eco/layers.txt
 
 $(PTI_OUT)/eco/layers.txt: $(PTI_OUT)/final/pti.gds $(PTI_OUT)/eco/pti.gds scripts/layer_changes.py
 	$(PYTHON_EXE) scripts/layer_changes.py --before $(PTI_OUT)/final/pti.gds --after $(PTI_OUT)/eco/pti.gds \
-	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@.part || { rm -f $@.part; exit 1; }
+	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@.part \
+	    --held "$$(sed -n 's/^set eco_held_layers *{\(.*\)}/\1/p' $(ECO_CONFIG))" || { rm -f $@.part; exit 1; }
 	mv $@.part $@
