@@ -129,6 +129,6 @@ check-handoff-negative: $(NOTCH_TECH_LEF)
 	$(call expect_handoff_failure,check-notch ABSTRACT_LEF=$(HANDOFF_NEGATIVE)/pin_in_notch.lef NOTCH_LOG=$(HANDOFF_NEGATIVE)/notch_pin_top.log,notch_pin_in_notch,PIN fab_clk .* intersects the deparser)
 	$(call expect_handoff_failure,check-notch ABSTRACT_LEF=$(HANDOFF_NEGATIVE)/missing.lef NOTCH_LOG=$(HANDOFF_NEGATIVE)/notch_missing_top.log,notch_missing_lef,check-notch: FAIL. the test top ended)
 	$(call expect_handoff_failure,check-notch NOTCH_TECH_LEF=$(KIT_TECH_LEF) NOTCH_LOG=$(HANDOFF_NEGATIVE)/notch_plain_tech_top.log,notch_plain_tech,no OVERLAP shape)
-	$(if $(filter 1.0,$(RELEASE)),,$(call expect_handoff_failure,check-pins-kept ABSTRACT_LEF=$(HANDOFF_NEGATIVE)/moved_pin.lef,pins_kept_moved_pin,abstract pins differ: 0 added .* 1 changed .pipe_clk))
+	$(if $(filter 1.0,$(RELEASE)),,$(call expect_handoff_failure,check-pins-kept ABSTRACT_LEF=$(HANDOFF_NEGATIVE)/moved_pin.lef,pins_kept_moved_pin,abstract pins differ: 0 added .* 1 changed .*pipe_clk))
 	$(if $(filter 1.0,$(RELEASE)),,$(call expect_handoff_failure,check-pins-kept PIN_ORDER=$(HANDOFF_NEGATIVE)/swapped_pins.txt,pins_kept_swapped,pin order differs from row))
 	@echo "check-handoff-negative: PASS, every check failed on its faulty input"
