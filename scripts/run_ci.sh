@@ -17,30 +17,55 @@ passed=0
 failed=0
 failures=""
 
-step() {
+# Each step leaves its result in a status file, so that steps run in the
+# background count too
+record() {
+    local name=$1 code=$2 seconds=$3
+    echo "$code $seconds" > "$LOGS/$name.status"
+}
+
+report() {
     local name=$1
-    shift
-    local start=$SECONDS
-    echo "=== $name: $*"
-    if "$@" >"$LOGS/$name.log" 2>&1; then
+    read -r code seconds < "$LOGS/$name.status" || { code=1; seconds=0; }
+    if [ "$code" -eq 0 ]; then
         passed=$((passed + 1))
-        echo "    pass ($((SECONDS - start)) s)"
+        echo "    $name: pass ($seconds s)"
     else
         failed=$((failed + 1))
         failures="$failures $name"
-        echo "    FAIL ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+        echo "    $name: FAIL ($seconds s), last lines of $LOGS/$name.log:"
         tail -n 25 "$LOGS/$name.log" | sed 's/^/    | /'
     fi
 }
 
-# Function
-step function   signoff run "$CONFIG" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function"
-step function-1.0 signoff run "$CONFIG_1_0" --only lock,design,bench --out "$BUILD/signoff/ci-function-1.0"
+run() {
+    local name=$1
+    shift
+    local start=$SECONDS code=0
+    "$@" >"$LOGS/$name.log" 2>&1 || code=$?
+    record "$name" "$code" $((SECONDS - start))
+}
+
+step() {
+    echo "=== $1: ${*:2}"
+    run "$@"
+    report "$1"
+}
+
+# Function. The two sign-off function runs and the depth runs are
+# independent, and take most of the time, so they run side by side.
+echo "=== function, function-1.0, depths (side by side)"
+run function signoff run "$CONFIG" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function" &
+run function-1.0 signoff run "$CONFIG_1_0" --only lock,design,bench --out "$BUILD/signoff/ci-function-1.0" &
+run depths make -j3 sim-depths &
+wait
+for name in function function-1.0 depths; do
+    report "$name"
+done
 step withdrawn  make check-withdrawn
 step xcheck     make xcheck
 step stageerr-negative make sim-stageerr-negative
 step stageerr-mutants make mutants-stage-error
-step depths     make -j3 sim-depths
 step formal     make formal-mutants
 step formal-negative make formal-mutants-negative
 
