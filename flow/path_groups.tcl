@@ -54,7 +54,9 @@ foreach {name patterns} $groups {
     if {[llength $endpoints] == 0} {
         stop "group $name matches no endpoint"
     }
-    set path [lindex [find_timing_paths -path_delay max -to $endpoints -group_path_count 1] 0]
+    # One path comes back for each clock or exception group, so the list is
+    # sorted to take the worst of them
+    set path [lindex [find_timing_paths -path_delay max -to $endpoints -group_path_count 1 -sort_by_slack] 0]
     if {$path eq ""} {
         stop "group $name has no constrained path"
     }
