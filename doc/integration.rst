@@ -227,14 +227,18 @@ Port              Width  Hook-up
                          is 0
 ================  =====  ====================================================
 
-The chains are equal within one flip-flop: three chains of 1,384 and five
-of 1,383 flip-flops in the signed-off netlist, 11,067 in all. Chains 0 to
+The chains are equal within one flip-flop. In release 1.1 four chains
+hold 1,384 flip-flops and four hold 1,383, 11,068 in all, since the
+``STAGE_ERROR`` flip-flop joined chain 7 in the pipe domain between two
+registers of its own clock leaf, with no new lockup latch. Release 1.0 has
+three chains of 1,384 and five of 1,383. Chains 0 to
 6 and ``scan_in[0:6]`` are in the pipe domain. Chain 7 starts in the
 fabric domain at ``scan_in[7]`` and continues in the pipe domain after a
 lockup latch, so both clock ports must carry the same tester clock in
 shift. Each scan flip-flop shifts out the complement of its input, so the
 chains of odd length invert from ``scan_in`` to ``scan_out`` and those of
-even length do not. The macros and the 20 spare flip-flops are not on the
+even length do not, so chain 7 inverts in release 1.0 and does not in
+release 1.1. The macros and the other 19 spare flip-flops are not on the
 chains, and the macros' chip enables are held low in shift.
 
 In shift, ``scan_en`` and ``scan_mode`` are held at 1 by case analysis and
@@ -264,7 +268,9 @@ The AHB-Lite slave is 32-bit, on ``fab_clk``, with a 16-bit byte address.
 The address map, the registers and the transfer timing are given in the
 Interface (section 4), and the outcome of colliding requests in its
 section 5. The software rules for arming after a reset are those of
-section 3.
+section 3. Release 1.1 adds one bit, ``STATUS[5]`` ``STAGE_ERROR``, which a
+capture of stage 12 to 15 sets and ``CLEAR`` bit 2 or a pipe reset clears
+(Interface, section 4.3). Release 1.0 reads the bit as 0.
 
 8 Pins and Pin Order
 ====================
@@ -400,6 +406,25 @@ group's from the ``fab_clk`` tree) and are not on the scan chains. Their
 scan inputs are tied low like the rest, so a change that uses one keeps
 it off the chains or must stitch it into one.
 
+Release 1.1 used ten spare cells for ``STAGE_ERROR`` (Specification,
+section 9.4, and Run 14: Stage-Error Change). The cells left for a later
+change are listed below.
+
+==========  ============  =====================================================
+Group       Cells left    Used in release 1.1
+==========  ============  =====================================================
+sched       77 of 80      1 scan flip-flop (now on chain 7), 1 AND2, 1 NOR2
+capture     75 of 80      2 NAND2, 2 NOR2, 1 OR2
+check       78 of 80      1 NOR2, 1 OR2
+shadow      80 of 80      none
+bridge      80 of 80      none
+==========  ============  =====================================================
+
+Release 1.1 changed M2 to M6 and V1 to V5, ten masks, and kept the base
+layers, V0, M1 and every layer from V6 up (``make eco-layers``). A further
+change in the same way remakes only the masks that its routes touch, and
+must start from the release 1.1 layout, not from release 1.0.
+
 A change through the trace pairs has little room on M6, the only layer
 that runs east to west over a macro. After placement T1 and T5 carry 805
 and 728 crossing nets against about 980 usable M6 tracks (175 and 252 left,
@@ -415,8 +440,15 @@ generator. ``make handoff`` builds them again from the routed database,
 and sign-off holds the committed views equal to the ones just built
 (``[[rebuilt]]`` in ``signoff/pti.toml``, with Liberty figures within 1%
 or 0.5 ps). The GDS, DEF, netlist and SPEF are not committed. ``make gds
-handoff`` rebuilds them from a clean checkout in about 6 minutes on 8
-threads, and their sizes are those of Run 12: Spare Cells.
+handoff`` rebuilds them from a clean checkout, and their sizes are those
+of Run 12: Spare Cells. The views of release 1.1 are built from the
+patched layout (``build/pti/eco``). The release 1.0 views stay in
+``handoff/release_1_0/`` and are rebuilt by ``make handoff RELEASE=1.0``
+from the release 1.0 layout (``build/pti/final``). Release 1.1 keeps
+release 1.0's abstract pins and pin order exactly
+(``make check-pins-kept``). Its timing models were written again from the
+patched layout and compared with its flat timing once more (within 1.11 ps
+at SS and 1.23 ps at FF, Run 15: Release 1.1).
 
 ===========  =============================================  ==================================  ========
 View         Contents                                       File                                Size
@@ -429,8 +461,8 @@ Liberty      Timing models at SS (0.63 V, 100 C), TT        ``handoff/pti_{ss,tt
 SDC          Constraints of ``func`` and ``shift``, as      ``handoff/pti_{func,shift}.sdc``    1.1 MB each
              read on the routed block
 Pin order    Every signal pin by edge, in order             ``handoff/pti_pins.txt``            0.2 MB
-GDS          Routed block, macros as empty cells            ``build/pti/final/pti.gds``         53 MB
-DEF          Routed block                                   ``build/pti/final/pti.def``         48 MB
+GDS          Routed block, macros as empty cells            ``build/pti/eco/pti.gds``           53 MB
+DEF          Routed block                                   ``build/pti/eco/pti.def``           48 MB
 Netlist      Final netlist with the scan chains and spare   ``build/pti/handoff/pti.v``         4.6 MB
              cells, without fill, taps and decaps
 SPEF         Extracted parasitics, one file a corner        ``build/pti/handoff/pti_*.spef``    54 MB each
@@ -452,8 +484,8 @@ and no top-level route has tried pin access yet.
 ==========================
 
 The sign-off command and the project's own checks passed on the release
-run (Run 13: Release 1.0), on the same layout as Run 12: Spare Cells, with
-the limits listed below.
+runs (Run 13: Release 1.0, and Run 15: Release 1.1, which signed off
+release 1.0 again from the same checkout), with the limits listed below.
 
 * LVS: ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
@@ -470,3 +502,9 @@ the limits listed below.
 * The timing models are compared with flat timing at SS and FF only, at
   the budgets' context, and the clock pins' own arcs (tree paths, pulse
   width, period) are not compared.
+* Release 1.1's change was routed with every other net held as special
+  wiring, which the router spaces by the layer's rules and not by the
+  clock nets' non-default spacing. Sign-off's routing check holds nets
+  with a non-default rule to the LEF's spacing as well.
+* The flow's equivalence checker gave no answer on the release 1.1
+  patched netlist. Sign-off's ``equiv`` and ``rtl`` checks prove it.

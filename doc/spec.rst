@@ -1083,6 +1083,11 @@ them the well taps, scan gates, port buffers, the clock trees, 450 spare
 cells and about 6,100 hold cells, of which the repair on the routed layout
 added 3,549. Its SLVT share is 3.3%.
 
+The release 1.1 RTL synthesizes to 24,078 instances with 11,068
+flip-flops (``make synth-1.1``). That netlist is what sign-off compares
+with, while the release 1.1 layout keeps every cell of release 1.0 and
+holds the added register in a spare flip-flop.
+
 14.2 Planned Size and Buffer Depth
 ----------------------------------
 
@@ -1296,7 +1301,14 @@ Its mutants check catches 28 of 30 mutants, and 19 of 20 in the control
 logic, with three more set aside by the check's own rule (Run 13: Release
 1.0). Mutant 109 of the control logic survived there and was set aside in
 Run 11 (20 of 20), because the check's analysis of it is bounded in
-time. The
+time. Release 1.1 changed three RTL files, and the draw moved with them.
+Run 15: Release 1.1 gave the same figures (28 of 30, 19 of 20). Its
+mutant 4, the reset term of the shadow key gate of stage 0 stuck at 0,
+was set aside there and survived a separate run of the check under load.
+The draw reached the new logic once (the stage limit of the capture
+front end), and that mutant was caught. Thirteen faults of the new logic
+(``tests/cases/mutants/stage_error``) are each caught by
+``+test=stageerr`` (``make mutants-stage-error``). The
 mutants that no run catches are proved not to change the block's ports by
 miter proofs (``make formal-mutants``, in continuous integration). A miter
 holds the RTL and a copy of the module with the mutation, gives both the
@@ -1311,6 +1323,8 @@ Mutant                     Change                                  Proved equal 
                            registers of stage 1 held on. The same
                            change at the other key and result
                            gates is proved too
+4 (release 1.1 draw)       Reset term of the shadow key gate of    Outputs of ``pti_shadow``
+                           stage 0 held off
 24                         Staging buffer word written on a        Outputs of the AHB slave and
                            last-word write                         the fabric side of the
                                                                    bridge, and of the pipe side
