@@ -42,6 +42,43 @@ and on release 1.0 a 0 in bit 5 does not show that every capture had a
 valid stage, so software that runs on both releases must be told which
 release the chip carries.
 
+The change is made in metal and vias alone on ten spare cells of the
+release 1.0 layout (Specification, section 9.4, and Run 14: Stage-Error
+Change). No cell was added, removed, moved or resized, and the base
+layers, V0, M1 and every layer from V6 up are those of release 1.0. The
+masks of M2 to M6 and V1 to V5 are made again. The abstract's pins and the
+pin order are unchanged, and the timing models were written again from
+the patched layout.
+
+Release 1.1 was signed off by ``make signoff RECORD=1`` in a clean checkout
+of commit ``47badb3`` with an empty build folder (Run 15: Release 1.1),
+which ended with SIGNOFF PASS, its ``frozen`` check judged against the
+release 1.0 layout, and with every project check passing. The figures of
+that run are listed below. Release 1.0 was signed off again from the same
+checkout.
+
+================================  ==========================================
+Figure                            Release 1.1
+================================  ==========================================
+Setup slack, ``func`` at SS       +31.9 ps (909 ps period)
+Hold slack at FF, both modes      +12.4 ps
+New paths, flow's timing          Setup +22.7 ps or more, hold +44.7 ps or
+                                  more
+Static IR drop, VDD and VSS       0.97% and 1.02% (limit 2%)
+Power at TT, workload run         76.3 mW (estimate, macros 61.9 mW)
+Instances without fill            40,849, of which 440 spare cells left
+Nets rerouted, wire added         29, 402.6 um
+Masks made again                  M2 to M6, V1 to V5
+Synthesized cells                 24,067
+Coverage, lines and branches      99.1% and 98.3%
+Mutants caught                    28 of 30, 20 of 20 in control
+DRC markers judged                0
+================================  ==========================================
+
+The release 1.1 views are in ``handoff/`` and those of release 1.0 in
+``handoff/release_1_0/``. The routed layout of release 1.1 is
+``build/pti/eco/pti.gds`` and ``pti.def``.
+
 2 Release 1.0
 =============
 
@@ -56,22 +93,24 @@ under the locked limits and with every project check passing.
 3 Delivered Views
 =================
 
-The views below are delivered. The first four are committed in
-``handoff/`` and held equal to the views just built by sign-off. The rest
-are rebuilt from the checkout by ``make gds handoff``. The Integration
-notes (section 12) give their contents and sizes.
+The views below are delivered for release 1.0. The first four are
+committed in ``handoff/release_1_0/`` (``handoff/`` holds those of release
+1.1) and held equal to the views just built by sign-off. The rest are
+rebuilt from the checkout by ``make gds handoff RELEASE=1.0``. The
+Integration notes (section 12) give their contents and sizes.
 
 ===========================  ================================================
 View                         File
 ===========================  ================================================
-Abstract (LEF)               ``handoff/pti.lef``
-Timing models (Liberty)      ``handoff/pti_ss.lib``, ``pti_tt.lib``,
-                             ``pti_ff.lib``
-Constraints (SDC)            ``handoff/pti_func.sdc``, ``pti_shift.sdc``
-Pin order                    ``handoff/pti_pins.txt``
+Abstract (LEF)               ``handoff/release_1_0/pti.lef``
+Timing models (Liberty)      ``handoff/release_1_0/pti_ss.lib``,
+                             ``pti_tt.lib``, ``pti_ff.lib``
+Constraints (SDC)            ``handoff/release_1_0/pti_func.sdc``,
+                             ``pti_shift.sdc``
+Pin order                    ``handoff/release_1_0/pti_pins.txt``
 Routed layout (GDS, DEF)     ``build/pti/final/pti.gds``, ``pti.def``
-Netlist                      ``build/pti/handoff/pti.v``
-Parasitics (SPEF)            ``build/pti/handoff/pti_{ss,tt,ff}.spef``
+Netlist                      ``build/pti/handoff_1_0/pti.v``
+Parasitics (SPEF)            ``build/pti/handoff_1_0/pti_{ss,tt,ff}.spef``
 Kit set-up script            ``scripts/kit_setup.py``
 ===========================  ================================================
 
@@ -140,7 +179,8 @@ DRC markers judged                0
 ============
 
 * No target is open.
-* The spare cells have not been used for a change, and no top has routed
-  to the abstract's pins.
+* No top has routed to the abstract's pins.
+* The flow's equivalence checker gave no answer on the release 1.1 patched
+  netlist. Sign-off's ``equiv`` and ``rtl`` checks prove it.
 * Pipe latency in the D9 runs is the testbench's own figure, because the
   pipe's injection-to-capture time is not specified to the block.

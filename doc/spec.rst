@@ -1302,9 +1302,10 @@ logic, with three more set aside by the check's own rule (Run 13: Release
 1.0). Mutant 109 of the control logic survived there and was set aside in
 Run 11 (20 of 20), because the check's analysis of it is bounded in
 time. Release 1.1 changed three RTL files, and the draw moved with them.
-Run 15: Release 1.1 gave the same figures (28 of 30, 19 of 20). Its
-mutant 4, the reset term of the shadow key gate of stage 0 stuck at 0,
-was set aside there and survived a separate run of the check under load.
+Run 15: Release 1.1 caught 28 of 30, and 20 of 20 in the control logic,
+where mutant 109 was set aside again. Its mutant 4, the reset term of the
+shadow key gate of stage 0 stuck at 0, was set aside there and survived a
+separate run of the check under load.
 The draw reached the new logic once (the stage limit of the capture
 front end), and that mutant was caught. Thirteen faults of the new logic
 (``tests/cases/mutants/stage_error``) are each caught by

@@ -34,6 +34,9 @@ Run      Stage reached           WNS       TNS      Hold      Overflow   DRC    
 11       Sign-off, passed        +49.0     0        +12.8     0          0          6,131
 12       Sign-off (bench list)   +31.9     0        +12.4     0          0          6,217
 13       Sign-off, passed        +31.9     0        +12.4     0          0          6,217
+14       Sign-off (2 failed)     +31.9     0        +12.4     0          0          6,217
+15       Sign-off, passed        +31.9     0        +12.4     0          0          6,217
+15 1.0   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
 =======  ======================  ========  =======  ========  =========  =========  ==============
 
 The sign-off figures of runs 04, 06 and 09 to 13 are the command's own,
@@ -42,5 +45,10 @@ with parasitics extracted afresh, and so is the area of runs 06 and 10 to
 03 and 05, and the other rows give the flow's own figures. Runs 01 to 07
 are at a capture buffer depth of 2 on the first outline, and runs 08 to 13
 at depth 4 on the outline frozen for it. Runs 12 and 13 hold the spare
-cells, and run 13 is the release run. The picture of the routed layout of
-run 13 is ``layout.png``, and ``signoff.csv`` holds its recorded figures.
+cells, and run 13 is the release run of release 1.0. Runs 14 and 15 are
+the metal-only change of release 1.1 on the release 1.0 layout, and run
+15 is its release run, with release 1.0 signed off again from the same
+checkout (15 1.0). The picture of the routed layout is ``layout.png``,
+that of the patched region ``eco_region.png``, and ``signoff.csv`` holds
+the figures recorded by run 15 for both releases (``pti`` and
+``pti_1_0``).

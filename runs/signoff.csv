@@ -14,8 +14,28 @@ pti,exceptions,12
 pti,hold_slack_ns,0.012442
 pti,max_delays_ns,3.409
 pti,period_ns,0.909
-pti,power_mw,76.3253
-pti,setup_slack_ns,0.031897
-pti,synth_cells,23913
-pti,timed_endpoints,49559
-pti,wire_length_um,429817
+pti,power_mw,76.3275
+pti,setup_slack_ns,0.031898
+pti,synth_cells,24067
+pti,timed_endpoints,49563
+pti,wire_length_um,430219
+pti_1_0,bench_capture_overflows,0
+pti_1_0,bench_checks_per_injection,12
+pti_1_0,bench_inject_latency,6
+pti_1_0,bench_injection_interval,16
+pti_1_0,bench_shadow_latency,6
+pti_1_0,bench_stream_end_ns,65230.6
+pti_1_0,bench_stream_start_ns,60811.7
+pti_1_0,cell_area_um2,6216.96
+pti_1_0,core_area_um2,52301.4
+pti_1_0,die_area_um2,54307.6
+pti_1_0,excepted_endpoints,362
+pti_1_0,exceptions,12
+pti_1_0,hold_slack_ns,0.012442
+pti_1_0,max_delays_ns,3.409
+pti_1_0,period_ns,0.909
+pti_1_0,power_mw,76.3253
+pti_1_0,setup_slack_ns,0.031897
+pti_1_0,synth_cells,23913
+pti_1_0,timed_endpoints,49559
+pti_1_0,wire_length_um,429817
