@@ -55,10 +55,10 @@ between the two releases on the same grid, so the header no longer names
 it. A spare NAND2 had taken ``dbg_stage[3]`` straight from the port net,
 and now takes it after the port's first hold buffer.
 
-The first run of the equivalence checker of the flow's tools on the
-patched netlist against the release 1.1 RTL ended without an answer (exit
-2): it found no partner for the spare flip-flop and asked for the reset to
-be named. Sign-off's ``equiv`` check, which judges, proved the patched
+The equivalence checker of the flow's tools, run on the first patched
+netlist and again on the final one against the release 1.1 RTL, ended
+without an answer (exit 2) both times: it found no partner for the spare
+flip-flop and asked for the reset to be named. Sign-off's ``equiv`` check, which judges, proved the patched
 netlist equal to the resynthesized release 1.1 netlist.
 
 3 Results
