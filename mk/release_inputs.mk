@@ -1,0 +1,122 @@
+# =============================================================================
+# release_inputs.mk  Hash list of the release 1.0 and 1.1 inputs
+# =============================================================================
+
+RELEASE_HASHES := eco/release_inputs.sha256
+RELEASE_BAD    := $(BUILD)/checks/release_inputs
+RELEASE_CHECK   = $(PYTHON) scripts/release_inputs.py
+
+.PHONY: print-release-inputs print-stamped-inputs write-release-inputs check-release-inputs \
+        check-release-inputs-negative
+
+# -----------------------------------------------------------------------------
+# Stamped inputs
+# -----------------------------------------------------------------------------
+# The first argument of every stamp call in the make files read, the grade's
+# own excepted, so a new stage stamp joins the list without an edit here.
+# Databases, netlists and the kit under the build folder and the platform's
+# files are not in the repository and are left out.
+STAMP_MAKE_FILES = $(filter-out mk/grade_% mk/release_inputs.mk $(BUILD)/% /%,$(MAKEFILE_LIST))
+STAMP_ARGUMENTS  = $(shell sed -n -e 's/[[:space:]]*$$//' -e 's/.*call [a-z_]*stamp,\([^,]*\),.*/\1/p' \
+                                  -e 's/.*call [a-z_]*stamp,\([^,]*\).$$/\1/p' $(STAMP_MAKE_FILES))
+
+print-stamped-inputs:
+	$(eval STAMPED_FILES = $(STAMP_ARGUMENTS))
+	@test -n "$(strip $(STAMPED_FILES))" || { echo "print-stamped-inputs: no stamp call in $(STAMP_MAKE_FILES)" >&2; exit 1; }
+	@printf '%s\n' $(sort $(filter-out /% $(BUILD)/%,$(STAMPED_FILES)))
+
+# -----------------------------------------------------------------------------
+# Release inputs
+# -----------------------------------------------------------------------------
+# Release 1.0 synthesizes the default RTL list, release 1.1 the list that
+# synth-1.1 passes to the synthesis rule.
+RELEASE_1_1_RTL := $(shell sed -n 's/.* synth RTL_FILES=\([^ ]*\) .*/\1/p' mk/eco.mk)
+
+# Added by hand, since no stage stamp hashes them: the sign-off configuration
+# and design file of each release, with the limits and the bump feed points
+# that both include, and sim.mk, which holds the testbench period of both
+# releases.
+RELEASE_SIGNOFF_INPUTS := design.json design_1_0.json \
+                          signoff/pti.toml signoff/pti_1_0.toml signoff/pti.limits.toml signoff/pti_power.toml \
+                          mk/sim.mk
+
+# In an empty build folder make sets up the kit before it reads the make
+# files again, and that prints to stdout. So the script has the list written
+# to RELEASE_INPUTS_OUT.
+RELEASE_INPUTS_OUT ?= /dev/stdout
+
+print-release-inputs:
+	@test -n "$(RELEASE_1_1_RTL)" || { echo "print-release-inputs: no RTL list in the synth-1.1 rule of mk/eco.mk" >&2; exit 1; }
+	@list=$$($(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.0 && \
+	         $(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.1 RTL_FILES=$(RELEASE_1_1_RTL)) || exit 1; \
+	printf '%s\n' $$list $(RELEASE_SIGNOFF_INPUTS) | sort -u > $(RELEASE_INPUTS_OUT)
+
+# -----------------------------------------------------------------------------
+# List and check
+# -----------------------------------------------------------------------------
+write-release-inputs:
+	$(RELEASE_CHECK) --write $(RELEASE_HASHES)
+
+check-release-inputs:
+	$(RELEASE_CHECK) --check $(RELEASE_HASHES)
+
+# -----------------------------------------------------------------------------
+# Negative cases
+# -----------------------------------------------------------------------------
+# A copy of the listed files must pass. Then the pipe_clk period in the copy
+# of the function constraints (909 to 809) and the CRC polynomial in the copy
+# of the shadow table (8'h07 to 8'h05) each change by one byte, and the check must
+# fail naming those two files and no other. A copy without the limits file
+# and a list with one cut line must fail the same way.
+RELEASE_TREE      := $(RELEASE_BAD)/tree
+RELEASE_PERIOD    := constraints/pti_func.sdc
+RELEASE_RTL_BYTE  := rtl/pti_shadow.sv
+RELEASE_REMOVED   := signoff/pti.limits.toml
+
+# Runs the check on the copy with the list $(2) and passes only when it
+# fails with exactly the FAIL lines $(3), each given as kind:subject.
+# Arguments: case name, list, expected lines.
+define expect_release_failure
+	@if $(RELEASE_CHECK) --check $(2) --root $(RELEASE_TREE) > $(RELEASE_BAD)/$(1).log 2>&1; then \
+	    echo "check-release-inputs-negative: FAIL, $(1) passed"; exit 1; \
+	fi; \
+	printf '%s\n' $(3) | tr ':' ' ' | sed 's/^/release_inputs: FAIL /' | sort > $(RELEASE_BAD)/$(1).expected; \
+	grep '^release_inputs: FAIL [a-z]* ' $(RELEASE_BAD)/$(1).log | cut -d' ' -f1-4 | sort > $(RELEASE_BAD)/$(1).seen; \
+	if cmp -s $(RELEASE_BAD)/$(1).expected $(RELEASE_BAD)/$(1).seen; then \
+	    echo "check-release-inputs-negative: $(1) fails as expected:"; \
+	    grep '^release_inputs: FAIL [a-z]* ' $(RELEASE_BAD)/$(1).log | sed 's/^/    /'; \
+	else \
+	    cat $(RELEASE_BAD)/$(1).log; echo "check-release-inputs-negative: FAIL, $(1) failed with other lines than"; \
+	    sed 's/^/    /' $(RELEASE_BAD)/$(1).expected; exit 1; \
+	fi
+endef
+
+check-release-inputs-negative:
+	@test -f $(RELEASE_HASHES) || { echo "check-release-inputs-negative: FAIL, no $(RELEASE_HASHES)"; exit 1; }
+	@rm -rf $(RELEASE_BAD) && mkdir -p $(RELEASE_TREE)
+	@files=$$(sed -n 's/^[0-9a-f]\{64\}  //p' $(RELEASE_HASHES)); \
+	test -n "$$files" || { echo "check-release-inputs-negative: FAIL, no file in $(RELEASE_HASHES)"; exit 1; }; \
+	cp --parents $$files $(RELEASE_TREE) || exit 1
+	@$(RELEASE_CHECK) --check $(RELEASE_HASHES) --root $(RELEASE_TREE) > $(RELEASE_BAD)/copy.log 2>&1 \
+	    || { cat $(RELEASE_BAD)/copy.log; echo "check-release-inputs-negative: FAIL, the unchanged copy fails"; exit 1; }
+	@echo "check-release-inputs-negative: copy passes: $$(tail -n 1 $(RELEASE_BAD)/copy.log)"
+
+	@sed -i 's/^\(create_clock -name pipe_clk -period \)909 /\1809 /' $(RELEASE_TREE)/$(RELEASE_PERIOD)
+	@sed -i "s/& 8'h07)/\& 8'h05)/" $(RELEASE_TREE)/$(RELEASE_RTL_BYTE)
+	@for file in $(RELEASE_PERIOD) $(RELEASE_RTL_BYTE); do \
+	    bytes=$$(cmp -l $$file $(RELEASE_TREE)/$$file | wc -l); \
+	    [ "$$bytes" = 1 ] || { echo "check-release-inputs-negative: FAIL, $$bytes bytes of the copy of $$file changed, not 1"; exit 1; }; \
+	done
+	$(call expect_release_failure,changed,$(RELEASE_HASHES),changed:$(RELEASE_PERIOD) changed:$(RELEASE_RTL_BYTE))
+
+	@cp $(RELEASE_PERIOD) $(RELEASE_TREE)/$(RELEASE_PERIOD)
+	@cp $(RELEASE_RTL_BYTE) $(RELEASE_TREE)/$(RELEASE_RTL_BYTE)
+	@rm $(RELEASE_TREE)/$(RELEASE_REMOVED)
+	$(call expect_release_failure,missing,$(RELEASE_HASHES),missing:$(RELEASE_REMOVED))
+
+	@cp $(RELEASE_REMOVED) $(RELEASE_TREE)/$(RELEASE_REMOVED)
+	@sed 's@^\([0-9a-f]\{60\}\)[0-9a-f]\{4\}  $(RELEASE_PERIOD)$$@\1  $(RELEASE_PERIOD)@' $(RELEASE_HASHES) \
+	    > $(RELEASE_BAD)/cut_line.sha256
+	$(call expect_release_failure,cut_line,$(RELEASE_BAD)/cut_line.sha256,line:$$(grep -n -F '  $(RELEASE_PERIOD)' $(RELEASE_BAD)/cut_line.sha256 | cut -d: -f1) added:$(RELEASE_PERIOD))
+
+	@echo "check-release-inputs-negative: PASS, the check names each changed, missing and unlisted input"
