@@ -5,6 +5,12 @@
 BUILD    ?= build
 LEVEL    := pti
 THREADS  ?= 8
+RELEASE  ?= 1.1
+
+# Release 2.0 is the 1.2 GHz grade, built in a folder of its own
+ifeq ($(RELEASE),2.0)
+include mk/grade_1200.mk
+endif
 
 export BUILD LEVEL THREADS
 
@@ -29,3 +35,6 @@ help:
 -include mk/formal.mk
 -include mk/model_check.mk
 -include mk/handoff.mk
+-include mk/path_groups.mk
+-include mk/grade_equiv.mk
+-include mk/release_inputs.mk
