@@ -14,7 +14,8 @@ module check_miter #(
   parameter int RESET_CYCLES  = 1,
   parameter bit INVARIANTS    = 1,
   parameter bit SLICE_PORTS   = 0,
-  parameter bit CHECK_PORTS   = 0
+  parameter bit CHECK_PORTS   = 0,
+  parameter bit STAGE_ERROR   = 0
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -40,7 +41,8 @@ module check_miter #(
   input  logic [127:0]             acc_wdata,
   input  logic                     store_load_done,
   input  logic                     shadow_load_done,
-  input  logic                     inflight
+  input  logic                     inflight,
+  input  logic                     stage_error_set
 );
 
   // Unit outputs, one element per copy
@@ -131,50 +133,6 @@ module check_miter #(
     .log_containers   (log_containers[0])
   );
 
-  pti_regs #(
-    .CAPTURE_DEPTH     (CAPTURE_DEPTH)
-  ) u_reference_regs (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .acc_valid         (acc_valid),
-    .acc_write         (acc_write),
-    .acc_addr          (acc_addr),
-    .acc_wdata         (acc_wdata[31:0]),
-    .acc_done          (acc_done[0]),
-    .acc_rdata         (acc_rdata[0]),
-    .store_load_valid  (store_load_valid[0]),
-    .store_load_mask   (store_load_mask[0]),
-    .store_load_slice  (store_load_slice[0]),
-    .store_load_addr   (store_load_addr[0]),
-    .store_load_done   (store_load_done),
-    .shadow_load_valid (shadow_load_valid[0]),
-    .shadow_load_way   (shadow_load_way[0]),
-    .shadow_load_index (shadow_load_index[0]),
-    .shadow_load_done  (shadow_load_done),
-    .shadow_clear      (shadow_clear[0]),
-    .armed             (armed[0]),
-    .arm_start         (arm_start[0]),
-    .stage_change      (stage_change[0]),
-    .stage             (stage[0]),
-    .test_base         (test_base[0]),
-    .test_count        (test_count[0]),
-    .inflight          (inflight),
-    .capture_enable    (capture_enable[0]),
-    .capture_clear     (capture_clear[0]),
-    .log_clear         (log_clear[0]),
-    .counter_clear     (counter_clear[0]),
-    .check_count       (check_count[0]),
-    .mismatch_count    (mismatch_count[0]),
-    .drops             (drops[0]),
-    .injected          (injected[0]),
-    .capture_overflow  (capture_overflow[0]),
-    .log_overflow      (log_overflow[0]),
-    .log_count         (log_count[0]),
-    .log_stage         (log_stage[0]),
-    .log_entry         (log_entry[0]),
-    .log_containers    (log_containers[0])
-  );
-
   // ---------------------------------------------------------------------------
   // Mutated copy, with the mutant slice in the place of slice 7
   // ---------------------------------------------------------------------------
@@ -227,49 +185,104 @@ module check_miter #(
     .log_containers   (log_containers[1])
   );
 
-  pti_regs #(
-    .CAPTURE_DEPTH     (CAPTURE_DEPTH)
-  ) u_mutant_regs (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .acc_valid         (acc_valid),
-    .acc_write         (acc_write),
-    .acc_addr          (acc_addr),
-    .acc_wdata         (acc_wdata[31:0]),
-    .acc_done          (acc_done[1]),
-    .acc_rdata         (acc_rdata[1]),
-    .store_load_valid  (store_load_valid[1]),
-    .store_load_mask   (store_load_mask[1]),
-    .store_load_slice  (store_load_slice[1]),
-    .store_load_addr   (store_load_addr[1]),
-    .store_load_done   (store_load_done),
-    .shadow_load_valid (shadow_load_valid[1]),
-    .shadow_load_way   (shadow_load_way[1]),
-    .shadow_load_index (shadow_load_index[1]),
-    .shadow_load_done  (shadow_load_done),
-    .shadow_clear      (shadow_clear[1]),
-    .armed             (armed[1]),
-    .arm_start         (arm_start[1]),
-    .stage_change      (stage_change[1]),
-    .stage             (stage[1]),
-    .test_base         (test_base[1]),
-    .test_count        (test_count[1]),
-    .inflight          (inflight),
-    .capture_enable    (capture_enable[1]),
-    .capture_clear     (capture_clear[1]),
-    .log_clear         (log_clear[1]),
-    .counter_clear     (counter_clear[1]),
-    .check_count       (check_count[1]),
-    .mismatch_count    (mismatch_count[1]),
-    .drops             (drops[1]),
-    .injected          (injected[1]),
-    .capture_overflow  (capture_overflow[1]),
-    .log_overflow      (log_overflow[1]),
-    .log_count         (log_count[1]),
-    .log_stage         (log_stage[1]),
-    .log_entry         (log_entry[1]),
-    .log_containers    (log_containers[1])
-  );
+  // ---------------------------------------------------------------------------
+  // Register files, copy 0 the reference
+  // ---------------------------------------------------------------------------
+
+  // The register file of release 1.1 adds the stage error flag. Its set input
+  // comes from the capture unit, outside this unit, so both copies share it.
+  for (genvar c = 0; c < 2; c++) begin : g_regs
+    if (STAGE_ERROR) begin : g_file
+      pti_regs #(
+        .CAPTURE_DEPTH     (CAPTURE_DEPTH)
+      ) u_regs (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .acc_valid         (acc_valid),
+        .acc_write         (acc_write),
+        .acc_addr          (acc_addr),
+        .acc_wdata         (acc_wdata[31:0]),
+        .acc_done          (acc_done[c]),
+        .acc_rdata         (acc_rdata[c]),
+        .store_load_valid  (store_load_valid[c]),
+        .store_load_mask   (store_load_mask[c]),
+        .store_load_slice  (store_load_slice[c]),
+        .store_load_addr   (store_load_addr[c]),
+        .store_load_done   (store_load_done),
+        .shadow_load_valid (shadow_load_valid[c]),
+        .shadow_load_way   (shadow_load_way[c]),
+        .shadow_load_index (shadow_load_index[c]),
+        .shadow_load_done  (shadow_load_done),
+        .shadow_clear      (shadow_clear[c]),
+        .armed             (armed[c]),
+        .arm_start         (arm_start[c]),
+        .stage_change      (stage_change[c]),
+        .stage             (stage[c]),
+        .test_base         (test_base[c]),
+        .test_count        (test_count[c]),
+        .inflight          (inflight),
+        .capture_enable    (capture_enable[c]),
+        .capture_clear     (capture_clear[c]),
+        .log_clear         (log_clear[c]),
+        .counter_clear     (counter_clear[c]),
+        .check_count       (check_count[c]),
+        .mismatch_count    (mismatch_count[c]),
+        .drops             (drops[c]),
+        .injected          (injected[c]),
+        .capture_overflow  (capture_overflow[c]),
+        .stage_error_set   (stage_error_set),
+        .log_overflow      (log_overflow[c]),
+        .log_count         (log_count[c]),
+        .log_stage         (log_stage[c]),
+        .log_entry         (log_entry[c]),
+        .log_containers    (log_containers[c])
+      );
+    end else begin : g_file
+      pti_regs #(
+        .CAPTURE_DEPTH     (CAPTURE_DEPTH)
+      ) u_regs (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .acc_valid         (acc_valid),
+        .acc_write         (acc_write),
+        .acc_addr          (acc_addr),
+        .acc_wdata         (acc_wdata[31:0]),
+        .acc_done          (acc_done[c]),
+        .acc_rdata         (acc_rdata[c]),
+        .store_load_valid  (store_load_valid[c]),
+        .store_load_mask   (store_load_mask[c]),
+        .store_load_slice  (store_load_slice[c]),
+        .store_load_addr   (store_load_addr[c]),
+        .store_load_done   (store_load_done),
+        .shadow_load_valid (shadow_load_valid[c]),
+        .shadow_load_way   (shadow_load_way[c]),
+        .shadow_load_index (shadow_load_index[c]),
+        .shadow_load_done  (shadow_load_done),
+        .shadow_clear      (shadow_clear[c]),
+        .armed             (armed[c]),
+        .arm_start         (arm_start[c]),
+        .stage_change      (stage_change[c]),
+        .stage             (stage[c]),
+        .test_base         (test_base[c]),
+        .test_count        (test_count[c]),
+        .inflight          (inflight),
+        .capture_enable    (capture_enable[c]),
+        .capture_clear     (capture_clear[c]),
+        .log_clear         (log_clear[c]),
+        .counter_clear     (counter_clear[c]),
+        .check_count       (check_count[c]),
+        .mismatch_count    (mismatch_count[c]),
+        .drops             (drops[c]),
+        .injected          (injected[c]),
+        .capture_overflow  (capture_overflow[c]),
+        .log_overflow      (log_overflow[c]),
+        .log_count         (log_count[c]),
+        .log_stage         (log_stage[c]),
+        .log_entry         (log_entry[c]),
+        .log_containers    (log_containers[c])
+      );
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Reset and power-up
@@ -322,6 +335,14 @@ module check_miter #(
     always_comb begin
       if (cycle == 4'd0) begin
         assume (u_reference_slice.buffer[i] == u_mutant_slice.buffer[i]);
+      end
+    end
+  end
+
+  if (STAGE_ERROR) begin : g_stage_error_power_up
+    always_comb begin
+      if (cycle == 4'd0) begin
+        assume (g_regs[0].g_file.u_regs.stage_error == g_regs[1].g_file.u_regs.stage_error);
       end
     end
   end
@@ -430,6 +451,12 @@ module check_miter #(
         if (5'(i) < log_count[0]) begin
           assert (log_containers[0][i] == log_containers[1][i]);
         end
+      end
+    end
+
+    if (STAGE_ERROR) begin : g_stage_error
+      always_comb begin
+        assert (g_regs[0].g_file.u_regs.stage_error == g_regs[1].g_file.u_regs.stage_error);
       end
     end
   end

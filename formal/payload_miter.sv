@@ -16,7 +16,8 @@ module payload_miter
   parameter int           CAPTURE_DEPTH = 4,
   parameter int           RESET_CYCLES  = 1,
   parameter bit           INVARIANTS    = 1,
-  parameter logic [127:0] EXTRA_FREE    = '0
+  parameter logic [127:0] EXTRA_FREE    = '0,
+  parameter bit           STAGE_ERROR   = 0
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -33,6 +34,7 @@ module payload_miter
   input  logic [31:0]       drops,
   input  logic [31:0]       injected,
   input  logic              capture_overflow,
+  input  logic              stage_error_set,
   input  logic              log_overflow,
   input  logic [4:0]        log_count,
   input  logic [15:0][3:0]  log_stage,
@@ -120,49 +122,97 @@ module payload_miter
       .acc_rdata (acc_rdata[c])
     );
 
-    pti_regs #(
-      .CAPTURE_DEPTH     (CAPTURE_DEPTH)
-    ) u_regs (
-      .clk               (clk),
-      .rst_n             (rst_n),
-      .acc_valid         (acc_valid[c]),
-      .acc_write         (acc_write[c]),
-      .acc_addr          (acc_addr[c]),
-      .acc_wdata         (acc_wdata[c][31:0]),
-      .acc_done          (acc_done[c]),
-      .acc_rdata         (acc_rdata[c]),
-      .store_load_valid  (store_load_valid[c]),
-      .store_load_mask   (store_load_mask[c]),
-      .store_load_slice  (store_load_slice[c]),
-      .store_load_addr   (store_load_addr[c]),
-      .store_load_done   (store_load_done[c]),
-      .shadow_load_valid (shadow_load_valid[c]),
-      .shadow_load_way   (shadow_load_way[c]),
-      .shadow_load_index (shadow_load_index[c]),
-      .shadow_load_done  (shadow_load_done[c]),
-      .shadow_clear      (shadow_clear[c]),
-      .armed             (armed[c]),
-      .arm_start         (arm_start[c]),
-      .stage_change      (stage_change[c]),
-      .stage             (stage[c]),
-      .test_base         (test_base[c]),
-      .test_count        (test_count[c]),
-      .inflight          (inflight),
-      .capture_enable    (capture_enable[c]),
-      .capture_clear     (capture_clear[c]),
-      .log_clear         (log_clear[c]),
-      .counter_clear     (counter_clear[c]),
-      .check_count       (check_count),
-      .mismatch_count    (mismatch_count),
-      .drops             (drops),
-      .injected          (injected),
-      .capture_overflow  (capture_overflow),
-      .log_overflow      (log_overflow),
-      .log_count         (log_count),
-      .log_stage         (log_stage),
-      .log_entry         (log_entry),
-      .log_containers    (log_containers)
-    );
+    // The register file of release 1.1 adds the stage error flag
+    if (STAGE_ERROR) begin : g_regs
+      pti_regs #(
+        .CAPTURE_DEPTH     (CAPTURE_DEPTH)
+      ) u_regs (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .acc_valid         (acc_valid[c]),
+        .acc_write         (acc_write[c]),
+        .acc_addr          (acc_addr[c]),
+        .acc_wdata         (acc_wdata[c][31:0]),
+        .acc_done          (acc_done[c]),
+        .acc_rdata         (acc_rdata[c]),
+        .store_load_valid  (store_load_valid[c]),
+        .store_load_mask   (store_load_mask[c]),
+        .store_load_slice  (store_load_slice[c]),
+        .store_load_addr   (store_load_addr[c]),
+        .store_load_done   (store_load_done[c]),
+        .shadow_load_valid (shadow_load_valid[c]),
+        .shadow_load_way   (shadow_load_way[c]),
+        .shadow_load_index (shadow_load_index[c]),
+        .shadow_load_done  (shadow_load_done[c]),
+        .shadow_clear      (shadow_clear[c]),
+        .armed             (armed[c]),
+        .arm_start         (arm_start[c]),
+        .stage_change      (stage_change[c]),
+        .stage             (stage[c]),
+        .test_base         (test_base[c]),
+        .test_count        (test_count[c]),
+        .inflight          (inflight),
+        .capture_enable    (capture_enable[c]),
+        .capture_clear     (capture_clear[c]),
+        .log_clear         (log_clear[c]),
+        .counter_clear     (counter_clear[c]),
+        .check_count       (check_count),
+        .mismatch_count    (mismatch_count),
+        .drops             (drops),
+        .injected          (injected),
+        .capture_overflow  (capture_overflow),
+        .stage_error_set   (stage_error_set),
+        .log_overflow      (log_overflow),
+        .log_count         (log_count),
+        .log_stage         (log_stage),
+        .log_entry         (log_entry),
+        .log_containers    (log_containers)
+      );
+    end else begin : g_regs
+      pti_regs #(
+        .CAPTURE_DEPTH     (CAPTURE_DEPTH)
+      ) u_regs (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .acc_valid         (acc_valid[c]),
+        .acc_write         (acc_write[c]),
+        .acc_addr          (acc_addr[c]),
+        .acc_wdata         (acc_wdata[c][31:0]),
+        .acc_done          (acc_done[c]),
+        .acc_rdata         (acc_rdata[c]),
+        .store_load_valid  (store_load_valid[c]),
+        .store_load_mask   (store_load_mask[c]),
+        .store_load_slice  (store_load_slice[c]),
+        .store_load_addr   (store_load_addr[c]),
+        .store_load_done   (store_load_done[c]),
+        .shadow_load_valid (shadow_load_valid[c]),
+        .shadow_load_way   (shadow_load_way[c]),
+        .shadow_load_index (shadow_load_index[c]),
+        .shadow_load_done  (shadow_load_done[c]),
+        .shadow_clear      (shadow_clear[c]),
+        .armed             (armed[c]),
+        .arm_start         (arm_start[c]),
+        .stage_change      (stage_change[c]),
+        .stage             (stage[c]),
+        .test_base         (test_base[c]),
+        .test_count        (test_count[c]),
+        .inflight          (inflight),
+        .capture_enable    (capture_enable[c]),
+        .capture_clear     (capture_clear[c]),
+        .log_clear         (log_clear[c]),
+        .counter_clear     (counter_clear[c]),
+        .check_count       (check_count),
+        .mismatch_count    (mismatch_count),
+        .drops             (drops),
+        .injected          (injected),
+        .capture_overflow  (capture_overflow),
+        .log_overflow      (log_overflow),
+        .log_count         (log_count),
+        .log_stage         (log_stage),
+        .log_entry         (log_entry),
+        .log_containers    (log_containers)
+      );
+    end
 
     pti_store_ctrl u_store (
       .clk          (clk),
@@ -266,6 +316,14 @@ module payload_miter
     end
   end
 
+  if (STAGE_ERROR) begin : g_stage_error_power_up
+    always_comb begin
+      if (cycle == 4'd0) begin
+        assume (g_copy[0].g_regs.u_regs.stage_error == g_copy[1].g_regs.u_regs.stage_error);
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Shadow way macros
   // ---------------------------------------------------------------------------
@@ -359,6 +417,12 @@ module payload_miter
       assert (g_copy[0].u_shadow.result_valid_4  == g_copy[1].u_shadow.result_valid_4);
       assert (g_copy[0].u_shadow.hit_4           == g_copy[1].u_shadow.hit_4);
       assert (g_copy[0].u_shadow.action_4        == g_copy[1].u_shadow.action_4);
+    end
+
+    if (STAGE_ERROR) begin : g_stage_error
+      always_comb begin
+        assert (g_copy[0].g_regs.u_regs.stage_error == g_copy[1].g_regs.u_regs.stage_error);
+      end
     end
   end
 

@@ -38,12 +38,21 @@ READ_DATA = {
 # Run list
 # -----------------------------------------------------------------------------
 def read_runs(path):
+    """Returns the runs and the RTL file list that they name, if any."""
     runs = []
+    file_list = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
         line = line.split("#", 1)[0].strip()
         if not line:
             continue
         fields = line.split()
+        if fields[0] == "files":
+            if len(fields) != 2 or file_list is not None or runs:
+                sys.exit(f"{path}:{number}: one files line, ahead of the runs, with one file list")
+            file_list = ROOT / fields[1]
+            if not file_list.is_file():
+                sys.exit(f"{path}:{number}: no file list {fields[1]}")
+            continue
         if len(fields) != 6:
             sys.exit(f"{path}:{number}: expected 6 columns, found {len(fields)}")
         name, diff, unit, task, parameters, expect = fields
@@ -72,7 +81,41 @@ def read_runs(path):
             "parameters": [] if parameters == "-" else parameters.split(","),
             "expect": expect,
         })
-    return runs
+    return runs, file_list
+
+
+def read_file_list(path):
+    """Maps each file name of an RTL file list to its path."""
+    sources = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.strip()
+        if not line:
+            continue
+        if line.startswith(("+", "-")) or not line.endswith(".sv"):
+            sys.exit(f"{path}:{number}: only SystemVerilog files are read, not {line}")
+        name = Path(line).name
+        if name in sources:
+            sys.exit(f"{path}:{number}: {name} is listed twice")
+        sources[name] = line
+    return sources
+
+
+def read_template(template, sources):
+    """The unit's template, with its RTL files taken from the file list.
+
+    Every RTL file of the template must be in the list, so a miter never
+    mixes the list's units with release files of the same name.
+    """
+    text = (ROOT / template).read_text()
+    if sources is None:
+        return text
+
+    def listed(match):
+        name = match.group(1)
+        if name not in sources:
+            raise ValueError(f"{template}: {name} is not in the file list")
+        return f"@ROOT@/{sources[name]}"
+    return re.sub(r"@ROOT@/rtl/(\S+\.sv)$", listed, text, flags=re.MULTILINE)
 
 
 # -----------------------------------------------------------------------------
@@ -112,11 +155,13 @@ def apply_diff(diff_path):
     return target, text
 
 
-def write_mutant(run, folder):
+def write_mutant(run, folder, config):
     target, text = apply_diff(run["diff"])
     module = UNITS[run["unit"]][2]
-    if Path(target).stem != module:
-        raise ValueError(f"{run['diff']}: unit {run['unit']} mutates {module}, not {target}")
+    reference = re.findall(rf"^@ROOT@/(\S*\b{module}\.sv)$", config, re.MULTILINE)
+    if reference != [target]:
+        raise ValueError(f"{run['diff']}: mutates {target}, but the reference copy of "
+                         f"{module} is {', '.join(reference) or 'missing'}")
     declaration = re.compile(rf"^module {module}\b", re.MULTILINE)
     if len(declaration.findall(text)) != 1:
         raise ValueError(f"{target}: module {module} not declared exactly once")
@@ -239,20 +284,20 @@ def run_sby(run, folder, config, task, timeout):
     return status, f"see {shown(folder / f'sby_{task}.log')}"
 
 
-def run_one(run, out_root, timeout):
+def run_one(run, out_root, timeout, sources):
     folder = out_root / run["name"]
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
     template, _, module = UNITS[run["unit"]]
 
     try:
+        config = read_template(template, sources)
         if module is not None:
-            write_mutant(run, folder)
+            write_mutant(run, folder, config)
     except (ValueError, OSError) as error:
         return run, "ERROR", str(error), 0.0
 
     parameters = " ".join(f"-G {value}" for value in run["parameters"])
-    config = (ROOT / template).read_text()
     config = config.replace("@ROOT@", str(ROOT)).replace("@MUTANT@", str(folder))
     config = config.replace("@PARAMETERS@", parameters)
 
@@ -286,7 +331,9 @@ def main():
     parser.add_argument("--only", nargs="*")
     arguments = parser.parse_args()
 
-    runs = [run for run in read_runs(Path(arguments.runs)) if run["expect"] == arguments.expect]
+    runs, file_list = read_runs(Path(arguments.runs))
+    sources = read_file_list(file_list) if file_list else None
+    runs = [run for run in runs if run["expect"] == arguments.expect]
     if arguments.only:
         runs = [run for run in runs if run["name"] in arguments.only]
     if not runs:
@@ -299,7 +346,7 @@ def main():
     misses = 0
     lines = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = [pool.submit(run_one, run, out_root, arguments.timeout) for run in runs]
+        futures = [pool.submit(run_one, run, out_root, arguments.timeout, sources) for run in runs]
         for future in concurrent.futures.as_completed(futures):
             run, status, detail, seconds = future.result()
             verdict = "as expected" if status == wanted else "UNEXPECTED"
@@ -310,6 +357,8 @@ def main():
             lines.append(line)
 
     summary = f"{len(runs) - misses} of {len(runs)} runs as expected ({arguments.expect})"
+    if file_list:
+        summary += f", RTL of {file_list.relative_to(ROOT)}"
     (out_root / f"summary_{arguments.expect}.txt").write_text("\n".join(sorted(lines) + [summary]) + "\n")
     print(summary)
     return 1 if misses else 0

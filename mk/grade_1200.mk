@@ -37,3 +37,8 @@ override SIM_RTL                 := rtl/grade_1200/files.f
 override SIM_RELEASE             := 1.1
 override SIM_PERIOD              := +period_ns=0.833
 override FAB_PERIOD_bridge-equal := 0.833
+
+# -----------------------------------------------------------------------------
+# Mutant proofs
+# -----------------------------------------------------------------------------
+override FORMAL_RUNS := tests/cases/mutants/runs_1200.txt
