@@ -16,11 +16,12 @@ CHECK_TIMEOUT  ?= 900
 CHECK_DIR       = $(CHECKS_OUT)/$(CHECK_RUN)
 
 # The routed design once it exists, else the placed one. Release 1.1 is the
-# patched release 1.0 layout, whose chain list the patch extends. NETLIST
-# from the command line wins, while the default that synthesis gives it does
-# not.
+# patched release 1.0 layout, whose chain list the patch extends, and the
+# grade of release 2.0 a layout of its own. The checks run in sub-makes of
+# this file alone, so the stage follows RELEASE here. NETLIST from the
+# command line wins, while the default that synthesis gives it does not.
 RELEASE        ?= 1.1
-ROUTED         := $(if $(filter 1.0,$(RELEASE)),final,eco)
+ROUTED         := $(if $(filter 1.0 2.0,$(RELEASE)),final,eco)
 LAYOUT_STAGE   := $(if $(wildcard $(BUILD)/$(LEVEL)/$(ROUTED)/$(LEVEL).v),$(ROUTED),place)
 ifneq ($(filter command line environment,$(origin NETLIST)),)
 CHECK_NETLIST  ?= $(NETLIST)

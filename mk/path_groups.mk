@@ -43,18 +43,20 @@ check-placement-gate:
 	$(call path_groups,place,$(GATE_DIR),$(PLACE_SDC),PTI_SLACK_GATE=1)
 	@echo "check-placement-gate: PASS, every group at or above zero with $(PLACE_SDC)"
 
-# The gate on constraints with the pipe_clk period cut by 100 ps must fail
-# for slack alone. PLACE_SDC sources FUNC_SDC, so both are copied and the
+# The gate on constraints with the pipe_clk period cut by GATE_CUT must
+# fail for slack alone. The grade's placement keeps over 100 ps, so the cut
+# is 200 ps. PLACE_SDC sources FUNC_SDC, so both are copied and the
 # copy of PLACE_SDC is pointed at the cut one.
 GATE_BAD = $(GATE_DIR)/gate_negative
+GATE_CUT ?= 200
 
 check-placement-gate-negative:
 	@test -f $(PTI_OUT)/place/pti.odb || { echo "check-placement-gate-negative: no database $(PTI_OUT)/place/pti.odb"; exit 1; }
 	@rm -rf $(GATE_BAD) && mkdir -p $(GATE_BAD)
 	@period=$$(sed -n 's/^create_clock -name pipe_clk -period \([0-9][0-9]*\) .*/\1/p' $(FUNC_SDC)); \
 	test -n "$$period" || { echo "check-placement-gate-negative: FAIL, no pipe_clk period in $(FUNC_SDC)"; exit 1; }; \
-	sed "s/^\(create_clock -name pipe_clk -period \)$$period /\1$$((period - 100)) /" $(FUNC_SDC) > $(GATE_BAD)/func.sdc; \
-	grep -q "^create_clock -name pipe_clk -period $$((period - 100)) " $(GATE_BAD)/func.sdc \
+	sed "s/^\(create_clock -name pipe_clk -period \)$$period /\1$$((period - $(GATE_CUT))) /" $(FUNC_SDC) > $(GATE_BAD)/func.sdc; \
+	grep -q "^create_clock -name pipe_clk -period $$((period - $(GATE_CUT))) " $(GATE_BAD)/func.sdc \
 	    || { echo "check-placement-gate-negative: FAIL, the period was not cut"; exit 1; }; \
 	if [ "$(PLACE_SDC)" = "$(FUNC_SDC)" ]; then \
 	    cp $(GATE_BAD)/func.sdc $(GATE_BAD)/place.sdc; \
@@ -63,11 +65,11 @@ check-placement-gate-negative:
 	    grep -q "^source $(GATE_BAD)/func.sdc$$" $(GATE_BAD)/place.sdc \
 	        || { echo "check-placement-gate-negative: FAIL, $(PLACE_SDC) does not source $(FUNC_SDC)"; exit 1; }; \
 	fi; \
-	echo "pipe_clk period $$period cut to $$((period - 100)) ps"
+	echo "pipe_clk period $$period cut to $$((period - $(GATE_CUT))) ps"
 	@if $(LATE_ENV) PTI_STAGE=place PTI_PATH_GROUPS_DIR=$(GATE_BAD) PTI_FUNC_SDC=$(GATE_BAD)/place.sdc PTI_SLACK_GATE=1 \
 	        $(PNR) flow/path_groups.tcl > $(GATE_BAD)/path_groups.log 2>&1; then \
 	    cat $(GATE_BAD)/path_groups.rpt; \
-	    echo "check-placement-gate-negative: FAIL, the gate passed a period 100 ps short"; exit 1; \
+	    echo "check-placement-gate-negative: FAIL, the gate passed a period $(GATE_CUT) ps short"; exit 1; \
 	elif grep -q "^ERROR: slack gate: [0-9]* groups below zero" $(GATE_BAD)/path_groups.log; then \
 	    grep -E "^below zero:|^ERROR: slack gate" $(GATE_BAD)/path_groups.log; \
 	    echo "check-placement-gate-negative: PASS, the gate failed on slack"; \
