@@ -8,8 +8,11 @@ BUILD=${BUILD:-build}
 LEVEL=${LEVEL:-pti}
 CONFIG=signoff/$LEVEL.toml
 CONFIG_1_0=signoff/${LEVEL}_1_0.toml
+CONFIG_1200=signoff/${LEVEL}_1200.toml
 PLACED=$BUILD/$LEVEL/place/$LEVEL.def
 STITCHED=$BUILD/$LEVEL/place/$LEVEL.v
+PLACED_1200=$BUILD/grade_1200/$LEVEL/place/$LEVEL.def
+STITCHED_1200=$BUILD/grade_1200/$LEVEL/place/$LEVEL.v
 LOGS=$BUILD/ci
 mkdir -p "$LOGS"
 
@@ -52,16 +55,26 @@ step() {
     report "$1"
 }
 
-# Function. The two sign-off function runs and the depth runs are
-# independent, and take most of the time, so they run side by side.
-echo "=== function, function-1.0, depths (side by side)"
+# Release inputs, unchanged by the grade
+step release-inputs make check-release-inputs
+step release-inputs-negative make check-release-inputs-negative
+
+# Function. The sign-off function runs of both grades and releases and the
+# depth runs are independent, and take most of the time, so they run side
+# by side.
+echo "=== function, function-1.0, function-2.0, depths (side by side)"
 run function signoff run "$CONFIG" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function" &
 run function-1.0 signoff run "$CONFIG_1_0" --only lock,design,bench --out "$BUILD/signoff/ci-function-1.0" &
+run function-2.0 signoff run "$CONFIG_1200" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function-2.0" &
 run depths make -j3 sim-depths &
 wait
-for name in function function-1.0 depths; do
+for name in function function-1.0 function-2.0 depths; do
     report "$name"
 done
+step equiv-grade make equiv-grade
+step equiv-grade-negative make equiv-grade-negative
+step formal-2.0 make formal-mutants RELEASE=2.0
+step formal-2.0-negative make formal-mutants-negative RELEASE=2.0
 step withdrawn  make check-withdrawn
 step xcheck     make xcheck
 step stageerr-negative make sim-stageerr-negative
@@ -80,6 +93,16 @@ step pins-kept  make check-pins-kept
 step own        make own-checks LAYOUT_STAGE=place
 step negative   make own-checks-negative LAYOUT_STAGE=place
 step equivalence make equivalence NETLIST="$STITCHED"
+
+# The 1.2 GHz grade through placement, in its own build folder
+step synth-2.0  make synth RELEASE=2.0
+step place-2.0  make place RELEASE=2.0
+step floorplan-2.0 make check-floorplan RELEASE=2.0
+step gate-2.0   make check-placement-gate RELEASE=2.0
+step gate-2.0-negative make check-placement-gate-negative RELEASE=2.0
+step early-2.0  signoff run "$CONFIG_1200" --early "$PLACED_1200"
+step pins-kept-2.0 make check-pins-kept RELEASE=2.0
+step equivalence-2.0 make equivalence RELEASE=2.0 NETLIST="$STITCHED_1200"
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -11,6 +11,7 @@ export RELEASE
 case "$RELEASE" in
     1.1) CONFIG=signoff/$LEVEL.toml; LOGS=$BUILD/signoff-logs ;;
     1.0) CONFIG=signoff/${LEVEL}_1_0.toml; LOGS=$BUILD/signoff-logs-1.0 ;;
+    2.0) CONFIG=signoff/${LEVEL}_1200.toml; LOGS=$BUILD/signoff-logs-2.0 ;;
     *)   echo "signoff: no release $RELEASE"; exit 1 ;;
 esac
 mkdir -p "$LOGS"
@@ -27,9 +28,19 @@ make $targets > "$LOGS/build.log" 2>&1 \
 signoff run "$CONFIG" "$@" 2>&1 | tee "$LOGS/signoff.log"
 [ "${PIPESTATUS[0]}" -eq 0 ] || failed="$failed signoff"
 
+# Every release run also shows that the release inputs are unchanged. The
+# releases check the release 1.0 layout against its digest, and the grade
+# its placement gate, the groups after the tree, its RTL against release
+# 1.1 and the proofs of its surviving mutants.
 checks="xcheck own-checks clock-report path-groups check-floorplan check-floorplan-negative \
-        check-handoff check-handoff-negative check-timing-model-negative"
-[ "$RELEASE" = 1.1 ] && checks="$checks check-digest check-digest-negative check-eco-negative sim-netlist-stageerr mutants-stage-error"
+        check-handoff check-handoff-negative check-timing-model-negative \
+        check-release-inputs check-release-inputs-negative"
+case "$RELEASE" in
+    1.1) checks="$checks check-digest check-digest-negative check-eco-negative sim-netlist-stageerr mutants-stage-error" ;;
+    1.0) checks="$checks check-digest" ;;
+    2.0) checks="$checks check-placement-gate check-placement-gate-negative path-groups-tree equiv-grade equiv-grade-negative \
+                 formal-mutants formal-mutants-negative" ;;
+esac
 for target in $checks; do
     if make "$target" > "$LOGS/$target.log" 2>&1; then
         echo "$target: PASS"
