@@ -467,3 +467,113 @@ release 1.1.
        port and stops unless it is ``pipe_clk``.
      - ``make check-eco-negative`` (the fab_clk spare stops). Sign-off's
        ``crossings`` and ``clocks`` checks on the patched netlist.
+
+4 Review of the 1.2 GHz Grade
+=============================
+
+The grade ``pti_1200`` runs ``pipe_clk`` at 833 ps with the function of
+release 1.1 (Specification, section 16). Its plan was reviewed before the
+work by working the released layout's paths, the placement gate, the
+release inputs, the locked testbench and the equivalence proof through it.
+The findings G1 to G7 are listed below with their fixes and the checks or
+runs that cover them. T2 is a fault that the locked testbench found in the
+release RTL at the grade's period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - serious
+     - The paths to fix were first read from a layout without spare
+       cells. The released layout reads the shadow index at -49.3 ps and
+       the expected read at +8.5 ps at 833 ps, the latter at the mask
+       macro's address. The path-group report had no group for the slice
+       read data, the capture buffer, the shadow macros' pins, the clock
+       gate enables or the reset synchronizers, so an endpoint outside the
+       six groups could fail unseen.
+     - The released routed layout was timed with the grade's constraints,
+       and every endpoint below zero is listed by group. The report gained
+       those five groups and a group that takes every other endpoint, with
+       endpoint counts per group, and stops if an endpoint is in no group.
+     - Run 16: Release 1.0 Layout at 833 ps (8 endpoints below zero,
+       all shadow index bits).
+       ``make path-groups`` in every release run, and
+       ``make path-groups-tree RELEASE=2.0``.
+   * - G2
+     - serious
+     - Placement times with ideal clocks, while the tree puts each macro
+       clock pin about 50 ps ahead of its feeding registers with about
+       34 ps of skew, so a placement that passes may fail after the tree.
+     - The grade's placement reads ``constraints/pti_1200_place.sdc``: a
+       -50 ps latency on the eleven macro clock pins and 30 ps more setup
+       uncertainty. Every group must have no negative slack at placement.
+     - ``make check-placement-gate RELEASE=2.0`` and its negative case (a
+       period 200 ps short fails), in continuous integration and the
+       release run. Groups at placement, after the tree and routed in
+       Run 17: Grade pti_1200 and Run 18: Release 2.0.
+   * - G3
+     - serious
+     - The period is a literal in the release constraints, flow settings,
+       design file and bench make file. A shared period setting would edit
+       release inputs and let the release 1.0 rebuild drift from its
+       digest unseen.
+     - The release inputs stay byte-identical. The grade has its own
+       constraints, design file (0.833 ns, its file list, the bridge run
+       at 0.833 ns) and settings file, sourced after the release settings.
+     - ``make check-release-inputs`` against ``eco/release_inputs.sha256``
+       (59 files) and its negative case, in continuous integration and
+       every release run. ``make check-digest`` in the release runs of 1.0
+       and 1.1.
+   * - G4
+     - serious
+     - With the testbench locked, a surviving mutant of a changed unit
+       cannot get a better test, and one draw can move by a mutant.
+     - Coverage and mutants are held to the locked bars. A survivor that a
+       miter shows to be unobservable is proved so, and any other is an
+       open item.
+     - Sign-off's coverage and mutants on the grade (Run 18: Release 2.0), and
+       ``make formal-mutants RELEASE=2.0`` for survivors 21, 24 and 109.
+   * - G5
+     - serious
+     - A cloned register has no partner in the release 1.1 RTL, so a
+       register-by-register proof cannot match it.
+     - No register is cloned. The expected read change duplicates only
+       logic after the registers, and the shadow index keeps its
+       registers.
+     - ``make equiv-grade`` (grade RTL against release 1.1 RTL, 806 of
+       806 points proved and the one listed difference shown) and
+       ``make equiv-grade-negative`` (a changed index bit fails).
+   * - G6
+     - minor
+     - At 833 ps the top keeps less of the reset ports' bound for its reset
+       tree, and the timing models cannot carry the bound.
+     - The integration notes give the grade's bound: about 697 ps of the
+       833 ps for the top's tree to ``pipe_rst_n``, with 136 ps inside the
+       block.
+     - Integration notes, section 13, from the grade's flat port table.
+   * - G7
+     - minor
+     - The grade adds a function run with coverage and mutants, a
+       synthesis, a placement and two equivalence runs to continuous
+       integration, with no estimate of its time.
+     - The time of ``make ci`` from a fresh clone is measured and stated.
+     - The continuous integration run beside Run 18: Release 2.0.
+   * - T2
+     - serious
+     - The locked testbench's ``+test=resets`` fails on the release 1.1
+       RTL at 833 ps: a fabric reset that falls with a last-word address
+       phase lets the slave send a row whose last word the master never
+       drove, and the pipe side performs the one-cycle request.
+     - The grade's bridge waits one more fabric cycle before a request, so
+       the reset reaches it first. Only ``u_bridge_fab.state``'s next
+       state differs from release 1.1, and each bridge access takes one
+       more wait state. The releases pass the run at 909 ps.
+     - Sign-off's bench on the grade (``+test=resets``), Run 17: Grade pti_1200.
+       ``make equiv-grade``, whose list of differences holds that one
+       register, and which fails if it differs no more or another does.

@@ -480,12 +480,53 @@ also holds every pin of the abstract, with its layer and rectangle, to the
 routed DEF and GDS. The pins lie under obstructions of their own layers,
 and no top-level route has tried pin access yet.
 
-13 Not Covered by Sign-off
+13 Speed Grade pti_1200
+=======================
+
+The 1.2 GHz grade, ``pti_1200`` (release 2.0), drops into the same slot
+as release 1.1. Its outline, abstract pins and pin order equal those of
+release 1.0 (``make check-pins-kept RELEASE=2.0``), and its function and
+register map are those of release 1.1, with one more AHB wait state on
+each bridge access (Specification, section 16.3). Its views are in
+``handoff/grade_1200/`` and are rebuilt by ``make handoff RELEASE=2.0``
+from the grade's routed layout (``build/grade_1200/pti/final``). What
+differs at the top is listed below, from the grade's sign-off run (Run 18:
+Release 2.0).
+
+===========================  ==================================  ==================================
+Item                         Release 1.1                         pti_1200
+===========================  ==================================  ==================================
+``pipe_clk``                 909 ps at SS                        833 ps at SS
+Constraints                  ``handoff/pti_func.sdc``            ``handoff/grade_1200/pti_func.sdc``
+Timing models                ``handoff/pti_{ss,tt,ff}.lib``      ``handoff/grade_1200/pti_{ss,tt,ff}.lib``
+Crossing bound               909 ps                              833 ps
+``pipe_rst_n`` bound         909 ps, about 781 ps for the top    833 ps, about 697 ps for the top
+``fab_rst_n`` bound          2.5 ns                              2.5 ns
+Power at TT, workload run    76.3 mW (macros 61.9 mW)            82.9 mW (macros 67.3 mW)
+Static IR drop, VDD and VSS  0.97% and 1.02%                     1.19% and 1.13%
+Hold at FF, both modes       +12.4 ps                            +12.4 ps
+===========================  ==================================  ==================================
+
+The top must run the grade's ``pipe_clk`` at 833 ps and use the grade's
+timing models, which were written from its own layout and compared with
+its flat timing (within 1.23 ps at SS and 0.63 ps at FF). The models do not
+carry the reset ports' bounds (section 4.3). For ``pipe_rst_n`` the path
+inside the grade takes at most 136 ps at SS with setup, so the top keeps
+about 697 ps of the 833 ps bound for its reset tree, and for ``fab_rst_n``
+about 130 ps of 2.5 ns. The grade's power is higher because the macros'
+read power scales with the clock (2.73 and 1.31 mW a macro at full read
+rate) and the logic toggles faster. Both the power and the IR drop are
+estimates, as for the releases. The drop stays within the block's share
+of the 2% budget that section 9 assumes, so the chip's grid and bumps keep
+the same margin. Software sees no change other than the extra wait state.
+
+14 Not Covered by Sign-off
 ==========================
 
 The sign-off command and the project's own checks passed on the release
-runs (Run 13: Release 1.0, and Run 15: Release 1.1, which signed off
-release 1.0 again from the same checkout), with the limits listed below.
+runs (Run 13: Release 1.0, Run 15: Release 1.1, and Run 18: Release 2.0,
+which signed off releases 1.1 and 1.0 again from the same checkout), with
+the limits listed below. They hold for the grade as for the releases.
 
 * LVS: ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.

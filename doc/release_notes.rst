@@ -7,7 +7,57 @@
 Packet-Trace Replay Injector: Release Notes
 ==============================================
 
-1 Release 1.1
+1 Release 2.0, Grade pti_1200
+=============================
+
+Release 2.0 is the 1.2 GHz grade of the PTI, ``pti_1200``, for the
+switch's faster bin. ``pipe_clk`` runs at 833 ps at SS, 0.63 V, 100 C, and
+everything else that the pipe sees is that of release 1.1: the function,
+the register map with ``STATUS[5]``, both six-cycle latencies, every bench
+figure, the outline, and the pins and pin order of release 1.0. It is laid
+out anew from its own RTL, so every mask differs from releases 1.0 and
+1.1, which stay in the checkout and are still signed off from it
+(Specification, section 16).
+
+Three units differ from release 1.1. The shadow set index is written as
+its parity matrix, and the expected read address is summed ahead of the
+retry select. Neither is seen at the ports. The bridge raises each request
+one fabric cycle later, so each register access and last-word write takes
+one more AHB wait state. This closes a fault that the locked testbench
+found at 833 ps: a fabric reset that falls as the master hands over a
+row's last word could write that row with a last word that was never
+driven (Run 17: Grade pti_1200). The releases pass the same run at 909 ps.
+
+Release 2.0 was signed off by ``make signoff RELEASE=2.0 RECORD=1`` in a
+clean checkout of commit ``92ea556`` with an empty build folder (Run 18:
+Release 2.0), which ended with SIGNOFF PASS under the grade's locked
+limits and with every project check passing. Releases 1.1 and 1.0 were
+signed off again from the same checkout. Its figures are listed below.
+
+================================  ==========================================
+Figure                            Release 2.0
+================================  ==========================================
+Setup slack, ``func`` at SS       +41.5 ps (833 ps period)
+Hold slack at FF, both modes      +12.4 ps
+Static IR drop, VDD and VSS       1.19% and 1.13% (limit 2%)
+Power at TT, workload run         82.9 mW (estimate, macros 67.3 mW)
+Cell area                         6,134 um²
+Instances without fill            40,062, of which 450 spare cells
+Synthesized cells                 23,801
+SLVT share                        2.6% (limit 32%)
+Coverage, lines and branches      99.6% and 98.7%
+Mutants caught                    28 of 30, 19 of 20 in control
+Inject and shadow latency         6 and 6 cycles
+DRC markers judged                0
+================================  ==========================================
+
+The views are committed in ``handoff/grade_1200/`` (abstract, timing
+models at SS, TT and FF, constraints and pin order), and the routed layout
+is ``build/grade_1200/pti/final/pti.gds`` and ``pti.def``. The Integration
+notes (section 13) list what differs at the top: the clock, the timing
+models, the reset ports' bound and the power.
+
+2 Release 1.1
 =============
 
 Release 1.1 is the first functional change to the PTI after the sign-off
@@ -79,7 +129,7 @@ The release 1.1 views are in ``handoff/`` and those of release 1.0 in
 ``handoff/release_1_0/``. The routed layout of release 1.1 is
 ``build/pti/eco/pti.gds`` and ``pti.def``.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of the PTI to chip integration: the
@@ -90,7 +140,7 @@ macros and both six-cycle latencies unchanged. It was signed off by
 empty build folder (Run 13: Release 1.0), which ended with SIGNOFF PASS
 under the locked limits and with every project check passing.
 
-3 Delivered Views
+4 Delivered Views
 =================
 
 The views below are delivered for release 1.0. The first four are
@@ -114,7 +164,7 @@ Parasitics (SPEF)            ``build/pti/handoff_1_0/pti_{ss,tt,ff}.spef``
 Kit set-up script            ``scripts/kit_setup.py``
 ===========================  ================================================
 
-4 Figures
+5 Figures
 =========
 
 The figures of the release run are listed below.
@@ -136,7 +186,7 @@ Inject and shadow latency         6 and 6 cycles
 DRC markers judged                0
 ================================  ==========================================
 
-5 Changes since the Closing Sign-off of Run 11
+6 Changes since the Closing Sign-off of Run 11
 ==============================================
 
 * Spare cells: five groups of 80 cells and 10 tie cells beside the
@@ -154,7 +204,7 @@ DRC markers judged                0
 * The withdrawn-macro case also shows that the layout refuses to link a
   gate netlist with the 256x256 shape.
 
-6 Known Limitations
+7 Known Limitations
 ===================
 
 * The SRAM views are typical only, so paths through the macros, the
@@ -173,12 +223,24 @@ DRC markers judged                0
   the plan's 700, with 175 and 252 of their usable M6 tracks left.
 * Three mutants survive the bench. Miter proofs show that they leave the
   block's ports unchanged, under the proofs' assumptions of equal power-up
-  states, zero delay and scan held at 0.
+  states, zero delay and scan held at 0. The same holds for the grade's
+  three survivors, proved on the grade's RTL.
+* Releases 1.0 and 1.1 raise a bridge request one cycle before a fabric
+  reset that falls as the master hands over a row's last word reaches the
+  bridge, so such a row can be written with a last word that was never
+  driven. Their testbench passes at 909 ps, where the pipe side does not
+  perform that one-cycle request in any of the bench's cases, but the
+  margin is a pipe cycle. Release 2.0 closes it with one more wait state.
+* The grade's placed crossing nets over T1 and T5 are 834 and 782, above
+  the plan's 700, and its routing is clean.
 
-7 Open Items
+8 Open Items
 ============
 
-* No target is open.
+* No target is open, for releases 1.0, 1.1 and 2.0.
+* The grade's RTL equals release 1.1's at 806 of its 807 compared points.
+  The bridge's state register differs on purpose, and the proof shows that
+  difference alone.
 * No top has routed to the abstract's pins.
 * The flow's equivalence checker gave no answer on the release 1.1 patched
   netlist. Sign-off's ``equiv`` and ``rtl`` checks prove it.

@@ -1436,10 +1436,156 @@ Miter proofs of the surviving  ``make formal-mutants``       A real fault for ea
 mutants                                                      mutants at narrower boundaries
                                                              (``make formal-mutants-negative``)
 Worst setup path of each       ``make path-groups``          A group that matches no endpoint or has
-function at ss                                               no constrained path stops the run
+function at ss, every                                        no constrained path, or an endpoint in
+endpoint in a group                                          no group, stops the run
+Release inputs unchanged       ``make check-release-         One byte changed in copies of the
+                               inputs``                      function constraints and an RTL file, a
+                                                             missing limits file, a cut list line
+Placement gate of the grade    ``make check-placement-       The period cut by 200 ps
+                               gate RELEASE=2.0``
+Grade RTL against release 1.1  ``make equiv-grade``          One key bit added to one row of the set
+                                                             index (``make equiv-grade-negative``)
+Grade's mutant miter proofs    ``make formal-mutants         A real fault for each miter, and the
+                               RELEASE=2.0``                 mutants at narrower boundaries
 =============================  ============================  ==========================================
 
 The scan shift simulation is followed by both resets at their minimum
 length and by AHB accesses to ``TESTS``, ``CTRL`` and ``STATUS``. The
 netlist benches have no cell delays, so the lockup latch and the shift
 timing are left to static timing in shift mode.
+
+16 Speed Grade pti_1200
+=======================
+
+16.1 Targets
+------------
+
+The 1.2 GHz grade, ``pti_1200``, is the same block for the switch's faster
+bin, released as 2.0. ``pipe_clk`` runs at 1.2 GHz (833 ps) at the slow
+corner (SS, 0.63 V, 100 C). The function, the register map with
+``STATUS[5]``, both six-cycle latencies, every bench figure, ``fab_clk``,
+scan, the clock uncertainties, the port budgets in ns, the Vt mix, the
+layers, the IR drop limit, the outline, and the pins and pin order of
+release 1.0 stay as in release 1.1, so the grade fits the same slot of the
+pipe. The grade is laid out anew from its own RTL, so every mask is new.
+Releases 1.0 and 1.1 stay in the checkout, built and signed off from their
+own inputs. The figures that change are listed below.
+
+================================  ==============  ==============
+Figure                            Release 1.1     pti_1200
+================================  ==============  ==============
+``pipe_clk`` period               909 ps          833 ps
+Crossing bound, both directions   909 ps          833 ps
+``pipe_rst_n`` bound              909 ps          833 ps
+West input, block share           509 ps          433 ps
+West output, block share          549 ps          473 ps
+South input and output, share     459 ps          383 ps
+256x128 macro at full read rate   2.5 mW          2.73 mW
+256x64 macro at full read rate    1.2 mW          1.31 mW
+================================  ==============  ==============
+
+The port budgets keep their values in ns, so the block's share of each
+pipe edge path shrinks by the 76 ps that the period loses. The macro power
+scales with the read rate. Both macro figures are estimates, because the
+views carry no power data.
+
+16.2 Constraints
+----------------
+
+The grade has its own functional constraints,
+``constraints/pti_1200_func.sdc``. Shift mode keeps the release's. Every
+bound that is one ``pipe_clk`` period is derived again. A crossing is a
+two-flop synchronizer or bridge payload that is launched no later than its
+request or acknowledge and held stable while that signal travels. The
+receiving side samples the payload at least one of its own periods after
+the edge that first captures the signal, and that edge comes after the
+launch. A bound of one receiving period on each crossing therefore keeps
+the payload ahead of its sampling edge. ``pipe_clk`` is the faster
+receiver, so both directions take 833 ps. The pipe reset port is bounded
+by one period of its clock, 833 ps, to the first stage of its
+synchronizer. The path inside the block takes at most 136 ps at SS with
+setup on the grade's routed layout (its flat port table), so the top keeps
+about 697 ps of the bound for its reset tree, where release 1.1 left it
+about 781 ps.
+
+Placement times with ideal clocks, but the tree clocks each SRAM macro
+about 50 ps ahead of the registers that feed it and leaves about 30 ps of
+skew at SS. The placement stages of the grade therefore read
+``constraints/pti_1200_place.sdc``, which adds a clock latency of -50 ps
+on the eleven macro clock pins and 30 ps of setup uncertainty to the
+functional constraints. Every path group must have no negative slack
+under it before the clock tree is built (``make check-placement-gate
+RELEASE=2.0``). On the release 1.0 layout the model reads the expected
+read path 65 to 80 ps below the tree that was built (Run 16: Release 1.0
+Layout at 833 ps), so a placement that passes it leaves margin after the
+tree.
+
+16.3 RTL
+--------
+
+The grade's RTL is the release 1.1 RTL with three units replaced by those
+in ``rtl/grade_1200``, and its own file list. The changes are listed
+below.
+
+=========================  ================================================  =================================
+Unit                       Change                                            Reason
+=========================  ================================================  =================================
+``pti_shadow``             The CRC-8 set index is written as its parity      The bit-serial loop gave a chain
+                           matrix: each index bit is the parity of its row   of about 25 XOR levels, -49.3 ps
+                           of key bits, computed at elaboration from the     at 833 ps on the release 1.0
+                           same polynomial. Registers unchanged.             layout (Run 16: Release 1.0
+                                                                             Layout at 833 ps)
+``pti_capture_in``         The expected read address is summed for the new   The expected read was +8.5 ps at
+                           capture and for the entry at ``retry_ptr`` in     833 ps on the release layout and
+                           parallel with the retry decision, and a select    failed the placement gate
+                           follows. Registers unchanged.
+``pti_bridge_fab``         A request waits one more fabric cycle (state      A fabric reset can meet the first
+                           ``SETTLE``) before it rises.                      data cycle of a last-word write
+                                                                             (below)
+=========================  ================================================  =================================
+
+The third change is the only one that is seen at the ports. The AHB
+master abandons a transfer as soon as ``fab_rst_n`` falls, and the slave
+sees that reset two edges later. When the port falls between the edge that
+takes a last-word address phase and the middle of the next cycle, the
+slave takes the row to the bridge with a last word that was never driven,
+and the release bridge raised its request one cycle before the reset
+reached it. At 909 ps the pipe side sees that one-cycle request for at most
+three of its cycles and the bench's reset cases never reach the access. At
+833 ps it performs it, and the locked testbench's run ``+test=resets``
+reads a trace row that is neither the old nor the new one (Run 17: Grade
+pti_1200). With the extra cycle the reset always reaches the fabric side
+before the request, so the access is never made. Every bridge access takes one more
+AHB wait state, which the interface leaves free.
+
+The grade's RTL is compared with the release 1.1 RTL by an equivalence
+proof that matches every register, macro pin, clock gate pin and output by
+name (``make equiv-grade``). No register is cloned. Of its 807 compared
+points, 806 are proved equal. The one register whose next state differs,
+``u_bridge_fab.state``, keeps the release codes, so the new state takes the
+free code and every decode of the others is unchanged. It stands in a
+committed list of differences with its reason, and the proof passes only
+when it fails with a counterexample and every other point is proved. A
+copy of the grade RTL with one key bit added to one index row fails in
+that bit alone (``make equiv-grade-negative``).
+
+16.4 Layout
+-----------
+
+The grade runs the release flow scripts in its own build folder
+(``build/grade_1200``) with its own stage databases, from the grade's
+netlist and constraints. Its settings file ``flow/grade_1200/config.tcl``
+is sourced after the release settings for the grade alone. It sets only
+the period that the placement report measures against, because every
+other setting of the release served the grade unchanged. The floorplan,
+macro and pin placement, power grid, scan, spare cell groups, clock tree
+and routing are those of the release, and the outline, pins and pin order
+equal those of release 1.0 (``make check-pins-kept RELEASE=2.0``).
+
+The release inputs stay byte-identical: their RTL, constraints, design
+files, flow settings and every script that their stages hash. A committed
+list of their hashes, ``eco/release_inputs.sha256``, generated by
+``scripts/release_inputs.py`` from the make files' stage stamps, is
+checked in continuous integration and in every release run
+(``make check-release-inputs``), and fails on a changed input
+(``make check-release-inputs-negative``).

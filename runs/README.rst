@@ -37,6 +37,12 @@ Run      Stage reached           WNS       TNS      Hold      Overflow   DRC    
 14       Sign-off (2 failed)     +31.9     0        +12.4     0          0          6,217
 15       Sign-off, passed        +31.9     0        +12.4     0          0          6,217
 15 1.0   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
+16       Timing of 13 at 833 ps  -49.3     -242.0   n/a       n/a        n/a        6,217
+17a      Sign-off, bench failed  +55.3     0        +12.3     0          0          6,190
+17b      Sign-off slack          +41.5     0        +12.4     0          0          6,134
+18       Sign-off, passed        +41.5     0        +12.4     0          0          6,134
+18 1.1   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
+18 1.0   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
 =======  ======================  ========  =======  ========  =========  =========  ==============
 
 The sign-off figures of runs 04, 06 and 09 to 13 are the command's own,
@@ -48,7 +54,11 @@ at depth 4 on the outline frozen for it. Runs 12 and 13 hold the spare
 cells, and run 13 is the release run of release 1.0. Runs 14 and 15 are
 the metal-only change of release 1.1 on the release 1.0 layout, and run
 15 is its release run, with release 1.0 signed off again from the same
-checkout (15 1.0). The picture of the routed layout is ``layout.png``,
-that of the patched region ``eco_region.png``, and ``signoff.csv`` holds
-the figures recorded by run 15 for both releases (``pti`` and
-``pti_1_0``).
+checkout (15 1.0). Run 16 times the release 1.0 layout with the 1.2 GHz
+grade's constraints, and runs 17 and 18 are the grade ``pti_1200``
+(release 2.0) at 833 ps, laid out anew, with releases 1.1 and 1.0 signed
+off again from the grade's release checkout. Runs 17 and 18 give
+sign-off's figures. The picture of the routed layout of release 1.1 is
+``layout.png``, that of the grade ``layout_1200.png``, that of the patched
+region ``eco_region.png``, and ``signoff.csv`` holds the figures recorded
+by run 18 for the three (``pti_1200``, ``pti`` and ``pti_1_0``).

@@ -19,6 +19,26 @@ pti,setup_slack_ns,0.031898
 pti,synth_cells,24067
 pti,timed_endpoints,49563
 pti,wire_length_um,430219
+pti_1200,bench_capture_overflows,0
+pti_1200,bench_checks_per_injection,12
+pti_1200,bench_inject_latency,6
+pti_1200,bench_injection_interval,16
+pti_1200,bench_shadow_latency,6
+pti_1200,bench_stream_end_ns,70463
+pti_1200,bench_stream_start_ns,66413.1
+pti_1200,cell_area_um2,6134.05
+pti_1200,core_area_um2,52301.4
+pti_1200,die_area_um2,54307.6
+pti_1200,excepted_endpoints,362
+pti_1200,exceptions,12
+pti_1200,hold_slack_ns,0.012429
+pti_1200,max_delays_ns,3.333
+pti_1200,period_ns,0.833
+pti_1200,power_mw,82.8678
+pti_1200,setup_slack_ns,0.04152
+pti_1200,synth_cells,23801
+pti_1200,timed_endpoints,49563
+pti_1200,wire_length_um,434092
 pti_1_0,bench_capture_overflows,0
 pti_1_0,bench_checks_per_injection,12
 pti_1_0,bench_inject_latency,6
