@@ -38,8 +38,8 @@ and pin order of release 1.0 kept, and the checks of the releases. In the
 same checkout `make signoff RECORD=1` (release 1.1) and
 `make signoff RELEASE=1.0 RECORD=1` signed both releases off again, each
 with SIGNOFF PASS and every project check passing, the release 1.0 layout
-found equal to its committed digest. Later commits change documents and
-run records only.
+found equal to its committed digest. Later commits change documents, run
+records and `tools/README.rst` only.
 
 ![Routed layout of the 1.2 GHz grade](runs/layout_1200.png)
 
