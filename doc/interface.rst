@@ -301,7 +301,11 @@ An entry that is not filled reads as 0 in every word.
 Writes to words of a memory row other than the last end with OKAY and no
 wait state. Register accesses and last-word writes cross the bridge, and
 the transfer is held with wait states until the pipe side acknowledges.
-ERROR is the standard two-cycle response. ``IDLE`` and ``BUSY`` transfers
+The number of wait states is not fixed. The 1.2 GHz grade ``pti_1200``
+holds each such transfer one ``fab_clk`` cycle longer than releases 1.0
+and 1.1, so that a fabric reset that falls as a last-word write is handed
+over always stops it (Specification, section 16.3). ERROR is the standard
+two-cycle response. ``IDLE`` and ``BUSY`` transfers
 get a zero wait OKAY. ``ahb_hburst`` and ``ahb_hprot`` are ignored.
 
 5 Ordering and Collisions
