@@ -516,7 +516,10 @@ release RTL at the grade's period.
      - ``make check-placement-gate RELEASE=2.0`` and its negative case (a
        period 200 ps short fails), in continuous integration and the
        release run. Groups at placement, after the tree and routed in
-       Run 17: Grade pti_1200 and Run 18: Release 2.0.
+       Run 17: Grade pti_1200 and Run 18: Release 2.0. There the tree stage
+       read the expected read 94 ps and the clock gate enables 130 ps below
+       their placement figures, and routing repair restored them, so the
+       model does not bound the clock gates' early clock.
    * - G3
      - serious
      - The period is a literal in the release constraints, flow settings,

@@ -233,6 +233,11 @@ DRC markers judged                0
   margin is a pipe cycle. Release 2.0 closes it with one more wait state.
 * The grade's placed crossing nets over T1 and T5 are 834 and 782, above
   the plan's 700, and its routing is clean.
+* The grade's placement gate models the macros' clock lead and the tree's
+  skew, not the clock gates' early clock. After the tree the clock gate
+  enables read 130 ps and the expected read 94 ps below their figures at
+  placement, and the route stage's repair brought them to +47.4 and
+  +70.1 ps.
 
 8 Open Items
 ============

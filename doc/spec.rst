@@ -1517,8 +1517,12 @@ functional constraints. Every path group must have no negative slack
 under it before the clock tree is built (``make check-placement-gate
 RELEASE=2.0``). On the release 1.0 layout the model reads the expected
 read path 65 to 80 ps below the tree that was built (Run 16: Release 1.0
-Layout at 833 ps), so a placement that passes it leaves margin after the
-tree.
+Layout at 833 ps). On the grade's layout the tree stage still read the
+expected read 94 ps and the clock gate enables 130 ps below their figures
+at placement, because the clock gates sit near the root and the model
+leaves their early clock out, and the route stage's repair brought both
+back to +70.1 and +47.4 ps (Run 17: Grade pti_1200). The gate is so a
+necessary step, not a bound on the tree's effect.
 
 16.3 RTL
 --------

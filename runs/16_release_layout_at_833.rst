@@ -90,8 +90,8 @@ For the expected read the same release layout reads -73.9 ps at placement
 under the model, +6.1 ps at placement with ideal clocks and no model,
 -7.7 ps after the tree and +8.5 ps routed. The model is about 65 to 80 ps
 more pessimistic than the tree that was built, which the clock tree stage
-also repairs. A gate that passes under the model therefore leaves margin
-after the tree.
+also repairs. On this path the gate leaves margin after the tree. Run 17:
+Grade pti_1200 shows two groups for which it does not.
 
 4 Consequence
 =============

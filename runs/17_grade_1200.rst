@@ -109,13 +109,19 @@ Reset synchronizers        +664.1     +690.4    +693.1
 Other                      +409.9     +411.5    +468.8
 =========================  =========  ========  ========
 
-The shadow compare gained 159 ps on the release layout's -49.3 ps. The
-expected read loses most to the tree, 94 ps from placement to the tree
-stage, against the model's 80 ps, and ends at +70.1 ps routed. The clock
-gate enables read -3.7 ps on the tree stage's estimates, where the capture
-gate's enable comes from the debug bus port and the gate's clock arrives
-early, and +47.4 ps once routed. No endpoint is below zero on the routed
-layout.
+The shadow compare gained 159 ps on the release layout's -49.3 ps. No
+endpoint is below zero on the routed layout. The model did not bound every
+group from below, though. The expected read loses 94 ps from placement,
+where the model already holds the macros' lead and the skew, to the tree
+stage, and ends at +70.1 ps once the route stage has repaired it. The
+clock gate enables lose 130 ps and read -3.7 ps on the tree stage's
+estimates, because the capture gate's enable comes from the debug bus port
+and the gate sits near the root, where its clock arrives about 170 ps
+before the registers' and the model moves no gate clock. They end at
++47.4 ps routed. A model that also gave the clock gates' pins their early
+arrival would have held the gate to what the tree takes. It was not tried,
+because the routed layout met every group with the model that the plan
+states.
 
 4 Not Covered Here
 ==================

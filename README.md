@@ -103,7 +103,11 @@ figures rest on the check's time-bounded analysis, and miter proofs
 (`make formal-mutants`, with `RELEASE=2.0` for the grade) show that the
 survivors leave the block's ports unchanged. The grade's placed crossing
 nets over T1 and T5 (834 and 782) are above the plan's 700, with routing
-clean. The flow's equivalence checker gave no answer on the release 1.1
+clean. The grade's placement gate models the macros' clock lead and the
+skew but not the clock gates' early clock: after the tree the clock gate
+enables read 130 ps and the expected read 94 ps below their figures at
+placement, and the route stage's repair brought them to +47.4 and
++70.1 ps. The flow's equivalence checker gave no answer on the release 1.1
 patched netlist and refused the grade's RTL as a second design, so
 sign-off's `equiv` and `rtl` checks and the EQY proof stand in
 ([tools/README.rst](tools/README.rst)). No top has routed to the
