@@ -32,7 +32,10 @@ with coverage and mutants for release 1.1 and the grade, go side by side
 and take about 9 minutes. The grade adds 14 steps and about 5 minutes: its
 function run (532 s) goes beside the others, and its equivalence proofs
 (76 s), mutant proofs (104 s), synthesis and placement (37 s) and early
-sign-off (68 s) run after them.
+sign-off (68 s) run after them. A second run of a fresh clone of commit
+``8605a32``, which changes documents only, on an otherwise idle machine
+passed all 34 steps in 18.3 minutes (1,098 s), so the load of the release
+run beside the first cost it little.
 
 2 Sign-off of the Grade
 =======================
@@ -130,5 +133,4 @@ is new.
 =============
 
 The limits listed in Packet-Trace Replay Injector: Integration, section
-14, hold for the grade as for the releases. Continuous integration ran beside the grade's sign-off run,
-so its 18.6 minutes include that load.
+14, hold for the grade as for the releases.

@@ -183,8 +183,9 @@ is synthesized and placed in its own build folder, and its floorplan
 check, placement gate with its failure case, early sign-off, kept pins and
 placed netlist equivalence run. From a fresh clone with an empty HOME it
 passed all 34 steps in 18.6 minutes on commit `92ea556`, beside the
-grade's release run (run record 18). The grade's 14 steps add about 5
-minutes of it, because its function run goes beside the others.
+grade's release run (run record 18), and in 18.3 minutes alone on commit
+`8605a32`. The grade's 14 steps add about 5 minutes of it, because its
+function run goes beside the others.
 
 Other targets:
 
