@@ -12,6 +12,11 @@ ifeq ($(RELEASE),2.0)
 include mk/grade_1200.mk
 endif
 
+# Release 1.2 is a change in metal on the release 1.1 layout
+ifeq ($(RELEASE),1.2)
+include mk/release_1_2.mk
+endif
+
 export BUILD LEVEL THREADS
 
 .PHONY: all help
@@ -38,3 +43,6 @@ help:
 -include mk/path_groups.mk
 -include mk/grade_equiv.mk
 -include mk/release_inputs.mk
+-include mk/release_1_2_equiv.mk
+-include mk/bridge_reset.mk
+-include mk/bridge_sweep.mk
