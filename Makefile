@@ -46,3 +46,9 @@ help:
 -include mk/release_1_2_equiv.mk
 -include mk/bridge_reset.mk
 -include mk/bridge_sweep.mk
+
+# Release 1.2's own stages, read for that release alone so that the hash
+# list of the released inputs never takes them
+ifeq ($(RELEASE),1.2)
+include mk/eco_1_2.mk
+endif

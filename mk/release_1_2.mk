@@ -9,3 +9,13 @@
 # -----------------------------------------------------------------------------
 override SIM_RTL     := rtl/release_1_2/files_1_2.f
 override SIM_RELEASE := 1.1
+
+# -----------------------------------------------------------------------------
+# Layout and views
+# -----------------------------------------------------------------------------
+# The routed stage is the patched release 1.1 layout, with views of its own
+override ROUTED            := eco_1_2
+override HANDOFF_DIR       := $(BUILD)/$(LEVEL)/handoff_1_2
+override HANDOFF_COMMITTED := handoff/release_1_2
+override SIGNOFF_CONFIG    := signoff/pti_1_2.toml
+
