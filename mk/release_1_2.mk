@@ -19,3 +19,10 @@ override HANDOFF_DIR       := $(BUILD)/$(LEVEL)/handoff_1_2
 override HANDOFF_COMMITTED := handoff/release_1_2
 override SIGNOFF_CONFIG    := signoff/pti_1_2.toml
 
+# -----------------------------------------------------------------------------
+# Mutant proofs
+# -----------------------------------------------------------------------------
+# The release folder is that of release 1.1, so the proofs get a folder of
+# their own
+override FORMAL_RUNS := tests/cases/mutants/runs_1_2.txt
+FORMAL_DIR           ?= $(BUILD)/equiv_1_2/formal
