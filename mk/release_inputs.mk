@@ -1,5 +1,5 @@
 # =============================================================================
-# release_inputs.mk  Hash list of the release 1.0 and 1.1 inputs
+# release_inputs.mk  Hash list of the release 1.0, 1.1 and 2.0 inputs
 # =============================================================================
 
 RELEASE_HASHES := eco/release_inputs.sha256
@@ -20,36 +20,60 @@ STAMP_MAKE_FILES = $(filter-out mk/grade_% mk/release_inputs.mk $(BUILD)/% /%,$(
 STAMP_ARGUMENTS  = $(shell sed -n -e 's/[[:space:]]*$$//' -e 's/.*call [a-z_]*stamp,\([^,]*\),.*/\1/p' \
                                   -e 's/.*call [a-z_]*stamp,\([^,]*\).$$/\1/p' $(STAMP_MAKE_FILES))
 
+# A make that has to set up the kit of its build folder first prints that
+# set-up on stdout, so the list can be sent to a file of its own.
+STAMPED_INPUTS_OUT ?= /dev/stdout
+
 print-stamped-inputs:
 	$(eval STAMPED_FILES = $(STAMP_ARGUMENTS))
 	@test -n "$(strip $(STAMPED_FILES))" || { echo "print-stamped-inputs: no stamp call in $(STAMP_MAKE_FILES)" >&2; exit 1; }
-	@printf '%s\n' $(sort $(filter-out /% $(BUILD)/%,$(STAMPED_FILES)))
+	@printf '%s\n' $(sort $(filter-out /% $(BUILD)/%,$(STAMPED_FILES))) > $(STAMPED_INPUTS_OUT)
 
 # -----------------------------------------------------------------------------
 # Release inputs
 # -----------------------------------------------------------------------------
 # Release 1.0 synthesizes the default RTL list, release 1.1 the list that
-# synth-1.1 passes to the synthesis rule.
+# synth-1.1 passes to the synthesis rule, and release 2.0 the list that
+# mk/grade_1200.mk sets.
 RELEASE_1_1_RTL := $(shell sed -n 's/.* synth RTL_FILES=\([^ ]*\) .*/\1/p' mk/eco.mk)
+GRADE_RTL       := $(shell sed -n 's/^override RTL_FILES *:= *//p' mk/grade_1200.mk)
 
 # Added by hand, since no stage stamp hashes them: the sign-off configuration
 # and design file of each release, with the limits and the bump feed points
-# that both include, and sim.mk, which holds the testbench period of both
-# releases.
-RELEASE_SIGNOFF_INPUTS := design.json design_1_0.json \
-                          signoff/pti.toml signoff/pti_1_0.toml signoff/pti.limits.toml signoff/pti_power.toml \
-                          mk/sim.mk
+# that they include, and sim.mk, which holds the testbench period of releases
+# 1.0 and 1.1. mk/grade_1200.mk sets the grade's RTL, constraints, settings,
+# sign-off configuration and testbench period, and the stamp list skips it.
+# For every release, the macro models that sign-off simulates and the GDS
+# merge, which the GDS rule follows by date alone. The release 1.1 digest is
+# the record of the shipped release 1.1 masks.
+RELEASE_1_0_INPUTS := design.json design_1_0.json \
+                      signoff/pti.toml signoff/pti_1_0.toml signoff/pti.limits.toml signoff/pti_power.toml \
+                      mk/sim.mk
+RELEASE_1_1_INPUTS := $(RELEASE_1_0_INPUTS) eco/release_1_1.digest
+RELEASE_2_0_INPUTS := design_1200.json signoff/pti_1200.toml signoff/pti_1200.limits.toml signoff/pti_power.toml \
+                      mk/grade_1200.mk mk/sim.mk
+SHARED_INPUTS      := sim/models/fakeram_256x128.sv sim/models/fakeram_256x64.sv scripts/merge_gds.py
 
-# In an empty build folder make sets up the kit before it reads the make
-# files again, and that prints to stdout. So the script has the list written
-# to RELEASE_INPUTS_OUT.
+# Each line is a release and one of its inputs. In an empty build folder
+# make sets up the kit before it reads the make files again, and that
+# prints to stdout. So the lists go through files, and the script has its
+# list written to RELEASE_INPUTS_OUT.
 RELEASE_INPUTS_OUT ?= /dev/stdout
 
 print-release-inputs:
 	@test -n "$(RELEASE_1_1_RTL)" || { echo "print-release-inputs: no RTL list in the synth-1.1 rule of mk/eco.mk" >&2; exit 1; }
-	@list=$$($(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.0 && \
-	         $(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.1 RTL_FILES=$(RELEASE_1_1_RTL)) || exit 1; \
-	printf '%s\n' $$list $(RELEASE_SIGNOFF_INPUTS) | sort -u > $(RELEASE_INPUTS_OUT)
+	@test -n "$(GRADE_RTL)" || { echo "print-release-inputs: no RTL_FILES in mk/grade_1200.mk" >&2; exit 1; }
+	@folder=$$(mktemp -d) || exit 1; trap 'rm -rf $$folder' EXIT; \
+	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.0 STAMPED_INPUTS_OUT=$$folder/1.0 > /dev/null && \
+	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.1 RTL_FILES=$(RELEASE_1_1_RTL) \
+	    STAMPED_INPUTS_OUT=$$folder/1.1 > /dev/null && \
+	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=2.0 STAMPED_INPUTS_OUT=$$folder/2.0 > /dev/null || exit 1; \
+	grep -qx -- '$(GRADE_RTL)' $$folder/2.0 \
+	    || { echo "print-release-inputs: the release 2.0 stamps hold no $(GRADE_RTL)" >&2; exit 1; }; \
+	{ for release in 1.0 1.1 2.0; do sed "s@^@$$release @" $$folder/$$release; done; \
+	  printf '1.0 %s\n' $(RELEASE_1_0_INPUTS) $(SHARED_INPUTS); \
+	  printf '1.1 %s\n' $(RELEASE_1_1_INPUTS) $(SHARED_INPUTS); \
+	  printf '2.0 %s\n' $(RELEASE_2_0_INPUTS) $(SHARED_INPUTS); } | sort -u > $(RELEASE_INPUTS_OUT)
 
 # -----------------------------------------------------------------------------
 # List and check
@@ -67,11 +91,15 @@ check-release-inputs:
 # of the function constraints (909 to 809) and the CRC polynomial in the copy
 # of the shadow table (8'h07 to 8'h05) each change by one byte, and the check must
 # fail naming those two files and no other. A copy without the limits file
-# and a list with one cut line must fail the same way.
+# and a list with one cut line must fail the same way. Last, the release 2.0
+# period changes by one byte in the grade's function constraints and in its
+# make include (833 to 883 and 0.833 to 0.883).
 RELEASE_TREE      := $(RELEASE_BAD)/tree
 RELEASE_PERIOD    := constraints/pti_func.sdc
 RELEASE_RTL_BYTE  := rtl/pti_shadow.sv
 RELEASE_REMOVED   := signoff/pti.limits.toml
+GRADE_PERIOD      := constraints/pti_1200_func.sdc
+GRADE_MAKE        := mk/grade_1200.mk
 
 # Runs the check on the copy with the list $(2) and passes only when it
 # fails with exactly the FAIL lines $(3), each given as kind:subject.
@@ -119,4 +147,12 @@ check-release-inputs-negative:
 	    > $(RELEASE_BAD)/cut_line.sha256
 	$(call expect_release_failure,cut_line,$(RELEASE_BAD)/cut_line.sha256,line:$$(grep -n -F '  $(RELEASE_PERIOD)' $(RELEASE_BAD)/cut_line.sha256 | cut -d: -f1) added:$(RELEASE_PERIOD))
 
-	@echo "check-release-inputs-negative: PASS, the check names each changed, missing and unlisted input"
+	@sed -i 's/^\(create_clock -name pipe_clk -period \)833 /\1883 /' $(RELEASE_TREE)/$(GRADE_PERIOD)
+	@sed -i 's/^\(override SIM_PERIOD *:= +period_ns=0\.\)833$$/\1883/' $(RELEASE_TREE)/$(GRADE_MAKE)
+	@for file in $(GRADE_PERIOD) $(GRADE_MAKE); do \
+	    bytes=$$(cmp -l $$file $(RELEASE_TREE)/$$file | wc -l); \
+	    [ "$$bytes" = 1 ] || { echo "check-release-inputs-negative: FAIL, $$bytes bytes of the copy of $$file changed, not 1"; exit 1; }; \
+	done
+	$(call expect_release_failure,changed_2_0,$(RELEASE_HASHES),changed:$(GRADE_PERIOD) changed:$(GRADE_MAKE))
+
+	@echo "check-release-inputs-negative: PASS, the check names each changed, missing and unlisted input of releases 1.0, 1.1 and 2.0"
