@@ -136,3 +136,13 @@ check-eco-1.2-negative: $(PTI_OUT)/eco/pti.odb
 	$(call expect_eco_1_2_failure,used_input,spare_bridge_031_nor2x1/A is not on a tie net)
 	$(call expect_eco_1_2_failure,second_driver,spare_bridge_030_nor2x1/Y would drive _21470_)
 	@echo "check-eco-1.2-negative: PASS, the patch stage stops on each faulty case"
+
+# -----------------------------------------------------------------------------
+# Reset test on both netlists
+# -----------------------------------------------------------------------------
+.PHONY: bridge-reset-netlist-1.2 bridge-reset-netlist-1.1
+bridge-reset-netlist-1.2: $(PTI_OUT)/eco_1_2/pti.odb
+	@$(MAKE) --no-print-directory bridge-reset-netlist NETLIST=$(PTI_OUT)/eco_1_2/pti.v EXPECT=pass
+
+bridge-reset-netlist-1.1: $(PTI_OUT)/eco/pti.odb
+	@$(MAKE) --no-print-directory bridge-reset-netlist NETLIST=$(PTI_OUT)/eco/pti.v EXPECT=fail

@@ -148,17 +148,18 @@ $(PTI_OUT)/picture/pti.png: $(PTI_OUT)/picture/inputs.sha256
 	  $(PICTURE_RUN) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	@test -s $@
 
-# Release 1.1 puts the stage-error flag, a spare flip-flop, on chain 7.
-# Release 2.0, the 1.2 GHz grade, is a new layout with the spares unused.
+# Release 1.1 puts the stage-error flag, a spare flip-flop, on chain 7, and
+# release 1.2 keeps the release 1.1 chains. Release 2.0, the 1.2 GHz grade,
+# is a new layout with the spares unused.
 ifneq ($(filter 1.0 2.0,$(RELEASE)),)
 check-floorplan: $(PTI_OUT)/place/pti.odb
 	python3 scripts/check_floorplan.py --def $(PTI_OUT)/place/pti.def \
 	  --floorplan-def $(PTI_OUT)/floorplan/pti.def --chains $(PTI_OUT)/scan/chains.txt \
 	  --config flow/config.tcl --kit $(KIT_DIR)/kit.json
 else
-check-floorplan: $(PTI_OUT)/eco_patch/pti.odb
+check-floorplan: $(PTI_OUT)/$(ROUTED)_patch/pti.odb
 	python3 scripts/check_floorplan.py --def $(PTI_OUT)/place/pti.def \
-	  --floorplan-def $(PTI_OUT)/floorplan/pti.def --chains $(PTI_OUT)/eco_patch/chains.txt \
+	  --floorplan-def $(PTI_OUT)/floorplan/pti.def --chains $(PTI_OUT)/$(ROUTED)_patch/chains.txt \
 	  --config flow/config.tcl --kit $(KIT_DIR)/kit.json \
 	  --chain-spare $$(sed -n 's/^set eco_flag_flop *//p' flow/eco_config.tcl)
 endif

@@ -9,6 +9,7 @@ LEVEL=${LEVEL:-pti}
 CONFIG=signoff/$LEVEL.toml
 CONFIG_1_0=signoff/${LEVEL}_1_0.toml
 CONFIG_1200=signoff/${LEVEL}_1200.toml
+CONFIG_1_2=signoff/${LEVEL}_1_2.toml
 PLACED=$BUILD/$LEVEL/place/$LEVEL.def
 STITCHED=$BUILD/$LEVEL/place/$LEVEL.v
 PLACED_1200=$BUILD/grade_1200/$LEVEL/place/$LEVEL.def
@@ -62,19 +63,30 @@ step release-inputs-negative make check-release-inputs-negative
 # Function. The sign-off function runs of both grades and releases and the
 # depth runs are independent, and take most of the time, so they run side
 # by side.
-echo "=== function, function-1.0, function-2.0, depths (side by side)"
+echo "=== function, function-1.0, function-1.2, function-2.0, depths (side by side)"
 run function signoff run "$CONFIG" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function" &
 run function-1.0 signoff run "$CONFIG_1_0" --only lock,design,bench --out "$BUILD/signoff/ci-function-1.0" &
+run function-1.2 signoff run "$CONFIG_1_2" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function-1.2" &
 run function-2.0 signoff run "$CONFIG_1200" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function-2.0" &
 run depths make -j3 sim-depths &
 wait
-for name in function function-1.0 function-2.0 depths; do
+for name in function function-1.0 function-1.2 function-2.0 depths; do
     report "$name"
 done
 step equiv-grade make equiv-grade
 step equiv-grade-negative make equiv-grade-negative
 step formal-2.0 make formal-mutants RELEASE=2.0
 step formal-2.0-negative make formal-mutants-negative RELEASE=2.0
+
+# Release 1.2: its RTL against release 1.1, the proofs of its surviving
+# mutants, and the fabric reset across a last-word write, in the directed
+# test and in the bench's reset run at 2.727 ns
+step equiv-1.2 make equiv-1.2
+step equiv-1.2-negative make equiv-1.2-negative
+step formal-1.2 make formal-mutants RELEASE=1.2
+step formal-1.2-negative make formal-mutants-negative RELEASE=1.2
+step bridge-reset make bridge-reset
+step resets-2727-negative make resets-2727-negative
 step withdrawn  make check-withdrawn
 step xcheck     make xcheck
 step stageerr-negative make sim-stageerr-negative

@@ -11,6 +11,7 @@ export RELEASE
 case "$RELEASE" in
     1.1) CONFIG=signoff/$LEVEL.toml; LOGS=$BUILD/signoff-logs ;;
     1.0) CONFIG=signoff/${LEVEL}_1_0.toml; LOGS=$BUILD/signoff-logs-1.0 ;;
+    1.2) CONFIG=signoff/${LEVEL}_1_2.toml; LOGS=$BUILD/signoff-logs-1.2 ;;
     2.0) CONFIG=signoff/${LEVEL}_1200.toml; LOGS=$BUILD/signoff-logs-2.0 ;;
     *)   echo "signoff: no release $RELEASE"; exit 1 ;;
 esac
@@ -19,9 +20,10 @@ mkdir -p "$LOGS"
 failed=""
 
 # Layout to GDS and views, then the committed feed points against the built.
-# Release 1.1 also needs its resynthesized netlist.
+# Releases 1.1 and 1.2 also need their resynthesized netlists.
 targets="gds handoff bump-sources picture-final"
 [ "$RELEASE" = 1.1 ] && targets="synth-1.1 $targets eco-layers picture-eco"
+[ "$RELEASE" = 1.2 ] && targets="synth-1.2 $targets eco-1.2-layers picture-eco-1.2"
 make $targets > "$LOGS/build.log" 2>&1 \
     || { tail -n 40 "$LOGS/build.log"; echo "signoff: the build failed"; exit 1; }
 
@@ -29,14 +31,21 @@ signoff run "$CONFIG" "$@" 2>&1 | tee "$LOGS/signoff.log"
 [ "${PIPESTATUS[0]}" -eq 0 ] || failed="$failed signoff"
 
 # Every release run also shows that the release inputs are unchanged. The
-# releases check the release 1.0 layout against its digest, and the grade
-# its placement gate, the groups after the tree, its RTL against release
-# 1.1 and the proofs of its surviving mutants.
+# releases check the release 1.0 layout against its digest, releases 1.1
+# and 1.2 the release 1.1 layout against its own, and the grade its
+# placement gate, the groups after the tree, its RTL against release 1.1 and
+# the proofs of its surviving mutants. Release 1.2 also reads the bridge's
+# state table, runs the reset test on both netlists and the RTL, and proves
+# its RTL against release 1.1.
 checks="xcheck own-checks clock-report path-groups check-floorplan check-floorplan-negative \
         check-handoff check-handoff-negative check-timing-model-negative \
         check-release-inputs check-release-inputs-negative"
 case "$RELEASE" in
-    1.1) checks="$checks check-digest check-digest-negative check-eco-negative sim-netlist-stageerr mutants-stage-error" ;;
+    1.1) checks="$checks check-digest check-digest-negative check-digest-1.1 check-digest-1.1-negative \
+                 check-eco-negative sim-netlist-stageerr mutants-stage-error" ;;
+    1.2) checks="$checks check-digest check-digest-1.1 check-digest-1.1-negative check-eco-1.2-negative \
+                 check-state-table bridge-reset bridge-reset-netlist-1.2 bridge-reset-netlist-1.1 resets-2727-negative \
+                 equiv-1.2 equiv-1.2-negative formal-mutants formal-mutants-negative" ;;
     1.0) checks="$checks check-digest" ;;
     2.0) checks="$checks check-placement-gate check-placement-gate-negative path-groups-tree equiv-grade equiv-grade-negative \
                  formal-mutants formal-mutants-negative" ;;

@@ -15,11 +15,14 @@ gds   = "build/pti/eco_1_2/pti.gds"
 # =============================================================================
 # The start is the release 1.1 layout, built from the release 1.1 inputs and
 # checked against its committed digest before the change starts. The patch
-# is routed on M2 and M3 with their vias, and every other layer is held.
+# is routed on M2 and M3 with their vias, and every layer from V3 up is held.
+# M1 is not listed, because a new VIA12 at a spare's pin has its bottom
+# enclosure on M1. That enclosure lies inside the pin, and the layer check
+# of the GDS (make eco-1.2-layers) shows the M1 mask unchanged.
 [frozen]
 start  = "build/pti/eco/pti.def"
 keep   = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "release 1.2 changes the bridge's next-state logic on spare cells in M2, M3 and their vias alone"
 
 # =============================================================================
