@@ -146,3 +146,48 @@ bridge-reset-netlist-1.2: $(PTI_OUT)/eco_1_2/pti.odb
 
 bridge-reset-netlist-1.1: $(PTI_OUT)/eco/pti.odb
 	@$(MAKE) --no-print-directory bridge-reset-netlist NETLIST=$(PTI_OUT)/eco/pti.v EXPECT=fail
+
+# -----------------------------------------------------------------------------
+# Patched netlist against the release 1.1 netlist and the 1.2 synthesis
+# -----------------------------------------------------------------------------
+# Stands in for sign-off's equiv, which leaves the shadow set index open
+# between the two syntheses. The pins that changed net must be exactly the
+# patch's, and the bridge registers that the patch reaches must compute what
+# the resynthesized release 1.2 RTL computes, for every value of their
+# inputs. Failure cases: a copy with one more pin moved, the release 1.1
+# netlist as the patched one, and its bridge against the 1.2 synthesis.
+CONE_REGISTERS := u_bridge_fab.state[0] u_bridge_fab.state[1] u_bridge_fab.req u_bridge_fab.xfer_done \
+                  u_bridge_fab.xfer_error u_bridge_fab.req_write u_bridge_fab.req_addr[14] \
+                  u_bridge_fab.req_wdata[0] u_bridge_fab.xfer_rdata[0]
+CONE_EQUAL      = $(PYTHON) scripts/cone_equal.py $(foreach lib,$(wildcard $(KIT_DIR)/lib/tt/*.lib),--lib $(lib)) \
+                  $(foreach register,$(CONE_REGISTERS),--register '$(register)') --fix scan_mode=0
+NETLIST_DELTA   = $(PYTHON) scripts/netlist_delta.py --config $(ECO_1_2_CONFIG)
+PATCH_BAD      := $(BUILD)/checks/patch_netlist
+
+.PHONY: check-patch-netlist
+check-patch-netlist:
+	$(NETLIST_DELTA) --before $(PTI_OUT)/eco/pti.v --after $(PTI_OUT)/eco_1_2/pti.v
+	$(CONE_EQUAL) --first $(PTI_OUT)/eco_1_2/pti.v --second $(SYNTH_1_2_DIR)/pti.v
+	@mkdir -p $(PATCH_BAD)
+	@sed '0,/_26707_ (.A(_05172_)/s//_26707_ (.A(_05173_)/' $(PTI_OUT)/eco_1_2/pti.v > $(PATCH_BAD)/moved_pin.v
+	@for case in "moved_pin:$(PATCH_BAD)/moved_pin.v:_26707_/A moved from _05172_ to _05173_, which the patch does not name" \
+	             "unpatched:$(PTI_OUT)/eco/pti.v:_34215_/B2 kept its net"; do \
+	    name=$${case%%:*}; rest=$${case#*:}; netlist=$${rest%%:*}; expected=$${rest#*:}; \
+	    if $(NETLIST_DELTA) --before $(PTI_OUT)/eco/pti.v --after $$netlist > $(PATCH_BAD)/$$name.log 2>&1; then \
+	        echo "check-patch-netlist: FAIL, $$name passed"; exit 1; \
+	    elif grep -q -F "$$expected" $(PATCH_BAD)/$$name.log; then \
+	        echo "check-patch-netlist: $$name fails as expected: $$expected"; \
+	    else \
+	        cat $(PATCH_BAD)/$$name.log; echo "check-patch-netlist: FAIL, $$name failed for another reason"; exit 1; \
+	    fi; \
+	done
+	@if $(CONE_EQUAL) --first $(PTI_OUT)/eco/pti.v --second $(SYNTH_1_2_DIR)/pti.v > $(PATCH_BAD)/release_1_1_bridge.log 2>&1; then \
+	    echo "check-patch-netlist: FAIL, the release 1.1 bridge equals the 1.2 synthesis"; exit 1; \
+	elif grep -q "^cone_equal: u_bridge_fab.state\[0\] differs" $(PATCH_BAD)/release_1_1_bridge.log \
+	        && grep -q "^cone_equal: u_bridge_fab.state\[1\] \(differs\|reads\)" $(PATCH_BAD)/release_1_1_bridge.log; then \
+	    echo "check-patch-netlist: release_1_1_bridge fails as expected:"; \
+	    grep "^cone_equal: u_bridge_fab.state" $(PATCH_BAD)/release_1_1_bridge.log | cut -c1-150 | sed 's/^/    /'; \
+	else \
+	    cat $(PATCH_BAD)/release_1_1_bridge.log; echo "check-patch-netlist: FAIL, release_1_1_bridge failed for another reason"; exit 1; \
+	fi
+	@echo "check-patch-netlist: PASS"

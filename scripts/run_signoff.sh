@@ -44,7 +44,7 @@ case "$RELEASE" in
     1.1) checks="$checks check-digest check-digest-negative check-digest-1.1 check-digest-1.1-negative \
                  check-eco-negative sim-netlist-stageerr mutants-stage-error" ;;
     1.2) checks="$checks check-digest check-digest-1.1 check-digest-1.1-negative check-eco-1.2-negative \
-                 check-state-table bridge-reset bridge-reset-netlist-1.2 bridge-reset-netlist-1.1 resets-2727-negative \
+                 check-state-table check-patch-netlist bridge-reset bridge-reset-netlist-1.2 bridge-reset-netlist-1.1 resets-2727-negative \
                  equiv-1.2 equiv-1.2-negative formal-mutants formal-mutants-negative" ;;
     1.0) checks="$checks check-digest" ;;
     2.0) checks="$checks check-placement-gate check-placement-gate-negative path-groups-tree equiv-grade equiv-grade-negative \
