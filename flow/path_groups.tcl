@@ -6,7 +6,7 @@ source [file dirname [info script]]/common.tcl
 source $flow_dir/corners.tcl
 
 # Any stage, by default the routed one. Release 1.0 hands off its final
-# stage, release 1.1 the patched one.
+# stage, releases 1.1 and 1.2 their patched ones.
 if {[info exists ::env(PTI_STAGE)]} {
     set stage $::env(PTI_STAGE)
 } elseif {[info exists ::env(PTI_ROUTED)]} {
@@ -15,7 +15,7 @@ if {[info exists ::env(PTI_STAGE)]} {
     set stage final
 }
 set ideal_stages {global_place scan_stitch spares place grt}
-set tree_stages  {cts route hold_eco final eco_patch eco}
+set tree_stages  {cts route hold_eco final eco_patch eco eco_1_2_patch eco_1_2}
 if {$stage ni $ideal_stages && $stage ni $tree_stages} {
     stop "no timing set-up for stage $stage"
 }
