@@ -576,7 +576,120 @@ release RTL at the grade's period.
      - The grade's bridge waits one more fabric cycle before a request, so
        the reset reaches it first. Only ``u_bridge_fab.state``'s next
        state differs from release 1.1, and each bridge access takes one
-       more wait state. The releases pass the run at 909 ps.
+       more wait state. The releases pass the run at 909 ps only because
+       its reset trials miss the fault's window there (H1).
      - Sign-off's bench on the grade (``+test=resets``), Run 17: Grade pti_1200.
        ``make equiv-grade``, whose list of differences holds that one
        register, and which fails if it differs no more or another does.
+
+5 Review of Release 1.2
+=======================
+
+Release 1.2 makes the bridge fix of release 2.0 in metal on the release
+1.1 layout (Specification, section 17). Its plan was reviewed before the
+work against the released project: the fault at the clocks that the
+release ships at, the testbench's time limits, the digest of the start
+layout, the scan chains and the time of continuous integration. The
+findings H1 to H5 are listed below with their fixes and the checks or
+runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - serious
+     - The pipe side starts an access on the first edge that shows the
+       request and tests the store's done before the request's fall, and
+       the store grants a load in its first cycle. So releases 1.0 and 1.1
+       spoil a row whenever ``fab_rst_n`` falls in the half fabric cycle
+       after a last-word address edge, at 909 ps against 2.5 ns too. The
+       bench's reset trials at 6, 12, 18 and 24 pipe cycles just miss that
+       window there, hit it at 2.727 ns, and miss it again at a whole ratio
+       of four. A plan that expects release 1.1 to fail at every ratio of
+       three or more, and the release notes' margin of one pipe cycle, are
+       wrong.
+     - The specification states the window as the cause and gives the
+       bridge's clock range (Specification, sections 8.2 and 17.2). A
+       directed test drops the reset across the window at 909 ps against
+       2.5 ns. The outcome of each sweep point on release 1.1 was
+       predicted before the runs.
+       The release 1.2 design file adds the reset run at 2.727 ns. The
+       release notes and Run 17: Grade pti_1200 are corrected.
+     - ``make bridge-reset``: release 1.1 spoils the row at exactly the 27
+       steps in the window, releases 1.2 and 2.0 at none of 154.
+       ``make bridge-reset-netlist-1.2`` and ``-1.1`` on the netlists.
+       ``make bridge-sweep`` against its prediction: 168 of 168 definite
+       outcomes of release 1.1 as predicted, no row spoiled on release 1.2
+       or 2.0. Sign-off's bench run at 2.727 ns and
+       ``make resets-2727-negative``. Run 19: Release 1.2 Change in Metal.
+   * - H2
+     - serious
+     - The bench's time limit is fixed in simulated time (120 us for the
+       reset run, 200 us for the sweep and bridge runs). At a 10 ns fabric
+       clock the sweep needs about 430 us, so it would stop on every
+       release, and a fault that does not exist would be listed.
+     - The sweep goes to about five pipe cycles a fabric cycle. A stop on
+       the time limit is recorded as a limit of the bench with its figure.
+     - ``make bridge-sweep`` (``runs/bridge_sweep.txt``): no run stopped
+       on the limit, and the longest took 92 of 120 us (reset run) and 175
+       of 200 us (bridge run). Run 19: Release 1.2 Change in Metal.
+   * - H3
+     - serious
+     - A release 1.1 digest of components and base layers alone cannot see
+       the 29 patch nets on M2 to M6. A rebuild that lays one of them on
+       another track passes it and ``frozen``, and the release 1.2 masks
+       would then be combined with shipped release 1.1 metal that differs.
+     - ``eco/release_1_1.digest`` holds the components and all 109 mask
+       layers of the release 1.1 GDS. It is checked before the patch stage
+       and in the release runs of releases 1.1 and 1.2, and the masks that
+       release 1.2 remakes are stated against it.
+     - ``make check-digest-1.1``. ``make check-digest-1.1-negative``: eight
+       spoiled copies, among them a patch wire moved one M4 track and a
+       removed VIA34, each fail with their own line. ``make eco-1.2-masks``
+       (M2, V1, V2 and M3) and ``make check-eco-1.2-masks``. Sign-off's
+       ``frozen`` check of release 1.2, with V3 and every layer above it
+       held.
+   * - H4
+     - minor
+     - If the fix takes a ``fab_clk`` spare flip-flop, chain 7, the one
+       chain with a fabric part and already 1,384 long, reaches 1,385
+       against 1,383. Mid-chain on a pipe chain the shift step would cross
+       trees without a lockup latch.
+     - The encoding of the release 1.1 netlist was read first. Code 3 is
+       free and fully decoded, so ``SETTLE`` takes it and the patch adds
+       no flip-flop. The patch stage refuses a spare flip-flop.
+     - ``make check-state-table``, in which the release 1.1 netlist fails
+       against the release 1.2 table. ``make check-eco-1.2-negative`` (a
+       spare flip-flop stops the stage). The floorplan and scan check and
+       ``make scan-sim`` in the release 1.2 run, with the chains unchanged
+       at 1,383 and 1,384.
+   * - H5
+     - minor
+     - A fifth function run with coverage and mutants and one more RTL
+       proof bring continuous integration from 18.3 to about 21 minutes.
+     - They run beside the grade's runs and proofs, and the time is
+       measured from a fresh clone and stated.
+     - The continuous integration run, measured from a fresh clone (run
+       record 20).
+
+The review also doubted the placement of the bridge group, which stands at
+the mean location of the registers of both bridge halves, about 16 um
+above the inner corner, and asked for its distance to the fabric side's
+state register to be measured. The state register stands about 28 um
+north of the group, and the three spares lie 28.2 to 35.7 um from the
+pins that they read and drive. The new paths keep at least +1,989.8 ps of
+setup at SS within the 2.5 ns fabric clock (Run 19: Release 1.2 Change in
+Metal).
+
+The sweep of H1 and H2 also found a limit of the locked testbench. Its
+reset run's check that a capture follows the pipe reset fails on every
+release at each sweep point with a fabric-to-pipe ratio of 3.516 or more,
+because the bench's pipe reset outlasts the last capture of its pipe
+model there. The bench stays locked, and the item is listed as open
+(Packet-Trace Replay Injector: Release Notes, Known Limitations).

@@ -543,9 +543,94 @@ the limits listed below. They hold for the grade as for the releases.
 * The timing models are compared with flat timing at SS and FF only, at
   the budgets' context, and the clock pins' own arcs (tree paths, pulse
   width, period) are not compared.
-* Release 1.1's change was routed with every other net held as special
-  wiring, which the router spaces by the layer's rules and not by the
-  clock nets' non-default spacing. Sign-off's routing check holds nets
-  with a non-default rule to the LEF's spacing as well.
+* The changes of releases 1.1 and 1.2 were routed with every other net
+  held as special wiring, which the router spaces by the layer's rules and
+  not by the clock nets' non-default spacing. Sign-off's routing check
+  holds nets with a non-default rule to the LEF's spacing as well.
 * The flow's equivalence checker gave no answer on the release 1.1
   patched netlist. Sign-off's ``equiv`` and ``rtl`` checks prove it.
+
+15 Release 1.2
+==============
+
+Release 1.2 drops into the slot of release 1.1 and is used in the same
+way. It is release 1.1 with the bridge fix of release 2.0, made in metal
+on the release 1.1 layout (Specification, section 17). Its outline,
+abstract pins and pin order are those of releases 1.0 and 1.1, and
+``make check-handoff`` holds them to release 1.0 with ``check-pins-kept``
+in the release run. What the top takes from release 1.2 is listed below.
+
+=========================  ======================================  ==========================================
+Item                       Release 1.1                             Release 1.2
+=========================  ======================================  ==========================================
+Abstract                   ``handoff/pti.lef``                     ``handoff/release_1_2/pti.lef``
+Timing models              ``handoff/pti_{ss,tt,ff}.lib``          ``handoff/release_1_2/pti_{ss,tt,ff}.lib``
+Constraints                ``handoff/pti_{func,shift}.sdc``        ``handoff/release_1_2/pti_{func,shift}.sdc``
+Pin order                  ``handoff/pti_pins.txt``                ``handoff/release_1_2/pti_pins.txt``
+Routed layout              ``build/pti/eco/pti.gds`` and ``.def``  ``build/pti/eco_1_2/pti.gds`` and ``.def``
+Netlist and parasitics     ``build/pti/handoff/``                  ``build/pti/handoff_1_2/``
+Masks made for the         M2 to M6, V1 to V5                      M2, V1, V2, M3
+release
+Wait states of a bridge    As release 1.0                          One more
+access
+=========================  ======================================  ==========================================
+
+``make handoff RELEASE=1.2`` builds the views from the patched layout
+(``build/pti/eco_1_2``), and sign-off holds the committed views equal to
+those that it rebuilds. The abstract, the constraints and the pin order
+differ from those of release 1.1 in their header line alone, and the
+timing models in their headers and some table values. The top reads
+the release 1.2 models, which were written from its own layout.
+
+Everything else at the top is that of release 1.1: ``pipe_clk`` at 909 ps
+at SS, ``fab_clk`` at 400 MHz, the crossing bound of 909 ps, the reset
+ports' bounds (section 4.3), the clock trees and their insertion (section
+3), the scan chains (section 5) and the power grid (section 9). The patch
+changes no clock net, no net of a reset port and no port. The sign-off
+figures of release 1.2 are recorded in run record 20.
+
+The bridge of release 1.2 works at any ratio of the clocks and at any
+phase between them, with ``fab_clk`` at 400 MHz or slower, against
+``pipe_clk`` at 909 ps or at the 833 ps of the faster grade (Specification,
+section 8.2). A fabric clock slower than 400 MHz is therefore allowed.
+The minimum reset length is then 16 cycles of the slower clock, as
+section 3 states for 2.5 ns.
+
+Each register access and last-word write takes one more AHB wait state
+than in release 1.1, as in release 2.0. The number of wait states of a
+bridge access was never fixed (Interface, section 4.6), so only the time
+of such an access changes. Software sees no other change, and the rule of
+section 16 is not needed on release 1.2.
+
+The change used three gates of the bridge group of spare cells. That
+group has 77 of its 80 cells left, with all four of its spare
+flip-flops. A later change in metal of this grade starts from the release
+1.2 layout.
+
+16 Erratum of Releases 1.0 and 1.1
+==================================
+
+In releases 1.0 and 1.1 a fabric reset can leave a row of a memory
+window (trace, mask or shadow) with a last word that was never driven.
+It happens when ``fab_rst_n`` falls after the ``fab_clk`` edge that takes
+the row's last-word address phase and before the master drives that word
+on ``ahb_hwdata``. With a master that drives its data phase from the
+falling edge, as the testbench's does, that window is the half fabric
+cycle after the address edge. The master, reset by the same port,
+abandons the write, while the block's slave sees the reset two edges
+later. The bridge then takes the row with the data of the bus's previous
+data phase as its last word, and the pipe side writes it. The other words
+of the row are the new ones. It happens at any ratio of the clocks,
+at 909 ps against 2.5 ns too (Specification, section 17.2, and Run 19:
+Release 1.2 Change in Metal). A register write that meets the same window
+can take the previous data word in the same way. That case was found by
+reading the RTL, and no run shows it.
+
+The block gives no sign of the fault. Software on releases 1.0 and 1.1 must
+therefore write again, after any fabric reset, the last row that it wrote
+before the reset, and the last register that it wrote. A test that stays
+armed across the fabric reset can inject or compare that row before it is
+written again, so results that involve its entry are checked again after
+the rewrite. The block has no release register, so software that runs on
+several releases must be told which one the chip carries. Releases 1.2 and
+2.0 do not have the fault.

@@ -300,13 +300,14 @@ An entry that is not filled reads as 0 in every word.
 
 Writes to words of a memory row other than the last end with OKAY and no
 wait state. Register accesses and last-word writes cross the bridge, and
-the transfer is held with wait states until the pipe side acknowledges.
-The number of wait states is not fixed. The 1.2 GHz grade ``pti_1200``
-holds each such transfer one ``fab_clk`` cycle longer than releases 1.0
-and 1.1, so that a fabric reset that falls as a last-word write is handed
-over always stops it (Specification, section 16.3). ERROR is the standard
-two-cycle response. ``IDLE`` and ``BUSY`` transfers
-get a zero wait OKAY. ``ahb_hburst`` and ``ahb_hprot`` are ignored.
+the transfer is held with wait states until the pipe side acknowledges. The
+number of wait states is not fixed. Release 1.2 and the 1.2 GHz grade
+``pti_1200`` (release 2.0) hold each such transfer one ``fab_clk`` cycle
+longer than releases 1.0 and 1.1, so that a fabric reset that falls as a
+last-word write is handed over always stops it (Specification, sections
+16.3 and 17.2). ERROR is the standard two-cycle response. ``IDLE`` and
+``BUSY`` transfers get a zero wait OKAY. ``ahb_hburst`` and ``ahb_hprot``
+are ignored.
 
 5 Ordering and Collisions
 =========================
@@ -371,3 +372,9 @@ Fabric reset during a bridge access                      The transfer is abandon
 Partial or out-of-order row write                        ERROR on the last word, nothing
                                                          written
 =======================================================  =====================================
+
+Releases 1.0 and 1.1 break the rule for a fabric reset during a bridge
+access in one case. A fabric reset that falls after the edge that takes a
+row's last-word address phase, and before the master drives that word,
+can let them write the row with the data of the previous data phase as
+its last word (Specification, section 17.2).

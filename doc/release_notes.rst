@@ -7,7 +7,107 @@
 Packet-Trace Replay Injector: Release Notes
 ==============================================
 
-1 Release 2.0, Grade pti_1200
+1 Release 1.2
+=============
+
+Release 1.2 is release 1.1 with the bridge fix of release 2.0, made in
+metal and vias alone on the release 1.1 layout. It runs at the 1.1 GHz
+grade, with ``pipe_clk`` at 909 ps at SS, under the locked ``pti`` limits
+and with the outline, pins and pin order of release 1.0. The function, the
+register map with ``STATUS[5]``, both six-cycle latencies and every bench
+figure are those of release 1.1 (Specification, section 17).
+
+The bridge raises each request one fabric cycle later, in the state
+``SETTLE``, which takes the free code of its state register. Each register
+access and last-word write therefore takes one more AHB wait state, as in
+release 2.0. Software sees no other change. The change closes a fault of
+releases 1.0 and 1.1, given below as an erratum.
+
+The change uses three gates of the bridge spare group and no flip-flop, and
+moves two pins of the release 1.1 netlist to new nets. The patch nets were
+routed alone on M2 and M3 against the held wiring of release 1.1, so
+release 1.2 remakes the masks of M2, V1, V2 and M3, 4 of the 109 layers of
+the release 1.1 GDS. Every other mask is that of the release 1.1 layout:
+the base layers, V0 and M1 of release 1.0, V3 to M6 of release 1.1 and
+every layer from V6 up of release 1.0. The scan chains, the clock trees,
+the pins and the pin order are unchanged. The figures of the change, from
+Run 19: Release 1.2 Change in Metal, are listed below.
+
+================================  ==========================================
+Figure                            Release 1.2 against release 1.1
+================================  ==========================================
+Spare cells used                  3 of the bridge group (NOR2, OR2, AO22)
+Nets rerouted                     11 (5 of release 1.1, 3 new, 3 tie nets)
+Wire removed and routed           21.4 um and 252.2 um, on M2 and M3
+Masks made again                  M2, V1, V2, M3
+New paths, flow's timing          Setup +1,989.8 ps or more at SS, hold
+                                  +65.3 ps or more at FF
+Bridge request crossing           +687.5 ps of its 909 ps bound at SS,
+                                  unchanged
+================================  ==========================================
+
+Erratum of releases 1.0 and 1.1
+-------------------------------
+
+In releases 1.0 and 1.1 a fabric reset that falls after the edge that
+takes a row's last-word address phase, and before the master drives that
+word, can write the row with a last word that was never driven. The row
+then holds its new words but for the last, which holds the data of the
+bus's previous data phase. The ratio of the clocks does not decide it, and
+it happens at 909 ps against 2.5 ns (Specification, section 17.2). A
+register write that meets the same window can take the previous data word
+in the same way, which was found by reading the RTL and not by a run.
+After a fabric reset, software on those releases must write again the
+last row, and the last register, that it wrote before the reset. The
+Integration notes (section 16) give the rule in full.
+
+Correction
+----------
+
+The notes of release 2.0 said that releases 1.0 and 1.1 pass the locked
+testbench's reset run at 909 ps with a margin of one pipe cycle against
+this fault. That is wrong. Both releases write the spoiled row at 909 ps
+as at 833 ps whenever the reset meets the window. The run passes at
+909 ps against 2.5 ns only because its four reset trials miss the window,
+by as little as 10 ps in the simulators, while they hit it at 833 ps
+against 2.5 ns and at 909 ps against 2.727 ns (Run 19: Release 1.2 Change
+in Metal). Section 2 and the Known Limitations now say so.
+
+Verification
+------------
+
+A directed test of the project (``make bridge-reset``) drops
+``fab_rst_n`` at 154 steps across the window at 909 ps against 2.5 ns. The
+release 1.1 RTL spoils the row at exactly the 27 steps inside the window,
+and the RTL of releases 1.2 and 2.0 keeps the old or the new row at every
+step. On the netlists the patched release 1.2 netlist passes and the
+release 1.1 netlist fails. A sweep of the locked testbench's reset and
+bridge runs over 120 clock points, with ``pipe_clk`` at 909, 833 and
+1,250 ps and ``fab_clk`` from 2.5 ns to about five pipe cycles, spoiled no
+row on releases 1.2 and 2.0, and release 1.1 failed and passed where a
+prediction written before the runs said it would. The release 1.2 design
+file runs the reset run at 2.727 ns too, which release 1.1 fails. The
+state encoding of the release 1.1 netlist was read before the patch, and
+the patched netlist's state table equals that of the resynthesized release
+1.2 RTL. An RTL proof shows the release 1.2 RTL equal to release 1.1 at
+806 of 807 points, with the bridge state as the one listed difference, and
+its bridge equal to that of release 2.0. The release 1.1 layout was
+checked against its committed digest of components and all mask layers
+before the patch.
+
+Release 1.2 is signed off in run record 20, together with the final
+release runs of releases 1.0, 1.1 and 2.0.
+
+The views of release 1.2 are committed in ``handoff/release_1_2/`` and
+rebuilt by ``make handoff RELEASE=1.2`` from the patched layout. The
+abstract, constraints and pin order differ from those of release 1.1 in
+their header line alone, and the timing models in their headers and some
+table values. The routed layout is ``build/pti/eco_1_2/pti.gds`` and
+``pti.def``, and the netlist and parasitics are written to
+``build/pti/handoff_1_2/``. The Integration notes (section 15) list what
+the top must take from release 1.2.
+
+2 Release 2.0, Grade pti_1200
 =============================
 
 Release 2.0 is the 1.2 GHz grade of the PTI, ``pti_1200``, for the
@@ -26,7 +126,9 @@ one fabric cycle later, so each register access and last-word write takes
 one more AHB wait state. This closes a fault that the locked testbench
 found at 833 ps: a fabric reset that falls as the master hands over a
 row's last word could write that row with a last word that was never
-driven (Run 17: Grade pti_1200). The releases pass the same run at 909 ps.
+driven (Run 17: Grade pti_1200). Releases 1.0 and 1.1 pass the same run
+at 909 ps only because its reset trials miss that window there. They
+carry the fault at 909 ps too, and release 1.2 closes it (section 1).
 
 Release 2.0 was signed off by ``make signoff RELEASE=2.0 RECORD=1`` in a
 clean checkout of commit ``92ea556`` with an empty build folder (Run 18:
@@ -57,7 +159,7 @@ is ``build/grade_1200/pti/final/pti.gds`` and ``pti.def``. The Integration
 notes (section 13) list what differs at the top: the clock, the timing
 models, the reset ports' bound and the power.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 is the first functional change to the PTI after the sign-off
@@ -129,7 +231,7 @@ The release 1.1 views are in ``handoff/`` and those of release 1.0 in
 ``handoff/release_1_0/``. The routed layout of release 1.1 is
 ``build/pti/eco/pti.gds`` and ``pti.def``.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of the PTI to chip integration: the
@@ -140,12 +242,12 @@ macros and both six-cycle latencies unchanged. It was signed off by
 empty build folder (Run 13: Release 1.0), which ended with SIGNOFF PASS
 under the locked limits and with every project check passing.
 
-4 Delivered Views
+5 Delivered Views
 =================
 
 The views below are delivered for release 1.0. The first four are
 committed in ``handoff/release_1_0/`` (``handoff/`` holds those of release
-1.1) and held equal to the views just built by sign-off. The rest are
+1.1 and ``handoff/release_1_2/`` those of release 1.2) and held equal to the views just built by sign-off. The rest are
 rebuilt from the checkout by ``make gds handoff RELEASE=1.0``. The
 Integration notes (section 12) give their contents and sizes.
 
@@ -164,7 +266,7 @@ Parasitics (SPEF)            ``build/pti/handoff_1_0/pti_{ss,tt,ff}.spef``
 Kit set-up script            ``scripts/kit_setup.py``
 ===========================  ================================================
 
-5 Figures
+6 Figures
 =========
 
 The figures of the release run are listed below.
@@ -186,7 +288,7 @@ Inject and shadow latency         6 and 6 cycles
 DRC markers judged                0
 ================================  ==========================================
 
-6 Changes since the Closing Sign-off of Run 11
+7 Changes since the Closing Sign-off of Run 11
 ==============================================
 
 * Spare cells: five groups of 80 cells and 10 tie cells beside the
@@ -204,7 +306,7 @@ DRC markers judged                0
 * The withdrawn-macro case also shows that the layout refuses to link a
   gate netlist with the 256x256 shape.
 
-7 Known Limitations
+8 Known Limitations
 ===================
 
 * The SRAM views are typical only, so paths through the macros, the
@@ -224,13 +326,33 @@ DRC markers judged                0
 * Three mutants survive the bench. Miter proofs show that they leave the
   block's ports unchanged, under the proofs' assumptions of equal power-up
   states, zero delay and scan held at 0. The same holds for the grade's
-  three survivors, proved on the grade's RTL.
+  three survivors, proved on the grade's RTL, and for the four survivors
+  of release 1.2 (4, 21, 24 and 109), proved on its RTL.
 * Releases 1.0 and 1.1 raise a bridge request one cycle before a fabric
   reset that falls as the master hands over a row's last word reaches the
-  bridge, so such a row can be written with a last word that was never
-  driven. Their testbench passes at 909 ps, where the pipe side does not
-  perform that one-cycle request in any of the bench's cases, but the
-  margin is a pipe cycle. Release 2.0 closes it with one more wait state.
+  bridge, and the pipe side performs that request at every ratio of the
+  clocks, at 909 ps too. Such a row can be written with a last word that
+  was never driven (section 1, erratum). Their testbench passes at 909 ps
+  against 2.5 ns only because its four reset trials miss the window, by
+  as little as 10 ps. Releases 1.2 and 2.0 close it with one more wait
+  state.
+* The locked testbench's ``+test=resets`` fails on releases 1.1, 1.2 and
+  2.0 alike at every point of the bridge reset sweep whose fabric-to-pipe
+  ratio is 3.516 or more, and that check passes at every point of 3.360
+  or less. Its first failure there reads ``no capture of an earlier vector came after
+  the pipe reset``. In that run the bench's pipe model sends its last
+  capture about 230 pipe edges after an injection, while the bench holds
+  the pipe reset 64 fabric cycles and counts captures only from 4 fabric
+  cycles after its release. From a ratio of about 3.4 those 68 fabric
+  cycles outlast the last capture, so no design can pass the check. The
+  bench is locked and unchanged, and the item stays open as a limit of the
+  bench (Run 19: Release 1.2 Change in Metal).
+* The locked testbench's ``+test=bridge`` cannot fail on release 1.1 at
+  any ratio of the clocks. Its one fabric reset during a transfer meets a
+  register write, whose previous data word the bench accepts as well as
+  the new one, so the run cannot see the fault of section 1. The directed
+  test, and ``+test=resets`` at 2.727 ns in the release 1.2 design file,
+  cover it.
 * The grade's placed crossing nets over T1 and T5 are 834 and 782, above
   the plan's 700, and its routing is clean.
 * The grade's placement gate models the macros' clock lead and the tree's
@@ -239,10 +361,13 @@ DRC markers judged                0
   placement, and the route stage's repair brought them to +47.4 and
   +70.1 ps.
 
-8 Open Items
+9 Open Items
 ============
 
 * No target is open, for releases 1.0, 1.1 and 2.0.
+* The locked testbench's reset run cannot pass at a fabric-to-pipe ratio
+  of 3.5 or more on any release (Known Limitations). It stays open as a
+  limit of the bench while the testbench is locked.
 * The grade's RTL equals release 1.1's at 806 of its 807 compared points.
   The bridge's state register differs on purpose, and the proof shows that
   difference alone.

@@ -54,7 +54,7 @@ cycle before the reset reached it. The request stayed high for one fabric
 cycle, three pipe cycles at 833 ps, and the pipe side performed the write.
 At 909 ps the same loop passes at 13 fabric clock phases from 0.05 to
 2.3 ns, because the request covers at most three pipe cycles there and the
-pipe side sees it fall first.
+pipe side sees it fall first (not so, see section 5).
 
 The grade's bridge (``rtl/grade_1200/pti_bridge_fab.sv``) now waits one more
 cycle (state ``SETTLE``) before the request, so a reset that falls up to the
@@ -129,3 +129,18 @@ states.
 The sign-off run used a layout built in the main work tree. The release
 run from a clean checkout is Run 18: Release 2.0, which also lists the
 mutant survivors 21, 24 and 109 with their miter proofs.
+
+5 Correction
+============
+
+Section 2 gave the request's length as the reason why the loop passes at
+909 ps, and the release notes of release 2.0 took from it a margin of one
+pipe cycle for releases 1.0 and 1.1. Both are wrong. The pipe side
+performs the one-cycle request at 909 ps as well, and the row is spoiled
+whenever ``fab_rst_n`` falls in the half fabric cycle after the last-word
+address edge, at any ratio of the clocks. The loop passes at 909 ps
+against 2.5 ns because its reset trials, 6, 12, 18 and 24 pipe cycles
+after the first address phase, fall just outside that window there. Run
+19: Release 1.2 Change in Metal shows both, with a directed test that
+spoils the row at 909 ps against 2.5 ns at every step inside the window
+and a sweep of the loop's clocks against a prediction.
