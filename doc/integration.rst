@@ -524,9 +524,11 @@ the same margin. Software sees no change other than the extra wait state.
 ==========================
 
 The sign-off command and the project's own checks passed on the release
-runs (Run 13: Release 1.0, Run 15: Release 1.1, and Run 18: Release 2.0,
-which signed off releases 1.1 and 1.0 again from the same checkout), with
-the limits listed below. They hold for the grade as for the releases.
+runs (Run 13: Release 1.0, Run 15: Release 1.1, Run 18: Release 2.0, and
+run record 20, which signed off releases 1.1, 1.0 and 2.0 again from the
+checkout of release 1.2), with the limits listed below. They hold for the
+grade as for the releases. Release 1.2 passed every check but ``equiv``,
+which is open on a tool row (last item).
 
 * LVS: ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
@@ -549,6 +551,14 @@ the limits listed below. They hold for the grade as for the releases.
   holds nets with a non-default rule to the LEF's spacing as well.
 * The flow's equivalence checker gave no answer on the release 1.1
   patched netlist. Sign-off's ``equiv`` and ``rtl`` checks prove it.
+* Release 1.2: sign-off's ``equiv`` leaves the eight bits of the shadow
+  set index undecided between the patched netlist and the resynthesized
+  release 1.2 RTL. Its ``rtl`` check proves the netlist against the RTL
+  with those bits resting on random runs, and ``make check-patch-netlist``
+  shows that only the patch's pins changed net and that the bridge
+  registers equal those of the release 1.2 synthesis for every input
+  value (Specification, section 17.5). The flow's equivalence checker
+  gave no answer on that netlist either.
 
 15 Release 1.2
 ==============

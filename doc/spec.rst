@@ -1881,3 +1881,19 @@ holds the 2.727 ns reset run, with coverage and mutants beside the other
 releases', its RTL and mutant proofs with their failure cases, the directed
 reset test and the failure case of the 2.727 ns reset run. Its time was
 measured from a fresh clone (run record 20).
+
+Sign-off's ``equiv`` check leaves the eight bits of the shadow set index
+undecided between the patched netlist and the resynthesized release 1.2
+RTL, whose CRC-8 synthesis built with other XOR cells, and fails the
+shadow unit's valid bits with them, while it proves the same layout
+netlist against the release 1.1 synthesis. The item is open on a tool row
+of ``signoff/pending``. ``make check-patch-netlist`` stands in for it: the
+pins that changed net between the release 1.1 and 1.2 netlists must be
+exactly those of the patch settings, and nine registers of the bridge,
+the state register among them, must compute in the patched netlist what
+they compute in the release 1.2 synthesis for every value of their
+inputs. A copy with one more pin moved, the release 1.1 netlist in place
+of the patched one, and the release 1.1 bridge against the 1.2 synthesis
+each fail it. Sign-off's ``rtl`` check proves the patched netlist against
+the release 1.2 RTL, with the same eight index bits resting on random
+runs.
