@@ -43,6 +43,11 @@ Run      Stage reached           WNS       TNS      Hold      Overflow   DRC    
 18       Sign-off, passed        +41.5     0        +12.4     0          0          6,134
 18 1.1   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
 18 1.0   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
+19       Release 1.2 change      +22.7     0        +13.1     0          0          6,404
+20 1.2   Sign-off, open (equiv)  +31.9     0        +12.4     0          0          6,217
+20 1.1   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
+20 1.0   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
+20 2.0   Sign-off, passed        +41.5     0        +12.4     0          0          6,134
 =======  ======================  ========  =======  ========  =========  =========  ==============
 
 The sign-off figures of runs 04, 06 and 09 to 13 are the command's own,
@@ -58,7 +63,12 @@ checkout (15 1.0). Run 16 times the release 1.0 layout with the 1.2 GHz
 grade's constraints, and runs 17 and 18 are the grade ``pti_1200``
 (release 2.0) at 833 ps, laid out anew, with releases 1.1 and 1.0 signed
 off again from the grade's release checkout. Runs 17 and 18 give
-sign-off's figures. The picture of the routed layout of release 1.1 is
-``layout.png``, that of the grade ``layout_1200.png``, that of the patched
-region ``eco_region.png``, and ``signoff.csv`` holds the figures recorded
-by run 18 for the three (``pti_1200``, ``pti`` and ``pti_1_0``).
+sign-off's figures. Run 19 is the release 1.2 change in metal on the
+release 1.1 layout, with the flow's figures of the patched layout, and
+run 20 the release runs of all four releases from one clean checkout,
+with sign-off's figures. The picture of the routed layout of release 1.1
+is ``layout.png``, which release 1.2 keeps but for its patch, that of the
+grade ``layout_1200.png``, those of the patched regions
+``eco_region.png`` (release 1.1) and ``eco_region_1_2.png`` (release
+1.2), and ``signoff.csv`` holds the figures recorded by run 20 for the
+four (``pti_1_2``, ``pti``, ``pti_1_0`` and ``pti_1200``).

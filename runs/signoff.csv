@@ -59,3 +59,23 @@ pti_1_0,setup_slack_ns,0.031897
 pti_1_0,synth_cells,23913
 pti_1_0,timed_endpoints,49559
 pti_1_0,wire_length_um,429817
+pti_1_2,bench_capture_overflows,0
+pti_1_2,bench_checks_per_injection,12
+pti_1_2,bench_inject_latency,6
+pti_1_2,bench_injection_interval,16
+pti_1_2,bench_shadow_latency,6
+pti_1_2,bench_stream_end_ns,70845.3
+pti_1_2,bench_stream_start_ns,66426.4
+pti_1_2,cell_area_um2,6216.96
+pti_1_2,core_area_um2,52301.4
+pti_1_2,die_area_um2,54307.6
+pti_1_2,excepted_endpoints,362
+pti_1_2,exceptions,12
+pti_1_2,hold_slack_ns,0.012442
+pti_1_2,max_delays_ns,3.409
+pti_1_2,period_ns,0.909
+pti_1_2,power_mw,76.3276
+pti_1_2,setup_slack_ns,0.031898
+pti_1_2,synth_cells,24039
+pti_1_2,timed_endpoints,49563
+pti_1_2,wire_length_um,430450

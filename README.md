@@ -9,8 +9,8 @@ clock loads the memories and reads the counters and the mismatch log. The
 block is one flat level, `pti` (top module `pti_top`), in ASAP7 with eleven
 SRAM macros: eight 256x128 for the trace store, two 256x128 for the shadow
 ways and one 256x64 for the container masks. It comes in two speed grades
-of the same function and slot: releases 1.0 and 1.1 at 1.1 GHz, and the
-grade `pti_1200`, release 2.0, at 1.2 GHz.
+of the same function and slot: releases 1.0, 1.1 and 1.2 at 1.1 GHz, and
+the grade `pti_1200`, release 2.0, at 1.2 GHz.
 
 ![Routed layout](runs/layout.png)
 
@@ -22,24 +22,74 @@ inner corner.
 
 ## Status
 
+**Release 1.2, SIGNOFF OPEN on one tool row.** Release 1.2 is release 1.1
+with the bridge fix of release 2.0, made in metal alone on three spare
+cells of the bridge group of the release 1.1 layout (run records 19 and
+20, [Specification section 17](doc/spec.rst)). It closes a fault of
+releases 1.0 and 1.1, now an erratum in the
+[release notes](doc/release_notes.rst) and the
+[integration notes](doc/integration.rst) (section 16): a fabric reset
+that falls in the half fabric cycle after a row's last-word address edge
+lets the bridge write that row with a last word that was never driven, at
+the shipped 909 ps against 2.5 ns too. Each bridge access takes one more
+AHB wait state, as in release 2.0. The patch takes code 3 of the bridge's
+two-bit state register, which the release 1.1 netlist leaves free and
+decodes in full, so no flip-flop is added, and it was routed alone on M2
+and M3 against the held release 1.1 wiring: release 1.2 remakes the masks
+of M2, V1, V2 and M3, 4 of the 109 layers of the release 1.1 GDS, against
+10 for release 1.1. `make signoff RELEASE=1.2 RECORD=1`, run in a clean checkout of
+commit `6689abe` with an empty build folder and an empty HOME, rebuilt
+releases 1.0 and 1.1 from their RTL, found the release 1.1 layout equal to
+its committed digest of every mask layer, made and routed the patch, and
+ended with SIGNOFF OPEN: 29 checks passed, `frozen` judged against the
+release 1.1 layout (no cell added, moved or resized, 11 nets rerouted,
+every layer from V3 up unchanged), and `equiv` open on its pending row
+(below). Every project check passed, among them the digests of releases
+1.0 and 1.1, the state table, the patched netlist's check, the directed
+test on the RTL and on both netlists, the bench's reset run at 2.727 ns
+failing on release 1.1 and passing on 1.2, the RTL proof and the mutant
+proofs. In the same checkout releases 1.1, 1.0 and 2.0 signed off again,
+each with SIGNOFF PASS and every project check passing (run record 20).
+Later commits change documents, run records and `tools/README.rst` only.
+
+Sign-off's `equiv` leaves the eight bits of the shadow set index, a CRC-8
+of 96 key bits, undecided between the patched netlist and the
+resynthesized release 1.2 RTL, whose XOR cells synthesis drew anew, and
+fails the shadow unit's valid bits with them. The same layout netlist
+passes `equiv` against the release 1.1 synthesis and `rtl` against the
+release 1.2 RTL, so the item stays open in `signoff/pending` as a tool row,
+and `make check-patch-netlist` stands in: the pins that changed net are
+exactly the patch's, and the bridge registers that the patch reaches equal
+those of the 1.2 synthesis for every value of their inputs, each with its
+failure case. `make equiv-1.2` (EQY) proves the release 1.2 RTL equal to
+release 1.1 at 806 of 807 points, the bridge state the one listed
+difference. Three other well-founded tries left the index undecided: the
+synthesis at another thread count (the same netlist), sign-off at ten
+times its patience, and the synthesis tool's own option for building a
+netlist like an earlier run's (the same netlist). The flow's equivalence
+checker gave no answer on the patched netlist (tools/README.rst).
+
+A sweep of the locked testbench's reset and bridge runs over 120 clock
+points (`make bridge-sweep`, `runs/bridge_sweep.txt`) found no spoiled row
+on releases 1.2 and 2.0, and every definite prediction for release 1.1
+held, but the reset run's check that a capture follows the pipe reset
+fails on all three releases once `fab_clk` is 3.516 or more pipe cycles
+long. The bench's pipe model sends its last capture about 230 pipe edges
+after an injection while the bench holds the pipe reset 64 fabric cycles,
+so no design can pass there. The bench stays locked, and the item is open
+in `signoff/pending` as a limit of the bench.
+
 **Release 2.0, the 1.2 GHz grade `pti_1200`, signed off.** `pipe_clk` runs
 at 833 ps at SS, with the function, register map, latencies, bench
 figures, outline, pins and pin order of release 1.1, laid out anew (run
-records 16 to 18, [Specification section 16](doc/spec.rst)).
-`make signoff RELEASE=2.0 RECORD=1`, run in a clean checkout of commit
-`92ea556` with an empty build folder, rebuilt the grade from its RTL to GDS
-and views in its own build folder and ended with SIGNOFF PASS under the
-grade's locked limits (29 checks; frozen, antenna, levels and faults had
-nothing to judge), and every project check passed: the placement gate
-with its tree model, the path groups at placement, after the tree and
-routed, the equivalence of the grade's RTL with release 1.1, the miter
-proofs of its surviving mutants, the release inputs unchanged, the pins
-and pin order of release 1.0 kept, and the checks of the releases. In the
-same checkout `make signoff RECORD=1` (release 1.1) and
-`make signoff RELEASE=1.0 RECORD=1` signed both releases off again, each
-with SIGNOFF PASS and every project check passing, the release 1.0 layout
-found equal to its committed digest. Later commits change documents, run
-records and `tools/README.rst` only.
+records 16 to 18, [Specification section 16](doc/spec.rst)). It was
+signed off in run record 18 on commit `92ea556` and again from the
+release checkout of release 1.2 (run record 20), with SIGNOFF PASS and
+every project check passing: the placement gate with its tree model, the
+path groups at placement, after the tree and routed, the equivalence of
+the grade's RTL with release 1.1, the miter proofs of its surviving
+mutants, the release inputs unchanged, and the pins and pin order of
+release 1.0 kept.
 
 ![Routed layout of the 1.2 GHz grade](runs/layout_1200.png)
 
@@ -54,38 +104,44 @@ its own constraints, settings file, build folder and views
 The grade changes three units of the release 1.1 RTL (`rtl/grade_1200`).
 The shadow set index, which read -49.3 ps on the release layout at 833 ps,
 is written as its parity matrix, and the expected read address is summed
-ahead of the retry select. The third change fixes a fault that the locked
-testbench found in the release RTL at 833 ps: a fabric reset that falls as
-the master hands over a row's last word let the bridge write that row with
-a last word that was never driven. The bridge now raises each request one
-fabric cycle later, so each bridge access takes one more AHB wait state.
-`make equiv-grade` proves the grade's RTL equal to release 1.1 at 806 of
-807 compared points and shows that the bridge's state register, listed as
-the one intended difference, is the only one. Releases 1.0 and 1.1 pass
-the same test at 909 ps and keep their RTL; their margin against that
-fault is one pipe cycle, as the release notes say.
+ahead of the retry select. The third change is the bridge fix that release
+1.2 carries in metal: the bridge raises each request one fabric cycle
+later. `make equiv-grade` proves the grade's RTL equal to release 1.1 at
+806 of 807 compared points and shows that the bridge's state register,
+listed as the one intended difference, is the only one. Releases 1.0 and
+1.1 pass the locked testbench at 909 ps only because its reset trials
+miss the fault's window there, by as little as 10 ps (run record 19); the
+release 2.0 notes' margin of one pipe cycle was wrong and is corrected.
 
 **Release 1.1, signed off** (run record 15, commit `47badb3`, and again
-in run record 18). It adds `STATUS[5]` `STAGE_ERROR`, made in metal and
-vias alone on ten spare cells of the release 1.0 layout, with 29 nets
-rerouted on M2 to M6 and every other layer and net held
-(`make eco-layers`, sign-off's `frozen`). **Release 1.0** (run record 13)
-is built and signed off by `make signoff RELEASE=1.0`. The RTL, views and
-sign-off configurations of all three stay in the checkout, and
-`make check-release-inputs` holds the 59 release inputs to their committed
-hashes.
+in run records 18 and 20). It adds `STATUS[5]` `STAGE_ERROR`, made in
+metal and vias alone on ten spare cells of the release 1.0 layout, with 29
+nets rerouted on M2 to M6 and every other layer and net held
+(`make eco-layers`, sign-off's `frozen`). Its layout is now held by a
+digest of its components and all 109 mask layers
+(`eco/release_1_1.digest`, `make check-digest-1.1`), checked before the
+release 1.2 patch and in the release runs of releases 1.1 and 1.2.
+**Release 1.0** (run record 13, and again in run records 18 and 20) is
+built and signed off by `make signoff RELEASE=1.0`. The RTL, views and
+sign-off configurations of all four releases stay in the checkout, and
+`make check-release-inputs` holds the 74 inputs of releases 1.0, 1.1 and
+2.0 to their committed hashes.
 
 The releases deliver the routed block with its abstract, timing models,
 constraints and pin order, committed in [handoff/](handoff) (release 1.1),
-`handoff/release_1_0` and `handoff/grade_1200`, each compared by sign-off
-with the views that it rebuilds, and the kit set-up script. The GDS, DEF,
-netlist and SPEF are rebuilt by `make gds handoff` with the release's
-`RELEASE`. The [release notes](doc/release_notes.rst) list the views,
-figures, known limitations and open items, and the
+`handoff/release_1_0`, `handoff/release_1_2` and `handoff/grade_1200`,
+each compared by sign-off with the views that it rebuilds, and the kit
+set-up script. The GDS, DEF, netlist and SPEF are rebuilt by
+`make gds handoff` with the release's `RELEASE`. The
+[release notes](doc/release_notes.rst) list the views, figures, known
+limitations and open items, and the
 [integration notes](doc/integration.rst) say how chip integration uses
-them, with what differs at the top for the grade (section 13): the clock,
-the timing models, the power and the reset ports' bound, of which the top
-keeps about 697 ps for its reset tree at 833 ps.
+them, with what differs at the top for the grade (section 13) and for
+release 1.2 (section 15): the grade's clock, timing models, power and the
+reset ports' bound, of which the top keeps about 697 ps for its reset tree
+at 833 ps, and release 1.2's wait state and the bridge's clock range (any
+ratio, `fab_clk` at 400 MHz or slower, any phase, against either grade's
+`pipe_clk`).
 
 The outline is frozen at a bounding box of 259.200 by 209.520 um (54,308
 um²), an L of 40,731 um² with a core of 38,724 um², and the locked limits
@@ -94,55 +150,69 @@ of both grades hold it.
 What the sign-off rests on, and what stays an estimate: the SRAM views are
 typical only, so paths through the macros and their power are estimates;
 ASAP7 has no LVS deck, so LVS traced the GDS's metal to the cells' pins
-without device extraction; the DRC deck ran on a sample of windows. Open
-items: none of the targets of either grade. The smallest margins are hold
-at the fast corner, +12.4 ps in both modes in both grades, and the grade's
-setup, +41.5 ps at SS. The timing models cannot carry the reset ports'
-bound, which the top applies as the integration notes say. The mutant
-figures rest on the check's time-bounded analysis, and miter proofs
-(`make formal-mutants`, with `RELEASE=2.0` for the grade) show that the
-survivors leave the block's ports unchanged. The grade's placed crossing
-nets over T1 and T5 (834 and 782) are above the plan's 700, with routing
-clean. The grade's placement gate models the macros' clock lead and the
-skew but not the clock gates' early clock: after the tree the clock gate
-enables read 130 ps and the expected read 94 ps below their figures at
-placement, and the route stage's repair brought them to +47.4 and
-+70.1 ps. The flow's equivalence checker gave no answer on the release 1.1
-patched netlist and refused the grade's RTL as a second design, so
-sign-off's `equiv` and `rtl` checks and the EQY proof stand in
-([tools/README.rst](tools/README.rst)). No top has routed to the
-abstract's pins yet.
+without device extraction; the DRC deck ran on a sample of windows.
+
+Open items: release 1.2's `equiv` (tool row, with `make check-patch-netlist`
+and `make equiv-1.2` standing in) and the testbench's capture check at
+clock ratios of 3.516 and more (a limit of the locked bench), both in
+`signoff/pending`. None of the targets of either grade is open. The
+smallest margins are hold at the fast corner, +12.4 ps in both modes in
+both grades, and the grade's setup, +41.5 ps at SS. The timing models
+cannot carry the reset ports' bound, which the top applies as the
+integration notes say. The mutant figures rest on the check's time-bounded
+analysis, and miter proofs (`make formal-mutants`, with `RELEASE=2.0` or
+`RELEASE=1.2`) show that the survivors leave the block's ports unchanged.
+The grade's placed crossing nets over T1 and T5 (834 and 782) are above
+the plan's 700, with routing clean. The grade's placement gate models the
+macros' clock lead and the skew but not the clock gates' early clock:
+after the tree the clock gate enables read 130 ps and the expected read
+94 ps below their figures at placement, and the route stage's repair
+brought them to +47.4 and +70.1 ps. The flow's equivalence checker gave no
+answer on the patched netlists of releases 1.1 and 1.2 and refused RTL
+against RTL, so sign-off's `equiv` and `rtl` checks, the EQY proofs and,
+for release 1.2, `make check-patch-netlist` stand in
+([tools/README.rst](tools/README.rst)). The locked testbench's bridge run
+cannot see a register write spoiled by a stale word (its only reset during
+a transfer meets a register write whose stale word it accepts), and the
+register-write form of the erratum was found by reading the RTL, not by a
+run. No top has routed to the abstract's pins yet.
 
 ## Targets and Results
 
-The figures are those of the release runs of run record 18 (commit
-`92ea556`) unless the last column says otherwise. Release 1.1's figures are
-unchanged from run record 15.
+The figures are those of the release runs of run record 20 (commit
+`6689abe`) unless the last column says otherwise. Releases 1.1 and 2.0
+read the same figures as in run records 15 and 18 but for release 1.1's
+control mutants (the check's analysis is time-bounded), and release 1.2,
+whose change touches only `fab_clk` paths of the bridge, those of release
+1.1.
 
-| Target | Goal | Release 1.1, 1.1 GHz | Release 2.0, 1.2 GHz | From |
-|---|---|---|---|---|
-| `pipe_clk` at SS, 0.63 V, 100 C | 909 ps (1.1), 833 ps (2.0) | setup slack +31.9 ps | setup slack +41.5 ps | sign-off slack |
-| `fab_clk` | 400 MHz, asynchronous | met at every corner | met at every corner | sign-off slack |
-| Hold, every mode and corner | not negative; at least 10 ps at FF for the chip top | +12.4 ps at FF in func and shift | +12.4 ps at FF in func and shift | sign-off slack |
-| Placement gate (2.0) | every path group at or above zero under the tree model | | worst group +105.2 ps | `make check-placement-gate RELEASE=2.0` |
-| Scan shift | 100 MHz on 8 chains, equal within one flop | chains of 1,383 and 1,384, shift intact | chains of 1,383 and 1,384, shift intact | sign-off slack; `make scan-sim` |
-| Function | that of release 1.1 | patched netlist equal to the RTL | RTL equal to release 1.1 but the listed bridge state (806 of 807 points); netlist equal to its RTL | sign-off equiv, rtl; `make equiv-grade` |
-| Clock uncertainty, port budgets, derates | as specified | met | met | sign-off sdc and clocks |
-| Inject and shadow latency | exactly 6 cycles each | 6 and 6 | 6 and 6 | bench `+test=workload` |
-| Injection interval | at most 16 slots | 16 | 16 | bench `+test=workload` |
-| Checks per injection | at least 12 | 12 | 12 | bench `+test=workload` |
-| Capture overflows | 0 | 0 | 0 | bench `+test=workload` |
-| SLVT share | at most 32% of cells | 3.3% | 2.6% | `make check-slvt` |
-| Outline, pins, pin order | L of 54,307 to 54,308 um²; pins and order of release 1.0 | 54,307.6 um²; kept | 54,307.6 um²; kept | sign-off goals; `make check-pins-kept` |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | signals M2 to M7 | sign-off routing |
-| Static IR drop | at most 2% per rail | 0.97% VDD, 1.02% VSS | 1.19% VDD, 1.13% VSS | sign-off ir |
-| DRC, LVS | clean | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | sign-off drc, lvs |
-| Size | about 50,000 instances planned; ceiling 100,000 | 24,067 synthesized cells | 23,801 synthesized cells, 33,630 placed | sign-off size, placement |
-| Power at TT, workload | (macros 2.5 and 1.2 mW at 1.1 GHz, 2.73 and 1.31 mW at 1.2 GHz) | 76.3 mW (macros 61.9) | 82.9 mW (macros 67.3) | sign-off power, an estimate |
-| Coverage | 90% lines and branches | 99.1% and 98.3% | 99.6% and 98.7% | sign-off coverage |
-| Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20; survivors 21, 24, 109 proved unobservable | sign-off mutants; `make formal-mutants` |
-| Hand-off views | equal to the routed block | rebuilt equal; models within 1.11 and 1.23 ps | rebuilt equal; models within 1.23 ps (SS) and 0.63 ps (FF) | sign-off rebuilt; `make check-handoff` |
-| Release inputs (2.0) | releases 1.0 and 1.1 unchanged | | 59 inputs equal to their hashes; 1.0 layout equal to its digest | `make check-release-inputs`, `make check-digest` |
+| Target | Goal | Release 1.1, 1.1 GHz | Release 1.2, 1.1 GHz | Release 2.0, 1.2 GHz | From |
+|---|---|---|---|---|---|
+| `pipe_clk` at SS, 0.63 V, 100 C | 909 ps (1.x), 833 ps (2.0) | setup slack +31.9 ps | setup slack +31.9 ps | setup slack +41.5 ps | sign-off slack |
+| `fab_clk` | 400 MHz, asynchronous | met at every corner | met at every corner; the patch's paths +1,989.8 ps at SS | met at every corner | sign-off slack; `build/pti/eco_1_2/new_paths.rpt` |
+| Hold, every mode and corner | not negative; at least 10 ps at FF for the chip top | +12.4 ps at FF in func and shift | +12.4 ps at FF; the patch's paths +65.3 ps or more | +12.4 ps at FF in func and shift | sign-off slack |
+| Bridge request crossing | within one `pipe_clk` period | met | +687.5 ps of its 909 ps bound, net unchanged | met | sign-off exceptions; `request_crossing_ss.rpt` |
+| Placement gate (2.0) | every path group at or above zero under the tree model | | | worst group +105.2 ps | `make check-placement-gate RELEASE=2.0` |
+| Scan shift | 100 MHz on 8 chains, equal within one flop | chains of 1,383 and 1,384, shift intact | chains unchanged, shift intact | chains of 1,383 and 1,384, shift intact | sign-off slack; `make scan-sim` |
+| Function | that of release 1.1 (1.2 and 2.0: with the bridge fix) | patched netlist equal to the RTL | RTL equal to release 1.1 but the listed bridge state (806 of 807 points); netlist against its RTL by `rtl`; `equiv` open (tool row), `make check-patch-netlist` in its place | RTL equal to release 1.1 but the listed bridge state (806 of 807 points); netlist equal to its RTL | sign-off equiv, rtl; `make equiv-1.2`, `make equiv-grade` |
+| Bridge reset fault | a fabric reset leaves a row old or new | fails in the window (erratum) | no spoiled row: directed test 154 of 154 steps, netlist 6 of 6, sweep 120 points | no spoiled row: directed test 154 of 154, sweep 120 points | `make bridge-reset`, `make bridge-reset-netlist-1.2`, `make bridge-sweep` |
+| Change in metal (1.2) | metal only, fewer masks better | | 3 spare gates, no flip-flop, 11 nets rerouted; masks M2, V1, V2, M3; 0 cells added, moved or resized | | sign-off frozen; `make eco-1.2-masks` |
+| Clock uncertainty, port budgets, derates | as specified | met | met | met | sign-off sdc and clocks |
+| Inject and shadow latency | exactly 6 cycles each | 6 and 6 | 6 and 6 | 6 and 6 | bench `+test=workload` |
+| Injection interval | at most 16 slots | 16 | 16 | 16 | bench `+test=workload` |
+| Checks per injection | at least 12 | 12 | 12 | 12 | bench `+test=workload` |
+| Capture overflows | 0 | 0 | 0 | 0 | bench `+test=workload` |
+| SLVT share | at most 32% of cells | 3.3% | 3.3% | 2.6% | `make check-slvt` |
+| Outline, pins, pin order | L of 54,307 to 54,308 um²; pins and order of release 1.0 | 54,307.6 um²; kept | 54,307.6 um²; kept | 54,307.6 um²; kept | sign-off goals; `make check-pins-kept` |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | sign-off routing |
+| Static IR drop | at most 2% per rail | 0.97% VDD, 1.02% VSS | 0.97% VDD, 1.02% VSS | 1.19% VDD, 1.13% VSS | sign-off ir |
+| DRC, LVS | clean | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | sign-off drc, lvs |
+| Size | about 50,000 instances planned; ceiling 100,000 | 24,067 synthesized cells | 24,039 synthesized cells | 23,801 synthesized cells, 33,630 placed | sign-off size, placement |
+| Power at TT, workload | (macros 2.5 and 1.2 mW at 1.1 GHz, 2.73 and 1.31 mW at 1.2 GHz) | 76.3 mW (macros 61.9) | 76.3 mW | 82.9 mW (macros 67.3) | sign-off power, an estimate |
+| Coverage | 90% lines and branches | 99.1% and 98.3% | 99.6% and 98.7% | 99.6% and 98.7% | sign-off coverage |
+| Mutants | 85% of all, 70% of control | 28 of 30, 19 of 20 (20 of 20 in run record 18) | 28 of 30, 19 of 20; survivors 21, 24, 109 proved unobservable | 28 of 30, 19 of 20; survivors 21, 24, 109 proved unobservable | sign-off mutants; `make formal-mutants` |
+| Hand-off views | equal to the routed block | rebuilt equal; models within 1.11 and 1.23 ps | rebuilt equal (`handoff/release_1_2`) | rebuilt equal; models within 1.23 ps (SS) and 0.63 ps (FF) | sign-off rebuilt; `make check-handoff` |
+| Release inputs | releases 1.0, 1.1 and 2.0 unchanged | 1.0 and 1.1 layouts equal to their digests | 74 inputs equal to their hashes; 1.1 layout equal to its digest of 109 layers | 74 inputs equal to their hashes | `make check-release-inputs`, `make check-digest`, `make check-digest-1.1` |
 
 The planned size of about 50,000 instances was an estimate before trial
 synthesis. The limits that sign-off applies give 100,000 cells as a ceiling
@@ -157,8 +227,9 @@ with their versions and the steps they run, in [tools/README.rst](tools/README.r
 Verilator, OpenROAD (pictures), KLayout (GDS merge), Python 3 and GNU make
 are used as installed on the machine, and the ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`. The protocol models need `rumur`, the
-miter proofs SymbiYosys (`sby`) with Yosys and Z3, and the grade's proof
-against release 1.1 EQY (`eqy`) with Yosys, ABC and Z3.
+miter proofs SymbiYosys (`sby`) with Yosys and Z3, and the proofs of the
+grade's and release 1.2's RTL against release 1.1 EQY (`eqy`) with Yosys,
+ABC and Z3.
 
 ## Use
 
@@ -168,24 +239,27 @@ The test command, which CI runs, is:
 
 It checks first that the release inputs are unchanged (with the check's
 failure case), then runs the function checks of the sign-off command for
-release 1.1 and for the grade (lock, design, bench, coverage, mutants) and
-for release 1.0 (lock, design, bench), and the capture run at depths 2, 3
-and 4, side by side. Then come the grade's proof against release 1.1 and
-the miter proofs of its surviving mutants, each with its failure cases,
-the withdrawn-macro case, the RTL four-state check, the stage error test
-on the release 1.0 RTL and on thirteen faulty copies of the release 1.1
-RTL, the release miter proofs and their failure cases, synthesis of both
-releases, the layout through global placement, the floorplan and scan
-check with its failure cases, the early sign-off on the placed design, the
-pins kept from release 1.0, the project's netlist checks and their failure
-cases, and equivalence of the placed netlist with the RTL. Last, the grade
-is synthesized and placed in its own build folder, and its floorplan
-check, placement gate with its failure case, early sign-off, kept pins and
-placed netlist equivalence run. From a fresh clone with an empty HOME it
-passed all 34 steps in 18.6 minutes on commit `92ea556`, beside the
-grade's release run (run record 18), and in 18.3 minutes alone on commit
-`8605a32`. The grade's 14 steps add about 5 minutes of it, because its
-function run goes beside the others.
+releases 1.1 and 1.2 and for the grade (lock, design, bench, coverage,
+mutants) and for release 1.0 (lock, design, bench), and the capture run at
+depths 2, 3 and 4, side by side. Then come the grade's and release 1.2's
+proofs against release 1.1 and the miter proofs of their surviving
+mutants, each with its failure cases, the directed test of a fabric reset
+across a last-word write on releases 1.1, 1.2 and 2.0, the bench's reset
+run at 2.727 ns on releases 1.1 and 1.2, the withdrawn-macro case, the RTL
+four-state check, the stage error test on the release 1.0 RTL and on
+thirteen faulty copies of the release 1.1 RTL, the release miter proofs
+and their failure cases, synthesis of both releases, the layout through
+global placement, the floorplan and scan check with its failure cases,
+the early sign-off on the placed design, the pins kept from release 1.0,
+the project's netlist checks and their failure cases, and equivalence of
+the placed netlist with the RTL. Last, the grade is synthesized and placed
+in its own build folder, and its floorplan check, placement gate with its
+failure case, early sign-off, kept pins and placed netlist equivalence
+run. From a fresh clone of commit `6689abe` with an empty HOME it passed
+all 41 steps in 26.6 minutes (1,598 s), beside the release run of
+release 1.2 (run record 20). Release 1.2's seven steps add its function
+run, which goes beside the others, and about 4 minutes of proofs and
+tests.
 
 Other targets:
 
@@ -211,6 +285,14 @@ Other targets:
 | `make check-placement-gate` | Every group at or above zero at placement under the placement constraints, and its failure case |
 | `make equiv-grade`, `make equiv-grade-negative`, `make sim-grade` | The grade's RTL against release 1.1; the same with a changed index bit; the locked testbench on the grade's RTL at 833 ps |
 | `make check-release-inputs`, `make check-release-inputs-negative` | The release inputs against `eco/release_inputs.sha256`; then the check on changed copies |
+| `make signoff RELEASE=1.2` | Release 1.2: the rebuild of releases 1.0 and 1.1, the digest check of the release 1.1 layout, the patch, its route against the held wiring, the GDS and views, the sign-off command with `signoff/pti_1_2.toml`, and the project's checks with those below |
+| `make eco-1.2`, `make picture-eco-1.2` | The release 1.2 change on the release 1.1 layout; a picture of the patch |
+| `make check-digest-1.1`, `make check-digest-1.1-negative` | The release 1.1 layout against `eco/release_1_1.digest`, components and all 109 mask layers; then the check on eight spoiled layouts, a moved patch wire among them |
+| `make eco-1.2-masks`, `make eco-1.2-layers` | The layers that release 1.2 remakes against the release 1.1 digest and GDS, failing on a held layer |
+| `make check-state-table`, `make check-patch-netlist`, `make check-eco-1.2-negative` | The bridge state table of the release 1.1 and patched netlists; the patch's pins and the bridge registers against the 1.2 synthesis; the patch stage on four faulty patch lists |
+| `make bridge-reset`, `make bridge-reset-netlist NETLIST=... EXPECT=pass\|fail` | The directed test of a fabric reset across a last-word write on the RTL of releases 1.1, 1.2 and 2.0, or on a netlist |
+| `make bridge-sweep`, `make resets-2727-negative` | The locked bench's reset and bridge runs over 120 clock points against their prediction (outside CI, about 10 minutes); the bench's reset run at 2.727 ns, failing on release 1.1 and passing on 1.2 |
+| `make equiv-1.2`, `make equiv-1.2-negative` | The release 1.2 RTL against release 1.1 and its bridge against release 2.0's; then the same with a changed bit |
 
 `build/` is the working folder. Outputs are never committed.
 
