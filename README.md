@@ -37,8 +37,10 @@ two-bit state register, which the release 1.1 netlist leaves free and
 decodes in full, so no flip-flop is added, and it was routed alone on M2
 and M3 against the held release 1.1 wiring: release 1.2 remakes the masks
 of M2, V1, V2 and M3, 4 of the 109 layers of the release 1.1 GDS, against
-10 for release 1.1. `make signoff RELEASE=1.2 RECORD=1`, run in a clean checkout of
-commit `6689abe` with an empty build folder and an empty HOME, rebuilt
+10 for release 1.1.
+
+`make signoff RELEASE=1.2 RECORD=1`, run in a clean checkout of commit
+`6689abe` with an empty build folder and an empty HOME, rebuilt
 releases 1.0 and 1.1 from their RTL, found the release 1.1 layout equal to
 its committed digest of every mask layer, made and routed the patch, and
 ended with SIGNOFF OPEN: 29 checks passed, `frozen` judged against the
@@ -50,7 +52,7 @@ test on the RTL and on both netlists, the bench's reset run at 2.727 ns
 failing on release 1.1 and passing on 1.2, the RTL proof and the mutant
 proofs. In the same checkout releases 1.1, 1.0 and 2.0 signed off again,
 each with SIGNOFF PASS and every project check passing (run record 20).
-Later commits change documents, run records and `tools/README.rst` only.
+Later commits change documents and run records only.
 
 Sign-off's `equiv` leaves the eight bits of the shadow set index, a CRC-8
 of 96 key bits, undecided between the patched netlist and the
@@ -63,10 +65,10 @@ exactly the patch's, and the bridge registers that the patch reaches equal
 those of the 1.2 synthesis for every value of their inputs, each with its
 failure case. `make equiv-1.2` (EQY) proves the release 1.2 RTL equal to
 release 1.1 at 806 of 807 points, the bridge state the one listed
-difference. Three other well-founded tries left the index undecided: the
-synthesis at another thread count (the same netlist), sign-off at ten
-times its patience, and the synthesis tool's own option for building a
-netlist like an earlier run's (the same netlist). The flow's equivalence
+difference. Three tries left the index undecided: synthesis at another
+thread count (the same netlist), sign-off at ten times its patience, and
+the synthesis tool's own option for building a netlist like an earlier
+run's (the same netlist again). The flow's equivalence
 checker gave no answer on the patched netlist (tools/README.rst).
 
 A sweep of the locked testbench's reset and bridge runs over 120 clock
