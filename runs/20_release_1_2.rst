@@ -45,8 +45,15 @@ side and took 8.5 to 10.7 minutes under the load of the release run
 (release 1.2's 639 s, release 1.1's 627 s, the grade's 630 s, release
 1.0's 511 s, the depth runs 495 s). Release 1.2 adds seven steps after
 them: its RTL proofs (56 and 107 s), its mutant proofs (76 and 10 s), the
-directed reset test (2 s) and the 2.727 ns reset run (1 s). No run of
-continuous integration alone on an idle machine was made for this commit.
+directed reset test (2 s) and the 2.727 ns reset run (1 s). A second run
+on a fresh clone of commit ``adae0ad``, which changes documents and run
+records only, on an otherwise idle machine passed all 41 steps in 27.7
+minutes (1,659 s). The five function runs took 8.1 to 10.7 minutes there
+too (release 1.2's 641 s), so they, not the load of the release run, set
+the time: the fifth function run lengthens that side-by-side step by
+about 1.7 minutes, and release 1.2's proofs and tests add about 4.6
+minutes, against the 21 minutes that the plan expected. Both runs are well
+inside the 180 minutes that continuous integration allows.
 
 2 Sign-off of Release 1.2
 =========================

@@ -259,9 +259,10 @@ in its own build folder, and its floorplan check, placement gate with its
 failure case, early sign-off, kept pins and placed netlist equivalence
 run. From a fresh clone of commit `6689abe` with an empty HOME it passed
 all 41 steps in 26.6 minutes (1,598 s), beside the release run of
-release 1.2 (run record 20). Release 1.2's seven steps add its function
-run, which goes beside the others, and about 4 minutes of proofs and
-tests.
+release 1.2, and in 27.7 minutes (1,659 s) alone on commit `adae0ad`
+(run record 20). The five function runs side by side take about 11
+minutes of it. Release 1.2's seven steps add its function run, which goes
+beside the others, and about 5 minutes of proofs and tests.
 
 Other targets:
 
