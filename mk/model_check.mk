@@ -53,7 +53,9 @@ check-timing-model: port-timing
 # Negative cases
 # -----------------------------------------------------------------------------
 # The check must fail, with the expected line, on a model with one hold arc
-# moved by 3 ps, on a truncated model and on a table that lost a port.
+# moved by 3 ps, on a truncated model, on a table that lost a port and on the
+# slow model read as the fast one, which is what a fast view written with
+# several corners loaded carries at its outputs.
 MODEL_NEGATIVE_DIR := $(MODEL_CHECK_DIR)/negative
 
 # $(1) case name, $(2) model, $(3) flat table, $(4) pattern that the log must show
@@ -77,4 +79,5 @@ check-timing-model-negative: $(MODEL_CHECK_DIR)/ports_ff_model.txt
 	$(call expect_model_failure,hold_shifted,$(MODEL_NEGATIVE_DIR)/hold_shifted.lib,$(MODEL_CHECK_DIR)/ports_ff_model.txt,FAIL ann_valid hold fall: model slack [0-9.]+ ps. flat [0-9.]+ ps. difference -3.00 ps)
 	$(call expect_model_failure,truncated,$(MODEL_NEGATIVE_DIR)/truncated.lib,$(MODEL_CHECK_DIR)/ports_ff_model.txt,FAIL. .*the file ends inside a group)
 	$(call expect_model_failure,lost_port,$(HANDOFF_DIR)/pti_ff.lib,$(MODEL_NEGATIVE_DIR)/ports_no_inj_valid.txt,FAIL inj_valid: in the model .* and not in the flat table)
+	$(call expect_model_failure,slow_view,$(HANDOFF_DIR)/pti_ss.lib,$(MODEL_CHECK_DIR)/ports_ff_model.txt,inj_data +min +1024 +\+[0-9.]+)
 	@echo "check-timing-model-negative: PASS, the check failed on each faulty input"
