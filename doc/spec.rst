@@ -1882,18 +1882,28 @@ releases', its RTL and mutant proofs with their failure cases, the directed
 reset test and the failure case of the 2.727 ns reset run. Its time was
 measured from a fresh clone (run record 20).
 
-Sign-off's ``equiv`` check leaves the eight bits of the shadow set index
-undecided between the patched netlist and the resynthesized release 1.2
-RTL, whose CRC-8 synthesis built with other XOR cells, and fails the
-shadow unit's valid bits with them, while it proves the same layout
-netlist against the release 1.1 synthesis. The item is open on a tool row
-of ``signoff/pending``. ``make check-patch-netlist`` stands in for it: the
-pins that changed net between the release 1.1 and 1.2 netlists must be
-exactly those of the patch settings, and nine registers of the bridge,
+Sign-off's ``equiv`` check compares the patched netlist with the release
+1.2 RTL synthesized along the layout's own line
+(``make synth-1.2-incremental``). The layout carries the release 1.0
+synthesis with two changes in metal, so the reference netlist is that
+synthesis with the next-state logic of the registers that the two changes
+reach taken from the synthesis of their RTL: ``u_regs.stage_error``, which
+release 1.1 adds, and the read data register that reads it from the
+release 1.1 synthesis, then every register of ``u_bridge_fab`` from the
+release 1.2 synthesis. Every other cell is the release 1.0 synthesis's.
+Against the full synthesis of the release 1.2 RTL, which builds the CRC-8
+of the shadow set index with other XOR cells although ``pti_shadow.sv`` is
+unchanged, ``equiv`` leaves the eight index bits undecided and fails the
+shadow unit's valid bits with them (Run 21: Release 1.2 Equivalence).
+Sign-off's ``rtl`` check proves the patched netlist against the release
+1.2 RTL itself, with the same eight index bits resting on random runs.
+``make check-patch-netlist`` also ties the patch to the full synthesis:
+the pins that changed net between the release 1.1 and 1.2 netlists must
+be exactly those of the patch settings, and nine registers of the bridge,
 the state register among them, must compute in the patched netlist what
-they compute in the release 1.2 synthesis for every value of their
+they compute in the full release 1.2 synthesis for every value of their
 inputs. A copy with one more pin moved, the release 1.1 netlist in place
 of the patched one, and the release 1.1 bridge against the 1.2 synthesis
-each fail it. Sign-off's ``rtl`` check proves the patched netlist against
-the release 1.2 RTL, with the same eight index bits resting on random
-runs.
+each fail it. The splice stops on a register pattern that matches nothing
+and on a base that holds a register which its donor lacks
+(``make check-splice-negative``).

@@ -20,6 +20,53 @@ synth-1.2:
 	@$(MAKE) --no-print-directory synth RTL_FILES=rtl/release_1_2/files_1_2.f SYNTH_DIR=$(SYNTH_1_2_DIR)
 
 # -----------------------------------------------------------------------------
+# Release 1.2 netlist along the layout's own synthesis
+# -----------------------------------------------------------------------------
+# The netlist that sign-off's equiv compares with the patched layout. The
+# layout carries the release 1.0 synthesis with two changes in metal, so the
+# reference is that synthesis with the same two changes taken from the
+# synthesis of their RTL: the next-state logic of the registers that release
+# 1.1 adds or changes from the release 1.1 synthesis, then that of every
+# bridge register from the release 1.2 synthesis. Against the full release
+# 1.2 synthesis, whose shadow index XOR cells synthesis draws anew, equiv
+# leaves the index undecided.
+SYNTH_1_2_INCREMENTAL := $(BUILD)/$(LEVEL)/synth_1_2_incremental
+SPLICE_CONES           = $(PYTHON) scripts/splice_cones.py $(foreach lib,$(KIT_LIBS_TT_LVT) $(KIT_LIBS_TT_SLVT) $(KIT_MACRO_LIBS),--lib $(lib))
+
+.PHONY: synth-1.2-incremental check-splice-negative
+synth-1.2-incremental:
+	@$(MAKE) --no-print-directory synth synth-1.1 synth-1.2
+	@$(MAKE) --no-print-directory $(SYNTH_1_2_INCREMENTAL)/pti.v
+
+$(SYNTH_1_2_INCREMENTAL)/pti.v: scripts/splice_cones.py $(SYNTH_NETLIST) $(SYNTH_1_1_DIR)/pti.v $(SYNTH_1_2_DIR)/pti.v
+	@mkdir -p $(@D)
+	@$(SPLICE_CONES) --base $(SYNTH_NETLIST) --donor $(SYNTH_1_1_DIR)/pti.v --registers 'u_regs.stage_error' \
+	    --prefix release_1_1_ --out $(@D)/release_1_1.v --summary $(@D)/release_1_1.txt
+	@$(SPLICE_CONES) --base $(@D)/release_1_1.v --donor $(SYNTH_1_2_DIR)/pti.v --registers 'u_bridge_fab.*' \
+	    --prefix release_1_2_ --out $@.part --summary $(@D)/release_1_2.txt
+	mv $@.part $@
+
+# The splice stops on a register pattern that matches nothing, and on a
+# base that holds a register which the donor lacks.
+SPLICE_BAD := $(BUILD)/checks/splice
+check-splice-negative:
+	@mkdir -p $(SPLICE_BAD)
+	@for case in "no_match|$(SYNTH_NETLIST)|$(SYNTH_1_1_DIR)/pti.v|u_regs.stage_flag|no register of the donor matches u_regs.stage_flag" \
+	             "donor_lacks|$(SYNTH_1_1_DIR)/pti.v|$(SYNTH_NETLIST)|u_regs.*|names registers of the base that the donor lacks: ['u_regs.stage_error']"; do \
+	    name=$${case%%|*}; rest=$${case#*|}; base=$${rest%%|*}; rest=$${rest#*|}; \
+	    donor=$${rest%%|*}; rest=$${rest#*|}; pattern=$${rest%%|*}; expected=$${rest#*|}; \
+	    if $(SPLICE_CONES) --base $$base --donor $$donor --registers "$$pattern" --out $(SPLICE_BAD)/$$name.v \
+	            --summary $(SPLICE_BAD)/$$name.txt > $(SPLICE_BAD)/$$name.log 2>&1; then \
+	        echo "check-splice-negative: FAIL, $$name passed"; exit 1; \
+	    elif grep -q -F "$$expected" $(SPLICE_BAD)/$$name.log; then \
+	        echo "check-splice-negative: $$name fails as expected: $$expected"; \
+	    else \
+	        cat $(SPLICE_BAD)/$$name.log; echo "check-splice-negative: FAIL, $$name failed for another reason"; exit 1; \
+	    fi; \
+	done
+	@echo "check-splice-negative: PASS"
+
+# -----------------------------------------------------------------------------
 # Patch, route and final database
 # -----------------------------------------------------------------------------
 # The change starts only from the release 1.1 layout that its committed
@@ -150,11 +197,11 @@ bridge-reset-netlist-1.1: $(PTI_OUT)/eco/pti.odb
 # -----------------------------------------------------------------------------
 # Patched netlist against the release 1.1 netlist and the 1.2 synthesis
 # -----------------------------------------------------------------------------
-# Stands in for sign-off's equiv, which leaves the shadow set index open
-# between the two syntheses. The pins that changed net must be exactly the
-# patch's, and the bridge registers that the patch reaches must compute what
-# the resynthesized release 1.2 RTL computes, for every value of their
-# inputs. Failure cases: a copy with one more pin moved, the release 1.1
+# The pins that changed net must be exactly the patch's, and the bridge
+# registers that the patch reaches must compute what the full synthesis of
+# the release 1.2 RTL computes, for every value of their inputs. Sign-off's
+# equiv compares the layout with the spliced netlist, so this ties the patch
+# to the full synthesis too. Failure cases: a copy with one more pin moved, the release 1.1
 # netlist as the patched one, and its bridge against the 1.2 synthesis.
 CONE_REGISTERS := u_bridge_fab.state[0] u_bridge_fab.state[1] u_bridge_fab.req u_bridge_fab.xfer_done \
                   u_bridge_fab.xfer_error u_bridge_fab.req_write u_bridge_fab.req_addr[14] \

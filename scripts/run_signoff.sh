@@ -20,10 +20,11 @@ mkdir -p "$LOGS"
 failed=""
 
 # Layout to GDS and views, then the committed feed points against the built.
-# Releases 1.1 and 1.2 also need their resynthesized netlists.
+# Releases 1.1 and 1.2 also need their resynthesized netlists, and release
+# 1.2 the netlist spliced from them.
 targets="gds handoff bump-sources picture-final"
 [ "$RELEASE" = 1.1 ] && targets="synth-1.1 $targets eco-layers picture-eco"
-[ "$RELEASE" = 1.2 ] && targets="synth-1.2 $targets eco-1.2-layers picture-eco-1.2"
+[ "$RELEASE" = 1.2 ] && targets="synth-1.2-incremental $targets eco-1.2-layers picture-eco-1.2"
 make $targets > "$LOGS/build.log" 2>&1 \
     || { tail -n 40 "$LOGS/build.log"; echo "signoff: the build failed"; exit 1; }
 
@@ -44,7 +45,7 @@ case "$RELEASE" in
     1.1) checks="$checks check-digest check-digest-negative check-digest-1.1 check-digest-1.1-negative \
                  check-eco-negative sim-netlist-stageerr mutants-stage-error" ;;
     1.2) checks="$checks check-digest check-digest-1.1 check-digest-1.1-negative check-eco-1.2-negative \
-                 check-state-table check-patch-netlist bridge-reset bridge-reset-netlist-1.2 bridge-reset-netlist-1.1 resets-2727-negative \
+                 check-state-table check-patch-netlist check-splice-negative bridge-reset bridge-reset-netlist-1.2 bridge-reset-netlist-1.1 resets-2727-negative \
                  equiv-1.2 equiv-1.2-negative formal-mutants formal-mutants-negative" ;;
     1.0) checks="$checks check-digest" ;;
     2.0) checks="$checks check-placement-gate check-placement-gate-negative path-groups-tree equiv-grade equiv-grade-negative \

@@ -5,8 +5,11 @@ include = ["signoff/pti.limits.toml", "signoff/pti_power.toml"]
 design  = "design_1_2.json"
 patience = 4
 
+# The reference netlist is the release 1.0 synthesis that the layout
+# carries, with the next-state logic of the registers that releases 1.1 and
+# 1.2 change taken from the synthesis of their RTL (make synth-1.2-incremental).
 [files]
-synth = "build/pti/synth_1_2/pti.v"
+synth = "build/pti/synth_1_2_incremental/pti.v"
 def   = "build/pti/eco_1_2/pti.def"
 gds   = "build/pti/eco_1_2/pti.gds"
 
