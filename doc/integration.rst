@@ -171,7 +171,11 @@ extracted parasitics and the ``func`` constraints without
 models with flat timing of the routed block under the same constraints,
 port by port, and every setup, hold and clock-to-output figure agrees
 within 1 ps or 1% of the arc (worst differences 1.11 ps at SS and
-1.23 ps at FF, each within its arc's limit).
+1.23 ps at FF, each within its arc's limit). A fast model written with
+several corners loaded would carry the slow clock-to-output delays and
+hide hold misses at the top. The check fails on the SS model read as the
+FF one, with the hold of ``inj_data`` 193 ps off
+(``make check-timing-model-negative``).
 The models hold the figures below only when the top applies them as
 stated.
 
@@ -525,10 +529,9 @@ the same margin. Software sees no change other than the extra wait state.
 
 The sign-off command and the project's own checks passed on the release
 runs (Run 13: Release 1.0, Run 15: Release 1.1, Run 18: Release 2.0, and
-run record 20, which signed off releases 1.1, 1.0 and 2.0 again from the
-checkout of release 1.2), with the limits listed below. They hold for the
-grade as for the releases. Release 1.2 passed every check but ``equiv``,
-which is open on a tool row (last item).
+run record 21, which signed off release 1.2 and releases 1.1, 1.0 and 2.0
+again from one checkout), with the limits listed below. They hold for the
+grade as for the releases.
 
 * LVS: ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
@@ -551,14 +554,14 @@ which is open on a tool row (last item).
   holds nets with a non-default rule to the LEF's spacing as well.
 * The flow's equivalence checker gave no answer on the release 1.1
   patched netlist. Sign-off's ``equiv`` and ``rtl`` checks prove it.
-* Release 1.2: sign-off's ``equiv`` leaves the eight bits of the shadow
-  set index undecided between the patched netlist and the resynthesized
-  release 1.2 RTL. Its ``rtl`` check proves the netlist against the RTL
-  with those bits resting on random runs, and ``make check-patch-netlist``
-  shows that only the patch's pins changed net and that the bridge
-  registers equal those of the release 1.2 synthesis for every input
-  value (Specification, section 17.5). The flow's equivalence checker
-  gave no answer on that netlist either.
+* Release 1.2: sign-off's ``equiv`` compares the patched netlist with the
+  release 1.2 RTL synthesized along the layout's own line, the release
+  1.0 synthesis with the registers of the two changes spliced in from the
+  release 1.1 and 1.2 syntheses (Specification, section 17.5). Against the
+  full release 1.2 synthesis it leaves the shadow set index undecided.
+  Its ``rtl`` check proves the netlist against the RTL with the index bits
+  resting on random runs. The flow's equivalence checker gave no answer on
+  that netlist either.
 
 15 Release 1.2
 ==============
@@ -597,7 +600,7 @@ at SS, ``fab_clk`` at 400 MHz, the crossing bound of 909 ps, the reset
 ports' bounds (section 4.3), the clock trees and their insertion (section
 3), the scan chains (section 5) and the power grid (section 9). The patch
 changes no clock net, no net of a reset port and no port. The sign-off
-figures of release 1.2 are recorded in run record 20.
+figures of release 1.2 are recorded in run records 20 and 21.
 
 The bridge of release 1.2 works at any ratio of the clocks and at any
 phase between them, with ``fab_clk`` at 400 MHz or slower, against

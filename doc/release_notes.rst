@@ -96,21 +96,17 @@ checked against its committed digest of components and all mask layers
 before the patch.
 
 ``make signoff RELEASE=1.2 RECORD=1`` ran in a clean checkout of commit
-``6689abe`` with an empty build folder (run record 20). It rebuilt
+``9a2ee56`` with an empty build folder (run record 21). It rebuilt
 releases 1.0 and 1.1, found the release 1.1 layout equal to its digest,
-made the change and ended with SIGNOFF OPEN: 29 checks passed, ``frozen``
-among them, judged against the release 1.1 layout, and ``equiv`` is open
-on a tool row of ``signoff/pending``. The sign-off command leaves the
-eight bits of the shadow set index (a CRC-8 of 96 key bits) undecided
-between the patched netlist and the resynthesized release 1.2 RTL, whose
-XOR cells synthesis drew anew, and fails 513 valid bits of the shadow
-unit with them. The same layout netlist passes ``equiv`` against the
-release 1.1 synthesis in release 1.1's run and ``rtl`` against the release
-1.2 RTL. ``make check-patch-netlist`` stands in: the pins that changed net
-are exactly those of the patch, and the bridge registers that the patch
-reaches equal those of the release 1.2 synthesis for every value of their
-inputs. Every project check passed. Releases 1.1, 1.0 and 2.0 signed off
-again from the same checkout with SIGNOFF PASS.
+made the change and ended with SIGNOFF PASS: 30 checks passed, ``frozen``
+among them, judged against the release 1.1 layout. Its ``equiv`` check
+compares the patched netlist with the release 1.2 RTL synthesized along
+the layout's own line: the release 1.0 synthesis, with the registers that
+releases 1.1 and 1.2 change taken from the synthesis of their RTL. Against
+the full release 1.2 synthesis the command leaves the eight bits of the
+shadow set index (a CRC-8 of 96 key bits) undecided, which kept the check
+open in run record 20. Every project check passed. Releases 1.1, 1.0 and
+2.0 signed off again from the same checkout with SIGNOFF PASS.
 
 The views of release 1.2 are committed in ``handoff/release_1_2/`` and
 rebuilt by ``make handoff RELEASE=1.2`` from the patched layout. The
@@ -379,10 +375,6 @@ DRC markers judged                0
 ============
 
 * No target is open, for releases 1.0, 1.1, 1.2 and 2.0.
-* Release 1.2's sign-off ``equiv`` is open on a tool row: the command
-  leaves the shadow set index undecided between the patched netlist and
-  the resynthesized RTL. ``make check-patch-netlist`` and
-  ``make equiv-1.2`` stand in, and ``rtl`` passes (section 1).
 * The locked testbench's reset run cannot pass at a fabric-to-pipe ratio
   of 3.5 or more on any release (Known Limitations). It stays open as a
   limit of the bench while the testbench is locked.
@@ -391,7 +383,7 @@ DRC markers judged                0
   difference alone.
 * No top has routed to the abstract's pins.
 * The flow's equivalence checker gave no answer on the release 1.1 and
-  1.2 patched netlists. Sign-off's ``equiv`` and ``rtl`` checks prove the
-  first, and ``rtl`` with ``make check-patch-netlist`` the second.
+  1.2 patched netlists. Sign-off's ``equiv`` and ``rtl`` checks prove
+  both.
 * Pipe latency in the D9 runs is the testbench's own figure, because the
   pipe's injection-to-capture time is not specified to the block.

@@ -1840,6 +1840,9 @@ Surviving mutants                  ``make formal-mutants              14 expecte
                                    RELEASE=1.2``                      (``make formal-mutants-negative
                                                                       RELEASE=1.2``)
 Release inputs unchanged           ``make check-release-inputs``      One byte changed in a release 2.0 input
+Reference netlist of ``equiv``     ``make synth-1.2-incremental``     A pattern that matches no register, a
+                                                                      base with a register that the donor
+                                                                      lacks (``make check-splice-negative``)
 =================================  =================================  ============================================
 
 ``make bridge-reset`` drives a last-word write through the slave and the

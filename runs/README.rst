@@ -48,6 +48,10 @@ Run      Stage reached           WNS       TNS      Hold      Overflow   DRC    
 20 1.1   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
 20 1.0   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
 20 2.0   Sign-off, passed        +41.5     0        +12.4     0          0          6,134
+21 1.2   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
+21 1.1   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
+21 1.0   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
+21 2.0   Sign-off, passed        +41.5     0        +12.4     0          0          6,134
 =======  ======================  ========  =======  ========  =========  =========  ==============
 
 The sign-off figures of runs 04, 06 and 09 to 13 are the command's own,
@@ -66,9 +70,11 @@ off again from the grade's release checkout. Runs 17 and 18 give
 sign-off's figures. Run 19 is the release 1.2 change in metal on the
 release 1.1 layout, with the flow's figures of the patched layout, and
 run 20 the release runs of all four releases from one clean checkout,
-with sign-off's figures. The picture of the routed layout of release 1.1
+with sign-off's figures. Run 21 is release 1.2's ``equiv`` against the
+netlist spliced along the layout's line of synthesis, and the release runs
+of all four again from one clean checkout. The picture of the routed layout of release 1.1
 is ``layout.png``, which release 1.2 keeps but for its patch, that of the
 grade ``layout_1200.png``, those of the patched regions
 ``eco_region.png`` (release 1.1) and ``eco_region_1_2.png`` (release
-1.2), and ``signoff.csv`` holds the figures recorded by run 20 for the
+1.2), and ``signoff.csv`` holds the figures recorded by run 21 for the
 four (``pti_1_2``, ``pti``, ``pti_1_0`` and ``pti_1200``).

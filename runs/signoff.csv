@@ -76,6 +76,6 @@ pti_1_2,max_delays_ns,3.409
 pti_1_2,period_ns,0.909
 pti_1_2,power_mw,76.3276
 pti_1_2,setup_slack_ns,0.031898
-pti_1_2,synth_cells,24039
+pti_1_2,synth_cells,24421
 pti_1_2,timed_endpoints,49563
 pti_1_2,wire_length_um,430450

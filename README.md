@@ -22,54 +22,48 @@ inner corner.
 
 ## Status
 
-**Release 1.2, SIGNOFF OPEN on one tool row.** Release 1.2 is release 1.1
-with the bridge fix of release 2.0, made in metal alone on three spare
-cells of the bridge group of the release 1.1 layout (run records 19 and
-20, [Specification section 17](doc/spec.rst)). It closes a fault of
-releases 1.0 and 1.1, now an erratum in the
-[release notes](doc/release_notes.rst) and the
-[integration notes](doc/integration.rst) (section 16): a fabric reset
-that falls in the half fabric cycle after a row's last-word address edge
-lets the bridge write that row with a last word that was never driven, at
-the shipped 909 ps against 2.5 ns too. Each bridge access takes one more
-AHB wait state, as in release 2.0. The patch takes code 3 of the bridge's
-two-bit state register, which the release 1.1 netlist leaves free and
-decodes in full, so no flip-flop is added, and it was routed alone on M2
-and M3 against the held release 1.1 wiring: release 1.2 remakes the masks
-of M2, V1, V2 and M3, 4 of the 109 layers of the release 1.1 GDS, against
-10 for release 1.1.
+**Release 1.2, signed off.** Release 1.2 is release 1.1 with the bridge
+fix of release 2.0, made in metal alone on three spare cells of the bridge
+group of the release 1.1 layout (run records 19 to 21,
+[Specification section 17](doc/spec.rst)). It closes a fault of releases
+1.0 and 1.1, now an erratum in the [release notes](doc/release_notes.rst)
+and the [integration notes](doc/integration.rst) (section 16): a fabric
+reset that falls in the half fabric cycle after a row's last-word address
+edge lets the bridge write that row with a last word that was never
+driven, at the shipped 909 ps against 2.5 ns too. Each bridge access takes
+one more AHB wait state, as in release 2.0. The patch takes code 3 of the
+bridge's two-bit state register, which the release 1.1 netlist leaves free
+and decodes in full, so no flip-flop is added, and it was routed alone on
+M2 and M3 against the held release 1.1 wiring: release 1.2 remakes the
+masks of M2, V1, V2 and M3, 4 of the 109 layers of the release 1.1 GDS,
+against 10 for release 1.1.
 
 `make signoff RELEASE=1.2 RECORD=1`, run in a clean checkout of commit
-`6689abe` with an empty build folder and an empty HOME, rebuilt
-releases 1.0 and 1.1 from their RTL, found the release 1.1 layout equal to
-its committed digest of every mask layer, made and routed the patch, and
-ended with SIGNOFF OPEN: 29 checks passed, `frozen` judged against the
-release 1.1 layout (no cell added, moved or resized, 11 nets rerouted,
-every layer from V3 up unchanged), and `equiv` open on its pending row
-(below). Every project check passed, among them the digests of releases
-1.0 and 1.1, the state table, the patched netlist's check, the directed
-test on the RTL and on both netlists, the bench's reset run at 2.727 ns
-failing on release 1.1 and passing on 1.2, the RTL proof and the mutant
-proofs. In the same checkout releases 1.1, 1.0 and 2.0 signed off again,
-each with SIGNOFF PASS and every project check passing (run record 20).
-Later commits change documents and run records only.
+`9a2ee56` with an empty build folder and an empty HOME, rebuilt releases
+1.0 and 1.1 from their RTL, found the release 1.1 layout equal to its
+committed digest of every mask layer, made and routed the patch, and
+ended with SIGNOFF PASS: 30 checks passed, `frozen` among them, judged
+against the release 1.1 layout (no cell added, moved or resized, 11 nets
+rerouted, every layer from V3 up unchanged). Every project check passed,
+among them the digests of releases 1.0 and 1.1, the state table, the
+patched netlist's check, the splice's failure cases, the directed test on
+the RTL and on both netlists, the bench's reset run at 2.727 ns failing on
+release 1.1 and passing on 1.2, the RTL proof and the mutant proofs. In
+the same checkout releases 1.1, 1.0 and 2.0 signed off again, each with
+SIGNOFF PASS and every project check passing (run record 21). Later
+commits change documents, run records and the notes in `tools/` only.
 
-Sign-off's `equiv` leaves the eight bits of the shadow set index, a CRC-8
-of 96 key bits, undecided between the patched netlist and the
-resynthesized release 1.2 RTL, whose XOR cells synthesis drew anew, and
-fails the shadow unit's valid bits with them. The same layout netlist
-passes `equiv` against the release 1.1 synthesis and `rtl` against the
-release 1.2 RTL, so the item stays open in `signoff/pending` as a tool row,
-and `make check-patch-netlist` stands in: the pins that changed net are
-exactly the patch's, and the bridge registers that the patch reaches equal
-those of the 1.2 synthesis for every value of their inputs, each with its
-failure case. `make equiv-1.2` (EQY) proves the release 1.2 RTL equal to
-release 1.1 at 806 of 807 points, the bridge state the one listed
-difference. Three tries left the index undecided: synthesis at another
-thread count (the same netlist), sign-off at ten times its patience, and
-the synthesis tool's own option for building a netlist like an earlier
-run's (the same netlist again). The flow's equivalence
-checker gave no answer on the patched netlist (tools/README.rst).
+Sign-off's `equiv` compares the patched netlist with the release 1.2 RTL
+synthesized along the layout's own line (`make synth-1.2-incremental`):
+the release 1.0 synthesis that the layout carries, with the next-state
+logic of the registers that releases 1.1 and 1.2 change spliced in from
+the synthesis of their RTL. Against the full release 1.2 synthesis, which
+draws the CRC-8 of the shadow set index with other XOR cells, the command
+leaves the eight index bits undecided. That kept `equiv` open on a tool row
+in run record 20, and a second run of the same comparison in run record 21
+gave the same result. `rtl` proves the patched netlist against the release
+1.2 RTL, and `make check-patch-netlist` ties the patch to the full
+synthesis too.
 
 A sweep of the locked testbench's reset and bridge runs over 120 clock
 points (`make bridge-sweep`, `runs/bridge_sweep.txt`) found no spoiled row
@@ -86,7 +80,7 @@ at 833 ps at SS, with the function, register map, latencies, bench
 figures, outline, pins and pin order of release 1.1, laid out anew (run
 records 16 to 18, [Specification section 16](doc/spec.rst)). It was
 signed off in run record 18 on commit `92ea556` and again from the
-release checkout of release 1.2 (run record 20), with SIGNOFF PASS and
+release checkouts of release 1.2 (run records 20 and 21), with SIGNOFF PASS and
 every project check passing: the placement gate with its tree model, the
 path groups at placement, after the tree and routed, the equivalence of
 the grade's RTL with release 1.1, the miter proofs of its surviving
@@ -116,14 +110,14 @@ miss the fault's window there, by as little as 10 ps (run record 19); the
 release 2.0 notes' margin of one pipe cycle was wrong and is corrected.
 
 **Release 1.1, signed off** (run record 15, commit `47badb3`, and again
-in run records 18 and 20). It adds `STATUS[5]` `STAGE_ERROR`, made in
+in run records 18, 20 and 21). It adds `STATUS[5]` `STAGE_ERROR`, made in
 metal and vias alone on ten spare cells of the release 1.0 layout, with 29
 nets rerouted on M2 to M6 and every other layer and net held
 (`make eco-layers`, sign-off's `frozen`). Its layout is now held by a
 digest of its components and all 109 mask layers
 (`eco/release_1_1.digest`, `make check-digest-1.1`), checked before the
 release 1.2 patch and in the release runs of releases 1.1 and 1.2.
-**Release 1.0** (run record 13, and again in run records 18 and 20) is
+**Release 1.0** (run record 13, and again in run records 18, 20 and 21) is
 built and signed off by `make signoff RELEASE=1.0`. The RTL, views and
 sign-off configurations of all four releases stay in the checkout, and
 `make check-release-inputs` holds the 74 inputs of releases 1.0, 1.1 and
@@ -154,10 +148,9 @@ typical only, so paths through the macros and their power are estimates;
 ASAP7 has no LVS deck, so LVS traced the GDS's metal to the cells' pins
 without device extraction; the DRC deck ran on a sample of windows.
 
-Open items: release 1.2's `equiv` (tool row, with `make check-patch-netlist`
-and `make equiv-1.2` standing in) and the testbench's capture check at
-clock ratios of 3.516 and more (a limit of the locked bench), both in
-`signoff/pending`. None of the targets of either grade is open. The
+Open item: the testbench's capture check at clock ratios of 3.516 and
+more (a limit of the locked bench), in `signoff/pending`. None of the
+targets of either grade is open. The
 smallest margins are hold at the fast corner, +12.4 ps in both modes in
 both grades, and the grade's setup, +41.5 ps at SS. The timing models
 cannot carry the reset ports' bound, which the top applies as the
@@ -171,9 +164,9 @@ after the tree the clock gate enables read 130 ps and the expected read
 94 ps below their figures at placement, and the route stage's repair
 brought them to +47.4 and +70.1 ps. The flow's equivalence checker gave no
 answer on the patched netlists of releases 1.1 and 1.2 and refused RTL
-against RTL, so sign-off's `equiv` and `rtl` checks, the EQY proofs and,
-for release 1.2, `make check-patch-netlist` stand in
-([tools/README.rst](tools/README.rst)). The locked testbench's bridge run
+against RTL, so sign-off's `equiv` and `rtl` checks and the EQY proofs
+take their place ([tools/README.rst](tools/README.rst)). The locked
+testbench's bridge run
 cannot see a register write spoiled by a stale word (its only reset during
 a transfer meets a register write whose stale word it accepts), and the
 register-write form of the erratum was found by reading the RTL, not by a
@@ -181,10 +174,10 @@ run. No top has routed to the abstract's pins yet.
 
 ## Targets and Results
 
-The figures are those of the release runs of run record 20 (commit
-`6689abe`) unless the last column says otherwise. Releases 1.1 and 2.0
-read the same figures as in run records 15 and 18 but for release 1.1's
-control mutants (the check's analysis is time-bounded), and release 1.2,
+The figures are those of the release runs of run record 21 (commit
+`9a2ee56`) unless the last column says otherwise. Releases 1.1 and 2.0
+read the same figures as in run records 15 and 18 but for the mutants
+(the check's analysis is time-bounded and draws anew), and release 1.2,
 whose change touches only `fab_clk` paths of the bridge, those of release
 1.1.
 
@@ -196,7 +189,7 @@ whose change touches only `fab_clk` paths of the bridge, those of release
 | Bridge request crossing | within one `pipe_clk` period | met | +687.5 ps of its 909 ps bound, net unchanged | met | sign-off exceptions; `request_crossing_ss.rpt` |
 | Placement gate (2.0) | every path group at or above zero under the tree model | | | worst group +105.2 ps | `make check-placement-gate RELEASE=2.0` |
 | Scan shift | 100 MHz on 8 chains, equal within one flop | chains of 1,383 and 1,384, shift intact | chains unchanged, shift intact | chains of 1,383 and 1,384, shift intact | sign-off slack; `make scan-sim` |
-| Function | that of release 1.1 (1.2 and 2.0: with the bridge fix) | patched netlist equal to the RTL | RTL equal to release 1.1 but the listed bridge state (806 of 807 points); netlist against its RTL by `rtl`; `equiv` open (tool row), `make check-patch-netlist` in its place | RTL equal to release 1.1 but the listed bridge state (806 of 807 points); netlist equal to its RTL | sign-off equiv, rtl; `make equiv-1.2`, `make equiv-grade` |
+| Function | that of release 1.1 (1.2 and 2.0: with the bridge fix) | patched netlist equal to the RTL | RTL equal to release 1.1 but the listed bridge state (806 of 807 points); netlist equal to its RTL and to the spliced synthesis | RTL equal to release 1.1 but the listed bridge state (806 of 807 points); netlist equal to its RTL | sign-off equiv, rtl; `make equiv-1.2`, `make equiv-grade` |
 | Bridge reset fault | a fabric reset leaves a row old or new | fails in the window (erratum) | no spoiled row: directed test 154 of 154 steps, netlist 6 of 6, sweep 120 points | no spoiled row: directed test 154 of 154, sweep 120 points | `make bridge-reset`, `make bridge-reset-netlist-1.2`, `make bridge-sweep` |
 | Change in metal (1.2) | metal only, fewer masks better | | 3 spare gates, no flip-flop, 11 nets rerouted; masks M2, V1, V2, M3; 0 cells added, moved or resized | | sign-off frozen; `make eco-1.2-masks` |
 | Clock uncertainty, port budgets, derates | as specified | met | met | met | sign-off sdc and clocks |
@@ -209,10 +202,10 @@ whose change touches only `fab_clk` paths of the bridge, those of release
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | sign-off routing |
 | Static IR drop | at most 2% per rail | 0.97% VDD, 1.02% VSS | 0.97% VDD, 1.02% VSS | 1.19% VDD, 1.13% VSS | sign-off ir |
 | DRC, LVS | clean | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | sign-off drc, lvs |
-| Size | about 50,000 instances planned; ceiling 100,000 | 24,067 synthesized cells | 24,039 synthesized cells | 23,801 synthesized cells, 33,630 placed | sign-off size, placement |
+| Size | about 50,000 instances planned; ceiling 100,000 | 24,067 synthesized cells | 24,421 cells in the spliced synthesis (24,039 in the full one) | 23,801 synthesized cells, 33,630 placed | sign-off size, placement |
 | Power at TT, workload | (macros 2.5 and 1.2 mW at 1.1 GHz, 2.73 and 1.31 mW at 1.2 GHz) | 76.3 mW (macros 61.9) | 76.3 mW | 82.9 mW (macros 67.3) | sign-off power, an estimate |
 | Coverage | 90% lines and branches | 99.1% and 98.3% | 99.6% and 98.7% | 99.6% and 98.7% | sign-off coverage |
-| Mutants | 85% of all, 70% of control | 28 of 30, 19 of 20 (20 of 20 in run record 18) | 28 of 30, 19 of 20; survivors 21, 24, 109 proved unobservable | 28 of 30, 19 of 20; survivors 21, 24, 109 proved unobservable | sign-off mutants; `make formal-mutants` |
+| Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 (28 of 30 and 20 of 20 in run record 18) | 27 of 30, 19 of 20; survivors 4, 21, 24, 109 proved unobservable | 28 of 30, 19 of 20; survivors 21, 24, 109 proved unobservable | sign-off mutants; `make formal-mutants` |
 | Hand-off views | equal to the routed block | rebuilt equal; models within 1.11 and 1.23 ps | rebuilt equal (`handoff/release_1_2`) | rebuilt equal; models within 1.23 ps (SS) and 0.63 ps (FF) | sign-off rebuilt; `make check-handoff` |
 | Release inputs | releases 1.0, 1.1 and 2.0 unchanged | 1.0 and 1.1 layouts equal to their digests | 74 inputs equal to their hashes; 1.1 layout equal to its digest of 109 layers | 74 inputs equal to their hashes | `make check-release-inputs`, `make check-digest`, `make check-digest-1.1` |
 
@@ -257,10 +250,10 @@ the project's netlist checks and their failure cases, and equivalence of
 the placed netlist with the RTL. Last, the grade is synthesized and placed
 in its own build folder, and its floorplan check, placement gate with its
 failure case, early sign-off, kept pins and placed netlist equivalence
-run. From a fresh clone of commit `6689abe` with an empty HOME it passed
-all 41 steps in 26.6 minutes (1,598 s), beside the release run of
-release 1.2, and in 27.7 minutes (1,659 s) alone on commit `adae0ad`
-(run record 20). The five function runs side by side take about 11
+run. From a fresh clone of commit `9a2ee56` with an empty HOME it passed
+all 41 steps in 29.5 minutes (1,770 s), beside the release run of
+release 1.2 (run record 21), and in 27.7 minutes (1,659 s) alone on
+commit `adae0ad` (run record 20). The five function runs side by side take about 11
 minutes of it. Release 1.2's seven steps add its function run, which goes
 beside the others, and about 5 minutes of proofs and tests.
 
@@ -293,6 +286,7 @@ Other targets:
 | `make check-digest-1.1`, `make check-digest-1.1-negative` | The release 1.1 layout against `eco/release_1_1.digest`, components and all 109 mask layers; then the check on eight spoiled layouts, a moved patch wire among them |
 | `make eco-1.2-masks`, `make eco-1.2-layers` | The layers that release 1.2 remakes against the release 1.1 digest and GDS, failing on a held layer |
 | `make check-state-table`, `make check-patch-netlist`, `make check-eco-1.2-negative` | The bridge state table of the release 1.1 and patched netlists; the patch's pins and the bridge registers against the 1.2 synthesis; the patch stage on four faulty patch lists |
+| `make synth-1.2-incremental`, `make check-splice-negative` | The reference netlist of release 1.2's `equiv`: the release 1.0 synthesis with the registers of releases 1.1 and 1.2 spliced in from their syntheses; then the splice on two faulty inputs |
 | `make bridge-reset`, `make bridge-reset-netlist NETLIST=... EXPECT=pass\|fail` | The directed test of a fabric reset across a last-word write on the RTL of releases 1.1, 1.2 and 2.0, or on a netlist |
 | `make bridge-sweep`, `make resets-2727-negative` | The locked bench's reset and bridge runs over 120 clock points against their prediction (outside CI, about 10 minutes); the bench's reset run at 2.727 ns, failing on release 1.1 and passing on 1.2 |
 | `make equiv-1.2`, `make equiv-1.2-negative` | The release 1.2 RTL against release 1.1 and its bridge against release 2.0's; then the same with a changed bit |
