@@ -12,6 +12,11 @@ ifeq ($(RELEASE),2.0)
 include mk/grade_1200.mk
 endif
 
+# Release 2.1 is the grade with its macro clocks gated, in a folder of its own
+ifeq ($(RELEASE),2.1)
+include mk/release_2_1.mk
+endif
+
 # Release 1.2 is a change in metal on the release 1.1 layout
 ifeq ($(RELEASE),1.2)
 include mk/release_1_2.mk
@@ -46,6 +51,7 @@ help:
 -include mk/release_1_2_equiv.mk
 -include mk/bridge_reset.mk
 -include mk/bridge_sweep.mk
+-include mk/release_2_1_proofs.mk
 
 # Release 1.2's own stages, read for that release alone so that the hash
 # list of the released inputs never takes them

@@ -150,8 +150,8 @@ $(PTI_OUT)/picture/pti.png: $(PTI_OUT)/picture/inputs.sha256
 
 # Release 1.1 puts the stage-error flag, a spare flip-flop, on chain 7, and
 # release 1.2 keeps the release 1.1 chains. Release 2.0, the 1.2 GHz grade,
-# is a new layout with the spares unused.
-ifneq ($(filter 1.0 2.0,$(RELEASE)),)
+# is a new layout with the spares unused, and so is release 2.1.
+ifneq ($(filter 1.0 2.0 2.1,$(RELEASE)),)
 check-floorplan: $(PTI_OUT)/place/pti.odb
 	python3 scripts/check_floorplan.py --def $(PTI_OUT)/place/pti.def \
 	  --floorplan-def $(PTI_OUT)/floorplan/pti.def --chains $(PTI_OUT)/scan/chains.txt \
@@ -231,13 +231,15 @@ route: $(PTI_OUT)/route/pti.odb
 hold-eco: $(PTI_OUT)/hold_eco/pti.odb
 final: $(PTI_OUT)/final/pti.odb
 
+# A release may bring a tree step of its own
+CTS_SCRIPT  ?= cts
 LATE_COMMON := $(FLOW_COMMON) flow/corners.tcl
-CTS_IN      := flow/cts.tcl $(LATE_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(PTI_OUT)/place/pti.odb
+CTS_IN      := flow/$(CTS_SCRIPT).tcl $(LATE_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(PTI_OUT)/place/pti.odb
 
 $(PTI_OUT)/cts/inputs.sha256: FORCE $(CTS_IN)
 	$(call late_stamp,$(CTS_IN))
 $(PTI_OUT)/cts/pti.odb: $(PTI_OUT)/cts/inputs.sha256
-	$(call run_late_stage,cts)
+	$(call run_late_stage,$(CTS_SCRIPT))
 
 # -----------------------------------------------------------------------------
 # Clock report

@@ -18,11 +18,11 @@ CHECK_DIR       = $(CHECKS_OUT)/$(CHECK_RUN)
 # The routed design once it exists, else the placed one. Release 1.1 is the
 # patched release 1.0 layout, whose chain list the patch extends, release
 # 1.2 the patched release 1.1 layout with the same chains, and the grade of
-# release 2.0 a layout of its own. The checks run in sub-makes of this file
+# releases 2.0 and 2.1 layouts of their own. The checks run in sub-makes of this file
 # alone, so the stage follows RELEASE here. NETLIST from the command line
 # wins, while the default that synthesis gives it does not.
 RELEASE        ?= 1.1
-ROUTED         := $(if $(filter 1.0 2.0,$(RELEASE)),final,$(if $(filter 1.2,$(RELEASE)),eco_1_2,eco))
+ROUTED         := $(if $(filter 1.0 2.0 2.1,$(RELEASE)),final,$(if $(filter 1.2,$(RELEASE)),eco_1_2,eco))
 LAYOUT_STAGE   := $(if $(wildcard $(BUILD)/$(LEVEL)/$(ROUTED)/$(LEVEL).v),$(ROUTED),place)
 ifneq ($(filter command line environment,$(origin NETLIST)),)
 CHECK_NETLIST  ?= $(NETLIST)
