@@ -58,3 +58,6 @@ help:
 ifeq ($(RELEASE),1.2)
 include mk/eco_1_2.mk
 endif
+ifeq ($(RELEASE),2.1)
+include mk/release_2_1_checks.mk
+endif

@@ -13,6 +13,7 @@ case "$RELEASE" in
     1.0) CONFIG=signoff/${LEVEL}_1_0.toml; LOGS=$BUILD/signoff-logs-1.0 ;;
     1.2) CONFIG=signoff/${LEVEL}_1_2.toml; LOGS=$BUILD/signoff-logs-1.2 ;;
     2.0) CONFIG=signoff/${LEVEL}_1200.toml; LOGS=$BUILD/signoff-logs-2.0 ;;
+    2.1) CONFIG=signoff/${LEVEL}_2_1.toml; LOGS=$BUILD/signoff-logs-2.1 ;;
     *)   echo "signoff: no release $RELEASE"; exit 1 ;;
 esac
 mkdir -p "$LOGS"
@@ -37,7 +38,10 @@ signoff run "$CONFIG" "$@" 2>&1 | tee "$LOGS/signoff.log"
 # placement gate, the groups after the tree, its RTL against release 1.1 and
 # the proofs of its surviving mutants. Release 1.2 also reads the bridge's
 # state table, runs the reset test on both netlists and the RTL, and proves
-# its RTL against release 1.1.
+# its RTL against release 1.1. Release 2.1 adds the gate of each macro
+# clock pin, their slews, the proofs of the gate enables and of the read
+# data loads, its RTL against release 2.0, the four-state runs with every
+# macro gate open, and the light-load power.
 checks="xcheck own-checks clock-report path-groups check-floorplan check-floorplan-negative \
         check-handoff check-handoff-negative check-timing-model-negative \
         check-release-inputs check-release-inputs-negative"
@@ -49,6 +53,10 @@ case "$RELEASE" in
                  equiv-1.2 equiv-1.2-negative formal-mutants formal-mutants-negative" ;;
     1.0) checks="$checks check-digest" ;;
     2.0) checks="$checks check-placement-gate check-placement-gate-negative path-groups-tree equiv-grade equiv-grade-negative \
+                 formal-mutants formal-mutants-negative" ;;
+    2.1) checks="$checks check-placement-gate check-placement-gate-negative path-groups-tree \
+                 check-macro-gates check-macro-gates-negative macro-clock-slew \
+                 proof-macro-gates proof-macro-gates-negative equiv-2.1 equiv-2.1-negative sim-2.1-gates-open \
                  formal-mutants formal-mutants-negative" ;;
 esac
 for target in $checks; do
