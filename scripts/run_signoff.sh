@@ -40,8 +40,8 @@ signoff run "$CONFIG" "$@" 2>&1 | tee "$LOGS/signoff.log"
 # state table, runs the reset test on both netlists and the RTL, and proves
 # its RTL against release 1.1. Release 2.1 adds the gate of each macro
 # clock pin, their slews, the proofs of the gate enables and of the read
-# data loads, its RTL against release 2.0, the four-state runs with every
-# macro gate open, and the light-load power.
+# data loads, its RTL against release 2.0 and the four-state runs with every
+# macro gate open. Both 1.2 GHz releases report their light-load power.
 checks="xcheck own-checks clock-report path-groups check-floorplan check-floorplan-negative \
         check-handoff check-handoff-negative check-timing-model-negative \
         check-release-inputs check-release-inputs-negative"
@@ -53,11 +53,11 @@ case "$RELEASE" in
                  equiv-1.2 equiv-1.2-negative formal-mutants formal-mutants-negative" ;;
     1.0) checks="$checks check-digest" ;;
     2.0) checks="$checks check-placement-gate check-placement-gate-negative path-groups-tree equiv-grade equiv-grade-negative \
-                 formal-mutants formal-mutants-negative" ;;
+                 formal-mutants formal-mutants-negative power-light-window power-light-window-negative power-light" ;;
     2.1) checks="$checks check-placement-gate check-placement-gate-negative path-groups-tree \
                  check-macro-gates check-macro-gates-negative macro-clock-slew \
                  proof-macro-gates proof-macro-gates-negative equiv-2.1 equiv-2.1-negative sim-2.1-gates-open \
-                 formal-mutants formal-mutants-negative" ;;
+                 formal-mutants formal-mutants-negative power-light-window power-light-window-negative power-light" ;;
 esac
 for target in $checks; do
     if make "$target" > "$LOGS/$target.log" 2>&1; then
