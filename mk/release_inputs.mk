@@ -1,5 +1,5 @@
 # =============================================================================
-# release_inputs.mk  Hash list of the release 1.0, 1.1 and 2.0 inputs
+# release_inputs.mk  Hash list of the released inputs
 # =============================================================================
 
 RELEASE_HASHES := eco/release_inputs.sha256
@@ -15,8 +15,10 @@ RELEASE_CHECK   = $(PYTHON) scripts/release_inputs.py
 # The first argument of every stamp call in the make files read, the grade's
 # own excepted, so a new stage stamp joins the list without an edit here.
 # Databases, netlists and the kit under the build folder and the platform's
-# files are not in the repository and are left out.
-STAMP_MAKE_FILES = $(filter-out mk/grade_% mk/release_inputs.mk $(BUILD)/% /%,$(MAKEFILE_LIST))
+# files are not in the repository and are left out. Release 2.1 is not
+# released, so its make files are skipped even where every release reads
+# them.
+STAMP_MAKE_FILES = $(filter-out mk/grade_% mk/release_2_1% mk/release_inputs.mk $(BUILD)/% /%,$(MAKEFILE_LIST))
 STAMP_ARGUMENTS  = $(shell sed -n -e 's/[[:space:]]*$$//' -e 's/.*call [a-z_]*stamp,\([^,]*\),.*/\1/p' \
                                   -e 's/.*call [a-z_]*stamp,\([^,]*\).$$/\1/p' $(STAMP_MAKE_FILES))
 
@@ -34,8 +36,12 @@ print-stamped-inputs:
 # -----------------------------------------------------------------------------
 # Release 1.0 synthesizes the default RTL list, release 1.1 the list that
 # synth-1.1 passes to the synthesis rule, and release 2.0 the list that
-# mk/grade_1200.mk sets.
+# mk/grade_1200.mk sets. Release 1.2 is laid out from the release 1.0
+# synthesis, and its reference netlist is spliced from that synthesis and
+# the syntheses of the release 1.1 list and of the list that synth-1.2
+# passes, so all three are its inputs.
 RELEASE_1_1_RTL := $(shell sed -n 's/.* synth RTL_FILES=\([^ ]*\) .*/\1/p' mk/eco.mk)
+RELEASE_1_2_RTL := $(shell sed -n 's/.* synth RTL_FILES=\([^ ]*\) .*/\1/p' mk/eco_1_2.mk)
 GRADE_RTL       := $(shell sed -n 's/^override RTL_FILES *:= *//p' mk/grade_1200.mk)
 
 # Added by hand, since no stage stamp hashes them: the sign-off configuration
@@ -45,11 +51,16 @@ GRADE_RTL       := $(shell sed -n 's/^override RTL_FILES *:= *//p' mk/grade_1200
 # sign-off configuration and testbench period, and the stamp list skips it.
 # For every release, the macro models that sign-off simulates and the GDS
 # merge, which the GDS rule follows by date alone. The release 1.1 digest is
-# the record of the shipped release 1.1 masks.
+# the record of the shipped release 1.1 masks. Release 1.2 reads its two make
+# files for RELEASE=1.2 alone: mk/release_1_2.mk sets its RTL list,
+# configuration and views, and mk/eco_1_2.mk its stages, synth-1.2 and the
+# splice of its reference netlist.
 RELEASE_1_0_INPUTS := design.json design_1_0.json \
                       signoff/pti.toml signoff/pti_1_0.toml signoff/pti.limits.toml signoff/pti_power.toml \
                       mk/sim.mk
 RELEASE_1_1_INPUTS := $(RELEASE_1_0_INPUTS) eco/release_1_1.digest
+RELEASE_1_2_INPUTS := design_1_2.json signoff/pti_1_2.toml signoff/pti.limits.toml signoff/pti_power.toml \
+                      mk/release_1_2.mk mk/eco_1_2.mk mk/sim.mk eco/release_1_1.digest scripts/splice_cones.py
 RELEASE_2_0_INPUTS := design_1200.json signoff/pti_1200.toml signoff/pti_1200.limits.toml signoff/pti_power.toml \
                       mk/grade_1200.mk mk/sim.mk
 SHARED_INPUTS      := sim/models/fakeram_256x128.sv sim/models/fakeram_256x64.sv scripts/merge_gds.py
@@ -62,17 +73,29 @@ RELEASE_INPUTS_OUT ?= /dev/stdout
 
 print-release-inputs:
 	@test -n "$(RELEASE_1_1_RTL)" || { echo "print-release-inputs: no RTL list in the synth-1.1 rule of mk/eco.mk" >&2; exit 1; }
+	@test -n "$(RELEASE_1_2_RTL)" || { echo "print-release-inputs: no RTL list in the synth-1.2 rule of mk/eco_1_2.mk" >&2; exit 1; }
 	@test -n "$(GRADE_RTL)" || { echo "print-release-inputs: no RTL_FILES in mk/grade_1200.mk" >&2; exit 1; }
 	@folder=$$(mktemp -d) || exit 1; trap 'rm -rf $$folder' EXIT; \
 	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.0 STAMPED_INPUTS_OUT=$$folder/1.0 > /dev/null && \
 	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.1 RTL_FILES=$(RELEASE_1_1_RTL) \
 	    STAMPED_INPUTS_OUT=$$folder/1.1 > /dev/null && \
+	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.2 STAMPED_INPUTS_OUT=$$folder/1.2 > /dev/null && \
+	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.2 RTL_FILES=$(RELEASE_1_1_RTL) \
+	    STAMPED_INPUTS_OUT=$$folder/1.2_donor_1_1 > /dev/null && \
+	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.2 RTL_FILES=$(RELEASE_1_2_RTL) \
+	    STAMPED_INPUTS_OUT=$$folder/1.2_donor_1_2 > /dev/null && \
 	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=2.0 STAMPED_INPUTS_OUT=$$folder/2.0 > /dev/null || exit 1; \
 	grep -qx -- '$(GRADE_RTL)' $$folder/2.0 \
 	    || { echo "print-release-inputs: the release 2.0 stamps hold no $(GRADE_RTL)" >&2; exit 1; }; \
-	{ for release in 1.0 1.1 2.0; do sed "s@^@$$release @" $$folder/$$release; done; \
+	grep -qx -- '$(RELEASE_1_2_RTL)' $$folder/1.2_donor_1_2 \
+	    || { echo "print-release-inputs: the release 1.2 stamps hold no $(RELEASE_1_2_RTL)" >&2; exit 1; }; \
+	grep -qx -- 'flow/eco_1_2_patch.tcl' $$folder/1.2 \
+	    || { echo "print-release-inputs: the release 1.2 stamps hold no stage of mk/eco_1_2.mk" >&2; exit 1; }; \
+	cat $$folder/1.2_donor_1_1 $$folder/1.2_donor_1_2 >> $$folder/1.2; \
+	{ for release in 1.0 1.1 1.2 2.0; do sed "s@^@$$release @" $$folder/$$release; done; \
 	  printf '1.0 %s\n' $(RELEASE_1_0_INPUTS) $(SHARED_INPUTS); \
 	  printf '1.1 %s\n' $(RELEASE_1_1_INPUTS) $(SHARED_INPUTS); \
+	  printf '1.2 %s\n' $(RELEASE_1_2_INPUTS) $(SHARED_INPUTS); \
 	  printf '2.0 %s\n' $(RELEASE_2_0_INPUTS) $(SHARED_INPUTS); } | sort -u > $(RELEASE_INPUTS_OUT)
 
 # -----------------------------------------------------------------------------
@@ -93,13 +116,18 @@ check-release-inputs:
 # fail naming those two files and no other. A copy without the limits file
 # and a list with one cut line must fail the same way. Last, the release 2.0
 # period changes by one byte in the grade's function constraints and in its
-# make include (833 to 883 and 0.833 to 0.883).
-RELEASE_TREE      := $(RELEASE_BAD)/tree
-RELEASE_PERIOD    := constraints/pti_func.sdc
-RELEASE_RTL_BYTE  := rtl/pti_shadow.sv
-RELEASE_REMOVED   := signoff/pti.limits.toml
-GRADE_PERIOD      := constraints/pti_1200_func.sdc
-GRADE_MAKE        := mk/grade_1200.mk
+# make include (833 to 883 and 0.833 to 0.883). Then the SETTLE code of the
+# release 1.2 bridge (2'd3 to 2'd2), and apart from it the pipe_clk period in
+# the release 1.2 design file (0.909 to 0.809), each one byte in a file that
+# only release 1.2 lists.
+RELEASE_TREE       := $(RELEASE_BAD)/tree
+RELEASE_PERIOD     := constraints/pti_func.sdc
+RELEASE_RTL_BYTE   := rtl/pti_shadow.sv
+RELEASE_REMOVED    := signoff/pti.limits.toml
+GRADE_PERIOD       := constraints/pti_1200_func.sdc
+GRADE_MAKE         := mk/grade_1200.mk
+RELEASE_1_2_STATE  := rtl/release_1_2/pti_bridge_fab.sv
+RELEASE_1_2_DESIGN := design_1_2.json
 
 # Runs the check on the copy with the list $(2) and passes only when it
 # fails with exactly the FAIL lines $(3), each given as kind:subject.
@@ -155,4 +183,17 @@ check-release-inputs-negative:
 	done
 	$(call expect_release_failure,changed_2_0,$(RELEASE_HASHES),changed:$(GRADE_PERIOD) changed:$(GRADE_MAKE))
 
-	@echo "check-release-inputs-negative: PASS, the check names each changed, missing and unlisted input of releases 1.0, 1.1 and 2.0"
+	@cp $(GRADE_PERIOD) $(RELEASE_TREE)/$(GRADE_PERIOD)
+	@cp $(GRADE_MAKE) $(RELEASE_TREE)/$(GRADE_MAKE)
+	@sed -i "s/^\(    SETTLE  = 2'd\)3$$/\12/" $(RELEASE_TREE)/$(RELEASE_1_2_STATE)
+	@bytes=$$(cmp -l $(RELEASE_1_2_STATE) $(RELEASE_TREE)/$(RELEASE_1_2_STATE) | wc -l); \
+	[ "$$bytes" = 1 ] || { echo "check-release-inputs-negative: FAIL, $$bytes bytes of the copy of $(RELEASE_1_2_STATE) changed, not 1"; exit 1; }
+	$(call expect_release_failure,changed_1_2_state,$(RELEASE_HASHES),changed:$(RELEASE_1_2_STATE))
+
+	@cp $(RELEASE_1_2_STATE) $(RELEASE_TREE)/$(RELEASE_1_2_STATE)
+	@sed -i '0,/"period_ns": 0\.909,/s//"period_ns": 0.809,/' $(RELEASE_TREE)/$(RELEASE_1_2_DESIGN)
+	@bytes=$$(cmp -l $(RELEASE_1_2_DESIGN) $(RELEASE_TREE)/$(RELEASE_1_2_DESIGN) | wc -l); \
+	[ "$$bytes" = 1 ] || { echo "check-release-inputs-negative: FAIL, $$bytes bytes of the copy of $(RELEASE_1_2_DESIGN) changed, not 1"; exit 1; }
+	$(call expect_release_failure,changed_1_2_period,$(RELEASE_HASHES),changed:$(RELEASE_1_2_DESIGN))
+
+	@echo "check-release-inputs-negative: PASS, the check names each changed, missing and unlisted input of releases 1.0, 1.1, 1.2 and 2.0"
