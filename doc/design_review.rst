@@ -693,3 +693,100 @@ release at each sweep point with a fabric-to-pipe ratio of 3.516 or more,
 because the bench's pipe reset outlasts the last capture of its pipe
 model there. The bench stays locked, and the item is listed as open
 (Packet-Trace Replay Injector: Release Notes, Known Limitations).
+
+6 Review of Release 2.1
+=======================
+
+Release 2.1 gates the clock of each SRAM macro of the 1.2 GHz grade to
+recover power (Specification, section 18). Its plan was reviewed against
+the released project, the locked limits and the macro views before the
+work. The review found the plan's duty figures and its estimate of about
+72.4 mW sound, and the findings I1 to I5 are listed below with their fixes
+and the checks or runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - I1
+     - serious
+     - The release 2.0 tree step takes each macro clock pin off its net
+       and stops when the pin is not on ``pipe_clk``. With a gate in front
+       it stops, and a loosened test would hang the pin on an ungated net
+       through its tuned buffer and bypass the gate unseen. The 50 ps lead
+       comes from that buffer, not from the tree.
+     - Release 2.1 has its own tree step, which stops unless each macro
+       pin is driven by its own gate on ``pipe_clk``, hangs the gate's
+       clock input on the chosen ungated net, puts a driver behind it and
+       tunes the lead through both. Its placement constraints give every
+       clock gate its early clock. The tree step, settings and constraints
+       are files of release 2.1, and the release inputs of 2.0 stay
+       unchanged.
+     - ``make check-macro-gates`` on the routed netlist, which fails on a
+       bypassed gate, a shared gate and a macro pin on the tree. The clock
+       gate enable group at placement, after the tree and routed
+       (``make path-groups-tree RELEASE=2.1``). ``make
+       check-release-inputs``.
+   * - I2
+     - serious
+     - The one-times gate cannot drive the 25 fF macro clock pin: about
+       170 ps of slew at TT and 270 ps at SS against the 60 ps that
+       sign-off's ``clocks`` check allows, and about 140 ps of delay at SS.
+     - The gate drives only a short stub to a driver of four or six times
+       beside the pin. No new cell type was needed, so no new simulation
+       model either: the gate and the buffers are cells that the block
+       already uses.
+     - Sign-off ``clocks`` and ``electrical``. The slew table of every macro
+       pin at SS, TT and FF in both modes (``make macro-clock-slew``),
+       at most 36.5 ps at TT and 53.3 ps at SS.
+   * - I3
+     - serious
+     - In release 2.0 the slices' read data, the mask register, ``hit_3``
+       and ``action_3`` load during every pipe reset with all chip enables
+       low. A proof that no register takes read data without a read would
+       fail on them, and a gated macro holds its data where the model gives
+       X, so the four-state runs lose that check.
+     - Two properties are proved instead: each gate's enable covers its
+       macro's chip and write enables, and every load of read data outside
+       a reset follows a read edge while loads during a reset are never
+       used before a read overwrites them. The four-state runs are also
+       made with every macro gate forced open.
+     - ``make proof-macro-gates`` (11 and 41 unbounded proofs) and its
+       eight planted faults. ``make sim-2.1-gates-open`` and its failure
+       case, in which a late result load shows X at ``shr_hit``.
+   * - I4
+     - serious
+     - A macro gate closed in shift leaves the macro clock pins unclocked
+       in the shift constraints, which sign-off's ``constrained`` check
+       fails, and breaks the rule that every clock gate is open through its
+       test input in shift.
+     - Each macro gate takes ``scan_en`` on its test input, and the chip
+       enables stay held low by ``scan_mode``.
+     - Sign-off ``constrained``, ``clocks`` and ``slack`` in ``shift``. The
+       slew table in ``shift``. ``make check-macro-gates`` traces each
+       gate's test input to ``scan_en``.
+   * - I5
+     - serious
+     - The plan's logic half named registers that release 2.0 already
+       gates, and a newly gated register keeps a value where release 2.0
+       loads one, so the register-matched proof would fail.
+     - The logic stays as it is. Its power is read by unit and class and
+       reported beside release 2.1's, and the goal rests on the macro
+       gates.
+     - The power breakdown in Run 22: Release 2.1 Power Recovery. ``make
+       equiv-2.1``, which matches every register and output of release 2.0
+       with the gate enables and macro clock pins as the only differences.
+
+The review also corrected two figures of the plan. The expected read was
++112.1, +17.8 and +70.1 ps at placement, after the tree and routed in the
+grade's layout, and the clock gate enables were the tightest group after
+the tree at -3.7 ps. About 1.8 mW of the macros' 67.3 mW in release 2.0
+is neither clock pin energy, the added estimate nor leakage. It is the
+switching power of the macros' read data outputs, which sign-off counts
+with the macro instances (1.80 mW over the window in the release 2.0
+power run).

@@ -29,7 +29,8 @@ Injector: Interface, which governs wherever it is more precise than this
 specification. Release 1.1 differs from release 1.0 in one status bit
 only (section 6.3). Release 2.0 is the 1.2 GHz grade (section 16), and
 release 1.2 is release 1.1 with the bridge fix of release 2.0 made in
-metal (section 17). The figures of this specification are those of
+metal (section 17). Release 2.1 is the grade with the clock of each SRAM
+macro gated (section 18). The figures of this specification are those of
 release 1.0 unless a section says otherwise.
 
 The targets of the block are listed below.
@@ -1910,3 +1911,197 @@ of the patched one, and the release 1.1 bridge against the 1.2 synthesis
 each fail it. The splice stops on a register pattern that matches nothing
 and on a base that holds a register which its donor lacks
 (``make check-splice-negative``).
+
+18 Release 2.1
+==============
+
+18.1 Targets
+------------
+
+Release 2.1 is the grade ``pti_1200`` with the clock of each SRAM macro
+gated, laid out anew, so all its masks are new. Everything else is that of
+release 2.0: the function and register map, both six-cycle latencies,
+every bench figure, ``pipe_clk`` at 833 ps at SS, ``fab_clk``, scan, the
+clock uncertainties and port budgets, the Vt mix, the layers, the IR drop
+limit, and the frozen outline with the pins and pin order of release 1.0.
+Its one new target is power.
+
+================================  ==============  ==============
+Figure                            Release 2.0     Release 2.1
+================================  ==============  ==============
+``power_mw``, TT, stream window   82.9 mW         at most 74.6 mW
+================================  ==============  ==============
+
+The window is that of the locked workload, from ``stream_start_ns`` to
+``stream_end_ns`` (66,413.1 to 70,463.0 ns at 833 ps), and the goal is 10%
+below release 2.0. Each macro's Liberty view charges 1.345 pJ on each clock
+edge, 3.23 mW a macro at 1.2 GHz, and release 2.0 spends it at every edge.
+The limits add 2.73 mW for each 256x128 macro and 1.31 mW for the mask
+macro whatever they do, so only the clock pin energy can be recovered. Over
+the window the trace macros are enabled 0.811 of the cycles, the mask macro
+0.749 and the shadow ways 0.250 (Run 22: Release 2.1 Power Recovery), which
+leaves about 72.3 mW with every macro clock gated at its chip enable.
+
+18.2 Macro Clock Gates
+----------------------
+
+Each macro sits behind its own kit clock gate (``pti_clock_gate``, the
+one-times gate of the block) inside the release 2.1 macro wrapper
+(``rtl/release_2_1/pti_sram_256x128.sv`` and ``pti_sram_256x64.sv``). The
+gate's test input is ``scan_en``, so every macro clock runs in ``shift``
+as the clock of every other gate of the block does, while the chip enable
+stays held low by ``scan_mode``. Each enable is formed from register
+outputs alone, so it adds no logic to the expected read path, and it is
+ORed with the synchronized pipe reset, so that every macro is clocked
+during a reset as in release 2.0. The enables are listed below.
+
+==============  ===================================  =============================================
+Macros          Enable                               Terms
+==============  ===================================  =============================================
+T0 to T7        ``trace_clock_enable``               inject read (``inject_read``), pending
+                                                     expected read (``capture_valid`` or any
+                                                     ``waiting`` entry), bridge load, reset
+M               ``mask_clock_enable``                pending expected read, bridge load, reset
+S0, S1          ``way_clock_enable``                 ``key_valid_1``, bridge load, reset
+==============  ===================================  =============================================
+
+Each enable is a superset of its macros' chip and write enables. The
+expected read request (``expect_valid``) is ``capture_valid`` or the
+waiting entry at ``retry_ptr``, and the bridge load term
+(``load_valid`` of each memory) covers every load grant and write enable.
+The mask macro is never read for an injection, so its enable leaves out
+the inject read. In an inject read cycle a capture waits, though, so the
+mask gate is open in 0.811 of the stream cycles where its macro is enabled
+in 0.749. A term for that cycle would save a further 0.2 mW, and it was
+left out to keep every enable a plain OR of registers.
+
+The logic is otherwise that of release 2.0. Its register gates (the debug
+input register, each capture buffer entry, the compare operands,
+``inj_data``) stay as they are, since a newly gated register would keep a
+value where release 2.0 loads one. The changed files are listed below.
+
+================================  ================================================
+File                              Change
+================================  ================================================
+``pti_sram_256x128.sv``,          The gate in front of the macro clock pin, with
+``pti_sram_256x64.sv``            ``clock_enable`` and ``scan_en`` inputs
+``pti_store_ctrl.sv``             ``trace_clock_enable`` and ``mask_clock_enable``
+``pti_capture_in.sv``             ``expect_pending`` from ``capture_valid`` and
+                                  ``waiting``
+``pti_trace_slice.sv``,           The enable passed to the wrapper
+``pti_check.sv``
+``pti_shadow.sv``                 ``way_clock_enable`` for both ways
+``pti_top.sv``                    The enables routed to the slices and the check
+================================  ================================================
+
+The macro model writes X to its read data after an edge without chip
+enable, while a gated macro holds its last data, so the gates hide that
+misuse from the four-state runs. In release 2.0 the slices' read data, the
+mask register, ``hit_3`` and ``action_3`` already load read data during
+every pipe reset. Section 18.5 lists the proofs that take the place of the
+lost check.
+
+18.3 Constraints and Layout
+---------------------------
+
+Release 2.1 builds in ``build/release_2_1`` from the grade's floorplan,
+macro and pin placement, power grid, scan and spare cell groups, with its
+own settings file (``flow/release_2_1/config.tcl``), tree step
+(``flow/release_2_1/cts.tcl``) and placement constraints
+(``constraints/pti_2_1_place.sdc``). Its functional and shift constraints
+are those of release 2.0.
+
+The tree step of release 2.0 takes each macro clock pin off the tree and
+gives it a buffer beside the pin, fed from the ungated tree net that puts
+the pin 50 ps ahead of the registers that feed it. The release 2.1 step
+takes each gate's clock input off the tree instead, and stops unless the
+macro pin is driven by its own gate on ``pipe_clk``. Once the register tree
+stands, the gate is moved beside the pin and hangs on the chosen ungated
+net, and a driver follows it. The net and the driver's size are tuned for
+the 50 ps lead through both cells. The drivers are four and six times
+buffers. With the two- and three-times buffers also allowed, the tuning
+chose them for the lead and the mask macro pin saw 53 ps of slew at TT,
+against the 60 ps that sign-off allows at clock pins. The gate and driver
+take 62 to 74 ps at SS on the tree stage's estimates, and the leads range
+from 45.1 to 51.5 ps.
+
+Placement times with ideal clocks. Every clock gate of the block sits
+higher in the tree than the registers that it clocks, by the insertion of
+its subtree, so its enable has that much less time. The placement
+constraints give each kind of gate the mean lead of its clock pin over the
+registers, read from the tree stage of the first layout: 180 ps for the
+capture gate and the ``inj_data`` gate, 90 to 95 ps for the slice, log and
+key gates, 60 to 75 ps for the others, and 125 ps for each macro gate (the
+macro's 50 ps lead and about 75 ps of gate and driver). An ideal latency on
+a gate's clock pin also moves every register behind it, so every register
+clock pin is first held at zero and only the gates and the macro pins
+lead. Release 2.0's model gave the macros their lead alone, and its clock
+gate enables read 130 ps less after the tree than at placement. With the
+model above no group reads more than 22 ps less after the tree, or 10 ps
+less on the routed layout, than at placement (Run 22: Release 2.1 Power
+Recovery).
+
+18.4 Power
+----------
+
+Sign-off's power check runs the locked workload on the final netlist with
+its parasitics at TT, at the signed-off period. Over the stream window the
+figures of both 1.2 GHz releases are listed below, from their sign-off
+runs (Run 22: Release 2.1 Power Recovery).
+
+@POWER_TABLE@
+
+Over a second window, from the end of arming (66,279.648 ns at 833 ps) to
+the start of the stream, the workload makes two lone injections 40 cycles
+apart and four lone lookups. Its figure is reported, not judged, and is
+listed beside the goal's figure. The end of arming is found by a probe
+beside the locked testbench and checked against the committed window
+(``make power-light-window``).
+
+18.5 Verification
+-----------------
+
+The checks of release 2.1 are listed below. Each was seen to fail on the
+faulty input given, and each runs in ``make signoff RELEASE=2.1``.
+
+==================================  ==================================  ============================================
+Check                               Command                             Faulty input
+==================================  ==================================  ============================================
+Gate enables cover chip and write   ``make proof-macro-gates``          ``load_valid`` left out of the trace, mask
+enables, 11 unbounded proofs                                            and way enables
+                                                                        (``make proof-macro-gates-negative``)
+Read data loaded only after a read  ``make proof-macro-gates``          ``hit_3`` and the mask register loaded one
+edge, loads in reset unused, 41                                         cycle late, ``hit_4`` one cycle early,
+unbounded proofs over 19 registers                                      ``log_count`` kept through a reset,
+                                                                        ``shr_action`` from ``action_3``
+RTL against release 2.0             ``make equiv-2.1``                  A changed ``compare_valid``, the list of
+                                                                        differences on release 2.0 itself, the
+                                                                        cut points without their inverters
+                                                                        (``make equiv-2.1-negative``)
+Four-state runs, gates as written   ``make sim-2.1-4state``,            A late result load, which shows X at
+and forced open                     ``make sim-2.1-gates-open``         ``shr_hit`` with the gates open
+                                                                        (``make sim-2.1-gates-open-negative``)
+Each macro pin behind its own gate  ``make check-macro-gates``          A bypassed gate, a shared gate, a macro pin
+                                                                        on the tree (``make
+                                                                        check-macro-gates-negative``)
+Placement gate                      ``make check-placement-gate``       The period cut by 200 ps
+                                                                        (``make check-placement-gate-negative``)
+Light-load window                   ``make power-light-window``         A window one cycle late, a run without the
+                                                                        probe (``make power-light-window-negative``)
+Surviving mutants                   ``make formal-mutants               Expected counterexamples
+                                    RELEASE=2.1``                       (``make formal-mutants-negative
+                                                                        RELEASE=2.1``)
+==================================  ==================================  ============================================
+
+The gate proofs run on the whole ``pti_top`` with each macro replaced by a
+model whose read data takes a free value at every edge of its own clock
+pin and holds while the gate is shut, so a register that takes read data
+at any other time would take a free value (PTI Formal: Release 2.1 Macro
+Clock Gates). They hold ``scan_en`` low, start from the first pipe reset
+and are made at a capture buffer depth of 4. The RTL proof compares every
+register and output with release 2.0 by name. The 11 macro clock pins and
+the 11 gate enables are its listed differences, and the 818 other points
+are proved. The four-state runs of the locked testbench run on the release
+2.1 RTL as written and with every macro gate forced open by a top module
+around the testbench, whose log shows each macro clock pin taking every
+``pipe_clk`` edge.
