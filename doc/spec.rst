@@ -2049,7 +2049,21 @@ its parasitics at TT, at the signed-off period. Over the stream window the
 figures of both 1.2 GHz releases are listed below, from their sign-off
 runs (Run 22: Release 2.1 Power Recovery).
 
-@POWER_TABLE@
+================================  ==============  ==============
+Figure, TT, stream window         Release 2.0     Release 2.1
+================================  ==============  ==============
+``power_mw``                      82.87 mW        72.46 mW
+Macros                            67.34 mW        56.82 mW
+Clock network                     3.38 mW         3.62 mW
+Registers                         7.73 mW         7.69 mW
+Combinational logic               4.42 mW         4.33 mW
+Static IR drop, worst rail        1.19%           1.30%
+================================  ==============  ==============
+
+Release 2.1 is 2.1 mW inside the goal. Each trace and mask macro takes
+0.811 of the ``pipe_clk`` edges and each shadow way 0.250. The gates and
+their drivers draw 0.17 mW, and the logic of every unit is within 0.2 mW
+of release 2.0.
 
 Over a second window, from the end of arming (66,279.648 ns at 833 ps) to
 the start of the stream, the workload makes two lone injections 40 cycles

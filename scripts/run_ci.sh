@@ -10,10 +10,13 @@ CONFIG=signoff/$LEVEL.toml
 CONFIG_1_0=signoff/${LEVEL}_1_0.toml
 CONFIG_1200=signoff/${LEVEL}_1200.toml
 CONFIG_1_2=signoff/${LEVEL}_1_2.toml
+CONFIG_2_1=signoff/${LEVEL}_2_1.toml
 PLACED=$BUILD/$LEVEL/place/$LEVEL.def
 STITCHED=$BUILD/$LEVEL/place/$LEVEL.v
 PLACED_1200=$BUILD/grade_1200/$LEVEL/place/$LEVEL.def
 STITCHED_1200=$BUILD/grade_1200/$LEVEL/place/$LEVEL.v
+PLACED_2_1=$BUILD/release_2_1/$LEVEL/place/$LEVEL.def
+STITCHED_2_1=$BUILD/release_2_1/$LEVEL/place/$LEVEL.v
 LOGS=$BUILD/ci
 mkdir -p "$LOGS"
 
@@ -63,14 +66,15 @@ step release-inputs-negative make check-release-inputs-negative
 # Function. The sign-off function runs of both grades and releases and the
 # depth runs are independent, and take most of the time, so they run side
 # by side.
-echo "=== function, function-1.0, function-1.2, function-2.0, depths (side by side)"
+echo "=== function, function-1.0, function-1.2, function-2.0, function-2.1, depths (side by side)"
 run function signoff run "$CONFIG" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function" &
 run function-1.0 signoff run "$CONFIG_1_0" --only lock,design,bench --out "$BUILD/signoff/ci-function-1.0" &
 run function-1.2 signoff run "$CONFIG_1_2" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function-1.2" &
 run function-2.0 signoff run "$CONFIG_1200" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function-2.0" &
+run function-2.1 signoff run "$CONFIG_2_1" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function-2.1" &
 run depths make -j3 sim-depths &
 wait
-for name in function function-1.0 function-1.2 function-2.0 depths; do
+for name in function function-1.0 function-1.2 function-2.0 function-2.1 depths; do
     report "$name"
 done
 step equiv-grade make equiv-grade
@@ -115,6 +119,28 @@ step gate-2.0-negative make check-placement-gate-negative RELEASE=2.0
 step early-2.0  signoff run "$CONFIG_1200" --early "$PLACED_1200"
 step pins-kept-2.0 make check-pins-kept RELEASE=2.0
 step equivalence-2.0 make equivalence RELEASE=2.0 NETLIST="$STITCHED_1200"
+
+# Release 2.1: the proofs of its macro gates and read data loads, its RTL
+# against release 2.0, the four-state runs with the gates as written and
+# forced open, the proofs of its surviving mutants, and the layout through
+# placement in its own build folder
+step proof-macro-gates make proof-macro-gates
+step proof-macro-gates-negative make proof-macro-gates-negative
+step equiv-2.1  make equiv-2.1
+step equiv-2.1-negative make equiv-2.1-negative
+step sim-2.1-4state make sim-2.1-4state
+step sim-2.1-gates-open make sim-2.1-gates-open
+step sim-2.1-gates-open-negative make sim-2.1-gates-open-negative
+step formal-2.1 make formal-mutants RELEASE=2.1
+step formal-2.1-negative make formal-mutants-negative RELEASE=2.1
+step synth-2.1  make synth RELEASE=2.1
+step place-2.1  make place RELEASE=2.1
+step floorplan-2.1 make check-floorplan RELEASE=2.1
+step gate-2.1   make check-placement-gate RELEASE=2.1
+step gate-2.1-negative make check-placement-gate-negative RELEASE=2.1
+step early-2.1  signoff run "$CONFIG_2_1" --early "$PLACED_2_1"
+step pins-kept-2.1 make check-pins-kept RELEASE=2.1
+step equivalence-2.1 make equivalence RELEASE=2.1 NETLIST="$STITCHED_2_1"
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
