@@ -41,6 +41,7 @@ def read_runs(path):
     """Returns the runs and the RTL file list that they name, if any."""
     runs = []
     file_list = None
+    units = dict(UNITS)
     for number, line in enumerate(path.read_text().splitlines(), 1):
         line = line.split("#", 1)[0].strip()
         if not line:
@@ -53,28 +54,40 @@ def read_runs(path):
             if not file_list.is_file():
                 sys.exit(f"{path}:{number}: no file list {fields[1]}")
             continue
+        if fields[0] == "template":
+            if len(fields) != 4 or runs or fields[1] not in UNITS or units[fields[1]] != UNITS[fields[1]]:
+                sys.exit(f"{path}:{number}: one template line for each unit, ahead of the runs, "
+                         f"with the unit, its SymbiYosys file and its miter")
+            unit, template, miter = fields[1:]
+            if not (ROOT / template).is_file() or not (ROOT / miter).is_file():
+                sys.exit(f"{path}:{number}: no file {template} or {miter}")
+            if not re.search(rf"^@ROOT@/{re.escape(miter)}$", (ROOT / template).read_text(), re.MULTILINE):
+                sys.exit(f"{path}:{number}: {template} does not read {miter}")
+            units[unit] = (template, miter, UNITS[unit][2])
+            continue
         if len(fields) != 6:
             sys.exit(f"{path}:{number}: expected 6 columns, found {len(fields)}")
         name, diff, unit, task, parameters, expect = fields
-        if unit not in UNITS:
+        if unit not in units:
             sys.exit(f"{path}:{number}: unknown unit {unit}")
         if task not in ("prove", "ports"):
             sys.exit(f"{path}:{number}: unknown task {task}")
         if expect not in ("equal", "differ"):
             sys.exit(f"{path}:{number}: unknown expectation {expect}")
-        if UNITS[unit][2] is None and diff != "-":
+        if units[unit][2] is None and diff != "-":
             sys.exit(f"{path}:{number}: unit {unit} takes no mutant")
-        if UNITS[unit][2] is not None and diff == "-":
+        if units[unit][2] is not None and diff == "-":
             sys.exit(f"{path}:{number}: unit {unit} needs a mutant")
 
         # The reader ignores a parameter that the miter lacks, so check here
-        miter = (ROOT / UNITS[unit][1]).read_text()
+        miter = (ROOT / units[unit][1]).read_text()
         given = ["INVARIANTS"] + [value.split("=")[0] for value in parameters.split(",") if value != "-"]
         for parameter in given:
             if not re.search(rf"^\s*parameter\s+[^=]*\b{parameter}\s*=", miter, re.MULTILINE):
-                sys.exit(f"{path}:{number}: {UNITS[unit][1]} has no parameter {parameter}")
+                sys.exit(f"{path}:{number}: {units[unit][1]} has no parameter {parameter}")
         runs.append({
             "name": name,
+            "template": units[unit][0],
             "diff": None if diff == "-" else path.parent / diff,
             "unit": unit,
             "task": task,
@@ -288,7 +301,8 @@ def run_one(run, out_root, timeout, sources):
     folder = out_root / run["name"]
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
-    template, _, module = UNITS[run["unit"]]
+    template = run["template"]
+    module = UNITS[run["unit"]][2]
 
     try:
         config = read_template(template, sources)
