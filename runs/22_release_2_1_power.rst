@@ -236,3 +236,66 @@ in every inject read cycle. By unit, the shadow table falls from 13.36 to
 4.44 mW, and the logic is within 0.2 mW of release 2.0 in every unit. The
 survivors of the mutant draw were 21 and 24, with 9 and 29 set aside by
 rule.
+
+5 Proofs and Four-State Runs
+============================
+
+The proofs and runs of Specification, section 18.5 were made on the
+release 2.1 RTL of commit ``83248df`` with at most three solver processes.
+Their results are listed below.
+
+=======================================  ======================================  ========
+Target                                   Result                                  Time
+=======================================  ======================================  ========
+``make proof-macro-gates``               11 of 11 gate properties and 41 of 41   93 s
+                                         load properties proved (PDR); 19
+                                         registers load read data; 11 of 11
+                                         covers reached within 12 cycles
+``make proof-macro-gates-negative``      8 of 8 planted faults fail in their     17 s
+                                         property, counterexamples of 1 to 12
+                                         cycles
+``make equiv-2.1``                       818 points proved; the 22 listed        63 s
+                                         differences (11 macro clock pins, 11
+                                         gate enables) each fail
+``make equiv-2.1-negative``              A changed ``compare_valid`` fails in    180 s
+                                         bit 0 alone; the list fails 22 of 22
+                                         on release 2.0 against itself; the cut
+                                         points fail 10 partitions without
+                                         their inverters
+``make sim-2.1-4state``                  12 of 12 runs pass at 833 ps            9 s
+``make sim-2.1-gates-open``              12 of 12 runs pass; every macro pin     9 s
+                                         takes every edge (workload: 87,724 of
+                                         87,724, 81,475 of them with the
+                                         design's enable low)
+``make sim-2.1-gates-open-negative``     A late ``hit_3`` load shows X at        1 s
+                                         ``shr_hit`` with the gates forced open
+                                         and no X with them as written
+=======================================  ======================================  ========
+
+Two weaknesses remain. The load conditions of the ungated output
+registers ``shr_hit`` and ``shr_action`` are written into the proof's
+harness from the RTL, so the case of ``shr_action`` loading from
+``action_3`` passes the load proof and is caught by the structure check
+alone. The register file returns a log entry only below ``log_count``,
+which was read from the RTL and not proved. The gate proofs are made at a
+capture buffer depth of 4, with ``scan_en`` low.
+
+6 Light Load
+============
+
+Over the second window, from the end of arming (66,279.648 ns) to the
+start of the stream, 133.4 ns with two lone injections and four lone
+lookups, sign-off's power check (``make power-light``) read the figures
+below. Release 2.0's was made on its release layout in the work tree
+(the same DEF as run record 21), release 2.1's on layout D.
+
+================================  ==============  ==============
+Figure, TT, light window          Release 2.0     Release 2.1
+================================  ==============  ==============
+``power_mw``                      71.89 mW        41.10 mW
+Macros                            65.89 mW        35.19 mW
+================================  ==============  ==============
+
+At light load the macros are idle almost every cycle, so release 2.1 saves
+30.8 mW there against 10.4 mW in the stream, and what is left of the
+macros' figure is mostly the limits' fixed estimate of 28.6 mW.
