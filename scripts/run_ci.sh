@@ -77,70 +77,114 @@ wait
 for name in function function-1.0 function-1.2 function-2.0 function-2.1 depths; do
     report "$name"
 done
-step equiv-grade make equiv-grade
-step equiv-grade-negative make equiv-grade-negative
-step formal-2.0 make formal-mutants RELEASE=2.0
-step formal-2.0-negative make formal-mutants-negative RELEASE=2.0
 
-# Release 1.2: its RTL against release 1.1, the proofs of its surviving
-# mutants, and the fabric reset across a last-word write, in the directed
-# test and in the bench's reset run at 2.727 ns
-step equiv-1.2 make equiv-1.2
-step equiv-1.2-negative make equiv-1.2-negative
-step formal-1.2 make formal-mutants RELEASE=1.2
-step formal-1.2-negative make formal-mutants-negative RELEASE=1.2
-step bridge-reset make bridge-reset
-step resets-2727-negative make resets-2727-negative
-step withdrawn  make check-withdrawn
-step xcheck     make xcheck
-step stageerr-negative make sim-stageerr-negative
-step stageerr-mutants make mutants-stage-error
-step formal     make formal-mutants
-step formal-negative make formal-mutants-negative
+# The rest runs in three lanes side by side, each a string of steps one
+# after the other. The lanes share no output folder: lane 1 writes to
+# equiv_1200, equiv_1_2 and the formal folders of releases 1.1 and 2.0,
+# lane 2 to formal_2_1, equiv_2_1, sim_2_1_open, release_2_1/formal,
+# bridge_reset, bridge_sweep and sim, and lane 3 to pti, checks and the
+# layout folders of grade_1200 and release_2_1. The kit of each build
+# folder is made first, one after the other, since every make of a folder
+# reads it.
+step kits bash -c "make kit && make kit RELEASE=2.0 && make kit RELEASE=2.1"
 
-# Flow through global placement, which release 1.1 shares with release 1.0
-step synth      make synth
-step synth-1.1  make synth-1.1
-step place      make place
-step floorplan  make check-floorplan RELEASE=1.0
-step floorplan-negative make check-floorplan-negative
-step early      signoff run "$CONFIG_1_0" --early "$PLACED"
-step pins-kept  make check-pins-kept
-step own        make own-checks LAYOUT_STAGE=place
-step negative   make own-checks-negative LAYOUT_STAGE=place
-step equivalence make equivalence NETLIST="$STITCHED"
+# A lane step runs like a step and adds its name to the lane's list, which
+# is reported once every lane has ended
+lane_step() {
+    local lane=$1
+    shift
+    echo "$1" >> "$LOGS/lane-$lane.names"
+    run "$@"
+}
 
-# The 1.2 GHz grade through placement, in its own build folder
-step synth-2.0  make synth RELEASE=2.0
-step place-2.0  make place RELEASE=2.0
-step floorplan-2.0 make check-floorplan RELEASE=2.0
-step gate-2.0   make check-placement-gate RELEASE=2.0
-step gate-2.0-negative make check-placement-gate-negative RELEASE=2.0
-step early-2.0  signoff run "$CONFIG_1200" --early "$PLACED_1200"
-step pins-kept-2.0 make check-pins-kept RELEASE=2.0
-step equivalence-2.0 make equivalence RELEASE=2.0 NETLIST="$STITCHED_1200"
+# Lane 1: the grade's and release 1.2's RTL against release 1.1 and the
+# miter proofs of the surviving mutants of releases 1.1, 1.2 and 2.0
+lane_proofs() {
+    lane_step 1 equiv-grade make equiv-grade
+    lane_step 1 equiv-grade-negative make equiv-grade-negative
+    lane_step 1 formal-2.0 make formal-mutants RELEASE=2.0
+    lane_step 1 formal-2.0-negative make formal-mutants-negative RELEASE=2.0
+    lane_step 1 equiv-1.2 make equiv-1.2
+    lane_step 1 equiv-1.2-negative make equiv-1.2-negative
+    lane_step 1 formal-1.2 make formal-mutants RELEASE=1.2
+    lane_step 1 formal-1.2-negative make formal-mutants-negative RELEASE=1.2
+    lane_step 1 formal make formal-mutants
+    lane_step 1 formal-negative make formal-mutants-negative
+}
 
-# Release 2.1: the proofs of its macro gates and read data loads, its RTL
-# against release 2.0, the four-state runs with the gates as written and
-# forced open, the proofs of its surviving mutants, and the layout through
-# placement in its own build folder
-step proof-macro-gates make proof-macro-gates
-step proof-macro-gates-negative make proof-macro-gates-negative
-step equiv-2.1  make equiv-2.1
-step equiv-2.1-negative make equiv-2.1-negative
-step sim-2.1-4state make sim-2.1-4state
-step sim-2.1-gates-open make sim-2.1-gates-open
-step sim-2.1-gates-open-negative make sim-2.1-gates-open-negative
-step formal-2.1 make formal-mutants RELEASE=2.1
-step formal-2.1-negative make formal-mutants-negative RELEASE=2.1
-step synth-2.1  make synth RELEASE=2.1
-step place-2.1  make place RELEASE=2.1
-step floorplan-2.1 make check-floorplan RELEASE=2.1
-step gate-2.1   make check-placement-gate RELEASE=2.1
-step gate-2.1-negative make check-placement-gate-negative RELEASE=2.1
-step early-2.1  signoff run "$CONFIG_2_1" --early "$PLACED_2_1"
-step pins-kept-2.1 make check-pins-kept RELEASE=2.1
-step equivalence-2.1 make equivalence RELEASE=2.1 NETLIST="$STITCHED_2_1"
+# Lane 2: release 2.1's proofs of its macro gates and read data loads, its
+# RTL against release 2.0, the four-state runs with the gates as written
+# and forced open and the proofs of its surviving mutants; then the fabric
+# reset across a last-word write, in the directed test and in the bench's
+# reset run at 2.727 ns, the RTL four-state check and the stage error tests
+lane_release_2_1() {
+    lane_step 2 proof-macro-gates make proof-macro-gates
+    lane_step 2 proof-macro-gates-negative make proof-macro-gates-negative
+    lane_step 2 equiv-2.1 make equiv-2.1
+    lane_step 2 equiv-2.1-negative make equiv-2.1-negative
+    lane_step 2 sim-2.1-4state make sim-2.1-4state
+    lane_step 2 sim-2.1-gates-open make sim-2.1-gates-open
+    lane_step 2 sim-2.1-gates-open-negative make sim-2.1-gates-open-negative
+    lane_step 2 formal-2.1 make formal-mutants RELEASE=2.1
+    lane_step 2 formal-2.1-negative make formal-mutants-negative RELEASE=2.1
+    lane_step 2 bridge-reset make bridge-reset
+    lane_step 2 resets-2727-negative make resets-2727-negative
+    lane_step 2 xcheck make xcheck
+    lane_step 2 stageerr-negative make sim-stageerr-negative
+    lane_step 2 stageerr-mutants make mutants-stage-error
+}
+
+# Lane 3: the withdrawn-macro case, whose folder lies in the synthesis
+# folder, the flow through global placement, which release 1.1 shares with
+# release 1.0, then the 1.2 GHz grade and release 2.1 through placement,
+# each in its own build folder
+lane_layouts() {
+    lane_step 3 withdrawn make check-withdrawn
+    lane_step 3 synth make synth
+    lane_step 3 synth-1.1 make synth-1.1
+    lane_step 3 place make place
+    lane_step 3 floorplan make check-floorplan RELEASE=1.0
+    lane_step 3 floorplan-negative make check-floorplan-negative
+    lane_step 3 early signoff run "$CONFIG_1_0" --early "$PLACED"
+    lane_step 3 pins-kept make check-pins-kept
+    lane_step 3 own make own-checks LAYOUT_STAGE=place
+    lane_step 3 negative make own-checks-negative LAYOUT_STAGE=place
+    lane_step 3 equivalence make equivalence NETLIST="$STITCHED"
+
+    lane_step 3 synth-2.0 make synth RELEASE=2.0
+    lane_step 3 place-2.0 make place RELEASE=2.0
+    lane_step 3 floorplan-2.0 make check-floorplan RELEASE=2.0
+    lane_step 3 gate-2.0 make check-placement-gate RELEASE=2.0
+    lane_step 3 gate-2.0-negative make check-placement-gate-negative RELEASE=2.0
+    lane_step 3 early-2.0 signoff run "$CONFIG_1200" --early "$PLACED_1200"
+    lane_step 3 pins-kept-2.0 make check-pins-kept RELEASE=2.0
+    lane_step 3 equivalence-2.0 make equivalence RELEASE=2.0 NETLIST="$STITCHED_1200"
+
+    lane_step 3 synth-2.1 make synth RELEASE=2.1
+    lane_step 3 place-2.1 make place RELEASE=2.1
+    lane_step 3 floorplan-2.1 make check-floorplan RELEASE=2.1
+    lane_step 3 gate-2.1 make check-placement-gate RELEASE=2.1
+    lane_step 3 gate-2.1-negative make check-placement-gate-negative RELEASE=2.1
+    lane_step 3 early-2.1 signoff run "$CONFIG_2_1" --early "$PLACED_2_1"
+    lane_step 3 pins-kept-2.1 make check-pins-kept RELEASE=2.1
+    lane_step 3 equivalence-2.1 make equivalence RELEASE=2.1 NETLIST="$STITCHED_2_1"
+}
+
+rm -f "$LOGS"/lane-*.names
+echo "=== lanes: proofs against release 1.1; release 2.1 and the simulator's tests; layouts (side by side)"
+lane_proofs &
+lane_release_2_1 &
+lane_layouts &
+wait
+for lane in 1 2 3; do
+    # A lane that left no list ran no step, which fails
+    [ -s "$LOGS/lane-$lane.names" ] || { failed=$((failed + 1)); failures="$failures lane-$lane"; \
+        echo "    lane $lane: FAIL, it ran no step"; continue; }
+    while read -r name; do
+        echo "=== $name"
+        report "$name"
+    done < "$LOGS/lane-$lane.names"
+done
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
