@@ -541,7 +541,8 @@ release RTL at the grade's period.
        miter shows to be unobservable is proved so, and any other is an
        open item.
      - Sign-off's coverage and mutants on the grade (Run 18: Release 2.0), and
-       ``make formal-mutants RELEASE=2.0`` for survivors 21, 24 and 109.
+       ``make formal-mutants RELEASE=2.0`` for survivors 21, 24 and 109,
+       and 4, which survived the draw of Run 23: Release 2.1.
    * - G5
      - serious
      - A cloned register has no partner in the release 1.1 RTL, so a

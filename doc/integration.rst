@@ -543,6 +543,10 @@ grade as for the releases.
   and in LVS.
 * Clock slew: sign-off limits it at the typical corner, where the block
   reads 54 ps. The largest slew at SS is 81 ps.
+  Its check counts the register clock pins, not the macro pins. Release
+  2.1's macro pins, behind their gates and drivers, read at most 36.5 ps
+  at TT and 53.3 ps at SS in the project's own table
+  (``make macro-clock-slew RELEASE=2.1``).
 * Power: the activity is that of the bench's workload run, and leakage is
   taken at TT.
 * The timing models are compared with flat timing at SS and FF only, at
@@ -647,3 +651,99 @@ written again, so results that involve its entry are checked again after
 the rewrite. The block has no release register, so software that runs on
 several releases must be told which one the chip carries. Releases 1.2 and
 2.0 do not have the fault.
+
+17 Release 2.1
+==============
+
+Release 2.1 is the 1.2 GHz grade with the clock of each SRAM macro gated
+(Specification, section 18). It drops into the slot of release 2.0: its
+outline, abstract pins and pin order equal those of release 1.0
+(``make check-pins-kept RELEASE=2.1``), and its function, register map,
+wait states and constraints are those of release 2.0. Its views are in
+``handoff/release_2_1/`` and are rebuilt by ``make handoff RELEASE=2.1``
+from its routed layout (``build/release_2_1/pti/final``). What differs at
+the top is listed below, from its sign-off (run record 23).
+
+===========================  ====================================  ====================================
+Item                         Release 2.0                           Release 2.1
+===========================  ====================================  ====================================
+Constraints                  ``handoff/grade_1200/pti_func.sdc``   ``handoff/release_2_1/pti_func.sdc``,
+                                                                   the same constraints
+Timing models                ``handoff/grade_1200/pti_*.lib``      ``handoff/release_2_1/pti_*.lib``
+``pipe_rst_n`` path inside   about 136 ps at SS with setup         123 ps at SS with setup, so about
+                                                                   709 ps of the 833 ps bound for the top
+Power at TT, peak            82.9 mW (macros 67.3 mW)              72.5 mW (macros 56.8 mW)
+(stream window)
+Power at TT, light load      71.9 mW                               41.1 mW
+(end of arming to stream)
+Static IR drop, VDD and VSS  1.19% and 1.13%                       1.24% and 1.30%
+Hold at FF, both modes       +12.4 ps                              +12.5 ps
+===========================  ====================================  ====================================
+
+The peak figure is sign-off's ``power_mw`` over the workload's stream
+window, where an injection starts every 16 cycles; the light-load figure
+is the same analysis from the end of arming to the start of the stream,
+where the block holds its tables and waits (Specification, section 18.4).
+The top budgets the peak figure; the light-load figure is what an armed
+but idle block draws.
+
+At the macros, the gates change only the clock pin. Each macro's clock pin
+now toggles only in the cycles that its gate's enable opens: over the
+stream window the trace and mask macros' pins take 0.811 of the edges and
+each shadow way's 0.250 (run record 22), and over the light-load window,
+133 ns with two lone injections and four lone lookups, only the cycles
+of those injections, their captures and lookups. Every edge that a macro needs still arrives, since
+each enable covers its macro's chip and write enables. The clock reaches
+each pin through its gate and a driver of four or six times, with the lead
+of about 50 ps ahead of the register clock that release 2.0 gives the
+macro pins (45.1 to 51.5 ps at SS in the tree step's report of the
+release layout, run record 22), at slews of at most 36.5 ps at TT and
+53.3 ps at SS. The macros' chip enables, write enables, addresses and data
+are those of release 2.0, and so are their setup and hold arcs.
+
+The timing models were written from release 2.1's own layout and compared
+with its flat timing, within 1.10 ps at SS and 0.62 ps at FF. The macro
+clock gates are inside the block, so the top sees no new port, clock or
+mode. In ``shift`` every macro gate is open through ``scan_en``, as every
+other gate of the block is, and the macros stay disabled by
+``scan_mode``, so the test program is that of release 2.0. The power falls
+most at light load, where the macros are idle almost every cycle, and
+what is left there of the macros' figure is mostly the fixed estimate of
+the limits. The drop stays within the block's share of the 2% budget that
+section 9 assumes.
+
+18 Points of the RTL Proof Left to Random Cycles
+================================================
+
+Sign-off's ``rtl`` check proves the final netlist against the release's
+RTL register by register. A compare point that its proof leaves undecided
+rests on random runs of 20,000 cycles instead, and its report names them.
+The table lists those points for each release, as the release runs of
+run record 23 give them (``points.txt`` of the check). The one register
+that only the final netlist holds, ``scan_lockup_7``, is the lockup latch
+of scan chain 7, which the RTL does not have; the check compares the
+functional mode, with ``scan_en`` and ``scan_mode`` low.
+
+=========  ===================  ====================================  ===========================
+Release    Configuration        Left to random cycles                 Only in the final netlist
+=========  ===================  ====================================  ===========================
+1.0        ``pti_1_0``          ``u_shadow.index_1[0]`` to ``[7]``,    ``scan_lockup_7``
+                                8 of 35,771 compare points
+1.1        ``pti``              ``u_shadow.index_1[0]`` to ``[7]``,    ``scan_lockup_7``
+                                8 of 35,774
+1.2        ``pti_1_2``          ``u_shadow.index_1[0]`` to ``[7]``,    ``scan_lockup_7``
+                                8 of 35,774
+2.0        ``pti_1200``         ``u_shadow.index_1[0]`` to ``[7]``,    ``scan_lockup_7``
+                                8 of 35,774
+2.1        ``pti_2_1``          ``u_shadow.index_1[0]`` to ``[7]``,    ``scan_lockup_7``
+                                8 of 35,785
+=========  ===================  ====================================  ===========================
+
+The eight points are the bits of the shadow table's set index, the CRC-8
+of the 96 key bits, which synthesis draws as a tree of XOR cells that the
+proof does not match to the RTL's form within its limits. On every release
+they passed the random cycles, and sign-off's ``equiv`` check proves the
+same netlist against the synthesized RTL without leaving them undecided
+(on release 1.2 against the spliced reference of Specification, section
+17.5). Every other register, output and macro input is proved. The
+integration needs no action for them.

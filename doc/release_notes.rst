@@ -7,7 +7,63 @@
 Packet-Trace Replay Injector: Release Notes
 ==============================================
 
-1 Release 1.2
+1 Release 2.1
+=============
+
+Release 2.1 is release 2.0, the 1.2 GHz grade, with the clock of each of
+its eleven SRAM macros gated. ``pipe_clk`` runs at 833 ps at SS, and the
+function, the register map with ``STATUS[5]``, both six-cycle latencies,
+every bench figure, the outline, and the pins and pin order of release 1.0
+are those of release 2.0. Software and the pipe see no change. It is laid
+out anew, so every mask differs from release 2.0, which stays in the
+checkout and is still signed off from it (Specification, section 18).
+
+Each macro sits behind its own kit clock gate, whose enable is an OR of
+register outputs that covers the macro's chip and write enables (an inject
+read, a pending expected read, a bridge load, a lookup at edge 1) and the
+pipe reset. ``scan_en`` opens every gate in shift. Over the workload's
+stream window the macro clocks run at 0.811 of the ``pipe_clk`` edges
+(trace and mask macros) and 0.250 (shadow ways), and sign-off's power
+figure falls from 82.9 to 72.5 mW, against a goal of at most 74.6 mW. At
+light load, from the end of arming to the stream, it falls from 71.9 to
+41.1 mW. The figures, from the sign-off of run record 23, are listed below.
+
+================================  ==========================================
+Figure                            Release 2.1
+================================  ==========================================
+Power at TT, stream window        72.5 mW (goal at most 74.6 mW; release
+                                  2.0 82.9 mW), macros 56.8 mW
+Power at TT, light window         41.1 mW (release 2.0 71.9 mW), reported
+Setup slack, ``func`` at SS       +68.3 ps (833 ps period)
+Hold slack at FF, both modes      +12.5 ps
+Static IR drop, VDD and VSS       1.24% and 1.30% (limit 2%)
+Macro clock pin slew, TT and SS   at most 36.5 ps and 53.3 ps
+Cell area                         6,172 um²
+Synthesized cells                 23,764
+SLVT share                        2.35% (limit 32%)
+Coverage, lines and branches      99.6% and 98.7%
+Mutants caught                    28 of 30, 20 of 20 in control
+Inject and shadow latency         6 and 6 cycles
+DRC markers judged                0
+================================  ==========================================
+
+Proofs show each gate open at every edge where its macro is enabled or
+written, and every register that takes read data loading it only after a
+read edge outside a reset, with loads during a reset never used. An RTL
+proof matches every register and output of release 2.0, with the gate
+enables and macro clock pins as the only differences. The locked
+testbench passes all its runs, and its four-state runs pass also with
+every macro gate forced open, where the macro model's X still shows a
+misuse.
+
+The views are committed in ``handoff/release_2_1/`` and rebuilt by
+``make handoff RELEASE=2.1``, and the routed layout is
+``build/release_2_1/pti/final/pti.gds`` and ``pti.def``. The Integration
+notes (section 17) list what the top must take from release 2.1, and
+their section 18 the points that sign-off's ``rtl`` check left to random
+cycles: the eight bits of the shadow set index, as on every release.
+
+2 Release 1.2
 =============
 
 Release 1.2 is release 1.1 with the bridge fix of release 2.0, made in
@@ -71,7 +127,7 @@ as at 833 ps whenever the reset meets the window. The run passes at
 909 ps against 2.5 ns only because its four reset trials miss the window,
 by as little as 10 ps in the simulators, while they hit it at 833 ps
 against 2.5 ns and at 909 ps against 2.727 ns (Run 19: Release 1.2 Change
-in Metal). Section 2 and the Known Limitations now say so.
+in Metal). Section 3 and the Known Limitations now say so.
 
 Verification
 ------------
@@ -117,7 +173,7 @@ table values. The routed layout is ``build/pti/eco_1_2/pti.gds`` and
 ``build/pti/handoff_1_2/``. The Integration notes (section 15) list what
 the top must take from release 1.2.
 
-2 Release 2.0, Grade pti_1200
+3 Release 2.0, Grade pti_1200
 =============================
 
 Release 2.0 is the 1.2 GHz grade of the PTI, ``pti_1200``, for the
@@ -138,7 +194,7 @@ found at 833 ps: a fabric reset that falls as the master hands over a
 row's last word could write that row with a last word that was never
 driven (Run 17: Grade pti_1200). Releases 1.0 and 1.1 pass the same run
 at 909 ps only because its reset trials miss that window there. They
-carry the fault at 909 ps too, and release 1.2 closes it (section 1).
+carry the fault at 909 ps too, and release 1.2 closes it (section 2).
 
 Release 2.0 was signed off by ``make signoff RELEASE=2.0 RECORD=1`` in a
 clean checkout of commit ``92ea556`` with an empty build folder (Run 18:
@@ -169,7 +225,7 @@ is ``build/grade_1200/pti/final/pti.gds`` and ``pti.def``. The Integration
 notes (section 13) list what differs at the top: the clock, the timing
 models, the reset ports' bound and the power.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is the first functional change to the PTI after the sign-off
@@ -241,7 +297,7 @@ The release 1.1 views are in ``handoff/`` and those of release 1.0 in
 ``handoff/release_1_0/``. The routed layout of release 1.1 is
 ``build/pti/eco/pti.gds`` and ``pti.def``.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of the PTI to chip integration: the
@@ -252,7 +308,7 @@ macros and both six-cycle latencies unchanged. It was signed off by
 empty build folder (Run 13: Release 1.0), which ended with SIGNOFF PASS
 under the locked limits and with every project check passing.
 
-5 Delivered Views
+6 Delivered Views
 =================
 
 The views below are delivered for release 1.0. The first four are
@@ -276,7 +332,7 @@ Parasitics (SPEF)            ``build/pti/handoff_1_0/pti_{ss,tt,ff}.spef``
 Kit set-up script            ``scripts/kit_setup.py``
 ===========================  ================================================
 
-6 Figures
+7 Figures
 =========
 
 The figures of the release run are listed below.
@@ -298,7 +354,7 @@ Inject and shadow latency         6 and 6 cycles
 DRC markers judged                0
 ================================  ==========================================
 
-7 Changes since the Closing Sign-off of Run 11
+8 Changes since the Closing Sign-off of Run 11
 ==============================================
 
 * Spare cells: five groups of 80 cells and 10 tie cells beside the
@@ -316,7 +372,7 @@ DRC markers judged                0
 * The withdrawn-macro case also shows that the layout refuses to link a
   gate netlist with the 256x256 shape.
 
-8 Known Limitations
+9 Known Limitations
 ===================
 
 * The SRAM views are typical only, so paths through the macros, the
@@ -337,12 +393,15 @@ DRC markers judged                0
   block's ports unchanged, under the proofs' assumptions of equal power-up
   states, zero delay and scan held at 0. The same holds for the grade's
   three survivors, proved on the grade's RTL, and for the four survivors
-  of release 1.2 (4, 21, 24 and 109), proved on its RTL.
+  of release 1.2 (4, 21, 24 and 109), proved on its RTL. The release 2.0
+  draw of run record 23 also left mutant 4 alive on the grade (27 of 30);
+  its proof on the grade's RTL was added after that run. Release 2.1's
+  survivors 21 and 24 are proved on its RTL.
 * Releases 1.0 and 1.1 raise a bridge request one cycle before a fabric
   reset that falls as the master hands over a row's last word reaches the
   bridge, and the pipe side performs that request at every ratio of the
   clocks, at 909 ps too. Such a row can be written with a last word that
-  was never driven (section 1, erratum). Their testbench passes at 909 ps
+  was never driven (section 2, erratum). Their testbench passes at 909 ps
   against 2.5 ns only because its four reset trials miss the window, by
   as little as 10 ps. Releases 1.2 and 2.0 close it with one more wait
   state.
@@ -360,21 +419,38 @@ DRC markers judged                0
 * The locked testbench's ``+test=bridge`` cannot fail on release 1.1 at
   any ratio of the clocks. Its one fabric reset during a transfer meets a
   register write, whose previous data word the bench accepts as well as
-  the new one, so the run cannot see the fault of section 1. The directed
+  the new one, so the run cannot see the fault of section 2. The directed
   test, and ``+test=resets`` at 2.727 ns in the release 1.2 design file,
   cover it.
 * The grade's placed crossing nets over T1 and T5 are 834 and 782, above
   the plan's 700, and its routing is clean.
-* The grade's placement gate models the macros' clock lead and the tree's
-  skew, not the clock gates' early clock. After the tree the clock gate
-  enables read 130 ps and the expected read 94 ps below their figures at
-  placement, and the route stage's repair brought them to +47.4 and
-  +70.1 ps.
+* The grade's placement gate of release 2.0 models the macros' clock lead
+  and the tree's skew, not the clock gates' early clock. After the tree
+  the clock gate enables read 130 ps and the expected read 94 ps below
+  their figures at placement, and the route stage's repair brought them
+  to +47.4 and +70.1 ps. Release 2.1's placement constraints give every
+  clock gate its early clock, and no group of its layout reads more than
+  22 ps less after the tree than at placement.
+* Release 2.1's mask macro gate is open in 0.811 of the stream cycles,
+  where its macro is enabled in 0.749, because a capture waits in every
+  inject read cycle and the gate's enable is a plain OR of registers. A
+  term for that cycle would save about 0.2 mW more.
+* The release 2.1 gate proofs hold ``scan_en`` low and are made at a
+  capture buffer depth of 4. Their load conditions of the ungated output
+  registers ``shr_hit`` and ``shr_action`` are written into the proof's
+  harness from the RTL, and the rule that the register file returns a log
+  entry only below ``log_count`` was read from the RTL, not proved.
+* The release 2.1 mutant miters compare the macro gate enables, so a
+  future survivor inside a gate enable (for example its reset term) could
+  not be proved unobservable by them and would stay open.
+* Sign-off's ``clocks`` check judges clock slew at the register pins, not
+  at the macro pins. Release 2.1's macro pin slews are recorded by the
+  project's own table (``make macro-clock-slew RELEASE=2.1``).
 
-9 Open Items
-============
+10 Open Items
+=============
 
-* No target is open, for releases 1.0, 1.1, 1.2 and 2.0.
+* No target is open, for releases 1.0, 1.1, 1.2, 2.0 and 2.1.
 * The locked testbench's reset run cannot pass at a fabric-to-pipe ratio
   of 3.5 or more on any release (Known Limitations). It stays open as a
   limit of the bench while the testbench is locked.

@@ -2119,3 +2119,11 @@ are proved. The four-state runs of the locked testbench run on the release
 2.1 RTL as written and with every macro gate forced open by a top module
 around the testbench, whose log shows each macro clock pin taking every
 ``pipe_clk`` edge.
+
+Release 2.1's own files (its RTL, design file, placement constraints,
+settings, tree step and sign-off configuration) stand beside those of the
+other releases, and every input of releases 1.0, 1.1, 1.2 and 2.0 stays
+byte-identical. The committed hash list now holds the 11 inputs of release
+1.2 as well, 85 in all, and its failure cases change one byte of a release
+1.2 input (its bridge's ``SETTLE`` code and its design file's period) as
+they do for the other releases (``make check-release-inputs-negative``).

@@ -52,6 +52,15 @@ Run      Stage reached           WNS       TNS      Hold      Overflow   DRC    
 21 1.1   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
 21 1.0   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
 21 2.0   Sign-off, passed        +41.5     0        +12.4     0          0          6,134
+22 A     Clock tree              -96.2     -96.2    +5.1      n/a        n/a        n/a
+22 B     Sign-off (record only)  +36.4     0        +11.4     0          0          6,138
+22 C     Final                   +68.0     0        +13.5     0          0          n/a
+22 D     Sign-off (record only)  +68.3     0        +12.5     0          0          6,172
+23 2.1   Sign-off, passed        +68.3     0        +12.5     0          0          6,172
+23 2.0   Sign-off, passed        +41.5     0        +12.4     0          0          6,134
+23 1.2   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
+23 1.1   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
+23 1.0   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
 =======  ======================  ========  =======  ========  =========  =========  ==============
 
 The sign-off figures of runs 04, 06 and 09 to 13 are the command's own,
@@ -72,9 +81,13 @@ release 1.1 layout, with the flow's figures of the patched layout, and
 run 20 the release runs of all four releases from one clean checkout,
 with sign-off's figures. Run 21 is release 1.2's ``equiv`` against the
 netlist spliced along the layout's line of synthesis, and the release runs
-of all four again from one clean checkout. The picture of the routed layout of release 1.1
+of all four again from one clean checkout. Run 22 is release 2.1, the
+grade with its macro clocks gated, in four layouts (A to D): A and C give
+the flow's figures, B and D sign-off's, whose one failed check was
+``record``. Run 23 is the release runs of all five releases from one clean
+checkout, with sign-off's figures. The picture of the routed layout of release 1.1
 is ``layout.png``, which release 1.2 keeps but for its patch, that of the
-grade ``layout_1200.png``, those of the patched regions
+grade ``layout_1200.png``, that of release 2.1 ``layout_2_1.png``, those of the patched regions
 ``eco_region.png`` (release 1.1) and ``eco_region_1_2.png`` (release
-1.2), and ``signoff.csv`` holds the figures recorded by run 21 for the
-four (``pti_1_2``, ``pti``, ``pti_1_0`` and ``pti_1200``).
+1.2), and ``signoff.csv`` holds the figures recorded by run 23 for the
+five (``pti_2_1``, ``pti_1200``, ``pti_1_2``, ``pti`` and ``pti_1_0``).

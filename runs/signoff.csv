@@ -79,3 +79,23 @@ pti_1_2,setup_slack_ns,0.031898
 pti_1_2,synth_cells,24421
 pti_1_2,timed_endpoints,49563
 pti_1_2,wire_length_um,430450
+pti_2_1,bench_capture_overflows,0
+pti_2_1,bench_checks_per_injection,12
+pti_2_1,bench_inject_latency,6
+pti_2_1,bench_injection_interval,16
+pti_2_1,bench_shadow_latency,6
+pti_2_1,bench_stream_end_ns,70463
+pti_2_1,bench_stream_start_ns,66413.1
+pti_2_1,cell_area_um2,6172.05
+pti_2_1,core_area_um2,52301.4
+pti_2_1,die_area_um2,54307.6
+pti_2_1,excepted_endpoints,362
+pti_2_1,exceptions,12
+pti_2_1,hold_slack_ns,0.012488
+pti_2_1,max_delays_ns,3.333
+pti_2_1,period_ns,0.833
+pti_2_1,power_mw,72.4612
+pti_2_1,setup_slack_ns,0.068322
+pti_2_1,synth_cells,23764
+pti_2_1,timed_endpoints,49585
+pti_2_1,wire_length_um,434734

@@ -10,7 +10,9 @@ block is one flat level, `pti` (top module `pti_top`), in ASAP7 with eleven
 SRAM macros: eight 256x128 for the trace store, two 256x128 for the shadow
 ways and one 256x64 for the container masks. It comes in two speed grades
 of the same function and slot: releases 1.0, 1.1 and 1.2 at 1.1 GHz, and
-the grade `pti_1200`, release 2.0, at 1.2 GHz.
+the grade `pti_1200`, releases 2.0 and 2.1, at 1.2 GHz. Release 2.1 gates
+the clock of each SRAM macro and draws 72.5 mW where release 2.0 draws
+82.9 mW.
 
 ![Routed layout](runs/layout.png)
 
@@ -21,6 +23,43 @@ its compare channel on the south edge, and the mask macro sits at the
 inner corner.
 
 ## Status
+
+**Release 2.1, the grade with its macro clocks gated, signed off.**
+Release 2.1 is release 2.0 with each of the eleven SRAM macros behind its
+own kit clock gate, laid out anew ([Specification section 18](doc/spec.rst),
+run records 22 and 23). Each gate's enable is an OR of register outputs
+that covers its macros' chip and write enables, with the pipe reset, and
+`scan_en` opens every gate in shift. The release's own tree step hangs
+each gate on the ungated tree net that gives the macro pin its 50 ps lead
+and puts a driver of four or six times behind it, and its placement
+constraints give every clock gate of the block its early clock. Over the
+workload's stream window sign-off's `power_mw` reads 72.5 mW against the
+goal of at most 74.6 mW of the locked `pti_2_1` limits, 10.4 mW below
+release 2.0, and 41.1 mW against 71.9 mW over the light-load window from
+the end of arming to the stream. Everything else is release 2.0's: the
+function, register map, latencies and bench figures, 833 ps at SS, the
+outline, pins and pin order. Proofs show each gate open at every edge
+where its macro is enabled or written, and read data loaded only after a
+read edge outside a reset, and an RTL proof matches every register and
+output of release 2.0.
+
+`make signoff RELEASE=2.1 RECORD=1`, run in a clean checkout of commit
+`b8a441d` with an empty build folder and an empty HOME, built release 2.1
+from its RTL to GDS and views and ended with SIGNOFF PASS: 29 checks
+passed, `power_mw` 72.46 mW within its goal, and every project check
+passed, among them the gate of each macro clock pin and its failure
+cases, the macro pin slews, the placement gate, the path groups at each
+stage, the gate and read data proofs with their planted faults, the RTL
+proof against release 2.0, the four-state runs with the gates open, the
+mutant proofs, the light-load window and the release inputs unchanged
+(run record 23, 63 minutes). In the same checkout releases 2.0, 1.2, 1.1
+and 1.0 signed off again with their inputs unchanged, each with SIGNOFF
+PASS and every project check passing (run record 23). Later commits
+change the continuous integration script, the grade's mutant runs file
+(a proof of mutant 4, which release 2.0's draw left alive in that run),
+documents, run records and the notes in `tools/` only.
+
+![Routed layout of release 2.1](runs/layout_2_1.png)
 
 **Release 1.2, signed off.** Release 1.2 is release 1.1 with the bridge
 fix of release 2.0, made in metal alone on three spare cells of the bridge
@@ -50,8 +89,9 @@ patched netlist's check, the splice's failure cases, the directed test on
 the RTL and on both netlists, the bench's reset run at 2.727 ns failing on
 release 1.1 and passing on 1.2, the RTL proof and the mutant proofs. In
 the same checkout releases 1.1, 1.0 and 2.0 signed off again, each with
-SIGNOFF PASS and every project check passing (run record 21). Later
-commits change documents, run records and the notes in `tools/` only.
+SIGNOFF PASS and every project check passing (run record 21), and all four
+signed off once more from the release 2.1 checkout of commit `b8a441d`
+(run record 23).
 
 Sign-off's `equiv` compares the patched netlist with the release 1.2 RTL
 synthesized along the layout's own line (`make synth-1.2-incremental`):
@@ -80,8 +120,9 @@ at 833 ps at SS, with the function, register map, latencies, bench
 figures, outline, pins and pin order of release 1.1, laid out anew (run
 records 16 to 18, [Specification section 16](doc/spec.rst)). It was
 signed off in run record 18 on commit `92ea556` and again from the
-release checkouts of release 1.2 (run records 20 and 21), with SIGNOFF PASS and
-every project check passing: the placement gate with its tree model, the
+release checkouts of release 1.2 (run records 20 and 21) and of release
+2.1 (run record 23, commit `b8a441d`), with SIGNOFF PASS and every
+project check passing: the placement gate with its tree model, the
 path groups at placement, after the tree and routed, the equivalence of
 the grade's RTL with release 1.1, the miter proofs of its surviving
 mutants, the release inputs unchanged, and the pins and pin order of
@@ -110,34 +151,37 @@ miss the fault's window there, by as little as 10 ps (run record 19); the
 release 2.0 notes' margin of one pipe cycle was wrong and is corrected.
 
 **Release 1.1, signed off** (run record 15, commit `47badb3`, and again
-in run records 18, 20 and 21). It adds `STATUS[5]` `STAGE_ERROR`, made in
+in run records 18, 20, 21 and 23). It adds `STATUS[5]` `STAGE_ERROR`, made in
 metal and vias alone on ten spare cells of the release 1.0 layout, with 29
 nets rerouted on M2 to M6 and every other layer and net held
 (`make eco-layers`, sign-off's `frozen`). Its layout is now held by a
 digest of its components and all 109 mask layers
 (`eco/release_1_1.digest`, `make check-digest-1.1`), checked before the
 release 1.2 patch and in the release runs of releases 1.1 and 1.2.
-**Release 1.0** (run record 13, and again in run records 18, 20 and 21) is
+**Release 1.0** (run record 13, and again in run records 18, 20, 21 and 23) is
 built and signed off by `make signoff RELEASE=1.0`. The RTL, views and
-sign-off configurations of all four releases stay in the checkout, and
-`make check-release-inputs` holds the 74 inputs of releases 1.0, 1.1 and
-2.0 to their committed hashes.
+sign-off configurations of all five releases stay in the checkout, and
+`make check-release-inputs` holds the 85 inputs of releases 1.0, 1.1, 1.2
+and 2.0 to their committed hashes.
 
 The releases deliver the routed block with its abstract, timing models,
 constraints and pin order, committed in [handoff/](handoff) (release 1.1),
-`handoff/release_1_0`, `handoff/release_1_2` and `handoff/grade_1200`,
+`handoff/release_1_0`, `handoff/release_1_2`, `handoff/grade_1200` and
+`handoff/release_2_1`,
 each compared by sign-off with the views that it rebuilds, and the kit
 set-up script. The GDS, DEF, netlist and SPEF are rebuilt by
 `make gds handoff` with the release's `RELEASE`. The
 [release notes](doc/release_notes.rst) list the views, figures, known
 limitations and open items, and the
 [integration notes](doc/integration.rst) say how chip integration uses
-them, with what differs at the top for the grade (section 13) and for
-release 1.2 (section 15): the grade's clock, timing models, power and the
+them, with what differs at the top for the grade (section 13), for
+release 1.2 (section 15) and for release 2.1 (section 17), with the
+points that sign-off's `rtl` check left to random cycles for each release
+(section 18): the grade's clock, timing models, power and the
 reset ports' bound, of which the top keeps about 697 ps for its reset tree
 at 833 ps, and release 1.2's wait state and the bridge's clock range (any
 ratio, `fab_clk` at 400 MHz or slower, any phase, against either grade's
-`pipe_clk`).
+`pipe_clk`), and release 2.1's power.
 
 The outline is frozen at a bounding box of 259.200 by 209.520 um (54,308
 um²), an L of 40,731 um² with a core of 38,724 um², and the locked limits
@@ -150,19 +194,29 @@ without device extraction; the DRC deck ran on a sample of windows.
 
 Open item: the testbench's capture check at clock ratios of 3.516 and
 more (a limit of the locked bench), in `signoff/pending`. None of the
-targets of either grade is open. The
-smallest margins are hold at the fast corner, +12.4 ps in both modes in
-both grades, and the grade's setup, +41.5 ps at SS. The timing models
+targets of either grade is open, release 2.1's power goal included (72.5
+of at most 74.6 mW). The smallest margins are hold at the fast corner,
++12.4 ps in both modes in releases 1.x and 2.0 and +12.5 ps in release
+2.1, and release 2.0's setup, +41.5 ps at SS. The timing models
 cannot carry the reset ports' bound, which the top applies as the
 integration notes say. The mutant figures rest on the check's time-bounded
-analysis, and miter proofs (`make formal-mutants`, with `RELEASE=2.0` or
-`RELEASE=1.2`) show that the survivors leave the block's ports unchanged.
+analysis, and miter proofs (`make formal-mutants`, with `RELEASE=2.0`,
+`2.1` or `1.2`) show that the survivors leave the block's ports unchanged;
+the proof of release 2.0's mutant 4 was added after its release run of
+run record 23. Sign-off's `rtl` check leaves the eight bits of the shadow
+set index to random cycles on every release (integration notes, section
+18).
 The grade's placed crossing nets over T1 and T5 (834 and 782) are above
-the plan's 700, with routing clean. The grade's placement gate models the
+the plan's 700, with routing clean. Release 2.0's placement gate models the
 macros' clock lead and the skew but not the clock gates' early clock:
 after the tree the clock gate enables read 130 ps and the expected read
 94 ps below their figures at placement, and the route stage's repair
-brought them to +47.4 and +70.1 ps. The flow's equivalence checker gave no
+brought them to +47.4 and +70.1 ps. Release 2.1's placement constraints
+give every clock gate its early clock, and none of its groups reads more
+than 22 ps less after the tree than at placement. Its mask macro gate is
+open in 0.811 of the stream cycles against the macro's 0.749, since its
+enable is a plain OR of registers, and its gate proofs hold `scan_en` low
+at a capture buffer depth of 4 (release notes, Known Limitations). The flow's equivalence checker gave no
 answer on the patched netlists of releases 1.1 and 1.2 and refused RTL
 against RTL, so sign-off's `equiv` and `rtl` checks and the EQY proofs
 take their place ([tools/README.rst](tools/README.rst)). The locked
@@ -174,40 +228,42 @@ run. No top has routed to the abstract's pins yet.
 
 ## Targets and Results
 
-The figures are those of the release runs of run record 21 (commit
-`9a2ee56`) unless the last column says otherwise. Releases 1.1 and 2.0
+The figures are those of the release runs of run record 23 (commit
+`b8a441d`) unless the last column says otherwise. Releases 1.1 and 2.0
 read the same figures as in run records 15 and 18 but for the mutants
-(the check's analysis is time-bounded and draws anew), and release 1.2,
+(the check's analysis is time-bounded and draws anew), release 1.2,
 whose change touches only `fab_clk` paths of the bridge, those of release
-1.1.
+1.1, and release 2.1 those of its trial sign-off in run record 22.
 
-| Target | Goal | Release 1.1, 1.1 GHz | Release 1.2, 1.1 GHz | Release 2.0, 1.2 GHz | From |
-|---|---|---|---|---|---|
-| `pipe_clk` at SS, 0.63 V, 100 C | 909 ps (1.x), 833 ps (2.0) | setup slack +31.9 ps | setup slack +31.9 ps | setup slack +41.5 ps | sign-off slack |
-| `fab_clk` | 400 MHz, asynchronous | met at every corner | met at every corner; the patch's paths +1,989.8 ps at SS | met at every corner | sign-off slack; `build/pti/eco_1_2/new_paths.rpt` |
-| Hold, every mode and corner | not negative; at least 10 ps at FF for the chip top | +12.4 ps at FF in func and shift | +12.4 ps at FF; the patch's paths +65.3 ps or more | +12.4 ps at FF in func and shift | sign-off slack |
-| Bridge request crossing | within one `pipe_clk` period | met | +687.5 ps of its 909 ps bound, net unchanged | met | sign-off exceptions; `request_crossing_ss.rpt` |
-| Placement gate (2.0) | every path group at or above zero under the tree model | | | worst group +105.2 ps | `make check-placement-gate RELEASE=2.0` |
-| Scan shift | 100 MHz on 8 chains, equal within one flop | chains of 1,383 and 1,384, shift intact | chains unchanged, shift intact | chains of 1,383 and 1,384, shift intact | sign-off slack; `make scan-sim` |
-| Function | that of release 1.1 (1.2 and 2.0: with the bridge fix) | patched netlist equal to the RTL | RTL equal to release 1.1 but the listed bridge state (806 of 807 points); netlist equal to its RTL and to the spliced synthesis | RTL equal to release 1.1 but the listed bridge state (806 of 807 points); netlist equal to its RTL | sign-off equiv, rtl; `make equiv-1.2`, `make equiv-grade` |
-| Bridge reset fault | a fabric reset leaves a row old or new | fails in the window (erratum) | no spoiled row: directed test 154 of 154 steps, netlist 6 of 6, sweep 120 points | no spoiled row: directed test 154 of 154, sweep 120 points | `make bridge-reset`, `make bridge-reset-netlist-1.2`, `make bridge-sweep` |
-| Change in metal (1.2) | metal only, fewer masks better | | 3 spare gates, no flip-flop, 11 nets rerouted; masks M2, V1, V2, M3; 0 cells added, moved or resized | | sign-off frozen; `make eco-1.2-masks` |
-| Clock uncertainty, port budgets, derates | as specified | met | met | met | sign-off sdc and clocks |
-| Inject and shadow latency | exactly 6 cycles each | 6 and 6 | 6 and 6 | 6 and 6 | bench `+test=workload` |
-| Injection interval | at most 16 slots | 16 | 16 | 16 | bench `+test=workload` |
-| Checks per injection | at least 12 | 12 | 12 | 12 | bench `+test=workload` |
-| Capture overflows | 0 | 0 | 0 | 0 | bench `+test=workload` |
-| SLVT share | at most 32% of cells | 3.3% | 3.3% | 2.6% | `make check-slvt` |
-| Outline, pins, pin order | L of 54,307 to 54,308 um²; pins and order of release 1.0 | 54,307.6 um²; kept | 54,307.6 um²; kept | 54,307.6 um²; kept | sign-off goals; `make check-pins-kept` |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | sign-off routing |
-| Static IR drop | at most 2% per rail | 0.97% VDD, 1.02% VSS | 0.97% VDD, 1.02% VSS | 1.19% VDD, 1.13% VSS | sign-off ir |
-| DRC, LVS | clean | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | sign-off drc, lvs |
-| Size | about 50,000 instances planned; ceiling 100,000 | 24,067 synthesized cells | 24,421 cells in the spliced synthesis (24,039 in the full one) | 23,801 synthesized cells, 33,630 placed | sign-off size, placement |
-| Power at TT, workload | (macros 2.5 and 1.2 mW at 1.1 GHz, 2.73 and 1.31 mW at 1.2 GHz) | 76.3 mW (macros 61.9) | 76.3 mW | 82.9 mW (macros 67.3) | sign-off power, an estimate |
-| Coverage | 90% lines and branches | 99.1% and 98.3% | 99.6% and 98.7% | 99.6% and 98.7% | sign-off coverage |
-| Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 (28 of 30 and 20 of 20 in run record 18) | 27 of 30, 19 of 20; survivors 4, 21, 24, 109 proved unobservable | 28 of 30, 19 of 20; survivors 21, 24, 109 proved unobservable | sign-off mutants; `make formal-mutants` |
-| Hand-off views | equal to the routed block | rebuilt equal; models within 1.11 and 1.23 ps | rebuilt equal (`handoff/release_1_2`) | rebuilt equal; models within 1.23 ps (SS) and 0.63 ps (FF) | sign-off rebuilt; `make check-handoff` |
-| Release inputs | releases 1.0, 1.1 and 2.0 unchanged | 1.0 and 1.1 layouts equal to their digests | 74 inputs equal to their hashes; 1.1 layout equal to its digest of 109 layers | 74 inputs equal to their hashes | `make check-release-inputs`, `make check-digest`, `make check-digest-1.1` |
+| Target | Goal | Release 1.1, 1.1 GHz | Release 1.2, 1.1 GHz | Release 2.0, 1.2 GHz | Release 2.1, 1.2 GHz | From |
+|---|---|---|---|---|---|---|
+| `pipe_clk` at SS, 0.63 V, 100 C | 909 ps (1.x), 833 ps (2.x) | setup slack +31.9 ps | setup slack +31.9 ps | setup slack +41.5 ps | setup slack +68.3 ps | sign-off slack |
+| `fab_clk` | 400 MHz, asynchronous | met at every corner | met at every corner; the patch's paths +1,989.8 ps at SS | met at every corner | met at every corner | sign-off slack; `build/pti/eco_1_2/new_paths.rpt` |
+| Hold, every mode and corner | not negative; at least 10 ps at FF for the chip top | +12.4 ps at FF in func and shift | +12.4 ps at FF; the patch's paths +65.3 ps or more | +12.4 ps at FF in func and shift | +12.5 ps at FF in func and shift | sign-off slack |
+| Bridge request crossing | within one `pipe_clk` period | met | +687.5 ps of its 909 ps bound, net unchanged | met | met | sign-off exceptions; `request_crossing_ss.rpt` |
+| Placement gate (2.x) | every path group at or above zero under the tree model | | | worst group +105.2 ps | worst group +61.2 ps, every clock gate's early clock modelled | `make check-placement-gate RELEASE=2.0` or `2.1` |
+| Scan shift | 100 MHz on 8 chains, equal within one flop | chains of 1,383 and 1,384, shift intact | chains unchanged, shift intact | chains of 1,383 and 1,384, shift intact | chains of 1,383 and 1,384, shift intact | sign-off slack; `make scan-sim` |
+| Function | that of release 1.1 (1.2 and 2.0: with the bridge fix) | patched netlist equal to the RTL | RTL equal to release 1.1 but the listed bridge state (806 of 807 points); netlist equal to its RTL and to the spliced synthesis | RTL equal to release 1.1 but the listed bridge state (806 of 807 points); netlist equal to its RTL | RTL equal to release 2.0 but the 22 listed gate enables and macro clock pins (818 points); netlist equal to its RTL | sign-off equiv, rtl; `make equiv-1.2`, `make equiv-grade` |
+| Bridge reset fault | a fabric reset leaves a row old or new | fails in the window (erratum) | no spoiled row: directed test 154 of 154 steps, netlist 6 of 6, sweep 120 points | no spoiled row: directed test 154 of 154, sweep 120 points | the release 2.0 bridge, unchanged | `make bridge-reset`, `make bridge-reset-netlist-1.2`, `make bridge-sweep` |
+| Change in metal (1.2) | metal only, fewer masks better | | 3 spare gates, no flip-flop, 11 nets rerouted; masks M2, V1, V2, M3; 0 cells added, moved or resized | |  | sign-off frozen; `make eco-1.2-masks` |
+| Clock uncertainty, port budgets, derates | as specified | met | met | met | met | sign-off sdc and clocks |
+| Inject and shadow latency | exactly 6 cycles each | 6 and 6 | 6 and 6 | 6 and 6 | 6 and 6 | bench `+test=workload` |
+| Injection interval | at most 16 slots | 16 | 16 | 16 | 16 | bench `+test=workload` |
+| Checks per injection | at least 12 | 12 | 12 | 12 | 12 | bench `+test=workload` |
+| Capture overflows | 0 | 0 | 0 | 0 | 0 | bench `+test=workload` |
+| SLVT share | at most 32% of cells | 3.3% | 3.3% | 2.6% | 2.35% | `make check-slvt` |
+| Outline, pins, pin order | L of 54,307 to 54,308 um²; pins and order of release 1.0 | 54,307.6 um²; kept | 54,307.6 um²; kept | 54,307.6 um²; kept | 54,307.6 um²; kept | sign-off goals; `make check-pins-kept` |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | sign-off routing |
+| Static IR drop | at most 2% per rail | 0.97% VDD, 1.02% VSS | 0.97% VDD, 1.02% VSS | 1.19% VDD, 1.13% VSS | 1.24% VDD, 1.30% VSS | sign-off ir |
+| DRC, LVS | clean | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | sign-off drc, lvs |
+| Size | about 50,000 instances planned; ceiling 100,000 | 24,067 synthesized cells | 24,421 cells in the spliced synthesis (24,039 in the full one) | 23,801 synthesized cells, 33,630 placed | 23,764 synthesized cells, 33,623 placed | sign-off size, placement |
+| Power at TT, workload | (macros 2.5 and 1.2 mW at 1.1 GHz, 2.73 and 1.31 mW at 1.2 GHz) | 76.3 mW (macros 61.9) | 76.3 mW | 82.9 mW (macros 67.3) | 72.5 mW (macros 56.8) | sign-off power, an estimate |
+| Power goal (2.1) | at most 74.6 mW at TT over the stream window | | | 82.9 mW | 72.5 mW; light window 41.1 mW (2.0: 71.9 mW) | sign-off power and goals; `make power-light` |
+| Macro clock gates (2.1) | each macro pin behind its own gate; clock pin slew within 60 ps at TT | | | | every pin gated; at most 36.5 ps at TT, 53.3 ps at SS | `make check-macro-gates`, `make macro-clock-slew` |
+| Coverage | 90% lines and branches | 99.1% and 98.3% | 99.6% and 98.7% | 99.6% and 98.7% | 99.6% and 98.7% | sign-off coverage |
+| Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 (28 of 30 and 20 of 20 in run record 18) | 27 of 30, 19 of 20; survivors 4, 21, 24, 109 proved unobservable | 27 of 30, 19 of 20; survivors 4, 21, 24, 109 proved unobservable (4 after the release run) | 28 of 30, 20 of 20; survivors 21, 24 proved unobservable | sign-off mutants; `make formal-mutants` |
+| Hand-off views | equal to the routed block | rebuilt equal; models within 1.11 and 1.23 ps | rebuilt equal (`handoff/release_1_2`) | rebuilt equal; models within 1.23 ps (SS) and 0.63 ps (FF) | rebuilt equal (`handoff/release_2_1`); models within 1.10 ps (SS) and 0.62 ps (FF) | sign-off rebuilt; `make check-handoff` |
+| Release inputs | releases 1.0, 1.1, 1.2 and 2.0 unchanged | 1.0 and 1.1 layouts equal to their digests | 74 inputs equal to their hashes; 1.1 layout equal to its digest of 109 layers | 74 inputs equal to their hashes | 85 inputs equal to their hashes | `make check-release-inputs`, `make check-digest`, `make check-digest-1.1` |
 
 The planned size of about 50,000 instances was an estimate before trial
 synthesis. The limits that sign-off applies give 100,000 cells as a ceiling
@@ -223,7 +279,8 @@ Verilator, OpenROAD (pictures), KLayout (GDS merge), Python 3 and GNU make
 are used as installed on the machine, and the ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`. The protocol models need `rumur`, the
 miter proofs SymbiYosys (`sby`) with Yosys and Z3, and the proofs of the
-grade's and release 1.2's RTL against release 1.1 EQY (`eqy`) with Yosys,
+grade's and release 1.2's RTL against release 1.1, and of release 2.1's
+against release 2.0, EQY (`eqy`) with Yosys,
 ABC and Z3.
 
 ## Use
@@ -234,28 +291,37 @@ The test command, which CI runs, is:
 
 It checks first that the release inputs are unchanged (with the check's
 failure case), then runs the function checks of the sign-off command for
-releases 1.1 and 1.2 and for the grade (lock, design, bench, coverage,
-mutants) and for release 1.0 (lock, design, bench), and the capture run at
-depths 2, 3 and 4, side by side. Then come the grade's and release 1.2's
-proofs against release 1.1 and the miter proofs of their surviving
-mutants, each with its failure cases, the directed test of a fabric reset
-across a last-word write on releases 1.1, 1.2 and 2.0, the bench's reset
-run at 2.727 ns on releases 1.1 and 1.2, the withdrawn-macro case, the RTL
-four-state check, the stage error test on the release 1.0 RTL and on
-thirteen faulty copies of the release 1.1 RTL, the release miter proofs
-and their failure cases, synthesis of both releases, the layout through
-global placement, the floorplan and scan check with its failure cases,
-the early sign-off on the placed design, the pins kept from release 1.0,
-the project's netlist checks and their failure cases, and equivalence of
-the placed netlist with the RTL. Last, the grade is synthesized and placed
-in its own build folder, and its floorplan check, placement gate with its
-failure case, early sign-off, kept pins and placed netlist equivalence
-run. From a fresh clone of commit `9a2ee56` with an empty HOME it passed
-all 41 steps in 29.5 minutes (1,770 s), beside the release run of
-release 1.2 (run record 21), and in 27.7 minutes (1,659 s) alone on
-commit `adae0ad` (run record 20). The five function runs side by side take about 11
-minutes of it. Release 1.2's seven steps add its function run, which goes
-beside the others, and about 5 minutes of proofs and tests.
+releases 1.1, 1.2, 2.0 and 2.1 (lock, design, bench, coverage, mutants)
+and for release 1.0 (lock, design, bench), and the capture run at depths
+2, 3 and 4, side by side. After the kit of each build folder is made, the
+rest runs in three lanes side by side, each in output folders of its own:
+
+* the grade's and release 1.2's RTL against release 1.1 and the miter
+  proofs of the surviving mutants of releases 1.1, 1.2 and 2.0, each with
+  its failure cases;
+* release 2.1's proofs of its macro gates and read data loads, its RTL
+  against release 2.0, its four-state runs with the gates as written and
+  forced open, and the proofs of its surviving mutants, each with its
+  failure cases; then the directed test of a fabric reset across a
+  last-word write on releases 1.1, 1.2 and 2.0, the bench's reset run at
+  2.727 ns on releases 1.1 and 1.2, the RTL four-state check, and the
+  stage error test on the release 1.0 RTL and on thirteen faulty copies
+  of the release 1.1 RTL;
+* the withdrawn-macro case, synthesis of releases 1.0 and 1.1, the layout
+  through global placement, the floorplan and scan check with its failure
+  cases, the early sign-off on the placed design, the pins kept from
+  release 1.0, the project's netlist checks and their failure cases, and
+  equivalence of the placed netlist with the RTL; then the grade and
+  release 2.1, each synthesized and placed in its own build folder, with
+  its floorplan check, placement gate and its failure case, early
+  sign-off, kept pins and placed netlist equivalence.
+
+From a fresh clone of commit `36542b6` with an empty HOME it passed all
+60 steps in 30.9 minutes (1,851 s), beside the release 2.0 run of run
+record 23: 17 minutes for the function runs side by side and 13 for the
+lanes. The same steps one after the other, from a fresh clone of
+`b8a441d`, took 46.6 minutes (2,793 s) beside the release 2.1 run, of
+which 29 minutes came after the function runs (run record 23).
 
 Other targets:
 
@@ -290,6 +356,12 @@ Other targets:
 | `make bridge-reset`, `make bridge-reset-netlist NETLIST=... EXPECT=pass\|fail` | The directed test of a fabric reset across a last-word write on the RTL of releases 1.1, 1.2 and 2.0, or on a netlist |
 | `make bridge-sweep`, `make resets-2727-negative` | The locked bench's reset and bridge runs over 120 clock points against their prediction (outside CI, about 10 minutes); the bench's reset run at 2.727 ns, failing on release 1.1 and passing on 1.2 |
 | `make equiv-1.2`, `make equiv-1.2-negative` | The release 1.2 RTL against release 1.1 and its bridge against release 2.0's; then the same with a changed bit |
+| `make signoff RELEASE=2.1` | Release 2.1 in `build/release_2_1`: the rebuild from its RTL to GDS and views, the sign-off command with `signoff/pti_2_1.toml`, the project's checks, the placement gate, the path groups at each stage, and the checks below. `RELEASE=2.1` selects it for every other target too |
+| `make proof-macro-gates`, `make proof-macro-gates-negative` | Unbounded proofs that each macro gate is open whenever its macro is enabled or written, and that read data is loaded only after a read edge outside a reset; then the same on eight planted faults |
+| `make equiv-2.1`, `make equiv-2.1-negative` | The release 2.1 RTL against release 2.0, register by register, with the gate enables and macro clock pins as the listed differences; then the failure cases |
+| `make sim-2.1-4state`, `make sim-2.1-gates-open`, `make sim-2.1-gates-open-negative` | The twelve testbench runs on the release 2.1 RTL in the four-state simulator, as written and with every macro gate forced open; a late read data load that shows X only with the gates open |
+| `make check-macro-gates`, `make check-macro-gates-negative`, `make macro-clock-slew` | Each macro clock pin behind its own buffer and gate on the ungated tree (`RELEASE=2.1`); the check on three spoiled netlists; the slew at each macro clock pin at every corner in both modes |
+| `make power-light-window`, `make power-light` | The end of arming in the workload run against the light-load window of the configuration, with its failure cases; sign-off's power check over that window (`RELEASE=2.0` or `2.1`) |
 
 `build/` is the working folder. Outputs are never committed.
 
