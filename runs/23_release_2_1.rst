@@ -233,7 +233,11 @@ build folder is made (commit ``36542b6``). On a fresh clone of that commit
 with an empty HOME, beside the release 2.0 run, ``.ci/run`` passed all 60
 steps (the kits step added) in 30.9 minutes (1,851 s): 17 minutes for the
 function runs (1,025 s) and 13 for the lanes, whose longest, the proofs
-against release 1.1, took 788 s.
+against release 1.1, took 788 s. On a fresh clone of commit ``2fedd93``
+(this record's, with the grade's proof of mutant 4 in lane 1), alone on
+the machine, it passed all 60 steps in 25.0 minutes (1,500 s): 13 minutes
+for the function runs (800 s) and 11 for the lanes (660, 443 and 565 s of
+steps).
 
 7 Not Covered
 =============

@@ -151,14 +151,15 @@ miss the fault's window there, by as little as 10 ps (run record 19); the
 release 2.0 notes' margin of one pipe cycle was wrong and is corrected.
 
 **Release 1.1, signed off** (run record 15, commit `47badb3`, and again
-in run records 18, 20, 21 and 23). It adds `STATUS[5]` `STAGE_ERROR`, made in
+in run records 18, 20, 21 and 23, the last on commit `b8a441d`). It adds `STATUS[5]` `STAGE_ERROR`, made in
 metal and vias alone on ten spare cells of the release 1.0 layout, with 29
 nets rerouted on M2 to M6 and every other layer and net held
 (`make eco-layers`, sign-off's `frozen`). Its layout is now held by a
 digest of its components and all 109 mask layers
 (`eco/release_1_1.digest`, `make check-digest-1.1`), checked before the
 release 1.2 patch and in the release runs of releases 1.1 and 1.2.
-**Release 1.0** (run record 13, and again in run records 18, 20, 21 and 23) is
+**Release 1.0** (run record 13, commit `401e55d`, and again in run records
+18, 20, 21 and 23, the last on commit `b8a441d`) is
 built and signed off by `make signoff RELEASE=1.0`. The RTL, views and
 sign-off configurations of all five releases stay in the checkout, and
 `make check-release-inputs` holds the 85 inputs of releases 1.0, 1.1, 1.2
@@ -316,10 +317,13 @@ rest runs in three lanes side by side, each in output folders of its own:
   its floorplan check, placement gate and its failure case, early
   sign-off, kept pins and placed netlist equivalence.
 
-From a fresh clone of commit `36542b6` with an empty HOME it passed all
-60 steps in 30.9 minutes (1,851 s), beside the release 2.0 run of run
-record 23: 17 minutes for the function runs side by side and 13 for the
-lanes. The same steps one after the other, from a fresh clone of
+From a fresh clone of commit `2fedd93` with an empty HOME, alone on the
+machine, it passed all 60 steps in 25.0 minutes (1,500 s): 13 minutes for
+the function runs side by side and 11 for the lanes, whose longest, the
+proofs against release 1.1, took 660 s. From a fresh clone of commit
+`36542b6` it passed in 30.9 minutes (1,851 s) beside the release 2.0 run
+of run record 23: 17 minutes for the function runs side by side and 13
+for the lanes. The same steps one after the other, from a fresh clone of
 `b8a441d`, took 46.6 minutes (2,793 s) beside the release 2.1 run, of
 which 29 minutes came after the function runs (run record 23).
 
