@@ -15,10 +15,10 @@ RELEASE_CHECK   = $(PYTHON) scripts/release_inputs.py
 # The first argument of every stamp call in the make files read, the grade's
 # own excepted, so a new stage stamp joins the list without an edit here.
 # Databases, netlists and the kit under the build folder and the platform's
-# files are not in the repository and are left out. Release 2.1 is not
+# files are not in the repository and are left out. Release 3.0 is not
 # released, so its make files are skipped even where every release reads
 # them.
-STAMP_MAKE_FILES = $(filter-out mk/grade_% mk/release_2_1% mk/release_inputs.mk $(BUILD)/% /%,$(MAKEFILE_LIST))
+STAMP_MAKE_FILES = $(filter-out mk/grade_% mk/release_3_0% mk/release_inputs.mk $(BUILD)/% /%,$(MAKEFILE_LIST))
 STAMP_ARGUMENTS  = $(shell sed -n -e 's/[[:space:]]*$$//' -e 's/.*call [a-z_]*stamp,\([^,]*\),.*/\1/p' \
                                   -e 's/.*call [a-z_]*stamp,\([^,]*\).$$/\1/p' $(STAMP_MAKE_FILES))
 
@@ -35,14 +35,19 @@ print-stamped-inputs:
 # Release inputs
 # -----------------------------------------------------------------------------
 # Release 1.0 synthesizes the default RTL list, release 1.1 the list that
-# synth-1.1 passes to the synthesis rule, and release 2.0 the list that
-# mk/grade_1200.mk sets. Release 1.2 is laid out from the release 1.0
-# synthesis, and its reference netlist is spliced from that synthesis and
-# the syntheses of the release 1.1 list and of the list that synth-1.2
-# passes, so all three are its inputs.
-RELEASE_1_1_RTL := $(shell sed -n 's/.* synth RTL_FILES=\([^ ]*\) .*/\1/p' mk/eco.mk)
-RELEASE_1_2_RTL := $(shell sed -n 's/.* synth RTL_FILES=\([^ ]*\) .*/\1/p' mk/eco_1_2.mk)
-GRADE_RTL       := $(shell sed -n 's/^override RTL_FILES *:= *//p' mk/grade_1200.mk)
+# synth-1.1 passes to the synthesis rule, release 2.0 the list that
+# mk/grade_1200.mk sets and release 2.1 the list that mk/release_2_1.mk
+# sets. Release 1.2 is laid out from the release 1.0 synthesis, and its
+# reference netlist is spliced from that synthesis and the syntheses of the
+# release 1.1 list and of the list that synth-1.2 passes, so all three are
+# its inputs. Release 2.1 also lays out with settings and a tree step of its
+# own under flow/release_2_1/.
+RELEASE_1_1_RTL   := $(shell sed -n 's/.* synth RTL_FILES=\([^ ]*\) .*/\1/p' mk/eco.mk)
+RELEASE_1_2_RTL   := $(shell sed -n 's/.* synth RTL_FILES=\([^ ]*\) .*/\1/p' mk/eco_1_2.mk)
+GRADE_RTL         := $(shell sed -n 's/^override RTL_FILES *:= *//p' mk/grade_1200.mk)
+RELEASE_2_1_RTL   := $(shell sed -n 's/^override RTL_FILES *:= *//p' mk/release_2_1.mk)
+RELEASE_2_1_FLOW  := $(shell sed -n -e 's/^override GRADE_SETTINGS *:= *//p' \
+                                    -e 's@^override CTS_SCRIPT *:= *\(.*\)@flow/\1.tcl@p' mk/release_2_1.mk)
 
 # Added by hand, since no stage stamp hashes them: the sign-off configuration
 # and design file of each release, with the limits and the bump feed points
@@ -54,7 +59,12 @@ GRADE_RTL       := $(shell sed -n 's/^override RTL_FILES *:= *//p' mk/grade_1200
 # the record of the shipped release 1.1 masks. Release 1.2 reads its two make
 # files for RELEASE=1.2 alone: mk/release_1_2.mk sets its RTL list,
 # configuration and views, and mk/eco_1_2.mk its stages, synth-1.2 and the
-# splice of its reference netlist.
+# splice of its reference netlist. Release 2.1 is built like the grade,
+# from mk/release_2_1.mk, which sets its RTL, constraints, settings, tree
+# step, sign-off configuration and testbench period and holds no stamp
+# call. The files that only its sign-off checks read (the macro gate and
+# slew checks, the proofs and the light-load power) build nothing and stay
+# out, as they do for release 2.0.
 RELEASE_1_0_INPUTS := design.json design_1_0.json \
                       signoff/pti.toml signoff/pti_1_0.toml signoff/pti.limits.toml signoff/pti_power.toml \
                       mk/sim.mk
@@ -63,6 +73,8 @@ RELEASE_1_2_INPUTS := design_1_2.json signoff/pti_1_2.toml signoff/pti.limits.to
                       mk/release_1_2.mk mk/eco_1_2.mk mk/sim.mk eco/release_1_1.digest scripts/splice_cones.py
 RELEASE_2_0_INPUTS := design_1200.json signoff/pti_1200.toml signoff/pti_1200.limits.toml signoff/pti_power.toml \
                       mk/grade_1200.mk mk/sim.mk
+RELEASE_2_1_INPUTS := design_2_1.json signoff/pti_2_1.toml signoff/pti_2_1.limits.toml signoff/pti_power.toml \
+                      mk/release_2_1.mk mk/sim.mk
 SHARED_INPUTS      := sim/models/fakeram_256x128.sv sim/models/fakeram_256x64.sv scripts/merge_gds.py
 
 # Each line is a release and one of its inputs. In an empty build folder
@@ -75,6 +87,9 @@ print-release-inputs:
 	@test -n "$(RELEASE_1_1_RTL)" || { echo "print-release-inputs: no RTL list in the synth-1.1 rule of mk/eco.mk" >&2; exit 1; }
 	@test -n "$(RELEASE_1_2_RTL)" || { echo "print-release-inputs: no RTL list in the synth-1.2 rule of mk/eco_1_2.mk" >&2; exit 1; }
 	@test -n "$(GRADE_RTL)" || { echo "print-release-inputs: no RTL_FILES in mk/grade_1200.mk" >&2; exit 1; }
+	@test -n "$(RELEASE_2_1_RTL)" || { echo "print-release-inputs: no RTL_FILES in mk/release_2_1.mk" >&2; exit 1; }
+	@test $(words $(RELEASE_2_1_FLOW)) = 2 \
+	    || { echo "print-release-inputs: no GRADE_SETTINGS and CTS_SCRIPT in mk/release_2_1.mk" >&2; exit 1; }
 	@folder=$$(mktemp -d) || exit 1; trap 'rm -rf $$folder' EXIT; \
 	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.0 STAMPED_INPUTS_OUT=$$folder/1.0 > /dev/null && \
 	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.1 RTL_FILES=$(RELEASE_1_1_RTL) \
@@ -84,19 +99,25 @@ print-release-inputs:
 	    STAMPED_INPUTS_OUT=$$folder/1.2_donor_1_1 > /dev/null && \
 	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.2 RTL_FILES=$(RELEASE_1_2_RTL) \
 	    STAMPED_INPUTS_OUT=$$folder/1.2_donor_1_2 > /dev/null && \
-	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=2.0 STAMPED_INPUTS_OUT=$$folder/2.0 > /dev/null || exit 1; \
+	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=2.0 STAMPED_INPUTS_OUT=$$folder/2.0 > /dev/null && \
+	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=2.1 STAMPED_INPUTS_OUT=$$folder/2.1 > /dev/null || exit 1; \
 	grep -qx -- '$(GRADE_RTL)' $$folder/2.0 \
 	    || { echo "print-release-inputs: the release 2.0 stamps hold no $(GRADE_RTL)" >&2; exit 1; }; \
+	for file in $(RELEASE_2_1_RTL) $(RELEASE_2_1_FLOW); do \
+	    grep -qx -- "$$file" $$folder/2.1 \
+	        || { echo "print-release-inputs: the release 2.1 stamps hold no $$file" >&2; exit 1; }; \
+	done; \
 	grep -qx -- '$(RELEASE_1_2_RTL)' $$folder/1.2_donor_1_2 \
 	    || { echo "print-release-inputs: the release 1.2 stamps hold no $(RELEASE_1_2_RTL)" >&2; exit 1; }; \
 	grep -qx -- 'flow/eco_1_2_patch.tcl' $$folder/1.2 \
 	    || { echo "print-release-inputs: the release 1.2 stamps hold no stage of mk/eco_1_2.mk" >&2; exit 1; }; \
 	cat $$folder/1.2_donor_1_1 $$folder/1.2_donor_1_2 >> $$folder/1.2; \
-	{ for release in 1.0 1.1 1.2 2.0; do sed "s@^@$$release @" $$folder/$$release; done; \
+	{ for release in 1.0 1.1 1.2 2.0 2.1; do sed "s@^@$$release @" $$folder/$$release; done; \
 	  printf '1.0 %s\n' $(RELEASE_1_0_INPUTS) $(SHARED_INPUTS); \
 	  printf '1.1 %s\n' $(RELEASE_1_1_INPUTS) $(SHARED_INPUTS); \
 	  printf '1.2 %s\n' $(RELEASE_1_2_INPUTS) $(SHARED_INPUTS); \
-	  printf '2.0 %s\n' $(RELEASE_2_0_INPUTS) $(SHARED_INPUTS); } | sort -u > $(RELEASE_INPUTS_OUT)
+	  printf '2.0 %s\n' $(RELEASE_2_0_INPUTS) $(SHARED_INPUTS); \
+	  printf '2.1 %s\n' $(RELEASE_2_1_INPUTS) $(SHARED_INPUTS); } | sort -u > $(RELEASE_INPUTS_OUT)
 
 # -----------------------------------------------------------------------------
 # List and check
@@ -114,12 +135,17 @@ check-release-inputs:
 # of the function constraints (909 to 809) and the CRC polynomial in the copy
 # of the shadow table (8'h07 to 8'h05) each change by one byte, and the check must
 # fail naming those two files and no other. A copy without the limits file
-# and a list with one cut line must fail the same way. Last, the release 2.0
+# and a list with one cut line must fail the same way. Then the release 2.0
 # period changes by one byte in the grade's function constraints and in its
 # make include (833 to 883 and 0.833 to 0.883). Then the SETTLE code of the
 # release 1.2 bridge (2'd3 to 2'd2), and apart from it the pipe_clk period in
 # the release 1.2 design file (0.909 to 0.809), each one byte in a file that
-# only release 1.2 lists.
+# only release 1.2 lists. Then the latency of the macro clock gates in the
+# release 2.1 place constraints (-125 to -135), one byte in a file that only
+# release 2.1 lists. Last, the file set with one more line naming
+# mk/release_3_0.mk must be refused, naming that file alone, because
+# release 3.0 is not released. That file set is printed with the settings
+# of this make dropped, as the script drops them, and must pass unchanged.
 RELEASE_TREE       := $(RELEASE_BAD)/tree
 RELEASE_PERIOD     := constraints/pti_func.sdc
 RELEASE_RTL_BYTE   := rtl/pti_shadow.sv
@@ -128,6 +154,8 @@ GRADE_PERIOD       := constraints/pti_1200_func.sdc
 GRADE_MAKE         := mk/grade_1200.mk
 RELEASE_1_2_STATE  := rtl/release_1_2/pti_bridge_fab.sv
 RELEASE_1_2_DESIGN := design_1_2.json
+RELEASE_2_1_PLACE  := constraints/pti_2_1_place.sdc
+UNRELEASED_INPUT   := mk/release_3_0.mk
 
 # Runs the check on the copy with the list $(2) and passes only when it
 # fails with exactly the FAIL lines $(3), each given as kind:subject.
@@ -196,4 +224,26 @@ check-release-inputs-negative:
 	[ "$$bytes" = 1 ] || { echo "check-release-inputs-negative: FAIL, $$bytes bytes of the copy of $(RELEASE_1_2_DESIGN) changed, not 1"; exit 1; }
 	$(call expect_release_failure,changed_1_2_period,$(RELEASE_HASHES),changed:$(RELEASE_1_2_DESIGN))
 
-	@echo "check-release-inputs-negative: PASS, the check names each changed, missing and unlisted input of releases 1.0, 1.1, 1.2 and 2.0"
+	@cp $(RELEASE_1_2_DESIGN) $(RELEASE_TREE)/$(RELEASE_1_2_DESIGN)
+	@sed -i 's/^\(set_clock_latency -1\)25 /\135 /' $(RELEASE_TREE)/$(RELEASE_2_1_PLACE)
+	@bytes=$$(cmp -l $(RELEASE_2_1_PLACE) $(RELEASE_TREE)/$(RELEASE_2_1_PLACE) | wc -l); \
+	[ "$$bytes" = 1 ] || { echo "check-release-inputs-negative: FAIL, $$bytes bytes of the copy of $(RELEASE_2_1_PLACE) changed, not 1"; exit 1; }
+	$(call expect_release_failure,changed_2_1_place,$(RELEASE_HASHES),changed:$(RELEASE_2_1_PLACE))
+
+	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u RELEASE -u RTL_FILES \
+	    $(MAKE) -s --no-print-directory print-release-inputs RELEASE_INPUTS_OUT=$(RELEASE_BAD)/inputs.txt > /dev/null
+	@$(RELEASE_CHECK) --check $(RELEASE_HASHES) --inputs $(RELEASE_BAD)/inputs.txt > $(RELEASE_BAD)/inputs.log 2>&1 \
+	    || { cat $(RELEASE_BAD)/inputs.log; echo "check-release-inputs-negative: FAIL, the file set as printed fails"; exit 1; }
+	@{ cat $(RELEASE_BAD)/inputs.txt; echo '2.1 $(UNRELEASED_INPUT)'; } > $(RELEASE_BAD)/unreleased.txt
+	@if $(RELEASE_CHECK) --check $(RELEASE_HASHES) --inputs $(RELEASE_BAD)/unreleased.txt > $(RELEASE_BAD)/unreleased.log 2>&1; then \
+	    echo "check-release-inputs-negative: FAIL, unreleased passed"; exit 1; \
+	fi; \
+	expected='release_inputs: FAIL, cannot check: $(RELEASE_BAD)/unreleased.txt names files that are no release input: $(UNRELEASED_INPUT) (release 3.0)'; \
+	if [ "$$(cat $(RELEASE_BAD)/unreleased.log)" = "$$expected" ]; then \
+	    echo "check-release-inputs-negative: unreleased fails as expected:"; sed 's/^/    /' $(RELEASE_BAD)/unreleased.log; \
+	else \
+	    cat $(RELEASE_BAD)/unreleased.log; echo "check-release-inputs-negative: FAIL, unreleased failed with other lines than"; \
+	    echo "    $$expected"; exit 1; \
+	fi
+
+	@echo "check-release-inputs-negative: PASS, the check names each changed, missing and unlisted input of releases 1.0, 1.1, 1.2, 2.0 and 2.1, and refuses a file of release 3.0"
