@@ -53,6 +53,7 @@ help:
 -include mk/bridge_sweep.mk
 -include mk/release_2_1_proofs.mk
 -include mk/power_light.mk
+-include mk/floorplan_trial.mk
 
 # Release 1.2's own stages, read for that release alone so that the hash
 # list of the released inputs never takes them

@@ -74,6 +74,24 @@ def read_def(path):
 # -----------------------------------------------------------------------------
 # Geometry
 # -----------------------------------------------------------------------------
+def l_outline(die, width, height):
+    """An L of the given bounding box with its northeast quarter notched,
+    which must lie inside the die, so that its bumps land on the die's grid."""
+    x0 = min(x for x, _ in die)
+    y0 = min(y for _, y in die)
+    shape = [(x0, y0), (x0 + width, y0), (x0 + width, y0 + height / 2), (x0 + width / 2, y0 + height / 2),
+             (x0 + width / 2, y0 + height), (x0, y0 + height)]
+    for x, y in shape:
+        if not inside_or_on(die, x, y):
+            raise SourceError(f"the L of {width:.3f} by {height:.3f} um leaves the die at ({x:.3f}, {y:.3f})")
+    return shape
+
+
+def inside_or_on(outline, x, y):
+    nudge = 1e-3
+    return any(inside(outline, x + dx, y + dy) for dx in (-nudge, nudge) for dy in (-nudge, nudge))
+
+
 def inside(outline, x, y):
     """Even-odd test of a point against a rectilinear outline."""
     crossings = 0
@@ -153,9 +171,13 @@ def main():
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch in um")
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad width in um")
     parser.add_argument("--points", type=int, default=3, help="source points on each strap under a pad")
+    parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="bump array of an L of this bounding box at the die's origin, in place of the DEF's")
     arguments = parser.parse_args()
     try:
         outline, straps = read_def(arguments.def_file)
+        if arguments.outline:
+            outline = l_outline(outline, *arguments.outline)
         sources, bumps = bump_sources(outline, straps, arguments.pitch, arguments.pad, arguments.points)
     except (SourceError, OSError) as error:
         print(f"bump_sources: FAIL, {error}", file=sys.stderr)
