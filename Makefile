@@ -17,6 +17,11 @@ ifeq ($(RELEASE),2.1)
 include mk/release_2_1.mk
 endif
 
+# Release 3.0 is release 2.1 in a smaller slot, in a folder of its own
+ifeq ($(RELEASE),3.0)
+include mk/release_3_0.mk
+endif
+
 # Release 1.2 is a change in metal on the release 1.1 layout
 ifeq ($(RELEASE),1.2)
 include mk/release_1_2.mk
@@ -60,6 +65,6 @@ help:
 ifeq ($(RELEASE),1.2)
 include mk/eco_1_2.mk
 endif
-ifeq ($(RELEASE),2.1)
+ifneq ($(filter 2.1 3.0,$(RELEASE)),)
 include mk/release_2_1_checks.mk
 endif

@@ -134,13 +134,16 @@ def outline(design):
     return points, width, height
 
 
-def check_outline(checker, design):
+def check_outline(checker, design, settings):
     points, width, height = outline(design)
+    frozen = [float(value) for value in settings["frozen_outline"].strip("{}").split()]
     expected = {(0, 0), (width, 0), (width, height / 2), (width / 2, height / 2), (width / 2, height), (0, height)}
     found = {(round(x, 3), round(y, 3)) for x, y in points}
     expected = {(round(x, 3), round(y, 3)) for x, y in expected}
-    checker.result("outline", found == expected and len(points) == 6,
-                   f"die {width:.3f} x {height:.3f} um, {len(points)} vertices, notch {width / 2:.3f} x {height / 2:.3f} um")
+    frozen_kept = len(frozen) == 2 and abs(width - frozen[0]) < 5e-4 and abs(height - frozen[1]) < 5e-4
+    checker.result("outline", found == expected and len(points) == 6 and frozen_kept,
+                   f"die {width:.3f} x {height:.3f} um ({width * height:.0f} um2 bounding box), {len(points)} vertices, "
+                   f"notch {width / 2:.3f} x {height / 2:.3f} um, frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
 
 
 def check_utilization(checker, floorplan, sizes, target):
@@ -196,6 +199,50 @@ def check_keepouts(checker, design, sizes, halo):
     checker.result("bands free", not in_band and len(bands) > 0,
                    f"{len(bands)} band blockages, {len(in_band)} cells in them {in_band[:3]}")
     checker.result("macro halos", not in_halo, f"{len(in_halo)} cells within {halo} um of a macro {in_halo[:3]}")
+
+
+# Every row piece left beside a macro must hold a tap, since the tap step
+# skips narrow pieces. Made where the settings lower the channel floor.
+def check_row_taps(checker, design, sizes, halo, tap_cell):
+    units = design["units"]
+    row_y = sorted({y for _, _, y, _, _, _ in design["rows"]})
+    row_height = min(upper - lower for lower, upper in zip(row_y, row_y[1:]))
+    blocks = []
+    taps = {}
+    for master, place in design["components"].values():
+        if place is None:
+            continue
+        if master.startswith("fakeram"):
+            w, h = sizes[master]
+            blocks.append((place[1] - halo * units, place[2] - halo * units,
+                           place[1] + (w + halo) * units, place[2] + (h + halo) * units))
+        elif master == tap_cell:
+            taps.setdefault(place[2], []).append(place[1])
+    pieces = 0
+    bare = []
+    narrowest = None
+    for _, x, y, count, _, step in design["rows"]:
+        start, end = x, x + count * step
+        cuts = sorted((max(start, bx0), min(end, bx1)) for bx0, by0, bx1, by1 in blocks
+                      if by0 < y + row_height and y < by1 and bx0 < end and start < bx1)
+        free = []
+        at = start
+        for low, high in cuts:
+            if low > at:
+                free.append((at, low))
+            at = max(at, high)
+        if end > at:
+            free.append((at, end))
+        for low, high in free:
+            if high - low < step:
+                continue
+            pieces += 1
+            width = (high - low) / units
+            narrowest = width if narrowest is None else min(narrowest, width)
+            if not any(low <= tap < high for tap in taps.get(y, [])):
+                bare.append(f"row at {y / units:.2f} um from {low / units:.2f} to {high / units:.2f} um")
+    checker.result("row taps", pieces > 0 and not bare,
+                   f"{pieces} row pieces, narrowest {narrowest or 0:.2f} um, {len(bare)} without a tap {bare[:3]}")
 
 
 def check_pins(checker, design):
@@ -342,7 +389,8 @@ def main():
     parser.add_argument("--def", dest="placed", required=True)
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append",
+                        help="layout settings, given again for each file that a release sources after the first")
     parser.add_argument("--kit", required=True, help="kit.json of the run-time kit")
     parser.add_argument("--chain-spare", action="append", default=[],
                         help="spare flip-flop that a metal change has put on a chain")
@@ -353,15 +401,19 @@ def main():
 
     checker = Checker()
     try:
-        settings = read_config(arguments.config)
+        settings = {}
+        for path in arguments.config:
+            settings.update(read_config(path))
         with open(arguments.kit) as handle:
             kit = json.load(handle)
         sizes = read_lef_sizes(kit["cell_lefs"] + kit["macro_lefs"])
         placed = read_def(arguments.placed)
         floorplan = read_def(arguments.floorplan_def)
-        check_outline(checker, placed)
+        check_outline(checker, placed, settings)
         check_utilization(checker, floorplan, sizes, float(settings["target_utilization"]))
         check_keepouts(checker, placed, sizes, float(settings["macro_halo"]))
+        if "least_channel" in settings:
+            check_row_taps(checker, placed, sizes, float(settings["macro_halo"]), settings["tap_cell"])
         check_pins(checker, placed)
         check_macros(checker, placed)
         check_chains(checker, placed, arguments.chains, int(settings["scan_chains"]), chain_spare)
