@@ -2127,3 +2127,114 @@ byte-identical. The committed hash list now holds the 11 inputs of release
 1.2 as well, 85 in all, and its failure cases change one byte of a release
 1.2 input (its bridge's ``SETTLE`` code and its design file's period) as
 they do for the other releases (``make check-release-inputs-negative``).
+
+19 Release 3.0
+==============
+
+19.1 Targets
+------------
+
+Release 3.0 is release 2.1 in a smaller slot. Each pipe of the switch
+carries one copy of the block, so its bounding box is spent eight times on
+the die. The L keeps its shape, with the northeast quarter of its bounding
+box notched for the deparser, and the layout is made anew. Everything else
+is that of release 2.1: the RTL and design file, the function and register
+map, both six-cycle latencies, every bench figure, the eleven macros and
+their clock gates, ``pipe_clk`` at 833 ps at SS, ``fab_clk``, scan, the
+clock uncertainties and port budgets, SLVT on at most 32% of the cells,
+signals on M1 to M7, static IR drop within 2% per rail, ``power_mw`` at
+most 74.6 mW, and release 1.0's pin edges, interfaces and pin order. The
+one new target is the bounding box.
+
+================================  ==============  ==================
+Figure                            Release 2.1     Release 3.0
+================================  ==============  ==================
+``die_area_um2`` (bounding box)   54,308 um²      at most 48,000 um²
+================================  ==============  ==================
+
+19.2 Outline
+------------
+
+Two floors set the size. Under a height of 200 um the 50 um bump
+checkerboard, centred on the box with 16 um pads wholly inside the L,
+keeps three rows and 8 bumps, and at 200.88 um four rows and 12 bumps. The
+west arm holds two rows of four trace macros (66.9 um of macro width) with
+the port strip (12 um) and three channels, and a row piece under about
+14 um beside a macro gets no tap. Both floors were measured on the release
+2.1 layout before the floorplan trial (Run 24: Floors of the Release 3.0
+Slot), and four candidates were placed and globally routed (Run 25:
+Release 3.0 Floorplan Trial). The outline was frozen on the candidate
+listed below.
+
+=========================================  ====================  ====================
+Figure                                     Release 2.1           Release 3.0
+=========================================  ====================  ====================
+Bounding box                               259.200 x 209.520 um  237.600 x 201.960 um
+Bounding box area                          54,308 um²            47,986 um²
+Notch                                      129.600 x 104.760 um  118.800 x 100.980 um
+Core area of the L                         38,724 um²            34,109 um²
+Utilization at the floorplan               0.498                 0.565
+Bands, north, centre, south                9.3, 18.6, 9.3 um     8.6, 7.0, 14.0 um
+Channels beside T0 (with strip), T1 to     22.1, 20.1, 15.9 um   16.2, 16.2, 14.8 um
+T2, T3
+Bumps                                      14                    12
+=========================================  ====================  ====================
+
+The height is one row over the four-row floor, and the width is the
+widest step of 0.864 um that keeps the box under 48,000 um². The band
+split follows the measured use of release 2.1's global route: the centre
+band carried 73 nets on 800 tracks and gives up the most height, the south
+band carried the most and keeps the most. The channel beside T0 and the
+middle channel stay at the 16.2 um floor, and the channel of T3 takes the
+rest. Its row pieces are under 16.2 um, so each must hold a tap, which the
+floorplan check counts (``make check-floorplan RELEASE=3.0``). The floor
+that the trial allows for any channel is 14.4 um (``least_channel``).
+
+The project's floorplan check holds release 3.0 to its frozen box, notch
+and utilization (0.565 within 0.02), as it holds releases 1.0 to 2.1 to
+the frozen outline of 259.200 by 209.520 um and the 50% rule, and it fails
+on a box one width step wider on every release (``make
+check-floorplan-negative``).
+
+19.3 Pins
+---------
+
+The pins keep release 1.0's edges and interfaces, and the pins on each
+layer of each edge keep release 1.0's sequence, at positions spread anew
+along the shorter edges by the release's pin step. Pins of one bit pair on
+M4 and M6 stand within a few nanometres of each other on their own track
+grids, so their interleave is not part of the order. Each slice's 128 M6
+pins take 23.1 um of the west edge at a mean pitch of 0.182 um, against the
+16.4 um that every second M6 track needs. The pin steps are listed below.
+
+=======  =======  =======  ==================  =============  ==================
+Edge     Layer    Pins     Span (um)           Least pitch    Release 2.1 span
+=======  =======  =======  ==================  =============  ==================
+West     M4       1,039    4.04 to 197.87      0.144 um       4.09 to 205.40
+West     M6       1,038    4.05 to 197.84      0.128 um       4.05 to 205.39
+North    M5       59       106.67 to 114.68    0.096 um       117.47 to 125.48
+North    M7       58       106.64 to 114.58    0.128 um       117.46 to 125.39
+South    M5       66       179.87 to 190.19    0.144 um       195.61 to 205.93
+South    M7       65       179.86 to 190.03    0.128 um       195.60 to 205.78
+=======  =======  =======  ==================  =============  ==================
+
+19.4 Layout and Verification
+----------------------------
+
+Release 3.0 builds in ``build/release_3_0`` from the release 2.1 RTL,
+constraints, settings and tree step, with its own settings file
+(``flow/release_3_0/config.tcl``), macro step
+(``flow/release_3_0/macros.tcl``), sign-off configuration
+(``signoff/pti_3_0.toml``) and bump feed points
+(``signoff/pti_3_0_power.toml``). Placement, the tree with each macro
+pin behind its own gate and driver, the spare groups at their units'
+register centres and the scan chains stitched by location are those of
+release 2.1 on the new floorplan. The release 2.1 layout checks run on it
+(the placement gate, the path groups at each stage, the macro gates and
+the slew table at the macro pins), with the floorplan check and the
+hand-off checks against the new notch. The checks of the RTL itself run
+in release 2.1's sign-off, since the RTL is unchanged.
+
+Every input of releases 1.0 to 2.1 stays byte-identical. The hash list now
+holds release 2.1's 16 inputs as well, 101 in all, and refuses a path of
+release 3.0 (``make check-release-inputs-negative``).

@@ -12,6 +12,7 @@ ABSTRACT_DEF  ?= $(PTI_OUT)/$(ROUTED)/pti.def
 ABSTRACT_GDS  ?= $(PTI_OUT)/$(ROUTED)/pti.gds
 PIN_ORDER     ?= $(HANDOFF_COMMITTED)/pti_pins.txt
 NOTCH_LOG     ?= $(HANDOFF_CHECKS)/notch_top.log
+DEPARSER_LEF  ?= $(HANDOFF_CASES)/deparser.lef
 
 .PHONY: handoff-update check-abstract check-pin-order check-notch check-handoff check-handoff-negative
 
@@ -53,7 +54,7 @@ $(HANDOFF_CHECKS)/tech_overlap.lef: $(KIT_TECH_LEF)
 check-notch: $(NOTCH_TECH_LEF)
 	@mkdir -p $(dir $(NOTCH_LOG))
 	@status=0; \
-	$(LATE_ENV) PTI_TECH_LEF=$(NOTCH_TECH_LEF) PTI_ABSTRACT=$(ABSTRACT_LEF) PTI_DEPARSER_LEF=$(HANDOFF_CASES)/deparser.lef \
+	$(LATE_ENV) PTI_TECH_LEF=$(NOTCH_TECH_LEF) PTI_ABSTRACT=$(ABSTRACT_LEF) PTI_DEPARSER_LEF=$(DEPARSER_LEF) \
 	    $(PNR) flow/notch_top.tcl > $(NOTCH_LOG) 2>&1 || status=$$?; \
 	sed -n '/^check-notch: /,$$p' $(NOTCH_LOG) | grep -E '^(check-notch: |  )'; \
 	if [ $$status -ne 0 ] || ! grep -q '^check-notch: PASS' $(NOTCH_LOG); then \
@@ -68,13 +69,16 @@ HANDOFF_CHECK_TARGETS := check-abstract check-pin-order check-notch check-timing
                          $(if $(filter 1.0,$(RELEASE)),,check-pins-kept)
 
 # A metal-only release keeps the abstract's pins and the pin order of
-# release 1.0
-EARLIER_VIEWS ?= handoff/release_1_0
+# release 1.0. A release in another slot keeps the pins and their order on
+# each edge, and PINS_KEPT_ORDER_ONLY leaves their positions free.
+EARLIER_VIEWS        ?= handoff/release_1_0
+PINS_KEPT_ORDER_ONLY ?=
 
 .PHONY: check-pins-kept
 check-pins-kept:
 	@$(PYTHON) scripts/check_pins_kept.py --lef $(ABSTRACT_LEF) --pins $(PIN_ORDER) \
-	    --earlier-lef $(EARLIER_VIEWS)/pti.lef --earlier-pins $(EARLIER_VIEWS)/pti_pins.txt
+	    --earlier-lef $(EARLIER_VIEWS)/pti.lef --earlier-pins $(EARLIER_VIEWS)/pti_pins.txt \
+	    $(if $(PINS_KEPT_ORDER_ONLY),--order-only)
 
 # Every check runs, also after a failure
 check-handoff:
@@ -129,6 +133,7 @@ check-handoff-negative: $(NOTCH_TECH_LEF)
 	$(call expect_handoff_failure,check-notch ABSTRACT_LEF=$(HANDOFF_NEGATIVE)/pin_in_notch.lef NOTCH_LOG=$(HANDOFF_NEGATIVE)/notch_pin_top.log,notch_pin_in_notch,PIN fab_clk .* intersects the deparser)
 	$(call expect_handoff_failure,check-notch ABSTRACT_LEF=$(HANDOFF_NEGATIVE)/missing.lef NOTCH_LOG=$(HANDOFF_NEGATIVE)/notch_missing_top.log,notch_missing_lef,check-notch: FAIL. the test top ended)
 	$(call expect_handoff_failure,check-notch NOTCH_TECH_LEF=$(KIT_TECH_LEF) NOTCH_LOG=$(HANDOFF_NEGATIVE)/notch_plain_tech_top.log,notch_plain_tech,no OVERLAP shape)
-	$(if $(filter 1.0,$(RELEASE)),,$(call expect_handoff_failure,check-pins-kept ABSTRACT_LEF=$(HANDOFF_NEGATIVE)/moved_pin.lef,pins_kept_moved_pin,abstract pins differ: 0 added .* 1 changed .*pipe_clk))
+	$(if $(filter 1.0,$(RELEASE))$(PINS_KEPT_ORDER_ONLY),,$(call expect_handoff_failure,check-pins-kept ABSTRACT_LEF=$(HANDOFF_NEGATIVE)/moved_pin.lef,pins_kept_moved_pin,abstract pins differ: 0 added .* 1 changed .*pipe_clk))
+	$(if $(PINS_KEPT_ORDER_ONLY),$(call expect_handoff_failure,check-pins-kept PIN_ORDER=$(HANDOFF_NEGATIVE)/dropped_pin.txt,pins_kept_dropped,pin order differs from row))
 	$(if $(filter 1.0,$(RELEASE)),,$(call expect_handoff_failure,check-pins-kept PIN_ORDER=$(HANDOFF_NEGATIVE)/swapped_pins.txt,pins_kept_swapped,pin order differs from row))
 	@echo "check-handoff-negative: PASS, every check failed on its faulty input"

@@ -11,12 +11,14 @@ CONFIG_1_0=signoff/${LEVEL}_1_0.toml
 CONFIG_1200=signoff/${LEVEL}_1200.toml
 CONFIG_1_2=signoff/${LEVEL}_1_2.toml
 CONFIG_2_1=signoff/${LEVEL}_2_1.toml
+CONFIG_3_0=signoff/${LEVEL}_3_0.toml
 PLACED=$BUILD/$LEVEL/place/$LEVEL.def
 STITCHED=$BUILD/$LEVEL/place/$LEVEL.v
 PLACED_1200=$BUILD/grade_1200/$LEVEL/place/$LEVEL.def
 STITCHED_1200=$BUILD/grade_1200/$LEVEL/place/$LEVEL.v
 PLACED_2_1=$BUILD/release_2_1/$LEVEL/place/$LEVEL.def
 STITCHED_2_1=$BUILD/release_2_1/$LEVEL/place/$LEVEL.v
+PLACED_3_0=$BUILD/release_3_0/$LEVEL/place/$LEVEL.def
 LOGS=$BUILD/ci
 mkdir -p "$LOGS"
 
@@ -86,7 +88,7 @@ done
 # layout folders of grade_1200 and release_2_1. The kit of each build
 # folder is made first, one after the other, since every make of a folder
 # reads it.
-step kits bash -c "make kit && make kit RELEASE=2.0 && make kit RELEASE=2.1"
+step kits bash -c "make kit && make kit RELEASE=2.0 && make kit RELEASE=2.1 && make kit RELEASE=3.0"
 
 # A lane step runs like a step and adds its name to the lane's list, which
 # is reported once every lane has ended
@@ -136,8 +138,8 @@ lane_release_2_1() {
 
 # Lane 3: the withdrawn-macro case, whose folder lies in the synthesis
 # folder, the flow through global placement, which release 1.1 shares with
-# release 1.0, then the 1.2 GHz grade and release 2.1 through placement,
-# each in its own build folder
+# release 1.0, then the 1.2 GHz grade, release 2.1 and release 3.0 in its
+# smaller slot through placement, each in its own build folder
 lane_layouts() {
     lane_step 3 withdrawn make check-withdrawn
     lane_step 3 synth make synth
@@ -168,6 +170,12 @@ lane_layouts() {
     lane_step 3 early-2.1 signoff run "$CONFIG_2_1" --early "$PLACED_2_1"
     lane_step 3 pins-kept-2.1 make check-pins-kept RELEASE=2.1
     lane_step 3 equivalence-2.1 make equivalence RELEASE=2.1 NETLIST="$STITCHED_2_1"
+
+    lane_step 3 synth-3.0 make synth RELEASE=3.0
+    lane_step 3 place-3.0 make place RELEASE=3.0
+    lane_step 3 floorplan-3.0 make check-floorplan RELEASE=3.0
+    lane_step 3 floorplan-3.0-negative make check-floorplan-negative RELEASE=3.0
+    lane_step 3 early-3.0 signoff run "$CONFIG_3_0" --early "$PLACED_3_0"
 }
 
 rm -f "$LOGS"/lane-*.names

@@ -14,6 +14,7 @@ case "$RELEASE" in
     1.2) CONFIG=signoff/${LEVEL}_1_2.toml; LOGS=$BUILD/signoff-logs-1.2 ;;
     2.0) CONFIG=signoff/${LEVEL}_1200.toml; LOGS=$BUILD/signoff-logs-2.0 ;;
     2.1) CONFIG=signoff/${LEVEL}_2_1.toml; LOGS=$BUILD/signoff-logs-2.1 ;;
+    3.0) CONFIG=signoff/${LEVEL}_3_0.toml; LOGS=$BUILD/signoff-logs-3.0 ;;
     *)   echo "signoff: no release $RELEASE"; exit 1 ;;
 esac
 mkdir -p "$LOGS"
@@ -42,6 +43,11 @@ signoff run "$CONFIG" "$@" 2>&1 | tee "$LOGS/signoff.log"
 # clock pin, their slews, the proofs of the gate enables and of the read
 # data loads, its RTL against release 2.0 and the four-state runs with every
 # macro gate open. Both 1.2 GHz releases report their light-load power.
+# Release 3.0 lays out release 2.1's RTL and design file in a smaller slot,
+# so it repeats the layout checks of release 2.1 with its own floorplan
+# check, and leaves the checks of that RTL alone (the gate and load proofs,
+# the RTL against release 2.0, the four-state runs and the mutant proofs)
+# to the release 2.1 run of the same checkout.
 checks="xcheck own-checks clock-report path-groups check-floorplan check-floorplan-negative \
         check-handoff check-handoff-negative check-timing-model-negative \
         check-release-inputs check-release-inputs-negative"
@@ -58,6 +64,8 @@ case "$RELEASE" in
                  check-macro-gates check-macro-gates-negative macro-clock-slew \
                  proof-macro-gates proof-macro-gates-negative equiv-2.1 equiv-2.1-negative sim-2.1-gates-open \
                  formal-mutants formal-mutants-negative power-light-window power-light-window-negative power-light" ;;
+    3.0) checks="$checks check-placement-gate check-placement-gate-negative path-groups-tree \
+                 check-macro-gates check-macro-gates-negative macro-clock-slew" ;;
 esac
 for target in $checks; do
     if make "$target" > "$LOGS/$target.log" 2>&1; then
