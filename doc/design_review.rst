@@ -791,3 +791,91 @@ is neither clock pin energy, the added estimate nor leakage. It is the
 switching power of the macros' read data outputs, which sign-off counts
 with the macro instances (1.80 mW over the window in the release 2.0
 power run).
+
+7 Review of Release 3.0
+=======================
+
+Release 3.0 puts release 2.1 into a slot of at most 48,000 um² of
+bounding box (Specification, section 19). Its plan was reviewed against
+the released layout, the bump assumption and the macro and tap rules
+before the work. The findings J1 to J5 are listed below with their fixes
+and the checks or runs that cover them. The plan's estimates behind J1 and
+J3 were then measured (Run 24: Floors of the Release 3.0 Slot), and both
+came out milder than estimated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - J1
+     - serious
+     - Every L of 45,000 um² under 200 um tall keeps a three-row bump
+       array, 8 bumps against release 2.1's 14. Each carries 1.75 times
+       the current, and the drop was estimated at 2.2 to 2.3% against 2%,
+       with the M8 and M9 straps already at their 2.0 um width and 6.0 um
+       pitch.
+     - The height is held at 200.88 um or more for a four-row array of 12
+       bumps, and the goal is 48,000 um². Sign-off's IR check ran on the
+       release 2.1 layout fed from the 12 bumps of a four-row L (1.31% and
+       1.47%) and from the 8 bumps of a three-row L (1.46% and 1.62%), so
+       the estimate was pessimistic and no grid change was needed. The
+       bump assumption is unchanged.
+     - ``make bump-trial RELEASE=2.1`` (Run 24). The IR drop of the
+       release 3.0 sign-off with its own 12 bumps.
+   * - J2
+     - serious
+     - Two rows of four trace macros with every channel at the 16.2 um
+       tap floor need a bounding box about 236 um wide, and 243 um with the
+       released split of one third beside T0 and two thirds in the middle.
+       At 45,000 um² and 200 um the box is 225 um wide, and the macro step
+       stops.
+     - The goal of 48,000 um² allows a box of 237.6 um at 201.96 um. The
+       channel beside T0 and the middle channel stay at 16.2 um and the
+       channel of T3 takes the rest (14.8 um), so its row pieces are
+       checked for a tap. The released split stops the macro step at this
+       width (candidate C).
+     - Run 25: Release 3.0 Floorplan Trial. ``make check-floorplan
+       RELEASE=3.0`` (``row taps``), with a row piece stripped of its taps
+       (``make check-floorplan-negative RELEASE=3.0``).
+   * - J3
+     - serious
+     - The bands fall from 37.2 to about 28.6 um, and the middle band's
+       tracks were estimated at 87% of the specification's load at column
+       0, with more slice logic pushed into the strip by the narrower
+       channels.
+     - Band and channel splits come from release 2.1's measured global
+       route use: the centre band carried 73 nets on 800 tracks (9%), the
+       south band 193 on 401 (48%), because the slice nets cross the macros
+       on M6. Each candidate was placed and globally routed and judged
+       against its own tracks before any detailed route. The south arm
+       reserve is dropped.
+     - The trial's table of crossing nets, M6 nets, band and channel use
+       and global route overflow for every candidate (Run 25).
+   * - J4
+     - minor
+     - The floorplan check holds utilization to 50% and the outline frozen
+       at RTL freeze, and release 3.0 runs at about 57% by the same rule.
+     - Release 3.0's outline and utilization (0.565) are its own, frozen
+       when its trial ended (``flow/release_3_0/config.tcl``). Releases
+       1.0 to 2.1 keep their outline and the 50% rule.
+     - ``make check-floorplan`` on every release.
+   * - J5
+     - minor
+     - The locked goal for release 3.0 is a maximum only, so a rectangle,
+       another aspect or a later drift would pass it.
+     - The floorplan check holds release 3.0 to its frozen box, its notch
+       and its utilization, and every release to its own frozen box. It
+       fails on a box one width step wider.
+     - ``make check-floorplan RELEASE=3.0`` and ``make
+       check-floorplan-negative`` (``widened_box``) on every release.
+
+The trial global route, with release 2.1's reserve of 0.2 on M6, left a
+one-track overflow on 9 to 12 gcell edges at T0's west edge in every
+candidate that passed the macro step. The route stage's global route, with
+the release reserve of 0.1 on M6, had none, and detailed routing ended
+with no violation (Run 25).

@@ -22,7 +22,8 @@ gives the channel of T3 the rest, and takes the heights of the outer bands,
 giving the centre band the rest. The splits of candidate A came from the
 measured use of Run 24: Floors of the Release 3.0 Slot. The two that
 routed were also taken through the tree, routing and hold repair, and
-sign-off's IR check ran on each with its own bumps (``--only ir``).
+sign-off's IR check ran on each with its own bumps (``--only ir``), as did
+its ``slack``, ``electrical`` and ``clocks`` checks, which passed on both.
 
 1 Candidates
 ============
@@ -69,6 +70,8 @@ Router DRC after routing       0             0             n/a         not run
 Setup SS, routed               +39.5         +51.3         n/a         not run
 Hold FF, after repair          +13.4         +11.7         n/a         not run
 IR drop VDD, VSS               1.22, 1.17%   1.46, 1.43%   n/a         not run
+Sign-off setup, func SS        +48.7         +51.5         n/a         not run
+Sign-off hold, FF both modes   +12.8         +12.4         n/a         not run
 =============================  ============  ============  ==========  ============
 
 C stopped at the macro step, as the plan's review expected: with the
@@ -93,10 +96,11 @@ the trial can judge, and B is the taller and narrower west arm that the
 plan prefers while the goal holds. Against A it has 1.1 um more of band
 height, three fewer overflowing edges in the trial, and 11.8 ps more setup
 after routing. It pays for this with a hold of 11.7 ps against A's 13.4 ps
-after the repair, still over the 10 ps that the chip top needs, an IR drop
-0.24 points higher, and 83 um² more of bounding box, 14 um² under the goal.
+after the repair by the router's reckoning (sign-off read +12.4 and +12.8
+ps, both over the 10 ps that the chip top needs), an IR drop 0.24 points
+higher, and 83 um² more of bounding box, 14 um² under the goal.
 The release settings take B's outline, bands and channels, and its
 frozen utilization of 0.565 (``flow/release_3_0/config.tcl``).
 
-Not run: candidate D past global routing, and any candidate other than A
-and B through sign-off's timing.
+Not run: candidate D past global routing, and the other checks of
+sign-off on A and B before the release run.
