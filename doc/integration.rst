@@ -747,3 +747,61 @@ same netlist against the synthesized RTL without leaving them undecided
 (on release 1.2 against the spliced reference of Specification, section
 17.5). Every other register, output and macro input is proved. The
 integration needs no action for them.
+
+19 Release 3.0
+==============
+
+Release 3.0 is release 2.1 in a smaller slot (Specification, section 19).
+Its function, register map, wait states, constraints and power are those
+of release 2.1, and only the outline, the pin positions and the layout
+change. The top must place it again: the abstract is new, and its pins
+stand at new positions on the same edges in release 1.0's order on each
+layer (``make check-pins-kept RELEASE=3.0``). Its views are in
+``handoff/release_3_0/`` and are rebuilt by ``make handoff RELEASE=3.0``
+from its routed layout (``build/release_3_0/pti/final``). What differs at
+the top is listed below, from its sign-off (run record 26).
+
+===============================  ====================================  ====================================
+Item                             Release 2.1                           Release 3.0
+===============================  ====================================  ====================================
+Bounding box                     259.200 x 209.520 um, 54,308 um²      237.600 x 201.960 um, 47,986 um²
+Notch for the deparser           129.600 x 104.760 um                  118.800 x 100.980 um
+West edge, M4 and M6 pins        4.0 to 205.4 um, a slice's 128 M6     4.0 to 197.9 um, a slice's 128 M6
+                                 pins over 24.0 um                     pins over 23.1 um
+North edge, M5 and M7 pins       117.5 to 125.5 um                     106.6 to 114.7 um
+South edge, M5 and M7 pins       195.6 to 205.9 um                     179.9 to 190.2 um
+Least pin pitch, M4 to M7        0.144, 0.096, 0.128, 0.128 um         the same
+Bumps inside the L               14                                    12
+Power at TT, stream window       72.5 mW                               72.5 mW
+Static IR drop, VDD and VSS      1.24% and 1.30%                       1.46% and 1.43%
+``pipe_rst_n`` path inside       123 ps at SS with setup, so about     128 ps at SS with setup, so about
+                                 709 ps of the 833 ps bound for the    705 ps of the 833 ps bound for the
+                                 top                                   top
+Hold at FF, both modes           +12.5 ps                              +12.4 ps
+Macro clock pin slew, TT, SS     at most 36.5 ps, 53.3 ps              at most 41.0 ps, 62.0 ps
+===============================  ====================================  ====================================
+
+To place the block the top moves the deparser into the smaller notch,
+which the test top of ``make check-notch RELEASE=3.0`` does with a
+deparser of exactly its size, and routes the pipe's 2,077 data, control
+and clock pins to the west edge, which is 7.6 um shorter. Each slice's
+pins still stand in front of their own macro row, in the same order, so
+the pipe's bus keeps its bit order along the edge and only its pitch
+tightens, by about 4%. The AHB, scan and fabric clock pins stay next to
+the notch on the north edge, and the shadow pins below the compare channel
+of the shadow pair on the south edge, each group moved with its landmark.
+
+The IR analysis keeps the bump assumption of section 9, and the 12 bumps
+whose pads lie wholly inside the new L are its feed points
+(``signoff/pti_3_0_power.toml``). Release 3.0 keeps within the block's
+share of the 2% budget that section 9 assumes. If the chip's bump map
+puts fewer bumps over the block, the analysis must be repeated on the
+real sites. On the release 2.1 layout, 8 bumps of a three-row array read
+1.46% and 1.62% (run record 24), which bounds how far a sparser map can
+go.
+
+The timing models were written from release 3.0's own layout and compared
+with its flat timing, within 1.40 ps at SS and 0.69 ps at FF. The macro
+pins of the shadow ways, on the south edge far from the tree's root, see
+the slowest clock edges: 41.0 ps at TT, within the 60 ps that sign-off
+allows at clock pins, and 62.0 ps at SS, which no limit judges.

@@ -7,7 +7,56 @@
 Packet-Trace Replay Injector: Release Notes
 ==============================================
 
-1 Release 2.1
+1 Release 3.0
+=============
+
+Release 3.0 is release 2.1 in a smaller slot. Its bounding box is 237.600
+by 201.960 um, 47,986 um² against release 2.1's 54,308 um² (11.6% less),
+with the northeast quarter notched for the deparser as before. The RTL and
+design file are release 2.1's, so the function, the register map, both
+six-cycle latencies, every bench figure, the macro clock gates and the
+power are those of release 2.1, and software and the pipe see no change.
+The block is laid out anew in the new outline, so every mask and the
+abstract are new, and the top must place it again (Specification, section
+19). Release 2.1 stays in the checkout and is still signed off from it.
+
+The pins keep release 1.0's edges and interfaces, and the pins on each
+layer of each edge keep its order, at positions spread along the shorter
+edges. The west arm keeps its two rows of four trace macros. The channels
+beside T0 and between T1 and T2 stay at 16.2 um and the channel of T3 is
+14.8 um, and the bands above, between and below the rows were split from
+the measured use of release 2.1's routing (8.6, 7.0 and 14.0 um). Twelve
+bumps fall inside the new L. The figures, from the sign-off of run record
+26, are listed below.
+
+================================  ==========================================
+Figure                            Release 3.0
+================================  ==========================================
+Bounding box                      237.600 x 201.960 um, 47,986 um² (goal at
+                                  most 48,000 um²)
+Utilization of the L core         0.565 at the floorplan, 0.618 routed
+Power at TT, stream window        72.5 mW (goal at most 74.6 mW)
+Setup slack, ``func`` at SS       +51.5 ps (833 ps period)
+Hold slack at FF, both modes      +12.4 ps
+Static IR drop, VDD and VSS       1.46% and 1.43% (limit 2%), 12 bumps
+Macro clock pin slew, TT and SS   at most 41.0 ps and 62.0 ps
+Cell area                         6,321 um²
+Synthesized cells                 23,764
+SLVT share                        2.77% (limit 32%)
+Coverage, lines and branches      99.6% and 98.7%
+Mutants caught                    28 of 30, 20 of 20 in control
+Inject and shadow latency         6 and 6 cycles
+DRC markers judged                0
+================================  ==========================================
+
+The views are committed in ``handoff/release_3_0/`` and rebuilt by
+``make handoff RELEASE=3.0``, and the routed layout is
+``build/release_3_0/pti/final/pti.gds`` and ``pti.def``. The Integration
+notes (section 19) list what the top changes to place release 3.0: the
+new slot and notch, the pin spans and pitch on each edge, the bumps, the
+power and the drop.
+
+2 Release 2.1
 =============
 
 Release 2.1 is release 2.0, the 1.2 GHz grade, with the clock of each of
@@ -63,7 +112,7 @@ notes (section 17) list what the top must take from release 2.1, and
 their section 18 the points that sign-off's ``rtl`` check left to random
 cycles: the eight bits of the shadow set index, as on every release.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 is release 1.1 with the bridge fix of release 2.0, made in
@@ -173,7 +222,7 @@ table values. The routed layout is ``build/pti/eco_1_2/pti.gds`` and
 ``build/pti/handoff_1_2/``. The Integration notes (section 15) list what
 the top must take from release 1.2.
 
-3 Release 2.0, Grade pti_1200
+4 Release 2.0, Grade pti_1200
 =============================
 
 Release 2.0 is the 1.2 GHz grade of the PTI, ``pti_1200``, for the
@@ -225,7 +274,7 @@ is ``build/grade_1200/pti/final/pti.gds`` and ``pti.def``. The Integration
 notes (section 13) list what differs at the top: the clock, the timing
 models, the reset ports' bound and the power.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 is the first functional change to the PTI after the sign-off
@@ -297,7 +346,7 @@ The release 1.1 views are in ``handoff/`` and those of release 1.0 in
 ``handoff/release_1_0/``. The routed layout of release 1.1 is
 ``build/pti/eco/pti.gds`` and ``pti.def``.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of the PTI to chip integration: the
@@ -308,12 +357,15 @@ macros and both six-cycle latencies unchanged. It was signed off by
 empty build folder (Run 13: Release 1.0), which ended with SIGNOFF PASS
 under the locked limits and with every project check passing.
 
-6 Delivered Views
+7 Delivered Views
 =================
 
 The views below are delivered for release 1.0. The first four are
 committed in ``handoff/release_1_0/`` (``handoff/`` holds those of release
-1.1 and ``handoff/release_1_2/`` those of release 1.2) and held equal to the views just built by sign-off. The rest are
+1.1, ``handoff/release_1_2/`` those of release 1.2, and
+``handoff/grade_1200/``, ``handoff/release_2_1/`` and
+``handoff/release_3_0/`` those of releases 2.0, 2.1 and 3.0) and held
+equal to the views just built by sign-off. The rest are
 rebuilt from the checkout by ``make gds handoff RELEASE=1.0``. The
 Integration notes (section 12) give their contents and sizes.
 
@@ -332,7 +384,7 @@ Parasitics (SPEF)            ``build/pti/handoff_1_0/pti_{ss,tt,ff}.spef``
 Kit set-up script            ``scripts/kit_setup.py``
 ===========================  ================================================
 
-7 Figures
+8 Figures
 =========
 
 The figures of the release run are listed below.
@@ -354,7 +406,7 @@ Inject and shadow latency         6 and 6 cycles
 DRC markers judged                0
 ================================  ==========================================
 
-8 Changes since the Closing Sign-off of Run 11
+9 Changes since the Closing Sign-off of Run 11
 ==============================================
 
 * Spare cells: five groups of 80 cells and 10 tie cells beside the
@@ -372,8 +424,8 @@ DRC markers judged                0
 * The withdrawn-macro case also shows that the layout refuses to link a
   gate netlist with the 256x256 shape.
 
-9 Known Limitations
-===================
+10 Known Limitations
+====================
 
 * The SRAM views are typical only, so paths through the macros, the
   block's power and its IR drop are estimates.
@@ -445,12 +497,28 @@ DRC markers judged                0
   not be proved unobservable by them and would stay open.
 * Sign-off's ``clocks`` check judges clock slew at the register pins, not
   at the macro pins. Release 2.1's macro pin slews are recorded by the
-  project's own table (``make macro-clock-slew RELEASE=2.1``).
+  project's own table (``make macro-clock-slew RELEASE=2.1``). In release
+  3.0 the shadow ways' pins, farthest from the tree's root, see 41.0 ps at
+  TT and 62.0 ps at SS.
+* Release 3.0's placed crossing nets over T1 and T5 are 967 and 882, above
+  the plan's 700. The trial global route, with its reserve of 0.2 on M6,
+  leaves a one-track overflow on 9 gcell edges at T0's west edge, where
+  the north row's data ports climb to M6. The route stage, with the
+  release reserve of 0.1, has none, and detailed routing ends with no
+  violation (Run 25: Release 3.0 Floorplan Trial).
+* Release 3.0's channel of T3 is 14.8 um, under the 16.2 um floor of the
+  earlier releases. Every row piece beside it holds a tap, which the
+  floorplan check counts.
+* Release 3.0's sign-off runs release 2.1's layout checks on its own
+  layout. The checks of the RTL itself (the gate and load proofs, the RTL
+  against release 2.0, the four-state runs with the gates open, the mutant
+  proofs and the light-load window) run in release 2.1's sign-off of the
+  same checkout, since the RTL and design file are unchanged.
 
-10 Open Items
+11 Open Items
 =============
 
-* No target is open, for releases 1.0, 1.1, 1.2, 2.0 and 2.1.
+* No target is open, for releases 1.0, 1.1, 1.2, 2.0, 2.1 and 3.0.
 * The locked testbench's reset run cannot pass at a fabric-to-pipe ratio
   of 3.5 or more on any release (Known Limitations). It stays open as a
   limit of the bench while the testbench is locked.

@@ -99,3 +99,23 @@ pti_2_1,setup_slack_ns,0.068322
 pti_2_1,synth_cells,23764
 pti_2_1,timed_endpoints,49585
 pti_2_1,wire_length_um,434734
+pti_3_0,bench_capture_overflows,0
+pti_3_0,bench_checks_per_injection,12
+pti_3_0,bench_inject_latency,6
+pti_3_0,bench_injection_interval,16
+pti_3_0,bench_shadow_latency,6
+pti_3_0,bench_stream_end_ns,70463
+pti_3_0,bench_stream_start_ns,66413.1
+pti_3_0,cell_area_um2,6145.43
+pti_3_0,core_area_um2,46105.5
+pti_3_0,die_area_um2,47985.7
+pti_3_0,excepted_endpoints,362
+pti_3_0,exceptions,12
+pti_3_0,hold_slack_ns,0.012408
+pti_3_0,max_delays_ns,3.333
+pti_3_0,period_ns,0.833
+pti_3_0,power_mw,72.5384
+pti_3_0,setup_slack_ns,0.051523
+pti_3_0,synth_cells,23764
+pti_3_0,timed_endpoints,49585
+pti_3_0,wire_length_um,472635

@@ -12,7 +12,8 @@ ways and one 256x64 for the container masks. It comes in two speed grades
 of the same function and slot: releases 1.0, 1.1 and 1.2 at 1.1 GHz, and
 the grade `pti_1200`, releases 2.0 and 2.1, at 1.2 GHz. Release 2.1 gates
 the clock of each SRAM macro and draws 72.5 mW where release 2.0 draws
-82.9 mW.
+82.9 mW. Release 3.0 is release 2.1 in a smaller slot, an L of 237.6 by
+202.0 um (47,986 um² of bounding box against 54,308 um²).
 
 ![Routed layout](runs/layout.png)
 
@@ -23,6 +24,40 @@ its compare channel on the south edge, and the mask macro sits at the
 inner corner.
 
 ## Status
+
+**Release 3.0, release 2.1 in a smaller slot, signed off.** Release
+3.0 lays out the release 2.1 RTL and design file anew in an L of 237.600
+by 201.960 um, 47,986 um² of bounding box against the goal of at most
+48,000 um² of the locked `pti_3_0` limits, with the northeast quarter
+notched for the deparser ([Specification section 19](doc/spec.rst), run
+records 24 to 26). Both floors of the size were measured before the
+floorplan trial: sign-off's IR check on the release 2.1 layout fed from
+the 12 bumps of a four-row L read 1.31% and 1.47%, and from the 8 of a
+three-row L 1.46% and 1.62%, and release 2.1's global route used its
+centre band to 9% and its busiest band to 48% (run record 24). Four
+floorplans were placed and globally routed, and the outline was frozen on
+the taller and narrower of the two that routed (run record 25). Its bands
+and channels are split from the measured use, the channel of T3 is
+14.8 um with a tap in every row piece, and 12 bumps fall inside the L.
+Everything else is release 2.1's: the function, register map, latencies
+and bench figures, the macro clock gates, 833 ps at SS, and release 1.0's
+pin edges and order, at new positions on the shorter edges.
+
+`make signoff RELEASE=3.0 RECORD=1`, run in a clean checkout of commit
+`9ec9fc1` with an empty build folder and an empty HOME, built release 3.0
+from the release 2.1 RTL to GDS and views and ended with SIGNOFF PASS
+pti_3_0: 29 checks passed, `die_area_um2` 47,985.7 within its goal of
+48,000 and `power_mw` 72.54 mW within 74.6, setup +51.5 ps at SS, hold
++12.4 ps at FF in both modes, IR drop 1.46% and 1.43% from its 12 bumps,
+and every project check passed, among them the floorplan check with its
+frozen box and a tap in every row piece and their failure cases, the
+hand-off checks with release 1.0's pin order on each edge and layer and
+the deparser in the new notch, the placement gate, the path groups at each
+stage, the gate of each macro clock pin and the macro pin slews (run
+record 26, 39 minutes). Release 2.1 and the earlier releases sign off
+again from the same checkout (run record 26).
+
+![Routed layout of release 3.0](runs/layout_3_0.png)
 
 **Release 2.1, the grade with its macro clocks gated, signed off.**
 Release 2.1 is release 2.0 with each of the eleven SRAM macros behind its
@@ -161,14 +196,14 @@ release 1.2 patch and in the release runs of releases 1.1 and 1.2.
 **Release 1.0** (run record 13, commit `401e55d`, and again in run records
 18, 20, 21 and 23, the last on commit `b8a441d`) is
 built and signed off by `make signoff RELEASE=1.0`. The RTL, views and
-sign-off configurations of all five releases stay in the checkout, and
-`make check-release-inputs` holds the 85 inputs of releases 1.0, 1.1, 1.2
-and 2.0 to their committed hashes.
+sign-off configurations of all six releases stay in the checkout, and
+`make check-release-inputs` holds the 101 inputs of releases 1.0, 1.1,
+1.2, 2.0 and 2.1 to their committed hashes.
 
 The releases deliver the routed block with its abstract, timing models,
 constraints and pin order, committed in [handoff/](handoff) (release 1.1),
 `handoff/release_1_0`, `handoff/release_1_2`, `handoff/grade_1200` and
-`handoff/release_2_1`,
+`handoff/release_2_1` and `handoff/release_3_0`,
 each compared by sign-off with the views that it rebuilds, and the kit
 set-up script. The GDS, DEF, netlist and SPEF are rebuilt by
 `make gds handoff` with the release's `RELEASE`. The
@@ -176,7 +211,8 @@ set-up script. The GDS, DEF, netlist and SPEF are rebuilt by
 limitations and open items, and the
 [integration notes](doc/integration.rst) say how chip integration uses
 them, with what differs at the top for the grade (section 13), for
-release 1.2 (section 15) and for release 2.1 (section 17), with the
+release 1.2 (section 15), for release 2.1 (section 17) and for release
+3.0 (section 19), with the
 points that sign-off's `rtl` check left to random cycles for each release
 (section 18): the grade's clock, timing models, power and the
 reset ports' bound, of which the top keeps about 697 ps for its reset tree
@@ -184,9 +220,12 @@ at 833 ps, and release 1.2's wait state and the bridge's clock range (any
 ratio, `fab_clk` at 400 MHz or slower, any phase, against either grade's
 `pipe_clk`), and release 2.1's power.
 
-The outline is frozen at a bounding box of 259.200 by 209.520 um (54,308
-um²), an L of 40,731 um² with a core of 38,724 um², and the locked limits
-of both grades hold it.
+The outline of releases 1.0 to 2.1 is frozen at a bounding box of 259.200
+by 209.520 um (54,308 um²), an L of 40,731 um² with a core of 38,724 um²,
+and the locked limits of both grades hold it. Release 3.0's outline is its
+own, 237.600 by 201.960 um (47,986 um²), an L of 35,989 um² with a core of
+34,109 um², frozen at the end of its trial and held by the project's
+floorplan check, which fails on a changed box.
 
 What the sign-off rests on, and what stays an estimate: the SRAM views are
 typical only, so paths through the macros and their power are estimates;
@@ -230,41 +269,42 @@ run. No top has routed to the abstract's pins yet.
 ## Targets and Results
 
 The figures are those of the release runs of run record 23 (commit
-`b8a441d`) unless the last column says otherwise. Releases 1.1 and 2.0
+`b8a441d`) unless the last column says otherwise, and those of release
+3.0 come from its release run of run record 26 (commit `9ec9fc1`). Releases 1.1 and 2.0
 read the same figures as in run records 15 and 18 but for the mutants
 (the check's analysis is time-bounded and draws anew), release 1.2,
 whose change touches only `fab_clk` paths of the bridge, those of release
 1.1, and release 2.1 those of its trial sign-off in run record 22.
 
-| Target | Goal | Release 1.1, 1.1 GHz | Release 1.2, 1.1 GHz | Release 2.0, 1.2 GHz | Release 2.1, 1.2 GHz | From |
-|---|---|---|---|---|---|---|
-| `pipe_clk` at SS, 0.63 V, 100 C | 909 ps (1.x), 833 ps (2.x) | setup slack +31.9 ps | setup slack +31.9 ps | setup slack +41.5 ps | setup slack +68.3 ps | sign-off slack |
-| `fab_clk` | 400 MHz, asynchronous | met at every corner | met at every corner; the patch's paths +1,989.8 ps at SS | met at every corner | met at every corner | sign-off slack; `build/pti/eco_1_2/new_paths.rpt` |
-| Hold, every mode and corner | not negative; at least 10 ps at FF for the chip top | +12.4 ps at FF in func and shift | +12.4 ps at FF; the patch's paths +65.3 ps or more | +12.4 ps at FF in func and shift | +12.5 ps at FF in func and shift | sign-off slack |
-| Bridge request crossing | within one `pipe_clk` period | met | +687.5 ps of its 909 ps bound, net unchanged | met | met | sign-off exceptions; `request_crossing_ss.rpt` |
-| Placement gate (2.x) | every path group at or above zero under the tree model | | | worst group +105.2 ps | worst group +61.2 ps, every clock gate's early clock modelled | `make check-placement-gate RELEASE=2.0` or `2.1` |
-| Scan shift | 100 MHz on 8 chains, equal within one flop | chains of 1,383 and 1,384, shift intact | chains unchanged, shift intact | chains of 1,383 and 1,384, shift intact | chains of 1,383 and 1,384, shift intact | sign-off slack; `make scan-sim` |
-| Function | that of release 1.1 (1.2 and 2.0: with the bridge fix) | patched netlist equal to the RTL | RTL equal to release 1.1 but the listed bridge state (806 of 807 points); netlist equal to its RTL and to the spliced synthesis | RTL equal to release 1.1 but the listed bridge state (806 of 807 points); netlist equal to its RTL | RTL equal to release 2.0 but the 22 listed gate enables and macro clock pins (818 points); netlist equal to its RTL | sign-off equiv, rtl; `make equiv-1.2`, `make equiv-grade` |
-| Bridge reset fault | a fabric reset leaves a row old or new | fails in the window (erratum) | no spoiled row: directed test 154 of 154 steps, netlist 6 of 6, sweep 120 points | no spoiled row: directed test 154 of 154, sweep 120 points | the release 2.0 bridge, unchanged | `make bridge-reset`, `make bridge-reset-netlist-1.2`, `make bridge-sweep` |
-| Change in metal (1.2) | metal only, fewer masks better | | 3 spare gates, no flip-flop, 11 nets rerouted; masks M2, V1, V2, M3; 0 cells added, moved or resized | |  | sign-off frozen; `make eco-1.2-masks` |
-| Clock uncertainty, port budgets, derates | as specified | met | met | met | met | sign-off sdc and clocks |
-| Inject and shadow latency | exactly 6 cycles each | 6 and 6 | 6 and 6 | 6 and 6 | 6 and 6 | bench `+test=workload` |
-| Injection interval | at most 16 slots | 16 | 16 | 16 | 16 | bench `+test=workload` |
-| Checks per injection | at least 12 | 12 | 12 | 12 | 12 | bench `+test=workload` |
-| Capture overflows | 0 | 0 | 0 | 0 | 0 | bench `+test=workload` |
-| SLVT share | at most 32% of cells | 3.3% | 3.3% | 2.6% | 2.35% | `make check-slvt` |
-| Outline, pins, pin order | L of 54,307 to 54,308 um²; pins and order of release 1.0 | 54,307.6 um²; kept | 54,307.6 um²; kept | 54,307.6 um²; kept | 54,307.6 um²; kept | sign-off goals; `make check-pins-kept` |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | sign-off routing |
-| Static IR drop | at most 2% per rail | 0.97% VDD, 1.02% VSS | 0.97% VDD, 1.02% VSS | 1.19% VDD, 1.13% VSS | 1.24% VDD, 1.30% VSS | sign-off ir |
-| DRC, LVS | clean | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | sign-off drc, lvs |
-| Size | about 50,000 instances planned; ceiling 100,000 | 24,067 synthesized cells | 24,421 cells in the spliced synthesis (24,039 in the full one) | 23,801 synthesized cells, 33,630 placed | 23,764 synthesized cells, 33,623 placed | sign-off size, placement |
-| Power at TT, workload | (macros 2.5 and 1.2 mW at 1.1 GHz, 2.73 and 1.31 mW at 1.2 GHz) | 76.3 mW (macros 61.9) | 76.3 mW | 82.9 mW (macros 67.3) | 72.5 mW (macros 56.8) | sign-off power, an estimate |
-| Power goal (2.1) | at most 74.6 mW at TT over the stream window | | | 82.9 mW | 72.5 mW; light window 41.1 mW (2.0: 71.9 mW) | sign-off power and goals; `make power-light` |
-| Macro clock gates (2.1) | each macro pin behind its own gate; clock pin slew within 60 ps at TT | | | | every pin gated; at most 36.5 ps at TT, 53.3 ps at SS | `make check-macro-gates`, `make macro-clock-slew` |
-| Coverage | 90% lines and branches | 99.1% and 98.3% | 99.6% and 98.7% | 99.6% and 98.7% | 99.6% and 98.7% | sign-off coverage |
-| Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 (28 of 30 and 20 of 20 in run record 18) | 27 of 30, 19 of 20; survivors 4, 21, 24, 109 proved unobservable | 27 of 30, 19 of 20; survivors 4, 21, 24, 109 proved unobservable (4 after the release run) | 28 of 30, 20 of 20; survivors 21, 24 proved unobservable | sign-off mutants; `make formal-mutants` |
-| Hand-off views | equal to the routed block | rebuilt equal; models within 1.11 and 1.23 ps | rebuilt equal (`handoff/release_1_2`) | rebuilt equal; models within 1.23 ps (SS) and 0.63 ps (FF) | rebuilt equal (`handoff/release_2_1`); models within 1.10 ps (SS) and 0.62 ps (FF) | sign-off rebuilt; `make check-handoff` |
-| Release inputs | releases 1.0, 1.1, 1.2 and 2.0 unchanged | 1.0 and 1.1 layouts equal to their digests | 74 inputs equal to their hashes; 1.1 layout equal to its digest of 109 layers | 74 inputs equal to their hashes | 85 inputs equal to their hashes | `make check-release-inputs`, `make check-digest`, `make check-digest-1.1` |
+| Target | Goal | Release 1.1, 1.1 GHz | Release 1.2, 1.1 GHz | Release 2.0, 1.2 GHz | Release 2.1, 1.2 GHz | Release 3.0, 1.2 GHz | From |
+|---|---|---|---|---|---|---|---|
+| `pipe_clk` at SS, 0.63 V, 100 C | 909 ps (1.x), 833 ps (2.x) | setup slack +31.9 ps | setup slack +31.9 ps | setup slack +41.5 ps | setup slack +68.3 ps | setup slack +51.5 ps | sign-off slack |
+| `fab_clk` | 400 MHz, asynchronous | met at every corner | met at every corner; the patch's paths +1,989.8 ps at SS | met at every corner | met at every corner | met at every corner | sign-off slack; `build/pti/eco_1_2/new_paths.rpt` |
+| Hold, every mode and corner | not negative; at least 10 ps at FF for the chip top | +12.4 ps at FF in func and shift | +12.4 ps at FF; the patch's paths +65.3 ps or more | +12.4 ps at FF in func and shift | +12.5 ps at FF in func and shift | +12.4 ps at FF in func and shift | sign-off slack |
+| Bridge request crossing | within one `pipe_clk` period | met | +687.5 ps of its 909 ps bound, net unchanged | met | met | met | sign-off exceptions; `request_crossing_ss.rpt` |
+| Placement gate (2.x) | every path group at or above zero under the tree model | | | worst group +105.2 ps | worst group +61.2 ps, every clock gate's early clock modelled | worst group +45.4 ps, every clock gate's early clock modelled | `make check-placement-gate RELEASE=2.0`, `2.1` or `3.0` |
+| Scan shift | 100 MHz on 8 chains, equal within one flop | chains of 1,383 and 1,384, shift intact | chains unchanged, shift intact | chains of 1,383 and 1,384, shift intact | chains of 1,383 and 1,384, shift intact | chains of 1,383 and 1,384, shift intact | sign-off slack; `make scan-sim` |
+| Function | that of release 1.1 (1.2 and 2.0: with the bridge fix) | patched netlist equal to the RTL | RTL equal to release 1.1 but the listed bridge state (806 of 807 points); netlist equal to its RTL and to the spliced synthesis | RTL equal to release 1.1 but the listed bridge state (806 of 807 points); netlist equal to its RTL | RTL equal to release 2.0 but the 22 listed gate enables and macro clock pins (818 points); netlist equal to its RTL | release 2.1's RTL, unchanged; netlist equal to its RTL | sign-off equiv, rtl; `make equiv-1.2`, `make equiv-grade` |
+| Bridge reset fault | a fabric reset leaves a row old or new | fails in the window (erratum) | no spoiled row: directed test 154 of 154 steps, netlist 6 of 6, sweep 120 points | no spoiled row: directed test 154 of 154, sweep 120 points | the release 2.0 bridge, unchanged | the release 2.0 bridge, unchanged | `make bridge-reset`, `make bridge-reset-netlist-1.2`, `make bridge-sweep` |
+| Change in metal (1.2) | metal only, fewer masks better | | 3 spare gates, no flip-flop, 11 nets rerouted; masks M2, V1, V2, M3; 0 cells added, moved or resized | |  | | sign-off frozen; `make eco-1.2-masks` |
+| Clock uncertainty, port budgets, derates | as specified | met | met | met | met | met | sign-off sdc and clocks |
+| Inject and shadow latency | exactly 6 cycles each | 6 and 6 | 6 and 6 | 6 and 6 | 6 and 6 | 6 and 6 | bench `+test=workload` |
+| Injection interval | at most 16 slots | 16 | 16 | 16 | 16 | 16 | bench `+test=workload` |
+| Checks per injection | at least 12 | 12 | 12 | 12 | 12 | 12 | bench `+test=workload` |
+| Capture overflows | 0 | 0 | 0 | 0 | 0 | 0 | bench `+test=workload` |
+| SLVT share | at most 32% of cells | 3.3% | 3.3% | 2.6% | 2.35% | 2.77% | `make check-slvt` |
+| Outline, pins, pin order | L of 54,307 to 54,308 um² (3.0: at most 48,000 um²); pins and order of release 1.0 | 54,307.6 um²; kept | 54,307.6 um²; kept | 54,307.6 um²; kept | 54,307.6 um²; kept | its own L (3.0): 237.600 x 201.960 um, 47,985.7 um² of at most 48,000; utilization 0.565 at the floorplan, 0.618 routed; edges and order of release 1.0 on each layer at new positions | sign-off goals; `make check-pins-kept` |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | sign-off routing |
+| Static IR drop | at most 2% per rail | 0.97% VDD, 1.02% VSS | 0.97% VDD, 1.02% VSS | 1.19% VDD, 1.13% VSS | 1.24% VDD, 1.30% VSS | 1.46% VDD, 1.43% VSS, 12 bumps | sign-off ir |
+| DRC, LVS | clean | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | sign-off drc, lvs |
+| Size | about 50,000 instances planned; ceiling 100,000 | 24,067 synthesized cells | 24,421 cells in the spliced synthesis (24,039 in the full one) | 23,801 synthesized cells, 33,630 placed | 23,764 synthesized cells, 33,623 placed | 23,764 synthesized cells, 33,571 placed | sign-off size, placement |
+| Power at TT, workload | (macros 2.5 and 1.2 mW at 1.1 GHz, 2.73 and 1.31 mW at 1.2 GHz) | 76.3 mW (macros 61.9) | 76.3 mW | 82.9 mW (macros 67.3) | 72.5 mW (macros 56.8) | 72.5 mW | sign-off power, an estimate |
+| Power goal (2.1, 3.0) | at most 74.6 mW at TT over the stream window | | | 82.9 mW | 72.5 mW; light window 41.1 mW (2.0: 71.9 mW) | 72.54 mW, light window not measured | sign-off power and goals; `make power-light` |
+| Macro clock gates (2.1, 3.0) | each macro pin behind its own gate; clock pin slew within 60 ps at TT | | | | every pin gated; at most 36.5 ps at TT, 53.3 ps at SS | every pin gated; at most 41.0 ps at TT, 62.0 ps at SS | `make check-macro-gates`, `make macro-clock-slew` |
+| Coverage | 90% lines and branches | 99.1% and 98.3% | 99.6% and 98.7% | 99.6% and 98.7% | 99.6% and 98.7% | 99.6% and 98.7% | sign-off coverage |
+| Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 (28 of 30 and 20 of 20 in run record 18) | 27 of 30, 19 of 20; survivors 4, 21, 24, 109 proved unobservable | 27 of 30, 19 of 20; survivors 4, 21, 24, 109 proved unobservable (4 after the release run) | 28 of 30, 20 of 20; survivors 21, 24 proved unobservable | 28 of 30, 20 of 20; survivors 21, 24, those of release 2.1, proved unobservable | sign-off mutants; `make formal-mutants` |
+| Hand-off views | equal to the routed block | rebuilt equal; models within 1.11 and 1.23 ps | rebuilt equal (`handoff/release_1_2`) | rebuilt equal; models within 1.23 ps (SS) and 0.63 ps (FF) | rebuilt equal (`handoff/release_2_1`); models within 1.10 ps (SS) and 0.62 ps (FF) | rebuilt equal (`handoff/release_3_0`); models within 1.40 ps (SS) and 0.69 ps (FF) | sign-off rebuilt; `make check-handoff` |
+| Release inputs | releases 1.0, 1.1, 1.2 and 2.0 unchanged (3.0: and 2.1) | 1.0 and 1.1 layouts equal to their digests | 74 inputs equal to their hashes; 1.1 layout equal to its digest of 109 layers | 74 inputs equal to their hashes | 85 inputs equal to their hashes | 101 inputs of releases 1.0 to 2.1 equal to their hashes | `make check-release-inputs`, `make check-digest`, `make check-digest-1.1` |
 
 The planned size of about 50,000 instances was an estimate before trial
 synthesis. The limits that sign-off applies give 100,000 cells as a ceiling
@@ -315,7 +355,10 @@ rest runs in three lanes side by side, each in output folders of its own:
   equivalence of the placed netlist with the RTL; then the grade and
   release 2.1, each synthesized and placed in its own build folder, with
   its floorplan check, placement gate and its failure case, early
-  sign-off, kept pins and placed netlist equivalence.
+  sign-off, kept pins and placed netlist equivalence; and release 3.0 in
+  its smaller slot, synthesized and placed in its own build folder, with
+  its floorplan check and its failure cases (a widened box, a row piece
+  without a tap) and early sign-off.
 
 From a fresh clone of commit `2fedd93` with an empty HOME, alone on the
 machine, it passed all 60 steps in 25.0 minutes (1,500 s): 13 minutes for
@@ -366,6 +409,9 @@ Other targets:
 | `make sim-2.1-4state`, `make sim-2.1-gates-open`, `make sim-2.1-gates-open-negative` | The twelve testbench runs on the release 2.1 RTL in the four-state simulator, as written and with every macro gate forced open; a late read data load that shows X only with the gates open |
 | `make check-macro-gates`, `make check-macro-gates-negative`, `make macro-clock-slew` | Each macro clock pin behind its own buffer and gate on the ungated tree (`RELEASE=2.1`); the check on three spoiled netlists; the slew at each macro clock pin at every corner in both modes |
 | `make power-light-window`, `make power-light` | The end of arming in the workload run against the light-load window of the configuration, with its failure cases; sign-off's power check over that window (`RELEASE=2.0` or `2.1`) |
+| `make signoff RELEASE=3.0` | Release 3.0 in `build/release_3_0`: the rebuild of release 2.1's RTL in its own outline to GDS and views, the sign-off command with `signoff/pti_3_0.toml`, the project's checks, and release 2.1's layout checks. `RELEASE=3.0` selects it for every other target too, and `TRIAL_SETTINGS` with its own `BUILD` adds a floorplan candidate's settings (`flow/release_3_0/trial`) |
+| `make route-use` | The nets and tracks of each band and channel and the M6 nets over each trace macro on the trial global route (`make grt`) |
+| `make bump-trial` | Sign-off's IR check on the release's final layout fed only from the bumps of smaller L outlines (`BUMP_OUTLINES`) |
 
 `build/` is the working folder. Outputs are never committed.
 
