@@ -360,8 +360,12 @@ rest runs in three lanes side by side, each in output folders of its own:
   its floorplan check and its failure cases (a widened box, a row piece
   without a tap) and early sign-off.
 
-From a fresh clone of commit `2fedd93` with an empty HOME, alone on the
-machine, it passed all 60 steps in 25.0 minutes (1,500 s): 13 minutes for
+From a fresh clone of commit `9ec9fc1` with an empty HOME, beside the
+release 3.0 run of run record 26, it passed all 65 steps in 34.8 minutes
+(2,086 s), release 3.0's synthesis, placement, floorplan check with its
+failure cases and early sign-off among them. Before those steps were
+added, from a fresh clone of commit `2fedd93` alone on the machine, it
+passed all 60 steps in 25.0 minutes (1,500 s): 13 minutes for
 the function runs side by side and 11 for the lanes, whose longest, the
 proofs against release 1.1, took 660 s. From a fresh clone of commit
 `36542b6` it passed in 30.9 minutes (1,851 s) beside the release 2.0 run
