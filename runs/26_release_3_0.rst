@@ -100,5 +100,20 @@ placement, floorplan check and its failure cases, and early sign-off.
 
 The earlier releases are signed off again from the same checkout in the
 order 2.1, 2.0, 1.2, 1.1 and 1.0, release 2.1 after release 2.0's layout
-and views were built for the checks that compare with it. Each result is
-added here when its run ends.
+and views were built for the checks that compare with it (4 minutes).
+Each result is added here when its run ends.
+
+Release 2.1 ended with SIGNOFF PASS pti_2_1, 29 passed, and every project
+check passing, the checks of its RTL among them: the gate and load proofs
+with their planted faults, the RTL against release 2.0, the four-state
+runs with the gates open, the proofs of survivors 21 and 24 (the draw's
+survivors again), and the light-load window (54 minutes). Its figures equal
+those of run record 23: setup +68.3 ps, hold +12.5 ps, ``power_mw``
+72.46 mW, 41.1 mW over the light window, IR drop 1.24% and 1.30%. Its 16
+inputs are now in the hash list, and the list's 101 files matched.
+
+.. code-block:: text
+
+   SIGNOFF PASS pti_2_1: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   release_inputs: PASS, 101 release inputs match eco/release_inputs.sha256
+   make signoff (release 2.1): every part passed
