@@ -117,3 +117,11 @@ inputs are now in the hash list, and the list's 101 files matched.
    SIGNOFF PASS pti_2_1: 29 passed; not applicable: frozen, antenna, levels, faults, record
    release_inputs: PASS, 101 release inputs match eco/release_inputs.sha256
    make signoff (release 2.1): every part passed
+
+Release 2.0 ended with SIGNOFF PASS pti_1200, 29 passed, and every project
+check passing (48 minutes), setup +41.5 ps, hold +12.4 ps and
+``power_mw`` 82.87 mW as in run record 23. Its draw caught 27 of 30 and 19
+of 20 and left mutants 4, 21, 24 and 109 alive, the four whose miter
+proofs on the grade's RTL stand in ``tests/cases/mutants/runs_1200.txt``.
+Mutant 4's proof, added after run record 23, now ran inside a release
+run (``make formal-mutants RELEASE=2.0``, passed).

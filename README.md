@@ -56,8 +56,9 @@ the deparser in the new notch, the placement gate, the path groups at each
 stage, the gate of each macro clock pin and the macro pin slews (run
 record 26, 39 minutes). In the same checkout release 2.1 signed off
 again with SIGNOFF PASS, its figures unchanged, every project check
-passing and its 16 inputs now in the hash list (run record 26); releases
-2.0, 1.2, 1.1 and 1.0 follow there.
+passing and its 16 inputs now in the hash list, and so did release 2.0,
+whose run now includes the proof of its mutant 4 (run record 26);
+releases 1.2, 1.1 and 1.0 follow there.
 
 ![Routed layout of release 3.0](runs/layout_3_0.png)
 
