@@ -447,8 +447,9 @@ DRC markers judged                0
   three survivors, proved on the grade's RTL, and for the four survivors
   of release 1.2 (4, 21, 24 and 109), proved on its RTL. The release 2.0
   draw of run record 23 also left mutant 4 alive on the grade (27 of 30);
-  its proof on the grade's RTL was added after that run. Release 2.1's
-  survivors 21 and 24 are proved on its RTL.
+  its proof on the grade's RTL was added after that run and ran in the
+  release run of run record 26, whose draw left the same four. The
+  survivors 21 and 24 of releases 2.1 and 3.0 are proved on their RTL.
 * Releases 1.0 and 1.1 raise a bridge request one cycle before a fabric
   reset that falls as the master hands over a row's last word reaches the
   bridge, and the pipe side performs that request at every ratio of the

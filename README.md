@@ -246,7 +246,7 @@ integration notes say. The mutant figures rest on the check's time-bounded
 analysis, and miter proofs (`make formal-mutants`, with `RELEASE=2.0`,
 `2.1` or `1.2`) show that the survivors leave the block's ports unchanged;
 the proof of release 2.0's mutant 4 was added after its release run of
-run record 23. Sign-off's `rtl` check leaves the eight bits of the shadow
+run record 23 and ran in its release run of run record 26. Sign-off's `rtl` check leaves the eight bits of the shadow
 set index to random cycles on every release (integration notes, section
 18).
 The grade's placed crossing nets over T1 and T5 (834 and 782) are above
