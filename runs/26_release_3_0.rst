@@ -125,3 +125,10 @@ of 20 and left mutants 4, 21, 24 and 109 alive, the four whose miter
 proofs on the grade's RTL stand in ``tests/cases/mutants/runs_1200.txt``.
 Mutant 4's proof, added after run record 23, now ran inside a release
 run (``make formal-mutants RELEASE=2.0``, passed).
+
+Release 1.2 ended with SIGNOFF PASS pti_1_2, 30 passed with ``frozen``
+judged against the release 1.1 layout (no change), and every project check
+passing, the digests of releases 1.0 and 1.1 among them (51 minutes). Its
+figures are those of run record 23 (setup +31.9 ps, hold +12.4 ps,
+``power_mw`` 76.33 mW), and its draw caught 27 of 30 and 19 of 20, the
+survivors proved as before.
