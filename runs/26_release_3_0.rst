@@ -132,3 +132,7 @@ passing, the digests of releases 1.0 and 1.1 among them (51 minutes). Its
 figures are those of run record 23 (setup +31.9 ps, hold +12.4 ps,
 ``power_mw`` 76.33 mW), and its draw caught 27 of 30 and 19 of 20, the
 survivors proved as before.
+
+Release 1.1 ended with SIGNOFF PASS pti, 30 passed with ``frozen`` judged
+(no change), and every project check passing, the digests and the stage
+error checks among them (39 minutes), with the figures of run record 23.

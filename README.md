@@ -58,7 +58,7 @@ record 26, 39 minutes). In the same checkout release 2.1 signed off
 again with SIGNOFF PASS, its figures unchanged, every project check
 passing and its 16 inputs now in the hash list, and so did release 2.0,
 whose run now includes the proof of its mutant 4 (run record 26);
-and so did release 1.2; releases 1.1 and 1.0 follow there.
+and so did releases 1.2 and 1.1; release 1.0 follows there.
 
 ![Routed layout of release 3.0](runs/layout_3_0.png)
 
