@@ -101,7 +101,6 @@ placement, floorplan check and its failure cases, and early sign-off.
 The earlier releases are signed off again from the same checkout in the
 order 2.1, 2.0, 1.2, 1.1 and 1.0, release 2.1 after release 2.0's layout
 and views were built for the checks that compare with it (4 minutes).
-Each result is added here when its run ends.
 
 Release 2.1 ended with SIGNOFF PASS pti_2_1, 29 passed, and every project
 check passing, the checks of its RTL among them: the gate and load proofs
@@ -136,3 +135,27 @@ survivors proved as before.
 Release 1.1 ended with SIGNOFF PASS pti, 30 passed with ``frozen`` judged
 (no change), and every project check passing, the digests and the stage
 error checks among them (39 minutes), with the figures of run record 23.
+
+Release 1.0 ended with SIGNOFF PASS pti_1_0, 29 passed, and every project
+check passing, its digest among them (26 minutes), with the figures of run
+record 23. Its draw caught 27 of 30 and 19 of 20 (28 of 30 and 20 of 20 in
+run record 23) and left mutants 4, 21, 24 and 109 alive, the same four as
+release 1.1's draws. Their miter proofs on the release 1.0 and 1.1 shadow,
+slave and slice RTL stand in ``tests/cases/mutants/runs.txt`` and run in
+continuous integration (``make formal-mutants``), not in release 1.0's
+own run.
+
+No run of this record changed a figure of ``runs/signoff.csv`` but by
+adding release 3.0's rows, and every release's inputs matched their
+hashes. The whole chain took 4 hours 20 minutes.
+
+.. code-block:: text
+
+   07:59:17 start signoff-3.0
+   08:38:20 end signoff-3.0 rc=0
+   08:42:01 end prebuild-2.0 rc=0
+   09:35:44 end signoff-2.1 rc=0
+   10:23:45 end signoff-2.0 rc=0
+   11:14:44 end signoff-1.2 rc=0
+   11:53:17 end signoff-1.1 rc=0
+   12:19:23 end signoff-1.0 rc=0

@@ -66,6 +66,12 @@ Run      Stage reached           WNS       TNS      Hold      Overflow   DRC    
 25 B     Final                   +51.3     0        +11.7     0          0          6,321
 25 C     Macros (stopped)        n/a       n/a      n/a       n/a        n/a        n/a
 25 D     Global route (trial)    +88.3     0        +0.8 ss   12 trial   n/a        n/a
+26 3.0   Sign-off, passed        +51.5     0        +12.4     0          0          6,145
+26 2.1   Sign-off, passed        +68.3     0        +12.5     0          0          6,172
+26 2.0   Sign-off, passed        +41.5     0        +12.4     0          0          6,134
+26 1.2   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
+26 1.1   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
+26 1.0   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
 =======  ======================  ========  =======  ========  =========  =========  ==============
 
 The sign-off figures of runs 04, 06 and 09 to 13 are the command's own,
@@ -95,7 +101,9 @@ slot on the release 2.1 layout: its trial global route and sign-off's IR
 check fed from the bumps of smaller outlines. Run 25 is release 3.0's
 floorplan trial of four candidates (A to D), with the flow's figures; its
 overflow column is the route stage's, and the trial route's at its
-larger M6 reserve for D. The picture of the routed layout of release 1.1
+larger M6 reserve for D. Run 26 is the release runs of release 3.0 and
+all five earlier releases from one clean checkout, with sign-off's
+figures. The picture of the routed layout of release 1.1
 is ``layout.png``, which release 1.2 keeps but for its patch, that of the
 grade ``layout_1200.png``, that of release 2.1 ``layout_2_1.png``, those of the patched regions
 ``eco_region.png`` (release 1.1) and ``eco_region_1_2.png`` (release

@@ -58,7 +58,9 @@ record 26, 39 minutes). In the same checkout release 2.1 signed off
 again with SIGNOFF PASS, its figures unchanged, every project check
 passing and its 16 inputs now in the hash list, and so did release 2.0,
 whose run now includes the proof of its mutant 4 (run record 26);
-and so did releases 1.2 and 1.1; release 1.0 follows there.
+and so did releases 1.2, 1.1 and 1.0, each with its figures and inputs
+unchanged and every project check passing. Later commits change
+documents, run records and the notes in `tools/` only.
 
 ![Routed layout of release 3.0](runs/layout_3_0.png)
 
@@ -92,10 +94,9 @@ proof against release 2.0, the four-state runs with the gates open, the
 mutant proofs, the light-load window and the release inputs unchanged
 (run record 23, 63 minutes). In the same checkout releases 2.0, 1.2, 1.1
 and 1.0 signed off again with their inputs unchanged, each with SIGNOFF
-PASS and every project check passing (run record 23). Later commits
-change the continuous integration script, the grade's mutant runs file
-(a proof of mutant 4, which release 2.0's draw left alive in that run),
-documents, run records and the notes in `tools/` only.
+PASS and every project check passing (run record 23). Release 2.1
+signed off again, with the same figures, from the release 3.0 checkout of
+commit `9ec9fc1` (run record 26).
 
 ![Routed layout of release 2.1](runs/layout_2_1.png)
 
@@ -129,7 +130,8 @@ release 1.1 and passing on 1.2, the RTL proof and the mutant proofs. In
 the same checkout releases 1.1, 1.0 and 2.0 signed off again, each with
 SIGNOFF PASS and every project check passing (run record 21), and all four
 signed off once more from the release 2.1 checkout of commit `b8a441d`
-(run record 23).
+(run record 23) and from the release 3.0 checkout of commit `9ec9fc1`
+(run record 26).
 
 Sign-off's `equiv` compares the patched netlist with the release 1.2 RTL
 synthesized along the layout's own line (`make synth-1.2-incremental`):
@@ -159,7 +161,8 @@ figures, outline, pins and pin order of release 1.1, laid out anew (run
 records 16 to 18, [Specification section 16](doc/spec.rst)). It was
 signed off in run record 18 on commit `92ea556` and again from the
 release checkouts of release 1.2 (run records 20 and 21) and of release
-2.1 (run record 23, commit `b8a441d`), with SIGNOFF PASS and every
+2.1 (run record 23, commit `b8a441d`) and of release 3.0 (run record 26,
+commit `9ec9fc1`), with SIGNOFF PASS and every
 project check passing: the placement gate with its tree model, the
 path groups at placement, after the tree and routed, the equivalence of
 the grade's RTL with release 1.1, the miter proofs of its surviving
@@ -189,7 +192,7 @@ miss the fault's window there, by as little as 10 ps (run record 19); the
 release 2.0 notes' margin of one pipe cycle was wrong and is corrected.
 
 **Release 1.1, signed off** (run record 15, commit `47badb3`, and again
-in run records 18, 20, 21 and 23, the last on commit `b8a441d`). It adds `STATUS[5]` `STAGE_ERROR`, made in
+in run records 18, 20, 21, 23 and 26, the last on commit `9ec9fc1`). It adds `STATUS[5]` `STAGE_ERROR`, made in
 metal and vias alone on ten spare cells of the release 1.0 layout, with 29
 nets rerouted on M2 to M6 and every other layer and net held
 (`make eco-layers`, sign-off's `frozen`). Its layout is now held by a
@@ -197,7 +200,7 @@ digest of its components and all 109 mask layers
 (`eco/release_1_1.digest`, `make check-digest-1.1`), checked before the
 release 1.2 patch and in the release runs of releases 1.1 and 1.2.
 **Release 1.0** (run record 13, commit `401e55d`, and again in run records
-18, 20, 21 and 23, the last on commit `b8a441d`) is
+18, 20, 21, 23 and 26, the last on commit `9ec9fc1`) is
 built and signed off by `make signoff RELEASE=1.0`. The RTL, views and
 sign-off configurations of all six releases stay in the checkout, and
 `make check-release-inputs` holds the 101 inputs of releases 1.0, 1.1,
@@ -237,10 +240,21 @@ without device extraction; the DRC deck ran on a sample of windows.
 
 Open item: the testbench's capture check at clock ratios of 3.516 and
 more (a limit of the locked bench), in `signoff/pending`. None of the
-targets of either grade is open, release 2.1's power goal included (72.5
-of at most 74.6 mW). The smallest margins are hold at the fast corner,
-+12.4 ps in both modes in releases 1.x and 2.0 and +12.5 ps in release
-2.1, and release 2.0's setup, +41.5 ps at SS. The timing models
+targets of any release is open, release 2.1's power goal (72.5 of at most
+74.6 mW) and release 3.0's bounding box (47,985.7 of at most 48,000 um²)
+included. The smallest margins are hold at the fast corner, +12.4 ps in
+both modes in releases 1.x, 2.0 and 3.0 and +12.5 ps in release 2.1,
+release 2.0's setup, +41.5 ps at SS, and release 3.0's box, 14 um² under
+its goal. Release 3.0's pins keep release 1.0's order on each edge and
+layer; where an M4 and an M6 pin of one bit pair stand nanometres apart
+on their own track grids, their interleave in the combined order differs
+from release 1.0's, and the check compares each layer's sequence. Its
+trial global route, at release 2.1's reserve of 0.2 on M6, leaves a
+one-track overflow on 9 gcell edges at T0's west edge, which the route
+stage's reserve of 0.1 routes clean, and its placed crossing nets over T1
+and T5 (967 and 882) are above the plan's 700. Its sign-off leaves the
+checks of the RTL itself to release 2.1's run of the same checkout, since
+the RTL is unchanged. The timing models
 cannot carry the reset ports' bound, which the top applies as the
 integration notes say. The mutant figures rest on the check's time-bounded
 analysis, and miter proofs (`make formal-mutants`, with `RELEASE=2.0`,
