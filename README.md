@@ -57,9 +57,9 @@ stage, the gate of each macro clock pin and the macro pin slews (run
 record 26, 39 minutes). In the same checkout release 2.1 signed off
 again with SIGNOFF PASS, its figures unchanged, every project check
 passing and its 16 inputs now in the hash list, and so did release 2.0,
-whose run now includes the proof of its mutant 4 (run record 26);
-and so did releases 1.2, 1.1 and 1.0, each with its figures and inputs
-unchanged and every project check passing. Later commits change
+whose run now includes the proof of its mutant 4, and releases 1.2, 1.1
+and 1.0, each with its figures and inputs unchanged and every project
+check passing (run record 26). Later commits change
 documents, run records and the notes in `tools/` only.
 
 ![Routed layout of release 3.0](runs/layout_3_0.png)
