@@ -68,3 +68,9 @@ endif
 ifneq ($(filter 2.1 3.0,$(RELEASE)),)
 include mk/release_2_1_checks.mk
 endif
+ifneq ($(filter 3.0 4.0,$(RELEASE)),)
+-include mk/gate_leads.mk
+endif
+ifeq ($(RELEASE),3.0)
+-include mk/measure_769.mk
+endif
