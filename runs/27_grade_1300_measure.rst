@@ -60,9 +60,10 @@ Routed     ``u_check.drops[31]`` (capture compare)              -4.6
 Only the capture gate's enable misses at every stage. It starts at
 ``dbg_valid`` or ``dbg_stage`` with the port's 400 ps, and the gate's
 clock pin leads the mean arrival of its 1,036 registers by 170.7 ps at
-the slow corner after the tree (``make gate-leads RELEASE=3.0``). The other misses are a few ps on paths that release 3.0
-sized for 833 ps: the 32-bit drop counter's carry, the compare select into
-the slice mismatch bits, and the bridge's read data mux. Placement and
+the slow corner after the tree (``make gate-leads RELEASE=3.0``). The
+other misses are a few ps on paths that release 3.0 sized for 833 ps:
+the 32-bit drop counter's carry, the compare select into the slice
+mismatch bits, and the bridge's read data mux. Placement and
 sizing at the grade's period are expected to recover these, so no RTL
 change is made for them.
 
