@@ -22,6 +22,11 @@ ifeq ($(RELEASE),3.0)
 include mk/release_3_0.mk
 endif
 
+# Release 4.0 is release 3.0 at 1.3 GHz, in a folder of its own
+ifeq ($(RELEASE),4.0)
+include mk/release_4_0.mk
+endif
+
 # Release 1.2 is a change in metal on the release 1.1 layout
 ifeq ($(RELEASE),1.2)
 include mk/release_1_2.mk
@@ -65,7 +70,7 @@ help:
 ifeq ($(RELEASE),1.2)
 include mk/eco_1_2.mk
 endif
-ifneq ($(filter 2.1 3.0,$(RELEASE)),)
+ifneq ($(filter 2.1 3.0 4.0,$(RELEASE)),)
 include mk/release_2_1_checks.mk
 endif
 ifneq ($(filter 3.0 4.0,$(RELEASE)),)
@@ -73,4 +78,8 @@ ifneq ($(filter 3.0 4.0,$(RELEASE)),)
 endif
 ifeq ($(RELEASE),3.0)
 -include mk/measure_769.mk
+endif
+ifeq ($(RELEASE),4.0)
+-include mk/release_4_0_proofs.mk
+-include mk/release_4_0_checks.mk
 endif

@@ -72,15 +72,16 @@ endef
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
-# A release may bring a macro step of its own
+# A release may bring a macro step and a global placement step of its own
 MACROS_SCRIPT  ?= macros
+GLOBAL_PLACE_SCRIPT ?= global_place
 PLACE_SDC_IN   := $(sort $(FUNC_SDC) $(PLACE_SDC))
 FLOORPLAN_IN   := flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST_IN)
 MACROS_IN      := flow/$(MACROS_SCRIPT).tcl $(FLOW_COMMON) $(PTI_OUT)/floorplan/pti.odb
 PINS_IN        := flow/pins.tcl $(FLOW_COMMON) $(PTI_OUT)/macros/pti.odb
 PDN_IN         := flow/pdn.tcl $(FLOW_COMMON) $(PTI_OUT)/pins/pti.odb
 SCAN_SWAP_IN   := flow/scan_swap.tcl $(FLOW_COMMON) $(PTI_OUT)/pdn/pti.odb
-GLOBAL_IN      := flow/global_place.tcl $(FLOW_COMMON) $(PLACE_SDC_IN) $(PTI_OUT)/scan_swap/pti.odb
+GLOBAL_IN      := flow/$(GLOBAL_PLACE_SCRIPT).tcl $(FLOW_COMMON) $(PLACE_SDC_IN) $(PTI_OUT)/scan_swap/pti.odb
 STITCH_IN      := flow/scan_stitch.tcl $(FLOW_COMMON) $(PTI_OUT)/global_place/pti.odb
 SPARES_IN      := flow/spares.tcl $(FLOW_COMMON) $(PTI_OUT)/scan_stitch/pti.odb
 PLACE_IN       := flow/place.tcl $(FLOW_COMMON) $(PLACE_SDC_IN) $(PTI_OUT)/spares/pti.odb
@@ -114,7 +115,7 @@ $(PTI_OUT)/scan_swap/pti.odb: $(PTI_OUT)/scan_swap/inputs.sha256
 $(PTI_OUT)/global_place/inputs.sha256: FORCE $(GLOBAL_IN)
 	$(call stamp,$(GLOBAL_IN))
 $(PTI_OUT)/global_place/pti.odb: $(PTI_OUT)/global_place/inputs.sha256
-	$(call run_stage,global_place,PTI_FUNC_SDC=$(PLACE_SDC))
+	$(call run_stage,$(GLOBAL_PLACE_SCRIPT),PTI_FUNC_SDC=$(PLACE_SDC))
 
 $(PTI_OUT)/scan_stitch/inputs.sha256: FORCE $(STITCH_IN)
 	$(call stamp,$(STITCH_IN))
@@ -157,7 +158,7 @@ $(PTI_OUT)/picture/pti.png: $(PTI_OUT)/picture/inputs.sha256
 # held to its own outline.
 FLOORPLAN_SETTINGS := $(foreach file,flow/config.tcl $(GRADE_SETTINGS),--config $(file))
 
-ifneq ($(filter 1.0 2.0 2.1 3.0,$(RELEASE)),)
+ifneq ($(filter 1.0 2.0 2.1 3.0 4.0,$(RELEASE)),)
 check-floorplan: $(PTI_OUT)/place/pti.odb
 	python3 scripts/check_floorplan.py --def $(PTI_OUT)/place/pti.def \
 	  --floorplan-def $(PTI_OUT)/floorplan/pti.def --chains $(PTI_OUT)/scan/chains.txt \
@@ -181,7 +182,7 @@ endif
 FLOORPLAN_BAD := $(BUILD)/checks/floorplan_negative
 ECO_SETTINGS  := flow/eco_config.tcl
 SPOIL_DEF     := python3 tests/cases/floorplan/spoil_def.py
-FLOORPLAN_DEF_CASES := widened_box:outline $(if $(filter 3.0,$(RELEASE)),bare_row_piece:row_taps)
+FLOORPLAN_DEF_CASES := widened_box:outline $(if $(filter 3.0 4.0,$(RELEASE)),bare_row_piece:row_taps)
 
 check-floorplan-negative: $(PTI_OUT)/place/pti.odb
 	@mkdir -p $(FLOORPLAN_BAD)
@@ -214,7 +215,7 @@ check-floorplan-negative: $(PTI_OUT)/place/pti.odb
 	    fi; \
 	done
 	@$(SPOIL_DEF) widen $(PTI_OUT)/place/pti.def $(FLOORPLAN_BAD)/widened_box.def
-	@$(if $(filter 3.0,$(RELEASE)),$(SPOIL_DEF) drop-tap $(PTI_OUT)/place/pti.def $(FLOORPLAN_BAD)/bare_row_piece.def,true)
+	@$(if $(filter 3.0 4.0,$(RELEASE)),$(SPOIL_DEF) drop-tap $(PTI_OUT)/place/pti.def $(FLOORPLAN_BAD)/bare_row_piece.def,true)
 	@for case in $(FLOORPLAN_DEF_CASES); do \
 	    name=$${case%%:*}; check=$$(echo "$${case#*:}" | tr '_' ' '); \
 	    if python3 scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/$$name.def --floorplan-def $(PTI_OUT)/floorplan/pti.def \

@@ -22,7 +22,7 @@ CHECK_DIR       = $(CHECKS_OUT)/$(CHECK_RUN)
 # alone, so the stage follows RELEASE here. NETLIST from the command line
 # wins, while the default that synthesis gives it does not.
 RELEASE        ?= 1.1
-ROUTED         := $(if $(filter 1.0 2.0 2.1 3.0,$(RELEASE)),final,$(if $(filter 1.2,$(RELEASE)),eco_1_2,eco))
+ROUTED         := $(if $(filter 1.0 2.0 2.1 3.0 4.0,$(RELEASE)),final,$(if $(filter 1.2,$(RELEASE)),eco_1_2,eco))
 LAYOUT_STAGE   := $(if $(wildcard $(BUILD)/$(LEVEL)/$(ROUTED)/$(LEVEL).v),$(ROUTED),place)
 ifneq ($(filter command line environment,$(origin NETLIST)),)
 CHECK_NETLIST  ?= $(NETLIST)
