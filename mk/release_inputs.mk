@@ -15,10 +15,10 @@ RELEASE_CHECK   = $(PYTHON) scripts/release_inputs.py
 # The first argument of every stamp call in the make files read, the grade's
 # own excepted, so a new stage stamp joins the list without an edit here.
 # Databases, netlists and the kit under the build folder and the platform's
-# files are not in the repository and are left out. Release 3.0 is not
+# files are not in the repository and are left out. Release 4.0 is not
 # released, so its make files are skipped even where every release reads
 # them.
-STAMP_MAKE_FILES = $(filter-out mk/grade_% mk/release_3_0% mk/release_inputs.mk $(BUILD)/% /%,$(MAKEFILE_LIST))
+STAMP_MAKE_FILES = $(filter-out mk/grade_% mk/release_4_0% mk/release_inputs.mk $(BUILD)/% /%,$(MAKEFILE_LIST))
 STAMP_ARGUMENTS  = $(shell sed -n -e 's/[[:space:]]*$$//' -e 's/.*call [a-z_]*stamp,\([^,]*\),.*/\1/p' \
                                   -e 's/.*call [a-z_]*stamp,\([^,]*\).$$/\1/p' $(STAMP_MAKE_FILES))
 
@@ -36,18 +36,24 @@ print-stamped-inputs:
 # -----------------------------------------------------------------------------
 # Release 1.0 synthesizes the default RTL list, release 1.1 the list that
 # synth-1.1 passes to the synthesis rule, release 2.0 the list that
-# mk/grade_1200.mk sets and release 2.1 the list that mk/release_2_1.mk
-# sets. Release 1.2 is laid out from the release 1.0 synthesis, and its
-# reference netlist is spliced from that synthesis and the syntheses of the
-# release 1.1 list and of the list that synth-1.2 passes, so all three are
-# its inputs. Release 2.1 also lays out with settings and a tree step of its
-# own under flow/release_2_1/.
+# mk/grade_1200.mk sets, and releases 2.1 and 3.0 the lists that
+# mk/release_2_1.mk and mk/release_3_0.mk set. Release 1.2 is laid out from
+# the release 1.0 synthesis, and its reference netlist is spliced from that
+# synthesis and the syntheses of the release 1.1 list and of the list that
+# synth-1.2 passes, so all three are its inputs. Release 2.1 also lays out
+# with settings and a tree step of its own under flow/release_2_1/, and
+# release 3.0 with those, its own settings and its own macro step under
+# flow/release_3_0/. The floorplan trial's settings are empty for the
+# release and are left out.
 RELEASE_1_1_RTL   := $(shell sed -n 's/.* synth RTL_FILES=\([^ ]*\) .*/\1/p' mk/eco.mk)
 RELEASE_1_2_RTL   := $(shell sed -n 's/.* synth RTL_FILES=\([^ ]*\) .*/\1/p' mk/eco_1_2.mk)
 GRADE_RTL         := $(shell sed -n 's/^override RTL_FILES *:= *//p' mk/grade_1200.mk)
 RELEASE_2_1_RTL   := $(shell sed -n 's/^override RTL_FILES *:= *//p' mk/release_2_1.mk)
 RELEASE_2_1_FLOW  := $(shell sed -n -e 's/^override GRADE_SETTINGS *:= *//p' \
                                     -e 's@^override CTS_SCRIPT *:= *\(.*\)@flow/\1.tcl@p' mk/release_2_1.mk)
+RELEASE_3_0_RTL   := $(shell sed -n 's/^override RTL_FILES *:= *//p' mk/release_3_0.mk)
+RELEASE_3_0_FLOW  := $(filter flow/%.tcl,$(shell sed -n -e 's/^override GRADE_SETTINGS *:= *//p' \
+                                    -e 's@^override \(MACROS\|CTS\)_SCRIPT *:= *\(.*\)@flow/\2.tcl@p' mk/release_3_0.mk))
 
 # Added by hand, since no stage stamp hashes them: the sign-off configuration
 # and design file of each release, with the limits and the bump feed points
@@ -64,7 +70,12 @@ RELEASE_2_1_FLOW  := $(shell sed -n -e 's/^override GRADE_SETTINGS *:= *//p' \
 # step, sign-off configuration and testbench period and holds no stamp
 # call. The files that only its sign-off checks read (the macro gate and
 # slew checks, the proofs and the light-load power) build nothing and stay
-# out, as they do for release 2.0.
+# out, as they do for release 2.0. Release 3.0 is built the same way from
+# mk/release_3_0.mk, with a configuration, limits and bump feed points of
+# its own. The deparser abstract that its notch check places beside the
+# block is listed as well, since it fixes the notch of the slot. The bump
+# feed point script stays out for every release, because sign-off compares
+# what it builds with the listed feed points.
 RELEASE_1_0_INPUTS := design.json design_1_0.json \
                       signoff/pti.toml signoff/pti_1_0.toml signoff/pti.limits.toml signoff/pti_power.toml \
                       mk/sim.mk
@@ -75,6 +86,8 @@ RELEASE_2_0_INPUTS := design_1200.json signoff/pti_1200.toml signoff/pti_1200.li
                       mk/grade_1200.mk mk/sim.mk
 RELEASE_2_1_INPUTS := design_2_1.json signoff/pti_2_1.toml signoff/pti_2_1.limits.toml signoff/pti_power.toml \
                       mk/release_2_1.mk mk/sim.mk
+RELEASE_3_0_INPUTS := design_2_1.json signoff/pti_3_0.toml signoff/pti_3_0.limits.toml signoff/pti_3_0_power.toml \
+                      mk/release_3_0.mk mk/sim.mk tests/cases/handoff/deparser_3_0.lef
 SHARED_INPUTS      := sim/models/fakeram_256x128.sv sim/models/fakeram_256x64.sv scripts/merge_gds.py
 
 # Each line is a release and one of its inputs. In an empty build folder
@@ -90,6 +103,9 @@ print-release-inputs:
 	@test -n "$(RELEASE_2_1_RTL)" || { echo "print-release-inputs: no RTL_FILES in mk/release_2_1.mk" >&2; exit 1; }
 	@test $(words $(RELEASE_2_1_FLOW)) = 2 \
 	    || { echo "print-release-inputs: no GRADE_SETTINGS and CTS_SCRIPT in mk/release_2_1.mk" >&2; exit 1; }
+	@test -n "$(RELEASE_3_0_RTL)" || { echo "print-release-inputs: no RTL_FILES in mk/release_3_0.mk" >&2; exit 1; }
+	@test $(words $(RELEASE_3_0_FLOW)) = 4 \
+	    || { echo "print-release-inputs: no GRADE_SETTINGS, MACROS_SCRIPT and CTS_SCRIPT in mk/release_3_0.mk" >&2; exit 1; }
 	@folder=$$(mktemp -d) || exit 1; trap 'rm -rf $$folder' EXIT; \
 	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.0 STAMPED_INPUTS_OUT=$$folder/1.0 > /dev/null && \
 	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.1 RTL_FILES=$(RELEASE_1_1_RTL) \
@@ -100,24 +116,30 @@ print-release-inputs:
 	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.2 RTL_FILES=$(RELEASE_1_2_RTL) \
 	    STAMPED_INPUTS_OUT=$$folder/1.2_donor_1_2 > /dev/null && \
 	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=2.0 STAMPED_INPUTS_OUT=$$folder/2.0 > /dev/null && \
-	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=2.1 STAMPED_INPUTS_OUT=$$folder/2.1 > /dev/null || exit 1; \
+	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=2.1 STAMPED_INPUTS_OUT=$$folder/2.1 > /dev/null && \
+	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=3.0 STAMPED_INPUTS_OUT=$$folder/3.0 > /dev/null || exit 1; \
 	grep -qx -- '$(GRADE_RTL)' $$folder/2.0 \
 	    || { echo "print-release-inputs: the release 2.0 stamps hold no $(GRADE_RTL)" >&2; exit 1; }; \
 	for file in $(RELEASE_2_1_RTL) $(RELEASE_2_1_FLOW); do \
 	    grep -qx -- "$$file" $$folder/2.1 \
 	        || { echo "print-release-inputs: the release 2.1 stamps hold no $$file" >&2; exit 1; }; \
 	done; \
+	for file in $(RELEASE_3_0_RTL) $(RELEASE_3_0_FLOW); do \
+	    grep -qx -- "$$file" $$folder/3.0 \
+	        || { echo "print-release-inputs: the release 3.0 stamps hold no $$file" >&2; exit 1; }; \
+	done; \
 	grep -qx -- '$(RELEASE_1_2_RTL)' $$folder/1.2_donor_1_2 \
 	    || { echo "print-release-inputs: the release 1.2 stamps hold no $(RELEASE_1_2_RTL)" >&2; exit 1; }; \
 	grep -qx -- 'flow/eco_1_2_patch.tcl' $$folder/1.2 \
 	    || { echo "print-release-inputs: the release 1.2 stamps hold no stage of mk/eco_1_2.mk" >&2; exit 1; }; \
 	cat $$folder/1.2_donor_1_1 $$folder/1.2_donor_1_2 >> $$folder/1.2; \
-	{ for release in 1.0 1.1 1.2 2.0 2.1; do sed "s@^@$$release @" $$folder/$$release; done; \
+	{ for release in 1.0 1.1 1.2 2.0 2.1 3.0; do sed "s@^@$$release @" $$folder/$$release; done; \
 	  printf '1.0 %s\n' $(RELEASE_1_0_INPUTS) $(SHARED_INPUTS); \
 	  printf '1.1 %s\n' $(RELEASE_1_1_INPUTS) $(SHARED_INPUTS); \
 	  printf '1.2 %s\n' $(RELEASE_1_2_INPUTS) $(SHARED_INPUTS); \
 	  printf '2.0 %s\n' $(RELEASE_2_0_INPUTS) $(SHARED_INPUTS); \
-	  printf '2.1 %s\n' $(RELEASE_2_1_INPUTS) $(SHARED_INPUTS); } | sort -u > $(RELEASE_INPUTS_OUT)
+	  printf '2.1 %s\n' $(RELEASE_2_1_INPUTS) $(SHARED_INPUTS); \
+	  printf '3.0 %s\n' $(RELEASE_3_0_INPUTS) $(SHARED_INPUTS); } | sort -u > $(RELEASE_INPUTS_OUT)
 
 # -----------------------------------------------------------------------------
 # List and check
@@ -142,10 +164,12 @@ check-release-inputs:
 # the release 1.2 design file (0.909 to 0.809), each one byte in a file that
 # only release 1.2 lists. Then the latency of the macro clock gates in the
 # release 2.1 place constraints (-125 to -135), one byte in a file that only
-# release 2.1 lists. Last, the file set with one more line naming
-# mk/release_3_0.mk must be refused, naming that file alone, because
-# release 3.0 is not released. That file set is printed with the settings
-# of this make dropped, as the script drops them, and must pass unchanged.
+# release 2.1 lists, and the middle channel in the release 3.0 settings
+# (16.2 to 16.3), one byte in a file that only release 3.0 lists. Last, the
+# file set with one more line naming mk/release_4_0.mk must be refused,
+# naming that file alone, because release 4.0 is not released. That file
+# set is printed with the settings of this make dropped, as the script
+# drops them, and must pass unchanged.
 RELEASE_TREE       := $(RELEASE_BAD)/tree
 RELEASE_PERIOD     := constraints/pti_func.sdc
 RELEASE_RTL_BYTE   := rtl/pti_shadow.sv
@@ -155,7 +179,8 @@ GRADE_MAKE         := mk/grade_1200.mk
 RELEASE_1_2_STATE  := rtl/release_1_2/pti_bridge_fab.sv
 RELEASE_1_2_DESIGN := design_1_2.json
 RELEASE_2_1_PLACE  := constraints/pti_2_1_place.sdc
-UNRELEASED_INPUT   := mk/release_3_0.mk
+RELEASE_3_0_CONFIG := flow/release_3_0/config.tcl
+UNRELEASED_INPUT   := mk/release_4_0.mk
 
 # Runs the check on the copy with the list $(2) and passes only when it
 # fails with exactly the FAIL lines $(3), each given as kind:subject.
@@ -230,15 +255,21 @@ check-release-inputs-negative:
 	[ "$$bytes" = 1 ] || { echo "check-release-inputs-negative: FAIL, $$bytes bytes of the copy of $(RELEASE_2_1_PLACE) changed, not 1"; exit 1; }
 	$(call expect_release_failure,changed_2_1_place,$(RELEASE_HASHES),changed:$(RELEASE_2_1_PLACE))
 
+	@cp $(RELEASE_2_1_PLACE) $(RELEASE_TREE)/$(RELEASE_2_1_PLACE)
+	@sed -i 's/^\(set middle_channel *16\.\)2$$/\13/' $(RELEASE_TREE)/$(RELEASE_3_0_CONFIG)
+	@bytes=$$(cmp -l $(RELEASE_3_0_CONFIG) $(RELEASE_TREE)/$(RELEASE_3_0_CONFIG) | wc -l); \
+	[ "$$bytes" = 1 ] || { echo "check-release-inputs-negative: FAIL, $$bytes bytes of the copy of $(RELEASE_3_0_CONFIG) changed, not 1"; exit 1; }
+	$(call expect_release_failure,changed_3_0_config,$(RELEASE_HASHES),changed:$(RELEASE_3_0_CONFIG))
+
 	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u RELEASE -u RTL_FILES \
 	    $(MAKE) -s --no-print-directory print-release-inputs RELEASE_INPUTS_OUT=$(RELEASE_BAD)/inputs.txt > /dev/null
 	@$(RELEASE_CHECK) --check $(RELEASE_HASHES) --inputs $(RELEASE_BAD)/inputs.txt > $(RELEASE_BAD)/inputs.log 2>&1 \
 	    || { cat $(RELEASE_BAD)/inputs.log; echo "check-release-inputs-negative: FAIL, the file set as printed fails"; exit 1; }
-	@{ cat $(RELEASE_BAD)/inputs.txt; echo '2.1 $(UNRELEASED_INPUT)'; } > $(RELEASE_BAD)/unreleased.txt
+	@{ cat $(RELEASE_BAD)/inputs.txt; echo '3.0 $(UNRELEASED_INPUT)'; } > $(RELEASE_BAD)/unreleased.txt
 	@if $(RELEASE_CHECK) --check $(RELEASE_HASHES) --inputs $(RELEASE_BAD)/unreleased.txt > $(RELEASE_BAD)/unreleased.log 2>&1; then \
 	    echo "check-release-inputs-negative: FAIL, unreleased passed"; exit 1; \
 	fi; \
-	expected='release_inputs: FAIL, cannot check: $(RELEASE_BAD)/unreleased.txt names files that are no release input: $(UNRELEASED_INPUT) (release 3.0)'; \
+	expected='release_inputs: FAIL, cannot check: $(RELEASE_BAD)/unreleased.txt names files that are no release input: $(UNRELEASED_INPUT) (release 4.0)'; \
 	if [ "$$(cat $(RELEASE_BAD)/unreleased.log)" = "$$expected" ]; then \
 	    echo "check-release-inputs-negative: unreleased fails as expected:"; sed 's/^/    /' $(RELEASE_BAD)/unreleased.log; \
 	else \
@@ -246,4 +277,4 @@ check-release-inputs-negative:
 	    echo "    $$expected"; exit 1; \
 	fi
 
-	@echo "check-release-inputs-negative: PASS, the check names each changed, missing and unlisted input of releases 1.0, 1.1, 1.2, 2.0 and 2.1, and refuses a file of release 3.0"
+	@echo "check-release-inputs-negative: PASS, the check names each changed, missing and unlisted input of releases 1.0, 1.1, 1.2, 2.0, 2.1 and 3.0, and refuses a file of release 4.0"
