@@ -148,3 +148,41 @@ slvt-hold-stages:
 	    test -n "$$share" -a -n "$$hold" -a -n "$$setup" || { echo "slvt-hold-stages: FAIL, unread figure of $$stage"; exit 1; }; \
 	    printf '%-10s %10s %12s %12s\n' $$stage $$share $$hold $$setup; \
 	done
+
+# -----------------------------------------------------------------------------
+# Resets run on the final netlist, stand-in for sign-off's gatesim item
+# -----------------------------------------------------------------------------
+# At 0.769 ns the simulator runs pipe_clk at 0.770 ns, and the pipe_clk
+# falling edge at 40,217.870 ns falls on the fab_clk falling edge at which
+# the locked testbench's resets run drops scan_mode after its shift. Its
+# monitor then reads the netlist's scan_out, an AND of each chain's tail
+# with scan_mode, in the same time step as that change, and on a zero-delay
+# netlist reads the tails. The run is made here on the final netlist four-
+# state as locked, and again with the fabric clock's phase 1 ps later, the
+# one change; the second must pass. The first is recorded, pass or fail.
+GATESIM_RESETS_DIR     ?= $(BUILD)/sim/netlist_resets
+GATESIM_RESETS_TIMEOUT ?= 1800
+GATESIM_RESETS_NETLIST ?= $(PTI_OUT)/final/pti.v
+
+.PHONY: gatesim-resets
+gatesim-resets:
+	@test -n "$(netlist_tb_sim)" || { echo "gatesim-resets: FAIL, netlist_tb_sim is not defined in tools/" >&2; exit 1; }
+	@test -f $(GATESIM_RESETS_NETLIST) || { echo "gatesim-resets: FAIL, no netlist $(GATESIM_RESETS_NETLIST)"; exit 1; }
+	@$(MAKE) --no-print-directory -s -f $(OWN_CHECKS_MK) $(CELL_MODELS)
+	@mkdir -p $(GATESIM_RESETS_DIR)
+	@for phase in locked 0.371; do \
+	    extra=; [ $$phase = locked ] || extra=+fab_phase_ns=$$phase; \
+	    log=$(GATESIM_RESETS_DIR)/phase_$$phase.log; \
+	    timeout $(GATESIM_RESETS_TIMEOUT) \
+	        $(call netlist_tb_sim,pti_tb,$(CELL_MODELS) $(GATESIM_RESETS_NETLIST) $(SIM_MACRO_MODELS) -f $(SIM_BENCH),+test=resets +release=$(SIM_RELEASE) +netlist $$extra $(SIM_PERIOD)) \
+	        > $$log 2>&1 & \
+	done; wait
+	@failed=""; for phase in locked 0.371; do \
+	    log=$(GATESIM_RESETS_DIR)/phase_$$phase.log; \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
+	    else verdict="FAIL  $$(grep -m1 'BENCH FAIL' $$log || tail -n 1 $$log)"; fi; \
+	    printf '    fab_clk phase %-7s %s\n' $$phase "$$verdict"; \
+	    [ $$phase = locked ] || [ "$$verdict" = pass ] || failed=1; \
+	done; \
+	if [ -n "$$failed" ]; then echo "gatesim-resets: FAIL, the resets run fails on $(GATESIM_RESETS_NETLIST) with the phase moved"; exit 1; fi; \
+	echo "gatesim-resets: PASS, the resets run passes on $(GATESIM_RESETS_NETLIST) with the fabric clock 1 ps later"

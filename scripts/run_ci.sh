@@ -12,6 +12,7 @@ CONFIG_1200=signoff/${LEVEL}_1200.toml
 CONFIG_1_2=signoff/${LEVEL}_1_2.toml
 CONFIG_2_1=signoff/${LEVEL}_2_1.toml
 CONFIG_3_0=signoff/${LEVEL}_3_0.toml
+CONFIG_4_0=signoff/${LEVEL}_4_0.toml
 PLACED=$BUILD/$LEVEL/place/$LEVEL.def
 STITCHED=$BUILD/$LEVEL/place/$LEVEL.v
 PLACED_1200=$BUILD/grade_1200/$LEVEL/place/$LEVEL.def
@@ -19,6 +20,8 @@ STITCHED_1200=$BUILD/grade_1200/$LEVEL/place/$LEVEL.v
 PLACED_2_1=$BUILD/release_2_1/$LEVEL/place/$LEVEL.def
 STITCHED_2_1=$BUILD/release_2_1/$LEVEL/place/$LEVEL.v
 PLACED_3_0=$BUILD/release_3_0/$LEVEL/place/$LEVEL.def
+PLACED_4_0=$BUILD/release_4_0/$LEVEL/place/$LEVEL.def
+STITCHED_4_0=$BUILD/release_4_0/$LEVEL/place/$LEVEL.v
 LOGS=$BUILD/ci
 mkdir -p "$LOGS"
 
@@ -68,27 +71,29 @@ step release-inputs-negative make check-release-inputs-negative
 # Function. The sign-off function runs of both grades and releases and the
 # depth runs are independent, and take most of the time, so they run side
 # by side.
-echo "=== function, function-1.0, function-1.2, function-2.0, function-2.1, depths (side by side)"
+echo "=== function, function-1.0, function-1.2, function-2.0, function-2.1, function-4.0, depths (side by side)"
 run function signoff run "$CONFIG" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function" &
 run function-1.0 signoff run "$CONFIG_1_0" --only lock,design,bench --out "$BUILD/signoff/ci-function-1.0" &
 run function-1.2 signoff run "$CONFIG_1_2" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function-1.2" &
 run function-2.0 signoff run "$CONFIG_1200" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function-2.0" &
 run function-2.1 signoff run "$CONFIG_2_1" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function-2.1" &
+run function-4.0 signoff run "$CONFIG_4_0" --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function-4.0" &
 run depths make -j3 sim-depths &
 wait
-for name in function function-1.0 function-1.2 function-2.0 function-2.1 depths; do
+for name in function function-1.0 function-1.2 function-2.0 function-2.1 function-4.0 depths; do
     report "$name"
 done
 
-# The rest runs in three lanes side by side, each a string of steps one
+# The rest runs in four lanes side by side, each a string of steps one
 # after the other. The lanes share no output folder: lane 1 writes to
 # equiv_1200, equiv_1_2 and the formal folders of releases 1.1 and 2.0,
 # lane 2 to formal_2_1, equiv_2_1, sim_2_1_open, release_2_1/formal,
-# bridge_reset, bridge_sweep and sim, and lane 3 to pti, checks and the
-# layout folders of grade_1200 and release_2_1. The kit of each build
+# bridge_reset, bridge_sweep and sim, lane 3 to pti, checks and the
+# layout folders of grade_1200, release_2_1 and release_3_0, and lane 4
+# to the folder of release 4.0. The kit of each build
 # folder is made first, one after the other, since every make of a folder
 # reads it.
-step kits bash -c "make kit && make kit RELEASE=2.0 && make kit RELEASE=2.1 && make kit RELEASE=3.0"
+step kits bash -c "make kit && make kit RELEASE=2.0 && make kit RELEASE=2.1 && make kit RELEASE=3.0 && make kit RELEASE=4.0"
 
 # A lane step runs like a step and adds its name to the lane's list, which
 # is reported once every lane has ended
@@ -178,13 +183,32 @@ lane_layouts() {
     lane_step 3 early-3.0 signoff run "$CONFIG_3_0" --early "$PLACED_3_0"
 }
 
+# Lane 4: release 4.0 through placement with its placement gate, its
+# synthesis proved against its RTL, its RTL against release 2.1 and the
+# proofs of its split capture gates
+lane_release_4_0() {
+    lane_step 4 synth-4.0 make synth RELEASE=4.0
+    lane_step 4 place-4.0 make place RELEASE=4.0
+    lane_step 4 floorplan-4.0 make check-floorplan RELEASE=4.0
+    lane_step 4 floorplan-4.0-negative make check-floorplan-negative RELEASE=4.0
+    lane_step 4 gate-4.0 make check-placement-gate RELEASE=4.0
+    lane_step 4 gate-4.0-negative make check-placement-gate-negative RELEASE=4.0
+    lane_step 4 early-4.0 signoff run "$CONFIG_4_0" --early "$PLACED_4_0"
+    lane_step 4 equivalence-4.0 make equivalence RELEASE=4.0 NETLIST="$STITCHED_4_0"
+    lane_step 4 equiv-4.0 make equiv-4.0 RELEASE=4.0
+    lane_step 4 equiv-4.0-negative make equiv-4.0-negative RELEASE=4.0
+    lane_step 4 proof-capture-gates-4.0 make proof-capture-gates-4.0 RELEASE=4.0
+    lane_step 4 proof-capture-gates-4.0-negative make proof-capture-gates-4.0-negative RELEASE=4.0
+}
+
 rm -f "$LOGS"/lane-*.names
-echo "=== lanes: proofs against release 1.1; release 2.1 and the simulator's tests; layouts (side by side)"
+echo "=== lanes: proofs against release 1.1; release 2.1 and the simulator's tests; layouts; release 4.0 (side by side)"
 lane_proofs &
 lane_release_2_1 &
 lane_layouts &
+lane_release_4_0 &
 wait
-for lane in 1 2 3; do
+for lane in 1 2 3 4; do
     # A lane that left no list ran no step, which fails
     [ -s "$LOGS/lane-$lane.names" ] || { failed=$((failed + 1)); failures="$failures lane-$lane"; \
         echo "    lane $lane: FAIL, it ran no step"; continue; }

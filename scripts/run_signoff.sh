@@ -15,6 +15,7 @@ case "$RELEASE" in
     2.0) CONFIG=signoff/${LEVEL}_1200.toml; LOGS=$BUILD/signoff-logs-2.0 ;;
     2.1) CONFIG=signoff/${LEVEL}_2_1.toml; LOGS=$BUILD/signoff-logs-2.1 ;;
     3.0) CONFIG=signoff/${LEVEL}_3_0.toml; LOGS=$BUILD/signoff-logs-3.0 ;;
+    4.0) CONFIG=signoff/${LEVEL}_4_0.toml; LOGS=$BUILD/signoff-logs-4.0 ;;
     *)   echo "signoff: no release $RELEASE"; exit 1 ;;
 esac
 mkdir -p "$LOGS"
@@ -47,7 +48,10 @@ signoff run "$CONFIG" "$@" 2>&1 | tee "$LOGS/signoff.log"
 # so it repeats the layout checks of release 2.1 with its own floorplan
 # check, and leaves the checks of that RTL alone (the gate and load proofs,
 # the RTL against release 2.0, the four-state runs and the mutant proofs)
-# to the release 2.1 run of the same checkout.
+# to the release 2.1 run of the same checkout. Release 4.0 runs release
+# 3.0's layout checks, its abstract against release 3.0's pin by pin, the
+# capture gate leads, its power by stage and, on its own RTL, release 2.1's
+# RTL checks with the proofs of its split capture gates.
 checks="xcheck own-checks clock-report path-groups check-floorplan check-floorplan-negative \
         check-handoff check-handoff-negative check-timing-model-negative \
         check-release-inputs check-release-inputs-negative"
@@ -66,6 +70,12 @@ case "$RELEASE" in
                  formal-mutants formal-mutants-negative power-light-window power-light-window-negative power-light" ;;
     3.0) checks="$checks check-placement-gate check-placement-gate-negative path-groups-tree \
                  check-macro-gates check-macro-gates-negative macro-clock-slew" ;;
+    4.0) checks="$checks check-placement-gate check-placement-gate-negative path-groups-tree \
+                 check-macro-gates check-macro-gates-negative macro-clock-slew \
+                 check-pins-same check-pins-same-negative gate-leads power-stages power-stages-negative slvt-hold-stages gatesim-resets \
+                 proof-macro-gates-4.0 proof-macro-gates-4.0-negative proof-capture-gates-4.0 proof-capture-gates-4.0-negative \
+                 equiv-4.0 equiv-4.0-negative sim-4.0-4state sim-4.0-gates-open sim-4.0-gates-open-negative \
+                 formal-mutants formal-mutants-negative" ;;
 esac
 for target in $checks; do
     if make "$target" > "$LOGS/$target.log" 2>&1; then
