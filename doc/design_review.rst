@@ -879,3 +879,79 @@ one-track overflow on 9 to 12 gcell edges at T0's west edge in every
 candidate that passed the macro step. The route stage's global route, with
 the release reserve of 0.1 on M6, had none, and detailed routing ended
 with no violation (Run 25).
+
+8 Review of Release 4.0
+=======================
+
+Release 4.0 is release 3.0 with ``pipe_clk`` at 769 ps (Specification,
+section 20). Its plan was reviewed against release 2.1's routed path
+groups, release 3.0's worst path and placement gate, the power and IR
+figures of the released layouts, and the integration notes, before the
+work. The findings K1 to K3 are listed below with their fixes and the
+checks or runs that cover them. Release 3.0's layout was then timed and
+powered at 769 ps before any change (Run 27: Release 3.0 at the 1.3 GHz
+Period).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - serious
+     - The integration notes leave the chip about 0.9% a rail for its
+       package and bumps, written at release 1.0's drop of about 1.0%.
+       Releases 2.0 to 3.0 drop 1.19% to 1.46% while their notes say that
+       the block keeps within that share, and the grade was estimated at
+       about 1.6%. Sign-off's 2% limit passes all of them.
+     - The specification's 2% per rail stays the block's limit. The drop
+       was measured on release 3.0's layout at the grade's power before
+       any layout (1.58% and 1.55% at 78.45 mW), and the integration notes
+       now give every release's drop beside the remainder of the 2% for
+       the package and bumps, in place of the claim of a share.
+     - Sign-off's IR check on release 3.0's layout at 769 ps (``make
+       measure-3.0-power RELEASE=3.0``, Run 27), the release's own IR
+       figure (Run 29), the integration notes' drop table.
+   * - K2
+     - serious
+     - The power was to be judged at placement against 78.4 of 80.8 mW,
+       but a placed netlist has no clock tree, macro gate drivers or hold
+       cells, which draw 4 to 5 mW, so a placement figure of 79 mW would
+       end near 83 mW at sign-off.
+     - Those cells draw 4.4 mW at 769 ps in release 3.0's layout (4.07 mW
+       at 833 ps scaled, and read directly at 769 ps), so placement is
+       held to 76.4 mW. The power is measured again after the tree and
+       after hold repair with the release's own activity. The split gate,
+       the one RTL change, adds eight clock gates and no register.
+     - ``scripts/layout_cell_power.py`` (Run 27). ``make power-stages
+       RELEASE=4.0`` and its failure case at each release run (Runs 28
+       and 29), sign-off's ``power_mw``.
+   * - K3
+     - serious
+     - The worst path, ``dbg_stage[2]`` to the capture gate's enable, goes
+       to -12.5 ps at 769 ps. The enable is formed from port bits of the
+       cycle, and the gate leads its 1,036 registers by about 178 ps. A
+       register in front of the enable needs a stage in front of the whole
+       debug input register, about 1,036 flip-flops more and a cycle of
+       latency that the register-matched proof cannot map.
+     - The capture gate is split into one gate for each slice's 128 bits
+       of the debug input register and one for the 12 tag bits, each held
+       by its part of the west strip beside its pins during placement. The
+       part gates lead their registers by 86.5 to 89.4 ps after the tree
+       (release 3.0's gate: 170.7 ps), which the placement constraints
+       give them. No register stage is added.
+     - The clock gate enable group at placement, after the tree and
+       routed (``make path-groups-tree RELEASE=4.0``: +47.1, +27.2 and
+       +40.4 ps, Run 28), ``make equiv-4.0`` with the split gates as
+       listed differences and its failure cases, ``make
+       proof-capture-gates-4.0``.
+
+The route, not the review, called for the one change of the floorplan.
+M6 at T0's west edge, the only horizontal layer across the macro rows,
+was full from y = 128 to 191 um in the first routed layouts, and the north
+row moved 1.3 um into the centre band, which the trial route used to 36%
+(Run 28).

@@ -2238,3 +2238,154 @@ in release 2.1's sign-off, since the RTL is unchanged.
 Every input of releases 1.0 to 2.1 stays byte-identical. The hash list now
 holds release 2.1's 16 inputs as well, 101 in all, and refuses a path of
 release 3.0 (``make check-release-inputs-negative``).
+
+20 Release 4.0
+==============
+
+20.1 Targets
+------------
+
+Release 4.0 is the 1.3 GHz grade in release 3.0's slot: release 3.0 with
+``pipe_clk`` at 769 ps at SS, 0.63 V, 100 C, laid out anew in release
+3.0's outline so that the top takes it unchanged. It keeps release 3.0's
+L and notch (237.600 by 201.960 um), its 12 bumps, and its pin names,
+layers, shapes, positions and order. Everything else is release 3.0's:
+the function and register map, both six-cycle latencies and every bench
+figure, the eleven macros behind their clock gates, ``fab_clk`` at
+400 MHz, scan shift at 100 MHz on 8 chains, the clock uncertainties, the
+port budgets in ps, SLVT on at most 32% of the cells, signals on M1 to M7
+and static IR drop within 2% per rail. The targets that change are listed
+below.
+
+================================  ==============  ==============
+Figure                            Release 3.0     Release 4.0
+================================  ==============  ==============
+``pipe_clk`` at SS                833 ps          769 ps
+256x128 macro at full read rate   2.73 mW         2.96 mW
+256x64 macro at full read rate    1.31 mW         1.42 mW
+``power_mw`` over the stream      at most 74.6    at most 80.8
+window, TT                        mW              mW
+================================  ==============  ==============
+
+The port budgets keep their values in ps (400, 360, 450 and 1,100), so
+the block's share of each pipe edge path shrinks by the 64 ps that the
+period loses. The power goal is release 2.1's 74.6 mW scaled with the
+clock, the energy per cycle that release 2.1 recovered. The macro figures
+are estimates, because the views carry no power data.
+
+20.2 Constraints
+----------------
+
+The grade has its own functional constraints,
+``constraints/pti_4_0_func.sdc``, those of section 16.2 with the period.
+The argument of section 16.2 holds at any period: a crossing's payload is
+launched no later than its request or acknowledge and held while that
+signal travels, and the receiver samples it at least one of its own
+periods after the edge that first captures the signal. ``pipe_clk`` is
+the faster receiver, so both directions are bounded by 769 ps. The pipe
+reset port is bounded by one period of its clock, 769 ps, to the first
+stage of its synchronizer. The ratio of the clocks is 2.5/0.769 = 3.25,
+inside the 3.516 up to which the locked testbench's reset run can pass
+(section 17.5).
+
+The placement constraints (``constraints/pti_4_0_place.sdc``) are those of
+release 2.1 on the grade's period, with each capture gate's own lead
+after the tree (section 20.3). No multicycle or false path is added.
+
+20.3 Capture Gate
+-----------------
+
+At 769 ps release 3.0's layout misses at one place at every stage: the
+capture gate's enable, formed from ``dbg_valid``, ``dbg_stage`` and two
+control bits of the port cycle, -13.2 ps routed (Run 27: Release 3.0 at
+the 1.3 GHz Period). The enable starts at the port's 400 ps, and the one
+gate over the whole debug input register leads its 1,036 registers by
+170.7 ps, because its subtree spans the west strip. A register in front of
+the enable would need a stage in front of the whole register (about 1,036
+flip-flops and 2 to 3 mW) and a cycle of latency, so none is added.
+
+Release 4.0 splits the gate (``rtl/release_4_0/pti_capture_in.sv``). Each
+slice's 128 bits of the debug input register get a gate of their own,
+``u_capture.g_part[i].u_capture_gate`` with the register
+``g_part[i].part_data``, and the stage and entry tag a ninth,
+``u_capture.u_tag_gate``. All nine take release 2.1's enable, so every
+register loads in exactly the cycles that it loaded before.
+
+=============================  ==============  ====================
+Gate                           Registers       Lead after the tree
+=============================  ==============  ====================
+Release 3.0, one gate          1,036           170.7 ps
+Release 4.0, part gate         128 each        86.5 to 94.0 ps
+Release 4.0, tag gate          12              48.3 to 49.6 ps
+=============================  ==============  ====================
+
+The leads are the mean clock arrival at each gate's registers less its own
+at SS in the tree stage (``make gate-leads``). The split adds eight clock
+gates and no register. Eight more gate clock pins toggle at the clock, a
+few tens of uW, while the subtrees behind the gates hold the same
+registers as before.
+
+20.4 Layout
+-----------
+
+Release 4.0 builds in ``build/release_4_0`` from its own RTL, constraints,
+settings (``flow/release_4_0/config.tcl``), global placement
+(``flow/release_4_0/global_place.tcl``) and tree step
+(``flow/release_4_0/cts.tcl``), with release 3.0's macro step and bump
+feed points. The layout differs from release 3.0's in three places, each
+called for by a path or by the route (Run 28: Release 4.0 Layout at
+769 ps).
+
+* Each part of the debug input register stands in two columns of the west
+  strip beside its ``dbg_data`` pins, with its gate at the middle of the
+  part, and the tag beside the ``dbg_stage`` and ``dbg_entry`` pins. They
+  are placed before the rest and held during global placement, so that
+  the placer's buffers on the ``dbg_*`` nets stay between the pins and the
+  strip. Each gate's enable then runs along the strip alone.
+* M6, the only horizontal layer across the macro rows, was full at T0's
+  west edge from y = 128 to 191 um, and the route stage left one or two
+  tracks of overflow. The north row moves down 1.3 um, out of the centre
+  band into the north band: 9.9, 5.7 and 14.0 um for the north, centre
+  and south bands, against 8.6, 7.0 and 14.0 um.
+* The tree step is release 2.1's with the delay cells freed for hold
+  repair alone. Freed for setup repair too, one came to drive the
+  ``scan_mode`` net, which case analysis holds constant in both modes and
+  which no repair of the flow therefore times, at 356 ps of slew against
+  the library's 320 ps.
+
+The channels, macro orientations, bumps and pins are release 3.0's. The
+floorplan check holds release 4.0 to release 3.0's frozen box and
+utilization and to a tap in every row piece, and a pin-by-pin comparison
+holds its abstract to release 3.0's (``make check-pins-same
+RELEASE=4.0``).
+
+20.5 Power
+----------
+
+A placed netlist has no clock tree, macro gate drivers or hold cells. In
+release 3.0's layout at 769 ps these draw 4.4 mW (Run 27), so the power
+at placement is held to 80.8 less 4.4 mW, 76.4 mW, and the tree and
+hold repair stages to the goal (``make power-stages RELEASE=4.0``, at TT
+with the activity of the release's sign-off run). On release 3.0's layout
+at 769 ps sign-off reads 78.45 mW, and the drop 1.58% on VDD and 1.55% on
+VSS from its 12 bumps.
+
+20.6 Verification
+-----------------
+
+The RTL is proved against release 2.1 at every register and output
+(``make equiv-4.0``). Release 2.1's capture register maps to the parts'
+registers bit for bit, and each new gate's clock, enable and test input
+is matched with those of release 2.1's gate. The eight part clock pins are
+the listed differences. A separate proof shows each of the nine gated
+clocks equal to release 2.1's (``make proof-capture-gates-4.0``). Release
+2.1's gate and read data proofs with their planted faults, the locked
+testbench's runs four-state as written and with every macro gate forced
+open, coverage and mutants run on the release 4.0 RTL at 769 ps. The
+testbench cannot tell a faulty capture gate from a good one, because a
+gate that opens late or early in reset changes no captured value the
+testbench reads, so the two proofs are the only checks of the nine gates.
+
+Every input of releases 1.0 to 3.0 stays byte-identical. The hash list
+now holds release 3.0's inputs as well, 108 in all, and refuses a path of
+release 4.0 (``make check-release-inputs-negative``).
