@@ -123,7 +123,42 @@ Final       6.05%    +13.1            +39.4
 The SLVT share is twice release 3.0's 2.77% and far inside the 32% limit.
 Hold holds its margin at FF after the repair on the routed layout.
 
-3 Not Kept or Not Run
+3 Trial Sign-off
+================
+
+Sign-off ran on try 7's final layout in its build folder
+(``signoff run signoff/pti_4_0.toml``, not recorded) before try 8. It
+passed 27 checks, among them ``slack`` (setup +50.7 ps at SS, hold
++12.7 ps at FF), ``power`` (78.83 mW), ``ir``, ``drc``, ``lvs``, ``bench``,
+``coverage``, ``mutants`` and all 9 goals, and failed ``electrical`` (the
+``scan_mode`` slew above, mended in try 8) and one item of ``gatesim``.
+
+.. code-block:: text
+
+   FAIL  gatesim      23 of 24 items passed, 2420 s
+           fail final/test=resets: fails from seed1, seed2, seed3, ones:
+           BENCH FAIL monitor at 40217.870 ns: scan_out 11101101 outside scan mode
+
+The simulator runs the grade's ``pipe_clk`` at 0.770 ns (half periods
+rounded to 1 ps), and 40,217.870 ns is both a falling edge of ``pipe_clk``
+(52,231 periods) and the falling edge of ``fab_clk`` (0.37 ns phase,
+16,087 periods) at which the resets run drops ``scan_mode`` after its
+shift window. The testbench's monitor reads ``scan_out`` at that
+``pipe_clk`` edge, and the netlist's ``scan_out`` is each chain's tail AND
+``scan_mode``, so with no cell delay the read and the AND fall in one time
+step and the two-state run orders the read first. The bench binary of that
+run, with the fabric phase 1 ps later (``+fab_phase_ns=0.371``), passes,
+and the team's four-state simulator passes the run on try 8's final
+netlist as locked and with that phase (``make gatesim-resets
+RELEASE=4.0``). The RTL ties ``scan_out`` low, so the RTL runs cannot show
+it, and at 833 ps no edge of the run coincides there. The item is listed
+in ``signoff/pending`` as a race of the locked testbench. The design is
+not changed for it.
+
+eqcheck proved try 8's placed netlist equal to the release 4.0 RTL
+(``make equivalence RELEASE=4.0``, exit 0).
+
+4 Not Kept or Not Run
 =====================
 
 Tries 3 and 4 changed settings that the route's reports did not point to
