@@ -200,9 +200,10 @@ stated.
   ``set_max_delay -ignore_clock_latency`` (909 ps for ``pipe_rst_n``,
   2.5 ns for ``fab_rst_n``), for which Liberty has no form, and the model
   writes a setup arc that counts the clock insertion. The top must bound
-  its reset tree to each pin itself: the path inside the block takes at
-  most 128 ps (``pipe_rst_n``) and 145 ps (``fab_rst_n``) at SS,
-  with setup, so the top has the rest of the bound.
+  its reset tree to each pin itself: the path inside the block and the
+  first synchronizer stage's setup take at most 154 ps (``pipe_rst_n``)
+  and 150 ps (``fab_rst_n``) at SS, so the top has the rest of the bound
+  (the bound's slack in the flat port table).
 * Flat output slack holds a clock reconvergence credit between the
   launching register and the budget's reference register (up to 21 ps on
   ``ahb_`` outputs at SS and 14 ps at FF), which the model cannot carry.
@@ -324,12 +325,28 @@ The chip joins the block on M9 from its bumps or from a grid above.
 
 The block's IR analysis assumes a bump array over the block at a 50 um
 pitch with VDD and VSS alternating, each bump a 16 um pad modelled as
-source points on the M9 straps under it. From those points to its cells the
-block drops 0.97% on VDD and 1.02% on VSS at 76.3 mW (Run 12: Spare Cells,
-of which the macros take 61.9 mW). The requirement of 2% per rail is the
-chip's budget, and the drops of the levels add, so the block takes about
-half of it and the package, bumps and any chip grid above M9 must stay
-within the rest (about 0.9% on each rail). If the chip's bump map differs
+source points on the M9 straps under it. The specification's limit of 2%
+per rail is the block's, from those points to its cells. The drops of the
+levels add, so the package, the bumps and any chip grid above M9 must keep
+within what each release leaves of the 2%. The table gives each release's
+drop from its sign-off run and that remainder. It replaces the earlier
+statement that every release keeps within a fixed half of the budget,
+which held only for releases 1.0 to 1.2.
+
+=========  ============  =========  ==========  ====================  ===========
+Release    Power (mW)    VDD drop   VSS drop    Left of 2%, VDD/VSS   Run record
+=========  ============  =========  ==========  ====================  ===========
+1.0        76.3          0.97%      1.02%       1.03%, 0.98%          13
+1.1        76.3          0.97%      1.02%       1.03%, 0.98%          15
+1.2        76.3          0.97%      1.02%       1.03%, 0.98%          20
+2.0        82.9          1.19%      1.13%       0.81%, 0.87%          18
+2.1        72.5          1.24%      1.30%       0.76%, 0.70%          23
+3.0        72.5          1.46%      1.43%       0.54%, 0.57%          26
+4.0        78.8          1.34%      1.45%       0.66%, 0.55%          29
+=========  ============  =========  ==========  ====================  ===========
+
+Releases 3.0 and 4.0 are fed from the 12 bumps whose pads lie wholly
+inside their smaller L, the others from 14. If the chip's bump map differs
 from the assumption, ``scripts/bump_sources.py`` must be run again on the
 real sites and the block's analysis repeated.
 
@@ -504,7 +521,7 @@ Item                         Release 1.1                         pti_1200
 Constraints                  ``handoff/pti_func.sdc``            ``handoff/grade_1200/pti_func.sdc``
 Timing models                ``handoff/pti_{ss,tt,ff}.lib``      ``handoff/grade_1200/pti_{ss,tt,ff}.lib``
 Crossing bound               909 ps                              833 ps
-``pipe_rst_n`` bound         909 ps, about 781 ps for the top    833 ps, about 697 ps for the top
+``pipe_rst_n`` bound         909 ps, about 755 ps for the top    833 ps, about 697 ps for the top
 ``fab_rst_n`` bound          2.5 ns                              2.5 ns
 Power at TT, workload run    76.3 mW (macros 61.9 mW)            82.9 mW (macros 67.3 mW)
 Static IR drop, VDD and VSS  0.97% and 1.02%                     1.19% and 1.13%
@@ -520,9 +537,9 @@ about 697 ps of the 833 ps bound for its reset tree, and for ``fab_rst_n``
 about 130 ps of 2.5 ns. The grade's power is higher because the macros'
 read power scales with the clock (2.73 and 1.31 mW a macro at full read
 rate) and the logic toggles faster. Both the power and the IR drop are
-estimates, as for the releases. The drop stays within the block's share
-of the 2% budget that section 9 assumes, so the chip's grid and bumps keep
-the same margin. Software sees no change other than the extra wait state.
+estimates, as for the releases. The drop leaves the chip 0.81% on VDD
+and 0.87% on VSS of the 2% (section 9). Software sees no change other than
+the extra wait state.
 
 14 Not Covered by Sign-off
 ==========================
@@ -670,8 +687,8 @@ Item                         Release 2.0                           Release 2.1
 Constraints                  ``handoff/grade_1200/pti_func.sdc``   ``handoff/release_2_1/pti_func.sdc``,
                                                                    the same constraints
 Timing models                ``handoff/grade_1200/pti_*.lib``      ``handoff/release_2_1/pti_*.lib``
-``pipe_rst_n`` path inside   about 136 ps at SS with setup         123 ps at SS with setup, so about
-                                                                   709 ps of the 833 ps bound for the top
+``pipe_rst_n`` path inside   about 136 ps at SS with setup         154 ps at SS with setup, so about
+                                                                   679 ps of the 833 ps bound for the top
 Power at TT, peak            82.9 mW (macros 67.3 mW)              72.5 mW (macros 56.8 mW)
 (stream window)
 Power at TT, light load      71.9 mW                               41.1 mW
@@ -709,8 +726,8 @@ other gate of the block is, and the macros stay disabled by
 ``scan_mode``, so the test program is that of release 2.0. The power falls
 most at light load, where the macros are idle almost every cycle, and
 what is left there of the macros' figure is mostly the fixed estimate of
-the limits. The drop stays within the block's share of the 2% budget that
-section 9 assumes.
+the limits. The drop leaves the chip 0.76% on VDD and 0.70% on VSS of
+the 2% (section 9).
 
 18 Points of the RTL Proof Left to Random Cycles
 ================================================
@@ -774,8 +791,8 @@ Least pin pitch, M4 to M7        0.144, 0.096, 0.128, 0.128 um         the same
 Bumps inside the L               14                                    12
 Power at TT, stream window       72.5 mW                               72.5 mW
 Static IR drop, VDD and VSS      1.24% and 1.30%                       1.46% and 1.43%
-``pipe_rst_n`` path inside       123 ps at SS with setup, so about     128 ps at SS with setup, so about
-                                 709 ps of the 833 ps bound for the    705 ps of the 833 ps bound for the
+``pipe_rst_n`` path inside       154 ps at SS with setup, so about     152 ps at SS with setup, so about
+                                 679 ps of the 833 ps bound for the    681 ps of the 833 ps bound for the
                                  top                                   top
 Hold at FF, both modes           +12.5 ps                              +12.4 ps
 Macro clock pin slew, TT, SS     at most 36.5 ps, 53.3 ps              at most 41.0 ps, 62.0 ps
@@ -793,8 +810,9 @@ of the shadow pair on the south edge, each group moved with its landmark.
 
 The IR analysis keeps the bump assumption of section 9, and the 12 bumps
 whose pads lie wholly inside the new L are its feed points
-(``signoff/pti_3_0_power.toml``). Release 3.0 keeps within the block's
-share of the 2% budget that section 9 assumes. If the chip's bump map
+(``signoff/pti_3_0_power.toml``). Release 3.0 drops 1.46% on VDD and
+1.43% on VSS, which leaves the chip 0.54% and 0.57% of the 2% (section 9).
+If the chip's bump map
 puts fewer bumps over the block, the analysis must be repeated on the
 real sites. On the release 2.1 layout, 8 bumps of a three-row array read
 1.46% and 1.62% (run record 24), which bounds how far a sparser map can
@@ -805,3 +823,54 @@ with its flat timing, within 1.40 ps at SS and 0.69 ps at FF. The macro
 pins of the shadow ways, on the south edge far from the tree's root, see
 the slowest clock edges: 41.0 ps at TT, within the 60 ps that sign-off
 allows at clock pins, and 62.0 ps at SS, which no limit judges.
+
+20 Release 4.0
+==============
+
+Release 4.0 is the 1.3 GHz grade in release 3.0's slot (Specification,
+section 20). The top takes it in release 3.0's place unchanged: its
+abstract's pins equal release 3.0's in name, direction, layer, shape and
+position, and so do its size and obstructions (``make check-pins-same
+RELEASE=4.0``), and its pin order file equals release 3.0's. Its function,
+register map, wait states and bench figures are those of release 2.1. Its
+views are in ``handoff/release_4_0/`` and are rebuilt by ``make handoff
+RELEASE=4.0`` from its routed layout (``build/release_4_0/pti/final``).
+What differs at the top is listed below, from its release run (run record
+29).
+
+===============================  ====================================  ====================================
+Item                             Release 3.0                           Release 4.0
+===============================  ====================================  ====================================
+``pipe_clk``                     833 ps at SS                          769 ps at SS
+Constraints                      ``handoff/release_3_0/pti_func.sdc``  ``handoff/release_4_0/pti_func.sdc``
+Timing models                    ``handoff/release_3_0/pti_*.lib``     ``handoff/release_4_0/pti_*.lib``
+Crossing bound                   833 ps                                769 ps
+``pipe_rst_n`` bound             833 ps; the top keeps 681 ps          769 ps; the top keeps 636 ps
+``fab_rst_n`` bound              2.5 ns; the top keeps 2,371 ps        2.5 ns; the top keeps 2,331 ps
+Power at TT, stream window       72.5 mW                               78.8 mW
+Static IR drop, VDD and VSS      1.46% and 1.43%                       1.34% and 1.45%
+Left of 2% for package and       0.54% and 0.57%                       0.66% and 0.55%
+bumps, VDD and VSS
+Hold at FF, both modes           +12.4 ps                              +12.4 ps
+Macro clock pin slew, TT, SS     at most 41.0 ps, 62.0 ps              at most 37.2 ps, 54.0 ps
+===============================  ====================================  ====================================
+
+The top must run ``pipe_clk`` at 769 ps and use the release's timing
+models, which were written from its own layout, one corner a session, and
+compared with its flat timing, within 1.80 ps at SS and 0.72 ps at FF
+(``make check-handoff RELEASE=4.0``). The
+models do not carry the reset ports' bounds (section 4.3). The figures of
+the table are the slack of each bound at SS in the flat port table of the
+final layout: for ``pipe_rst_n`` the path inside takes 99 ps and the first
+synchronizer stage's setup 34 ps, so the top keeps 636 ps of the 769 ps
+bound for its reset tree, 45 ps less than with release 3.0. The clocks'
+ratio of 3.25 lies inside the range over which the locked testbench's
+reset run passes (Specification, section 20.2).
+
+The grade's power is higher than release 3.0's because the macros' read
+power scales with the clock (2.96 and 1.42 mW a macro at full read rate)
+and the logic toggles faster, and the drop rises with it. The power and
+the drop are estimates, as for every release, and section 9 gives what
+each release leaves of the 2% for the package and bumps. The capture gate
+is split into nine gates inside the block, so the top sees no new port,
+clock or mode, and the test program is that of release 2.1.

@@ -7,7 +7,58 @@
 Packet-Trace Replay Injector: Release Notes
 ==============================================
 
-1 Release 3.0
+1 Release 4.0
+=============
+
+Release 4.0 is the 1.3 GHz grade in release 3.0's slot: release 3.0 with
+``pipe_clk`` at 769 ps at SS. The top takes it in release 3.0's place
+unchanged, since its outline, notch, bumps and every pin's name, layer,
+shape and position equal release 3.0's. The function, the register map,
+both six-cycle latencies, every bench figure and the macro clock gates
+are release 2.1's, so software and the pipe see no change but the clock.
+One RTL change was made for timing: the capture gate over the debug input
+register is split into one gate for each slice's 128 bits and one for the
+tag, each by its part of the west strip, which brought its enable from
+-13.2 ps to +40.3 ps at 769 ps (Specification, section 20). The north row
+of macros moves 1.3 um down for the route, so every mask is new. Releases
+1.0 to 3.0 stay in the checkout, with their inputs unchanged. The figures,
+from the release run of run record 29, are listed below.
+
+================================  ==========================================
+Figure                            Release 4.0
+================================  ==========================================
+``pipe_clk``                      769 ps at SS (1.3 GHz)
+Setup slack, ``func`` at SS       +40.3 ps
+Hold slack at FF, both modes      +12.4 ps
+Power at TT, stream window        78.8 mW (goal at most 80.8 mW)
+Static IR drop, VDD and VSS       1.34% and 1.45% (limit 2%), 12 bumps
+Bounding box                      237.600 x 201.960 um, 47,986 um² (goal at
+                                  most 48,000 um²)
+SLVT share                        6.05% (limit 32%)
+Macro clock pin slew, TT and SS   at most 37.2 ps and 54.0 ps
+Coverage, lines and branches      99.6% and 98.7%
+Mutants caught                    28 of 30, 20 of 20 in control
+Inject and shadow latency         6 and 6 cycles
+DRC markers judged                0
+================================  ==========================================
+
+The release run ends with sign-off OPEN, not PASS, on one item that is
+listed in ``signoff/pending``: the locked testbench's resets run on the
+final netlist, in sign-off's two-state simulation, reads ``scan_out`` in
+the time step in which the run drops ``scan_mode``, because at 0.770 ns in
+the simulator a ``pipe_clk`` edge falls on the ``fab_clk`` edge of that
+change (run record 28). The same netlist passes the run in the team's
+four-state simulator as locked and with the fabric clock 1 ps later
+(``make gatesim-resets RELEASE=4.0``). Every other check of sign-off and
+of the project passed.
+
+The views are committed in ``handoff/release_4_0/`` and rebuilt by
+``make handoff RELEASE=4.0``, and the routed layout is
+``build/release_4_0/pti/final/pti.gds`` and ``pti.def``. The Integration
+notes (section 20) list what the top changes: the clock, the reset tree
+budget (636 ps), the timing models, the power and the drop.
+
+2 Release 3.0
 =============
 
 Release 3.0 is release 2.1 in a smaller slot. Its bounding box is 237.600
@@ -56,7 +107,7 @@ notes (section 19) list what the top changes to place release 3.0: the
 new slot and notch, the pin spans and pitch on each edge, the bumps, the
 power and the drop.
 
-2 Release 2.1
+3 Release 2.1
 =============
 
 Release 2.1 is release 2.0, the 1.2 GHz grade, with the clock of each of
@@ -112,7 +163,7 @@ notes (section 17) list what the top must take from release 2.1, and
 their section 18 the points that sign-off's ``rtl`` check left to random
 cycles: the eight bits of the shadow set index, as on every release.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 is release 1.1 with the bridge fix of release 2.0, made in
@@ -222,7 +273,7 @@ table values. The routed layout is ``build/pti/eco_1_2/pti.gds`` and
 ``build/pti/handoff_1_2/``. The Integration notes (section 15) list what
 the top must take from release 1.2.
 
-4 Release 2.0, Grade pti_1200
+5 Release 2.0, Grade pti_1200
 =============================
 
 Release 2.0 is the 1.2 GHz grade of the PTI, ``pti_1200``, for the
@@ -243,7 +294,7 @@ found at 833 ps: a fabric reset that falls as the master hands over a
 row's last word could write that row with a last word that was never
 driven (Run 17: Grade pti_1200). Releases 1.0 and 1.1 pass the same run
 at 909 ps only because its reset trials miss that window there. They
-carry the fault at 909 ps too, and release 1.2 closes it (section 2).
+carry the fault at 909 ps too, and release 1.2 closes it (section 4).
 
 Release 2.0 was signed off by ``make signoff RELEASE=2.0 RECORD=1`` in a
 clean checkout of commit ``92ea556`` with an empty build folder (Run 18:
@@ -274,7 +325,7 @@ is ``build/grade_1200/pti/final/pti.gds`` and ``pti.def``. The Integration
 notes (section 13) list what differs at the top: the clock, the timing
 models, the reset ports' bound and the power.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 is the first functional change to the PTI after the sign-off
@@ -346,7 +397,7 @@ The release 1.1 views are in ``handoff/`` and those of release 1.0 in
 ``handoff/release_1_0/``. The routed layout of release 1.1 is
 ``build/pti/eco/pti.gds`` and ``pti.def``.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of the PTI to chip integration: the
@@ -357,14 +408,15 @@ macros and both six-cycle latencies unchanged. It was signed off by
 empty build folder (Run 13: Release 1.0), which ended with SIGNOFF PASS
 under the locked limits and with every project check passing.
 
-7 Delivered Views
+8 Delivered Views
 =================
 
 The views below are delivered for release 1.0. The first four are
 committed in ``handoff/release_1_0/`` (``handoff/`` holds those of release
 1.1, ``handoff/release_1_2/`` those of release 1.2, and
-``handoff/grade_1200/``, ``handoff/release_2_1/`` and
-``handoff/release_3_0/`` those of releases 2.0, 2.1 and 3.0) and held
+``handoff/grade_1200/``, ``handoff/release_2_1/``,
+``handoff/release_3_0/`` and ``handoff/release_4_0/`` those of releases
+2.0, 2.1, 3.0 and 4.0) and held
 equal to the views just built by sign-off. The rest are
 rebuilt from the checkout by ``make gds handoff RELEASE=1.0``. The
 Integration notes (section 12) give their contents and sizes.
@@ -384,7 +436,7 @@ Parasitics (SPEF)            ``build/pti/handoff_1_0/pti_{ss,tt,ff}.spef``
 Kit set-up script            ``scripts/kit_setup.py``
 ===========================  ================================================
 
-8 Figures
+9 Figures
 =========
 
 The figures of the release run are listed below.
@@ -406,8 +458,8 @@ Inject and shadow latency         6 and 6 cycles
 DRC markers judged                0
 ================================  ==========================================
 
-9 Changes since the Closing Sign-off of Run 11
-==============================================
+10 Changes since the Closing Sign-off of Run 11
+===============================================
 
 * Spare cells: five groups of 80 cells and 10 tie cells beside the
   scheduler, capture front end, check unit, shadow table and bridge, for
@@ -424,7 +476,7 @@ DRC markers judged                0
 * The withdrawn-macro case also shows that the layout refuses to link a
   gate netlist with the 256x256 shape.
 
-10 Known Limitations
+11 Known Limitations
 ====================
 
 * The SRAM views are typical only, so paths through the macros, the
@@ -454,7 +506,7 @@ DRC markers judged                0
   reset that falls as the master hands over a row's last word reaches the
   bridge, and the pipe side performs that request at every ratio of the
   clocks, at 909 ps too. Such a row can be written with a last word that
-  was never driven (section 2, erratum). Their testbench passes at 909 ps
+  was never driven (section 4, erratum). Their testbench passes at 909 ps
   against 2.5 ns only because its four reset trials miss the window, by
   as little as 10 ps. Releases 1.2 and 2.0 close it with one more wait
   state.
@@ -472,7 +524,7 @@ DRC markers judged                0
 * The locked testbench's ``+test=bridge`` cannot fail on release 1.1 at
   any ratio of the clocks. Its one fabric reset during a transfer meets a
   register write, whose previous data word the bench accepts as well as
-  the new one, so the run cannot see the fault of section 2. The directed
+  the new one, so the run cannot see the fault of section 4. The directed
   test, and ``+test=resets`` at 2.727 ns in the release 1.2 design file,
   cover it.
 * The grade's placed crossing nets over T1 and T5 are 834 and 782, above
@@ -516,10 +568,14 @@ DRC markers judged                0
   proofs and the light-load window) run in release 2.1's sign-off of the
   same checkout, since the RTL and design file are unchanged.
 
-11 Open Items
+12 Open Items
 =============
 
-* No target is open, for releases 1.0, 1.1, 1.2, 2.0, 2.1 and 3.0.
+* No target is open, for releases 1.0, 1.1, 1.2, 2.0, 2.1, 3.0 and 4.0.
+* Release 4.0's sign-off is OPEN on one item, the locked testbench's
+  resets run on the final netlist in sign-off's two-state simulation, a
+  race of the bench at coincident clock edges (section 1). The stand-in
+  ``make gatesim-resets RELEASE=4.0`` passes.
 * The locked testbench's reset run cannot pass at a fabric-to-pipe ratio
   of 3.5 or more on any release (Known Limitations). It stays open as a
   limit of the bench while the testbench is locked.

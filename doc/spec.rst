@@ -1523,7 +1523,7 @@ by one period of its clock, 833 ps, to the first stage of its
 synchronizer. The path inside the block takes at most 136 ps at SS with
 setup on the grade's routed layout (its flat port table), so the top keeps
 about 697 ps of the bound for its reset tree, where release 1.1 left it
-about 781 ps.
+about 755 ps.
 
 Placement times with ideal clocks, but the tree clocks each SRAM macro
 about 50 ps ahead of the registers that feed it and leaves about 30 ps of
@@ -2368,7 +2368,23 @@ at placement is held to 80.8 less 4.4 mW, 76.4 mW, and the tree and
 hold repair stages to the goal (``make power-stages RELEASE=4.0``, at TT
 with the activity of the release's sign-off run). On release 3.0's layout
 at 769 ps sign-off reads 78.45 mW, and the drop 1.58% on VDD and 1.55% on
-VSS from its 12 bumps.
+VSS from its 12 bumps. The release run's figures are listed below (Run 29:
+Release 4.0); the stage figures come from the project's own analysis,
+which reads 0.4% above sign-off on the final layout.
+
+==========================  ==============  ==================
+Stage                       Power (mW)      Bar or goal (mW)
+==========================  ==============  ==================
+Placement                   74.52           76.4
+After the tree              78.52           80.8
+After hold repair           79.12           80.8
+Sign-off ``power_mw``       78.80           80.8
+==========================  ==============  ==================
+
+Sign-off's drop on the release's own layout is 1.34% on VDD and 1.45% on
+VSS, lower than on release 3.0's layout at the same clock. Its worst
+point is a leaf buffer of the tree (65.5, 168.8 um), where release 3.0's
+was a macro clock driver (54.3, 99.6 um).
 
 20.6 Verification
 -----------------

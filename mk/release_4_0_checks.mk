@@ -1,5 +1,5 @@
 # =============================================================================
-# release_4_0_checks.mk  Release 4.0 abstract against release 3.0
+# release_4_0_checks.mk  Layout, power and hand-off checks of release 4.0
 # =============================================================================
 
 PYTHON            ?= python3

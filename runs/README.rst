@@ -72,6 +72,15 @@ Run      Stage reached           WNS       TNS      Hold      Overflow   DRC    
 26 1.2   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
 26 1.1   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
 26 1.0   Sign-off, passed        +31.9     0        +12.4     0          0          6,217
+27 3.0   Timing at 769 ps        -13.2     -17.8    n/a       n/a        n/a        n/a
+28 1     Route (stopped)         -9.5 cts  -15.3    +5.3      2          n/a        n/a
+28 2     Route (stopped)         +36.5 cts 0        n/a       2          n/a        n/a
+28 5     Final                   +39.7     0        +13.1     0          0          6,410
+28 6     Route (stopped)         +39.3 pl  0        n/a       1          n/a        n/a
+28 7     Sign-off, 2 failed      +50.7     0        +12.7     0          0          6,213
+28 8     Final                   +39.4     0        +13.1     0          0          6,393
+29 4.0   Sign-off, open          +40.3     0        +12.4     0          0          6,217
+29 3.0   Sign-off, passed        +51.5     0        +12.4     0          0          6,145
 =======  ======================  ========  =======  ========  =========  =========  ==============
 
 The sign-off figures of runs 04, 06 and 09 to 13 are the command's own,
@@ -103,9 +112,19 @@ floorplan trial of four candidates (A to D), with the flow's figures; its
 overflow column is the route stage's, and the trial route's at its
 larger M6 reserve for D. Run 26 is the release runs of release 3.0 and
 all five earlier releases from one clean checkout, with sign-off's
-figures. The picture of the routed layout of release 1.1
+figures. Run 27 times release 3.0's routed layout at 769 ps, with the
+project's path groups. Run 28 is release 4.0's layout in eight tries, of
+which 1 to 6 and 8 give the flow's figures (``cts`` and ``pl`` mark slack
+after the tree and at placement where the route stage stopped) and 7 a
+trial sign-off's, whose failed checks were ``electrical`` and
+``gatesim``. Run 29 is the release runs of releases 4.0 and 3.0 from one
+clean checkout, with sign-off's figures; release 4.0 ends OPEN on the
+listed ``gatesim`` item. The picture of the routed layout of release 1.1
 is ``layout.png``, which release 1.2 keeps but for its patch, that of the
-grade ``layout_1200.png``, that of release 2.1 ``layout_2_1.png``, those of the patched regions
+grade ``layout_1200.png``, that of release 2.1 ``layout_2_1.png``, those
+of releases 3.0 and 4.0 ``layout_3_0.png`` and ``layout_4_0.png``, those
+of the patched regions
 ``eco_region.png`` (release 1.1) and ``eco_region_1_2.png`` (release
 1.2), and ``signoff.csv`` holds the figures recorded by run 23 for the
-five (``pti_2_1``, ``pti_1200``, ``pti_1_2``, ``pti`` and ``pti_1_0``).
+five (``pti_2_1``, ``pti_1200``, ``pti_1_2``, ``pti`` and ``pti_1_0``),
+by run 26 for ``pti_3_0`` and by run 29 for ``pti_4_0``.

@@ -119,3 +119,23 @@ pti_3_0,setup_slack_ns,0.051523
 pti_3_0,synth_cells,23764
 pti_3_0,timed_endpoints,49585
 pti_3_0,wire_length_um,472635
+pti_4_0,bench_capture_overflows,0
+pti_4_0,bench_checks_per_injection,12
+pti_4_0,bench_inject_latency,6
+pti_4_0,bench_injection_interval,16
+pti_4_0,bench_shadow_latency,6
+pti_4_0,bench_stream_end_ns,69644.2
+pti_4_0,bench_stream_start_ns,65905.1
+pti_4_0,cell_area_um2,6216.69
+pti_4_0,core_area_um2,46105.5
+pti_4_0,die_area_um2,47985.7
+pti_4_0,excepted_endpoints,362
+pti_4_0,exceptions,12
+pti_4_0,hold_slack_ns,0.012375
+pti_4_0,max_delays_ns,3.269
+pti_4_0,period_ns,0.769
+pti_4_0,power_mw,78.8045
+pti_4_0,setup_slack_ns,0.040286
+pti_4_0,synth_cells,23702
+pti_4_0,timed_endpoints,49601
+pti_4_0,wire_length_um,501296

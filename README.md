@@ -13,7 +13,8 @@ of the same function and slot: releases 1.0, 1.1 and 1.2 at 1.1 GHz, and
 the grade `pti_1200`, releases 2.0 and 2.1, at 1.2 GHz. Release 2.1 gates
 the clock of each SRAM macro and draws 72.5 mW where release 2.0 draws
 82.9 mW. Release 3.0 is release 2.1 in a smaller slot, an L of 237.6 by
-202.0 um (47,986 um² of bounding box against 54,308 um²).
+202.0 um (47,986 um² of bounding box against 54,308 um²), and release 4.0
+is the 1.3 GHz grade in that slot, with `pipe_clk` at 769 ps.
 
 ![Routed layout](runs/layout.png)
 
@@ -24,6 +25,47 @@ its compare channel on the south edge, and the mask macro sits at the
 inner corner.
 
 ## Status
+
+**Release 4.0, the 1.3 GHz grade in release 3.0's slot: every target met,
+sign-off OPEN on one listed item of the locked testbench.** Release 4.0 is
+release 3.0 with `pipe_clk` at 769 ps at SS, laid out anew in release
+3.0's outline, bumps and pins, so that the top takes it in release 3.0's
+place ([Specification section 20](doc/spec.rst), run records 27 to 29).
+Before any change, release 3.0's layout was timed and powered at 769 ps:
+only the capture gate's enable missed at every stage (-13.2 ps routed),
+sign-off read 78.45 mW and an IR drop of 1.58% and 1.55%, and the clock
+tree, macro gate drivers and hold cells drew 4.4 mW, which set the power
+bar at placement to 76.4 mW (run record 27). The one RTL change splits the
+capture gate into one gate for each slice's part of the debug input
+register and one for the tag, each held by its part of the west strip
+beside its pins, which cuts the gate's lead over its registers from
+170.7 ps to 87 to 94 ps. The north row of macros moved 1.3 um into the
+centre band, because M6 at T0's west edge was full, and the tree step
+keeps its delay cells for hold repair alone (run record 28).
+
+`make signoff RELEASE=4.0 RECORD=1`, run in a clean checkout of commit
+`fcce150` with an empty build folder and an empty HOME, built release 4.0
+from its RTL to GDS and views and ended with SIGNOFF OPEN pti_4_0: 28
+checks passed, every goal met (`power_mw` 78.80 mW within 80.8,
+`die_area_um2` 47,985.7 within 48,000, both latencies 6), setup +40.3 ps
+at SS at 769 ps, hold +12.4 ps at FF in both modes, IR drop 1.34% and
+1.45% from the 12 bumps, SLVT 6.05%, and every project check passed
+(run record 29, 44 minutes). The open item is one run of `gatesim`: on
+the final netlist the locked testbench's resets run reads `scan_out` in
+the time step in which it drops `scan_mode`, because at 0.770 ns in the
+simulator a `pipe_clk` edge falls on the `fab_clk` edge of that change.
+With the fabric clock 1 ps later the run passes, and the team's
+simulator passes the run on the same netlist as locked (`make
+gatesim-resets RELEASE=4.0`, the stand-in). It is listed in
+`signoff/pending` as a race of the locked bench, and the design is not
+changed for it, so release 4.0 is not signed off.
+
+In the same checkout release 3.0 signed off again with SIGNOFF PASS,
+its figures unchanged and every project check passing, the hash list
+with its own inputs among them (run record 29). CI of `fcce150` passed
+all 78 steps in 31.4 minutes beside the release runs.
+
+![Routed layout of release 4.0](runs/layout_4_0.png)
 
 **Release 3.0, release 2.1 in a smaller slot, signed off.** Release
 3.0 lays out the release 2.1 RTL and design file anew in an L of 237.600
@@ -202,14 +244,14 @@ release 1.2 patch and in the release runs of releases 1.1 and 1.2.
 **Release 1.0** (run record 13, commit `401e55d`, and again in run records
 18, 20, 21, 23 and 26, the last on commit `9ec9fc1`) is
 built and signed off by `make signoff RELEASE=1.0`. The RTL, views and
-sign-off configurations of all six releases stay in the checkout, and
-`make check-release-inputs` holds the 101 inputs of releases 1.0, 1.1,
-1.2, 2.0 and 2.1 to their committed hashes.
+sign-off configurations of all seven releases stay in the checkout, and
+`make check-release-inputs` holds the 108 inputs of releases 1.0, 1.1,
+1.2, 2.0, 2.1 and 3.0 to their committed hashes.
 
 The releases deliver the routed block with its abstract, timing models,
 constraints and pin order, committed in [handoff/](handoff) (release 1.1),
-`handoff/release_1_0`, `handoff/release_1_2`, `handoff/grade_1200` and
-`handoff/release_2_1` and `handoff/release_3_0`,
+`handoff/release_1_0`, `handoff/release_1_2`, `handoff/grade_1200`,
+`handoff/release_2_1`, `handoff/release_3_0` and `handoff/release_4_0`,
 each compared by sign-off with the views that it rebuilds, and the kit
 set-up script. The GDS, DEF, netlist and SPEF are rebuilt by
 `make gds handoff` with the release's `RELEASE`. The
@@ -217,8 +259,9 @@ set-up script. The GDS, DEF, netlist and SPEF are rebuilt by
 limitations and open items, and the
 [integration notes](doc/integration.rst) say how chip integration uses
 them, with what differs at the top for the grade (section 13), for
-release 1.2 (section 15), for release 2.1 (section 17) and for release
-3.0 (section 19), with the
+release 1.2 (section 15), for release 2.1 (section 17), for release
+3.0 (section 19) and for release 4.0 (section 20), each release's IR drop
+beside what it leaves of the 2% for the package and bumps (section 9), the
 points that sign-off's `rtl` check left to random cycles for each release
 (section 18): the grade's clock, timing models, power and the
 reset ports' bound, of which the top keeps about 697 ps for its reset tree
@@ -231,18 +274,32 @@ by 209.520 um (54,308 um²), an L of 40,731 um² with a core of 38,724 um²,
 and the locked limits of both grades hold it. Release 3.0's outline is its
 own, 237.600 by 201.960 um (47,986 um²), an L of 35,989 um² with a core of
 34,109 um², frozen at the end of its trial and held by the project's
-floorplan check, which fails on a changed box.
+floorplan check, which fails on a changed box. Release 4.0 keeps release
+3.0's box, and its abstract's pins equal release 3.0's pin by pin (`make
+check-pins-same RELEASE=4.0`).
 
 What the sign-off rests on, and what stays an estimate: the SRAM views are
 typical only, so paths through the macros and their power are estimates;
 ASAP7 has no LVS deck, so LVS traced the GDS's metal to the cells' pins
 without device extraction; the DRC deck ran on a sample of windows.
 
-Open item: the testbench's capture check at clock ratios of 3.516 and
-more (a limit of the locked bench), in `signoff/pending`. None of the
-targets of any release is open, release 2.1's power goal (72.5 of at most
-74.6 mW) and release 3.0's bounding box (47,985.7 of at most 48,000 um²)
-included. The smallest margins are hold at the fast corner, +12.4 ps in
+Open items, in `signoff/pending`: the testbench's capture check at clock
+ratios of 3.516 and more (a limit of the locked bench), and release 4.0's
+`gatesim` run of the resets test on the final netlist (a race of the
+locked bench at coincident clock edges, above). None of the targets of
+any release is open, release 2.1's power goal (72.5 of at most 74.6 mW),
+release 3.0's bounding box (47,985.7 of at most 48,000 um²) and release
+4.0's period (769 ps, +40.3 ps) and power goal (78.80 of at most 80.8 mW)
+included. Release 4.0's own power analysis by stage reads 0.4% above
+sign-off, and its tree stage gives the power of the cells that a placed
+netlist lacks as measured, not scaled. The testbench cannot tell a faulty
+capture gate from a good one, so only the two proofs hold the nine gates
+to release 2.1's. The flow's repairs do not see the slew of nets that case
+analysis holds constant, which sign-off judges; release 4.0's tree step
+keeps delay cells off them, and sign-off's `electrical` check is the only
+check of them. The integration notes' reset tree budgets of releases 1.1,
+2.1 and 3.0 had counted the path inside the block without the
+synchronizer's setup, and now give the bound's slack. The smallest margins are hold at the fast corner, +12.4 ps in
 both modes in releases 1.x, 2.0 and 3.0 and +12.5 ps in release 2.1,
 release 2.0's setup, +41.5 ps at SS, and release 3.0's box, 14 um² under
 its goal. Release 3.0's pins keep release 1.0's order on each edge and
@@ -287,41 +344,43 @@ run. No top has routed to the abstract's pins yet.
 
 The figures are those of the release runs of run record 23 (commit
 `b8a441d`) unless the last column says otherwise, and those of release
-3.0 come from its release run of run record 26 (commit `9ec9fc1`). Releases 1.1 and 2.0
+3.0 come from its release run of run record 26 (commit `9ec9fc1`) and
+those of release 4.0 from its release run of run record 29 (commit
+`fcce150`). Releases 1.1 and 2.0
 read the same figures as in run records 15 and 18 but for the mutants
 (the check's analysis is time-bounded and draws anew), release 1.2,
 whose change touches only `fab_clk` paths of the bridge, those of release
 1.1, and release 2.1 those of its trial sign-off in run record 22.
 
-| Target | Goal | Release 1.1, 1.1 GHz | Release 1.2, 1.1 GHz | Release 2.0, 1.2 GHz | Release 2.1, 1.2 GHz | Release 3.0, 1.2 GHz | From |
-|---|---|---|---|---|---|---|---|
-| `pipe_clk` at SS, 0.63 V, 100 C | 909 ps (1.x), 833 ps (2.x) | setup slack +31.9 ps | setup slack +31.9 ps | setup slack +41.5 ps | setup slack +68.3 ps | setup slack +51.5 ps | sign-off slack |
-| `fab_clk` | 400 MHz, asynchronous | met at every corner | met at every corner; the patch's paths +1,989.8 ps at SS | met at every corner | met at every corner | met at every corner | sign-off slack; `build/pti/eco_1_2/new_paths.rpt` |
-| Hold, every mode and corner | not negative; at least 10 ps at FF for the chip top | +12.4 ps at FF in func and shift | +12.4 ps at FF; the patch's paths +65.3 ps or more | +12.4 ps at FF in func and shift | +12.5 ps at FF in func and shift | +12.4 ps at FF in func and shift | sign-off slack |
-| Bridge request crossing | within one `pipe_clk` period | met | +687.5 ps of its 909 ps bound, net unchanged | met | met | met | sign-off exceptions; `request_crossing_ss.rpt` |
-| Placement gate (2.x) | every path group at or above zero under the tree model | | | worst group +105.2 ps | worst group +61.2 ps, every clock gate's early clock modelled | worst group +45.4 ps, every clock gate's early clock modelled | `make check-placement-gate RELEASE=2.0`, `2.1` or `3.0` |
-| Scan shift | 100 MHz on 8 chains, equal within one flop | chains of 1,383 and 1,384, shift intact | chains unchanged, shift intact | chains of 1,383 and 1,384, shift intact | chains of 1,383 and 1,384, shift intact | chains of 1,383 and 1,384, shift intact | sign-off slack; `make scan-sim` |
-| Function | that of release 1.1 (1.2 and 2.0: with the bridge fix) | patched netlist equal to the RTL | RTL equal to release 1.1 but the listed bridge state (806 of 807 points); netlist equal to its RTL and to the spliced synthesis | RTL equal to release 1.1 but the listed bridge state (806 of 807 points); netlist equal to its RTL | RTL equal to release 2.0 but the 22 listed gate enables and macro clock pins (818 points); netlist equal to its RTL | release 2.1's RTL, unchanged; netlist equal to its RTL | sign-off equiv, rtl; `make equiv-1.2`, `make equiv-grade` |
-| Bridge reset fault | a fabric reset leaves a row old or new | fails in the window (erratum) | no spoiled row: directed test 154 of 154 steps, netlist 6 of 6, sweep 120 points | no spoiled row: directed test 154 of 154, sweep 120 points | the release 2.0 bridge, unchanged | the release 2.0 bridge, unchanged | `make bridge-reset`, `make bridge-reset-netlist-1.2`, `make bridge-sweep` |
-| Change in metal (1.2) | metal only, fewer masks better | | 3 spare gates, no flip-flop, 11 nets rerouted; masks M2, V1, V2, M3; 0 cells added, moved or resized | |  | | sign-off frozen; `make eco-1.2-masks` |
-| Clock uncertainty, port budgets, derates | as specified | met | met | met | met | met | sign-off sdc and clocks |
-| Inject and shadow latency | exactly 6 cycles each | 6 and 6 | 6 and 6 | 6 and 6 | 6 and 6 | 6 and 6 | bench `+test=workload` |
-| Injection interval | at most 16 slots | 16 | 16 | 16 | 16 | 16 | bench `+test=workload` |
-| Checks per injection | at least 12 | 12 | 12 | 12 | 12 | 12 | bench `+test=workload` |
-| Capture overflows | 0 | 0 | 0 | 0 | 0 | 0 | bench `+test=workload` |
-| SLVT share | at most 32% of cells | 3.3% | 3.3% | 2.6% | 2.35% | 2.77% | `make check-slvt` |
-| Outline, pins, pin order | L of 54,307 to 54,308 um² (3.0: at most 48,000 um²); pins and order of release 1.0 | 54,307.6 um²; kept | 54,307.6 um²; kept | 54,307.6 um²; kept | 54,307.6 um²; kept | its own L (3.0): 237.600 x 201.960 um, 47,985.7 um² of at most 48,000; utilization 0.565 at the floorplan, 0.618 routed; edges and order of release 1.0 on each layer at new positions | sign-off goals; `make check-pins-kept` |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | sign-off routing |
-| Static IR drop | at most 2% per rail | 0.97% VDD, 1.02% VSS | 0.97% VDD, 1.02% VSS | 1.19% VDD, 1.13% VSS | 1.24% VDD, 1.30% VSS | 1.46% VDD, 1.43% VSS, 12 bumps | sign-off ir |
-| DRC, LVS | clean | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | sign-off drc, lvs |
-| Size | about 50,000 instances planned; ceiling 100,000 | 24,067 synthesized cells | 24,421 cells in the spliced synthesis (24,039 in the full one) | 23,801 synthesized cells, 33,630 placed | 23,764 synthesized cells, 33,623 placed | 23,764 synthesized cells, 33,571 placed | sign-off size, placement |
-| Power at TT, workload | (macros 2.5 and 1.2 mW at 1.1 GHz, 2.73 and 1.31 mW at 1.2 GHz) | 76.3 mW (macros 61.9) | 76.3 mW | 82.9 mW (macros 67.3) | 72.5 mW (macros 56.8) | 72.5 mW | sign-off power, an estimate |
-| Power goal (2.1, 3.0) | at most 74.6 mW at TT over the stream window | | | 82.9 mW | 72.5 mW; light window 41.1 mW (2.0: 71.9 mW) | 72.54 mW, light window not measured | sign-off power and goals; `make power-light` |
-| Macro clock gates (2.1, 3.0) | each macro pin behind its own gate; clock pin slew within 60 ps at TT | | | | every pin gated; at most 36.5 ps at TT, 53.3 ps at SS | every pin gated; at most 41.0 ps at TT, 62.0 ps at SS | `make check-macro-gates`, `make macro-clock-slew` |
-| Coverage | 90% lines and branches | 99.1% and 98.3% | 99.6% and 98.7% | 99.6% and 98.7% | 99.6% and 98.7% | 99.6% and 98.7% | sign-off coverage |
-| Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 (28 of 30 and 20 of 20 in run record 18) | 27 of 30, 19 of 20; survivors 4, 21, 24, 109 proved unobservable | 27 of 30, 19 of 20; survivors 4, 21, 24, 109 proved unobservable (4 after the release run) | 28 of 30, 20 of 20; survivors 21, 24 proved unobservable | 28 of 30, 20 of 20; survivors 21, 24, those of release 2.1, proved unobservable | sign-off mutants; `make formal-mutants` |
-| Hand-off views | equal to the routed block | rebuilt equal; models within 1.11 and 1.23 ps | rebuilt equal (`handoff/release_1_2`) | rebuilt equal; models within 1.23 ps (SS) and 0.63 ps (FF) | rebuilt equal (`handoff/release_2_1`); models within 1.10 ps (SS) and 0.62 ps (FF) | rebuilt equal (`handoff/release_3_0`); models within 1.40 ps (SS) and 0.69 ps (FF) | sign-off rebuilt; `make check-handoff` |
-| Release inputs | releases 1.0, 1.1, 1.2 and 2.0 unchanged (3.0: and 2.1) | 1.0 and 1.1 layouts equal to their digests | 74 inputs equal to their hashes; 1.1 layout equal to its digest of 109 layers | 74 inputs equal to their hashes | 85 inputs equal to their hashes | 101 inputs of releases 1.0 to 2.1 equal to their hashes | `make check-release-inputs`, `make check-digest`, `make check-digest-1.1` |
+| Target | Goal | Release 1.1, 1.1 GHz | Release 1.2, 1.1 GHz | Release 2.0, 1.2 GHz | Release 2.1, 1.2 GHz | Release 3.0, 1.2 GHz | Release 4.0, 1.3 GHz | From |
+|---|---|---|---|---|---|---|---|---|
+| `pipe_clk` at SS, 0.63 V, 100 C | 909 ps (1.x), 833 ps (2.x, 3.0), 769 ps (4.0) | setup slack +31.9 ps | setup slack +31.9 ps | setup slack +41.5 ps | setup slack +68.3 ps | setup slack +51.5 ps | setup slack +40.3 ps at 769 ps | sign-off slack |
+| `fab_clk` | 400 MHz, asynchronous | met at every corner | met at every corner; the patch's paths +1,989.8 ps at SS | met at every corner | met at every corner | met at every corner | met at every corner | sign-off slack; `build/pti/eco_1_2/new_paths.rpt` |
+| Hold, every mode and corner | not negative; at least 10 ps at FF for the chip top | +12.4 ps at FF in func and shift | +12.4 ps at FF; the patch's paths +65.3 ps or more | +12.4 ps at FF in func and shift | +12.5 ps at FF in func and shift | +12.4 ps at FF in func and shift | +12.4 ps at FF in func and shift | sign-off slack |
+| Bridge request crossing | within one `pipe_clk` period | met | +687.5 ps of its 909 ps bound, net unchanged | met | met | met | met, bound 769 ps | sign-off exceptions; `request_crossing_ss.rpt` |
+| Placement gate (2.x) | every path group at or above zero under the tree model | | | worst group +105.2 ps | worst group +61.2 ps, every clock gate's early clock modelled | worst group +45.4 ps, every clock gate's early clock modelled | worst group +47.1 ps, each capture gate's own lead modelled | `make check-placement-gate RELEASE=2.0`, `2.1`, `3.0` or `4.0` |
+| Scan shift | 100 MHz on 8 chains, equal within one flop | chains of 1,383 and 1,384, shift intact | chains unchanged, shift intact | chains of 1,383 and 1,384, shift intact | chains of 1,383 and 1,384, shift intact | chains of 1,383 and 1,384, shift intact | chains of 1,383 and 1,384, shift intact | sign-off slack; `make scan-sim` |
+| Function | that of release 1.1 (1.2 and 2.0: with the bridge fix) | patched netlist equal to the RTL | RTL equal to release 1.1 but the listed bridge state (806 of 807 points); netlist equal to its RTL and to the spliced synthesis | RTL equal to release 1.1 but the listed bridge state (806 of 807 points); netlist equal to its RTL | RTL equal to release 2.0 but the 22 listed gate enables and macro clock pins (818 points); netlist equal to its RTL | release 2.1's RTL, unchanged; netlist equal to its RTL | RTL equal to release 2.1 but the 8 listed part clock pins (870 points); the nine gated clocks equal release 2.1's; netlist equal to its RTL | sign-off equiv, rtl; `make equiv-1.2`, `make equiv-grade`, `make equiv-4.0`, `make proof-capture-gates-4.0` |
+| Bridge reset fault | a fabric reset leaves a row old or new | fails in the window (erratum) | no spoiled row: directed test 154 of 154 steps, netlist 6 of 6, sweep 120 points | no spoiled row: directed test 154 of 154, sweep 120 points | the release 2.0 bridge, unchanged | the release 2.0 bridge, unchanged | the release 2.0 bridge, unchanged | `make bridge-reset`, `make bridge-reset-netlist-1.2`, `make bridge-sweep` |
+| Change in metal (1.2) | metal only, fewer masks better | | 3 spare gates, no flip-flop, 11 nets rerouted; masks M2, V1, V2, M3; 0 cells added, moved or resized | |  | |  | sign-off frozen; `make eco-1.2-masks` |
+| Clock uncertainty, port budgets, derates | as specified | met | met | met | met | met | met | sign-off sdc and clocks |
+| Inject and shadow latency | exactly 6 cycles each | 6 and 6 | 6 and 6 | 6 and 6 | 6 and 6 | 6 and 6 | 6 and 6 | bench `+test=workload` |
+| Injection interval | at most 16 slots | 16 | 16 | 16 | 16 | 16 | 16 | bench `+test=workload` |
+| Checks per injection | at least 12 | 12 | 12 | 12 | 12 | 12 | 12 | bench `+test=workload` |
+| Capture overflows | 0 | 0 | 0 | 0 | 0 | 0 | 0 | bench `+test=workload` |
+| SLVT share | at most 32% of cells | 3.3% | 3.3% | 2.6% | 2.35% | 2.77% | 6.05% | `make check-slvt` |
+| Outline, pins, pin order | L of 54,307 to 54,308 um² (3.0: at most 48,000 um²); pins and order of release 1.0 | 54,307.6 um²; kept | 54,307.6 um²; kept | 54,307.6 um²; kept | 54,307.6 um²; kept | its own L (3.0): 237.600 x 201.960 um, 47,985.7 um² of at most 48,000; utilization 0.565 at the floorplan, 0.618 routed; edges and order of release 1.0 on each layer at new positions | release 3.0's L, 47,985.7 um²; every pin equal to release 3.0's | sign-off goals; `make check-pins-kept`, `make check-pins-same` |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | sign-off routing |
+| Static IR drop | at most 2% per rail | 0.97% VDD, 1.02% VSS | 0.97% VDD, 1.02% VSS | 1.19% VDD, 1.13% VSS | 1.24% VDD, 1.30% VSS | 1.46% VDD, 1.43% VSS, 12 bumps | 1.34% VDD, 1.45% VSS, 12 bumps | sign-off ir |
+| DRC, LVS | clean | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | 0 violations; LVS by metal trace | sign-off drc, lvs |
+| Size | about 50,000 instances planned; ceiling 100,000 | 24,067 synthesized cells | 24,421 cells in the spliced synthesis (24,039 in the full one) | 23,801 synthesized cells, 33,630 placed | 23,764 synthesized cells, 33,623 placed | 23,764 synthesized cells, 33,571 placed | 23,702 synthesized cells | sign-off size, placement |
+| Power at TT, workload | (macros 2.5 and 1.2 mW at 1.1 GHz, 2.73 and 1.31 mW at 1.2 GHz) | 76.3 mW (macros 61.9) | 76.3 mW | 82.9 mW (macros 67.3) | 72.5 mW (macros 56.8) | 72.5 mW | 78.8 mW (macros 61.0) | sign-off power, an estimate |
+| Power goal (2.1, 3.0, 4.0) | at most 74.6 mW at TT over the stream window (4.0: 80.8 mW) | | | 82.9 mW | 72.5 mW; light window 41.1 mW (2.0: 71.9 mW) | 72.54 mW, light window not measured | 78.80 mW; placement 74.52 mW against a bar of 76.4 mW | sign-off power and goals; `make power-light`, `make power-stages` |
+| Macro clock gates (2.1, 3.0) | each macro pin behind its own gate; clock pin slew within 60 ps at TT | | | | every pin gated; at most 36.5 ps at TT, 53.3 ps at SS | every pin gated; at most 41.0 ps at TT, 62.0 ps at SS | every pin gated; at most 37.2 ps at TT, 54.0 ps at SS | `make check-macro-gates`, `make macro-clock-slew` |
+| Coverage | 90% lines and branches | 99.1% and 98.3% | 99.6% and 98.7% | 99.6% and 98.7% | 99.6% and 98.7% | 99.6% and 98.7% | 99.6% and 98.7% | sign-off coverage |
+| Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 (28 of 30 and 20 of 20 in run record 18) | 27 of 30, 19 of 20; survivors 4, 21, 24, 109 proved unobservable | 27 of 30, 19 of 20; survivors 4, 21, 24, 109 proved unobservable (4 after the release run) | 28 of 30, 20 of 20; survivors 21, 24 proved unobservable | 28 of 30, 20 of 20; survivors 21, 24, those of release 2.1, proved unobservable | 28 of 30, 20 of 20; survivors 21, 24 proved unobservable | sign-off mutants; `make formal-mutants` |
+| Hand-off views | equal to the routed block | rebuilt equal; models within 1.11 and 1.23 ps | rebuilt equal (`handoff/release_1_2`) | rebuilt equal; models within 1.23 ps (SS) and 0.63 ps (FF) | rebuilt equal (`handoff/release_2_1`); models within 1.10 ps (SS) and 0.62 ps (FF) | rebuilt equal (`handoff/release_3_0`); models within 1.40 ps (SS) and 0.69 ps (FF) | rebuilt equal (`handoff/release_4_0`); models within 1.80 ps (SS) and 0.72 ps (FF) | sign-off rebuilt; `make check-handoff` |
+| Release inputs | releases 1.0, 1.1, 1.2 and 2.0 unchanged (3.0: and 2.1) | 1.0 and 1.1 layouts equal to their digests | 74 inputs equal to their hashes; 1.1 layout equal to its digest of 109 layers | 74 inputs equal to their hashes | 85 inputs equal to their hashes | 101 inputs of releases 1.0 to 2.1 equal to their hashes | 108 inputs of releases 1.0 to 3.0 equal to their hashes | `make check-release-inputs`, `make check-digest`, `make check-digest-1.1` |
 
 The planned size of about 50,000 instances was an estimate before trial
 synthesis. The limits that sign-off applies give 100,000 cells as a ceiling
@@ -349,10 +408,10 @@ The test command, which CI runs, is:
 
 It checks first that the release inputs are unchanged (with the check's
 failure case), then runs the function checks of the sign-off command for
-releases 1.1, 1.2, 2.0 and 2.1 (lock, design, bench, coverage, mutants)
+releases 1.1, 1.2, 2.0, 2.1 and 4.0 (lock, design, bench, coverage, mutants)
 and for release 1.0 (lock, design, bench), and the capture run at depths
 2, 3 and 4, side by side. After the kit of each build folder is made, the
-rest runs in three lanes side by side, each in output folders of its own:
+rest runs in four lanes side by side, each in output folders of its own:
 
 * the grade's and release 1.2's RTL against release 1.1 and the miter
   proofs of the surviving mutants of releases 1.1, 1.2 and 2.0, each with
@@ -375,10 +434,21 @@ rest runs in three lanes side by side, each in output folders of its own:
   sign-off, kept pins and placed netlist equivalence; and release 3.0 in
   its smaller slot, synthesized and placed in its own build folder, with
   its floorplan check and its failure cases (a widened box, a row piece
-  without a tap) and early sign-off.
+  without a tap) and early sign-off;
+* release 4.0, synthesized and placed in its own build folder, with its
+  floorplan check and its failure cases, its placement gate and its
+  failure case, early sign-off and placed netlist equivalence, then its
+  RTL against release 2.1 and the proofs of its nine capture gates, each
+  with its failure cases. Its function run (lock, design, bench,
+  coverage, mutants on the release 4.0 RTL at 769 ps) runs with the
+  others before the lanes.
+
+From a fresh clone of commit `fcce150` with an empty HOME, beside the
+release 4.0 and 3.0 runs of run record 29, it passed all 78 steps in
+31.4 minutes (1,886 s), 17 of them for the function runs side by side.
 
 From a fresh clone of commit `9ec9fc1` with an empty HOME, beside the
-release 3.0 run of run record 26, it passed all 65 steps in 34.8 minutes
+release 3.0 run of run record 26, before release 4.0's steps, it passed all 65 steps in 34.8 minutes
 (2,086 s), release 3.0's synthesis, placement, floorplan check with its
 failure cases and early sign-off among them. Before those steps were
 added, from a fresh clone of commit `2fedd93` alone on the machine, it
@@ -414,6 +484,14 @@ Other targets:
 | `make path-groups`, `make path-groups-tree` | The worst path and the endpoints below zero of each of twelve groups that together hold every endpoint; the same at placement, after the tree and routed |
 | `make check-placement-gate` | Every group at or above zero at placement under the placement constraints, and its failure case |
 | `make equiv-grade`, `make equiv-grade-negative`, `make sim-grade` | The grade's RTL against release 1.1; the same with a changed index bit; the locked testbench on the grade's RTL at 833 ps |
+| `make signoff RELEASE=4.0` | Release 4.0 in `build/release_4_0`: the rebuild from its RTL to GDS and views, the sign-off command with `signoff/pti_4_0.toml`, release 3.0's layout checks, the checks below and release 2.1's RTL checks on its RTL |
+| `make measure-3.0-groups RELEASE=3.0`, `make measure-3.0-power RELEASE=3.0` | Release 3.0's layout at 769 ps: path groups at placement, after the tree and routed at 833 and 769 ps; sign-off's power and IR checks with the grade's limits and the power of the cells that a placed netlist lacks |
+| `make gate-leads` | Each clock gate's lead over its registers after the tree at SS (releases 3.0 and 4.0) |
+| `make power-stages`, `make power-stages-negative` | Release 4.0's power at TT at placement, after the tree, after hold repair and final, with its sign-off run's activity, against the placement bar and the goal; then the check against a 1 mW bar |
+| `make slvt-hold-stages` | The SLVT share and hold at each stage of release 4.0 |
+| `make check-pins-same`, `make check-pins-same-negative` | Release 4.0's abstract against release 3.0's pin by pin; then the check on a moved, a dropped and an extra pin and a cut file |
+| `make gatesim-resets` | The locked testbench's resets run on release 4.0's final netlist in the four-state simulator, as locked and with the fabric clock 1 ps later |
+| `make equiv-4.0`, `make proof-capture-gates-4.0`, `make sim-4.0-gates-open` | Release 4.0's RTL against release 2.1, its nine gated clocks against release 2.1's, and its testbench runs with every macro gate open, each with a `-negative` failure case |
 | `make check-release-inputs`, `make check-release-inputs-negative` | The release inputs against `eco/release_inputs.sha256`; then the check on changed copies |
 | `make signoff RELEASE=1.2` | Release 1.2: the rebuild of releases 1.0 and 1.1, the digest check of the release 1.1 layout, the patch, its route against the held wiring, the GDS and views, the sign-off command with `signoff/pti_1_2.toml`, and the project's checks with those below |
 | `make eco-1.2`, `make picture-eco-1.2` | The release 1.2 change on the release 1.1 layout; a picture of the patch |
