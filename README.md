@@ -8,9 +8,10 @@ answers the lookups of tagged vectors, and an AHB-Lite slave on the fabric
 clock loads the memories and reads the counters and the mismatch log. The
 block is one flat level, `pti` (top module `pti_top`), in ASAP7 with eleven
 SRAM macros: eight 256x128 for the trace store, two 256x128 for the shadow
-ways and one 256x64 for the container masks. It comes in two speed grades
-of the same function and slot: releases 1.0, 1.1 and 1.2 at 1.1 GHz, and
-the grade `pti_1200`, releases 2.0 and 2.1, at 1.2 GHz. Release 2.1 gates
+ways and one 256x64 for the container masks. It comes in three speed
+grades of the same function: releases 1.0, 1.1 and 1.2 at 1.1 GHz, the
+grade `pti_1200`, releases 2.0, 2.1 and 3.0, at 1.2 GHz, and release 4.0
+at 1.3 GHz. Release 2.1 gates
 the clock of each SRAM macro and draws 72.5 mW where release 2.0 draws
 82.9 mW. Release 3.0 is release 2.1 in a smaller slot, an L of 237.6 by
 202.0 um (47,986 um² of bounding box against 54,308 um²), and release 4.0
