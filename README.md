@@ -63,8 +63,11 @@ changed for it, so release 4.0 is not signed off.
 
 In the same checkout release 3.0 signed off again with SIGNOFF PASS,
 its figures unchanged and every project check passing, the hash list
-with its own inputs among them (run record 29). CI of `fcce150` passed
-all 78 steps in 31.4 minutes beside the release runs.
+with its own inputs among them, and then releases 2.1, 2.0, 1.2, 1.1 and
+1.0, each with SIGNOFF PASS, its figures and inputs unchanged and every
+project check passing (run record 29). CI of `fcce150` passed all 78
+steps in 31.4 minutes beside the release runs. Later commits change
+documents, run records, comments and the notes in `tools/` only.
 
 ![Routed layout of release 4.0](runs/layout_4_0.png)
 
@@ -102,8 +105,9 @@ again with SIGNOFF PASS, its figures unchanged, every project check
 passing and its 16 inputs now in the hash list, and so did release 2.0,
 whose run now includes the proof of its mutant 4, and releases 1.2, 1.1
 and 1.0, each with its figures and inputs unchanged and every project
-check passing (run record 26). Later commits change
-documents, run records and the notes in `tools/` only.
+check passing (run record 26). Releases 3.0, 2.1, 2.0, 1.2, 1.1 and 1.0
+signed off again, with the same figures, from the release 4.0 checkout of
+commit `fcce150` (run record 29).
 
 ![Routed layout of release 3.0](runs/layout_3_0.png)
 
@@ -139,7 +143,8 @@ mutant proofs, the light-load window and the release inputs unchanged
 and 1.0 signed off again with their inputs unchanged, each with SIGNOFF
 PASS and every project check passing (run record 23). Release 2.1
 signed off again, with the same figures, from the release 3.0 checkout of
-commit `9ec9fc1` (run record 26).
+commit `9ec9fc1` (run record 26) and from the release 4.0 checkout of
+commit `fcce150` (run record 29).
 
 ![Routed layout of release 2.1](runs/layout_2_1.png)
 
@@ -204,8 +209,9 @@ figures, outline, pins and pin order of release 1.1, laid out anew (run
 records 16 to 18, [Specification section 16](doc/spec.rst)). It was
 signed off in run record 18 on commit `92ea556` and again from the
 release checkouts of release 1.2 (run records 20 and 21) and of release
-2.1 (run record 23, commit `b8a441d`) and of release 3.0 (run record 26,
-commit `9ec9fc1`), with SIGNOFF PASS and every
+2.1 (run record 23, commit `b8a441d`), of release 3.0 (run record 26,
+commit `9ec9fc1`) and of release 4.0 (run record 29, commit `fcce150`),
+with SIGNOFF PASS and every
 project check passing: the placement gate with its tree model, the
 path groups at placement, after the tree and routed, the equivalence of
 the grade's RTL with release 1.1, the miter proofs of its surviving
@@ -235,7 +241,7 @@ miss the fault's window there, by as little as 10 ps (run record 19); the
 release 2.0 notes' margin of one pipe cycle was wrong and is corrected.
 
 **Release 1.1, signed off** (run record 15, commit `47badb3`, and again
-in run records 18, 20, 21, 23 and 26, the last on commit `9ec9fc1`). It adds `STATUS[5]` `STAGE_ERROR`, made in
+in run records 18, 20, 21, 23, 26 and 29, the last on commit `fcce150`). It adds `STATUS[5]` `STAGE_ERROR`, made in
 metal and vias alone on ten spare cells of the release 1.0 layout, with 29
 nets rerouted on M2 to M6 and every other layer and net held
 (`make eco-layers`, sign-off's `frozen`). Its layout is now held by a
@@ -243,7 +249,7 @@ digest of its components and all 109 mask layers
 (`eco/release_1_1.digest`, `make check-digest-1.1`), checked before the
 release 1.2 patch and in the release runs of releases 1.1 and 1.2.
 **Release 1.0** (run record 13, commit `401e55d`, and again in run records
-18, 20, 21, 23 and 26, the last on commit `9ec9fc1`) is
+18, 20, 21, 23, 26 and 29, the last on commit `fcce150`) is
 built and signed off by `make signoff RELEASE=1.0`. The RTL, views and
 sign-off configurations of all seven releases stay in the checkout, and
 `make check-release-inputs` holds the 108 inputs of releases 1.0, 1.1,
