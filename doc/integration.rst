@@ -31,7 +31,7 @@ The pipe must meet the following rules, which the block relies on.
   by the deparser.
 * Each stage's output for a tagged vector returns on the debug bus, with
   ``dbg_entry`` equal to the tag and ``dbg_stage`` equal to the stage.
-* The debug bus keeps to the contract of section 5.
+* The debug bus keeps to the contract of section 6.
 
 3 Clocks and Resets
 ===================
@@ -59,9 +59,12 @@ are listed below.
 * At power-up, and every time ``scan_mode`` falls, both resets must be
   asserted for at least the minimum length before functional use.
 * While ``fab_rst_n`` is low, the AHB master must leave the bus idle for at
-  least one ``fab_clk`` cycle before it starts a transfer, so that the
-  block's reset-time responder settles. Any transfer during a fabric reset
-  ends with ERROR.
+  least one ``fab_clk`` cycle before it starts a transfer. From power-up
+  and after shift, ``ahb_hreadyout`` and ``ahb_hresp`` may show wait states
+  and an ERROR response on an idle bus until the fifth ``fab_clk`` edge
+  after ``fab_rst_n`` falls. A transfer whose address phase is sampled at
+  an edge at which the fabric logic is reset (Interface, section 2) ends
+  with ERROR.
 * A transfer that needs the pipe domain ends with ERROR while the pipe
   domain is in reset. Software should wait for the end of a pipe reset,
   which a read of ``STATUS`` that ends with OKAY shows, before it loads
@@ -246,12 +249,12 @@ even length do not, so chain 7 inverts in release 1.0 and does not in
 release 1.1. The macros and the other 19 spare flip-flops are not on the
 chains, and the macros' chip enables are held low in shift.
 
-In shift, ``scan_en`` and ``scan_mode`` are held at 1 by case analysis and
-every scan port is timed with 2.5 ns each way against the 10 ns tester
-clock. ``scan_en`` reaches the flip-flops through a buffer tree of three
-levels, so it must settle at the block's port within that budget before
-the first shift edge, and stay low through any capture cycle that the
-chip's test adds.
+In shift, ``scan_in`` and ``scan_out`` are timed with 2.5 ns each way
+against the 10 ns tester clock. ``scan_en`` and ``scan_mode`` are held by
+case analysis in both modes, so neither they nor the buffer tree of three
+levels by which ``scan_en`` reaches the flip-flops is timed. ``scan_en``
+must settle at the flip-flops before the first shift edge, and stay low
+through any capture cycle that the chip's test adds.
 
 6 Debug Bus Contract
 ====================

@@ -59,9 +59,11 @@ with ``shr_valid`` high, and ``shr_hit`` is 0 after reset and otherwise
 holds the value of the last result. ``inj_data``, ``inj_entry`` and
 ``shr_action`` are undefined from power-up until the first transfer that
 loads them. ``inj_valid``, ``shr_valid`` and ``shr_hit`` are never unknown once the
-pipe reset has taken effect. ``ahb_hreadyout`` and ``ahb_hresp`` come from
-a responder with no reset, which settles after one idle ``fab_clk`` cycle,
-so the bus must be idle for at least one cycle while ``fab_rst_n`` is low.
+pipe reset has taken effect. Outside its own data phases the slave drives
+``ahb_hreadyout`` high and ``ahb_hresp`` low. From power-up and after shift
+they may show wait states and an ERROR response on an idle bus until the
+fifth ``fab_clk`` edge after ``fab_rst_n`` falls, so the bus must be idle
+for at least one cycle while ``fab_rst_n`` is low.
 
 2 Clocks, Resets and Modes
 ==========================
@@ -69,9 +71,9 @@ so the bus must be idle for at least one cycle while ``fab_rst_n`` is low.
 ``pipe_clk`` and ``fab_clk`` are asynchronous in the functional mode. Each
 reset port passes a two-stage synchronizer of plain flip-flops in its own
 domain, for assertion and for release, and the logic behind it is reset
-synchronously. A reset therefore takes effect at the second rising edge
-after the port falls and ends at the second rising edge after it rises.
-Both clocks must run during a reset.
+synchronously. The logic is therefore reset at every rising edge from the
+third after the port falls to the second after it rises, and inputs
+sampled at those edges are ignored. Both clocks must run during a reset.
 
 Each reset must be held low for at least 16 ``fab_clk`` cycles (40 ns).
 That covers the two synchronizer stages of either domain and one full
@@ -81,15 +83,17 @@ asserted for that length before functional use, because the synchronizers
 hold shifted bits.
 
 A pipe reset disarms the scheduler, clears the capture enable, the capture
-buffer, the counters, the log, the status flags and the shadow valid bits,
-and holds ``inj_valid`` and ``shr_valid`` low. A key or capture sampled
-while the pipe domain is in reset gets no result and is not counted. The
-SRAM contents survive every reset. Control registers return to their reset
-values (all zero, with ``COUNT`` at 1).
+buffer, the check and mismatch counters, ``DROPS``, ``INJECTED``, the log,
+the status flags and the shadow valid bits, and holds ``inj_valid`` and
+``shr_valid`` low. A key or capture sampled while the pipe domain is in
+reset gets no result and is not counted. The SRAM contents survive every
+reset. Control registers return to their reset values (all zero, with
+``COUNT`` at 1).
 
 A fabric reset returns the AHB slave and the bridge's fabric side to idle
 and clears the staging buffer's word valid bits. It leaves all pipe domain
-state untouched, so an armed test goes on.
+state untouched, so an armed test goes on. Transfers after it are served
+as usual, the first one included.
 
 The two modes are listed below.
 
@@ -125,7 +129,9 @@ write while armed takes effect at the next injection, and a test pointer at
 or beyond a smaller ``COUNT`` restarts at test 0. Its vector
 is entry ``e``, and ``inj_entry`` is ``e``. Arming restarts the list at
 test 0, and after test ``COUNT`` - 1 the list starts again at test 0.
-Arming also sets the capture enable.
+Arming also sets the capture enable. An arming write acts at one pipe
+edge. An announcement sampled at that edge can be accepted, and captures
+are taken from the next edge.
 
 3.2 Capture and Compare
 -----------------------
@@ -212,7 +218,8 @@ empties the buffer. The write to the last word of a row sends the row
 across the bridge only when every other word of that row was written since
 the buffer last emptied. Otherwise the last-word write ends with ERROR and
 writes nothing. Either way the buffer is empty afterwards. Writes to the
-other words end with OKAY and no wait state.
+other words end with OKAY and no wait state. Register accesses, and
+transfers that the address map does not allow, leave the buffer unchanged.
 
 =============  =========  ==========  ==============================================
 Window         Row bytes  Last word   Word ``w`` of the row holds
@@ -242,7 +249,8 @@ Offset   Name      Access  Bits        Function
                            [20:16]     COUNT, 1 to 19 (reset value 1)
 0xC008   CLEAR     W       [0]         Clear the capture enable
                            [1]         Clear the log and ``LOG_OVERFLOW``
-                           [2]         Clear the counters, ``DROPS``,
+                           [2]         Clear the check and mismatch
+                                       counters, ``DROPS``, ``INJECTED``,
                                        ``CAPTURE_OVERFLOW`` and
                                        ``STAGE_ERROR``
                            [3]         Clear the shadow valid bits
@@ -250,8 +258,9 @@ Offset   Name      Access  Bits        Function
                            [1]         CAPTURE_ENABLE
                            [2]         CAPTURE_OVERFLOW, sticky
                            [3]         LOG_OVERFLOW, sticky
-                           [4]         INFLIGHT, an accepted announcement
-                                       is not yet injected
+                           [4]         INFLIGHT, set at edge 1 of an
+                                       accepted announcement and cleared
+                                       at edge 6
                            [5]         STAGE_ERROR, sticky, a capture of
                                        stage 12 to 15 (release 1.1)
                            [12:8]      LOG_COUNT, 0 to 16
@@ -260,9 +269,10 @@ Offset   Name      Access  Bits        Function
 0xC014   INJECTED  RO      [31:0]      Injections since the last counter clear
 =======  ========  ======  ==========  ==========================================
 
-``CLEAR`` reads as 0. A ``STAGE`` value above 11 is stored as 11. A
-``COUNT`` of 0 is stored as 1, and a value above 19 as 19, so that the
-tests never overlap. Counters wrap at 2\ :sup:`32`.
+Every bit of a ``STATUS`` read comes from one pipe cycle. ``CLEAR`` reads
+as 0. A ``STAGE`` value above 11 is stored as 11. A ``COUNT`` of 0 is
+stored as 1, and a value above 19 as 19, so that the tests never overlap.
+Counters wrap at 2\ :sup:`32`.
 
 ``STAGE_ERROR`` is present from release 1.1 on. Release 1.0 has no such
 flag, and its ``STATUS`` bit 5 reads as 0. The bit is in the pipe domain,
@@ -301,13 +311,16 @@ An entry that is not filled reads as 0 in every word.
 Writes to words of a memory row other than the last end with OKAY and no
 wait state. Register accesses and last-word writes cross the bridge, and
 the transfer is held with wait states until the pipe side acknowledges. The
-number of wait states is not fixed. Release 1.2 and the 1.2 GHz grade
-``pti_1200`` (release 2.0) hold each such transfer one ``fab_clk`` cycle
-longer than releases 1.0 and 1.1, so that a fabric reset that falls as a
-last-word write is handed over always stops it (Specification, sections
-16.3 and 17.2). ERROR is the standard two-cycle response. ``IDLE`` and
-``BUSY`` transfers get a zero wait OKAY. ``ahb_hburst`` and ``ahb_hprot``
-are ignored.
+number of wait states is not fixed. A transfer that crosses the bridge is
+held for at most 16 ``fab_clk`` cycles. A row load is also held while it
+waits for the store port (at most 16 ``pipe_clk`` cycles within the debug
+bus contract) or, for a shadow row, while lookups come in every cycle.
+Release 1.2 and the 1.2 GHz grade ``pti_1200`` (release 2.0) hold each
+such transfer one ``fab_clk`` cycle longer than releases 1.0 and 1.1, so
+that a fabric reset that falls as a last-word write is handed over always
+stops it (Specification, sections 16.3 and 17.2). ERROR is the standard
+two-cycle response. ``IDLE`` and ``BUSY`` transfers get a zero wait OKAY.
+``ahb_hburst`` and ``ahb_hprot`` are ignored.
 
 5 Ordering and Collisions
 =========================
@@ -343,8 +356,10 @@ Load of a shadow entry while lookups run                 Written in a cycle with
                                                          old or new entry. The load waits
                                                          while lookups come every cycle
 Shadow clear during lookups                              Lookups that read the valid bits
-                                                         after the clear miss, earlier ones
-                                                         see the old bits
+                                                         after the clear's edge miss. One
+                                                         that reads them at that edge (its
+                                                         edge 2) and earlier ones see the
+                                                         old bits
 Store port requests in one cycle                         Inject read, then expected read,
                                                          then a bridge access
 Capture with the buffer full                             Dropped, counted in ``DROPS``,
@@ -362,7 +377,12 @@ Capture enable clear and a capture in one cycle          The capture is ignored,
                                                          buffered are checked
 AHB transfer while the fabric domain is in reset         ERROR, no effect
 Transfer to the pipe domain while it is in reset         ERROR, no effect, also for a
-                                                         last-word write
+                                                         last-word write. A transfer whose
+                                                         address phase comes in the last
+                                                         two ``fab_clk`` cycles before
+                                                         ``pipe_rst_n`` rises may instead
+                                                         wait for the end of the reset and
+                                                         be performed
 Pipe reset during a bridge access                        ERROR. The access may have taken
                                                          effect before the ERROR, never
                                                          after it
@@ -372,6 +392,8 @@ Fabric reset during a bridge access                      The transfer is abandon
 Partial or out-of-order row write                        ERROR on the last word, nothing
                                                          written
 =======================================================  =====================================
+
+Every bit of one ``CLEAR`` write acts at the same pipe edge.
 
 Releases 1.0 and 1.1 break the rule for a fabric reset during a bridge
 access in one case. A fabric reset that falls after the edge that takes a

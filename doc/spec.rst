@@ -91,13 +91,14 @@ receiving side sample it.
 Each domain has its own active-low reset, ``pipe_rst_n`` and
 ``fab_rst_n``. Each passes a two-stage synchronizer of plain flip-flops
 (``pti_reset_sync``) in its own domain, for assertion as well as release,
-and the logic behind it is reset synchronously. A reset therefore takes
-effect at the second rising edge after the port falls and ends at the
-second rising edge after it rises, and both edges are timed paths. The
-synchronizers have no asynchronous reset, because no ASAP7 scan flip-flop
-has one, and they are scanned like every other flip-flop (section 12).
-Every clock gate enable is ORed with its domain's reset, so that gated
-registers also see the reset. Both clocks must run during a reset.
+and the logic behind it is reset synchronously. The logic is therefore
+reset at every rising edge from the third after the port falls to the
+second after it rises, and inputs sampled at those edges are ignored.
+Assertion and release are both timed paths. The synchronizers have no
+asynchronous reset, because no ASAP7 scan flip-flop has one, and they are
+scanned like every other flip-flop (section 12). Every clock gate enable
+is ORed with its domain's reset, so that gated registers also see the
+reset. Both clocks must run during a reset.
 
 Each reset must stay low for at least 16 ``fab_clk`` cycles (40 ns). The
 length is set by the slowest activity that a reset must see to its end,
@@ -128,11 +129,12 @@ is slower.
 A reset of one domain alone has the following effects.
 
 * A pipe reset disarms the scheduler. It clears the capture enable, the
-  capture buffer, the counters, the log, the status flags and the shadow
-  valid bits, and holds ``inj_valid`` and ``shr_valid`` low. A key or
-  capture sampled while the pipe domain is in reset gets no result and is
-  not counted. The fabric domain keeps running, and every AHB transfer
-  that needs the pipe domain ends with ERROR until the reset has ended.
+  capture buffer, the check and mismatch counters, ``DROPS``,
+  ``INJECTED``, the log, the status flags and the shadow valid bits, and
+  holds ``inj_valid`` and ``shr_valid`` low. A key or capture sampled
+  while the pipe domain is in reset gets no result and is not counted.
+  The fabric domain keeps running, and every AHB transfer that needs the
+  pipe domain ends with ERROR until the reset has ended.
 * A fabric reset returns the AHB slave and the fabric side of the bridge
   to idle and clears the word valid bits of the staging buffer. All pipe
   domain state is untouched, so an armed test goes on and its results
@@ -566,8 +568,14 @@ An ERROR caused by a pipe reset means that the access may have taken
 effect before the ERROR, never after it. A transfer while the fabric
 domain is in reset, the synchronizer's tail included, gets the two-cycle
 ERROR from a small responder whose flip-flops are not held by the reset.
-The responder settles to idle after one cycle of an idle bus and keeps
-``ahb_hreadyout`` high while the bus is idle.
+Outside its own data phases the slave drives ``ahb_hreadyout`` high and
+``ahb_hresp`` low. From power-up and after shift the transfer state is
+unknown until the reset acts at the third ``fab_clk`` edge after
+``fab_rst_n`` falls, and the responder follows it. On an idle bus the two
+outputs may show wait states and an ERROR response until the fifth edge.
+The bus must therefore be idle for at least one cycle while ``fab_rst_n``
+is low, and a transfer that the master starts after that cycle ends with
+the two-cycle ERROR.
 
 The bridge of releases 1.2 and 2.0 works at any ratio of the two clocks
 and at any phase between them, with ``fab_clk`` at 400 MHz or slower and
