@@ -53,10 +53,15 @@ module pti_bridge_fab (
   // ---------------------------------------------------------------------------
   // Handshake
   // ---------------------------------------------------------------------------
+  // A request waits one cycle in SETTLE, so that a fabric reset that met the
+  // access's first data cycle reaches the unit before the request rises. The
+  // pipe side performs a request that is high for one fabric cycle at any
+  // ratio of the clocks.
   typedef enum logic [1:0] {
-    IDLE,
-    PENDING,
-    REQUEST
+    IDLE    = 2'd0,
+    PENDING = 2'd1,
+    REQUEST = 2'd2,
+    SETTLE  = 2'd3
   } state_t;
 
   state_t state;
@@ -73,11 +78,18 @@ module pti_bridge_fab (
       case (state)
         IDLE: begin
           if (xfer_start) begin
-            state <= PENDING;
+            state <= SETTLE;
           end
         end
+        // The master abandons a data phase at once when its reset falls, and
+        // the synchronizer shows that reset here from the third edge after
+        // the address phase at the latest. An access whose last write word
+        // was never driven is so stopped before its request rises.
+        SETTLE: begin
+          state <= PENDING;
+        end
         // The synchronizers show the pipe side from the second edge after a
-        // fabric reset. The earliest access is decided at the third, because
+        // fabric reset. The earliest access is decided at the fourth, because
         // the slave starts it one cycle after its address phase.
         PENDING: begin
           if (!pipe_ready) begin

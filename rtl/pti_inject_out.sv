@@ -48,11 +48,12 @@ module pti_inject_out (
     end
   end
 
-  // This gate alone is not opened by the reset. inj_entry and inj_data may
-  // change only with inj_valid high, and neither has a reset value.
+  // The gate opens only at an edge that loads inj_valid high: the reset
+  // closes it, since inj_entry and inj_data may change only with inj_valid
+  // high, and neither has a reset value.
   pti_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (inject_done),
+    .enable    (inject_done & rst_n),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );

@@ -25,6 +25,8 @@ module pti_inject_sched (
   logic [3:0] holdoff;
   logic [4:0] test_index;
   logic       accept;
+  logic [7:0] test_offset;
+  logic       restart;
   logic       last_test;
 
   // ---------------------------------------------------------------------------
@@ -81,20 +83,37 @@ module pti_inject_sched (
   // ---------------------------------------------------------------------------
   // Test pointer
   // ---------------------------------------------------------------------------
-  // The pointer holds the accepted test's entry through cycle 1 and moves on
-  // at edge 2, so it serves as the request's entry register.
-  assign last_test = (test_index + 5'd1) >= test_count;
+  // The entry of an injection is formed at its acceptance (edge 1) from the
+  // BASE, COUNT and pointer of that edge, so that a TESTS write acts at the
+  // next injection. The offset register holds 13 times the pointer. A
+  // pointer at or beyond COUNT restarts the list at test 0, and the pointer
+  // returns to 0 after the last test of the list. The entry register holds
+  // the accepted test's entry through cycle 1, as the request's entry
+  // register.
+  assign restart   = test_index >= test_count;
+  assign last_test = (restart ? 5'd1 : test_index + 5'd1) >= test_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      test_index   <= 5'd0;
+      test_index  <= 5'd0;
+      test_offset <= 8'd0;
+    end else if (arm_start || (accept && last_test)) begin
+      test_index  <= 5'd0;
+      test_offset <= 8'd0;
+    end else if (accept && restart) begin
+      test_index  <= 5'd1;
+      test_offset <= TEST_STRIDE;
+    end else if (accept) begin
+      test_index  <= test_index + 5'd1;
+      test_offset <= test_offset + TEST_STRIDE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       inject_entry <= 8'd0;
-    end else if (arm_start || (inject_valid && last_test)) begin
-      test_index   <= 5'd0;
-      inject_entry <= test_base;
-    end else if (inject_valid) begin
-      test_index   <= test_index + 5'd1;
-      inject_entry <= inject_entry + TEST_STRIDE;
+    end else if (accept) begin
+      inject_entry <= test_base + (restart ? 8'd0 : test_offset);
     end
   end
 

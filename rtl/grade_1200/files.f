@@ -4,7 +4,7 @@ rtl/pti_reset_sync.sv
 rtl/pti_sram_256x128.sv
 rtl/pti_sram_256x64.sv
 rtl/pti_ahb_slave.sv
-rtl/grade_1200/pti_bridge_fab.sv
+rtl/pti_bridge_fab.sv
 rtl/pti_bridge_pipe.sv
 rtl/grade_1200/pti_shadow.sv
 rtl/pti_inject_sched.sv
