@@ -10,8 +10,8 @@ BRIDGE_SWEEP_POINTS     ?=
 BRIDGE_SWEEP_PREDICTION := runs/bridge_sweep_prediction.txt
 BRIDGE_SWEEP_TABLE      := runs/bridge_sweep.txt
 BRIDGE_SWEEP_RELEASES   := 1.1 1.2 2.0
-BRIDGE_SWEEP_RTL_1.1    := rtl/files_1_1.f
-BRIDGE_SWEEP_RTL_1.2    := rtl/release_1_2/files_1_2.f
+BRIDGE_SWEEP_RTL_1.1    := $(BRIDGE_OLD_1_1)
+BRIDGE_SWEEP_RTL_1.2    := rtl/files_1_1.f
 BRIDGE_SWEEP_RTL_2.0    := rtl/grade_1200/files.f
 
 bridge_sweep_binary = $(BRIDGE_SWEEP_DIR)/release_$(1)/$(basename $(notdir $(BRIDGE_SWEEP_RTL_$(1))))/verilator/simv
@@ -65,31 +65,32 @@ bridge-sweep: bridge-sweep-build
 	code=$$?; echo "bridge-sweep: $$(( $$(date +%s) - start )) s of runs"; exit $$code
 
 # -----------------------------------------------------------------------------
-# Release 1.1 failure case of the reset run at 2.727 ns
+# Failure case of the reset run at 2.727 ns
 # -----------------------------------------------------------------------------
 # The sign-off bench's reset run at a 2.727 ns fab_clk, four-state. It must
-# fail on release 1.1 with a spoiled row as its first failure, and pass on
-# release 1.2.
+# fail on the release 1.1 RTL with the bridge before the mend, with a spoiled
+# row as its first failure, and pass on release 1.1. The sweep's release 1.1
+# is that copy too, and its release 1.2 the release 1.1 RTL.
 NEGATIVE_2727_DIR  := $(BRIDGE_SWEEP_DIR)/negative
 NEGATIVE_2727_ARGS  = $(call run_test,resets) +fab_period_ns=2.727 +period_ns=0.909
 SPOILED_ROW        := BENCH FAIL resets at [0-9.]+ ns: entry [0-9]+ is neither the old nor the new vector after a reset during its load
 
-resets-2727-negative:
+resets-2727-negative: $(BRIDGE_OLD_1_1)
 	@test -n "$(if $(value rtl_sim),defined)" || { echo "resets-2727-negative: rtl_sim is not defined in tools/" >&2; exit 1; }
 	@test "$(SIM_RELEASE)" = 1.1 || { echo "resets-2727-negative: run it without RELEASE" >&2; exit 1; }
-	@mkdir -p $(NEGATIVE_2727_DIR); failed=""; log=$(NEGATIVE_2727_DIR)/release_1.1.log; \
+	@mkdir -p $(NEGATIVE_2727_DIR); failed=""; log=$(NEGATIVE_2727_DIR)/pre_mend_1.1.log; \
 	$(call rtl_sim,pti_tb,-f $(BRIDGE_SWEEP_RTL_1.1) $(SIM_MODELS) -f $(SIM_BENCH),$(NEGATIVE_2727_ARGS),) \
 	    > $$log 2>&1; code=$$?; \
 	first=$$(grep -m1 'BENCH FAIL' $$log); \
 	if [ $$code -eq 0 ]; then \
-	    echo "resets-2727-negative: FAIL, release 1.1 exited 0 ($$(grep -m1 '^BENCH' $$log)), log $$log"; exit 1; \
+	    echo "resets-2727-negative: FAIL, the pre-mend copy exited 0 ($$(grep -m1 '^BENCH' $$log)), log $$log"; exit 1; \
 	elif ! printf '%s\n' "$$first" | grep -Eqx '$(SPOILED_ROW)'; then \
-	    echo "resets-2727-negative: FAIL, release 1.1 did not fail first on a spoiled row: $${first:-no BENCH FAIL line}, log $$log"; exit 1; \
+	    echo "resets-2727-negative: FAIL, the pre-mend copy did not fail first on a spoiled row: $${first:-no BENCH FAIL line}, log $$log"; exit 1; \
 	fi; \
-	printf '%-16s fails as it must: %s\n' resets-2727-1.1 "$$first"; \
-	log=$(NEGATIVE_2727_DIR)/release_1.2.log; \
+	printf '%-16s fails as it must: %s\n' resets-2727-pre-mend "$$first"; \
+	log=$(NEGATIVE_2727_DIR)/release_1.1.log; \
 	$(call rtl_sim,pti_tb,-f $(BRIDGE_SWEEP_RTL_1.2) $(SIM_MODELS) -f $(SIM_BENCH),$(NEGATIVE_2727_ARGS),) \
 	    > $$log 2>&1; code=$$?; \
-	$(call check_4state_log,$$log,resets-2727-1.2); \
-	test -z "$$failed" || { echo "resets-2727-negative: FAIL, release 1.2 failed, log $$log"; exit 1; }; \
-	echo "resets-2727-negative: PASS, release 1.1 spoils a row at 2.727 ns and release 1.2 passes"
+	$(call check_4state_log,$$log,resets-2727-1.1); \
+	test -z "$$failed" || { echo "resets-2727-negative: FAIL, release 1.1 failed, log $$log"; exit 1; }; \
+	echo "resets-2727-negative: PASS, the bridge before the mend spoils a row at 2.727 ns and release 1.1 passes"

@@ -8,10 +8,12 @@ import re
 import sys
 from pathlib import Path
 
-ROW = re.compile(
-    r"^row\s+(?P<step>\d+)\s+(?P<reset>-?\d+\.\d+)\s+(?P<window>in|out)\s+(?P<phase>\S+)\s+"
-    r"(?P<outcome>\S+)\s+(?P<words>\S+)\s+(?P<result>pass|FAIL)\s*$")
-WINDOW = re.compile(r"^window\s+(-?\d+\.\d+)\s+(-?\d+\.\d+) ns from the last-word address edge\s*$")
+# Table line, value, window edge and table column of each target kind
+TARGETS = {
+    "row":      ("row",      r"\S+",                "the last-word address edge", "row_words_3_to_0", 35),
+    "register": ("register", r"[0-9a-fA-FxXzZ]{8}", "the TESTS address edge",     "value",            8),
+}
+ANY_TABLE_LINE = re.compile(r"^(row|register)\s+\d")
 END = re.compile(r"^end\s+steps\s+(\d+)\s+failed\s+(\d+)\s+bench_errors\s+(\d+)\s*$")
 TIMEOUT_CODE = 124
 OUTCOMES = ("old", "new", "spoiled", "other", "unread", "untimed", "unset")
@@ -23,7 +25,20 @@ class TableError(Exception):
     pass
 
 
+def table_line(kind):
+    prefix, words, _, _, _ = TARGETS[kind]
+    return re.compile(
+        rf"^{prefix}\s+(?P<step>\d+)\s+(?P<reset>-?\d+\.\d+)\s+(?P<window>in|out)\s+(?P<phase>\S+)\s+"
+        rf"(?P<outcome>\S+)\s+(?P<words>{words})\s+(?P<result>pass|FAIL)\s*$")
+
+
+def window_line(kind):
+    edge = TARGETS[kind][2]
+    return re.compile(rf"^window\s+(-?\d+\.\d+)\s+(-?\d+\.\d+) ns from {edge}\s*$")
+
+
 def read_offsets(path):
+    kind = None
     offsets = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split()
@@ -39,16 +54,20 @@ def read_offsets(path):
                 offsets.append(int(fields[1]))
             elif fields[0] in ("entry", "slice") and len(fields) == 2:
                 int(fields[1], 0)
+            elif fields[0] == "target" and kind is None and fields[1:] in (["row"], ["register", "TESTS"]):
+                kind = fields[1]
             else:
                 raise ValueError
         except ValueError:
             raise TableError(f"unparsed line {number} of {path}: {line.strip()}")
     if not offsets:
         raise TableError(f"no step in {path}")
-    return [offset / 1000.0 for offset in offsets]
+    return kind or "row", [offset / 1000.0 for offset in offsets]
 
 
-def read_log(path, offsets):
+def read_log(path, kind, offsets):
+    row_pattern = table_line(kind)
+    window_pattern = window_line(kind)
     window = None
     end = None
     rows = []
@@ -56,14 +75,16 @@ def read_log(path, offsets):
     for line in Path(path).read_text(errors="replace").splitlines():
         if line.startswith("BENCH ERROR"):
             bench_errors.append(line)
-        if match := WINDOW.match(line):
+        if match := window_pattern.match(line):
             window = (float(match[1]), float(match[2]))
+        elif line.startswith("window"):
+            raise TableError(f"unparsed window line for a {kind} target: {line.strip()}")
         elif match := END.match(line):
             end = tuple(int(value) for value in match.groups())
-        elif re.match(r"^row\s+\d", line):
-            match = ROW.match(line)
+        elif ANY_TABLE_LINE.match(line):
+            match = row_pattern.match(line)
             if not match or match["outcome"] not in OUTCOMES:
-                raise TableError(f"unparsed table line: {line.strip()}")
+                raise TableError(f"unparsed table line for a {kind} target: {line.strip()}")
             rows.append(match.groupdict())
     if window is None:
         raise TableError("no window line, the bench did not start its table")
@@ -83,17 +104,17 @@ def read_log(path, offsets):
         if (row["window"] == "in") != in_window:
             raise TableError(f"step {index}: marked {row['window']}, the window {window} says otherwise")
         if (row["result"] == "pass") != (row["outcome"] in PASSING):
-            raise TableError(f"step {index}: result {row['result']} for a row that is {row['outcome']}")
+            raise TableError(f"step {index}: result {row['result']} for a {kind} that is {row['outcome']}")
     failed = sum(row["result"] == "FAIL" for row in rows)
     if failed != end[1]:
         raise TableError(f"the end line counts {end[1]} failed steps, the table {failed}")
     return window, rows, end[2], bench_errors
 
 
-def measured_window(rows):
+def measured_window(kind, rows):
     spoiled = [row["reset"] for row in rows if row["outcome"] == "spoiled"]
     if not spoiled:
-        return "no step spoiled the row"
+        return f"no step spoiled the {kind}"
     first, last = min(spoiled), max(spoiled)
     before = [row["reset"] for row in rows if row["reset"] < first and row["outcome"] != "spoiled"]
     after = [row["reset"] for row in rows if row["reset"] > last and row["outcome"] != "spoiled"]
@@ -106,11 +127,11 @@ def measured_window(rows):
 
 
 def judge(args):
-    offsets = read_offsets(args.steps)
+    kind, offsets = read_offsets(args.steps)
     if args.code == TIMEOUT_CODE:
         raise TableError("time-out")
     try:
-        window, rows, bench_error_count, bench_errors = read_log(args.log, offsets)
+        window, rows, bench_error_count, bench_errors = read_log(args.log, kind, offsets)
     except TableError as error:
         raise TableError(f"{error} (simulator exit {args.code})")
     if bench_error_count or bench_errors:
@@ -131,15 +152,16 @@ def judge(args):
         deviations = [row for row in inside if row["outcome"] != "spoiled"]
         deviations += [row for row in outside if row["result"] == "FAIL"]
         verdict = f"fault seen, {len(inside)} in-window steps spoiled, {len(outside)} outside pass"
-    span = f"predicted {window[0]:.3f} to {window[1]:.3f} ns, {measured_window(rows)}"
-    return deviations, verdict, span, rows
+    span = f"predicted {window[0]:.3f} to {window[1]:.3f} ns, {measured_window(kind, rows)}"
+    return kind, deviations, verdict, span, rows
 
 
-def write_table(path, rows):
-    lines = [f"{'step':>4}  {'reset_ns':>8}  {'window':6}  {'pipe_ns':>7}  {'outcome':8}  {'row_words_3_to_0':35}  result"]
+def write_table(path, kind, rows):
+    _, _, _, column, width = TARGETS[kind]
+    lines = [f"{'step':>4}  {'reset_ns':>8}  {'window':6}  {'pipe_ns':>7}  {'outcome':8}  {column:{width}}  result"]
     for row in rows:
         lines.append(f"{row['step']:>4}  {row['reset']:8.3f}  {row['window']:6}  {row['phase']:>7}  "
-                     f"{row['outcome']:8}  {row['words']:35}  {row['result']}")
+                     f"{row['outcome']:8}  {row['words']:{width}}  {row['result']}")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -159,12 +181,12 @@ def main():
     args = parser.parse_args()
 
     try:
-        deviations, verdict, span, rows = judge(args)
+        kind, deviations, verdict, span, rows = judge(args)
     except (TableError, OSError) as error:
         print(f"{args.name:34} FAIL  {error}  ({elapsed(args)}, log {args.log})")
         return 1
     if args.table:
-        write_table(args.table, rows)
+        write_table(args.table, kind, rows)
     if deviations:
         print(f"{args.name:34} FAIL  {len(deviations)} steps deviate from the expectation '{args.expect}'; "
               f"{span}  ({elapsed(args)}, log {args.log})")

@@ -1,5 +1,5 @@
 // =============================================================================
-// pti_bridge_reset_tb.sv  Fabric reset across a last-word row write
+// pti_bridge_reset_tb.sv  Fabric reset across a row or register write
 // =============================================================================
 
 `timescale 1ns / 1fs
@@ -111,7 +111,8 @@ module pti_bridge_reset_tb;
   // Step file
   // ---------------------------------------------------------------------------
   string step_file;
-  int    entry = -1;
+  string target = "";
+  int    entry  = -1;
   int    slice = -1;
   int    offsets_ps [$];
 
@@ -149,6 +150,13 @@ module pti_bridge_reset_tb;
     while ($fgets(line, fd)) begin
       split_words(line, words);
       if (words.size() == 0 || words[0].substr(0, 0) == "#") continue;
+      if (words[0] == "target") begin
+        if (target != "") $fatal(1, "second target line in %s: %s", step_file, line);
+        if (words.size() == 2 && words[1] == "row") target = "row";
+        else if (words.size() == 3 && words[1] == "register" && words[2] == "TESTS") target = "register";
+        else $fatal(1, "unparsed line in %s: %s", step_file, line);
+        continue;
+      end
       values.delete();
       for (int index = 1; index < words.size(); index++) begin
         if (!is_integer(words[index])) $fatal(1, "unparsed line in %s: %s", step_file, line);
@@ -167,6 +175,7 @@ module pti_bridge_reset_tb;
       endcase
     end
     $fclose(fd);
+    if (target == "") target = "row";
     if (entry < 0 || entry > 255) $fatal(1, "trace entry %0d is outside 0 to 255", entry);
     if (slice < 0 || slice > 7) $fatal(1, "slice %0d is outside 0 to 7", slice);
     if (offsets_ps.size() == 0) $fatal(1, "no step in %s", step_file);
@@ -179,16 +188,26 @@ module pti_bridge_reset_tb;
   // The master abandons its batch at the first falling edge that finds
   // fab_rst_n low, so the data word due then is never driven and ahb_hwdata
   // keeps the previous one.
-  logic ready_sampled = 1'b0;
-  logic resp_sampled  = 1'b0;
+  logic        ready_sampled = 1'b0;
+  logic        resp_sampled  = 1'b0;
+  logic [31:0] rdata_sampled;
 
   always @(posedge fab_clk) begin
     ready_sampled <= ahb_hreadyout;
     resp_sampled  <= ahb_hresp;
+    rdata_sampled <= ahb_hrdata;
   end
 
-  logic [15:0] batch_addr [$];
-  logic [31:0] batch_data [$];
+  logic [15:0] batch_addr  [$];
+  logic [31:0] batch_data  [$];
+  logic        batch_write [$];
+  logic [31:0] last_rdata;
+
+  task automatic queue_transfer(logic write, logic [15:0] addr, logic [31:0] data);
+    batch_write.push_back(write);
+    batch_addr.push_back(addr);
+    batch_data.push_back(data);
+  endtask
 
   task automatic bus_idle();
     ahb_hsel   = 1'b0;
@@ -196,7 +215,7 @@ module pti_bridge_reset_tb;
     ahb_hwrite = 1'b0;
   endtask
 
-  task automatic bus_writes(output bit abandoned, output int errors);
+  task automatic bus_transfers(output bit abandoned, output int errors);
     int count        = batch_addr.size();
     int issued       = 0;
     int finished     = 0;
@@ -215,17 +234,18 @@ module pti_bridge_reset_tb;
       if (ready_sampled === 1'b1) begin
         if (data_slot >= 0) begin
           if (resp_sampled !== 1'b0) errors++;
+          if (!batch_write[data_slot]) last_rdata = rdata_sampled;
           finished++;
         end
         data_slot = address_slot;
-        if (data_slot >= 0) ahb_hwdata = batch_data[data_slot];
+        if (data_slot >= 0 && batch_write[data_slot]) ahb_hwdata = batch_data[data_slot];
         if (issued < count) begin
           address_slot = issued;
           issued++;
           ahb_hsel   = 1'b1;
           ahb_haddr  = batch_addr[address_slot];
           ahb_htrans = 2'b10;
-          ahb_hwrite = 1'b1;
+          ahb_hwrite = batch_write[address_slot];
         end else begin
           address_slot = -1;
           bus_idle();
@@ -241,6 +261,7 @@ module pti_bridge_reset_tb;
         end
       end
     end
+    batch_write.delete();
     batch_addr.delete();
     batch_data.delete();
   endtask
@@ -256,19 +277,34 @@ module pti_bridge_reset_tb;
     end
   end
 
-  task automatic write_row(logic [31:0] words [ROW_WORDS], output bit abandoned, output int errors);
-    for (int word = 0; word < ROW_WORDS; word++) begin
-      batch_addr.push_back(row_base + 16'(4 * word));
-      batch_data.push_back(words[word]);
+  // Address phase of a TESTS write
+  realtime register_edge;
+
+  always @(posedge fab_clk) begin
+    if (ahb_hsel === 1'b1 && ahb_htrans === 2'b10 && ahb_hwrite === 1'b1 && ahb_hreadyout === 1'b1 &&
+        ahb_haddr === TESTS) begin
+      register_edge = $realtime;
     end
-    bus_writes(abandoned, errors);
+  end
+
+  task automatic write_row(logic [31:0] words [ROW_WORDS], output bit abandoned, output int errors);
+    for (int word = 0; word < ROW_WORDS; word++) queue_transfer(1'b1, row_base + 16'(4 * word), words[word]);
+    bus_transfers(abandoned, errors);
   endtask
 
   task automatic write_register(logic [15:0] addr, logic [31:0] data, output int errors);
     bit abandoned;
-    batch_addr.push_back(addr);
-    batch_data.push_back(data);
-    bus_writes(abandoned, errors);
+    queue_transfer(1'b1, addr, data);
+    bus_transfers(abandoned, errors);
+    if (abandoned) errors++;
+  endtask
+
+  task automatic read_register(logic [15:0] addr, output logic [31:0] data, output int errors);
+    bit abandoned;
+    last_rdata = 'x;
+    queue_transfer(1'b0, addr, 32'h0000_0000);
+    bus_transfers(abandoned, errors);
+    data = last_rdata;
     if (abandoned) errors++;
   endtask
 
@@ -416,6 +452,103 @@ module pti_bridge_reset_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Register trials
+  // ---------------------------------------------------------------------------
+  // Each value has a COUNT of 1 to 19 and no bits outside BASE and COUNT, so
+  // it is stored as written. The word written just before TESTS is the one
+  // left on ahb_hwdata when the master abandons the TESTS data phase.
+  task automatic run_register_step(int step, int offset_ps);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] previous_word;
+    logic [31:0] value;
+    realtime     planned_edge;
+    realtime     reset_time;
+    realtime     offset;
+    realtime     pipe_phase;
+    realtime     expected;
+    bit          abandoned;
+    bit          in_window;
+    bit          timing_ok = 1'b1;
+    int          bus_errors;
+    int          read_errors;
+    int          errors;
+    string       outcome;
+
+    old_value     = 32'h0005_0000 | 32'(8'(8'hF2 + step));
+    new_value     = 32'h000E_0000 | 32'(8'(8'h99 + step));
+    previous_word = 32'h0013_0000 | 32'(8'(8'h68 + step));
+
+    offset    = offset_ps / 1000.0;
+    in_window = offset >= 0.0 && offset < window_end;
+
+    // Old value, confirmed through a read
+    write_register(TESTS, old_value, bus_errors);
+    read_register(TESTS, value, read_errors);
+    if (bus_errors != 0 || read_errors != 0 || value !== old_value) begin
+      $display("BENCH ERROR step %0d: old TESTS value not in place, read %08h", step, value);
+      bench_errors++;
+      $display("register  %3d  %7.3f  %s  -      unset    %08h  FAIL", step, offset, pad(in_window ? "in" : "out", 3), value);
+      failed++;
+      return;
+    end
+
+    // Word 0 of the row, then TESTS, with fab_rst_n dropped against the TESTS
+    // address edge. The row word's address phase goes out at the next falling
+    // edge, so the slave takes the TESTS address two rising edges later.
+    address_edge[0] = -1.0;
+    register_edge   = -1.0;
+    @(posedge fab_clk);
+    planned_edge = $realtime + 2 * fab_period;
+    pipe_phase   = planned_edge - pipe_rise_time;
+    while (pipe_phase >= pipe_period) pipe_phase -= pipe_period;
+    fork
+      begin
+        #(planned_edge + offset - $realtime);
+        fab_rst_n  = 1'b0;
+        reset_time = $realtime;
+        #(RESET_FAB_CYCLES * fab_period);
+        fab_rst_n  = 1'b1;
+      end
+      begin
+        queue_transfer(1'b1, row_base, previous_word);
+        queue_transfer(1'b1, TESTS, new_value);
+        bus_transfers(abandoned, bus_errors);
+      end
+    join
+    fab_cycles(SETTLE_FAB_CYCLES);
+
+    // The row word must have gone out, and TESTS at its planned edge if at all
+    expected = planned_edge - fab_period;
+    if (address_edge[0] < 0.0 || address_edge[0] - expected > 0.001 || expected - address_edge[0] > 0.001) begin
+      $display("BENCH ERROR step %0d: row word address edge at %0.3f ns, planned %0.3f ns", step, address_edge[0], expected);
+      timing_ok = 1'b0;
+    end
+    if (register_edge >= 0.0 && (register_edge - planned_edge > 0.001 || planned_edge - register_edge > 0.001)) begin
+      $display("BENCH ERROR step %0d: TESTS address edge at %0.3f ns, planned %0.3f ns", step, register_edge, planned_edge);
+      timing_ok = 1'b0;
+    end
+
+    // A CTRL read first replaces the old value in the bridge's read data, so
+    // that a TESTS read which never crossed cannot pass as old
+    read_register(CTRL, value, read_errors);
+    read_register(TESTS, value, errors);
+    read_errors += errors;
+    if (read_errors != 0)             outcome = "unread";
+    else if (!timing_ok)              outcome = "untimed";
+    else if (value === old_value)     outcome = "old";
+    else if (value === new_value)     outcome = "new";
+    else if (value === previous_word) outcome = "spoiled";
+    else                              outcome = "other";
+    if (read_errors != 0 || !timing_ok) bench_errors++;
+
+    $display("register  %3d  %7.3f  %s  %5.3f  %s  %08h  %s", step, reset_time - planned_edge,
+             pad(in_window ? "in" : "out", 3), pipe_phase, pad(outcome, 7), value,
+             (outcome == "old" || outcome == "new") ? "pass" : "FAIL");
+    if (outcome != "old" && outcome != "new") failed++;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
   initial begin
@@ -438,12 +571,19 @@ module pti_bridge_reset_tb;
     fab_half   = $realtime - fab_rise_time;
     window_end = fab_period > pipe_period ? fab_half : 0.0;
     $display("clocks  pipe_clk %0.3f ns  fab_clk %0.3f ns  fab_clk high %0.3f ns", pipe_period, fab_period, fab_half);
-    $display("window  %0.3f %0.3f ns from the last-word address edge", 0.0, window_end);
-    $display("target  entry %0d slice %0d at 0x%04h, last word 0x%04h, %0d steps from %s",
-             entry, slice, row_base, row_base + 16'hC, offsets_ps.size(), step_file);
-    $display("table  step  reset_ns  window  pipe_phase_ns  outcome  row_words_3_to_0  result");
-
-    foreach (offsets_ps[index]) run_step(index, offsets_ps[index]);
+    if (target == "row") begin
+      $display("window  %0.3f %0.3f ns from the last-word address edge", 0.0, window_end);
+      $display("target  entry %0d slice %0d at 0x%04h, last word 0x%04h, %0d steps from %s",
+               entry, slice, row_base, row_base + 16'hC, offsets_ps.size(), step_file);
+      $display("table  step  reset_ns  window  pipe_phase_ns  outcome  row_words_3_to_0  result");
+      foreach (offsets_ps[index]) run_step(index, offsets_ps[index]);
+    end else begin
+      $display("window  %0.3f %0.3f ns from the TESTS address edge", 0.0, window_end);
+      $display("target  register TESTS at 0x%04h after word 0 of entry %0d slice %0d at 0x%04h, %0d steps from %s",
+               TESTS, entry, slice, row_base, offsets_ps.size(), step_file);
+      $display("table  step  reset_ns  window  pipe_phase_ns  outcome  value  result");
+      foreach (offsets_ps[index]) run_register_step(index, offsets_ps[index]);
+    end
 
     $display("end  steps %0d  failed %0d  bench_errors %0d", offsets_ps.size(), failed, bench_errors);
     if (failed != 0 || bench_errors != 0) $error("%0d of %0d steps failed", failed, offsets_ps.size());
