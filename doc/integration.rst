@@ -256,6 +256,22 @@ levels by which ``scan_en`` reaches the flip-flops is timed. ``scan_en``
 must settle at the flip-flops before the first shift edge, and stay low
 through any capture cycle that the chip's test adds.
 
+Each corner also has a shift timing model, ``pti_shift_ss.lib``,
+``pti_shift_tt.lib`` and ``pti_shift_ff.lib``, written from the routed
+block and the ``shift`` constraints without ``set_driving_cell``. Its
+library is ``pti_top_shift_ss`` (``_tt``, ``_ff``) and its cell
+``pti_top``, so the top reads it for its shift mode in place of
+``pti_top_ss`` and applies it as section 4.3 says. It carries the setup and
+hold arcs of ``scan_in[0:7]`` and the clock-to-output arcs of
+``scan_out[0:7]`` at the 10 ns shift clock, and no arc on any other port,
+since only the chains carry data that the test reads in shift. The
+functional models time no scan port. ``scan_en`` and ``scan_mode`` carry
+no arc in either model, so the top times neither of them through the
+block. ``make check-timing-model`` compares the SS and FF shift models
+with flat shift timing of the chain ports as it does the functional
+models, within the same tolerance, and fails if a chain port lacks its
+arcs or if any other port but the clocks has one.
+
 6 Debug Bus Contract
 ====================
 
@@ -482,6 +498,8 @@ LEF          Abstract: pins, M9 supply pins, an OVERLAP     ``handoff/pti.lef`` 
              over the L only
 Liberty      Timing models at SS (0.63 V, 100 C), TT        ``handoff/pti_{ss,tt,ff}.lib``      6 MB each
              (0.7 V, 25 C) and FF (0.77 V, 0 C)
+Liberty      Shift timing models at the same corners        ``pti_shift_{ss,tt,ff}.lib``        1.4 MB each
+             (section 5)                                    in the release's folder
 SDC          Constraints of ``func`` and ``shift``, as      ``handoff/pti_{func,shift}.sdc``    1.1 MB each
              read on the routed block
 Pin order    Every signal pin by edge, in order             ``handoff/pti_pins.txt``            0.2 MB
@@ -569,8 +587,8 @@ grade as for the releases.
   (``make macro-clock-slew RELEASE=2.1``).
 * Power: the activity is that of the bench's workload run, and leakage is
   taken at TT.
-* The timing models are compared with flat timing at SS and FF only, at
-  the budgets' context, and the clock pins' own arcs (tree paths, pulse
+* The timing models of both modes are compared with flat timing at SS and
+  FF only, at the budgets' context, and the clock pins' own arcs (tree paths, pulse
   width, period) are not compared.
 * The changes of releases 1.1 and 1.2 were routed with every other net
   held as special wiring, which the router spaces by the layer's rules and

@@ -436,6 +436,16 @@ Parasitics (SPEF)            ``build/pti/handoff_1_0/pti_{ss,tt,ff}.spef``
 Kit set-up script            ``scripts/kit_setup.py``
 ===========================  ================================================
 
+Every release also delivers a shift timing model at each corner,
+``pti_shift_ss.lib``, ``pti_shift_tt.lib`` and ``pti_shift_ff.lib`` in
+the release's folder, written from the routed layout and the ``shift``
+constraints. It carries the setup and hold arcs of ``scan_in[0:7]`` and the
+clock-to-output arcs of ``scan_out[0:7]`` at the 10 ns shift clock, which
+the functional models leave untimed, and no arc on the other ports.
+``scan_en`` and ``scan_mode`` are held by case analysis and untimed in both
+modes, in the models and in the block's constraints, and the Integration
+notes (section 5) say how the top uses the model.
+
 9 Figures
 =========
 

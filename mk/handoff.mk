@@ -3,7 +3,8 @@
 # =============================================================================
 
 HANDOFF_COMMITTED := handoff$(if $(filter 1.0,$(RELEASE)),/release_1_0)
-HANDOFF_VIEWS     := pti.lef pti_ss.lib pti_tt.lib pti_ff.lib pti_func.sdc pti_shift.sdc pti_pins.txt
+HANDOFF_VIEWS     := pti.lef pti_ss.lib pti_tt.lib pti_ff.lib $(addsuffix .lib,$(addprefix pti_shift_,$(HANDOFF_SHIFT))) \
+                     pti_func.sdc pti_shift.sdc pti_pins.txt
 HANDOFF_CHECKS    := $(PTI_OUT)/handoff_checks
 HANDOFF_CASES     := tests/cases/handoff
 

@@ -436,7 +436,9 @@ def evaluate(row, pin, clocks, derates):
 
 
 def compare(rows, pins, clocks, derates, tolerance_ps, tolerance_pct):
+    """Results and failures, with missing ports, checks and arcs ahead of differences."""
     failures = []
+    differences = []
     results = []
     ports = {}
     for row in rows:
@@ -512,7 +514,7 @@ def compare(rows, pins, clocks, derates, tolerance_ps, tolerance_pct):
                 what = "arrival" if arrival is not None else "slack"
                 model_figure = arrival if arrival is not None else slack
                 flat_figure = row["arrival"] if arrival is not None else flat_slack
-                failures.append(f"{name} {row['check']} {row['edge']}: model {what} {model_figure:.2f} ps, "
+                differences.append(f"{name} {row['check']} {row['edge']}: model {what} {model_figure:.2f} ps, "
                                 f"flat {flat_figure:.2f} ps, difference {difference:+.2f} ps "
                                 f"over {limit:.2f} ps{cause}")
         for arc in pin.arcs:
@@ -520,7 +522,71 @@ def compare(rows, pins, clocks, derates, tolerance_ps, tolerance_pct):
                 failures.append(f"{name}: model arc {arc.kind} to {arc.related} has no flat check")
             elif arc.kind not in ("setup_rising", "hold_rising", "rising_edge"):
                 failures.append(f"{name}: model arc {arc.kind} is not compared")
-    return results, failures
+    return results, failures + differences
+
+
+def check_port_arcs(pins, timed, untimed):
+    """Arcs that the mode must carry on each bit of a bus, and ports it must leave bare."""
+    failures = []
+    for bus, width, kinds in timed:
+        for bit in range(width):
+            name = f"{bus}[{bit}]"
+            if name not in pins:
+                failures.append(f"{name}: not in the model")
+                continue
+            carried = {arc.kind for arc in pins[name].arcs}
+            for kind in kinds:
+                if kind not in carried:
+                    failures.append(f"{name}: no {kind} arc in the model, which this mode must carry")
+    for name in untimed:
+        if name not in pins:
+            failures.append(f"{name}: not in the model")
+        elif pins[name].arcs:
+            kinds = ", ".join(sorted({arc.kind for arc in pins[name].arcs}))
+            failures.append(f"{name}: model arcs {kinds} on a port that this mode leaves untimed")
+    return failures
+
+
+def timed_rows(rows, pattern):
+    """The rows of the ports that the mode times, all of them without a pattern."""
+    if pattern is None:
+        return rows
+    kept = [row for row in rows if re.search(pattern, row["port"])]
+    if not kept:
+        raise CheckError(f"no row of the flat table names a port that matches '{pattern}'")
+    return kept
+
+
+def timed_pins(pins, pattern):
+    """The model's pins that the flat tables are compared with."""
+    if pattern is None:
+        return pins
+    return {name: pin for name, pin in pins.items() if pin.is_clock or re.search(pattern, name)}
+
+
+def quiet_port_arcs(pins, pattern):
+    """Ports outside the pattern, clocks aside, must carry no arc."""
+    if pattern is None:
+        return []
+    failures = []
+    for name, pin in sorted(pins.items()):
+        if pin.is_clock or re.search(pattern, name) or not pin.arcs:
+            continue
+        kinds = ", ".join(sorted({arc.kind for arc in pin.arcs}))
+        failures.append(f"{name}: model arcs {kinds} on a port that this mode does not time")
+    return failures
+
+
+def timed_bus(text):
+    try:
+        bus, width, kinds = text.split(":")
+        width = int(width)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"'{text}' is not BUS:WIDTH:ARC,ARC")
+    kinds = [kind for kind in kinds.split(",") if kind]
+    if width < 1 or not kinds:
+        raise argparse.ArgumentTypeError(f"'{text}' names no bit or no arc")
+    return bus, width, kinds
 
 
 # -----------------------------------------------------------------------------
@@ -546,7 +612,7 @@ def summarize(results, corner, label):
               f"{max(member['crpr'] for member in members):>6.2f}  {worst['port']} {worst['edge']}")
 
 
-def summarize_driving(driven_results, model_rows, driven_rows, corner):
+def summarize_driving(driven_results, model_rows, driven_rows, corner, constraints):
     """Difference that the input driving cells make, and how the model follows it."""
     def keyed(items):
         return {(item["port"], item["check"], item["edge"]): item for item in items if item["check"] != "none"}
@@ -569,7 +635,7 @@ def summarize_driving(driven_results, model_rows, driven_rows, corner):
                  "model": driven_model[key]["difference"] if key in driven_model else None}
         groups[(row["direction"], bus_name(key[0]), key[1])].append(entry)
 
-    print(f"driving cells {corner}: functional SDC against the model's constraints, flat slack change (ps)")
+    print(f"driving cells {corner}: {constraints} against the model's constraints, flat slack change (ps)")
     print(f"  {'port':<14} {'check':<9} {'bits':>5} {'slack change':>15} {'data driver':>13} "
           f"{'clock port':>11} {'model error':>12}")
     for (direction, bus, check), members in sorted(groups.items()):
@@ -594,6 +660,13 @@ def main():
     parser.add_argument("--driven", help="flat port table of the functional SDC, whose driving "
                         "cell differences are reported and not judged")
     parser.add_argument("--driven-sdc", help="constraints of the driven table")
+    parser.add_argument("--timed", type=timed_bus, action="append", default=[], metavar="BUS:WIDTH:ARCS",
+                        help="every bit of the bus must carry these arcs, such as scan_out:8:rising_edge")
+    parser.add_argument("--untimed", action="append", default=[], metavar="PORT",
+                        help="a port that must carry no arc, such as one held by case analysis")
+    parser.add_argument("--ports", metavar="REGEX",
+                        help="the ports that the mode times, such as '^scan_(in|out)\\['; the flat tables are "
+                        "read for these alone, and every other port but the clocks must carry no arc")
     parser.add_argument("--tolerance-ps", type=float, default=1.0)
     parser.add_argument("--tolerance-pct", type=float, default=1.0)
     arguments = parser.parse_args()
@@ -602,9 +675,12 @@ def main():
     try:
         pins = read_model(arguments.liberty)
         clocks, rows = read_ports(arguments.table)
+        rows = timed_rows(rows, arguments.ports)
         derates = read_derates(arguments.sdc)
-        results, failures = compare(rows, pins, clocks, derates,
+        results, failures = compare(rows, timed_pins(pins, arguments.ports), clocks, derates,
                                     arguments.tolerance_ps, arguments.tolerance_pct)
+        failures = check_port_arcs(pins, arguments.timed, arguments.untimed) + failures
+        failures = failures + quiet_port_arcs(pins, arguments.ports)
     except CheckError as error:
         print(f"{name}: FAIL, {error}")
         return 1
@@ -627,10 +703,12 @@ def main():
     if arguments.driven:
         try:
             driven_clocks, driven_rows = read_ports(arguments.driven)
-            driven_results, _ = compare(driven_rows, pins, driven_clocks,
+            driven_rows = timed_rows(driven_rows, arguments.ports)
+            driven_results, _ = compare(driven_rows, timed_pins(pins, arguments.ports), driven_clocks,
                                         read_derates(arguments.driven_sdc or arguments.sdc),
                                         arguments.tolerance_ps, arguments.tolerance_pct)
-            summarize_driving(driven_results, rows, driven_rows, arguments.corner)
+            constraints = "functional SDC" if arguments.label == "model" else f"{arguments.label} SDC"
+            summarize_driving(driven_results, rows, driven_rows, arguments.corner, constraints)
         except CheckError as error:
             print(f"{name}: FAIL, driven table: {error}")
             return 1
@@ -641,6 +719,10 @@ def main():
                f"{len(not_carried)} not carried ({', '.join(not_carried) or 'none'}), "
                f"worst difference {worst:.2f} ps, tolerance {tolerance}, "
                f"derates {derates['early']:g}/{derates['late']:g}")
+    required = [f"{bus}[{width - 1}:0] {'/'.join(kinds)}" for bus, width, kinds in arguments.timed]
+    required += [f"{port} none" for port in arguments.untimed]
+    if required:
+        summary += f", arcs {', '.join(required)}"
     if failures:
         print(f"{name}: FAIL, {len(failures)} differences, {summary}")
         return 1

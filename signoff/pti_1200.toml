@@ -85,6 +85,18 @@ committed = "handoff/grade_1200/pti_ff.lib"
 built     = "build/grade_1200/pti/handoff/pti_ff.lib"
 
 [[rebuilt]]
+committed = "handoff/grade_1200/pti_shift_ss.lib"
+built     = "build/grade_1200/pti/handoff/pti_shift_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/grade_1200/pti_shift_tt.lib"
+built     = "build/grade_1200/pti/handoff/pti_shift_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/grade_1200/pti_shift_ff.lib"
+built     = "build/grade_1200/pti/handoff/pti_shift_ff.lib"
+
+[[rebuilt]]
 committed = "handoff/grade_1200/pti_func.sdc"
 built     = "build/grade_1200/pti/handoff/pti_func.sdc"
 

@@ -85,6 +85,18 @@ committed = "handoff/release_4_0/pti_ff.lib"
 built     = "build/release_4_0/pti/handoff/pti_ff.lib"
 
 [[rebuilt]]
+committed = "handoff/release_4_0/pti_shift_ss.lib"
+built     = "build/release_4_0/pti/handoff/pti_shift_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/release_4_0/pti_shift_tt.lib"
+built     = "build/release_4_0/pti/handoff/pti_shift_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/release_4_0/pti_shift_ff.lib"
+built     = "build/release_4_0/pti/handoff/pti_shift_ff.lib"
+
+[[rebuilt]]
 committed = "handoff/release_4_0/pti_func.sdc"
 built     = "build/release_4_0/pti/handoff/pti_func.sdc"
 
