@@ -24,3 +24,13 @@ set capture_column_pitch 1.6
 # to 191 um and the route stage left one track over on one or two gcell
 # edges there. These heights bring both bands to about 47%.
 set band_heights         {north 9.9 south 14.0}
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# M6 keeps no reserve. With the scheduler's entry formed at acceptance the
+# route stage left one M6 edge at slice 4's west side (18.2, 62.7 um) one
+# track over the 0.1 reserve, with free tracks under it (GRT-9010). The nets
+# there are the debug input register's functional outputs on their way to
+# the compare channel, which cross the west macros on M6 alone.
+set route_layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.0 M7 0.2}
