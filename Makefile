@@ -27,7 +27,11 @@ ifeq ($(RELEASE),4.0)
 include mk/release_4_0.mk
 endif
 
-# Release 1.2 is a change in metal on the release 1.1 layout
+# Releases 1.1 and 1.2 are one layout of the release 1.1 RTL, in a folder of
+# its own
+ifeq ($(RELEASE),1.1)
+include mk/release_1_1.mk
+endif
 ifeq ($(RELEASE),1.2)
 include mk/release_1_2.mk
 endif
@@ -48,7 +52,6 @@ help:
 -include mk/model.mk
 -include mk/sim.mk
 -include mk/flow.mk
--include mk/eco.mk
 -include mk/eco_checks.mk
 -include mk/checks.mk
 -include mk/own_checks.mk
@@ -58,18 +61,13 @@ help:
 -include mk/path_groups.mk
 -include mk/grade_equiv.mk
 -include mk/release_inputs.mk
--include mk/release_1_2_equiv.mk
 -include mk/bridge_reset.mk
+-include mk/inject_rules.mk
 -include mk/bridge_sweep.mk
 -include mk/release_2_1_proofs.mk
 -include mk/power_light.mk
 -include mk/floorplan_trial.mk
 
-# Release 1.2's own stages, read for that release alone so that the hash
-# list of the released inputs never takes them
-ifeq ($(RELEASE),1.2)
-include mk/eco_1_2.mk
-endif
 ifneq ($(filter 2.1 3.0 4.0,$(RELEASE)),)
 include mk/release_2_1_checks.mk
 endif

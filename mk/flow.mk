@@ -15,10 +15,8 @@ NETLIST_IN   ?= $(PTI_OUT)/synth/pti.v
 FUNC_SDC     ?= constraints/pti_func.sdc
 PICTURE_RUN  ?= openroad -no_init -exit
 
-# Release 1.1 is a metal-only change of the release 1.0 layout, so its
-# routed stage is eco, built on release 1.0's final.
 RELEASE      ?= 1.1
-ROUTED       := $(if $(filter 1.0,$(RELEASE)),final,eco)
+ROUTED       := final
 
 # Placement may time against a model of the clock tree of its own
 PLACE_SDC    ?= $(FUNC_SDC)
@@ -151,25 +149,14 @@ $(PTI_OUT)/picture/pti.png: $(PTI_OUT)/picture/inputs.sha256
 	  $(PICTURE_RUN) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	@test -s $@
 
-# Release 1.1 puts the stage-error flag, a spare flip-flop, on chain 7, and
-# release 1.2 keeps the release 1.1 chains. Release 2.0, the 1.2 GHz grade,
-# is a new layout with the spares unused, and so are releases 2.1 and 3.0.
 # The settings of a release follow flow/config.tcl, so that release 3.0 is
-# held to its own outline.
+# held to its own outline. No release uses the spare cells.
 FLOORPLAN_SETTINGS := $(foreach file,flow/config.tcl $(GRADE_SETTINGS),--config $(file))
 
-ifneq ($(filter 1.0 2.0 2.1 3.0 4.0,$(RELEASE)),)
 check-floorplan: $(PTI_OUT)/place/pti.odb
 	python3 scripts/check_floorplan.py --def $(PTI_OUT)/place/pti.def \
 	  --floorplan-def $(PTI_OUT)/floorplan/pti.def --chains $(PTI_OUT)/scan/chains.txt \
 	  $(FLOORPLAN_SETTINGS) --kit $(KIT_DIR)/kit.json
-else
-check-floorplan: $(PTI_OUT)/$(ROUTED)_patch/pti.odb
-	python3 scripts/check_floorplan.py --def $(PTI_OUT)/place/pti.def \
-	  --floorplan-def $(PTI_OUT)/floorplan/pti.def --chains $(PTI_OUT)/$(ROUTED)_patch/chains.txt \
-	  $(FLOORPLAN_SETTINGS) --kit $(KIT_DIR)/kit.json \
-	  --chain-spare $$(sed -n 's/^set eco_flag_flop *//p' flow/eco_config.tcl)
-endif
 
 # Three bad inputs: a spare flip-flop added to chain 0, a spare cell taken
 # out of the placed DEF, and a chain list with the flag flip-flop of the ECO
@@ -342,9 +329,12 @@ $(PTI_OUT)/%/power_sources.toml: $(PTI_OUT)/%/pti.odb scripts/bump_sources.py
 # Hand-off views
 # -----------------------------------------------------------------------------
 # Abstract, netlist and constraints in one session, then parasitics and a
-# timing model in one session for each corner.
+# timing model in one session for each corner. A shift mode model of each
+# corner follows, each in a session of its own after the functional ones,
+# whose parasitics it reads.
 HANDOFF_DIR     := $(PTI_OUT)/$(if $(filter 1.0,$(RELEASE)),handoff_1_0,handoff)
 HANDOFF_CORNERS := $(shell sed -n 's/^set handoff_corners *{\(.*\)}/\1/p' flow/config.tcl)
+HANDOFF_SHIFT   := $(HANDOFF_CORNERS)
 HANDOFF_IN      := flow/handoff.tcl $(LATE_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(PTI_OUT)/$(ROUTED)/pti.odb \
                    scripts/pin_order.py
 
@@ -353,7 +343,7 @@ handoff: $(HANDOFF_DIR)/pti.lef $(PTI_OUT)/$(ROUTED)/pti.gds
 $(HANDOFF_DIR)/inputs.sha256: FORCE $(HANDOFF_IN)
 	$(call late_stamp,$(HANDOFF_IN))
 $(HANDOFF_DIR)/pti.lef: $(HANDOFF_DIR)/inputs.sha256
-	@for view in views $(HANDOFF_CORNERS); do \
+	@for view in views $(HANDOFF_CORNERS) $(addprefix shift_,$(HANDOFF_SHIFT)); do \
 	    $(LATE_ENV) PTI_VIEW=$$view PTI_ROUTED=$(ROUTED) PTI_HANDOFF_DIR=$(HANDOFF_DIR) \
 	        $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$$view.log 2>&1 \
 	        || { tail -n 20 $(HANDOFF_DIR)/$$view.log; rm -f $@; exit 1; }; \

@@ -15,14 +15,10 @@ CHECK_RUN      ?= main
 CHECK_TIMEOUT  ?= 900
 CHECK_DIR       = $(CHECKS_OUT)/$(CHECK_RUN)
 
-# The routed design once it exists, else the placed one. Release 1.1 is the
-# patched release 1.0 layout, whose chain list the patch extends, release
-# 1.2 the patched release 1.1 layout with the same chains, and the grade of
-# releases 2.0 and 2.1 layouts of their own. The checks run in sub-makes of this file
-# alone, so the stage follows RELEASE here. NETLIST from the command line
-# wins, while the default that synthesis gives it does not.
+# The routed design once it exists, else the placed one. NETLIST from the
+# command line wins, while the default that synthesis gives it does not.
 RELEASE        ?= 1.1
-ROUTED         := $(if $(filter 1.0 2.0 2.1 3.0 4.0,$(RELEASE)),final,$(if $(filter 1.2,$(RELEASE)),eco_1_2,eco))
+ROUTED         := final
 LAYOUT_STAGE   := $(if $(wildcard $(BUILD)/$(LEVEL)/$(ROUTED)/$(LEVEL).v),$(ROUTED),place)
 ifneq ($(filter command line environment,$(origin NETLIST)),)
 CHECK_NETLIST  ?= $(NETLIST)
@@ -30,7 +26,7 @@ else
 CHECK_NETLIST  ?= $(BUILD)/$(LEVEL)/$(LAYOUT_STAGE)/$(LEVEL).v
 endif
 CHECK_DEF      ?= $(BUILD)/$(LEVEL)/$(LAYOUT_STAGE)/$(LEVEL).def
-CHAIN_LIST     ?= $(BUILD)/$(LEVEL)/$(if $(filter eco eco_1_2,$(LAYOUT_STAGE)),$(LAYOUT_STAGE)_patch,scan)/chains.txt
+CHAIN_LIST     ?= $(BUILD)/$(LEVEL)/scan/chains.txt
 CHECK_KIT      ?= $(BUILD)/kit/kit.json
 
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell

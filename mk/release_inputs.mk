@@ -34,19 +34,15 @@ print-stamped-inputs:
 # -----------------------------------------------------------------------------
 # Release inputs
 # -----------------------------------------------------------------------------
-# Release 1.0 synthesizes the default RTL list, release 1.1 the list that
-# synth-1.1 passes to the synthesis rule, release 2.0 the list that
+# Release 1.0 synthesizes the default RTL list, releases 1.1 and 1.2 the
+# list that mk/release_1_1.mk sets, release 2.0 the list that
 # mk/grade_1200.mk sets, and releases 2.1 and 3.0 the lists that
-# mk/release_2_1.mk and mk/release_3_0.mk set. Release 1.2 is laid out from
-# the release 1.0 synthesis, and its reference netlist is spliced from that
-# synthesis and the syntheses of the release 1.1 list and of the list that
-# synth-1.2 passes, so all three are its inputs. Release 2.1 also lays out
+# mk/release_2_1.mk and mk/release_3_0.mk set. Release 2.1 also lays out
 # with settings and a tree step of its own under flow/release_2_1/, and
 # release 3.0 with those, its own settings and its own macro step under
 # flow/release_3_0/. The floorplan trial's settings are empty for the
 # release and are left out.
-RELEASE_1_1_RTL   := $(shell sed -n 's/.* synth RTL_FILES=\([^ ]*\) .*/\1/p' mk/eco.mk)
-RELEASE_1_2_RTL   := $(shell sed -n 's/.* synth RTL_FILES=\([^ ]*\) .*/\1/p' mk/eco_1_2.mk)
+RELEASE_1_1_RTL   := $(shell sed -n 's/^override RTL_FILES *:= *//p' mk/release_1_1.mk)
 GRADE_RTL         := $(shell sed -n 's/^override RTL_FILES *:= *//p' mk/grade_1200.mk)
 RELEASE_2_1_RTL   := $(shell sed -n 's/^override RTL_FILES *:= *//p' mk/release_2_1.mk)
 RELEASE_2_1_FLOW  := $(shell sed -n -e 's/^override GRADE_SETTINGS *:= *//p' \
@@ -61,11 +57,9 @@ RELEASE_3_0_FLOW  := $(filter flow/%.tcl,$(shell sed -n -e 's/^override GRADE_SE
 # 1.0 and 1.1. mk/grade_1200.mk sets the grade's RTL, constraints, settings,
 # sign-off configuration and testbench period, and the stamp list skips it.
 # For every release, the macro models that sign-off simulates and the GDS
-# merge, which the GDS rule follows by date alone. The release 1.1 digest is
-# the record of the shipped release 1.1 masks. Release 1.2 reads its two make
-# files for RELEASE=1.2 alone: mk/release_1_2.mk sets its RTL list,
-# configuration and views, and mk/eco_1_2.mk its stages, synth-1.2 and the
-# splice of its reference netlist. Release 2.1 is built like the grade,
+# merge, which the GDS rule follows by date alone. mk/release_1_1.mk sets
+# the RTL list and folder of releases 1.1 and 1.2, and mk/release_1_2.mk the
+# configuration and views of release 1.2. Release 2.1 is built like the grade,
 # from mk/release_2_1.mk, which sets its RTL, constraints, settings, tree
 # step, sign-off configuration and testbench period and holds no stamp
 # call. The files that only its sign-off checks read (the macro gate and
@@ -76,12 +70,12 @@ RELEASE_3_0_FLOW  := $(filter flow/%.tcl,$(shell sed -n -e 's/^override GRADE_SE
 # block is listed as well, since it fixes the notch of the slot. The bump
 # feed point script stays out for every release, because sign-off compares
 # what it builds with the listed feed points.
-RELEASE_1_0_INPUTS := design.json design_1_0.json \
-                      signoff/pti.toml signoff/pti_1_0.toml signoff/pti.limits.toml signoff/pti_power.toml \
+RELEASE_1_0_INPUTS := design_1_0.json signoff/pti_1_0.toml signoff/pti.limits.toml signoff/pti_power.toml \
                       mk/sim.mk
-RELEASE_1_1_INPUTS := $(RELEASE_1_0_INPUTS) eco/release_1_1.digest
+RELEASE_1_1_INPUTS := design.json signoff/pti.toml signoff/pti.limits.toml signoff/pti_power.toml \
+                      mk/release_1_1.mk mk/sim.mk
 RELEASE_1_2_INPUTS := design_1_2.json signoff/pti_1_2.toml signoff/pti.limits.toml signoff/pti_power.toml \
-                      mk/release_1_2.mk mk/eco_1_2.mk mk/sim.mk eco/release_1_1.digest scripts/splice_cones.py
+                      mk/release_1_1.mk mk/release_1_2.mk mk/sim.mk
 RELEASE_2_0_INPUTS := design_1200.json signoff/pti_1200.toml signoff/pti_1200.limits.toml signoff/pti_power.toml \
                       mk/grade_1200.mk mk/sim.mk
 RELEASE_2_1_INPUTS := design_2_1.json signoff/pti_2_1.toml signoff/pti_2_1.limits.toml signoff/pti_power.toml \
@@ -97,8 +91,7 @@ SHARED_INPUTS      := sim/models/fakeram_256x128.sv sim/models/fakeram_256x64.sv
 RELEASE_INPUTS_OUT ?= /dev/stdout
 
 print-release-inputs:
-	@test -n "$(RELEASE_1_1_RTL)" || { echo "print-release-inputs: no RTL list in the synth-1.1 rule of mk/eco.mk" >&2; exit 1; }
-	@test -n "$(RELEASE_1_2_RTL)" || { echo "print-release-inputs: no RTL list in the synth-1.2 rule of mk/eco_1_2.mk" >&2; exit 1; }
+	@test -n "$(RELEASE_1_1_RTL)" || { echo "print-release-inputs: no RTL_FILES in mk/release_1_1.mk" >&2; exit 1; }
 	@test -n "$(GRADE_RTL)" || { echo "print-release-inputs: no RTL_FILES in mk/grade_1200.mk" >&2; exit 1; }
 	@test -n "$(RELEASE_2_1_RTL)" || { echo "print-release-inputs: no RTL_FILES in mk/release_2_1.mk" >&2; exit 1; }
 	@test $(words $(RELEASE_2_1_FLOW)) = 2 \
@@ -108,13 +101,8 @@ print-release-inputs:
 	    || { echo "print-release-inputs: no GRADE_SETTINGS, MACROS_SCRIPT and CTS_SCRIPT in mk/release_3_0.mk" >&2; exit 1; }
 	@folder=$$(mktemp -d) || exit 1; trap 'rm -rf $$folder' EXIT; \
 	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.0 STAMPED_INPUTS_OUT=$$folder/1.0 > /dev/null && \
-	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.1 RTL_FILES=$(RELEASE_1_1_RTL) \
-	    STAMPED_INPUTS_OUT=$$folder/1.1 > /dev/null && \
+	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.1 STAMPED_INPUTS_OUT=$$folder/1.1 > /dev/null && \
 	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.2 STAMPED_INPUTS_OUT=$$folder/1.2 > /dev/null && \
-	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.2 RTL_FILES=$(RELEASE_1_1_RTL) \
-	    STAMPED_INPUTS_OUT=$$folder/1.2_donor_1_1 > /dev/null && \
-	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=1.2 RTL_FILES=$(RELEASE_1_2_RTL) \
-	    STAMPED_INPUTS_OUT=$$folder/1.2_donor_1_2 > /dev/null && \
 	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=2.0 STAMPED_INPUTS_OUT=$$folder/2.0 > /dev/null && \
 	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=2.1 STAMPED_INPUTS_OUT=$$folder/2.1 > /dev/null && \
 	$(MAKE) --no-print-directory -s print-stamped-inputs RELEASE=3.0 STAMPED_INPUTS_OUT=$$folder/3.0 > /dev/null || exit 1; \
@@ -128,11 +116,10 @@ print-release-inputs:
 	    grep -qx -- "$$file" $$folder/3.0 \
 	        || { echo "print-release-inputs: the release 3.0 stamps hold no $$file" >&2; exit 1; }; \
 	done; \
-	grep -qx -- '$(RELEASE_1_2_RTL)' $$folder/1.2_donor_1_2 \
-	    || { echo "print-release-inputs: the release 1.2 stamps hold no $(RELEASE_1_2_RTL)" >&2; exit 1; }; \
-	grep -qx -- 'flow/eco_1_2_patch.tcl' $$folder/1.2 \
-	    || { echo "print-release-inputs: the release 1.2 stamps hold no stage of mk/eco_1_2.mk" >&2; exit 1; }; \
-	cat $$folder/1.2_donor_1_1 $$folder/1.2_donor_1_2 >> $$folder/1.2; \
+	for release in 1.1 1.2; do \
+	    grep -qx -- '$(RELEASE_1_1_RTL)' $$folder/$$release \
+	        || { echo "print-release-inputs: the release $$release stamps hold no $(RELEASE_1_1_RTL)" >&2; exit 1; }; \
+	done; \
 	{ for release in 1.0 1.1 1.2 2.0 2.1 3.0; do sed "s@^@$$release @" $$folder/$$release; done; \
 	  printf '1.0 %s\n' $(RELEASE_1_0_INPUTS) $(SHARED_INPUTS); \
 	  printf '1.1 %s\n' $(RELEASE_1_1_INPUTS) $(SHARED_INPUTS); \
@@ -160,9 +147,9 @@ check-release-inputs:
 # and a list with one cut line must fail the same way. Then the release 2.0
 # period changes by one byte in the grade's function constraints and in its
 # make include (833 to 883 and 0.833 to 0.883). Then the SETTLE code of the
-# release 1.2 bridge (2'd3 to 2'd2), and apart from it the pipe_clk period in
-# the release 1.2 design file (0.909 to 0.809), each one byte in a file that
-# only release 1.2 lists. Then the latency of the macro clock gates in the
+# bridge that every release lists (2'd3 to 2'd2), and apart from it the
+# pipe_clk period in the release 1.2 design file (0.909 to 0.809), one byte
+# in a file that only release 1.2 lists. Then the latency of the macro clock gates in the
 # release 2.1 place constraints (-125 to -135), one byte in a file that only
 # release 2.1 lists, and the middle channel in the release 3.0 settings
 # (16.2 to 16.3), one byte in a file that only release 3.0 lists. Last, the
@@ -176,7 +163,7 @@ RELEASE_RTL_BYTE   := rtl/pti_shadow.sv
 RELEASE_REMOVED    := signoff/pti.limits.toml
 GRADE_PERIOD       := constraints/pti_1200_func.sdc
 GRADE_MAKE         := mk/grade_1200.mk
-RELEASE_1_2_STATE  := rtl/release_1_2/pti_bridge_fab.sv
+RELEASE_1_2_STATE  := rtl/pti_bridge_fab.sv
 RELEASE_1_2_DESIGN := design_1_2.json
 RELEASE_2_1_PLACE  := constraints/pti_2_1_place.sdc
 RELEASE_3_0_CONFIG := flow/release_3_0/config.tcl

@@ -169,7 +169,7 @@ sim-stageerr-negative:
 # -----------------------------------------------------------------------------
 # The bench top on a netlist of pti_top, four-state from unknown values, with
 # the kit's cell models and the macro models. tools/ defines netlist_tb_sim.
-SIM_NETLIST         ?= $(BUILD)/$(LEVEL)/eco/$(LEVEL).v
+SIM_NETLIST         ?= $(BUILD)/$(LEVEL)/final/$(LEVEL).v
 SIM_NETLIST_TESTS   ?= stageerr
 SIM_NETLIST_TIMEOUT ?= 1800
 SIM_MACRO_MODELS    := $(sort $(wildcard sim/models/fakeram_*.sv))

@@ -15,6 +15,8 @@ CONFIG_3_0=signoff/${LEVEL}_3_0.toml
 CONFIG_4_0=signoff/${LEVEL}_4_0.toml
 PLACED=$BUILD/$LEVEL/place/$LEVEL.def
 STITCHED=$BUILD/$LEVEL/place/$LEVEL.v
+PLACED_1_1=$BUILD/release_1_1/$LEVEL/place/$LEVEL.def
+STITCHED_1_1=$BUILD/release_1_1/$LEVEL/place/$LEVEL.v
 PLACED_1200=$BUILD/grade_1200/$LEVEL/place/$LEVEL.def
 STITCHED_1200=$BUILD/grade_1200/$LEVEL/place/$LEVEL.v
 PLACED_2_1=$BUILD/release_2_1/$LEVEL/place/$LEVEL.def
@@ -86,14 +88,14 @@ done
 
 # The rest runs in four lanes side by side, each a string of steps one
 # after the other. The lanes share no output folder: lane 1 writes to
-# equiv_1200, equiv_1_2 and the formal folders of releases 1.1 and 2.0,
-# lane 2 to formal_2_1, equiv_2_1, sim_2_1_open, release_2_1/formal,
-# bridge_reset, bridge_sweep and sim, lane 3 to pti, checks and the
-# layout folders of grade_1200, release_2_1 and release_3_0, and lane 4
-# to the folder of release 4.0. The kit of each build
-# folder is made first, one after the other, since every make of a folder
-# reads it.
-step kits bash -c "make kit && make kit RELEASE=2.0 && make kit RELEASE=2.1 && make kit RELEASE=3.0 && make kit RELEASE=4.0"
+# equiv_1200, the formal folders of releases 1.1, 1.2 and 2.0 and the
+# layout folder of release 1.1, lane 2 to formal_2_1, equiv_2_1,
+# sim_2_1_open, release_2_1/formal, and the bridge_reset, bridge_pre_mend,
+# inject_rules, bridge_sweep and sim folders of release 1.1, lane 3 to pti,
+# checks and the layout folders of grade_1200, release_2_1 and release_3_0,
+# and lane 4 to the folder of release 4.0. The kit of each build folder is
+# made first, one after the other, since every make of a folder reads it.
+step kits bash -c "make kit RELEASE=1.0 && make kit RELEASE=1.1 && make kit RELEASE=2.0 && make kit RELEASE=2.1 && make kit RELEASE=3.0 && make kit RELEASE=4.0"
 
 # A lane step runs like a step and adds its name to the lane's list, which
 # is reported once every lane has ended
@@ -104,26 +106,33 @@ lane_step() {
     run "$@"
 }
 
-# Lane 1: the grade's and release 1.2's RTL against release 1.1 and the
-# miter proofs of the surviving mutants of releases 1.1, 1.2 and 2.0
+# Lane 1: the grade's RTL against release 1.1 and the miter proofs of the
+# surviving mutants of releases 1.1, 1.2 and 2.0, then release 1.1, laid
+# out in its own build folder, through placement
 lane_proofs() {
     lane_step 1 equiv-grade make equiv-grade
     lane_step 1 equiv-grade-negative make equiv-grade-negative
     lane_step 1 formal-2.0 make formal-mutants RELEASE=2.0
     lane_step 1 formal-2.0-negative make formal-mutants-negative RELEASE=2.0
-    lane_step 1 equiv-1.2 make equiv-1.2
-    lane_step 1 equiv-1.2-negative make equiv-1.2-negative
     lane_step 1 formal-1.2 make formal-mutants RELEASE=1.2
     lane_step 1 formal-1.2-negative make formal-mutants-negative RELEASE=1.2
     lane_step 1 formal make formal-mutants
     lane_step 1 formal-negative make formal-mutants-negative
+
+    lane_step 1 synth-1.1 make synth RELEASE=1.1
+    lane_step 1 place-1.1 make place RELEASE=1.1
+    lane_step 1 floorplan-1.1 make check-floorplan RELEASE=1.1
+    lane_step 1 early-1.1 signoff run "$CONFIG" --early "$PLACED_1_1"
+    lane_step 1 pins-kept make check-pins-kept RELEASE=1.1
+    lane_step 1 equivalence-1.1 make equivalence RELEASE=1.1 NETLIST="$STITCHED_1_1"
 }
 
 # Lane 2: release 2.1's proofs of its macro gates and read data loads, its
 # RTL against release 2.0, the four-state runs with the gates as written
 # and forced open and the proofs of its surviving mutants; then the fabric
 # reset across a last-word write, in the directed test and in the bench's
-# reset run at 2.727 ns, the RTL four-state check and the stage error tests
+# reset run at 2.727 ns, the directed cases of the injection rules with the
+# RTL before their mend, the RTL four-state check and the stage error tests
 lane_release_2_1() {
     lane_step 2 proof-macro-gates make proof-macro-gates
     lane_step 2 proof-macro-gates-negative make proof-macro-gates-negative
@@ -135,6 +144,8 @@ lane_release_2_1() {
     lane_step 2 formal-2.1 make formal-mutants RELEASE=2.1
     lane_step 2 formal-2.1-negative make formal-mutants-negative RELEASE=2.1
     lane_step 2 bridge-reset make bridge-reset
+    lane_step 2 inject-rules make inject-rules
+    lane_step 2 inject-rules-negative make inject-rules-negative
     lane_step 2 resets-2727-negative make resets-2727-negative
     lane_step 2 xcheck make xcheck
     lane_step 2 stageerr-negative make sim-stageerr-negative
@@ -142,21 +153,19 @@ lane_release_2_1() {
 }
 
 # Lane 3: the withdrawn-macro case, whose folder lies in the synthesis
-# folder, the flow through global placement, which release 1.1 shares with
-# release 1.0, then the 1.2 GHz grade, release 2.1 and release 3.0 in its
-# smaller slot through placement, each in its own build folder
+# folder, release 1.0 through global placement, then the 1.2 GHz grade,
+# release 2.1 and release 3.0 in its smaller slot through placement, each in
+# its own build folder
 lane_layouts() {
-    lane_step 3 withdrawn make check-withdrawn
-    lane_step 3 synth make synth
-    lane_step 3 synth-1.1 make synth-1.1
-    lane_step 3 place make place
+    lane_step 3 withdrawn make check-withdrawn RELEASE=1.0
+    lane_step 3 synth make synth RELEASE=1.0
+    lane_step 3 place make place RELEASE=1.0
     lane_step 3 floorplan make check-floorplan RELEASE=1.0
-    lane_step 3 floorplan-negative make check-floorplan-negative
+    lane_step 3 floorplan-negative make check-floorplan-negative RELEASE=1.0
     lane_step 3 early signoff run "$CONFIG_1_0" --early "$PLACED"
-    lane_step 3 pins-kept make check-pins-kept
-    lane_step 3 own make own-checks LAYOUT_STAGE=place
-    lane_step 3 negative make own-checks-negative LAYOUT_STAGE=place
-    lane_step 3 equivalence make equivalence NETLIST="$STITCHED"
+    lane_step 3 own make own-checks LAYOUT_STAGE=place RELEASE=1.0
+    lane_step 3 negative make own-checks-negative LAYOUT_STAGE=place RELEASE=1.0
+    lane_step 3 equivalence make equivalence RELEASE=1.0 NETLIST="$STITCHED"
 
     lane_step 3 synth-2.0 make synth RELEASE=2.0
     lane_step 3 place-2.0 make place RELEASE=2.0
@@ -202,7 +211,7 @@ lane_release_4_0() {
 }
 
 rm -f "$LOGS"/lane-*.names
-echo "=== lanes: proofs against release 1.1; release 2.1 and the simulator's tests; layouts; release 4.0 (side by side)"
+echo "=== lanes: proofs against release 1.1 and release 1.1's layout; release 2.1 and the simulator's tests; layouts; release 4.0 (side by side)"
 lane_proofs &
 lane_release_2_1 &
 lane_layouts &

@@ -22,25 +22,26 @@ mkdir -p "$LOGS"
 
 failed=""
 
-# Layout to GDS and views, then the committed feed points against the built.
-# Releases 1.1 and 1.2 also need their resynthesized netlists, and release
-# 1.2 the netlist spliced from them.
+# Layout to GDS and views, then the committed feed points against the built
 targets="gds handoff bump-sources picture-final"
-[ "$RELEASE" = 1.1 ] && targets="synth-1.1 $targets eco-layers picture-eco"
-[ "$RELEASE" = 1.2 ] && targets="synth-1.2-incremental $targets eco-1.2-layers picture-eco-1.2"
 make $targets > "$LOGS/build.log" 2>&1 \
     || { tail -n 40 "$LOGS/build.log"; echo "signoff: the build failed"; exit 1; }
 
 signoff run "$CONFIG" "$@" 2>&1 | tee "$LOGS/signoff.log"
 [ "${PIPESTATUS[0]}" -eq 0 ] || failed="$failed signoff"
 
-# Every release run also shows that the release inputs are unchanged. The
-# releases check the release 1.0 layout against its digest, releases 1.1
-# and 1.2 the release 1.1 layout against its own, and the grade its
+# Every release run also shows that the release inputs are unchanged and
+# runs the directed cases of the injection rules on the RTL of every
+# release, and on the RTL before their mend, where exactly the fault cases
+# must fail. Release 1.0 checks its layout against its digest. Releases 1.0,
+# 1.1 and 1.2 run the directed test of a fabric reset across a last-word
+# write on the RTL, with the bridge before its mend as the failure case, and
+# on their final netlist, and releases 1.1 and 1.2 the bench's reset run at
+# 2.727 ns on their RTL and on that copy. Release 1.1
+# adds the stage error test on its netlist and on faulty copies of its RTL,
+# and release 1.2 the proofs of its surviving mutants. The grade checks its
 # placement gate, the groups after the tree, its RTL against release 1.1 and
-# the proofs of its surviving mutants. Release 1.2 also reads the bridge's
-# state table, runs the reset test on both netlists and the RTL, and proves
-# its RTL against release 1.1. Release 2.1 adds the gate of each macro
+# the proofs of its surviving mutants. Release 2.1 adds the gate of each macro
 # clock pin, their slews, the proofs of the gate enables and of the read
 # data loads, its RTL against release 2.0 and the four-state runs with every
 # macro gate open. Both 1.2 GHz releases report their light-load power.
@@ -54,14 +55,11 @@ signoff run "$CONFIG" "$@" 2>&1 | tee "$LOGS/signoff.log"
 # RTL checks with the proofs of its split capture gates.
 checks="xcheck own-checks clock-report path-groups check-floorplan check-floorplan-negative \
         check-handoff check-handoff-negative check-timing-model-negative \
-        check-release-inputs check-release-inputs-negative"
+        check-release-inputs check-release-inputs-negative inject-rules inject-rules-negative"
 case "$RELEASE" in
-    1.1) checks="$checks check-digest check-digest-negative check-digest-1.1 check-digest-1.1-negative \
-                 check-eco-negative sim-netlist-stageerr mutants-stage-error" ;;
-    1.2) checks="$checks check-digest check-digest-1.1 check-digest-1.1-negative check-eco-1.2-negative \
-                 check-state-table check-patch-netlist check-splice-negative bridge-reset bridge-reset-netlist-1.2 bridge-reset-netlist-1.1 resets-2727-negative \
-                 equiv-1.2 equiv-1.2-negative formal-mutants formal-mutants-negative" ;;
-    1.0) checks="$checks check-digest" ;;
+    1.1) checks="$checks bridge-reset bridge-reset-final resets-2727-negative sim-netlist-stageerr mutants-stage-error" ;;
+    1.2) checks="$checks bridge-reset bridge-reset-final resets-2727-negative formal-mutants formal-mutants-negative" ;;
+    1.0) checks="$checks check-digest check-digest-negative bridge-reset bridge-reset-final" ;;
     2.0) checks="$checks check-placement-gate check-placement-gate-negative path-groups-tree equiv-grade equiv-grade-negative \
                  formal-mutants formal-mutants-negative power-light-window power-light-window-negative power-light" ;;
     2.1) checks="$checks check-placement-gate check-placement-gate-negative path-groups-tree \

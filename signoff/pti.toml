@@ -6,21 +6,9 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/pti/synth_1_1/pti.v"
-def   = "build/pti/eco/pti.def"
-gds   = "build/pti/eco/pti.gds"
-
-# =============================================================================
-# Metal-only change on the release 1.0 layout
-# =============================================================================
-# The start is the release 1.0 layout, built from the release 1.0 inputs and
-# checked against its committed digest before the change starts. The patch
-# is routed on M2 to M6 with their vias, and every layer from V6 up is held.
-[frozen]
-start  = "build/pti/final/pti.def"
-keep   = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.1 adds STATUS.STAGE_ERROR on spare cells in metal and vias up to M6 alone"
+synth = "build/release_1_1/pti/synth/pti.v"
+def   = "build/release_1_1/pti/final/pti.def"
+gds   = "build/release_1_1/pti/final/pti.gds"
 
 # =============================================================================
 # Modes
@@ -73,40 +61,52 @@ to_ns   = "stream_end_ns"
 
 [[rebuilt]]
 committed = "signoff/pti_power.toml"
-built     = "build/pti/eco/power_sources.toml"
+built     = "build/release_1_1/pti/final/power_sources.toml"
 
 # =============================================================================
 # Hand-off views
 # =============================================================================
-# The committed views are those that make handoff builds from the patched
-# layout (make handoff-update copies them)
+# The release's views, which make handoff builds from its final layout
+# (make handoff-update copies them)
 [[rebuilt]]
 committed = "handoff/pti.lef"
-built     = "build/pti/handoff/pti.lef"
+built     = "build/release_1_1/pti/handoff/pti.lef"
 
 [[rebuilt]]
 committed = "handoff/pti_ss.lib"
-built     = "build/pti/handoff/pti_ss.lib"
+built     = "build/release_1_1/pti/handoff/pti_ss.lib"
 
 [[rebuilt]]
 committed = "handoff/pti_tt.lib"
-built     = "build/pti/handoff/pti_tt.lib"
+built     = "build/release_1_1/pti/handoff/pti_tt.lib"
 
 [[rebuilt]]
 committed = "handoff/pti_ff.lib"
-built     = "build/pti/handoff/pti_ff.lib"
+built     = "build/release_1_1/pti/handoff/pti_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/pti_shift_ss.lib"
+built     = "build/release_1_1/pti/handoff/pti_shift_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/pti_shift_tt.lib"
+built     = "build/release_1_1/pti/handoff/pti_shift_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/pti_shift_ff.lib"
+built     = "build/release_1_1/pti/handoff/pti_shift_ff.lib"
 
 [[rebuilt]]
 committed = "handoff/pti_func.sdc"
-built     = "build/pti/handoff/pti_func.sdc"
+built     = "build/release_1_1/pti/handoff/pti_func.sdc"
 
 [[rebuilt]]
 committed = "handoff/pti_shift.sdc"
-built     = "build/pti/handoff/pti_shift.sdc"
+built     = "build/release_1_1/pti/handoff/pti_shift.sdc"
 
 [[rebuilt]]
 committed = "handoff/pti_pins.txt"
-built     = "build/pti/handoff/pti_pins.txt"
+built     = "build/release_1_1/pti/handoff/pti_pins.txt"
 
 # =============================================================================
 # Crossings

@@ -85,6 +85,18 @@ committed = "handoff/release_1_0/pti_ff.lib"
 built     = "build/pti/handoff_1_0/pti_ff.lib"
 
 [[rebuilt]]
+committed = "handoff/release_1_0/pti_shift_ss.lib"
+built     = "build/pti/handoff_1_0/pti_shift_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/release_1_0/pti_shift_tt.lib"
+built     = "build/pti/handoff_1_0/pti_shift_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/release_1_0/pti_shift_ff.lib"
+built     = "build/pti/handoff_1_0/pti_shift_ff.lib"
+
+[[rebuilt]]
 committed = "handoff/release_1_0/pti_func.sdc"
 built     = "build/pti/handoff_1_0/pti_func.sdc"
 

@@ -5,28 +5,10 @@ include = ["signoff/pti.limits.toml", "signoff/pti_power.toml"]
 design  = "design_1_2.json"
 patience = 4
 
-# The reference netlist is the release 1.0 synthesis that the layout
-# carries, with the next-state logic of the registers that releases 1.1 and
-# 1.2 change taken from the synthesis of their RTL (make synth-1.2-incremental).
 [files]
-synth = "build/pti/synth_1_2_incremental/pti.v"
-def   = "build/pti/eco_1_2/pti.def"
-gds   = "build/pti/eco_1_2/pti.gds"
-
-# =============================================================================
-# Metal-only change on the release 1.1 layout
-# =============================================================================
-# The start is the release 1.1 layout, built from the release 1.1 inputs and
-# checked against its committed digest before the change starts. The patch
-# is routed on M2 and M3 with their vias, and every layer from V3 up is held.
-# M1 is not listed, because a new VIA12 at a spare's pin has its bottom
-# enclosure on M1. That enclosure lies inside the pin, and the layer check
-# of the GDS (make eco-1.2-layers) shows the M1 mask unchanged.
-[frozen]
-start  = "build/pti/eco/pti.def"
-keep   = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.2 changes the bridge's next-state logic on spare cells in M2, M3 and their vias alone"
+synth = "build/release_1_1/pti/synth/pti.v"
+def   = "build/release_1_1/pti/final/pti.def"
+gds   = "build/release_1_1/pti/final/pti.gds"
 
 # =============================================================================
 # Modes
@@ -79,40 +61,52 @@ to_ns   = "stream_end_ns"
 
 [[rebuilt]]
 committed = "signoff/pti_power.toml"
-built     = "build/pti/eco_1_2/power_sources.toml"
+built     = "build/release_1_1/pti/final/power_sources.toml"
 
 # =============================================================================
 # Hand-off views
 # =============================================================================
-# The release's views, which make handoff RELEASE=1.2 builds from its
-# patched layout (make handoff-update RELEASE=1.2 copies them)
+# The release's views, which make handoff RELEASE=1.2 builds from the
+# release 1.1 layout (make handoff-update RELEASE=1.2 copies them)
 [[rebuilt]]
 committed = "handoff/release_1_2/pti.lef"
-built     = "build/pti/handoff_1_2/pti.lef"
+built     = "build/release_1_1/pti/handoff/pti.lef"
 
 [[rebuilt]]
 committed = "handoff/release_1_2/pti_ss.lib"
-built     = "build/pti/handoff_1_2/pti_ss.lib"
+built     = "build/release_1_1/pti/handoff/pti_ss.lib"
 
 [[rebuilt]]
 committed = "handoff/release_1_2/pti_tt.lib"
-built     = "build/pti/handoff_1_2/pti_tt.lib"
+built     = "build/release_1_1/pti/handoff/pti_tt.lib"
 
 [[rebuilt]]
 committed = "handoff/release_1_2/pti_ff.lib"
-built     = "build/pti/handoff_1_2/pti_ff.lib"
+built     = "build/release_1_1/pti/handoff/pti_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/release_1_2/pti_shift_ss.lib"
+built     = "build/release_1_1/pti/handoff/pti_shift_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/release_1_2/pti_shift_tt.lib"
+built     = "build/release_1_1/pti/handoff/pti_shift_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/release_1_2/pti_shift_ff.lib"
+built     = "build/release_1_1/pti/handoff/pti_shift_ff.lib"
 
 [[rebuilt]]
 committed = "handoff/release_1_2/pti_func.sdc"
-built     = "build/pti/handoff_1_2/pti_func.sdc"
+built     = "build/release_1_1/pti/handoff/pti_func.sdc"
 
 [[rebuilt]]
 committed = "handoff/release_1_2/pti_shift.sdc"
-built     = "build/pti/handoff_1_2/pti_shift.sdc"
+built     = "build/release_1_1/pti/handoff/pti_shift.sdc"
 
 [[rebuilt]]
 committed = "handoff/release_1_2/pti_pins.txt"
-built     = "build/pti/handoff_1_2/pti_pins.txt"
+built     = "build/release_1_1/pti/handoff/pti_pins.txt"
 
 # =============================================================================
 # Crossings
