@@ -1,14 +1,12 @@
 # =============================================================================
-# release_1_2.mk  Configuration and views of release 1.2
+# release_1_2.mk  Configuration of release 1.2
 # =============================================================================
 # Included for RELEASE=1.2 ahead of every other make file. Release 1.2 is
-# the release 1.1 layout, signed off with its own configuration against its
-# own committed views.
+# the release 1.1 layout and views, signed off with its own configuration.
 
 include mk/release_1_1.mk
 
-override HANDOFF_COMMITTED := handoff/release_1_2
-override SIGNOFF_CONFIG    := signoff/pti_1_2.toml
+override SIGNOFF_CONFIG := signoff/pti_1_2.toml
 
 # -----------------------------------------------------------------------------
 # Mutant proofs

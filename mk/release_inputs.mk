@@ -59,7 +59,7 @@ RELEASE_3_0_FLOW  := $(filter flow/%.tcl,$(shell sed -n -e 's/^override GRADE_SE
 # For every release, the macro models that sign-off simulates and the GDS
 # merge, which the GDS rule follows by date alone. mk/release_1_1.mk sets
 # the RTL list and folder of releases 1.1 and 1.2, and mk/release_1_2.mk the
-# configuration and views of release 1.2. Release 2.1 is built like the grade,
+# configuration of release 1.2. Release 2.1 is built like the grade,
 # from mk/release_2_1.mk, which sets its RTL, constraints, settings, tree
 # step, sign-off configuration and testbench period and holds no stamp
 # call. The files that only its sign-off checks read (the macro gate and

@@ -66,46 +66,46 @@ built     = "build/release_1_1/pti/final/power_sources.toml"
 # =============================================================================
 # Hand-off views
 # =============================================================================
-# The release's views, which make handoff RELEASE=1.2 builds from the
-# release 1.1 layout (make handoff-update RELEASE=1.2 copies them)
+# Release 1.2 is the release 1.1 layout, so its views are those of release
+# 1.1 (make handoff-update copies them)
 [[rebuilt]]
-committed = "handoff/release_1_2/pti.lef"
+committed = "handoff/pti.lef"
 built     = "build/release_1_1/pti/handoff/pti.lef"
 
 [[rebuilt]]
-committed = "handoff/release_1_2/pti_ss.lib"
+committed = "handoff/pti_ss.lib"
 built     = "build/release_1_1/pti/handoff/pti_ss.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_2/pti_tt.lib"
+committed = "handoff/pti_tt.lib"
 built     = "build/release_1_1/pti/handoff/pti_tt.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_2/pti_ff.lib"
+committed = "handoff/pti_ff.lib"
 built     = "build/release_1_1/pti/handoff/pti_ff.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_2/pti_shift_ss.lib"
+committed = "handoff/pti_shift_ss.lib"
 built     = "build/release_1_1/pti/handoff/pti_shift_ss.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_2/pti_shift_tt.lib"
+committed = "handoff/pti_shift_tt.lib"
 built     = "build/release_1_1/pti/handoff/pti_shift_tt.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_2/pti_shift_ff.lib"
+committed = "handoff/pti_shift_ff.lib"
 built     = "build/release_1_1/pti/handoff/pti_shift_ff.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_2/pti_func.sdc"
+committed = "handoff/pti_func.sdc"
 built     = "build/release_1_1/pti/handoff/pti_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/release_1_2/pti_shift.sdc"
+committed = "handoff/pti_shift.sdc"
 built     = "build/release_1_1/pti/handoff/pti_shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/release_1_2/pti_pins.txt"
+committed = "handoff/pti_pins.txt"
 built     = "build/release_1_1/pti/handoff/pti_pins.txt"
 
 # =============================================================================
