@@ -395,8 +395,9 @@ Release 1.1 adds ``STATUS.STAGE_ERROR`` to the release 1.0 layout in metal
 and vias alone, on the spare cells of the Specification, section 9.4. The
 change was reviewed for the ways in which such a change can go wrong
 without any functional test noticing. Each risk is listed below with the
-check or run that covers it. All of them run in ``make signoff`` of
-release 1.1.
+check or run that covers it. They ran in ``make signoff`` of release 1.1
+up to commit ``4850c92``. Release 1.1 is now laid out from its own RTL
+(section 9), and its release run no longer makes these checks.
 
 .. list-table::
    :header-rows: 1
@@ -550,8 +551,8 @@ release RTL at the grade's period.
      - No register is cloned. The expected read change duplicates only
        logic after the registers, and the shadow index keeps its
        registers.
-     - ``make equiv-grade`` (grade RTL against release 1.1 RTL, 806 of
-       806 points proved and the one listed difference shown) and
+     - ``make equiv-grade`` (grade RTL against release 1.1 RTL, every
+       point proved with no listed difference since L3) and
        ``make equiv-grade-negative`` (a changed index bit fails).
    * - G6
      - minor
@@ -575,13 +576,13 @@ release RTL at the grade's period.
        phase lets the slave send a row whose last word the master never
        drove, and the pipe side performs the one-cycle request.
      - The grade's bridge waits one more fabric cycle before a request, so
-       the reset reaches it first. Only ``u_bridge_fab.state``'s next
-       state differs from release 1.1, and each bridge access takes one
-       more wait state. The releases pass the run at 909 ps only because
-       its reset trials miss the fault's window there (H1).
+       the reset reaches it first, and each bridge access takes one more
+       wait state. The releases passed the run at 909 ps only because its
+       reset trials miss the fault's window there (H1). The bridge is now
+       that of every release (L3).
      - Sign-off's bench on the grade (``+test=resets``), Run 17: Grade pti_1200.
-       ``make equiv-grade``, whose list of differences holds that one
-       register, and which fails if it differs no more or another does.
+       ``make equiv-grade``, which listed ``u_bridge_fab.state`` as the one
+       difference from release 1.1 until L3 and now lists none.
 
 5 Review of Release 1.2
 =======================
@@ -592,7 +593,9 @@ work against the released project: the fault at the clocks that the
 release ships at, the testbench's time limits, the digest of the start
 layout, the scan chains and the time of continuous integration. The
 findings H1 to H5 are listed below with their fixes and the checks or
-runs that cover them.
+runs that cover them. The checks of the change in metal (H3, H4) ran up
+to commit ``4850c92``. Release 1.2 is now the release 1.1 layout
+(section 9), and the fault of H1 is closed in every release.
 
 .. list-table::
    :header-rows: 1
@@ -616,7 +619,7 @@ runs that cover them.
        three or more, and the release notes' margin of one pipe cycle, are
        wrong.
      - The specification states the window as the cause and gives the
-       bridge's clock range (Specification, sections 8.2 and 17.2). A
+       bridge's clock range (Specification, section 8.2). A
        directed test drops the reset across the window at 909 ps against
        2.5 ns. The outcome of each sweep point on release 1.1 was
        predicted before the runs.
@@ -955,3 +958,84 @@ M6 at T0's west edge, the only horizontal layer across the macro rows,
 was full from y = 128 to 191 um in the first routed layouts, and the north
 row moved 1.3 um into the centre band, which the trial route used to 36%
 (Run 28).
+
+9 Review of the Changes in Every Release
+========================================
+
+Four faults of the released design were shown with a failing case after
+release 4.0. Each is fixed in every release, and each release is laid out
+anew (Specification, section 21). The findings L1 to L4 are listed below
+with their fixes and the checks that cover them. The sign-off runs of the
+new layouts are not yet recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - serious
+     - The entry of the next injection was computed when the previous one
+       passed, so a ``TESTS`` write while armed acted one injection late.
+       With the list at ``BASE`` 138 and ``COUNT`` 12, a write of
+       ``BASE`` 224 and ``COUNT`` 17 before the first injection sent
+       ``inj_entry`` 138 where 224 is expected, and after a full list of
+       three tests at 40 a write of ``BASE`` 100 sent 40 where 100 is
+       expected.
+     - The entry is formed at acceptance from the ``BASE``, ``COUNT`` and
+       pointer of that edge, with an offset register of 13 times the
+       pointer. A pointer at or beyond ``COUNT`` restarts at test 0, and
+       the pointer returns to 0 after the last test. Both latencies are
+       unchanged (Specification, section 6.1).
+     - ``make inject-rules``, 15 cases on the RTL of every release.
+       ``make inject-rules-negative``: the RTL before the mend
+       (``tests/cases/inject_rules/pre_mend.patch``) fails exactly the 7
+       fault cases.
+   * - L2
+     - serious
+     - The gate of ``inj_entry`` and ``inj_data`` was enabled by the
+       injection's done flag alone. A pipe reset that acted at edge 5 of
+       an injection lowered ``inj_valid`` and still loaded both outputs
+       (``inj_entry`` 168 changed to 142), against the rule that they
+       change only with ``inj_valid`` high.
+     - The gate's enable is the done flag ANDed with the pipe reset, so
+       the reset closes it. This gate alone is not opened by its reset
+       (Specification, sections 2.2 and 6.1).
+     - ``make inject-rules``, a pipe reset at edges 2, 4, 5 and 6 of an
+       injection in a stream of slots. ``make inject-rules-negative``, in
+       which the reset at edge 5 fails on the RTL before the mend.
+   * - L3
+     - serious
+     - Releases 1.0 and 1.1 raised a bridge request one fabric cycle
+       before a fabric reset reached the bridge. A reset that fell after a
+       last-word address edge and before the master drove the word wrote
+       the row with a last word that was never driven, and a register
+       write in the same window took the previous data phase's word
+       (``TESTS`` read back as ``0x00130068``). The fault showed at 909 ps
+       against 2.5 ns, at every ratio of the clocks.
+     - The bridge with the ``SETTLE`` state of releases 1.2 to 4.0 is the
+       one file that every release lists, so the reset reaches the bridge
+       before the request can rise. Each bridge access of releases 1.0 and
+       1.1 takes one more AHB wait state (Specification, section 8.2).
+     - ``make bridge-reset`` on releases 1.0, 1.1 and 2.0, in row and
+       register form, with release 1.1's RTL before the mend
+       (``tests/cases/bridge_reset/pre_mend.patch``) spoiling the row and
+       the register inside the window. ``make bridge-reset-final`` on a
+       release's final netlist. ``make resets-2727-negative`` with the
+       copy before the mend as its failing case.
+   * - L4
+     - medium
+     - The timing models timed the functional mode alone. A top that
+       times its scan shift through the block had no arcs for
+       ``scan_in`` and ``scan_out`` at the 10 ns shift clock.
+     - The hand-off step writes a shift timing model at each corner
+       (``pti_shift_{ss,tt,ff}.lib``) with the chain ports' arcs alone,
+       and every release delivers them (Integration notes, section 5).
+     - ``make check-timing-model``, the SS and FF shift models against
+       flat shift timing of the chain ports.
+       ``make check-timing-model-negative``: seven spoiled shift models
+       fail, a quiet port with arcs among them.

@@ -235,19 +235,18 @@ Port              Width  Hook-up
                          is 0
 ================  =====  ====================================================
 
-The chains are equal within one flip-flop. In release 1.1 four chains
-hold 1,384 flip-flops and four hold 1,383, 11,068 in all, since the
-``STAGE_ERROR`` flip-flop joined chain 7 in the pipe domain between two
-registers of its own clock leaf, with no new lockup latch. Release 1.0 has
-three chains of 1,384 and five of 1,383. Chains 0 to
-6 and ``scan_in[0:6]`` are in the pipe domain. Chain 7 starts in the
-fabric domain at ``scan_in[7]`` and continues in the pipe domain after a
-lockup latch, so both clock ports must carry the same tester clock in
-shift. Each scan flip-flop shifts out the complement of its input, so the
-chains of odd length invert from ``scan_in`` to ``scan_out`` and those of
-even length do not, so chain 7 inverts in release 1.0 and does not in
-release 1.1. The macros and the other 19 spare flip-flops are not on the
-chains, and the macros' chip enables are held low in shift.
+The chains are equal within one flip-flop. Release 1.0 has three chains
+of 1,385 flip-flops and five of 1,384, 11,075 in all, and release 1.1 four
+chains of each length, 11,076 in all. Chains 0 to 6 and ``scan_in[0:6]``
+are in the pipe domain. Chain 7 starts in the fabric domain at
+``scan_in[7]`` and continues in the pipe domain after a lockup latch, so
+both clock ports must carry the same tester clock in shift. Each scan
+flip-flop shifts out the complement of its input, so the chains of odd
+length invert from ``scan_in`` to ``scan_out`` and those of even length do
+not. Chains 0 to 2 of release 1.0 and chains 0 to 3 of release 1.1
+therefore invert, and chain 7, with 1,384 flip-flops in both, does not.
+The macros and the 20 spare flip-flops are not on the chains, and the
+macros' chip enables are held low in shift.
 
 In shift, ``scan_in`` and ``scan_out`` are timed with 2.5 ns each way
 against the 10 ns tester clock. ``scan_en`` and ``scan_mode`` are held by
@@ -446,24 +445,9 @@ group's from the ``fab_clk`` tree) and are not on the scan chains. Their
 scan inputs are tied low like the rest, so a change that uses one keeps
 it off the chains or must stitch it into one.
 
-Release 1.1 used ten spare cells for ``STAGE_ERROR`` (Specification,
-section 9.4, and Run 14: Stage-Error Change). The cells left for a later
-change are listed below.
-
-==========  ============  =====================================================
-Group       Cells left    Used in release 1.1
-==========  ============  =====================================================
-sched       77 of 80      1 scan flip-flop (now on chain 7), 1 AND2, 1 NOR2
-capture     75 of 80      2 NAND2, 2 NOR2, 1 OR2
-check       78 of 80      1 NOR2, 1 OR2
-shadow      80 of 80      none
-bridge      80 of 80      none
-==========  ============  =====================================================
-
-Release 1.1 changed M2 to M6 and V1 to V5, ten masks, and kept the base
-layers, V0, M1 and every layer from V6 up (``make eco-layers``). A further
-change in the same way remakes only the masks that its routes touch, and
-must start from the release 1.1 layout, not from release 1.0.
+No release uses the spare cells, and every group keeps all 80 of its
+cells and its tie cells. A change in metal on a release starts from that
+release's own layout.
 
 A change through the trace pairs has little room on M6, the only layer
 that runs east to west over a macro. After placement T1 and T5 carry 805
@@ -481,14 +465,15 @@ and sign-off holds the committed views equal to the ones just built
 (``[[rebuilt]]`` in ``signoff/pti.toml``, with Liberty figures within 1%
 or 0.5 ps). The GDS, DEF, netlist and SPEF are not committed. ``make gds
 handoff`` rebuilds them from a clean checkout, and their sizes are those
-of Run 12: Spare Cells. The views of release 1.1 are built from the
-patched layout (``build/pti/eco``). The release 1.0 views stay in
+of Run 12: Spare Cells. Every release is laid out from its own RTL
+(Specification, section 21), and its views are built from its own routed
+layout. The views of release 1.1 are built from the release 1.1 layout
+(``build/release_1_1/pti/final``). The release 1.0 views stay in
 ``handoff/release_1_0/`` and are rebuilt by ``make handoff RELEASE=1.0``
 from the release 1.0 layout (``build/pti/final``). Release 1.1 keeps
 release 1.0's abstract pins and pin order exactly
-(``make check-pins-kept``). Its timing models were written again from the
-patched layout and compared with its flat timing once more (within 1.11 ps
-at SS and 1.23 ps at FF, Run 15: Release 1.1).
+(``make check-pins-kept``). The table lists the views of release 1.1, and
+the other releases hold the same views in their own folders.
 
 ===========  =============================================  ==================================  ========
 View         Contents                                       File                                Size
@@ -498,16 +483,19 @@ LEF          Abstract: pins, M9 supply pins, an OVERLAP     ``handoff/pti.lef`` 
              over the L only
 Liberty      Timing models at SS (0.63 V, 100 C), TT        ``handoff/pti_{ss,tt,ff}.lib``      6 MB each
              (0.7 V, 25 C) and FF (0.77 V, 0 C)
-Liberty      Shift timing models at the same corners        ``pti_shift_{ss,tt,ff}.lib``        1.4 MB each
-             (section 5)                                    in the release's folder
+Liberty      Shift timing models at the same corners        ``handoff/pti_shift_*.lib``         1.4 MB each
+             (section 5)
 SDC          Constraints of ``func`` and ``shift``, as      ``handoff/pti_{func,shift}.sdc``    1.1 MB each
              read on the routed block
 Pin order    Every signal pin by edge, in order             ``handoff/pti_pins.txt``            0.2 MB
-GDS          Routed block, macros as empty cells            ``build/pti/eco/pti.gds``           53 MB
-DEF          Routed block                                   ``build/pti/eco/pti.def``           48 MB
-Netlist      Final netlist with the scan chains and spare   ``build/pti/handoff/pti.v``         4.6 MB
-             cells, without fill, taps and decaps
-SPEF         Extracted parasitics, one file a corner        ``build/pti/handoff/pti_*.spef``    54 MB each
+GDS          Routed block, macros as empty cells            ``build/release_1_1/pti/final/``    53 MB
+                                                            ``pti.gds``
+DEF          Routed block                                   ``build/release_1_1/pti/final/``    48 MB
+                                                            ``pti.def``
+Netlist      Final netlist with the scan chains and spare   ``build/release_1_1/pti/handoff/``  4.6 MB
+             cells, without fill, taps and decaps           ``pti.v``
+SPEF         Extracted parasitics, one file a corner        ``build/release_1_1/pti/handoff/``  54 MB each
+                                                            ``pti_*.spef``
 Kit set-up   Run-time views without the withdrawn shape     ``scripts/kit_setup.py``
 ===========  =============================================  ==================================  ========
 
@@ -527,9 +515,9 @@ and no top-level route has tried pin access yet.
 
 The 1.2 GHz grade, ``pti_1200`` (release 2.0), drops into the same slot
 as release 1.1. Its outline, abstract pins and pin order equal those of
-release 1.0 (``make check-pins-kept RELEASE=2.0``), and its function and
-register map are those of release 1.1, with one more AHB wait state on
-each bridge access (Specification, section 16.3). Its views are in
+release 1.0 (``make check-pins-kept RELEASE=2.0``), and its function,
+register map and wait states are those of release 1.1 (Specification,
+section 16.3). Its views are in
 ``handoff/grade_1200/`` and are rebuilt by ``make handoff RELEASE=2.0``
 from the grade's routed layout (``build/grade_1200/pti/final``). What
 differs at the top is listed below, from the grade's sign-off run (Run 18:
@@ -559,8 +547,7 @@ about 130 ps of 2.5 ns. The grade's power is higher because the macros'
 read power scales with the clock (2.73 and 1.31 mW a macro at full read
 rate) and the logic toggles faster. Both the power and the IR drop are
 estimates, as for the releases. The drop leaves the chip 0.81% on VDD
-and 0.87% on VSS of the 2% (section 9). Software sees no change other than
-the extra wait state.
+and 0.87% on VSS of the 2% (section 9). Software sees no change.
 
 14 Not Covered by Sign-off
 ==========================
@@ -590,105 +577,51 @@ grade as for the releases.
 * The timing models of both modes are compared with flat timing at SS and
   FF only, at the budgets' context, and the clock pins' own arcs (tree paths, pulse
   width, period) are not compared.
-* The changes of releases 1.1 and 1.2 were routed with every other net
-  held as special wiring, which the router spaces by the layer's rules and
-  not by the clock nets' non-default spacing. Sign-off's routing check
-  holds nets with a non-default rule to the LEF's spacing as well.
-* The flow's equivalence checker gave no answer on the release 1.1
-  patched netlist. Sign-off's ``equiv`` and ``rtl`` checks prove it.
-* Release 1.2: sign-off's ``equiv`` compares the patched netlist with the
-  release 1.2 RTL synthesized along the layout's own line, the release
-  1.0 synthesis with the registers of the two changes spliced in from the
-  release 1.1 and 1.2 syntheses (Specification, section 17.5). Against the
-  full release 1.2 synthesis it leaves the shadow set index undecided.
-  Its ``rtl`` check proves the netlist against the RTL with the index bits
-  resting on random runs. The flow's equivalence checker gave no answer on
-  that netlist either.
 
 15 Release 1.2
 ==============
 
-Release 1.2 drops into the slot of release 1.1 and is used in the same
-way. It is release 1.1 with the bridge fix of release 2.0, made in metal
-on the release 1.1 layout (Specification, section 17). Its outline,
-abstract pins and pin order are those of releases 1.0 and 1.1, and
-``make check-handoff`` holds them to release 1.0 with ``check-pins-kept``
-in the release run. What the top takes from release 1.2 is listed below.
+Release 1.2 is the release 1.1 RTL and layout under a sign-off
+configuration of its own (Specification, section 17). It drops into the
+slot of release 1.1 and is used in the same way: the function, register
+map, wait states, clocks, reset bounds, scan chains and power grid are
+those of release 1.1, and its outline, abstract pins and pin order are
+those of releases 1.0 and 1.1 (``make check-pins-kept`` in the release
+run). What the top takes from release 1.2 is listed below.
 
-=========================  ======================================  ==========================================
-Item                       Release 1.1                             Release 1.2
-=========================  ======================================  ==========================================
-Abstract                   ``handoff/pti.lef``                     ``handoff/release_1_2/pti.lef``
-Timing models              ``handoff/pti_{ss,tt,ff}.lib``          ``handoff/release_1_2/pti_{ss,tt,ff}.lib``
-Constraints                ``handoff/pti_{func,shift}.sdc``        ``handoff/release_1_2/pti_{func,shift}.sdc``
-Pin order                  ``handoff/pti_pins.txt``                ``handoff/release_1_2/pti_pins.txt``
-Routed layout              ``build/pti/eco/pti.gds`` and ``.def``  ``build/pti/eco_1_2/pti.gds`` and ``.def``
-Netlist and parasitics     ``build/pti/handoff/``                  ``build/pti/handoff_1_2/``
-Masks made for the         M2 to M6, V1 to V5                      M2, V1, V2, M3
-release
-Wait states of a bridge    As release 1.0                          One more
-access
-=========================  ======================================  ==========================================
+=========================  ==========================================
+Item                       Release 1.2
+=========================  ==========================================
+Abstract                   ``handoff/pti.lef``
+Timing models              ``handoff/pti_{ss,tt,ff}.lib``
+                           and ``pti_shift_{ss,tt,ff}.lib``
+Constraints                ``handoff/pti_{func,shift}.sdc``
+Pin order                  ``handoff/pti_pins.txt``
+Routed layout              ``build/release_1_1/pti/final/pti.gds``
+                           and ``pti.def``
+Netlist and parasitics     ``build/release_1_1/pti/handoff/``
+=========================  ==========================================
 
-``make handoff RELEASE=1.2`` builds the views from the patched layout
-(``build/pti/eco_1_2``), and sign-off holds the committed views equal to
-those that it rebuilds. The abstract, the constraints and the pin order
-differ from those of release 1.1 in their header line alone, and the
-timing models in their headers and some table values. The top reads
-the release 1.2 models, which were written from its own layout.
+``make handoff RELEASE=1.2`` builds the views from the release 1.1 layout,
+and sign-off holds the committed views equal to those that it rebuilds.
 
-Everything else at the top is that of release 1.1: ``pipe_clk`` at 909 ps
-at SS, ``fab_clk`` at 400 MHz, the crossing bound of 909 ps, the reset
-ports' bounds (section 4.3), the clock trees and their insertion (section
-3), the scan chains (section 5) and the power grid (section 9). The patch
-changes no clock net, no net of a reset port and no port. The sign-off
-figures of release 1.2 are recorded in run records 20 and 21.
+The bridge works at any ratio of the clocks and at any phase between
+them, with ``fab_clk`` at 400 MHz or slower, against ``pipe_clk`` at the
+period of any grade (Specification, section 8.2). This holds for every
+release. A fabric clock slower than 400 MHz is therefore allowed, and the
+minimum reset length is then 16 cycles of the slower clock, as section 3
+states for 2.5 ns.
 
-The bridge of release 1.2 works at any ratio of the clocks and at any
-phase between them, with ``fab_clk`` at 400 MHz or slower, against
-``pipe_clk`` at 909 ps or at the 833 ps of the faster grade (Specification,
-section 8.2). A fabric clock slower than 400 MHz is therefore allowed.
-The minimum reset length is then 16 cycles of the slower clock, as
-section 3 states for 2.5 ns.
+16 Fabric Reset during a Write
+==============================
 
-Each register access and last-word write takes one more AHB wait state
-than in release 1.1, as in release 2.0. The number of wait states of a
-bridge access was never fixed (Interface, section 4.6), so only the time
-of such an access changes. Software sees no other change, and the rule of
-section 16 is not needed on release 1.2.
-
-The change used three gates of the bridge group of spare cells. That
-group has 77 of its 80 cells left, with all four of its spare
-flip-flops. A later change in metal of this grade starts from the release
-1.2 layout.
-
-16 Erratum of Releases 1.0 and 1.1
-==================================
-
-In releases 1.0 and 1.1 a fabric reset can leave a row of a memory
-window (trace, mask or shadow) with a last word that was never driven.
-It happens when ``fab_rst_n`` falls after the ``fab_clk`` edge that takes
-the row's last-word address phase and before the master drives that word
-on ``ahb_hwdata``. With a master that drives its data phase from the
-falling edge, as the testbench's does, that window is the half fabric
-cycle after the address edge. The master, reset by the same port,
-abandons the write, while the block's slave sees the reset two edges
-later. The bridge then takes the row with the data of the bus's previous
-data phase as its last word, and the pipe side writes it. The other words
-of the row are the new ones. It happens at any ratio of the clocks,
-at 909 ps against 2.5 ns too (Specification, section 17.2, and Run 19:
-Release 1.2 Change in Metal). A register write that meets the same window
-can take the previous data word in the same way. That case was found by
-reading the RTL, and no run shows it.
-
-The block gives no sign of the fault. Software on releases 1.0 and 1.1 must
-therefore write again, after any fabric reset, the last row that it wrote
-before the reset, and the last register that it wrote. A test that stays
-armed across the fabric reset can inject or compare that row before it is
-written again, so results that involve its entry are checked again after
-the rewrite. The block has no release register, so software that runs on
-several releases must be told which one the chip carries. Releases 1.2 and
-2.0 do not have the fault.
+Every release holds each bridge access one ``fab_clk`` cycle before its
+request rises, so a fabric reset that falls before the master drives the
+data of a last-word or register write leaves the row or register as it
+was (Specification, section 8.2). Software needs no rewrite after a
+fabric reset. The number of wait states of a bridge access is not fixed
+(Interface, section 4.6), and each access takes one more than releases
+1.0 and 1.1 took before this rule.
 
 17 Release 2.1
 ==============
@@ -781,9 +714,8 @@ The eight points are the bits of the shadow table's set index, the CRC-8
 of the 96 key bits, which synthesis draws as a tree of XOR cells that the
 proof does not match to the RTL's form within its limits. On every release
 they passed the random cycles, and sign-off's ``equiv`` check proves the
-same netlist against the synthesized RTL without leaving them undecided
-(on release 1.2 against the spliced reference of Specification, section
-17.5). Every other register, output and macro input is proved. The
+same netlist against the synthesized RTL without leaving them undecided.
+Every other register, output and macro input is proved. The
 integration needs no action for them.
 
 19 Release 3.0

@@ -315,10 +315,10 @@ number of wait states is not fixed. A transfer that crosses the bridge is
 held for at most 16 ``fab_clk`` cycles. A row load is also held while it
 waits for the store port (at most 16 ``pipe_clk`` cycles within the debug
 bus contract) or, for a shadow row, while lookups come in every cycle.
-Release 1.2 and the 1.2 GHz grade ``pti_1200`` (release 2.0) hold each
-such transfer one ``fab_clk`` cycle longer than releases 1.0 and 1.1, so
-that a fabric reset that falls as a last-word write is handed over always
-stops it (Specification, sections 16.3 and 17.2). ERROR is the standard
+Each such transfer includes one ``fab_clk`` cycle in which the bridge
+waits before it raises its request, so that a fabric reset that falls
+before the master drives the write data always stops the access
+(Specification, section 8.2). ERROR is the standard
 two-cycle response. ``IDLE`` and ``BUSY`` transfers get a zero wait OKAY.
 ``ahb_hburst`` and ``ahb_hprot`` are ignored.
 
@@ -388,15 +388,21 @@ Pipe reset during a bridge access                        ERROR. The access may h
                                                          after it
 Fabric reset during a bridge access                      The transfer is abandoned. The
                                                          access is performed before the
-                                                         reset ends, or not at all
+                                                         reset ends, or not at all. A
+                                                         reset that falls before the
+                                                         master drives the write data of
+                                                         a last-word or register write
+                                                         leaves the row or register
+                                                         unchanged
+``TESTS`` write while armed                              Acts at the next accepted
+                                                         announcement. An injection
+                                                         accepted before the write keeps
+                                                         its entry
+Pipe reset and an inject output load in one cycle        ``inj_valid`` falls, and
+                                                         ``inj_entry`` and ``inj_data``
+                                                         keep their values
 Partial or out-of-order row write                        ERROR on the last word, nothing
                                                          written
 =======================================================  =====================================
 
 Every bit of one ``CLEAR`` write acts at the same pipe edge.
-
-Releases 1.0 and 1.1 break the rule for a fabric reset during a bridge
-access in one case. A fabric reset that falls after the edge that takes a
-row's last-word address phase, and before the master drives that word,
-can let them write the row with the data of the previous data phase as
-its last word (Specification, section 17.2).

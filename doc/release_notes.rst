@@ -7,7 +7,51 @@
 Packet-Trace Replay Injector: Release Notes
 ==============================================
 
-1 Release 4.0
+1 Changes in Every Release
+==========================
+
+Every release, from 1.0 to 4.0, carries three changes of the RTL and is
+laid out anew from it (Specification, section 21). Both six-cycle
+latencies, the register map and every bench figure are unchanged. The
+changes are listed below.
+
+* The scheduler forms an injection's entry at its acceptance from the
+  ``BASE``, ``COUNT`` and test pointer of that edge. A ``TESTS`` write
+  while armed acts at the next injection, a pointer at or beyond a smaller
+  ``COUNT`` restarts the list at test 0, and the pointer returns to 0
+  after the last test of the list (Interface, section 3.1). Before, the
+  first injection after such a write could send an entry of the old list.
+* A pipe reset that acts at the edge where an injection's output register
+  would load leaves ``inj_entry`` and ``inj_data`` as they were, as the
+  Interface (section 1) requires. Before, they could change while
+  ``inj_valid`` fell.
+* The bridge of releases 1.2 to 4.0, with its ``SETTLE`` state, is now
+  that of releases 1.0 and 1.1 as well. A fabric reset that falls after a
+  last-word or register write's address edge and before the master drives
+  its data writes nothing, in every release. Each bridge access of
+  releases 1.0 and 1.1 takes one more AHB wait state than before, and
+  software on them no longer rewrites a row or register after a fabric
+  reset.
+
+Every release is a layout of its own RTL, and none is a change in metal.
+Release 1.0 is laid out in ``build/pti``, releases 1.1 and 1.2 in one
+layout of the release 1.1 RTL in ``build/release_1_1``, and the other
+releases in their own folders. Releases 1.0 and 1.1 keep their outline,
+pins and pin order, and release 1.2 keeps its sign-off configuration and
+takes release 1.1's views in ``handoff/``. Release 4.0's route keeps
+no reserve on M6. Every release's views are built again from its new
+layout, and every release also delivers the shift timing models of
+section 9.
+
+The project adds directed tests of the injection rules on every release's
+RTL (``make inject-rules``), with the RTL before the change as their
+failing case (``make inject-rules-negative``), and a register form of the
+fabric reset test (``make bridge-reset``), which also runs on a release's
+final netlist (``make bridge-reset-final``). The sign-off figures of the
+new layouts are not yet recorded, and those of the sections below are of
+the runs that they name.
+
+2 Release 4.0
 =============
 
 Release 4.0 is the 1.3 GHz grade in release 3.0's slot: release 3.0 with
@@ -58,7 +102,7 @@ The views are committed in ``handoff/release_4_0/`` and rebuilt by
 notes (section 20) list what the top changes: the clock, the reset tree
 budget (636 ps), the timing models, the power and the drop.
 
-2 Release 3.0
+3 Release 3.0
 =============
 
 Release 3.0 is release 2.1 in a smaller slot. Its bounding box is 237.600
@@ -107,7 +151,7 @@ notes (section 19) list what the top changes to place release 3.0: the
 new slot and notch, the pin spans and pitch on each edge, the bumps, the
 power and the drop.
 
-3 Release 2.1
+4 Release 2.1
 =============
 
 Release 2.1 is release 2.0, the 1.2 GHz grade, with the clock of each of
@@ -163,117 +207,33 @@ notes (section 17) list what the top must take from release 2.1, and
 their section 18 the points that sign-off's ``rtl`` check left to random
 cycles: the eight bits of the shadow set index, as on every release.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-Release 1.2 is release 1.1 with the bridge fix of release 2.0, made in
-metal and vias alone on the release 1.1 layout. It runs at the 1.1 GHz
-grade, with ``pipe_clk`` at 909 ps at SS, under the locked ``pti`` limits
-and with the outline, pins and pin order of release 1.0. The function, the
-register map with ``STATUS[5]``, both six-cycle latencies and every bench
-figure are those of release 1.1 (Specification, section 17).
+Release 1.2 is the release 1.1 RTL and layout, signed off under a
+configuration of its own (Specification, section 17). It runs at the
+1.1 GHz grade, with ``pipe_clk`` at 909 ps at SS, under the locked ``pti``
+limits and with the outline, pins and pin order of release 1.0. The
+function, the register map with ``STATUS[5]``, both six-cycle latencies,
+the wait states and every bench figure are those of release 1.1. Its
+design file adds the locked testbench's reset run with ``fab_clk`` at
+2.727 ns.
 
-The bridge raises each request one fabric cycle later, in the state
-``SETTLE``, which takes the free code of its state register. Each register
-access and last-word write therefore takes one more AHB wait state, as in
-release 2.0. Software sees no other change. The change closes a fault of
-releases 1.0 and 1.1, given below as an erratum.
+Release 1.2 was first made as a change in metal on the release 1.1 layout,
+to give it the ``SETTLE`` state of the release 2.0 bridge (Run 19: Release
+1.2 Change in Metal, run records 20 and 21). That bridge is now the RTL
+of every release (section 1), so the RTL of release 1.2 is that of release
+1.1 and the two releases are one layout.
 
-The change uses three gates of the bridge spare group and no flip-flop, and
-moves two pins of the release 1.1 netlist to new nets. The patch nets were
-routed alone on M2 and M3 against the held wiring of release 1.1, so
-release 1.2 remakes the masks of M2, V1, V2 and M3, 4 of the 109 layers of
-the release 1.1 GDS. Every other mask is that of the release 1.1 layout:
-the base layers, V0 and M1 of release 1.0, V3 to M6 of release 1.1 and
-every layer from V6 up of release 1.0. The scan chains, the clock trees,
-the pins and the pin order are unchanged. The figures of the change, from
-Run 19: Release 1.2 Change in Metal, are listed below.
+Release 1.2's views are those of release 1.1 in ``handoff/``, which its
+sign-off holds equal to the views that ``make handoff RELEASE=1.2`` builds
+from the release 1.1 layout. The
+routed layout is ``build/release_1_1/pti/final/pti.gds`` and ``pti.def``,
+and the netlist and parasitics are written to
+``build/release_1_1/pti/handoff/``. The Integration notes (section 15)
+list what the top takes from release 1.2.
 
-================================  ==========================================
-Figure                            Release 1.2 against release 1.1
-================================  ==========================================
-Spare cells used                  3 of the bridge group (NOR2, OR2, AO22)
-Nets rerouted                     11 (5 of release 1.1, 3 new, 3 tie nets)
-Wire removed and routed           21.4 um and 252.2 um, on M2 and M3
-Masks made again                  M2, V1, V2, M3
-New paths, flow's timing          Setup +1,989.8 ps or more at SS, hold
-                                  +65.3 ps or more at FF
-Bridge request crossing           +687.5 ps of its 909 ps bound at SS,
-                                  unchanged
-================================  ==========================================
-
-Erratum of releases 1.0 and 1.1
--------------------------------
-
-In releases 1.0 and 1.1 a fabric reset that falls after the edge that
-takes a row's last-word address phase, and before the master drives that
-word, can write the row with a last word that was never driven. The row
-then holds its new words but for the last, which holds the data of the
-bus's previous data phase. The ratio of the clocks does not decide it, and
-it happens at 909 ps against 2.5 ns (Specification, section 17.2). A
-register write that meets the same window can take the previous data word
-in the same way, which was found by reading the RTL and not by a run.
-After a fabric reset, software on those releases must write again the
-last row, and the last register, that it wrote before the reset. The
-Integration notes (section 16) give the rule in full.
-
-Correction
-----------
-
-The notes of release 2.0 said that releases 1.0 and 1.1 pass the locked
-testbench's reset run at 909 ps with a margin of one pipe cycle against
-this fault. That is wrong. Both releases write the spoiled row at 909 ps
-as at 833 ps whenever the reset meets the window. The run passes at
-909 ps against 2.5 ns only because its four reset trials miss the window,
-by as little as 10 ps in the simulators, while they hit it at 833 ps
-against 2.5 ns and at 909 ps against 2.727 ns (Run 19: Release 1.2 Change
-in Metal). Section 3 and the Known Limitations now say so.
-
-Verification
-------------
-
-A directed test of the project (``make bridge-reset``) drops
-``fab_rst_n`` at 154 steps across the window at 909 ps against 2.5 ns. The
-release 1.1 RTL spoils the row at exactly the 27 steps inside the window,
-and the RTL of releases 1.2 and 2.0 keeps the old or the new row at every
-step. On the netlists the patched release 1.2 netlist passes and the
-release 1.1 netlist fails. A sweep of the locked testbench's reset and
-bridge runs over 120 clock points, with ``pipe_clk`` at 909, 833 and
-1,250 ps and ``fab_clk`` from 2.5 ns to about five pipe cycles, spoiled no
-row on releases 1.2 and 2.0, and release 1.1 failed and passed where a
-prediction written before the runs said it would. The release 1.2 design
-file runs the reset run at 2.727 ns too, which release 1.1 fails. The
-state encoding of the release 1.1 netlist was read before the patch, and
-the patched netlist's state table equals that of the resynthesized release
-1.2 RTL. An RTL proof shows the release 1.2 RTL equal to release 1.1 at
-806 of 807 points, with the bridge state as the one listed difference, and
-its bridge equal to that of release 2.0. The release 1.1 layout was
-checked against its committed digest of components and all mask layers
-before the patch.
-
-``make signoff RELEASE=1.2 RECORD=1`` ran in a clean checkout of commit
-``9a2ee56`` with an empty build folder (run record 21). It rebuilt
-releases 1.0 and 1.1, found the release 1.1 layout equal to its digest,
-made the change and ended with SIGNOFF PASS: 30 checks passed, ``frozen``
-among them, judged against the release 1.1 layout. Its ``equiv`` check
-compares the patched netlist with the release 1.2 RTL synthesized along
-the layout's own line: the release 1.0 synthesis, with the registers that
-releases 1.1 and 1.2 change taken from the synthesis of their RTL. Against
-the full release 1.2 synthesis the command leaves the eight bits of the
-shadow set index (a CRC-8 of 96 key bits) undecided, which kept the check
-open in run record 20. Every project check passed. Releases 1.1, 1.0 and
-2.0 signed off again from the same checkout with SIGNOFF PASS.
-
-The views of release 1.2 are committed in ``handoff/release_1_2/`` and
-rebuilt by ``make handoff RELEASE=1.2`` from the patched layout. The
-abstract, constraints and pin order differ from those of release 1.1 in
-their header line alone, and the timing models in their headers and some
-table values. The routed layout is ``build/pti/eco_1_2/pti.gds`` and
-``pti.def``, and the netlist and parasitics are written to
-``build/pti/handoff_1_2/``. The Integration notes (section 15) list what
-the top must take from release 1.2.
-
-5 Release 2.0, Grade pti_1200
+6 Release 2.0, Grade pti_1200
 =============================
 
 Release 2.0 is the 1.2 GHz grade of the PTI, ``pti_1200``, for the
@@ -285,16 +245,14 @@ out anew from its own RTL, so every mask differs from releases 1.0 and
 1.1, which stay in the checkout and are still signed off from it
 (Specification, section 16).
 
-Three units differ from release 1.1. The shadow set index is written as
+Two units differ from release 1.1. The shadow set index is written as
 its parity matrix, and the expected read address is summed ahead of the
-retry select. Neither is seen at the ports. The bridge raises each request
-one fabric cycle later, so each register access and last-word write takes
-one more AHB wait state. This closes a fault that the locked testbench
-found at 833 ps: a fabric reset that falls as the master hands over a
-row's last word could write that row with a last word that was never
-driven (Run 17: Grade pti_1200). Releases 1.0 and 1.1 pass the same run
-at 909 ps only because its reset trials miss that window there. They
-carry the fault at 909 ps too, and release 1.2 closes it (section 4).
+retry select. Neither is seen at the ports. The grade first carried a
+bridge that raises each request one fabric cycle later, after the locked
+testbench found at 833 ps that a fabric reset falling as the master hands
+over a row's last word could write that row with a last word that was
+never driven (Run 17: Grade pti_1200). That bridge is now the RTL of every
+release (section 1).
 
 Release 2.0 was signed off by ``make signoff RELEASE=2.0 RECORD=1`` in a
 clean checkout of commit ``92ea556`` with an empty build folder (Run 18:
@@ -325,7 +283,7 @@ is ``build/grade_1200/pti/final/pti.gds`` and ``pti.def``. The Integration
 notes (section 13) list what differs at the top: the clock, the timing
 models, the reset ports' bound and the power.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 is the first functional change to the PTI after the sign-off
@@ -360,20 +318,17 @@ and on release 1.0 a 0 in bit 5 does not show that every capture had a
 valid stage, so software that runs on both releases must be told which
 release the chip carries.
 
-The change is made in metal and vias alone on ten spare cells of the
-release 1.0 layout (Specification, section 9.4, and Run 14: Stage-Error
-Change). No cell was added, removed, moved or resized, and the base
-layers, V0, M1 and every layer from V6 up are those of release 1.0. The
-masks of M2 to M6 and V1 to V5 are made again. The abstract's pins and the
-pin order are unchanged, and the timing models were written again from
-the patched layout.
+The change was first made in metal and vias alone on ten spare cells of
+the release 1.0 layout (Run 14: Stage-Error Change). Release 1.1 is now
+laid out from its own RTL (section 1), with the abstract's pins and the
+pin order of release 1.0.
 
 Release 1.1 was signed off by ``make signoff RECORD=1`` in a clean checkout
 of commit ``47badb3`` with an empty build folder (Run 15: Release 1.1),
 which ended with SIGNOFF PASS, its ``frozen`` check judged against the
 release 1.0 layout, and with every project check passing. The figures of
-that run are listed below. Release 1.0 was signed off again from the same
-checkout.
+that run, on the layout of the change in metal, are listed below. Release
+1.0 was signed off again from the same checkout.
 
 ================================  ==========================================
 Figure                            Release 1.1
@@ -395,9 +350,9 @@ DRC markers judged                0
 
 The release 1.1 views are in ``handoff/`` and those of release 1.0 in
 ``handoff/release_1_0/``. The routed layout of release 1.1 is
-``build/pti/eco/pti.gds`` and ``pti.def``.
+``build/release_1_1/pti/final/pti.gds`` and ``pti.def``.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of the PTI to chip integration: the
@@ -408,12 +363,12 @@ macros and both six-cycle latencies unchanged. It was signed off by
 empty build folder (Run 13: Release 1.0), which ended with SIGNOFF PASS
 under the locked limits and with every project check passing.
 
-8 Delivered Views
+9 Delivered Views
 =================
 
 The views below are delivered for release 1.0. The first four are
 committed in ``handoff/release_1_0/`` (``handoff/`` holds those of release
-1.1, ``handoff/release_1_2/`` those of release 1.2, and
+1.1 and 1.2, and
 ``handoff/grade_1200/``, ``handoff/release_2_1/``,
 ``handoff/release_3_0/`` and ``handoff/release_4_0/`` those of releases
 2.0, 2.1, 3.0 and 4.0) and held
@@ -446,8 +401,8 @@ the functional models leave untimed, and no arc on the other ports.
 modes, in the models and in the block's constraints, and the Integration
 notes (section 5) say how the top uses the model.
 
-9 Figures
-=========
+10 Figures
+==========
 
 The figures of the release run are listed below.
 
@@ -468,7 +423,7 @@ Inject and shadow latency         6 and 6 cycles
 DRC markers judged                0
 ================================  ==========================================
 
-10 Changes since the Closing Sign-off of Run 11
+11 Changes since the Closing Sign-off of Run 11
 ===============================================
 
 * Spare cells: five groups of 80 cells and 10 tie cells beside the
@@ -486,7 +441,7 @@ DRC markers judged                0
 * The withdrawn-macro case also shows that the layout refuses to link a
   gate netlist with the 256x256 shape.
 
-11 Known Limitations
+12 Known Limitations
 ====================
 
 * The SRAM views are typical only, so paths through the macros, the
@@ -512,14 +467,6 @@ DRC markers judged                0
   its proof on the grade's RTL was added after that run and ran in the
   release run of run record 26, whose draw left the same four. The
   survivors 21 and 24 of releases 2.1 and 3.0 are proved on their RTL.
-* Releases 1.0 and 1.1 raise a bridge request one cycle before a fabric
-  reset that falls as the master hands over a row's last word reaches the
-  bridge, and the pipe side performs that request at every ratio of the
-  clocks, at 909 ps too. Such a row can be written with a last word that
-  was never driven (section 4, erratum). Their testbench passes at 909 ps
-  against 2.5 ns only because its four reset trials miss the window, by
-  as little as 10 ps. Releases 1.2 and 2.0 close it with one more wait
-  state.
 * The locked testbench's ``+test=resets`` fails on releases 1.1, 1.2 and
   2.0 alike at every point of the bridge reset sweep whose fabric-to-pipe
   ratio is 3.516 or more, and that check passes at every point of 3.360
@@ -530,13 +477,17 @@ DRC markers judged                0
   cycles after its release. From a ratio of about 3.4 those 68 fabric
   cycles outlast the last capture, so no design can pass the check. The
   bench is locked and unchanged, and the item stays open as a limit of the
-  bench (Run 19: Release 1.2 Change in Metal).
-* The locked testbench's ``+test=bridge`` cannot fail on release 1.1 at
-  any ratio of the clocks. Its one fabric reset during a transfer meets a
-  register write, whose previous data word the bench accepts as well as
-  the new one, so the run cannot see the fault of section 4. The directed
-  test, and ``+test=resets`` at 2.727 ns in the release 1.2 design file,
-  cover it.
+  bench (Run 19: Release 1.2 Change in Metal). The sweep ran on the RTL
+  before the changes of section 1 and has not been run again since.
+* The locked testbench's ``+test=bridge`` cannot fail on a bridge without
+  the ``SETTLE`` state at any ratio of the clocks. Its one fabric reset
+  during a transfer meets a register write, whose previous data word the
+  bench accepts as well as the new one. The register form of the directed
+  test (``make bridge-reset``) covers that case, and ``+test=resets`` at
+  2.727 ns in the release 1.2 design file the row form.
+* The directed fabric reset test on a final netlist
+  (``make bridge-reset-final``) has no failing netlist of its own. The
+  same bench fails on the RTL before the mend.
 * The grade's placed crossing nets over T1 and T5 are 834 and 782, above
   the plan's 700, and its routing is clean.
 * The grade's placement gate of release 2.0 models the macros' clock lead
@@ -578,23 +529,23 @@ DRC markers judged                0
   proofs and the light-load window) run in release 2.1's sign-off of the
   same checkout, since the RTL and design file are unchanged.
 
-12 Open Items
+13 Open Items
 =============
 
 * No target is open, for releases 1.0, 1.1, 1.2, 2.0, 2.1, 3.0 and 4.0.
 * Release 4.0's sign-off is OPEN on one item, the locked testbench's
   resets run on the final netlist in sign-off's two-state simulation, a
-  race of the bench at coincident clock edges (section 1). The stand-in
+  race of the bench at coincident clock edges (section 2). The stand-in
   ``make gatesim-resets RELEASE=4.0`` passes.
 * The locked testbench's reset run cannot pass at a fabric-to-pipe ratio
   of 3.5 or more on any release (Known Limitations). It stays open as a
   limit of the bench while the testbench is locked.
-* The grade's RTL equals release 1.1's at 806 of its 807 compared points.
-  The bridge's state register differs on purpose, and the proof shows that
-  difference alone.
+* The grade's RTL equals release 1.1's at every compared point, with no
+  listed difference.
+* Every release is laid out anew with the changes of section 1, and the
+  sign-off runs of the new layouts are not yet recorded. The figures of
+  the release sections are those of the runs that they name, on the
+  layouts before these changes.
 * No top has routed to the abstract's pins.
-* The flow's equivalence checker gave no answer on the release 1.1 and
-  1.2 patched netlists. Sign-off's ``equiv`` and ``rtl`` checks prove
-  both.
 * Pipe latency in the D9 runs is the testbench's own figure, because the
   pipe's injection-to-capture time is not specified to the block.

@@ -27,11 +27,13 @@ replaces the planned size of about 50,000 instances (section 14). Its
 ports, registers and ordering rules are given in Packet-Trace Replay
 Injector: Interface, which governs wherever it is more precise than this
 specification. Release 1.1 differs from release 1.0 in one status bit
-only (section 6.3). Release 2.0 is the 1.2 GHz grade (section 16), and
-release 1.2 is release 1.1 with the bridge fix of release 2.0 made in
-metal (section 17). Release 2.1 is the grade with the clock of each SRAM
-macro gated (section 18). The figures of this specification are those of
-release 1.0 unless a section says otherwise.
+only (section 6.3), and release 1.2 is the release 1.1 RTL and layout
+under a sign-off configuration of its own (section 17). Release 2.0 is the
+1.2 GHz grade (section 16), and release 2.1 is the grade with the clock of
+each SRAM macro gated (section 18). Every release is laid out from its own
+RTL, and section 21 lists the changes that every release carries. The
+figures of this specification are those of release 1.0 unless a section
+says otherwise.
 
 The targets of the block are listed below.
 
@@ -97,8 +99,12 @@ second after it rises, and inputs sampled at those edges are ignored.
 Assertion and release are both timed paths. The synchronizers have no
 asynchronous reset, because no ASAP7 scan flip-flop has one, and they are
 scanned like every other flip-flop (section 12). Every clock gate enable
-is ORed with its domain's reset, so that gated registers also see the
-reset. Both clocks must run during a reset.
+but one is ORed with its domain's reset, so that gated registers also see
+the reset. The gate of the inject output register (``inj_entry`` and
+``inj_data``) is the exception. Its enable is ANDed with the pipe reset,
+so the reset closes it, because neither output has a reset value and both
+may change only with ``inj_valid`` high (section 6.1). Both clocks must
+run during a reset.
 
 Each reset must stay low for at least 16 ``fab_clk`` cycles (40 ns). The
 length is set by the slowest activity that a reset must see to its end,
@@ -342,6 +348,25 @@ An accepted announcement is always injected, including one accepted just
 before a disarm, and announcements that are not accepted produce nothing.
 Live vectors are therefore never held, reordered or replaced.
 
+The entry of an injection is formed at its acceptance, at edge 1, from
+the ``BASE``, ``COUNT`` and test pointer that the scheduler holds at that
+edge. An offset register holds 13 times the pointer, so the entry is
+``BASE`` plus the offset, modulo 256, with no multiplier in the path. A
+pointer at or beyond ``COUNT`` restarts the list: the entry is ``BASE``,
+and the pointer moves to 1. After the last test of the list the pointer
+returns to 0, and arming sets it to 0. A ``TESTS`` write while armed
+therefore acts at the next accepted announcement, and an injection that
+was accepted before the write keeps its entry (Interface, section 3.1).
+The entry register holds the accepted test's entry through cycle 1 as the
+request's entry, and the entry then travels with the request.
+
+The inject output register takes ``inj_valid`` at edge 5 from the done
+flag that travels beside the local read registers, and ``inj_entry`` and
+``inj_data`` through a clock gate whose enable is that flag ANDed with the
+pipe reset. A pipe reset that acts at edge 5 lowers ``inj_valid`` and
+leaves ``inj_entry`` and ``inj_data`` as they were, so both change only in
+a cycle with ``inj_valid`` high (Interface, section 1).
+
 The chosen stage is ``CTRL.STAGE``, driven on ``inj_stage``. An
 announcement is made six cycles ahead of one stage, so a stage change with
 an injection in flight, or while armed, could put a vector into a slot that
@@ -577,16 +602,36 @@ The bus must therefore be idle for at least one cycle while ``fab_rst_n``
 is low, and a transfer that the master starts after that cycle ends with
 the two-cycle ERROR.
 
-The bridge of releases 1.2 and 2.0 works at any ratio of the two clocks
-and at any phase between them, with ``fab_clk`` at 400 MHz or slower and
-``pipe_clk`` at the period of either grade (909 ps or 833 ps). Its fabric
-side holds each new access one fabric cycle in the state ``SETTLE``
-before the request rises, so a fabric reset that stops the master's data
-phase reaches the fabric side first and the access is not made. Releases
-1.0 and 1.1 have no such cycle. At every ratio of the clocks, a fabric
-reset that falls after the edge that takes a last-word address phase and
-before the master drives that word lets them write the row with a last
-word that was never driven (section 17.2).
+The bridge works at any ratio of the two clocks and at any phase between
+them, with ``fab_clk`` at 400 MHz or slower and ``pipe_clk`` at the period
+of any grade (909, 833 or 769 ps). The AHB master, which ``fab_rst_n``
+resets too, abandons its data phase as soon as the port falls, while the
+slave and the bridge see the reset through their synchronizer two edges
+later. The fabric side therefore holds each new access one fabric cycle
+in the state ``SETTLE`` before the request can rise. Let E0 be the
+``fab_clk`` edge that takes the address phase of a last-word write or a
+register write. The edges that follow are listed below.
+
+=====  ===================================================================
+Edge   Fabric side of the bridge
+=====  ===================================================================
+E1     Takes the access with the write data on ``ahb_hwdata`` and enters
+       ``SETTLE``
+E2     Enters ``PENDING``
+E3     Raises the request, when the pipe domain is out of reset and the
+       acknowledge is low. A fabric reset that fell after E0 reaches the
+       bridge at this edge at the latest and returns it to ``IDLE``
+       instead
+=====  ===================================================================
+
+A fabric reset that falls before the master drives the last word or the
+register's data therefore stops the access before its request rises, and
+the row or register keeps its old value. The pipe side starts an access on
+the first ``pipe_clk`` edge at which its synchronizer shows the request,
+so a request that rose for one fabric cycle would be performed at every
+ratio of the clocks. The rule depends on fabric edges alone and holds at
+every ratio and phase within the range above. It costs one AHB wait state
+on each bridge access (Interface, section 4.6).
 
 8.3 Row Writes
 --------------
@@ -640,8 +685,10 @@ Release 1.1 opens the RTL again for one change only, the ``STAGE_ERROR``
 flag of section 6.3, and keeps that change apart from the release 1.0
 RTL. The three changed files (``pti_capture_in.sv``, ``pti_regs.sv`` and
 ``pti_top.sv``) stand in ``rtl/release_1_1/``, and ``rtl/files_1_1.f``
-lists the release 1.1 RTL. ``rtl/files.f`` still lists the release 1.0
-RTL, so release 1.0 still builds to the same layout.
+lists the release 1.1 RTL. ``rtl/files.f`` lists the release 1.0 RTL.
+The changes that every release carries (section 21) stand in the shared
+files, so both lists take them, and each release is laid out from its own
+list.
 
 The floorplan follows the data flow. Its regions are listed below.
 
@@ -835,41 +882,13 @@ moves or removes them. The spare flip-flops take their clock from the
 change can use one without a new clock connection, and they are not on the
 scan chains. A flip-flop under dont_touch would stop the tree builder, so
 the flip-flops are left free. The floorplan check counts the groups and
-fails when a spare flip-flop is on a chain, except for the one flip-flop
-that release 1.1 has put on chain 7.
+fails when a spare flip-flop is on a chain.
 
-Release 1.1 uses ten of the spare cells for ``STATUS.STAGE_ERROR``
-(section 6.3), in the metal and via layers alone. The start is the release
-1.0 layout, checked against its committed digest, and the connections are
-listed in ``flow/eco_config.tcl``. The set term is formed in the capture
-group beside the debug bus ports, one net carries it east to the flag
-flip-flop in the scheduler group, and the flag's read joins the read data's
-bit 5 in the check group beside the bridge's read data register. The cells
-used are listed below (Run 14: Stage-Error Change).
-
-==========  ============================  ===========================================
-Group       Cells used                    Function
-==========  ============================  ===========================================
-capture     NOR2x1 016, 017               Capture enable clear or pipe reset, with
-                                          ``CLEAR`` bit 0 written
-capture     NAND2x1 000, 001              ``dbg_valid`` gated, ``dbg_stage`` bits 3
-                                          and 2 both set
-capture     OR2x2 064                     Set term, active low, to the scheduler group
-sched       SDFHx1 076                    ``STAGE_ERROR`` flip-flop, on the
-                                          ``pipe_clk`` leaf of the test count
-                                          registers, chain 7
-sched       AND2x2 060, NOR2x1 031        Hold or set, and clear by ``CLEAR`` bit 2 or
-                                          pipe reset
-check       NOR2x1 029                    Flag read when ``STATUS`` is addressed
-check       OR2x2 067                     Joined into the read data's bit 5 ahead of
-                                          the bridge's hold multiplexer
-==========  ============================  ===========================================
-
-The other 390 cells stay spare: 75 in the capture group, 77 in the
-scheduler group, 78 in the check group and all 80 of the shadow and bridge
-groups, with every tie cell. The change reroutes 29 nets on M2 to M6 and
-remakes the masks of M2 to M6 and V1 to V5. The base layers, M1 and every
-layer from V6 up keep their release 1.0 shapes.
+No release uses the spare cells. Every release is laid out from its own
+RTL with all 450 spares unused. Releases 1.1 and 1.2 were once made as
+changes in metal on these cells, on the release 1.0 and 1.1 layouts (Run
+14: Stage-Error Change, Run 19: Release 1.2 Change in Metal), and section
+21.2 says where their scripts stand.
 
 10 Power Grid and IR Drop
 =========================
@@ -994,8 +1013,9 @@ then added 3,449 more (Run 12: Spare Cells).
 =======
 
 Every flip-flop of the function is on one of eight chains, and the chains
-are equal in length within one flip-flop. The 11,067 flip-flops form three
-chains of 1,384 and five of 1,383. The 20 spare flip-flops (section 9.4)
+are equal in length within one flip-flop. The 11,075 flip-flops of release
+1.0 form three chains of 1,385 and five of 1,384, and the 11,076 of release
+1.1 four chains of each length. The 20 spare flip-flops (section 9.4)
 are not on the chains. Chains 0 to 6 are in the pipe domain. Chain 7
 starts with the 358 fabric-domain flip-flops and continues in the pipe
 domain after a lockup latch. The macros are not on the chains, and
@@ -1105,10 +1125,9 @@ them the well taps, scan gates, port buffers, the clock trees, 450 spare
 cells and about 6,100 hold cells, of which the repair on the routed layout
 added 3,549. Its SLVT share is 3.3%.
 
-The release 1.1 RTL synthesizes to 24,078 instances with 11,068
-flip-flops (``make synth-1.1``). That netlist is what sign-off compares
-with, while the release 1.1 layout keeps every cell of release 1.0 and
-holds the added register in a spare flip-flop.
+Before the changes of section 21, the release 1.1 RTL synthesized to
+24,078 instances with 11,068 flip-flops. Release 1.1 is laid out from its
+own synthesis (``make synth RELEASE=1.1``), like every other release.
 
 14.2 Planned Size and Buffer Depth
 ----------------------------------
@@ -1438,8 +1457,9 @@ access stalls only with ``fab_clk`` at 0.4 ns or faster (section 15.1).
 15.4 Own Checks
 ---------------
 
-Besides the sign-off command, the project runs the checks below. Each
-passes, and each was seen to fail on the faulty input given.
+Besides the sign-off command, the project runs the checks below. Each was
+seen to fail on the faulty input given, where the table names one, and the
+release runs record their results.
 
 =============================  ============================  ==========================================
 Check                          Command                       Faulty input
@@ -1469,15 +1489,56 @@ Grade RTL against release 1.1  ``make equiv-grade``          One key bit added t
                                                              index (``make equiv-grade-negative``)
 Grade's mutant miter proofs    ``make formal-mutants         A real fault for each miter, and the
                                RELEASE=2.0``                 mutants at narrower boundaries
+Injection rules, 15 directed   ``make inject-rules``         The RTL before the mend of section 21,
+cases on the RTL of every                                    which must fail exactly the 7 fault
+release                                                      cases (``make inject-rules-negative``)
+Fabric reset across a row or   ``make bridge-reset``         The release 1.1 RTL with the bridge
+a ``TESTS`` write, on the RTL                                before its mend, which must spoil the
+of releases 1.0, 1.1 and 2.0                                 row and the register inside the window
+                                                             alone
+The same on a release's final  ``make bridge-reset-final``   None of its own. The bench is the one
+netlist                                                      that fails on the copy before the mend
+Timing models of both modes    ``make check-timing-model``   Spoiled functional and shift models
+against flat timing at SS                                    (``make check-timing-model-negative``),
+and FF                                                       seven of them shift models
 =============================  ============================  ==========================================
+
+The directed cases of the injection rules drive the block through its
+ports and check every ``pipe_clk`` edge against Interface, sections 1 and
+3.1: ``inj_valid`` exactly six edges after each accepted slot, the exact
+``inj_entry``, ``inj_data`` and ``inj_stage``, and ``inj_entry`` and
+``inj_data`` unchanged while ``inj_valid`` is low. The cases
+(``tests/cases/inject_rules/cases.txt``) cover the list order and its
+wrap, arming, ``TESTS`` writes while disarmed and armed (before the first
+injection, to a larger ``COUNT``, to a ``COUNT`` above, at and below the
+pointer, and after a full list) and a pipe reset at edges 2, 4, 5 and 6 of
+an injection in a stream of slots. They run on the RTL of releases 1.0,
+1.1, 2.0, 2.1 and 4.0 at each release's period, and releases 1.2 and 3.0
+share the RTL of releases 1.1 and 2.1. The copy before the mend is rebuilt
+from ``tests/cases/inject_rules/pre_mend.patch``. On it the seven fault
+cases fail with the values that showed the fault: ``inj_entry`` 138 where
+224 is expected after a write before the first injection, 168 changing to
+142 at the reset edge, and 40 where 100 is expected after a full list.
+
+``make bridge-reset`` drives a last-word write, and then a ``TESTS``
+write after a data phase of another value, through the slave and the
+bridge at 909 ps against 2.5 ns, and drops ``fab_rst_n`` at steps around
+the address edge of the write. Releases 1.0, 1.1 and 2.0 must keep the old
+or the new row or value at every step. The copy of the release 1.1 RTL
+with the bridge before its mend (``tests/cases/bridge_reset/pre_mend.patch``)
+must spoil the row at exactly the steps inside the window and at no
+other, and in the register form read the previous data phase's word
+(``0x00130068``) at every step inside it. The locked testbench's reset run
+at 2.727 ns takes the same copy as its failing case
+(``make resets-2727-negative``).
 
 The scan shift simulation is followed by both resets at their minimum
 length and by AHB accesses to ``TESTS``, ``CTRL`` and ``STATUS``. The
 netlist benches have no cell delays, so the lockup latch and the shift
 timing are left to static timing in shift mode.
 
-The checks of release 1.2 and their failure cases are listed in section
-17.5.
+The checks that only the release runs of releases 1.0, 1.1 and 1.2 make
+are listed in section 17.2.
 
 16 Speed Grade pti_1200
 =======================
@@ -1552,9 +1613,9 @@ necessary step, not a bound on the tree's effect.
 16.3 RTL
 --------
 
-The grade's RTL is the release 1.1 RTL with three units replaced by those
-in ``rtl/grade_1200``, and its own file list. The changes are listed
-below.
+The grade's RTL is the release 1.1 RTL with two units replaced by those
+in ``rtl/grade_1200``, and its own file list. Its bridge is the one that
+every release lists (section 8.2). The changes are listed below.
 
 =========================  ================================================  =================================
 Unit                       Change                                            Reason
@@ -1568,39 +1629,15 @@ Unit                       Change                                            Rea
                            capture and for the entry at ``retry_ptr`` in     833 ps on the release layout and
                            parallel with the retry decision, and a select    failed the placement gate
                            follows. Registers unchanged.
-``pti_bridge_fab``         A request waits one more fabric cycle (state      A fabric reset can meet the first
-                           ``SETTLE``) before it rises.                      data cycle of a last-word write
-                                                                             (below)
 =========================  ================================================  =================================
 
-The third change is the only one that is seen at the ports. The AHB
-master abandons a transfer as soon as ``fab_rst_n`` falls, and the slave
-sees that reset two edges later. When the port falls between the edge that
-takes a last-word address phase and the middle of the next cycle, the
-slave takes the row to the bridge with a last word that was never driven,
-and the release bridge raised its request one cycle before the reset
-reached it. The pipe side performs that one-cycle request at any ratio of
-the clocks, at 909 ps as at 833 ps (section 17.2). The locked testbench's
-reset trials fall just outside that window at 909 ps against 2.5 ns, and
-inside it at 833 ps, where its run ``+test=resets`` reads a trace row that
-is neither the old nor the new one (Run 17: Grade pti_1200). Releases 1.0
-and 1.1 pass the bench at 909 ps only because its trials miss the window,
-by as little as 10 ps, and they carry the fault at 909 ps too (Run 19:
-Release 1.2 Change in Metal). With the extra cycle the reset always
-reaches the fabric side before the request, so the access is never made.
-Every bridge access takes one more AHB wait state, which the interface
-leaves free.
-
-The grade's RTL is compared with the release 1.1 RTL by an equivalence
-proof that matches every register, macro pin, clock gate pin and output by
-name (``make equiv-grade``). No register is cloned. Of its 807 compared
-points, 806 are proved equal. The one register whose next state differs,
-``u_bridge_fab.state``, keeps the release codes, so the new state takes the
-free code and every decode of the others is unchanged. It stands in a
-committed list of differences with its reason, and the proof passes only
-when it fails with a counterexample and every other point is proved. A
-copy of the grade RTL with one key bit added to one index row fails in
-that bit alone (``make equiv-grade-negative``).
+Neither change is seen at the ports. The grade's RTL is compared with the
+release 1.1 RTL by an equivalence proof that matches every register, macro
+pin, clock gate pin and output by name (``make equiv-grade``). No register
+is cloned, and the proof passes only when every point is proved equal, so
+the committed list of differences is empty. A copy of the grade RTL with
+one key bit added to one index row fails in that bit alone
+(``make equiv-grade-negative``).
 
 16.4 Layout
 -----------
@@ -1615,13 +1652,15 @@ macro and pin placement, power grid, scan, spare cell groups, clock tree
 and routing are those of the release, and the outline, pins and pin order
 equal those of release 1.0 (``make check-pins-kept RELEASE=2.0``).
 
-The release inputs stay byte-identical: their RTL, constraints, design
-files, flow settings and every script that their stages hash. A committed
-list of their hashes, ``eco/release_inputs.sha256``, generated by
-``scripts/release_inputs.py`` from the make files' stage stamps, is
-checked in continuous integration and in every release run
-(``make check-release-inputs``), and fails on a changed input
-(``make check-release-inputs-negative``).
+The inputs of the earlier releases are held byte for byte: their RTL,
+constraints, design files, flow settings and every script that their
+stages hash. A committed list of their hashes,
+``eco/release_inputs.sha256``, generated by ``scripts/release_inputs.py``
+from the make files' stage stamps, is checked in continuous integration
+and in every release run (``make check-release-inputs``), and fails on a
+changed input (``make check-release-inputs-negative``). It holds the 93
+inputs of releases 1.0 to 3.0, written anew with the changes of section
+21.
 
 17 Release 1.2
 ==============
@@ -1629,296 +1668,78 @@ checked in continuous integration and in every release run
 17.1 Targets
 ------------
 
-Release 1.2 is release 1.1 with the bridge fix of release 2.0, made in
-metal and vias alone on the bridge spare group of the release 1.1 layout.
-It belongs to the 1.1 GHz grade: ``pipe_clk`` runs at 909 ps at SS, the
-locked ``pti`` limits apply, and the outline, pins and pin order are those
-of release 1.0. The function, the register map with ``STATUS[5]``, both
-six-cycle latencies and every bench figure are those of release 1.1. Each
-bridge access takes one more AHB wait state, as in release 2.0 (Interface,
-section 4.6). Release 1.2 is compared below with release 1.1, whose layout
-it changes, and with release 2.0, whose bridge it takes.
-
-=======================  ======================  ===============================  ==========================
-Item                     Release 1.1             Release 1.2                      Release 2.0
-=======================  ======================  ===============================  ==========================
-``pipe_clk``             909 ps                  909 ps                           833 ps
-RTL file list            ``rtl/files_1_1.f``     ``rtl/release_1_2/files_1_2.f``  ``rtl/grade_1200/files.f``
-Bridge request           After ``PENDING``       After ``SETTLE`` and             After ``SETTLE`` and
-                                                 ``PENDING``                      ``PENDING``
-Layout                   Release 1.0, patched    Release 1.1, patched             Laid out anew
-Masks made               M2 to M6, V1 to V5      M2, M3, V1, V2                   Every mask
-Design file              ``design.json``         ``design_1_2.json``              ``design_1200.json``
-Sign-off configuration   ``signoff/pti.toml``    ``signoff/pti_1_2.toml``         ``signoff/pti_1200.toml``
-Views                    ``handoff/``            ``handoff/release_1_2/``         ``handoff/grade_1200/``
-=======================  ======================  ===============================  ==========================
-
-The release 1.2 RTL is the release 1.1 RTL with
-``rtl/release_1_2/pti_bridge_fab.sv`` in place of the release bridge. That
-file has the logic of the release 2.0 bridge and differs from it in its
-header comment alone. The sign-off configuration of release 1.2 includes
-the locked ``pti`` limits and the power settings and judges the change
-against the release 1.1 layout. Its design file adds the locked
-testbench's reset run with ``fab_clk`` at 2.727 ns, which fails on
-release 1.1 (section 17.5), and runs ``+test=rearm,earlyarm`` as one run,
-so it keeps twelve runs.
-
-17.2 The Fault and the Fix
---------------------------
-
-In releases 1.0 and 1.1 a fabric reset can spoil a row write. The AHB
-master, which ``fab_rst_n`` resets too, abandons its data phase as soon as
-the port falls, while the slave and the bridge see the reset through their
-synchronizer two edges later. Let E0 be the ``fab_clk`` edge that takes a
-row's last-word address phase. When the port falls after E0 and before
-the master drives the last word, the edges below follow.
-
-====  ============================================  ============================================
-Edge  Releases 1.0 and 1.1                          Releases 1.2 and 2.0
-====  ============================================  ============================================
-E1    The bridge takes the row with the previous    The same, and the bridge enters ``SETTLE``
-      word on ``ahb_hwdata`` as its last word and
-      enters ``PENDING``
-E2    The bridge raises the request                 The bridge enters ``PENDING``
-E3    The reset reaches the slave and the bridge,   The reset reaches the slave and the bridge,
-      and the request falls                         and the request has not risen
-Pipe  The access starts on the first edge that      No access
-      shows the request, before its fall, and
-      writes the row with the undriven last word
-====  ============================================  ============================================
-
-The pipe side starts an access on the first ``pipe_clk`` edge at which its
-synchronizer shows the request, and it tests the store's done before the
-request's fall, while the store grants a load in its first cycle when its
-port is free. A request that is high for one fabric cycle is therefore
-performed at every ratio that this specification allows, and the ratio of
-the clocks does not decide the fault. The spoiled row breaks the rule of
-section 8.2, which allows only the old row or the new one. In the
-testbench, whose master drives each data phase on
-the falling edge, the window is the half fabric cycle after E0, 0 to
-1.25 ns at 2.5 ns. A register write that meets the same window takes the
-data of the bus's previous data phase by the same steps. That case was
-found by reading the RTL, and no run shows it.
-
-The locked testbench's run ``+test=resets`` drops the fabric reset 6, 12,
-18 and 24 ``pipe_clk`` cycles after a row's first address phase. At
-909 ps against 2.5 ns these trials fall just outside the window, by 10 to
-19 ps at the four phases of the sweep. The simulators round each half
-period to 1 ps, so they run ``pipe_clk`` at 0.910 ns. At 909 ps against
-2.727 ns and at 833 ps against 2.5 ns the trial at 12 cycles falls inside
-the window at nearly every phase, and at a ratio of exactly four all four
-trials miss it by more than 0.8 ns. The run therefore passes on releases
-1.0 and 1.1 at the specified clocks, although both carry the fault there
-(Run 19: Release 1.2 Change in Metal).
-
-Release 1.2 takes the fix of release 2.0 (section 16.3). A new access
-waits one fabric cycle in ``SETTLE`` before ``PENDING``, so the request
-could rise at E3 at the earliest, the edge at which the reset reaches the
-bridge and clears its state instead.
-The fix depends on fabric edges alone, so it holds at any ratio and phase
-of the clocks within the range of section 8.2. The cost is one more AHB
-wait state on each register access and last-word write.
-
-17.3 Change in Metal
---------------------
-
-The patch was designed from the state encoding that synthesis left in the
-release 1.1 netlist, read by ``make check-state-table`` before the patch.
-Two scan flip-flops, ``u_bridge_fab.state[0]`` and ``state[1]``, hold the
-binary codes IDLE 0, PENDING 1 and REQUEST 2. No code leads to code 3, and
-the netlist decodes it in full: it goes to IDLE for every input, sets
-neither the request nor done nor error, and the payload and read data
-registers hold. ``SETTLE`` therefore takes code 3, and no flip-flop is
-added. The next codes of each code, read from the two netlists, are listed
+Release 1.2 is the release 1.1 RTL and layout, signed off under a
+configuration of its own. It belongs to the 1.1 GHz grade: ``pipe_clk``
+runs at 909 ps at SS, the locked ``pti`` limits apply, and the outline,
+pins and pin order are those of release 1.0. The function, the register
+map with ``STATUS[5]``, both six-cycle latencies, the wait states of the
+bridge and every bench figure are those of release 1.1. The release keeps
+its own name, its own design file and its own committed views, as listed
 below.
 
-====  ==========================  ===================  ===================
-Code  State                       Release 1.1 netlist  Release 1.2 netlist
-====  ==========================  ===================  ===================
-0     IDLE                        0, 1                 0, 3
-1     PENDING                     0, 1, 2              0, 1, 2
-2     REQUEST                     0, 2                 0, 2
-3     SETTLE (free in 1.1)        0                    0, 1
-====  ==========================  ===================  ===================
+=======================  ==================================  ====================================
+Item                     Release 1.1                         Release 1.2
+=======================  ==================================  ====================================
+RTL file list            ``rtl/files_1_1.f``                 ``rtl/files_1_1.f``
+Layout                   ``build/release_1_1/pti``           ``build/release_1_1/pti``
+Design file              ``design.json``                     ``design_1_2.json``
+Sign-off configuration   ``signoff/pti.toml``                ``signoff/pti_1_2.toml``
+Views                    ``handoff/``                        ``handoff/``
+Mutant proofs            ``tests/cases/mutants/runs.txt``    ``tests/cases/mutants/runs_1_2.txt``
+=======================  ==================================  ====================================
 
-The request, done, error, payload and read data registers keep the
-release 1.1 table in every code. The table of the patched netlist equals
-that of the resynthesized release 1.2 RTL.
+The release 1.2 design file adds the locked testbench's reset run with
+``fab_clk`` at 2.727 ns and runs ``+test=rearm,earlyarm`` as one run, so
+it keeps twelve runs. Its views are built from the release 1.1 layout
+(``make handoff RELEASE=1.2``) and held by sign-off equal to those
+committed.
 
-The patch uses three gates of the bridge spare group and no flip-flop
-(``flow/eco_1_2_config.tcl``). They are listed below, with s0 and s1 for
-the two state bits.
-
-===========================  ====================================  ============================================
-Cell                         Inputs                                Output
-===========================  ====================================  ============================================
-``spare_bridge_031_nor2x1``  QN of ``state[0]`` and ``state[1]``   ``SETTLE`` decoded
-``spare_bridge_067_or2x2``   IDLE and a transfer start, and        Pin B2 of the AO32 ``_34215_``, which makes
-                             ``SETTLE``                            the next s0
-``spare_bridge_055_ao22x1``  Next s0, not s0, and the release 1.1  Next s1: the release 1.1 next s1, or next s0
-                             next s1                               and not s0, to ``state[1]``
-===========================  ====================================  ============================================
-
-Two pins of the release 1.1 netlist change net, ``_34215_/B2`` and the D
-pin of ``state[1]``. IDLE with a start now goes to code 3 under the
-existing reset term of the next s0, code 3 goes to PENDING, and every
-other code keeps its release 1.1 next state. The scan chains are
-unchanged (eight chains of 1,383 and 1,384 flip-flops). The patch stage
-stops on a spare of another group, a spare flip-flop, a spare input that
-is not on its tie net and an output onto a net that has a driver.
-
-The bridge group was placed at the mean location of both bridge halves'
-registers (x 113.7 to 127.2, y 118.5 to 122.0 um), and the state register
-stands about 28 um north of it, at about x 120.6 to 120.9 and y 149.6 to
-150.1 um. The three spares lie 28.2 to 35.7 um from the pins that they
-read and drive, measured as Manhattan distance from the patch stage's
-placement.
-
-The patch nets are routed alone on M2 and M3, layers fixed in the
-configuration before routing, while every other net is held as fixed
-special wiring. The route changes 11 nets: five nets of release 1.1,
-three new nets and three tie nets. It removes 21.4 um of wire and routes
-252.2 um, with no router violation, and the wiring of every other net
-equals release 1.1's. The new paths keep at least +1,989.8 ps of setup at
-SS within the 2.5 ns ``fab_clk``, and at least +65.3 ps of hold at FF.
-The request's crossing to the pipe side's synchronizer is unchanged and
-keeps +687.5 ps of its 909 ps bound at SS (Run 19: Release 1.2 Change in
-Metal).
-
-17.4 Masks
-----------
-
-The masks of release 1.2 are stated against the committed digest of the
-release 1.1 layout (``eco/release_1_1.digest``), which holds the
-components and all 109 mask layers of the release 1.1 GDS. The release
-1.1 layout is rebuilt from its own inputs, and ``make check-digest-1.1``
-compares it with the digest before the patch stage runs. The release
-that made each mask is listed below.
-
-==============================================  ===========
-Layers                                          Made for
-==============================================  ===========
-Base layers, V0 and M1                          Release 1.0
-M2, V1, V2 and M3                               Release 1.2
-V3, M4, V4, M5, V5 and M6                       Release 1.1
-V6, M7, V7, M8, V8, M9, V9 and Pad              Release 1.0
-==============================================  ===========
-
-Release 1.2 remakes 4 of the 109 layers (``make eco-1.2-masks``), where
-release 1.1 remade ten. A new VIA12 at a spare's pin has its bottom
-enclosure on M1, inside the pin, and the comparison of the GDS shows the M1
-mask unchanged. The sign-off configuration holds the layers from V3 up, and
-M1 is left out of that list for this reason.
-
-17.5 Verification
+17.2 Verification
 -----------------
 
-The checks of release 1.2 are listed below. Each was seen to fail on the
-faulty input given. All but the comparison with the digest
-(``make eco-1.2-masks`` and its failure cases) run in
-``make signoff RELEASE=1.2``.
+The release runs of releases 1.0, 1.1 and 1.2 make the checks below on top
+of those of section 15.4. Each was seen to fail on the faulty input given,
+where the table names one.
 
 =================================  =================================  ============================================
-Check                              Command                            Faulty input
+Check                              Release runs, command              Faulty input
 =================================  =================================  ============================================
-Release 1.1 layout digest          ``make check-digest-1.1``          Eight spoiled copies, among them a patch
-                                                                      wire of release 1.1 moved one M4 track
-                                                                      and a removed VIA34
-                                                                      (``make check-digest-1.1-negative``)
-Patch stage rules                  ``make eco-1.2``                   Four faulty patch lists
-                                                                      (``make check-eco-1.2-negative``)
-Bridge state table                 ``make check-state-table``         The release 1.1 netlist against the
-                                                                      release 1.2 table
-Masks remade                       ``make eco-1.2-masks``,            The release 1.0 digest, which holds the
-                                   ``make eco-1.2-layers``            base layers alone, and a copy of the
-                                                                      release 1.1 digest without one layer
-                                                                      (``make check-eco-1.2-masks``, which
-                                                                      also finds the ten layers of release
-                                                                      1.1 on the release 1.0 layout)
-Fabric reset across a row write    ``make bridge-reset``              The release 1.1 RTL, which must spoil
-                                                                      the row at exactly the steps in the
-                                                                      window
-The same on the netlists           ``make bridge-reset-netlist-1.2``  The release 1.1 netlist
-                                                                      (``make bridge-reset-netlist-1.1``)
-Reset run at 2.727 ns              Sign-off's bench                   The release 1.1 RTL
-                                                                      (``make resets-2727-negative``)
-RTL against release 1.1 and the    ``make equiv-1.2``                 A changed reset value of ``TESTS``, a stale
-release 2.0 bridge                                                    list, a changed ``SETTLE`` target
-                                                                      (``make equiv-1.2-negative``)
-Surviving mutants                  ``make formal-mutants              14 expected counterexamples
+Fabric reset across a row or       1.0, 1.1, 1.2                      The release 1.1 RTL with the bridge before
+``TESTS`` write, RTL               ``make bridge-reset``              its mend (section 15.4)
+The same on the final netlist      1.0, 1.1, 1.2                      None of its own
+                                   ``make bridge-reset-final``
+Locked testbench's reset run at    1.1, 1.2                           The same copy before the mend, which
+2.727 ns on the release 1.1 RTL    ``make resets-2727-negative``,     must fail first on a spoiled row
+                                   and sign-off's bench in 1.2
+Release 1.0 layout digest          1.0 ``make check-digest``          A moved cell, a swapped master, a lost
+                                                                      fill cell, a truncated DEF and an added
+                                                                      Active shape
+                                                                      (``make check-digest-negative``)
+Stage error flag on the netlist    1.1 ``make sim-netlist-stageerr``  Thirteen faults of the flag's logic
+and on faulty RTL                  ``make mutants-stage-error``       (``tests/cases/mutants/stage_error``)
+Surviving mutants                  1.2 ``make formal-mutants          Expected counterexamples
                                    RELEASE=1.2``                      (``make formal-mutants-negative
                                                                       RELEASE=1.2``)
-Release inputs unchanged           ``make check-release-inputs``      One byte changed in a release 2.0 input
-Reference netlist of ``equiv``     ``make synth-1.2-incremental``     A pattern that matches no register, a
-                                                                      base with a register that the donor
-                                                                      lacks (``make check-splice-negative``)
 =================================  =================================  ============================================
 
-``make bridge-reset`` drives a last-word write through the slave and the
-bridge at 909 ps against 2.5 ns and drops ``fab_rst_n`` at 154 steps from
--2.475 to +4.975 ns around the last-word address edge. On the release 1.1
-RTL it spoils the row at exactly the 27 steps inside the window and at no
-other, and on the RTL of releases 1.2 and 2.0 every step leaves the old
-or the new row. The netlist runs take six of the steps: the patched
-netlist passes, and the release 1.1 netlist spoils the row at the three
-steps inside the window.
+The digest ``eco/release_1_0.digest`` holds the components of the release
+1.0 layout and the base layers of its GDS, and it is written anew from the
+layout of the release 1.0 RTL of section 21.
 
 The bridge reset sweep (``make bridge-sweep``, outside continuous
 integration) runs the locked testbench's reset and bridge runs at 120
-clock points on the RTL of releases 1.1, 1.2 and 2.0, in the two-state
-and the four-state simulator, against a prediction written before the
-runs. No run of release 1.2 or 2.0 spoiled a row, and each outcome that
-the prediction fixed for release 1.1 came true. The reset run's check that
-a capture follows the pipe reset cannot pass on any release from a
-fabric-to-pipe ratio of 3.516, which is a limit of the locked testbench
-and stays listed as a miss. The bridge run cannot fail on release 1.1 at
-any ratio, because its one reset during a transfer meets a register write
-whose stale word the testbench accepts.
-
-The locked testbench passes all 16 of its bench items on the release 1.2
-RTL, in a function run of the sign-off command on the release 1.2
-configuration made during the change (Run 19: Release 1.2 Change in Metal).
-The RTL proof (``make equiv-1.2``) compares 807 points of the release 1.2
-RTL with the release 1.1 RTL, proves 806 and shows
-``u_bridge_fab.state_reg.D`` as the one listed difference, and proves the
-release 1.2 bridge equal to the release 2.0 bridge at all 31 of its points.
-The equivalence checker of the flow refused RTL as its second design, so
-both proofs run on EQY (PTI Formal: Release 1.2 RTL). The mutants that
-survive on the release 1.2 RTL in that function run, 4, 21, 24 and 109, are
-those of the releases, and 11 miter proofs show that they leave the ports
-unchanged. The committed hash list of the release inputs now holds 74
-inputs: the 59 of releases 1.0 and 1.1, 15 of release 2.0 and the release
-1.1 digest. Continuous integration runs the release 1.2 function run, which
-holds the 2.727 ns reset run, with coverage and mutants beside the other
-releases', its RTL and mutant proofs with their failure cases, the directed
-reset test and the failure case of the 2.727 ns reset run. Its time was
-measured from a fresh clone (run record 20).
-
-Sign-off's ``equiv`` check compares the patched netlist with the release
-1.2 RTL synthesized along the layout's own line
-(``make synth-1.2-incremental``). The layout carries the release 1.0
-synthesis with two changes in metal, so the reference netlist is that
-synthesis with the next-state logic of the registers that the two changes
-reach taken from the synthesis of their RTL: ``u_regs.stage_error``, which
-release 1.1 adds, and the read data register that reads it from the
-release 1.1 synthesis, then every register of ``u_bridge_fab`` from the
-release 1.2 synthesis. Every other cell is the release 1.0 synthesis's.
-Against the full synthesis of the release 1.2 RTL, which builds the CRC-8
-of the shadow set index with other XOR cells although ``pti_shadow.sv`` is
-unchanged, ``equiv`` leaves the eight index bits undecided and fails the
-shadow unit's valid bits with them (Run 21: Release 1.2 Equivalence).
-Sign-off's ``rtl`` check proves the patched netlist against the release
-1.2 RTL itself, with the same eight index bits resting on random runs.
-``make check-patch-netlist`` also ties the patch to the full synthesis:
-the pins that changed net between the release 1.1 and 1.2 netlists must
-be exactly those of the patch settings, and nine registers of the bridge,
-the state register among them, must compute in the patched netlist what
-they compute in the full release 1.2 synthesis for every value of their
-inputs. A copy with one more pin moved, the release 1.1 netlist in place
-of the patched one, and the release 1.1 bridge against the 1.2 synthesis
-each fail it. The splice stops on a register pattern that matches nothing
-and on a base that holds a register which its donor lacks
-(``make check-splice-negative``).
+clock points, in the two-state and the four-state simulator, against a
+prediction written before the runs. It runs on the copy of the release 1.1
+RTL with the bridge before its mend, on the release 1.1 RTL and on the
+release 2.0 RTL. Its committed table is that of Run 19: Release 1.2
+Change in Metal, made before the changes of section 21 on the bridges
+that these three copies now carry, and it has not been run again since.
+The reset run's check that a capture follows the pipe reset cannot pass
+on any release from a fabric-to-pipe ratio of 3.516, which is a limit of
+the locked testbench and stays listed as a miss. The bridge run cannot
+fail on the copy before the mend at any ratio, because its one reset
+during a transfer meets a register write whose stale word the testbench
+accepts. The register form of ``make bridge-reset`` covers that case.
 
 18 Release 2.1
 ==============
@@ -2130,10 +1951,9 @@ around the testbench, whose log shows each macro clock pin taking every
 
 Release 2.1's own files (its RTL, design file, placement constraints,
 settings, tree step and sign-off configuration) stand beside those of the
-other releases, and every input of releases 1.0, 1.1, 1.2 and 2.0 stays
-byte-identical. The committed hash list now holds the 11 inputs of release
-1.2 as well, 85 in all, and its failure cases change one byte of a release
-1.2 input (its bridge's ``SETTLE`` code and its design file's period) as
+other releases. The hash list of section 16.4 holds the inputs of releases
+1.0 to 2.0 with them, and its failure cases change one byte of the
+bridge's ``SETTLE`` code and of the release 1.2 design file's period as
 they do for the other releases (``make check-release-inputs-negative``).
 
 19 Release 3.0
@@ -2243,9 +2063,9 @@ the slew table at the macro pins), with the floorplan check and the
 hand-off checks against the new notch. The checks of the RTL itself run
 in release 2.1's sign-off, since the RTL is unchanged.
 
-Every input of releases 1.0 to 2.1 stays byte-identical. The hash list now
-holds release 2.1's 16 inputs as well, 101 in all, and refuses a path of
-release 3.0 (``make check-release-inputs-negative``).
+The hash list of section 16.4 holds release 2.1's inputs with those of
+the earlier releases, and refuses a path of release 3.0
+(``make check-release-inputs-negative``).
 
 20 Release 4.0
 ==============
@@ -2294,7 +2114,7 @@ the faster receiver, so both directions are bounded by 769 ps. The pipe
 reset port is bounded by one period of its clock, 769 ps, to the first
 stage of its synchronizer. The ratio of the clocks is 2.5/0.769 = 3.25,
 inside the 3.516 up to which the locked testbench's reset run can pass
-(section 17.5).
+(section 17.2).
 
 The placement constraints (``constraints/pti_4_0_place.sdc``) are those of
 release 2.1 on the grade's period, with each capture gate's own lead
@@ -2410,6 +2230,91 @@ testbench cannot tell a faulty capture gate from a good one, because a
 gate that opens late or early in reset changes no captured value the
 testbench reads, so the two proofs are the only checks of the nine gates.
 
-Every input of releases 1.0 to 3.0 stays byte-identical. The hash list
-now holds release 3.0's inputs as well, 108 in all, and refuses a path of
-release 4.0 (``make check-release-inputs-negative``).
+The hash list of section 16.4 holds release 3.0's inputs with those of
+the earlier releases, and refuses a path of release 4.0
+(``make check-release-inputs-negative``).
+
+21 Changes in Every Release
+===========================
+
+21.1 RTL
+--------
+
+Three units change in every release. Each stands in one shared file that
+every release's file list names, and the table below lists them. Both
+six-cycle latencies, the register map and every bench figure are
+unchanged.
+
+====================  ================================================  ==========================================
+Unit                  Change                                            Seen at the ports
+====================  ================================================  ==========================================
+``pti_inject_sched``  The entry is formed at acceptance from the        A ``TESTS`` write while armed acts at the
+                      ``BASE``, ``COUNT`` and pointer of that edge,     next injection (Interface, section 3.1)
+                      with an offset register of 13 times the pointer
+                      (section 6.1)
+``pti_inject_out``    The output gate's enable is ANDed with the pipe   ``inj_entry`` and ``inj_data`` keep their
+                      reset (sections 2.2 and 6.1)                      values through a pipe reset at edge 5
+``pti_bridge_fab``    A new access waits one fabric cycle in            One more AHB wait state on each bridge
+                      ``SETTLE`` before its request (section 8.2)       access than releases 1.0 and 1.1 had.
+                                                                        A fabric reset that falls before a
+                                                                        write's data is driven writes nothing
+====================  ================================================  ==========================================
+
+The offset register adds eight flip-flops to every release, so release
+1.0 holds 11,075 and release 1.1 holds 11,076 (section 12). The bridge is
+now the same file in every release, so the grade's RTL equals release
+1.1's at every point of its proof (section 16.3), and the RTL of release
+1.2 is that of release 1.1 (section 17.1).
+
+21.2 Layouts and Views
+----------------------
+
+Every release is laid out anew from its own RTL, in its own build folder,
+and none is a change in metal. Releases 1.0 and 1.1 keep their outline,
+pins and pin order (``make check-pins-kept``). The layouts and views are
+listed below.
+
+=======  ========================  ========================  ==============================
+Release  RTL file list             Layout                    Committed views
+=======  ========================  ========================  ==============================
+1.0      ``rtl/files.f``           ``build/pti``             ``handoff/release_1_0/``
+1.1      ``rtl/files_1_1.f``       ``build/release_1_1``     ``handoff/``
+1.2      ``rtl/files_1_1.f``       ``build/release_1_1``     ``handoff/``
+2.0      ``rtl/grade_1200/``       ``build/grade_1200``      ``handoff/grade_1200/``
+2.1      ``rtl/release_2_1/``      ``build/release_2_1``     ``handoff/release_2_1/``
+3.0      ``rtl/release_2_1/``      ``build/release_3_0``     ``handoff/release_3_0/``
+4.0      ``rtl/release_4_0/``      ``build/release_4_0``     ``handoff/release_4_0/``
+=======  ========================  ========================  ==============================
+
+Every release's views are built again from its new layout, and every
+release also delivers the shift timing models ``pti_shift_ss.lib``,
+``pti_shift_tt.lib`` and ``pti_shift_ff.lib`` beside its functional
+models, which sign-off holds equal to those built. The netlist, SPEF and
+GDS of releases 1.1 and 1.2 are written under ``build/release_1_1/pti``.
+
+Release 4.0's route stage keeps no reserve on M6. With the entry formed
+at acceptance, its global route left one M6 edge at slice 4's west side
+one track over the reserve of 0.1, with free tracks under it. The nets
+there are the outputs of the debug input register on their way to the
+compare channel, which cross the west macros on M6 alone.
+
+The scripts of the changes in metal that once made releases 1.1 and 1.2
+(``mk/eco.mk``, ``mk/eco_1_2.mk``, ``mk/release_1_2_equiv.mk``,
+``flow/eco_*.tcl``, ``scripts/eco_splice.py``, ``scripts/splice_cones.py``
+and ``eco/release_1_1.digest``) stay in the tree. The build and
+continuous integration no longer read them, and they run at commit
+``4850c92``. The release 1.0 digest (``eco/release_1_0.digest``) is
+written anew from the new release 1.0 layout, and the hash list of the
+release inputs holds the 93 inputs of releases 1.0 to 3.0 (section 16.4).
+
+21.3 Verification
+-----------------
+
+The directed cases of the injection rules and the fabric reset test in
+its row and register forms are listed in section 15.4, and the checks of
+the release runs of releases 1.0 to 1.2 in section 17.2. The grade's RTL
+proof (``make equiv-grade``) lists no difference, and the proof of the
+release 1.2 RTL against release 1.1 is retired, since the two are one
+RTL. The sign-off figures of the earlier sections are those of the
+layouts before these changes, in the runs that they name, and the sign-off
+runs of the new layouts are not yet recorded.
