@@ -965,8 +965,9 @@ row moved 1.3 um into the centre band, which the trial route used to 36%
 Four faults of the released design were shown with a failing case after
 release 4.0. Each is fixed in every release, and each release is laid out
 anew (Specification, section 21). The findings L1 to L4 are listed below
-with their fixes and the checks that cover them. The sign-off runs of the
-new layouts are not yet recorded.
+with their fixes and the checks that cover them. Run 30 records the
+release runs of the new layouts, in which every one of those checks
+passed for releases 1.0, 1.1, 1.2, 2.1, 3.0 and 4.0.
 
 .. list-table::
    :header-rows: 1

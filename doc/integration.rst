@@ -347,20 +347,19 @@ source points on the M9 straps under it. The specification's limit of 2%
 per rail is the block's, from those points to its cells. The drops of the
 levels add, so the package, the bumps and any chip grid above M9 must keep
 within what each release leaves of the 2%. The table gives each release's
-drop from its sign-off run and that remainder. It replaces the earlier
-statement that every release keeps within a fixed half of the budget,
-which held only for releases 1.0 to 1.2.
+drop from its sign-off run and that remainder. Release 2.0's row is that
+of its earlier layout, which its new layout has not yet replaced.
 
 =========  ============  =========  ==========  ====================  ===========
 Release    Power (mW)    VDD drop   VSS drop    Left of 2%, VDD/VSS   Run record
 =========  ============  =========  ==========  ====================  ===========
-1.0        76.3          0.97%      1.02%       1.03%, 0.98%          13
-1.1        76.3          0.97%      1.02%       1.03%, 0.98%          15
-1.2        76.3          0.97%      1.02%       1.03%, 0.98%          20
+1.0        76.2          1.12%      1.22%       0.88%, 0.78%          30
+1.1        76.3          1.02%      1.15%       0.98%, 0.85%          30
+1.2        76.3          1.02%      1.15%       0.98%, 0.85%          30
 2.0        82.9          1.19%      1.13%       0.81%, 0.87%          18
-2.1        72.5          1.24%      1.30%       0.76%, 0.70%          23
-3.0        72.5          1.46%      1.43%       0.54%, 0.57%          26
-4.0        78.8          1.34%      1.45%       0.66%, 0.55%          29
+2.1        72.4          1.08%      1.21%       0.92%, 0.79%          30
+3.0        72.4          1.17%      1.14%       0.83%, 0.86%          30
+4.0        78.9          1.16%      1.24%       0.84%, 0.76%          30
 =========  ============  =========  ==========  ====================  ===========
 
 Releases 3.0 and 4.0 are fed from the 12 bumps whose pads lie wholly

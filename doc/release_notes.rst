@@ -47,9 +47,27 @@ The project adds directed tests of the injection rules on every release's
 RTL (``make inject-rules``), with the RTL before the change as their
 failing case (``make inject-rules-negative``), and a register form of the
 fabric reset test (``make bridge-reset``), which also runs on a release's
-final netlist (``make bridge-reset-final``). The sign-off figures of the
-new layouts are not yet recorded, and those of the sections below are of
-the runs that they name.
+final netlist (``make bridge-reset-final``). Releases 1.0, 1.1, 1.2, 2.1,
+3.0 and 4.0 were signed off on their new layouts with SIGNOFF PASS from a
+clean checkout of commit ``84ada4d`` (run record 30), with the figures
+below. Release 2.0 is laid out anew but not yet signed off, and its
+committed views are still those of its earlier layout. The figures of the
+sections below are those of the runs that they name.
+
+=======  ===========  ==========  ==========  ======================
+Release  Setup at SS  Hold at FF  Power (mW)  IR drop, VDD and VSS
+=======  ===========  ==========  ==========  ======================
+1.0      +39.3 ps     +12.7 ps    76.17       1.12%, 1.22%
+1.1      +67.0 ps     +12.1 ps    76.30       1.02%, 1.15%
+1.2      +67.0 ps     +12.1 ps    76.30       1.02%, 1.15%
+2.1      +64.3 ps     +12.3 ps    72.38       1.08%, 1.21%
+3.0      +26.1 ps     +9.7 ps     72.37       1.17%, 1.14%
+4.0      +44.9 ps     +12.5 ps    78.92       1.16%, 1.24%
+=======  ===========  ==========  ==========  ======================
+
+Release 3.0's hold at FF is 0.3 ps under the 10 ps that the block keeps
+for the chip top (Specification, section 11), on the path from the bridge
+write data to the shadow way 1 macro.
 
 2 Release 4.0
 =============
@@ -542,10 +560,13 @@ DRC markers judged                0
   limit of the bench while the testbench is locked.
 * The grade's RTL equals release 1.1's at every compared point, with no
   listed difference.
-* Every release is laid out anew with the changes of section 1, and the
-  sign-off runs of the new layouts are not yet recorded. The figures of
-  the release sections are those of the runs that they name, on the
-  layouts before these changes.
+* Release 2.0 is laid out anew with the changes of section 1 but not yet
+  signed off, and its committed views are those of its earlier layout, so
+  its sign-off fails ``rebuilt`` until its new views are committed.
+* Release 3.0's hold at FF, +9.7 ps, is 0.3 ps under the block's own
+  10 ps margin for the chip top. Sign-off's limit is met.
+* The figures of the release sections are those of the runs that they
+  name, on the layouts before these changes.
 * No top has routed to the abstract's pins.
 * Pipe latency in the D9 runs is the testbench's own figure, because the
   pipe's injection-to-capture time is not specified to the block.

@@ -2316,5 +2316,7 @@ the release runs of releases 1.0 to 1.2 in section 17.2. The grade's RTL
 proof (``make equiv-grade``) lists no difference, and the proof of the
 release 1.2 RTL against release 1.1 is retired, since the two are one
 RTL. The sign-off figures of the earlier sections are those of the
-layouts before these changes, in the runs that they name, and the sign-off
-runs of the new layouts are not yet recorded.
+layouts before these changes, in the runs that they name. Run 30 records
+the release runs of the new layouts: releases 1.0, 1.1, 1.2, 2.1, 3.0 and
+4.0 ended with SIGNOFF PASS, and release 2.0 was laid out but not signed
+off.
