@@ -3,6 +3,8 @@
 # =============================================================================
 
 BUILD    ?= build
+# The working folder before a release's own folder is added, for CI
+BASE_BUILD := $(BUILD)
 LEVEL    := pti
 THREADS  ?= 8
 RELEASE  ?= 1.1

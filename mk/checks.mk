@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 # Each step runs even when an earlier one fails, and the summary counts them
 ci:
-	@bash scripts/run_ci.sh
+	@BUILD=$(BASE_BUILD) bash scripts/run_ci.sh
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench

@@ -3,8 +3,9 @@
 # =============================================================================
 # Included for RELEASE=1.1 and RELEASE=1.2 ahead of every other make file.
 # Both releases are one layout of the release 1.1 RTL, built in a folder of
-# its own with the settings of release 1.0. Each line overrides the release
-# value, which the later make files keep.
+# its own with the settings of release 1.0. The RTL list gives way to one
+# on the command line, as sub-makes of other targets pass, and the testbench
+# takes the release 1.1 list from mk/sim.mk.
 
 # Own build folder, once, since sub-makes inherit the exported BUILD
 ifneq ($(notdir $(BUILD)),release_1_1)
@@ -14,13 +15,7 @@ endif
 # -----------------------------------------------------------------------------
 # RTL and layout
 # -----------------------------------------------------------------------------
-override RTL_FILES         := rtl/files_1_1.f
+RTL_FILES                  := rtl/files_1_1.f
 override ROUTED            := final
 override HANDOFF_COMMITTED := handoff
 override SIGNOFF_CONFIG    := signoff/pti.toml
-
-# -----------------------------------------------------------------------------
-# Testbench
-# -----------------------------------------------------------------------------
-override SIM_RTL     := rtl/files_1_1.f
-override SIM_RELEASE := 1.1
