@@ -42,7 +42,7 @@ print-stamped-inputs:
 # release 3.0 with those, its own settings and its own macro step under
 # flow/release_3_0/. The floorplan trial's settings are empty for the
 # release and are left out.
-RELEASE_1_1_RTL   := $(shell sed -n 's/^override RTL_FILES *:= *//p' mk/release_1_1.mk)
+RELEASE_1_1_RTL   := $(shell sed -n 's/^RTL_FILES *:= *//p' mk/release_1_1.mk)
 GRADE_RTL         := $(shell sed -n 's/^override RTL_FILES *:= *//p' mk/grade_1200.mk)
 RELEASE_2_1_RTL   := $(shell sed -n 's/^override RTL_FILES *:= *//p' mk/release_2_1.mk)
 RELEASE_2_1_FLOW  := $(shell sed -n -e 's/^override GRADE_SETTINGS *:= *//p' \
