@@ -161,6 +161,23 @@ flip-flops more than before, the offset register.
 Release 2.0's layout was built but not signed off, and its views were not
 committed: the views of one release change by about 40 MB of text, and
 five releases' views with release 1.2's old copies removed came to
-221 MB of the share that one submission may carry. Its committed views
+221 MB of the 256 MiB of diffs that one submission may carry. Its committed views
 are those of its earlier layout. Release 3.0's hold margin for the chip
 top is 0.3 ps short. The bridge sweep, outside CI, was not run again.
+
+6 Continuous Integration and a Second Run of Release 1.1
+========================================================
+
+CI of ``388f363``, from a fresh clone, failed three of 82 steps:
+``make ci`` with the default release ran its script in release 1.1's
+build folder, so the steps that name the placed designs of releases 1.0
+and 1.1 by path missed them, and release 1.1's override of the testbench's
+RTL list beat the list that the release 2.1 gate runs pass to their
+sub-make. Commits ``0070078`` and ``bfca7cd`` mend both and hash the two
+changed make includes. From a fresh clone of ``bfca7cd`` with an empty
+HOME, ``.ci/run`` passed all 82 steps in 1,536 s (25.6 minutes), the
+function runs side by side in 15 of them.
+
+In a clean clone of ``bfca7cd``, beside that CI run, release 1.1 ended with
+SIGNOFF PASS pti, 29 passed, the lock compared, every project check
+passing and ``runs/signoff.csv`` unchanged (33 minutes).
