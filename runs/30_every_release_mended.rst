@@ -180,4 +180,6 @@ function runs side by side in 15 of them.
 
 In a clean clone of ``bfca7cd``, beside that CI run, release 1.1 ended with
 SIGNOFF PASS pti, 29 passed, the lock compared, every project check
-passing and ``runs/signoff.csv`` unchanged (33 minutes).
+passing and ``runs/signoff.csv`` unchanged (33 minutes), and then release
+1.2 with SIGNOFF PASS pti_1_2, 29 passed, every project check passing and
+its figures unchanged (20 minutes).

@@ -78,9 +78,9 @@ runs, so their `lock` check had nothing to compare (not applicable). Release
 layout the locked bench's resets run passes on the final netlist, so its
 pending row of a race at coincident clock edges is removed. Later commits
 change documents, run records, `tools/README.rst` and the make files of
-CI and of release 1.1's folder, with the hash list. In a clean clone of `bfca7cd`, release 1.1 ended
-SIGNOFF PASS again with the lock compared, every project check passing
-and every recorded figure equal. CI of
+CI and of release 1.1's folder, with the hash list. In a clean clone of `bfca7cd`, releases 1.1 and 1.2
+ended SIGNOFF PASS again with the lock compared, every project check
+passing and every recorded figure equal. CI of
 `bfca7cd`, from a fresh clone with an empty HOME, passed all 82 steps in
 25.6 minutes.
 
