@@ -22,6 +22,12 @@ file mkdir $report_dir
 define_shift_scenes $eco_corners
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
+# A release may time the repair on OpenRCX's parasitics of the routed layout,
+# which replace the router's own on every net that the file holds.
+if {[info exists ::env(PTI_HOLD_SPEF)]} {
+    read_spef $::env(PTI_HOLD_SPEF)
+    puts "parasitics of the repair: $::env(PTI_HOLD_SPEF)"
+}
 read_mode_constraints $::env(PTI_FUNC_SDC) $::env(PTI_SHIFT_SDC)
 
 file mkdir $report_dir/before
@@ -38,8 +44,35 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# A release whose settings give eco_cell_sizes, pairs of an instance and a
+# master, gives those cells their new size ahead of the repair.
+if {[info exists eco_cell_sizes]} {
+    foreach {name master_name} $eco_cell_sizes {
+        set inst [$block findInst $name]
+        set master [[ord::get_db] findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            stop "eco_cell_sizes names $name or $master_name, which the layout lacks"
+        }
+        # Scan enable buffers are kept from the repair; the size change
+        # lifts that for its own swap alone.
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        if {![$inst swapMaster $master]} {
+            stop "$name cannot take the master $master_name"
+        }
+        $inst setDoNotTouch $kept
+        puts "eco: $name is now $master_name"
+    }
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-repair_design
+# A release whose settings give eco_slew_margin keeps that share of each slew
+# limit in hand, for the wires of new cells that the repair only estimates.
+if {[info exists eco_slew_margin]} {
+    repair_design -slew_margin $eco_slew_margin
+} else {
+    repair_design
+}
 
 # Only new and resized cells move, so the routed cells keep their wires.
 set added {}

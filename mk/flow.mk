@@ -14,6 +14,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NETLIST_IN   ?= $(PTI_OUT)/synth/pti.v
 FUNC_SDC     ?= constraints/pti_func.sdc
 PICTURE_RUN  ?= openroad -no_init -exit
+# OpenROAD's extraction, the one that sign-off times
+RCX_RUN      ?= openroad -no_init -exit
 
 RELEASE      ?= 1.1
 ROUTED       := final
@@ -283,6 +285,33 @@ $(PTI_OUT)/route/pti.odb: $(PTI_OUT)/route/inputs.sha256
 	$(call run_late_stage,route)
 
 HOLD_ECO_IN := flow/hold_eco.tcl $(LATE_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(PTI_OUT)/route/pti.odb
+
+# A release with HOLD_ON_RCX = 1 times its hold repair on OpenRCX's
+# parasitics of the routed layout (flow/rcx_spef.tcl), the extraction that
+# sign-off times, in place of the router's own.
+HOLD_ON_RCX ?= 0
+ifeq ($(HOLD_ON_RCX),1)
+RCX_ROUTE_IN := flow/rcx_spef.tcl $(STAGE_KIT_DIR)/kit.tcl $(PLATFORM_DIR)/setRC.tcl \
+                $(PLATFORM_DIR)/rcx_patterns.rules $(PTI_OUT)/route/pti.def
+HOLD_ECO_IN  += $(PTI_OUT)/route/rcx/pti.spef
+
+$(PTI_OUT)/route/pti.def: $(PTI_OUT)/route/pti.odb
+define rcx_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "RCX_RUN=$(RCX_RUN)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(PTI_OUT)/route/rcx/inputs.sha256: FORCE $(RCX_ROUTE_IN)
+	$(call rcx_stamp,$(RCX_ROUTE_IN))
+$(PTI_OUT)/route/rcx/pti.spef: $(PTI_OUT)/route/rcx/inputs.sha256
+	@echo "=== route extraction"
+	@KIT_DIR=$(STAGE_KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) RCX_DEF=$(PTI_OUT)/route/pti.def RCX_SPEF=$@.new \
+	    $(RCX_RUN) flow/rcx_spef.tcl > $(@D)/rcx.log 2>&1 \
+	    || { tail -n 20 $(@D)/rcx.log; rm -f $@.new; echo "the route extraction failed, see $(@D)/rcx.log"; exit 1; }
+	@mv $@.new $@
+$(PTI_OUT)/hold_eco/pti.odb: LATE_ENV += PTI_HOLD_SPEF=$(PTI_OUT)/route/rcx/pti.spef
+endif
 
 $(PTI_OUT)/hold_eco/inputs.sha256: FORCE $(HOLD_ECO_IN)
 	$(call late_stamp,$(HOLD_ECO_IN))

@@ -27,6 +27,11 @@ override ROUTED            := final
 override GRADE_SETTINGS    := flow/grade_1200/config.tcl
 override HANDOFF_COMMITTED := handoff/grade_1200
 override SIGNOFF_CONFIG    := signoff/pti_1200.toml
+# The hold repair of the routed layout times on OpenRCX's parasitics: on the
+# router's own, two scan enable pins of the clock gates read 329 ps of slew
+# at sign-off, over the 320 ps limit (Run 31: Hold on the Sign-off
+# Extraction).
+override HOLD_ON_RCX       := 1
 
 # -----------------------------------------------------------------------------
 # Testbench

@@ -34,6 +34,10 @@ override MACROS_SCRIPT     := release_3_0/macros
 override CTS_SCRIPT        := release_2_1/cts
 override HANDOFF_COMMITTED := handoff/release_3_0
 override SIGNOFF_CONFIG    := signoff/pti_3_0.toml
+# The hold repair of the routed layout times on OpenRCX's parasitics: on the
+# router's own, its 13 ps at ff read 9.7 ps at sign-off (Run 31: Hold on the
+# Sign-off Extraction).
+override HOLD_ON_RCX       := 1
 
 # -----------------------------------------------------------------------------
 # Testbench

@@ -28,3 +28,13 @@ set middle_channel       16.2
 set least_channel        14.4
 # Heights of the outer bands, the centre band taking the rest
 set band_heights         {north 8.6 south 14.0}
+
+# -----------------------------------------------------------------------------
+# Hold repair on the routed layout
+# -----------------------------------------------------------------------------
+# Share of each slew limit, in percent, that the design repair after the hold
+# repair keeps in hand. Timed on OpenRCX's parasitics, the repair put hold
+# cells beside the debug input ports whose routed wires to their flip-flops,
+# about 50 um, read 332 ps of slew against the 320 ps limit (Run 31: Hold
+# on the Sign-off Extraction).
+set eco_slew_margin      10
