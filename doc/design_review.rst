@@ -965,9 +965,11 @@ row moved 1.3 um into the centre band, which the trial route used to 36%
 Four faults of the released design were shown with a failing case after
 release 4.0. Each is fixed in every release, and each release is laid out
 anew (Specification, section 21). The findings L1 to L4 are listed below
-with their fixes and the checks that cover them. Run 30 records the
-release runs of the new layouts, in which every one of those checks
-passed for releases 1.0, 1.1, 1.2, 2.1, 3.0 and 4.0.
+with their fixes and the checks that cover them. The sign-off of the new
+layouts brought L5 to L7. Run 30 records the release runs of the new
+layouts, and Run 31 the repair of releases 2.0 and 3.0 and the release
+runs of every release from one clean checkout, in which every one of
+those checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -1040,3 +1042,42 @@ passed for releases 1.0, 1.1, 1.2, 2.1, 3.0 and 4.0.
        flat shift timing of the chain ports.
        ``make check-timing-model-negative``: seven spoiled shift models
        fail, a quiet port with arcs among them.
+   * - L5
+     - medium
+     - Release 3.0's new layout held 9.7 ps at FF in sign-off, under the
+       10 ps that the block keeps for the chip top, although its hold
+       repair on the routed layout aimed at 13 ps. On that layout the
+       router's extraction read 13.96 ps on the path into shadow way 1
+       where sign-off's OpenRCX parasitics read 9.71 ps.
+     - Releases 2.0 and 3.0 time the routed hold repair on OpenRCX's
+       parasitics of the route (``HOLD_ON_RCX``, ``flow/rcx_spef.tcl``).
+       Release 3.0's repair keeps 10% of each slew limit in hand, since
+       its first run on them left hold cells whose routed wires read up
+       to 323 ps at sign-off. The other releases read at least 12.1 ps
+       and keep the router's extraction (Specification, section 21.2).
+     - Sign-off's slack and electrical in the release runs of Run 31:
+       release 3.0 holds +13.1 ps at FF, its worst slew is 247 ps.
+   * - L6
+     - medium
+     - Release 2.0's new layout failed sign-off's slew limit at two clock
+       gate enables, 329 and 326 ps against 320 ps, at the far ends of a
+       scan enable net that one BUFx4 drives over 228 um. The router's
+       timer read 203 ps there, and the repair leaves the constant scan
+       enable tree as built.
+     - The routed hold repair of release 2.0 first gives that buffer the
+       size BUFx12f (``eco_cell_sizes``); OpenSTA read 237 ps at the same
+       pin on the same wires. The scan enable trees of the other releases
+       keep their leaf grouping, and their slews are within the limit.
+     - Sign-off's electrical in the release runs of Run 31: release 2.0's
+       worst slew is 262 ps, at the same pin.
+   * - L7
+     - low
+     - Release 2.0's first new views failed the project's model check at
+       FF: the arc of ``ahb_hresp`` has load points at 11.52 and
+       46.08 fF, and at the check's 13.88 fF the model's line ran 2.83 ps
+       above flat timing, 0.21 ps over its limit of 1% of the arc.
+     - No fix of the model writer: its load points are its own. The views
+       of the repaired layout pass (worst 1.82 ps at FF), and the check
+       stays as it is, so a layout that brings the miss again fails it.
+     - ``make check-timing-model`` in every release run; it failed once
+       on those views (Run 31).

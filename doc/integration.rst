@@ -347,8 +347,7 @@ source points on the M9 straps under it. The specification's limit of 2%
 per rail is the block's, from those points to its cells. The drops of the
 levels add, so the package, the bumps and any chip grid above M9 must keep
 within what each release leaves of the 2%. The table gives each release's
-drop from its sign-off run and that remainder. Release 2.0's row is that
-of its earlier layout, which its new layout has not yet replaced.
+drop from its sign-off run and that remainder.
 
 =========  ============  =========  ==========  ====================  ===========
 Release    Power (mW)    VDD drop   VSS drop    Left of 2%, VDD/VSS   Run record
@@ -356,9 +355,9 @@ Release    Power (mW)    VDD drop   VSS drop    Left of 2%, VDD/VSS   Run record
 1.0        76.2          1.12%      1.22%       0.88%, 0.78%          30
 1.1        76.3          1.02%      1.15%       0.98%, 0.85%          30
 1.2        76.3          1.02%      1.15%       0.98%, 0.85%          30
-2.0        82.9          1.19%      1.13%       0.81%, 0.87%          18
+2.0        83.1          1.08%      1.21%       0.92%, 0.79%          31
 2.1        72.4          1.08%      1.21%       0.92%, 0.79%          30
-3.0        72.4          1.17%      1.14%       0.83%, 0.86%          30
+3.0        72.4          1.17%      1.14%       0.83%, 0.86%          31
 4.0        78.9          1.16%      1.24%       0.84%, 0.76%          30
 =========  ============  =========  ==========  ====================  ===========
 
@@ -498,6 +497,17 @@ SPEF         Extracted parasitics, one file a corner        ``build/release_1_1/
 Kit set-up   Run-time views without the withdrawn shape     ``scripts/kit_setup.py``
 ===========  =============================================  ==================================  ========
 
+The SPEF and the timing models of every release come from the router's
+own extraction. Sign-off extracts with OpenRCX, and on release 3.0's
+layout of Run 30 the router's extraction read 13.96 ps of hold on the
+path into shadow way 1 where sign-off read 9.71 ps. Releases 2.0 and 3.0
+therefore repair hold on OpenRCX's parasitics of the routed layout
+(Specification, section 21.2), but their views too are written from the
+router's extraction, and the port arcs of no release have been compared
+with OpenRCX's. A top that times the block flat should extract it with
+OpenRCX, as sign-off does; one that reads the models keeps the block's
+hold margin at FF for that difference.
+
 The abstract's notch must stay free for the deparser. Its OVERLAP shape
 covers only the L, but the kit's technology LEF leaves the OVERLAP layer
 commented out, and a tool that reads it so drops the shape with a warning
@@ -519,8 +529,9 @@ register map and wait states are those of release 1.1 (Specification,
 section 16.3). Its views are in
 ``handoff/grade_1200/`` and are rebuilt by ``make handoff RELEASE=2.0``
 from the grade's routed layout (``build/grade_1200/pti/final``). What
-differs at the top is listed below, from the grade's sign-off run (Run 18:
-Release 2.0).
+differs at the top is listed below: release 1.1's figures from its
+sign-off run of Run 18: Release 2.0, and the grade's from its release run
+on its new layout (Run 31: Hold on the Sign-off Extraction).
 
 ===========================  ==================================  ==================================
 Item                         Release 1.1                         pti_1200
@@ -529,24 +540,25 @@ Item                         Release 1.1                         pti_1200
 Constraints                  ``handoff/pti_func.sdc``            ``handoff/grade_1200/pti_func.sdc``
 Timing models                ``handoff/pti_{ss,tt,ff}.lib``      ``handoff/grade_1200/pti_{ss,tt,ff}.lib``
 Crossing bound               909 ps                              833 ps
-``pipe_rst_n`` bound         909 ps, about 755 ps for the top    833 ps, about 697 ps for the top
+``pipe_rst_n`` bound         909 ps, about 755 ps for the top    833 ps, about 684 ps for the top
 ``fab_rst_n`` bound          2.5 ns                              2.5 ns
-Power at TT, workload run    76.3 mW (macros 61.9 mW)            82.9 mW (macros 67.3 mW)
-Static IR drop, VDD and VSS  0.97% and 1.02%                     1.19% and 1.13%
-Hold at FF, both modes       +12.4 ps                            +12.4 ps
+Power at TT, workload run    76.3 mW (macros 61.9 mW)            83.1 mW
+Static IR drop, VDD and VSS  0.97% and 1.02%                     1.08% and 1.21%
+Hold at FF, both modes       +12.4 ps                            +13.9 ps
 ===========================  ==================================  ==================================
 
 The top must run the grade's ``pipe_clk`` at 833 ps and use the grade's
 timing models, which were written from its own layout and compared with
-its flat timing (within 1.23 ps at SS and 0.63 ps at FF). The models do not
+its flat timing (each arc within its limit; worst differences 3.74 ps at
+SS and 1.82 ps at FF). The models do not
 carry the reset ports' bounds (section 4.3). For ``pipe_rst_n`` the path
-inside the grade takes at most 136 ps at SS with setup, so the top keeps
-about 697 ps of the 833 ps bound for its reset tree, and for ``fab_rst_n``
+inside the grade takes at most 149 ps at SS with setup, so the top keeps
+about 684 ps of the 833 ps bound for its reset tree, and for ``fab_rst_n``
 about 130 ps of 2.5 ns. The grade's power is higher because the macros'
 read power scales with the clock (2.73 and 1.31 mW a macro at full read
 rate) and the logic toggles faster. Both the power and the IR drop are
-estimates, as for the releases. The drop leaves the chip 0.81% on VDD
-and 0.87% on VSS of the 2% (section 9). Software sees no change.
+estimates, as for the releases. The drop leaves the chip 0.92% on VDD
+and 0.79% on VSS of the 2% (section 9). Software sees no change.
 
 14 Not Covered by Sign-off
 ==========================

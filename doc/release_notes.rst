@@ -47,11 +47,15 @@ The project adds directed tests of the injection rules on every release's
 RTL (``make inject-rules``), with the RTL before the change as their
 failing case (``make inject-rules-negative``), and a register form of the
 fabric reset test (``make bridge-reset``), which also runs on a release's
-final netlist (``make bridge-reset-final``). Releases 1.0, 1.1, 1.2, 2.1,
-3.0 and 4.0 were signed off on their new layouts with SIGNOFF PASS from a
-clean checkout of commit ``84ada4d`` (run record 30), with the figures
-below. Release 2.0 is laid out anew but not yet signed off, and its
-committed views are still those of its earlier layout. The figures of the
+final netlist (``make bridge-reset-final``). Releases 2.0 and 3.0 repair
+hold on the routed layout on OpenRCX's parasitics, the extraction that
+sign-off times (Specification, section 21.2): release 3.0's repair on the
+router's extraction had left 9.7 ps at FF, under the 10 ps that the block
+keeps for the chip top, and release 2.0's new layout had broken sign-off's
+slew limit at two clock gate enables of its scan enable tree, which its
+repair now mends with a larger buffer. Every release was signed off on
+its new layout with SIGNOFF PASS from a clean checkout of commit
+``8e49927`` (run record 31), with the figures below. The figures of the
 sections below are those of the runs that they name.
 
 =======  ===========  ==========  ==========  ======================
@@ -60,14 +64,11 @@ Release  Setup at SS  Hold at FF  Power (mW)  IR drop, VDD and VSS
 1.0      +39.3 ps     +12.7 ps    76.17       1.12%, 1.22%
 1.1      +67.0 ps     +12.1 ps    76.30       1.02%, 1.15%
 1.2      +67.0 ps     +12.1 ps    76.30       1.02%, 1.15%
+2.0      +42.6 ps     +13.9 ps    83.14       1.08%, 1.21%
 2.1      +64.3 ps     +12.3 ps    72.38       1.08%, 1.21%
-3.0      +26.1 ps     +9.7 ps     72.37       1.17%, 1.14%
+3.0      +26.1 ps     +13.1 ps    72.38       1.17%, 1.14%
 4.0      +44.9 ps     +12.5 ps    78.92       1.16%, 1.24%
 =======  ===========  ==========  ==========  ======================
-
-Release 3.0's hold at FF is 0.3 ps under the 10 ps that the block keeps
-for the chip top (Specification, section 11), on the path from the bridge
-write data to the shadow way 1 macro.
 
 2 Release 4.0
 =============
@@ -112,7 +113,9 @@ the simulator a ``pipe_clk`` edge falls on the ``fab_clk`` edge of that
 change (run record 28). The same netlist passes the run in the team's
 four-state simulator as locked and with the fabric clock 1 ps later
 (``make gatesim-resets RELEASE=4.0``). Every other check of sign-off and
-of the project passed.
+of the project passed. On the layout of section 1 the locked bench's
+resets run passes on the final netlist, the pending item is removed, and
+release 4.0 signs off with SIGNOFF PASS (run records 30 and 31).
 
 The views are committed in ``handoff/release_4_0/`` and rebuilt by
 ``make handoff RELEASE=4.0``, and the routed layout is
@@ -551,20 +554,14 @@ DRC markers judged                0
 =============
 
 * No target is open, for releases 1.0, 1.1, 1.2, 2.0, 2.1, 3.0 and 4.0.
-* Release 4.0's sign-off is OPEN on one item, the locked testbench's
-  resets run on the final netlist in sign-off's two-state simulation, a
-  race of the bench at coincident clock edges (section 2). The stand-in
-  ``make gatesim-resets RELEASE=4.0`` passes.
 * The locked testbench's reset run cannot pass at a fabric-to-pipe ratio
   of 3.5 or more on any release (Known Limitations). It stays open as a
   limit of the bench while the testbench is locked.
 * The grade's RTL equals release 1.1's at every compared point, with no
   listed difference.
-* Release 2.0 is laid out anew with the changes of section 1 but not yet
-  signed off, and its committed views are those of its earlier layout, so
-  its sign-off fails ``rebuilt`` until its new views are committed.
-* Release 3.0's hold at FF, +9.7 ps, is 0.3 ps under the block's own
-  10 ps margin for the chip top. Sign-off's limit is met.
+* The views of every release are written from the router's extraction,
+  and their port arcs have not been compared with OpenRCX's, which
+  sign-off uses (Integration notes, section 12).
 * The figures of the release sections are those of the runs that they
   name, on the layouts before these changes.
 * No top has routed to the abstract's pins.

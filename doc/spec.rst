@@ -1004,7 +1004,9 @@ chosen on unrouted arrivals, and the routed block then read 6 ps more hold
 at the ports than sign-off does. The stage places only its new and resized
 cells and routes their nets again. The block keeps at least 10 ps of hold
 at ff in both modes for the chip top, which reads a block's inner hold a
-few ps worse than the block alone (Run 09: Hold Repair). The global route
+few ps worse than the block alone (Run 09: Hold Repair). Releases 2.0 and
+3.0 time this repair on OpenRCX's parasitics of the routed layout, which
+sign-off times too (section 21.2). The global route
 stage repairs setup alone. With the spare cells in place, a hold miss of
 4 ps on estimated wires took 2,225 buffers there, and the routed repair
 then added 3,449 more (Run 12: Spare Cells).
@@ -2298,6 +2300,23 @@ one track over the reserve of 0.1, with free tracks under it. The nets
 there are the outputs of the debug input register on their way to the
 compare channel, which cross the west macros on M6 alone.
 
+Releases 2.0 and 3.0 time their hold repair on the routed layout on
+OpenRCX's parasitics of the route stage (``HOLD_ON_RCX``,
+``flow/rcx_spef.tcl``), the extraction that sign-off times, in place of
+the router's own. The router's extraction read 13.96 ps of hold on the
+path into shadow way 1 of release 3.0 where sign-off read 9.71 ps, so a
+repair to 13 ps at ff on it left 9.7 ps for sign-off. Timed on OpenRCX's
+parasitics, release 3.0's repair also keeps 10% of each slew limit in
+hand (``eco_slew_margin``), since its hold cells beside the debug input
+ports reached their flip-flops over about 50 um of routed wire at up to
+332 ps. Release 2.0's repair first gives the scan enable buffer
+``scan_enable_0_183`` the size BUFx12f (``eco_cell_sizes``): it drives 24
+enables spread over 228 um, and sign-off read 330 ps of slew at the
+farthest clock gate enable, against 237 ps with the larger buffer, where
+the router's own timer read 203 ps. The other releases keep the repair on
+the router's extraction; sign-off reads at least 12.1 ps of hold at ff on
+each of them (Run 31: Hold on the Sign-off Extraction).
+
 The scripts of the changes in metal that once made releases 1.1 and 1.2
 (``mk/eco.mk``, ``mk/eco_1_2.mk``, ``mk/release_1_2_equiv.mk``,
 ``flow/eco_*.tcl``, ``scripts/eco_splice.py``, ``scripts/splice_cones.py``
@@ -2317,6 +2336,6 @@ proof (``make equiv-grade``) lists no difference, and the proof of the
 release 1.2 RTL against release 1.1 is retired, since the two are one
 RTL. The sign-off figures of the earlier sections are those of the
 layouts before these changes, in the runs that they name. Run 30 records
-the release runs of the new layouts: releases 1.0, 1.1, 1.2, 2.1, 3.0 and
-4.0 ended with SIGNOFF PASS, and release 2.0 was laid out but not signed
-off.
+the release runs of the new layouts, and Run 31 the repair of releases
+2.0 and 3.0 on OpenRCX's parasitics and the release runs of all seven
+releases from one clean checkout, each of which ended with SIGNOFF PASS.

@@ -26,19 +26,19 @@ pti_1200,bench_injection_interval,16
 pti_1200,bench_shadow_latency,6
 pti_1200,bench_stream_end_ns,70463
 pti_1200,bench_stream_start_ns,66413.1
-pti_1200,cell_area_um2,6134.05
+pti_1200,cell_area_um2,6139.97
 pti_1200,core_area_um2,52301.4
 pti_1200,die_area_um2,54307.6
 pti_1200,excepted_endpoints,362
 pti_1200,exceptions,12
-pti_1200,hold_slack_ns,0.012429
+pti_1200,hold_slack_ns,0.013902
 pti_1200,max_delays_ns,3.333
 pti_1200,period_ns,0.833
-pti_1200,power_mw,82.8678
-pti_1200,setup_slack_ns,0.04152
-pti_1200,synth_cells,23801
-pti_1200,timed_endpoints,49563
-pti_1200,wire_length_um,434092
+pti_1200,power_mw,83.1448
+pti_1200,setup_slack_ns,0.042564
+pti_1200,synth_cells,23858
+pti_1200,timed_endpoints,49595
+pti_1200,wire_length_um,440160
 pti_1_0,bench_capture_overflows,0
 pti_1_0,bench_checks_per_injection,12
 pti_1_0,bench_inject_latency,6
@@ -106,19 +106,19 @@ pti_3_0,bench_injection_interval,16
 pti_3_0,bench_shadow_latency,6
 pti_3_0,bench_stream_end_ns,70463
 pti_3_0,bench_stream_start_ns,66413.1
-pti_3_0,cell_area_um2,6169.6
+pti_3_0,cell_area_um2,6190.92
 pti_3_0,core_area_um2,46105.5
 pti_3_0,die_area_um2,47985.7
 pti_3_0,excepted_endpoints,362
 pti_3_0,exceptions,12
-pti_3_0,hold_slack_ns,0.009705
+pti_3_0,hold_slack_ns,0.013117
 pti_3_0,max_delays_ns,3.333
 pti_3_0,period_ns,0.833
-pti_3_0,power_mw,72.3663
-pti_3_0,setup_slack_ns,0.026057
+pti_3_0,power_mw,72.3788
+pti_3_0,setup_slack_ns,0.026102
 pti_3_0,synth_cells,23990
 pti_3_0,timed_endpoints,49617
-pti_3_0,wire_length_um,468704
+pti_3_0,wire_length_um,468983
 pti_4_0,bench_capture_overflows,0
 pti_4_0,bench_checks_per_injection,12
 pti_4_0,bench_inject_latency,6

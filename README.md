@@ -27,11 +27,10 @@ macro sits at the inner corner.
 
 ## Status
 
-**Every release mended and laid out anew; releases 1.0, 1.1, 1.2, 2.1,
-3.0 and 4.0 signed off with SIGNOFF PASS; release 2.0 laid out but not yet
-signed off or handed off.** Three faults of the released RTL are mended in
-every release that carried them (Specification, section 21; design review
-L1 to L3; run record 30):
+**Every release mended, laid out anew and signed off with SIGNOFF PASS
+from one clean checkout (run record 31).** Three faults of the released
+RTL are mended in every release that carried them (Specification,
+section 21; design review L1 to L3; run record 30):
 
 * The scheduler forms an injection's entry at its acceptance from the
   `BASE`, `COUNT` and test pointer of that edge, so a `TESTS` write while
@@ -48,69 +47,72 @@ L1 to L3; run record 30):
 Both six-cycle latencies, the register map and every bench figure are
 unchanged. Each fault has a directed test that fails on the RTL before the
 mend and passes after it (`make inject-rules`, `make bridge-reset` and
-their failure cases), in CI and in the release runs. Every release now
-also hands off a scan shift timing model at each corner
-(`pti_shift_{ss,tt,ff}.lib`), with the arcs of `scan_in` and `scan_out`,
-checked against flat shift timing (design review L4). Every release is a
-layout of its own RTL: release 1.0 in `build/pti`, releases 1.1 and 1.2 in
-one layout of the release 1.1 RTL in `build/release_1_1`, and the others in
-their own folders. None is a change in metal any more. The scripts of the
-changes in metal that once made releases 1.1 and 1.2 stay in the tree,
-outside the build and CI, and run at commit `4850c92`.
+their failure cases), in CI and in the release runs. Every release also
+hands off a scan shift timing model at each corner
+(`pti_shift_{ss,tt,ff}.lib`), checked against flat shift timing (design
+review L4). Every release is a layout of its own RTL: release 1.0 in
+`build/pti`, releases 1.1 and 1.2 in one layout of the release 1.1 RTL in
+`build/release_1_1`, and the others in their own folders. None is a change
+in metal any more. The scripts of the changes in metal that once made
+releases 1.1 and 1.2 stay in the tree, outside the build and CI, and run
+at commit `4850c92`.
 
-In a clean clone of commit `84ada4d` with an empty build folder and an
-empty HOME, `make signoff RELEASE=... RECORD=1` rebuilt each release from
-its RTL to GDS and views, two releases side by side, and each ended with
-SIGNOFF PASS and every project check passing (run record 30):
+The router's extraction and timer read the routed layout more kindly
+than sign-off, which extracts with OpenRCX (design review L5 and L6; run
+record 31). On release 3.0 the router read 13.96 ps of hold on the path
+into shadow way 1 where sign-off read 9.71 ps, under the 10 ps that the
+block keeps at FF for the chip top. On release 2.0's new layout it read
+203 ps of slew at a clock gate enable at the far end of a 228 um scan
+enable net, where sign-off read 330 ps against the 320 ps limit. Both
+releases now time their hold repair on the routed layout on OpenRCX's
+parasitics (`HOLD_ON_RCX`, `flow/rcx_spef.tcl`, which writes sign-off's
+SPEF byte for byte but for the date); release 3.0's repair keeps 10% of
+each slew limit in hand, and release 2.0's first gives that scan enable
+buffer the size BUFx12f. Their views were built again and committed.
+
+In a clean clone of commit `8e49927` with the locked limits beside it, an
+empty build folder and an empty HOME, `make signoff RELEASE=... RECORD=1`
+rebuilt each release from its RTL to GDS and views, two releases side by
+side, and each ended with SIGNOFF PASS, 29 parts passed with `lock`
+compared, and every project check passing (run record 31):
 
 | Release | Sign-off | Setup at SS | Hold at FF | `power_mw` | IR drop VDD, VSS | Minutes |
 |---|---|---|---|---|---|---|
-| 1.0 | SIGNOFF PASS pti_1_0, 28 passed | +39.3 ps at 909 ps | +12.7 ps | 76.17 | 1.12%, 1.22% | 30 |
-| 1.1 | SIGNOFF PASS pti, 28 passed | +67.0 ps at 909 ps | +12.1 ps | 76.30 | 1.02%, 1.15% | 23 |
-| 1.2 | SIGNOFF PASS pti_1_2, 29 passed | +67.0 ps at 909 ps | +12.1 ps | 76.30 | 1.02%, 1.15% | 22 |
-| 2.1 | SIGNOFF PASS pti_2_1, 28 passed | +64.3 ps at 833 ps | +12.3 ps | 72.38 (goal 74.6) | 1.08%, 1.21% | 51 |
-| 3.0 | SIGNOFF PASS pti_3_0, 28 passed | +26.1 ps at 833 ps | +9.7 ps | 72.37 (goal 74.6) | 1.17%, 1.14% | 28 |
-| 4.0 | SIGNOFF PASS pti_4_0, 28 passed | +44.9 ps at 769 ps | +12.5 ps | 78.92 (goal 80.8) | 1.16%, 1.24% | 33 |
+| 1.0 | SIGNOFF PASS pti_1_0, 29 passed | +39.3 ps at 909 ps | +12.7 ps | 76.17 | 1.12%, 1.22% | 26 |
+| 1.1 | SIGNOFF PASS pti, 29 passed | +67.0 ps at 909 ps | +12.1 ps | 76.30 | 1.02%, 1.15% | 25 |
+| 1.2 | SIGNOFF PASS pti_1_2, 29 passed | +67.0 ps at 909 ps | +12.1 ps | 76.30 | 1.02%, 1.15% | 23 |
+| 2.0 | SIGNOFF PASS pti_1200, 29 passed | +42.6 ps at 833 ps | +13.9 ps | 83.14 | 1.08%, 1.21% | 53 |
+| 2.1 | SIGNOFF PASS pti_2_1, 29 passed | +64.3 ps at 833 ps | +12.3 ps | 72.38 (goal 74.6) | 1.08%, 1.21% | 44 |
+| 3.0 | SIGNOFF PASS pti_3_0, 29 passed | +26.1 ps at 833 ps | +13.1 ps | 72.38 (goal 74.6) | 1.17%, 1.14% | 34 |
+| 4.0 | SIGNOFF PASS pti_4_0, 29 passed | +44.9 ps at 769 ps | +12.5 ps | 78.92 (goal 80.8) | 1.16%, 1.24% | 35 |
 
-The clone had no copy of the locked limits beside it for the first five
-runs, so their `lock` check had nothing to compare (not applicable). Release
-1.2's run and CI compared the lock and passed it. On release 4.0's new
-layout the locked bench's resets run passes on the final netlist, so its
-pending row of a race at coincident clock edges is removed. Later commits
-change documents, run records, `tools/README.rst` and the make files of
-CI and of release 1.1's folder, with the hash list. In a clean clone of `bfca7cd`, releases 1.1 and 1.2
-ended SIGNOFF PASS again with the lock compared, every project check
-passing and every recorded figure equal. CI of
-`bfca7cd`, from a fresh clone with an empty HOME, passed all 82 steps in
-25.6 minutes.
+Releases 1.0, 1.1, 1.2, 2.1 and 4.0 recorded every figure as in run
+record 30, and their views equal those committed from it. Later commits
+change documents, run records, pictures and `runs/signoff.csv` only.
+CI of `015fd46` runs from a fresh clone with an empty HOME while these
+documents are written; its result is stated by the commit after them.
 
 Open items:
 
-* Release 2.0 is laid out anew from its mended RTL by its flow (setup
-  +31.2 ps at SS and hold +14.0 ps at FF in the flow's own final
-  report), but it was not signed off and its views were not handed off in
-  this round. Each release's views change by about 40 MB of text, and
-  those of five releases, with release 1.2's copies removed, took 221 MB
-  of the 256 MiB of diffs that one submission may carry.
-  The committed views in `handoff/grade_1200` are still those of its
-  earlier layout of the RTL before the mends, and its configuration
-  already names shift models that are not yet committed, so
-  `make signoff RELEASE=2.0` fails `rebuilt` until they are.
-* Release 3.0 holds +9.7 ps at FF in both modes, 0.3 ps under the 10 ps
-  that the block keeps for the chip top's flat timing (Specification,
-  section 11), on the path from `u_bridge_pipe.acc_wdata[115]` to the
-  shadow way 1 macro. Sign-off's limit (not negative) is met. Its hold
-  repair reads the typical-only macro pins with less derate than sign-off.
+* The views of every release, releases 2.0 and 3.0 too, are written from
+  the router's extraction, and their port arcs have not been compared
+  with OpenRCX's (Integration notes, section 12). Releases 1.0, 1.1, 1.2,
+  2.1 and 4.0 keep the hold repair on the router's extraction; sign-off
+  reads at least 12.1 ps of hold at FF on each.
 * `signoff/pending` keeps the locked bench's capture check at clock ratios
   of 3.516 and more (a limit of the locked bench). The bridge sweep
-  (`make bridge-sweep`, outside CI) last ran before the bridge mend.
+  (`make bridge-sweep`, outside CI) ran again at `8e49927` on the mended
+  RTL with every outcome as before.
 * Sign-off's bench never starts a list from a pointer beyond a smaller
   `COUNT` (`rtl/pti_inject_sched.sv` line 103 in its coverage list);
   `make inject-rules` covers it.
+* The model check's limit of 1% of an arc failed once on release 2.0's
+  first new views (`ahb_hresp`, 0.21 ps over, from the model writer's
+  load points; design review L7). The views of its repaired layout pass.
 
-The smallest margins are release 3.0's hold at FF (+9.7 ps) and setup at
-SS (+26.1 ps), release 2.1's worst slew (319.3 of 320 ps) and release
-1.1's (316.8 ps), and release 3.0's box, 14 um² under its goal. What the
+The smallest margins are release 3.0's setup at SS (+26.1 ps), release
+1.1's hold at FF (+12.1 ps), release 2.1's worst slew (319.3 of 320 ps)
+and release 1.1's (316.8 ps), and release 3.0's box, 14 um² under its goal. What the
 sign-off rests on, and what stays an estimate: the SRAM views are typical
 only, so paths through the macros and their power are estimates; ASAP7 has
 no LVS deck, so LVS traced the GDS's metal to the cells' pins without
@@ -125,31 +127,29 @@ in the [release notes](doc/release_notes.rst) and the
 
 ## Targets and Results
 
-The figures are those of the release runs of run record 30 (commit
-`84ada4d`), but for release 2.0, whose figures are those of its earlier
-layout (run record 29, commit `fcce150`) and are not yet measured on its
-new one.
+The figures are those of the release runs of run record 31 (commit
+`8e49927`).
 
-| Target | Goal | Release 1.0 | Release 1.1 and 1.2 | Release 2.0 (earlier layout) | Release 2.1 | Release 3.0 | Release 4.0 | From |
+| Target | Goal | Release 1.0 | Release 1.1 and 1.2 | Release 2.0 | Release 2.1 | Release 3.0 | Release 4.0 | From |
 |---|---|---|---|---|---|---|---|---|
-| `pipe_clk` at SS, 0.63 V, 100 C | 909 ps (1.x), 833 ps (2.x, 3.0), 769 ps (4.0) | +39.3 ps | +67.0 ps | +41.5 ps | +64.3 ps | +26.1 ps | +44.9 ps | sign-off slack |
+| `pipe_clk` at SS, 0.63 V, 100 C | 909 ps (1.x), 833 ps (2.x, 3.0), 769 ps (4.0) | +39.3 ps | +67.0 ps | +42.6 ps | +64.3 ps | +26.1 ps | +44.9 ps | sign-off slack |
 | `fab_clk` | 400 MHz, asynchronous | met | met | met | met | met | met | sign-off slack |
-| Hold, every mode and corner | not negative; at least 10 ps at FF for the chip top | +12.7 ps | +12.1 ps | +12.4 ps | +12.3 ps | +9.7 ps, 0.3 ps under the block's margin | +12.5 ps | sign-off slack |
+| Hold, every mode and corner | not negative; at least 10 ps at FF for the chip top | +12.7 ps | +12.1 ps | +13.9 ps | +12.3 ps | +13.1 ps | +12.5 ps | sign-off slack |
 | Inject and shadow latency | exactly 6 cycles each | 6 and 6 | 6 and 6 | 6 and 6 | 6 and 6 | 6 and 6 | 6 and 6 | bench `+test=workload` |
 | Injection interval, checks, overflows | at most 16 slots, at least 12, 0 | 16, 12, 0 | 16, 12, 0 | 16, 12, 0 | 16, 12, 0 | 16, 12, 0 | 16, 12, 0 | bench `+test=workload` |
 | Injection rules and bridge reset | the Interface's rules | 15 cases; rows and `TESTS` kept at every step | 15 cases; rows and `TESTS` kept at every step | RTL: 15 cases, rows and `TESTS` kept | RTL: 15 cases | RTL of 2.1 | RTL: 15 cases | `make inject-rules`, `make bridge-reset`, `make bridge-reset-final` |
 | Scan shift | 100 MHz on 8 chains, equal within one flop | shift intact | shift intact | shift intact | shift intact | shift intact | shift intact | sign-off slack; `make scan-sim` |
-| Timing models | equal to the routed block, both modes | functional within 1.38 ps (SS) and 0.66 ps (FF), shift within 0.37 and 0.30 ps | 1.09 and 0.71 ps, shift 0.55 and 0.23 ps | functional only, earlier layout | 1.50 and 0.72 ps, shift 0.36 and 0.29 ps | 1.32 and 0.81 ps, shift 0.37 and 0.31 ps | 1.68 and 0.87 ps, shift 0.79 and 0.34 ps | sign-off rebuilt; `make check-handoff` |
-| SLVT share | at most 32% of cells | 2.67% | 2.61% | 2.6% | 2.12% | 2.36% | 6.35% | `make check-slvt` |
+| Timing models | equal to the routed block, both modes | functional within 1.38 ps (SS) and 0.66 ps (FF), shift within 0.37 and 0.30 ps | 1.09 and 0.71 ps, shift 0.55 and 0.23 ps | 3.74 and 1.82 ps, shift 0.37 and 0.31 ps | 1.50 and 0.72 ps, shift 0.36 and 0.29 ps | 1.32 and 0.81 ps, shift 0.37 and 0.31 ps | 1.68 and 0.87 ps, shift 0.79 and 0.34 ps | sign-off rebuilt; `make check-handoff` |
+| SLVT share | at most 32% of cells | 2.67% | 2.61% | 2.87% | 2.12% | 2.34% | 6.35% | `make check-slvt` |
 | Outline, pins, pin order | L of 54,307 to 54,308 um² (3.0, 4.0: at most 48,000 um²); pins and order of release 1.0 | 54,307.6 um² | 54,307.6 um²; kept | 54,307.6 um²; kept | 54,307.6 um²; kept | 47,985.7 um²; release 1.0's order per layer | 47,985.7 um²; equal to release 3.0's | sign-off goals; `make check-pins-kept`, `make check-pins-same` |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | sign-off routing |
-| Static IR drop | at most 2% per rail | 1.12%, 1.22% | 1.02%, 1.15% | 1.19%, 1.13% | 1.08%, 1.21% | 1.17%, 1.14% | 1.16%, 1.24% | sign-off ir |
+| Static IR drop | at most 2% per rail | 1.12%, 1.22% | 1.02%, 1.15% | 1.08%, 1.21% | 1.08%, 1.21% | 1.17%, 1.14% | 1.16%, 1.24% | sign-off ir |
 | DRC, LVS | clean | clean; LVS by metal trace | clean | clean | clean | clean | clean | sign-off drc, lvs |
-| Power at TT, workload | goal 74.6 mW (2.1, 3.0), 80.8 mW (4.0) | 76.17 mW | 76.30 mW | 82.87 mW | 72.38 mW | 72.37 mW | 78.92 mW | sign-off power, an estimate |
-| Coverage | 90% lines and branches | 98.9%, 98.3% | 99.0%, 98.3% | 99.6%, 98.7% | 99.0%, 98.3% | 99.0%, 98.3% | 99.0%, 98.3% | sign-off coverage |
-| Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off mutants; `make formal-mutants` |
-| Size | ceiling 100,000 cells | 23,881 synthesized | 23,967 synthesized | 23,801 synthesized | 23,990 synthesized | 23,990 synthesized | 23,933 synthesized | sign-off size |
-| Release inputs | unchanged from this commit on | 93 inputs of releases 1.0 to 3.0 equal to their hashes; the release 1.0 layout equal to its digest | | | | | | `make check-release-inputs`, `make check-digest` |
+| Power at TT, workload | goal 74.6 mW (2.1, 3.0), 80.8 mW (4.0) | 76.17 mW | 76.30 mW | 83.14 mW | 72.38 mW | 72.38 mW | 78.92 mW | sign-off power, an estimate |
+| Coverage | 90% lines and branches | 98.9%, 98.3% | 99.0%, 98.3% | 99.0%, 98.3% | 99.0%, 98.3% | 99.0%, 98.3% | 99.0%, 98.3% | sign-off coverage |
+| Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 28 of 30, 20 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off mutants; `make formal-mutants` |
+| Size | ceiling 100,000 cells | 23,881 synthesized | 23,967 synthesized | 23,858 synthesized | 23,990 synthesized | 23,990 synthesized | 23,933 synthesized | sign-off size |
+| Release inputs | unchanged from this commit on | 94 inputs of releases 1.0 to 3.0 equal to their hashes; the release 1.0 layout equal to its digest | | | | | | `make check-release-inputs`, `make check-digest` |
 
 ## Tools
 
@@ -157,7 +157,8 @@ The sign-off command `signoff` is required: only its SIGNOFF PASS signs
 the block off. The flow also needs a synthesis tool, a place-and-route
 tool, a four-state simulator and an equivalence checker, which are named,
 with their versions and the steps they run, in [tools/README.rst](tools/README.rst).
-Verilator, OpenROAD (pictures), KLayout (GDS merge), Python 3 and GNU make
+Verilator, OpenROAD (pictures, and the route extraction of releases 2.0
+and 3.0 for their hold repair), KLayout (GDS merge), Python 3 and GNU make
 are used as installed on the machine, and the ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`. The protocol models need `rumur`, the
 miter proofs SymbiYosys (`sby`) with Yosys and Z3, and the proofs of the
@@ -245,7 +246,7 @@ Other targets:
 | `make check-release-inputs`, `make check-release-inputs-negative` | The release inputs against `eco/release_inputs.sha256`; then the check on changed copies |
 | `make signoff RELEASE=1.2` | Release 1.2: the release 1.1 layout and views, the sign-off command with `signoff/pti_1_2.toml`, and the project's checks with its mutant proofs |
 | `make bridge-reset`, `make bridge-reset-final`, `make bridge-reset-netlist NETLIST=... EXPECT=pass\|fail` | The directed test of a fabric reset across a last-word write and across a `TESTS` write on the RTL of releases 1.0, 1.1 and 2.0, passing, and on release 1.1's RTL with the bridge before its mend, failing in the window; the same on a release's final netlist, or on any netlist |
-| `make bridge-sweep`, `make resets-2727-negative` | The locked bench's reset and bridge runs over 120 clock points against their prediction (outside CI, about 10 minutes, last run before the bridge mend); the bench's reset run at 2.727 ns, failing on release 1.1's RTL with the bridge before its mend and passing on release 1.1 |
+| `make bridge-sweep`, `make resets-2727-negative` | The locked bench's reset and bridge runs over 120 clock points against their prediction (outside CI, about 8 minutes on two jobs, last run at `8e49927` on the mended RTL); the bench's reset run at 2.727 ns, failing on release 1.1's RTL with the bridge before its mend and passing on release 1.1 |
 | `make signoff RELEASE=2.1` | Release 2.1 in `build/release_2_1`: the rebuild from its RTL to GDS and views, the sign-off command with `signoff/pti_2_1.toml`, the project's checks, the placement gate, the path groups at each stage, and the checks below. `RELEASE=2.1` selects it for every other target too |
 | `make proof-macro-gates`, `make proof-macro-gates-negative` | Unbounded proofs that each macro gate is open whenever its macro is enabled or written, and that read data is loaded only after a read edge outside a reset; then the same on eight planted faults |
 | `make equiv-2.1`, `make equiv-2.1-negative` | The release 2.1 RTL against release 2.0, register by register, with the gate enables and macro clock pins as the listed differences; then the failure cases |
