@@ -89,8 +89,8 @@ compared, and every project check passing (run record 31):
 Releases 1.0, 1.1, 1.2, 2.1 and 4.0 recorded every figure as in run
 record 30, and their views equal those committed from it. Later commits
 change documents, run records, pictures and `runs/signoff.csv` only.
-CI of `015fd46` runs from a fresh clone with an empty HOME while these
-documents are written; its result is stated by the commit after them.
+CI of `015fd46`, from a fresh clone with an empty HOME, passed all 82
+steps in about 18 minutes.
 
 Open items:
 
@@ -209,9 +209,8 @@ rest runs in four lanes side by side, each in output folders of its own:
   RTL against release 2.1 and the proofs of its nine capture gates, each
   with its failure cases.
 
-From a fresh clone of commit `bfca7cd` with an empty HOME, beside a
-release run, it passed all 82 steps in 25.6 minutes (1,536 s), 15 of them
-for the function runs side by side. Release 1.1's layout through placement
+From a fresh clone of commit `015fd46` with an empty HOME, it passed all
+82 steps in about 18 minutes (clone at 01:01:42, last line at 01:19:58). Release 1.1's layout through placement
 and its early sign-off are new steps of the first lane.
 
 Other targets:
