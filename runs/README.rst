@@ -89,8 +89,8 @@ Run      Stage reached           WNS        TNS      Hold      Overflow   DRC   
 30 1.2   Sign-off, passed        +67.0      0        +12.1     0          0          6,190
 30 1.1   Sign-off, passed        +67.0      0        +12.1     0          0          6,190
 30 1.0   Sign-off, passed        +39.3      0        +12.7     0          0          6,180
-31 2.0a  Sign-off, 1 failed       +42.6      0        +12.9     0          0          6,119
-31 3.0q  Sign-off slack, 1 failed +26.1      0        +13.1     0          0          n/a
+31 2.0a  Sign-off, 1 failed      +42.6      0        +12.9     0          0          6,119
+31 3.0q  Slack only, 1 failed    +26.1      0        +13.1     0          0          n/a
 31 3.0   Sign-off, passed        +26.1      0        +13.1     0          0          6,191
 31 2.0   Sign-off, passed        +42.6      0        +13.9     0          0          6,140
 31 1.1   Sign-off, passed        +67.0      0        +12.1     0          0          6,190
@@ -98,6 +98,7 @@ Run      Stage reached           WNS        TNS      Hold      Overflow   DRC   
 31 4.0   Sign-off, passed        +44.9      0        +12.5     0          0          6,235
 31 1.0   Sign-off, passed        +39.3      0        +12.7     0          0          6,180
 31 2.1   Sign-off, passed        +64.3      0        +12.3     0          0          6,176
+32       Readings of 31 layouts  as 31      as 31    as 31     n/a        n/a        n/a
 =======  ======================  =========  =======  ========  =========  =========  ==============
 
 The sign-off figures of runs 04, 06 and 09 to 13 are the command's own,
@@ -144,7 +145,9 @@ Run 31 is release 2.0's first sign-off on that layout (2.0a, failed
 ``electrical``), release 3.0's first layout with its hold repair on
 OpenRCX's parasitics (3.0q, a sign-off of slack and electrical that
 failed ``electrical``), and the release runs of all seven releases from
-one clean checkout, with sign-off's figures. The pictures of the routed
+one clean checkout, with sign-off's figures. Run 32 reads, on the same
+layouts and views, the figures that the Integration notes give the chip
+top, and changes no layout. The pictures of the routed
 layouts are ``layout.png`` (releases 1.1 and 1.2), ``layout_1_0.png``,
 ``layout_2_1.png`` and ``layout_4_0.png`` of run 30, and
 ``layout_1200.png`` and ``layout_3_0.png`` of run 31, and ``eco_region.png`` and ``eco_region_1_2.png`` the patched
