@@ -558,10 +558,11 @@ release RTL at the grade's period.
      - minor
      - At 833 ps the top keeps less of the reset ports' bound for its reset
        tree, and the timing models cannot carry the bound.
-     - The integration notes give the grade's bound: about 697 ps of the
-       833 ps for the top's tree to ``pipe_rst_n``, with 136 ps inside the
-       block.
-     - Integration notes, section 13, from the grade's flat port table.
+     - The integration notes give each release's bound, the path inside
+       the block and what the bound leaves the top's tree to
+       ``pipe_rst_n``.
+     - Integration notes, section 4.3, from each release's flat port table
+       (``make check-timing-model``).
    * - G7
      - minor
      - The grade adds a function run with coverage and mutants, a

@@ -90,30 +90,47 @@ table, so the table must be loaded again afterwards.
 
 The insertion delays of the block's trees are listed below, in ps from the
 clock port to the register clock pins, midway between early and late
-arrival (``make clock-report`` on the routed layout of Run 12: Spare
-Cells). The port budgets of section 4 count from the mean arrival at the
-block's interface registers, that is from the clock port plus this
-insertion. The chip's tree must therefore reach each of the block's clock
-ports earlier than the top's own interface registers by about the mean
-insertion, so that both sides of an interface see the same edge.
+arrival: for each release, the mean over the registers and the skew
+between the earliest and the latest (``make clock-report RELEASE=...`` on
+the release's delivered layout, Run 32: Figures of the Delivered Layouts).
+Releases 1.1 and 1.2 are one layout. The port budgets of section 4 count
+from the mean arrival at the block's interface registers, that is from the
+clock port plus this insertion. The chip's tree must therefore reach each
+of the block's clock ports earlier than the top's own interface registers
+by about the mean insertion of the release that it places, so that both
+sides of an interface see the same edge.
 
-=============  ========  =============  =============  =============
-Clock          Corner    Registers      Mean           Skew
-=============  ========  =============  =============  =============
-``pipe_clk``   SS        196 to 230     213            34
-``pipe_clk``   TT        148 to 177     163            29
-``pipe_clk``   FF        121 to 150     136            29
-``fab_clk``    SS        216 to 223     218            6
-``fab_clk``    TT        161 to 168     163            7
-``fab_clk``    FF        129 to 137     131            8
-=============  ========  =============  =============  =============
+=============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+Clock          Corner  1.0         1.1, 1.2    2.0         2.1         3.0         4.0
+=============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+``pipe_clk``   SS      215, 36     229, 37     225, 37     233, 35     221, 32     227, 32
+``pipe_clk``   TT      163, 33     174, 30     171, 30     176, 28     167, 27     171, 26
+``pipe_clk``   FF      136, 32     145, 28     142, 30     146, 28     138, 27     141, 24
+``fab_clk``    SS      224, 4      224, 4      231, 5      240, 5      214, 3      236, 4
+``fab_clk``    TT      166, 5      168, 4      172, 5      178, 6      163, 3      175, 5
+``fab_clk``    FF      133, 5      136, 4      140, 6      143, 8      134, 4      140, 6
+=============  ======  ==========  ==========  ==========  ==========  ==========  ==========
 
 The ``fab_clk`` tree carries delay stages at its root, so that its
-insertion matches that of ``pipe_clk`` within a few ps at every corner.
-Both ports must carry the same tester clock in shift, and the bridge's
-shift paths from ``fab_clk`` to ``pipe_clk`` registers rely on that match.
-The macro clock pins lead the registers that feed them by 42 to 59 ps at
-SS (Specification, section 11).
+insertion matches that of ``pipe_clk`` within 10 ps at every corner of
+every release. Both ports must carry the same tester clock in shift, and
+the bridge's shift paths from ``fab_clk`` to ``pipe_clk`` registers rely
+on that match.
+
+The macro clock pins lead the registers that feed them (Specification,
+section 11). The lead at SS and the largest clock slew at the register and
+at the macro clock pins are listed below, from the same reports. In
+releases 2.1, 3.0 and 4.0 each macro's clock passes a gate and a driver of
+its own, and ``make macro-clock-slew RELEASE=...`` reads the same macro
+pin slews in both modes.
+
+===============================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure (ps)                      1.0         1.1, 1.2    2.0         2.1         3.0         4.0
+===============================  ==========  ==========  ==========  ==========  ==========  ==========
+Macro clock lead at SS           35 to 49    40 to 52    44 to 56    43 to 53    40 to 50    44 to 53
+Register clock pin slew, TT, SS  30.1, 40.9  29.4, 40.4  33.0, 41.0  30.5, 41.3  30.2, 41.1  30.0, 39.5
+Macro clock pin slew, TT, SS     37.5, 54.4  53.1, 80.8  37.1, 54.0  40.7, 61.5  29.3, 43.5  40.8, 61.7
+===============================  ==========  ==========  ==========  ==========  ==========  ==========
 
 4 Timing at the Ports
 =====================
@@ -148,21 +165,29 @@ uncertainty is 30 ps for setup on ``pipe_clk``, 75 ps on ``fab_clk`` and
 4.2 Margins
 -----------
 
-Sign-off of Run 12: Spare Cells reads the slacks below. Hold at FF keeps at
-least 10 ps in both modes, because the chip's flat timing reads a block's
-inner hold a few ps worse than the block alone. A chip tree that arrives at
-the block's clock ports later than the budgets assume eats into that margin
-first.
+Sign-off reads the slacks below on each release's delivered layout (Run
+32: Figures of the Delivered Layouts, equal to the release runs of Run 31:
+Hold on the Sign-off Extraction). Hold at FF keeps at least 10 ps in both
+modes, because the chip's flat timing reads a block's inner hold a few ps
+worse than the block alone. A chip tree that arrives at the block's clock
+ports later than the budgets assume eats into that margin first. The last
+two rows are the least hold slack of flat timing at any data input at FF,
+with the bus that holds it, under the constraints that the models were
+written with, which have no input driver (model), and under the ``func``
+constraints with the input driver of section 4.1 (driven), from the flat
+port tables of ``make check-timing-model RELEASE=...``.
 
-==============================  ====================
-Figure                          Value
-==============================  ====================
-Setup slack, ``func`` at SS     +31.9 ps
-Hold slack, ``func`` at FF      +12.4 ps
-Hold slack, ``shift`` at FF     +12.4 ps
-Least flat hold at an input,    4.4 ps (``ahb_haddr[1]``)
-FF, model constraints
-==============================  ====================
+==============================  ==============  ==============  ==============  ==============  ==============  ==============
+Figure (ps)                     1.0             1.1, 1.2        2.0             2.1             3.0             4.0
+==============================  ==============  ==============  ==============  ==============  ==============  ==============
+Setup slack, ``func`` at SS     +39.3           +67.0           +42.6           +64.3           +26.1           +44.9
+Hold slack, ``func`` at FF      +12.7           +12.1           +13.9           +12.3           +13.1           +12.5
+Hold slack, ``shift`` at FF     +12.7           +12.1           +13.9           +12.3           +13.1           +12.5
+Least input hold at FF, model   2.4             3.1             4.9             5.3             3.9             8.3
+                                ``ahb_hwdata``  ``ahb_haddr``   ``ahb_haddr``   ``dbg_data``    ``dbg_data``    ``dbg_data``
+Least input hold at FF, driven  17.7            14.5            16.2            14.3            17.0            14.2
+                                ``dbg_data``    ``ahb_haddr``   ``ahb_haddr``   ``dbg_data``    ``dbg_data``    ``dbg_data``
+==============================  ==============  ==============  ==============  ==============  ==============  ==============
 
 4.3 Using the Timing Models
 ---------------------------
@@ -172,15 +197,14 @@ each written in a session of their own corner from the routed block, its
 extracted parasitics and the ``func`` constraints without
 ``set_driving_cell``. ``make check-timing-model`` compares the SS and FF
 models with flat timing of the routed block under the same constraints,
-port by port, and every setup, hold and clock-to-output figure agrees
-within 1 ps or 1% of the arc (worst differences 1.11 ps at SS and
-1.23 ps at FF, each within its arc's limit). A fast model written with
-several corners loaded would carry the slow clock-to-output delays and
-hide hold misses at the top. The check fails on the SS model read as the
-FF one, with the hold of ``inj_data`` 193 ps off
-(``make check-timing-model-negative``).
-The models hold the figures below only when the top applies them as
-stated.
+port by port, and every setup, hold and clock-to-output figure of every
+release agrees within 1 ps or 1% of the arc. It compares the shift models
+of section 5 in the same way. A fast model written with several corners
+loaded would carry the slow clock-to-output delays and hide hold misses at
+the top. The check fails on the SS model read as the FF one, with the hold
+of ``inj_data`` 212 ps off on release 1.1's views
+(``make check-timing-model-negative``). The models hold the figures below
+only when the top applies them as stated.
 
 * Clocks must be propagated at the top. With ideal clocks a timer takes
   the model's internal tree insertion (``max_clock_tree_path``) out of
@@ -193,30 +217,55 @@ stated.
   the clock port would enter every arc. The top times the model with its
   real drivers, or, where it checks the block against its budgets alone,
   with ``set_driving_cell -lib_cell BUFx4_ASAP7_75t_L`` on the data
-  inputs. The driver then adds 6 to 14 ps of hold and takes 8 to 16 ps of
-  setup at FF (up to 31 and 40 ps at SS on ``ann_valid``, which has the
-  longest wire). With the driver the model reproduces flat timing within
-  0.4 ps, except ``ann_valid`` at 1.3 ps. The driver's share differs from
-  bit to bit by up to 3 ps at FF, so a fixed credit per port group must not
-  be used in its place.
+  inputs. The table gives the driver's share of each release: the hold
+  slack that it adds and the setup slack that it takes at FF, its largest
+  share at SS with the bus of the longest wire, and how far its share
+  differs between the bits of one bus, so a fixed credit per port group
+  must not be used in its place. With the driver, the model follows flat
+  timing within the figure of the row below those. On release 3.0 that is
+  4.0 ps, on ``ahb_hwdata``, whose setup the model reads that much better
+  and whose hold it reads that much worse than flat timing.
 * The reset ports are not carried. Flat timing bounds them by
-  ``set_max_delay -ignore_clock_latency`` (909 ps for ``pipe_rst_n``,
-  2.5 ns for ``fab_rst_n``), for which Liberty has no form, and the model
-  writes a setup arc that counts the clock insertion. The top must bound
-  its reset tree to each pin itself: the path inside the block and the
-  first synchronizer stage's setup take at most 154 ps (``pipe_rst_n``)
-  and 150 ps (``fab_rst_n``) at SS, so the top has the rest of the bound
-  (the bound's slack in the flat port table).
+  ``set_max_delay -ignore_clock_latency``, for which Liberty has no form,
+  and the model writes a setup arc that counts the clock insertion. The
+  top must bound its reset tree to each pin itself. The table gives, for
+  each release, the path inside the block with the first synchronizer
+  stage's setup at SS, and the rest of the bound, which the top keeps for
+  its tree (the bound's slack in the flat port table).
 * Flat output slack holds a clock reconvergence credit between the
-  launching register and the budget's reference register (up to 21 ps on
-  ``ahb_`` outputs at SS and 14 ps at FF), which the model cannot carry.
-  The top reads those outputs that much worse than the block did.
+  launching register and the budget's reference register, largest on the
+  ``ahb_`` outputs, which the model cannot carry. The top reads those
+  outputs that much worse than the block did.
 
-The FF model at the budget's context reads 4.4 ps of hold at
-``ahb_haddr[1]``, where flat timing with the input driver reads about
-15 ps. Applied as above, the top sees the driver's share again. The
-figures of this section come from ``make check-timing-model`` on the
-views of Run 12: Spare Cells.
+The figures below are those of ``make check-timing-model RELEASE=...`` on
+each release's delivered views and layout (Run 32: Figures of the
+Delivered Layouts), in ps. The model differences are the worst of any
+port, each within its arc's limit.
+
+======================================  ==============  ==============  ==============  ==============  ==============  ==============
+Figure (ps)                             1.0             1.1, 1.2        2.0             2.1             3.0             4.0
+======================================  ==============  ==============  ==============  ==============  ==============  ==============
+Model difference, ``func``, SS, FF      1.38, 0.66      1.09, 0.71      3.74, 1.82      1.50, 0.72      1.32, 0.81      1.68, 0.87
+Model difference, ``shift``, SS, FF     0.37, 0.30      0.55, 0.23      0.37, 0.31      0.36, 0.29      0.37, 0.31      0.79, 0.34
+``pipe_rst_n`` bound                    909             909             833             833             833             769
+``pipe_rst_n`` inside, with setup, SS   92              128             149             149             132             141
+``pipe_rst_n``, the top keeps           817             781             684             684             701             628
+``fab_rst_n`` bound                     2,500           2,500           2,500           2,500           2,500           2,500
+``fab_rst_n`` inside, with setup, SS    125             129             130             143             157             142
+``fab_rst_n``, the top keeps            2,375           2,371           2,370           2,357           2,343           2,358
+Driver's hold share at FF               +5.4 to +17.0   +5.6 to +12.4   +5.3 to +13.5   +6.2 to +17.0   +5.4 to +22.2   +5.6 to +11.5
+Driver's setup share at FF              -9.0 to -20.0   -8.8 to -16.2   -9.2 to -18.2   -8.2 to -20.1   -9.0 to -25.6   -8.8 to -13.8
+Driver's most at SS, hold, setup        +38.3, -45.0    +27.1, -35.3    +31.7, -43.9    +40.1, -50.1    +54.8, -63.1    +24.8, -30.0
+                                        ``ahb_hwdata``  ``dbg_valid``   ``dbg_data``    ``dbg_entry``   ``ahb_hwdata``  ``ahb_hsize``
+Driver's spread within a bus, FF        7.0             6.3             9.0             11.9            12.4            1.9
+Model with the driver, at most          0.75            1.03            0.97            1.22            3.98            0.65
+Reconvergence, ``ahb_`` out, SS, FF     29.5, 16.6      25.1, 14.5      22.1, 12.4      27.5, 15.5      21.0, 12.4      26.8, 13.0
+======================================  ==============  ==============  ==============  ==============  ==============  ==============
+
+The least hold at an input of section 4.2 shows the driver's share at
+work: the FF model at the budget's context reads the first figure, and
+flat timing with the input driver the second. Applied as above, the top
+sees that share again.
 
 5 Scan
 ======
@@ -420,19 +469,28 @@ the unknown module, and the layout refuses to link a gate netlist of it
 
 Five groups of spare cells are placed for changes in the metal layers
 alone, 450 instances or about 1% of the block, listed with their contents
-in the Specification (section 9.4). Each group stands beside the unit
-that later changes are most likely to touch, at the locations below
-(Run 12: Spare Cells, in um from the block's origin).
+in the Specification (section 9.4). Each group stands beside the unit that
+later changes are most likely to touch. The flow sets each group at the
+mean location of its unit's registers after global placement, so the
+groups stand elsewhere in each release. The table gives the box that each
+group's cells and tie cells take in each release's final layout, x then y,
+in um from the block's origin (read from the final DEF, Run 32: Figures of
+the Delivered Layouts).
 
-==========  ========================  ==================================
-Group       Unit                      Placed area
-==========  ========================  ==================================
-sched       Injection scheduler       x 113.7 to 125.4, y 84.0 to 88.0
-capture     Capture front end         x 13.6 to 22.0, y 94.2 to 117.2
-check       Check unit and log        x 127.4 to 146.3, y 37.8 to 42.1
-shadow      Shadow compare            x 168.1 to 193.3, y 51.0 to 56.4
-bridge      Bridge, both domains      x 113.7 to 127.2, y 118.5 to 122.0
-==========  ========================  ==================================
+========  =================  =================  =================  =================  =================
+Release   sched              capture            check              shadow             bridge
+========  =================  =================  =================  =================  =================
+1.0       113-126, 82-87     13-23, 93-118      125-145, 42-45     170-195, 55-61     111-128, 111-116
+1.1, 1.2  146-157, 84-91     13-23, 95-118      131-153, 37-41     168-195, 49-55     113-128, 119-124
+2.0       113-126, 75-81     13-23, 93-118      127-150, 40-45     167-195, 48-55     113-128, 124-129
+2.1       146-159, 75-81     13-23, 92-117      131-151, 39-43     168-195, 49-56     113-128, 126-130
+3.0       143-164, 92-97     54-58, 95-100      122-144, 52-58     152-179, 17-23     150-173, 84-90
+4.0       163-184, 94-97     2-17, 97-103       115-144, 52-67     154-180, 22-27     103-117, 122-127
+========  =================  =================  =================  =================  =================
+
+Unit of each group: sched, the injection scheduler; capture, the capture
+front end; check, the check unit and log; shadow, the shadow compare;
+bridge, the bridge of both domains.
 
 Each group holds 16 NAND2, 16 NOR2, 12 inverters, 8 buffers, 8 AO22
 (a 2:1 multiplexer with an inverter), 4 each of AND2, OR2, XOR2 and OAI22,
@@ -448,9 +506,8 @@ cells and its tie cells. A change in metal on a release starts from that
 release's own layout.
 
 A change through the trace pairs has little room on M6, the only layer
-that runs east to west over a macro. After placement T1 and T5 carry 805
-and 728 crossing nets against about 980 usable M6 tracks (175 and 252 left,
-Run 12: Spare Cells), and the other macros fewer than 700.
+that runs east to west over a macro. The crossing nets over each macro
+were not counted on the delivered layouts.
 
 12 Hand-off Views
 =================
@@ -462,16 +519,16 @@ generator. ``make handoff`` builds them again from the routed database,
 and sign-off holds the committed views equal to the ones just built
 (``[[rebuilt]]`` in ``signoff/pti.toml``, with Liberty figures within 1%
 or 0.5 ps). The GDS, DEF, netlist and SPEF are not committed. ``make gds
-handoff`` rebuilds them from a clean checkout, and their sizes are those
-of Run 12: Spare Cells. Every release is laid out from its own RTL
-(Specification, section 21), and its views are built from its own routed
-layout. The views of release 1.1 are built from the release 1.1 layout
-(``build/release_1_1/pti/final``). The release 1.0 views stay in
-``handoff/release_1_0/`` and are rebuilt by ``make handoff RELEASE=1.0``
-from the release 1.0 layout (``build/pti/final``). Release 1.1 keeps
-release 1.0's abstract pins and pin order exactly
-(``make check-pins-kept``). The table lists the views of release 1.1, and
-the other releases hold the same views in their own folders.
+handoff`` rebuilds them from a clean checkout, and their sizes in the
+table are those of release 1.1's delivered layout. Every release is laid
+out from its own RTL (Specification, section 21), and its views are built
+from its own routed layout. The views of release 1.1 are built from the
+release 1.1 layout (``build/release_1_1/pti/final``). The release 1.0
+views stay in ``handoff/release_1_0/`` and are rebuilt by ``make handoff
+RELEASE=1.0`` from the release 1.0 layout (``build/pti/final``). Release
+1.1 keeps release 1.0's abstract pins and pin order exactly (``make
+check-pins-kept``). The table lists the views of release 1.1, and the
+other releases hold the same views in their own folders.
 
 ===========  =============================================  ==================================  ========
 View         Contents                                       File                                Size
@@ -497,16 +554,14 @@ SPEF         Extracted parasitics, one file a corner        ``build/release_1_1/
 Kit set-up   Run-time views without the withdrawn shape     ``scripts/kit_setup.py``
 ===========  =============================================  ==================================  ========
 
-The SPEF and the timing models of every release come from the router's
-own extraction. Sign-off extracts with OpenRCX, and on release 3.0's
-layout of Run 30 the router's extraction read 13.96 ps of hold on the
-path into shadow way 1 where sign-off read 9.71 ps. Releases 2.0 and 3.0
-therefore repair hold on OpenRCX's parasitics of the routed layout
-(Specification, section 21.2), but their views too are written from the
-router's extraction, and the port arcs of no release have been compared
-with OpenRCX's. A top that times the block flat should extract it with
-OpenRCX, as sign-off does; one that reads the models keeps the block's
-hold margin at FF for that difference.
+The SPEF and the timing models of every release come from the router's own
+extraction, while sign-off extracts with OpenRCX, and the two read a
+path's hold several ps apart (Specification, section 21.2). Releases 2.0
+and 3.0 repair hold on OpenRCX's parasitics of the routed layout, but
+their views too are written from the router's extraction, and the port
+arcs of no release have been compared with OpenRCX's. A top that times the
+block flat should extract it with OpenRCX, as sign-off does; one that
+reads the models keeps the block's hold margin at FF for that difference.
 
 The abstract's notch must stay free for the deparser. Its OVERLAP shape
 covers only the L, but the kit's technology LEF leaves the OVERLAP layer
@@ -529,9 +584,10 @@ register map and wait states are those of release 1.1 (Specification,
 section 16.3). Its views are in
 ``handoff/grade_1200/`` and are rebuilt by ``make handoff RELEASE=2.0``
 from the grade's routed layout (``build/grade_1200/pti/final``). What
-differs at the top is listed below: release 1.1's figures from its
-sign-off run of Run 18: Release 2.0, and the grade's from its release run
-on its new layout (Run 31: Hold on the Sign-off Extraction).
+differs at the top is listed below. The figures of its delivered layout
+stand with those of the other releases: its clock trees in section 3, its
+slacks in section 4.2, its models and reset paths in section 4.3 and its
+power and IR drop in section 9.
 
 ===========================  ==================================  ==================================
 Item                         Release 1.1                         pti_1200
@@ -540,34 +596,25 @@ Item                         Release 1.1                         pti_1200
 Constraints                  ``handoff/pti_func.sdc``            ``handoff/grade_1200/pti_func.sdc``
 Timing models                ``handoff/pti_{ss,tt,ff}.lib``      ``handoff/grade_1200/pti_{ss,tt,ff}.lib``
 Crossing bound               909 ps                              833 ps
-``pipe_rst_n`` bound         909 ps, about 755 ps for the top    833 ps, about 684 ps for the top
+``pipe_rst_n`` bound         909 ps                              833 ps
 ``fab_rst_n`` bound          2.5 ns                              2.5 ns
-Power at TT, workload run    76.3 mW (macros 61.9 mW)            83.1 mW
-Static IR drop, VDD and VSS  0.97% and 1.02%                     1.08% and 1.21%
-Hold at FF, both modes       +12.4 ps                            +13.9 ps
 ===========================  ==================================  ==================================
 
 The top must run the grade's ``pipe_clk`` at 833 ps and use the grade's
 timing models, which were written from its own layout and compared with
-its flat timing (each arc within its limit; worst differences 3.74 ps at
-SS and 1.82 ps at FF). The models do not
-carry the reset ports' bounds (section 4.3). For ``pipe_rst_n`` the path
-inside the grade takes at most 149 ps at SS with setup, so the top keeps
-about 684 ps of the 833 ps bound for its reset tree, and for ``fab_rst_n``
-about 130 ps of 2.5 ns. The grade's power is higher because the macros'
-read power scales with the clock (2.73 and 1.31 mW a macro at full read
-rate) and the logic toggles faster. Both the power and the IR drop are
-estimates, as for the releases. The drop leaves the chip 0.92% on VDD
-and 0.79% on VSS of the 2% (section 9). Software sees no change.
+its flat timing (section 4.3). The models do not carry the reset ports'
+bounds, so the top bounds its reset trees by what section 4.3 leaves it
+of each bound. The grade's power is higher because the macros' read power
+scales with the clock (2.73 and 1.31 mW a macro at full read rate) and
+the logic toggles faster. Both the power and the IR drop are estimates,
+as for the releases. Software sees no change.
 
 14 Not Covered by Sign-off
 ==========================
 
 The sign-off command and the project's own checks passed on the release
-runs (Run 13: Release 1.0, Run 15: Release 1.1, Run 18: Release 2.0, and
-run record 21, which signed off release 1.2 and releases 1.1, 1.0 and 2.0
-again from one checkout), with the limits listed below. They hold for the
-grade as for the releases.
+runs of every release on its delivered layout (Run 31: Hold on the
+Sign-off Extraction), with the limits listed below.
 
 * LVS: ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
@@ -577,12 +624,10 @@ grade as for the releases.
 * SRAM views: typical only, so macro timing, the block's power and its IR
   drop are estimates (section 10). The macros are black boxes in the GDS
   and in LVS.
-* Clock slew: sign-off limits it at the typical corner, where the block
-  reads 54 ps. The largest slew at SS is 81 ps.
-  Its check counts the register clock pins, not the macro pins. Release
-  2.1's macro pins, behind their gates and drivers, read at most 36.5 ps
-  at TT and 53.3 ps at SS in the project's own table
-  (``make macro-clock-slew RELEASE=2.1``).
+* Clock slew: sign-off limits it at the typical corner, and its check
+  counts the register clock pins, not the macro pins. Section 3 gives the
+  largest slew at both kinds of pin at TT and SS for every release, from
+  the project's own reports.
 * Power: the activity is that of the bench's workload run, and leakage is
   taken at TT.
 * The timing models of both modes are compared with flat timing at SS and
@@ -644,7 +689,9 @@ outline, abstract pins and pin order equal those of release 1.0
 wait states and constraints are those of release 2.0. Its views are in
 ``handoff/release_2_1/`` and are rebuilt by ``make handoff RELEASE=2.1``
 from its routed layout (``build/release_2_1/pti/final``). What differs at
-the top is listed below, from its sign-off (run record 23).
+the top is listed below. The figures of its delivered layout stand with
+those of the other releases in sections 3, 4.2, 4.3 and 9, and its power
+at light load below.
 
 ===========================  ====================================  ====================================
 Item                         Release 2.0                           Release 2.1
@@ -652,47 +699,41 @@ Item                         Release 2.0                           Release 2.1
 Constraints                  ``handoff/grade_1200/pti_func.sdc``   ``handoff/release_2_1/pti_func.sdc``,
                                                                    the same constraints
 Timing models                ``handoff/grade_1200/pti_*.lib``      ``handoff/release_2_1/pti_*.lib``
-``pipe_rst_n`` path inside   about 136 ps at SS with setup         154 ps at SS with setup, so about
-                                                                   679 ps of the 833 ps bound for the top
-Power at TT, peak            82.9 mW (macros 67.3 mW)              72.5 mW (macros 56.8 mW)
-(stream window)
-Power at TT, light load      71.9 mW                               41.1 mW
+Power at TT, light load      72.0 mW                               41.2 mW
 (end of arming to stream)
-Static IR drop, VDD and VSS  1.19% and 1.13%                       1.24% and 1.30%
-Hold at FF, both modes       +12.4 ps                              +12.5 ps
 ===========================  ====================================  ====================================
 
-The peak figure is sign-off's ``power_mw`` over the workload's stream
-window, where an injection starts every 16 cycles; the light-load figure
-is the same analysis from the end of arming to the start of the stream,
-where the block holds its tables and waits (Specification, section 18.4).
-The top budgets the peak figure; the light-load figure is what an armed
-but idle block draws.
+The peak figure, in section 9, is sign-off's ``power_mw`` over the
+workload's stream window, where an injection starts every 16 cycles. The
+light-load figure is the same analysis from the end of arming to the start
+of the stream, where the block holds its tables and waits (Specification,
+section 18.4), on each release's delivered layout (``make power-light
+RELEASE=...``, Run 32: Figures of the Delivered Layouts). The top budgets
+the peak figure; the light-load figure is what an armed but idle block
+draws.
 
 At the macros, the gates change only the clock pin. Each macro's clock pin
 now toggles only in the cycles that its gate's enable opens: over the
 stream window the trace and mask macros' pins take 0.811 of the edges and
-each shadow way's 0.250 (run record 22), and over the light-load window,
-133 ns with two lone injections and four lone lookups, only the cycles
-of those injections, their captures and lookups. Every edge that a macro needs still arrives, since
-each enable covers its macro's chip and write enables. The clock reaches
-each pin through its gate and a driver of four or six times, with the lead
-of about 50 ps ahead of the register clock that release 2.0 gives the
-macro pins (45.1 to 51.5 ps at SS in the tree step's report of the
-release layout, run record 22), at slews of at most 36.5 ps at TT and
-53.3 ps at SS. The macros' chip enables, write enables, addresses and data
-are those of release 2.0, and so are their setup and hold arcs.
+each shadow way's 0.250 (sign-off's power check on the delivered layout,
+Run 32: Figures of the Delivered Layouts), and over the light-load window,
+133 ns with two lone injections and four lone lookups, only the cycles of
+those injections, their captures and lookups. Every edge that a macro
+needs still arrives, since each enable covers its macro's chip and write
+enables. The clock reaches each pin through its gate and a driver of four
+or six times, with the lead of about 50 ps ahead of the register clock
+that release 2.0 gives the macro pins; section 3 gives the lead and the
+slew at the macro pins. The macros' chip enables, write enables, addresses
+and data are those of release 2.0, and so are their setup and hold arcs.
 
 The timing models were written from release 2.1's own layout and compared
-with its flat timing, within 1.10 ps at SS and 0.62 ps at FF. The macro
-clock gates are inside the block, so the top sees no new port, clock or
-mode. In ``shift`` every macro gate is open through ``scan_en``, as every
-other gate of the block is, and the macros stay disabled by
-``scan_mode``, so the test program is that of release 2.0. The power falls
-most at light load, where the macros are idle almost every cycle, and
-what is left there of the macros' figure is mostly the fixed estimate of
-the limits. The drop leaves the chip 0.76% on VDD and 0.70% on VSS of
-the 2% (section 9).
+with its flat timing (section 4.3). The macro clock gates are inside the
+block, so the top sees no new port, clock or mode. In ``shift`` every
+macro gate is open through ``scan_en``, as every other gate of the block
+is, and the macros stay disabled by ``scan_mode``, so the test program is
+that of release 2.0. The power falls most at light load, where the macros
+are idle almost every cycle, and what is left there of the macros' figure
+is mostly the fixed estimate of the limits.
 
 18 Points of the RTL Proof Left to Random Cycles
 ================================================
@@ -700,34 +741,39 @@ the 2% (section 9).
 Sign-off's ``rtl`` check proves the final netlist against the release's
 RTL register by register. A compare point that its proof leaves undecided
 rests on random runs of 20,000 cycles instead, and its report names them.
-The table lists those points for each release, as the release runs of
-run record 23 give them (``points.txt`` of the check). The one register
-that only the final netlist holds, ``scan_lockup_7``, is the lockup latch
-of scan chain 7, which the RTL does not have; the check compares the
-functional mode, with ``scan_en`` and ``scan_mode`` low.
+The table lists those points for each release, as the check gives them on
+the release's delivered layout (``points.txt`` of the check, Run 32:
+Figures of the Delivered Layouts). The one register that only the final
+netlist holds, ``scan_lockup_7``, is the lockup latch of scan chain 7,
+which the RTL does not have; the check compares the functional mode, with
+``scan_en`` and ``scan_mode`` low.
 
 =========  ===================  ====================================  ===========================
 Release    Configuration        Left to random cycles                 Only in the final netlist
 =========  ===================  ====================================  ===========================
-1.0        ``pti_1_0``          ``u_shadow.index_1[0]`` to ``[7]``,    ``scan_lockup_7``
-                                8 of 35,771 compare points
-1.1        ``pti``              ``u_shadow.index_1[0]`` to ``[7]``,    ``scan_lockup_7``
-                                8 of 35,774
-1.2        ``pti_1_2``          ``u_shadow.index_1[0]`` to ``[7]``,    ``scan_lockup_7``
-                                8 of 35,774
-2.0        ``pti_1200``         ``u_shadow.index_1[0]`` to ``[7]``,    ``scan_lockup_7``
-                                8 of 35,774
-2.1        ``pti_2_1``          ``u_shadow.index_1[0]`` to ``[7]``,    ``scan_lockup_7``
-                                8 of 35,785
+1.0        ``pti_1_0``          ``u_shadow.index_1[0]`` to ``[4]``,   ``scan_lockup_7``
+                                5 of 35,795 compare points
+1.1        ``pti``              ``u_shadow.index_1[0]`` to ``[7]``,   ``scan_lockup_7``
+                                8 of 35,798
+1.2        ``pti_1_2``          ``u_shadow.index_1[0]`` to ``[7]``,   ``scan_lockup_7``
+                                8 of 35,798
+2.0        ``pti_1200``         ``u_shadow.index_1[0]`` to ``[7]``,   ``scan_lockup_7``
+                                8 of 35,798
+2.1        ``pti_2_1``          ``u_shadow.index_1[0]`` to ``[7]``,   ``scan_lockup_7``
+                                8 of 35,809
+3.0        ``pti_3_0``          ``u_shadow.index_1[0]`` to ``[7]``,   ``scan_lockup_7``
+                                8 of 35,809
+4.0        ``pti_4_0``          ``u_shadow.index_1[0]`` to ``[7]``,   ``scan_lockup_7``
+                                8 of 35,809
 =========  ===================  ====================================  ===========================
 
-The eight points are the bits of the shadow table's set index, the CRC-8
-of the 96 key bits, which synthesis draws as a tree of XOR cells that the
-proof does not match to the RTL's form within its limits. On every release
-they passed the random cycles, and sign-off's ``equiv`` check proves the
-same netlist against the synthesized RTL without leaving them undecided.
-Every other register, output and macro input is proved. The
-integration needs no action for them.
+The points are bits of the shadow table's set index, the CRC-8 of the 96
+key bits, which synthesis draws as a tree of XOR cells that the proof does
+not match to the RTL's form within its limits. On every release they
+passed the random cycles, and sign-off's ``equiv`` check proves the same
+netlist against the synthesized RTL without leaving them undecided. Every
+other register, output and macro input is proved. The integration needs no
+action for them.
 
 19 Release 3.0
 ==============
@@ -740,7 +786,8 @@ stand at new positions on the same edges in release 1.0's order on each
 layer (``make check-pins-kept RELEASE=3.0``). Its views are in
 ``handoff/release_3_0/`` and are rebuilt by ``make handoff RELEASE=3.0``
 from its routed layout (``build/release_3_0/pti/final``). What differs at
-the top is listed below, from its sign-off (run record 26).
+the top is listed below. The figures of its delivered layout stand with
+those of the other releases in sections 3, 4.2, 4.3 and 9.
 
 ===============================  ====================================  ====================================
 Item                             Release 2.1                           Release 3.0
@@ -753,13 +800,6 @@ North edge, M5 and M7 pins       117.5 to 125.5 um                     106.6 to 
 South edge, M5 and M7 pins       195.6 to 205.9 um                     179.9 to 190.2 um
 Least pin pitch, M4 to M7        0.144, 0.096, 0.128, 0.128 um         the same
 Bumps inside the L               14                                    12
-Power at TT, stream window       72.5 mW                               72.5 mW
-Static IR drop, VDD and VSS      1.24% and 1.30%                       1.46% and 1.43%
-``pipe_rst_n`` path inside       154 ps at SS with setup, so about     152 ps at SS with setup, so about
-                                 679 ps of the 833 ps bound for the    681 ps of the 833 ps bound for the
-                                 top                                   top
-Hold at FF, both modes           +12.5 ps                              +12.4 ps
-Macro clock pin slew, TT, SS     at most 36.5 ps, 53.3 ps              at most 41.0 ps, 62.0 ps
 ===============================  ====================================  ====================================
 
 To place the block the top moves the deparser into the smaller notch,
@@ -774,19 +814,14 @@ of the shadow pair on the south edge, each group moved with its landmark.
 
 The IR analysis keeps the bump assumption of section 9, and the 12 bumps
 whose pads lie wholly inside the new L are its feed points
-(``signoff/pti_3_0_power.toml``). Release 3.0 drops 1.46% on VDD and
-1.43% on VSS, which leaves the chip 0.54% and 0.57% of the 2% (section 9).
-If the chip's bump map
-puts fewer bumps over the block, the analysis must be repeated on the
-real sites. On the release 2.1 layout, 8 bumps of a three-row array read
-1.46% and 1.62% (run record 24), which bounds how far a sparser map can
-go.
+(``signoff/pti_3_0_power.toml``). Section 9 gives the drop and what it
+leaves the chip. If the chip's bump map puts fewer bumps over the block,
+the analysis must be repeated on the real sites.
 
 The timing models were written from release 3.0's own layout and compared
-with its flat timing, within 1.40 ps at SS and 0.69 ps at FF. The macro
-pins of the shadow ways, on the south edge far from the tree's root, see
-the slowest clock edges: 41.0 ps at TT, within the 60 ps that sign-off
-allows at clock pins, and 62.0 ps at SS, which no limit judges.
+with its flat timing (section 4.3). The slowest clock edges at its macro
+pins (section 3) stay within the 60 ps that sign-off allows at clock pins
+at TT; no limit judges them at SS.
 
 20 Release 4.0
 ==============
@@ -799,8 +834,9 @@ RELEASE=4.0``), and its pin order file equals release 3.0's. Its function,
 register map, wait states and bench figures are those of release 2.1. Its
 views are in ``handoff/release_4_0/`` and are rebuilt by ``make handoff
 RELEASE=4.0`` from its routed layout (``build/release_4_0/pti/final``).
-What differs at the top is listed below, from its release run (run record
-29).
+What differs at the top is listed below. The figures of its delivered
+layout stand with those of the other releases in sections 3, 4.2, 4.3 and
+9.
 
 ===============================  ====================================  ====================================
 Item                             Release 3.0                           Release 4.0
@@ -809,32 +845,22 @@ Item                             Release 3.0                           Release 4
 Constraints                      ``handoff/release_3_0/pti_func.sdc``  ``handoff/release_4_0/pti_func.sdc``
 Timing models                    ``handoff/release_3_0/pti_*.lib``     ``handoff/release_4_0/pti_*.lib``
 Crossing bound                   833 ps                                769 ps
-``pipe_rst_n`` bound             833 ps; the top keeps 681 ps          769 ps; the top keeps 636 ps
-``fab_rst_n`` bound              2.5 ns; the top keeps 2,371 ps        2.5 ns; the top keeps 2,331 ps
-Power at TT, stream window       72.5 mW                               78.8 mW
-Static IR drop, VDD and VSS      1.46% and 1.43%                       1.34% and 1.45%
-Left of 2% for package and       0.54% and 0.57%                       0.66% and 0.55%
-bumps, VDD and VSS
-Hold at FF, both modes           +12.4 ps                              +12.4 ps
-Macro clock pin slew, TT, SS     at most 41.0 ps, 62.0 ps              at most 37.2 ps, 54.0 ps
+``pipe_rst_n`` bound             833 ps                                769 ps
+``fab_rst_n`` bound              2.5 ns                                2.5 ns
 ===============================  ====================================  ====================================
 
 The top must run ``pipe_clk`` at 769 ps and use the release's timing
 models, which were written from its own layout, one corner a session, and
-compared with its flat timing, within 1.80 ps at SS and 0.72 ps at FF
-(``make check-handoff RELEASE=4.0``). The
-models do not carry the reset ports' bounds (section 4.3). The figures of
-the table are the slack of each bound at SS in the flat port table of the
-final layout: for ``pipe_rst_n`` the path inside takes 99 ps and the first
-synchronizer stage's setup 34 ps, so the top keeps 636 ps of the 769 ps
-bound for its reset tree, 45 ps less than with release 3.0. The clocks'
+compared with its flat timing (section 4.3). The models do not carry the
+reset ports' bounds, and of the shorter ``pipe_rst_n`` bound the top keeps
+less for its reset tree than with release 3.0 (section 4.3). The clocks'
 ratio of 3.25 lies inside the range over which the locked testbench's
 reset run passes (Specification, section 20.2).
 
 The grade's power is higher than release 3.0's because the macros' read
 power scales with the clock (2.96 and 1.42 mW a macro at full read rate)
-and the logic toggles faster, and the drop rises with it. The power and
-the drop are estimates, as for every release, and section 9 gives what
-each release leaves of the 2% for the package and bumps. The capture gate
-is split into nine gates inside the block, so the top sees no new port,
-clock or mode, and the test program is that of release 2.1.
+and the logic toggles faster. The power and the drop are estimates, as for
+every release, and section 9 gives each release's figures and what each
+leaves of the 2% for the package and bumps. The capture gate is split into
+nine gates inside the block, so the top sees no new port, clock or mode,
+and the test program is that of release 2.1.

@@ -121,7 +121,7 @@ The views are committed in ``handoff/release_4_0/`` and rebuilt by
 ``make handoff RELEASE=4.0``, and the routed layout is
 ``build/release_4_0/pti/final/pti.gds`` and ``pti.def``. The Integration
 notes (section 20) list what the top changes: the clock, the reset tree
-budget (636 ps), the timing models, the power and the drop.
+budget, the timing models, the power and the drop.
 
 3 Release 3.0
 =============
@@ -498,8 +498,9 @@ DRC markers judged                0
   cycles after its release. From a ratio of about 3.4 those 68 fabric
   cycles outlast the last capture, so no design can pass the check. The
   bench is locked and unchanged, and the item stays open as a limit of the
-  bench (Run 19: Release 1.2 Change in Metal). The sweep ran on the RTL
-  before the changes of section 1 and has not been run again since.
+  bench (Run 19: Release 1.2 Change in Metal). The sweep's committed
+  table is that of its run on the RTL with the changes of section 1 (run
+  record 31).
 * The locked testbench's ``+test=bridge`` cannot fail on a bridge without
   the ``SETTLE`` state at any ratio of the clocks. Its one fabric reset
   during a transfer meets a register write, whose previous data word the

@@ -92,6 +92,14 @@ change documents, run records, pictures and `runs/signoff.csv` only.
 CI of `015fd46`, from a fresh clone with an empty HOME, passed all 82
 steps in about 18 minutes.
 
+The figures that the [Integration notes](doc/integration.rst) give the
+chip top for each release (clock insertion, skew and slew, slacks, model
+comparison, reset paths and what their bounds leave, the input driver's
+share, spare cell places, light-load power and the RTL proof's compare
+points) were read on these same layouts and views in the work tree at
+`103bf86`, where every rebuilt view equalled the committed one (run
+record 32).
+
 Open items:
 
 * The views of every release, releases 2.0 and 3.0 too, are written from
@@ -109,6 +117,13 @@ Open items:
 * The model check's limit of 1% of an arc failed once on release 2.0's
   first new views (`ahb_hresp`, 0.21 ps over, from the model writer's
   load points; design review L7). The views of its repaired layout pass.
+* With the input driver of the budgets, release 3.0's model reads
+  `ahb_hwdata` up to 4.0 ps from flat timing (setup better, hold worse),
+  where the other releases stay within 1.22 ps; the model check, which
+  compares without the driver, passes (Integration notes, section 4.3).
+* Release 1.1's macro clock pins, on the tree without gates, reach
+  53.1 ps of slew at TT and 80.8 ps at SS; sign-off's clock slew check
+  counts register clock pins only (Integration notes, sections 3 and 14).
 
 The smallest margins are release 3.0's setup at SS (+26.1 ps), release
 1.1's hold at FF (+12.1 ps), release 2.1's worst slew (319.3 of 320 ps)
