@@ -101,10 +101,18 @@ def prepare(folder, release_unit):
 # Proof tasks
 # -----------------------------------------------------------------------------
 def run_task(task, folder, timeout):
+    # Each task runs in a folder of its own, with its own copy of the
+    # configuration: the tasks of one configuration share its status
+    # database, which two tasks at a time can leave unreadable.
+    task_root = folder / task
+    shutil.rmtree(task_root, ignore_errors=True)
+    task_root.mkdir(parents=True)
+    for name in ("capture_gates.sby", "files.f"):
+        shutil.copy(folder / name, task_root / name)
     start = time.monotonic()
-    code = run_process(["sby", "-f", "-j", "1", "capture_gates.sby", task], folder, f"sby_{task}.log", timeout)
+    code = run_process(["sby", "-f", "-j", "1", "capture_gates.sby", task], task_root, f"sby_{task}.log", timeout)
     seconds = time.monotonic() - start
-    task_folder = folder / f"capture_gates_{task}"
+    task_folder = task_root / f"capture_gates_{task}"
     result = {"task": task, "seconds": seconds, "failed": [], "folder": task_folder}
     if code is None:
         return {**result, "status": "TIMEOUT", "detail": f"stopped after {timeout} s"}
@@ -142,7 +150,7 @@ def run_task(task, folder, timeout):
                 "detail": f"counterexample of {int(steps[-1]) + 1} steps, {len(failed)} assertions failed"}
 
     return {**result, "status": status if status != "PASS" else "ERROR",
-            "detail": f"see {shown(folder / f'sby_{task}.log')}"}
+            "detail": f"see {shown(task_root / f'sby_{task}.log')}"}
 
 
 # -----------------------------------------------------------------------------
