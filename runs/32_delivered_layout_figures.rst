@@ -110,3 +110,17 @@ Integration notes take them from the release runs of Runs 30 and 31 on
 the same layouts. The nets that cross each macro on M6 were not counted,
 and the Integration notes no longer give that count. The port arcs of
 the timing models were not compared with OpenRCX's extraction.
+
+5 Continuous Integration
+========================
+
+CI of ``8302548``, from a fresh clone with an empty HOME, failed one of
+82 steps: ``proof-capture-gates-4.0``, whose covers task stopped with
+``sqlite3.DatabaseError: database disk image is malformed``. Its runner
+started the prove and covers tasks of one configuration side by side in
+one folder, where they share the configuration's status database. With
+every core kept busy, the old runner failed 4 of 24 runs on that database
+and the runner of ``4057204``, which gives each task a folder and a copy
+of the configuration of its own, none of 24; both negative cases of the
+proof still fail as they must. CI of ``4057204``, from a fresh clone with
+an empty HOME, passed all 82 steps in about 24 minutes.

@@ -89,8 +89,9 @@ compared, and every project check passing (run record 31):
 Releases 1.0, 1.1, 1.2, 2.1 and 4.0 recorded every figure as in run
 record 30, and their views equal those committed from it. Later commits
 change documents, run records, pictures and `runs/signoff.csv` only.
-CI of `015fd46`, from a fresh clone with an empty HOME, passed all 82
-steps in about 18 minutes.
+CI of `4057204`, from a fresh clone with an empty HOME, passed all 82
+steps in about 24 minutes (run record 32, which also gives the mend of
+the release 4.0 capture gate proof's runner that it follows).
 
 The figures that the [Integration notes](doc/integration.rst) give the
 chip top for each release (clock insertion, skew and slew, slacks, model
