@@ -88,7 +88,9 @@ compared, and every project check passing (run record 31):
 
 Releases 1.0, 1.1, 1.2, 2.1 and 4.0 recorded every figure as in run
 record 30, and their views equal those committed from it. Later commits
-change documents, run records, pictures and `runs/signoff.csv` only.
+change documents, run records, pictures, `runs/signoff.csv` and the
+runner of the release 4.0 capture gate proof only, none of them a release
+input.
 CI of `4057204`, from a fresh clone with an empty HOME, passed all 82
 steps in about 24 minutes (run record 32, which also gives the mend of
 the release 4.0 capture gate proof's runner that it follows).
