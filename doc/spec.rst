@@ -22,8 +22,9 @@ memories and reads the counters and the log.
 
 The block is one hardened level, ``pti``, with the top module ``pti_top``.
 It is built flat in ASAP7 at a capture buffer depth of 4. Its synthesis
-gives 23,924 instances, the eleven SRAM macros included, and this count
-replaces the planned size of about 50,000 instances (section 14). Its
+at RTL freeze gave 23,924 instances, the eleven SRAM macros included
+(Run 08: Outline at Depth 4), and this count replaces the planned size of
+about 50,000 instances (section 14). Its
 ports, registers and ordering rules are given in Packet-Trace Replay
 Injector: Interface, which governs wherever it is more precise than this
 specification. Release 1.1 differs from release 1.0 in one status bit
@@ -32,8 +33,12 @@ under a sign-off configuration of its own (section 17). Release 2.0 is the
 1.2 GHz grade (section 16), and release 2.1 is the grade with the clock of
 each SRAM macro gated (section 18). Every release is laid out from its own
 RTL, and section 21 lists the changes that every release carries. The
-figures of this specification are those of release 1.0 unless a section
-says otherwise.
+figures of each release's delivered layout are given once, in
+Packet-Trace Replay Injector: Integration and in the README's Targets and
+Results, and this specification refers to those tables. A figure that it
+keeps as the reason for a design choice or as the basis of a target names
+in the same sentence the layout or run that it was read on, and that
+layout may be one that a later layout of the release has replaced.
 
 The targets of the block are listed below.
 
@@ -719,9 +724,9 @@ access. The trace macros of a row stand in two back-to-back pairs, T0 at
 R0 and T1 at MY, then T2 at R0 and T3 at MY, so the pins of T0 face the
 channel beside the port strip, those of T1 and T2 face the middle channel,
 and those of T3 face the channel beside the notch. The pairs replaced the
-plan's four single columns (Run 03: Macro Spacing). The free height of the
-west arm goes to bands of 9.3 um along the north and south edges and
-18.6 um between the two rows.
+plan's four single columns (Run 03: Macro Pair Spacing). The free height
+of the west arm goes to bands of 9.3 um along the north and south edges
+and 18.6 um between the two rows.
 
 9.2 Crossing Nets
 -----------------
@@ -779,16 +784,17 @@ fallback was not needed and the outline was kept. No macro had more than
 590 crossing nets after placement, or 550 nets on M6 over it after global
 routing (Run 01: Trial Placement, section 3). The placer pulled most slice
 logic into the west strip rather than into the channels, so the westmost
-columns carry the most nets. After the clock trees, one M6 edge over T5
-overflowed by one track, and the route stage's M6 adjustment was lowered
-from 0.2 to 0.1 (Run 02: Clock Trees and Routing).
+columns carried the most nets there. After the clock trees, one M6 edge
+over T5 overflowed by one track, and the route stage's M6 adjustment was
+lowered from 0.2 to 0.1 (Run 02: Clock Trees and Routing).
 
 At a capture buffer depth of 4 each slice holds 648 flip-flops instead of
 392, and the placer spreads more of them between the port strip and the
-channels. The placed counts are listed below with the M6 segments that
-global routing lays across the middle of each macro (Run 08: Outline at
-Depth 4). The westmost pair of each row carries more than the planned 700
-nets, at up to 78% of the usable M6 tracks.
+channels. Run 08: Outline at Depth 4 records the placed counts below, at
+depth 2 and on its depth-4 layout, with the M6 segments that global
+routing laid across the middle of each macro. On that layout the westmost
+pair of each row carried more than the planned 700 nets, at up to 78% of
+the usable M6 tracks.
 
 =====  ==============  =============  ==============
 Macro  Crossing nets   Crossing nets  M6 segments,
@@ -812,10 +818,11 @@ buffers on estimated paths overflowed an M6 edge over T5 (Run 07: Hold
 Margin). It is added after detailed routing instead, on extracted paths,
 where a buffer lands beside the register it delays and only its own nets
 are routed again (section 11). The scan order by clock gate (section 12)
-then took about 8,100 hold cells out of the block. With the spare cells
-of section 9.4, T1 and T5 carry 805 and 728 placed crossing nets, which
-leaves 175 and 252 of their usable M6 tracks. Global routing ends without
-overflow, and detailed routing without a marker (Run 12: Spare Cells).
+then took about 8,100 hold cells out of the block (Run 11: Scan Order by
+Clock Gate). On the layout of Run 12: Spare Cells, with the spare cells of
+section 9.4 in place, T1 and T5 carried 805 and 728 placed crossing nets,
+which left 175 and 252 of their usable M6 tracks. The crossing nets were
+not counted on the delivered layouts.
 
 9.3 Pins
 --------
@@ -836,24 +843,19 @@ functional change can be made in the metal layers alone. Each of the five
 groups below holds the same 80 cells and 10 tie cells, 450 instances in
 all, or about 1% of the routed block. A group is placed at the mean
 location of its unit's registers after the first global placement and
-legalized with the other cells. The locations are those of the closing
-layout (Run 12: Spare Cells).
+legalized with the other cells, so the groups stand elsewhere in each
+release. Packet-Trace Replay Injector: Integration, section 11, gives the
+box that each group takes in each release's delivered layout.
 
-==========  ========================  =====================  ==================
-Group       Unit                      Placed area (um)       Centre of the unit
-                                                             registers (um)
-==========  ========================  =====================  ==================
-sched       Injection scheduler       113.7 to 125.4,        (121.2, 86.0)
-                                      84.0 to 88.0
-capture     Capture front end         13.6 to 22.0,          (29.9, 106.4)
-                                      94.2 to 117.2
-check       Check unit and log        127.4 to 146.3,        (137.9, 39.6)
-                                      37.8 to 42.1
-shadow      Shadow compare            168.1 to 193.3,        (178.1, 53.8)
-                                      51.0 to 56.4
-bridge      Bridge, both domains      113.7 to 127.2,        (119.8, 120.4)
-                                      118.5 to 122.0
-==========  ========================  =====================  ==================
+==========  ========================
+Group       Unit
+==========  ========================
+sched       Injection scheduler
+capture     Capture front end
+check       Check unit and log
+shadow      Shadow compare
+bridge      Bridge, both domains
+==========  ========================
 
 Every group holds the cells listed below, all LVT. The library has no 2:1
 multiplexer, so an AO22 with an inverter serves as one.
@@ -901,13 +903,14 @@ M9.
 The block is assumed to be fed from a bump array over it at a 50 um pitch,
 with VDD and VSS bumps in a checkerboard centred on the die. Each bump is
 taken to have a 16 um pad, and a bump counts only when its pad lies wholly
-inside the L. That gives 14 bumps, 7 for each net. For the IR analysis each
-bump is modelled as three points on each M9 strap of its net under the pad,
-30 points for VDD and 27 for VSS. ``scripts/bump_sources.py`` derives the
-points from the routed layout and writes them to
-``signoff/pti_power.toml``. The pad size is an assumption of this block. If
-the chip's bump map differs, the points must be generated again from its
-sites and the analysis repeated.
+inside the L. That gives 14 bumps, 7 for each net, on the outline of
+releases 1.0 to 2.1, and 12 on the smaller L of releases 3.0 and 4.0
+(section 19.2). For the IR analysis each bump is modelled as three points
+on each M9 strap of its net under the pad. ``scripts/bump_sources.py``
+derives the points from the routed layout and writes them to
+``signoff/pti_power.toml``. The pad size is an assumption of this block.
+If the chip's bump map differs, the points must be generated again from
+its sites and the analysis repeated.
 
 The macros' power in the analysis is made up as shown below. The Liberty
 views state clock pin energy and leakage, and the specification's figures
@@ -933,19 +936,15 @@ with margin. The drop of the block is measured by the sign-off power and
 IR analysis with the points of ``signoff/pti_power.toml``.
 
 The first grid, with M8 and M9 straps of 1.6 um at a 10.8 um pitch, read
-2.18% on VDD and 2.40% on VSS, almost all of it spreading sideways through
-M8 and M9 from the feed points. Their width is capped at 2.0 um, so the
-straps now stand 2.0 um wide at a 6.0 um pitch, and each pad lies over two
-or three straps of its net (60 VDD and 54 VSS feed points on the depth-4
-outline). The sign-off run of Run 12: Spare Cells reads the results below,
-at a block power of 76.3 mW of which the macros take 61.9 mW.
-
-=======  ========  ========
-Rail     Drop      Limit
-=======  ========  ========
-VDD      0.97%     2%
-VSS      1.02%     2%
-=======  ========  ========
+2.18% on VDD and 2.40% on VSS in the sign-off of Run 04: First Full
+Sign-Off, almost all of it spreading sideways through M8 and M9 from the
+feed points. Their width is capped at 2.0 um, so the straps now stand
+2.0 um wide at a 6.0 um pitch, and each pad lies over two or three straps of
+its net: ``signoff/pti_power.toml`` holds 60 VDD and 54 VSS feed points,
+and ``signoff/pti_3_0_power.toml`` and ``signoff/pti_4_0_power.toml`` of
+releases 3.0 and 4.0 hold 48 and 45 each. The drop of each release on its
+delivered layout, from its release run, and what it leaves of the 2% are
+given in Packet-Trace Replay Injector: Integration, section 9.
 
 11 Clocks and the Tree
 ======================
@@ -966,50 +965,37 @@ The ``fab_clk`` tree is local to the AHB corner, which holds every fabric
 register. It carries seven delay stages at its root, so that its insertion
 delay matches that of ``pipe_clk``. Shift mode times both trees as one
 tester clock, and without the stages hold missed by 74 ps on the bridge
-paths from ``fab_clk`` to ``pipe_clk`` registers. The lockup latch of
+paths from ``fab_clk`` to ``pipe_clk`` registers (Run 02: Clock Trees and
+Routing). The lockup latch of
 chain 7 (section 12) is on the scan path alone, so it does not cover that
 difference.
 
 The clock report of the routed design (``make clock-report``, extracted)
-gives the figures below, in ps. They are the figures of Run 12: Spare
-Cells.
-
-===============================  ============  ============  ============
-Figure                           Slow          Typical       Fast
-===============================  ============  ============  ============
-``pipe_clk`` register arrival    196 to 230    148 to 177    121 to 150
-``pipe_clk`` mean and skew       213, 34       163, 29       136, 29
-``fab_clk`` register arrival     216 to 223    161 to 168    129 to 137
-Macro lead over the registers    42.1 to 59.0  32.3 to 42.2  26.6 to 33.6
-that drive the macro
-Largest slew at a clock pin      81            54            39
-===============================  ============  ============  ============
-
-The macro clocks lie within 16 ps of each other at the slow corner. The
-registers of each interface are held within 30 ps of their mean arrival by
-sign-off's clocks check. That check passes on the routed design together
-with the slack and electrical checks
-(``signoff run signoff/pti.toml --only slack,electrical,clocks``).
-Sign-off limits the clock slew to 60 ps at the typical corner, which the
-tree meets. At the slow corner the largest slew is 81 ps. The constraints
-set no clock slew limit of their own.
+gives the insertion and skew of both trees at each corner, the lead of
+each macro's clock over the registers that drive its inputs, and the
+largest slew at the register and at the macro clock pins. Packet-Trace
+Replay Injector: Integration, section 3, gives those figures for each
+release's delivered layout. Sign-off's clocks check holds the clock
+arrival at the registers of each interface within 5% of the clock's period
+of their mean, and limits the slew at the register clock pins to 60 ps at
+the typical corner. At the slow corner and at the macro clock pins the
+clock slew is held only by the transition limit of sign-off's electrical
+check, and the constraints set no clock slew limit of their own.
 
 Hold is repaired in two places. The tree stage repairs to a margin of
-5 ps, and a repair stage on the routed layout (``hold_eco``) then repairs
-to 13 ps at ff, with the slow and fast
-corners loaded and the constraints read after extraction. The port budgets
-count from the register nearest the mean clock arrival, and that register
-is chosen when the constraints are read. Read before extraction it is
-chosen on unrouted arrivals, and the routed block then read 6 ps more hold
-at the ports than sign-off does. The stage places only its new and resized
-cells and routes their nets again. The block keeps at least 10 ps of hold
-at ff in both modes for the chip top, which reads a block's inner hold a
-few ps worse than the block alone (Run 09: Hold Repair). Releases 2.0 and
-3.0 time this repair on OpenRCX's parasitics of the routed layout, which
-sign-off times too (section 21.2). The global route
-stage repairs setup alone. With the spare cells in place, a hold miss of
-4 ps on estimated wires took 2,225 buffers there, and the routed repair
-then added 3,449 more (Run 12: Spare Cells).
+5 ps, and a repair stage on the routed layout (``hold_eco``) then repairs to
+13 ps at ff, with the slow and fast corners loaded and the constraints
+read after extraction. The port budgets count from the register nearest
+the mean clock arrival, and that register is chosen when the constraints
+are read. Read before extraction it is chosen on unrouted arrivals, and
+the flow then read about 6 ps more hold at the ports than sign-off did on
+the layout of Run 09: Hold Repair. The stage places only its new and
+resized cells and routes their nets again. The block keeps at least 10 ps
+of hold at ff in both modes for the chip top, which reads a block's inner
+hold a few ps worse than the block alone (Run 09: Hold Repair). Releases
+2.0 and 3.0 time this repair on OpenRCX's parasitics of the routed layout,
+which sign-off times too (section 21.2). The global route stage repairs
+setup alone.
 
 12 Scan
 =======
@@ -1036,19 +1022,20 @@ with the test input tied to ``scan_en``. ``scan_out`` is gated with
 flip-flops after the floorplan, and the chains are stitched by location
 after the first global placement.
 
-The stitch order follows the clock gates. A shift step from a flip-flop
-to its chain neighbour holds only as long as the neighbour's clock does
-not arrive much later, and two flip-flops behind different clock gates
-sit in different subtrees of the tree. Stitched in plain snake order,
-almost every step crossed subtrees, and the hold margin of 13 ps at ff
-(section 11) took a delay cell at most scan inputs, about 13,700 hold
-cells in all. The flip-flops are therefore grouped by the clock gate that
-drives them, and each group is split at the trace macro pairs, so that no
-step within a group crosses a macro. The part of the core east of the
-pairs comes first, beside the fabric flip-flops of chain 7, then the
-middle channel and the west channel, with the groups of each in snake
-order of their centres and each group in snake order within. The block
-then needs about 5,600 hold cells (Run 11: Scan Order by Clock Gate).
+The stitch order follows the clock gates. A shift step from a flip-flop to
+its chain neighbour holds only as long as the neighbour's clock does not
+arrive much later, and two flip-flops behind different clock gates sit in
+different subtrees of the tree. Stitched in plain snake order, almost
+every step crossed subtrees, and the hold margin of 13 ps at ff (section
+11) took a delay cell at most scan inputs, about 13,700 hold cells in all
+on the layout of Run 10: Sign-Off at Depth 4. The flip-flops are therefore
+grouped by the clock gate that drives them, and each group is split at the
+trace macro pairs, so that no step within a group crosses a macro. The
+part of the core east of the pairs comes first, beside the fabric
+flip-flops of chain 7, then the middle channel and the west channel, with
+the groups of each in snake order of their centres and each group in snake
+order within. The block then needed about 5,600 hold cells (Run 11: Scan
+Order by Clock Gate).
 
 13 Budgets
 ==========
@@ -1103,8 +1090,10 @@ Instances are counted as the leaf instances of ``pti_top`` in the
 synthesized netlist at the slow corner (``make synth``), with the eleven
 SRAM macros included. Well taps, scan gates, the lockup latch, clock tree
 buffers and the buffers and delay cells of timing repair are added in
-layout and are not counted. The synthesis of the RTL at the built capture
-buffer depth of 4 gave the instances below. The other cells include the
+layout and are not counted. The synthesis at RTL freeze, at the built
+capture buffer depth of 4 and before the changes of section 21, gave the
+instances below (Run 08: Outline at Depth 4), and section 14.2 set the
+buffer depth and the planned size on them. The other cells include the
 flip-flops and clock gates.
 
 =====================================  ============
@@ -1120,16 +1109,12 @@ Clock gates, among the other cells     91
 Total                                  23,924
 =====================================  ============
 
-SLVT cells are 1.4% of the cells, against the limit of 32%, with LVT as
-the default. The routed block of Run 12: Spare Cells holds 34,417 cells
-in its netlist and 40,849 instances without fill in its database, among
-them the well taps, scan gates, port buffers, the clock trees, 450 spare
-cells and about 6,100 hold cells, of which the repair on the routed layout
-added 3,549. Its SLVT share is 3.3%.
-
-Before the changes of section 21, the release 1.1 RTL synthesized to
-24,078 instances with 11,068 flip-flops. Release 1.1 is laid out from its
-own synthesis (``make synth RELEASE=1.1``), like every other release.
+Every release is laid out from its own synthesis (``make synth
+RELEASE=...``). The README's Targets and Results gives each release's
+synthesized count, against sign-off's ceiling of 100,000 cells, and the
+SLVT share of its final netlist (``make check-slvt``), against the limit
+of 32% of the cells, with LVT as the default. Section 12 gives the
+flip-flops of releases 1.0 and 1.1 with the changes of section 21.
 
 14.2 Planned Size and Buffer Depth
 ----------------------------------
@@ -1137,8 +1122,10 @@ own synthesis (``make synth RELEASE=1.1``), like every other release.
 The requirements plan about 50,000 instances and name the capture buffer
 depth as the parameter that moves the size most, at 1 to 4 entries. Once
 the cells were counted, the depth was set within its range to come nearest
-the planned size. The same RTL synthesized at each legal depth gave the
-counts below.
+the planned size. The RTL at RTL freeze, before the changes of section
+21, synthesized at each legal depth gave the counts below; Run 08: Outline
+at Depth 4 records the synthesis at depth 4 and its difference from depth
+2.
 
 =====  ============  ============
 Depth  Flip-flops    Instances
@@ -1158,8 +1145,9 @@ the block and does not restate its planned size.
 14.3 Flip-Flops by Unit
 -----------------------
 
-The flip-flops of the synthesized netlist are divided among the units as
-below.
+The flip-flops of the synthesis at RTL freeze (section 14.1) are divided
+among the units as below. The changes of section 21 add the eight
+flip-flops of the scheduler's offset register to them.
 
 =============================================  ============
 Unit                                           Flip-flops
@@ -1186,7 +1174,7 @@ check unit holds the mask and mismatch registers, 24 counters of 32 bits,
 holds the key pipeline, the set index, the 512 valid bits and the result
 pipeline. The rows of the capture front end and the check unit are
 counted from the RTL, and the others are estimates by unit. The table is
-87 short of the synthesized count.
+87 short of that synthesis's count of 11,067.
 
 15 Verification
 ===============
@@ -1339,26 +1327,23 @@ The run also prints ``stream_start_ns`` and ``stream_end_ns``, which bound
 the stream with every slot empty and so the window of activity used for
 power.
 
-Sign-off's coverage check measures 99.1% of lines and 98.3% of branches.
-Its mutants check catches 28 of 30 mutants, and 19 of 20 in the control
-logic, with three more set aside by the check's own rule (Run 13: Release
-1.0). Mutant 109 of the control logic survived there and was set aside in
-Run 11 (20 of 20), because the check's analysis of it is bounded in
-time. Release 1.1 changed three RTL files, and the draw moved with them.
-Run 15: Release 1.1 caught 28 of 30, and 20 of 20 in the control logic,
-where mutant 109 was set aside again. Its mutant 4, the reset term of the
-shadow key gate of stage 0 stuck at 0, was set aside there and survived a
-separate run of the check under load.
-The draw reached the new logic once (the stage limit of the capture
-front end), and that mutant was caught. Thirteen faults of the new logic
+Sign-off's coverage check holds the lines and the branches of each
+release's RTL to at least 90% each. Its mutants check draws 30 mutants
+from the RTL, and 20 more from the control logic, and must catch at least
+85% of the first and 70% of the second. A mutant that its own rule finds
+unable to change the function is set aside and replaced by another. The
+draw follows the RTL, so each release has its own. The README's Targets
+and Results gives the coverage and the mutants caught of each release from
+its release run (Run 31: Hold on the Sign-off Extraction). Thirteen faults
+of the stage error flag of release 1.1
 (``tests/cases/mutants/stage_error``) are each caught by
-``+test=stageerr`` (``make mutants-stage-error``). The
-mutants that no run catches are proved not to change the block's ports by
-miter proofs (``make formal-mutants``, in continuous integration). A miter
-holds the RTL and a copy of the module with the mutation, gives both the
-same inputs in every cycle, and proves by k-induction that the outputs of
-the smallest enclosing unit are equal in every cycle from reset. The
-proofs are listed below.
+``+test=stageerr`` (``make mutants-stage-error``). The mutants that no run
+catches are proved not to change the block's ports by miter proofs (``make
+formal-mutants``, in continuous integration). A miter holds the RTL and a
+copy of the module with the mutation, gives both the same inputs in every
+cycle, and proves by k-induction that the outputs of the smallest
+enclosing unit are equal in every cycle from reset. The proofs are listed
+below.
 
 =========================  ======================================  ==============================
 Mutant                     Change                                  Proved equal at
@@ -1591,10 +1576,10 @@ launch. A bound of one receiving period on each crossing therefore keeps
 the payload ahead of its sampling edge. ``pipe_clk`` is the faster
 receiver, so both directions take 833 ps. The pipe reset port is bounded
 by one period of its clock, 833 ps, to the first stage of its
-synchronizer. The path inside the block takes at most 136 ps at SS with
-setup on the grade's routed layout (its flat port table), so the top keeps
-about 697 ps of the bound for its reset tree, where release 1.1 left it
-about 755 ps.
+synchronizer. Packet-Trace Replay Injector: Integration, section 4.3,
+gives for each release's delivered layout the path inside the block with
+the first stage's setup at SS and what the bound leaves the top for its
+reset tree.
 
 Placement times with ideal clocks, but the tree clocks each SRAM macro
 about 50 ps ahead of the registers that feed it and leaves about 30 ps of
@@ -1603,13 +1588,13 @@ skew at SS. The placement stages of the grade therefore read
 on the eleven macro clock pins and 30 ps of setup uncertainty to the
 functional constraints. Every path group must have no negative slack
 under it before the clock tree is built (``make check-placement-gate
-RELEASE=2.0``). On the release 1.0 layout the model reads the expected
-read path 65 to 80 ps below the tree that was built (Run 16: Release 1.0
-Layout at 833 ps). On the grade's layout the tree stage still read the
-expected read 94 ps and the clock gate enables 130 ps below their figures
-at placement, because the clock gates sit near the root and the model
-leaves their early clock out, and the route stage's repair brought both
-back to +70.1 and +47.4 ps (Run 17: Grade pti_1200). The gate is so a
+RELEASE=2.0``). On the release 1.0 layout of Run 16: Release 1.0 Layout
+at 833 ps, the model read the expected read path 65 to 80 ps below the
+tree that was built. On the grade's layout of Run 17: Grade pti_1200, the
+tree stage still read the expected read 94 ps and the clock gate enables
+130 ps below their figures at placement, because the clock gates sit near
+the root and the model leaves their early clock out, and the route
+stage's repair brought both back to +70.1 and +47.4 ps. The gate is so a
 necessary step, not a bound on the tree's effect.
 
 16.3 RTL
@@ -1628,9 +1613,10 @@ Unit                       Change                                            Rea
                            same polynomial. Registers unchanged.             layout (Run 16: Release 1.0
                                                                              Layout at 833 ps)
 ``pti_capture_in``         The expected read address is summed for the new   The expected read was +8.5 ps at
-                           capture and for the entry at ``retry_ptr`` in     833 ps on the release layout and
-                           parallel with the retry decision, and a select    failed the placement gate
-                           follows. Registers unchanged.
+                           capture and for the entry at ``retry_ptr`` in     833 ps on the release 1.0 layout
+                           parallel with the retry decision, and a select    (Run 16: Release 1.0 Layout at
+                           follows. Registers unchanged.                     833 ps) and failed the placement
+                                                                             gate
 =========================  ================================================  =================================
 
 Neither change is seen at the ports. The grade's RTL is compared with the
@@ -1764,13 +1750,16 @@ Figure                            Release 2.0     Release 2.1
 
 The window is that of the locked workload, from ``stream_start_ns`` to
 ``stream_end_ns`` (66,413.1 to 70,463.0 ns at 833 ps), and the goal is 10%
-below release 2.0. Each macro's Liberty view charges 1.345 pJ on each clock
-edge, 3.23 mW a macro at 1.2 GHz, and release 2.0 spends it at every edge.
-The limits add 2.73 mW for each 256x128 macro and 1.31 mW for the mask
-macro whatever they do, so only the clock pin energy can be recovered. Over
-the window the trace macros are enabled 0.811 of the cycles, the mask macro
-0.749 and the shadow ways 0.250 (Run 22: Release 2.1 Power Recovery), which
-leaves about 72.3 mW with every macro clock gated at its chip enable.
+below the 82.9 mW that sign-off read on release 2.0's layout of Run 18:
+Release 2.0. Packet-Trace Replay Injector: Integration, section 9, gives
+the power of each delivered layout. Each macro's Liberty view charges
+1.345 pJ on each clock edge, 3.23 mW a macro at 1.2 GHz, and release 2.0
+spends it at every edge. The limits add 2.73 mW for each 256x128 macro and
+1.31 mW for the mask macro whatever they do, so only the clock pin energy
+can be recovered. Over the window the trace macros are enabled 0.811 of
+the cycles, the mask macro 0.749 and the shadow ways 0.250 (Run 22:
+Release 2.1 Power Recovery), which leaves about 72.3 mW with every macro
+clock gated at its chip enable.
 
 18.2 Macro Clock Gates
 ----------------------
@@ -1802,8 +1791,9 @@ waiting entry at ``retry_ptr``, and the bridge load term
 The mask macro is never read for an injection, so its enable leaves out
 the inject read. In an inject read cycle a capture waits, though, so the
 mask gate is open in 0.811 of the stream cycles where its macro is enabled
-in 0.749. A term for that cycle would save a further 0.2 mW, and it was
-left out to keep every enable a plain OR of registers.
+in 0.749. A term for that cycle would have saved a further 0.2 mW on the
+layouts of Run 22: Release 2.1 Power Recovery, and it was left out to keep
+every enable a plain OR of registers.
 
 The logic is otherwise that of release 2.0. Its register gates (the debug
 input register, each capture buffer entry, the compare operands,
@@ -1850,57 +1840,47 @@ stands, the gate is moved beside the pin and hangs on the chosen ungated
 net, and a driver follows it. The net and the driver's size are tuned for
 the 50 ps lead through both cells. The drivers are four and six times
 buffers. With the two- and three-times buffers also allowed, the tuning
-chose them for the lead and the mask macro pin saw 53 ps of slew at TT,
-against the 60 ps that sign-off allows at clock pins. The gate and driver
-take 62 to 74 ps at SS on the tree stage's estimates, and the leads range
-from 45.1 to 51.5 ps.
+chose them for the lead, and the mask macro pin saw 53.6 ps of slew at TT
+on a layout of Run 22: Release 2.1 Power Recovery, against the 60 ps that
+sign-off allows at register clock pins. Packet-Trace Replay Injector:
+Integration, section 3, gives the lead and the slew at the macro pins of
+each delivered layout.
 
 Placement times with ideal clocks. Every clock gate of the block sits
 higher in the tree than the registers that it clocks, by the insertion of
 its subtree, so its enable has that much less time. The placement
 constraints give each kind of gate the mean lead of its clock pin over the
-registers, read from the tree stage of the first layout: 180 ps for the
+registers, read from the tree stage of the first layout of Run 22:
+Release 2.1 Power Recovery: 180 ps for the
 capture gate and the ``inj_data`` gate, 90 to 95 ps for the slice, log and
 key gates, 60 to 75 ps for the others, and 125 ps for each macro gate (the
 macro's 50 ps lead and about 75 ps of gate and driver). An ideal latency on
 a gate's clock pin also moves every register behind it, so every register
 clock pin is first held at zero and only the gates and the macro pins
 lead. Release 2.0's model gave the macros their lead alone, and its clock
-gate enables read 130 ps less after the tree than at placement. With the
-model above no group reads more than 22 ps less after the tree, or 10 ps
-less on the routed layout, than at placement (Run 22: Release 2.1 Power
-Recovery).
+gate enables read 130 ps less after the tree than at placement (Run 17:
+Grade pti_1200). With the model above, no group read more than 22 ps less
+after the tree, or 10 ps less on the routed layout, than at placement on
+the layouts of Run 22: Release 2.1 Power Recovery.
 
 18.4 Power
 ----------
 
 Sign-off's power check runs the locked workload on the final netlist with
-its parasitics at TT, at the signed-off period. Over the stream window the
-figures of both 1.2 GHz releases are listed below, from their sign-off
-runs (Run 22: Release 2.1 Power Recovery).
-
-================================  ==============  ==============
-Figure, TT, stream window         Release 2.0     Release 2.1
-================================  ==============  ==============
-``power_mw``                      82.87 mW        72.46 mW
-Macros                            67.34 mW        56.82 mW
-Clock network                     3.38 mW         3.62 mW
-Registers                         7.73 mW         7.69 mW
-Combinational logic               4.42 mW         4.33 mW
-Static IR drop, worst rail        1.19%           1.30%
-================================  ==============  ==============
-
-Release 2.1 is 2.1 mW inside the goal. Each trace and mask macro takes
-0.811 of the ``pipe_clk`` edges and each shadow way 0.250. The gates and
-their drivers draw 0.17 mW, and the logic of every unit is within 0.2 mW
-of release 2.0.
+its parasitics at TT, at the signed-off period. Its ``power_mw`` over the
+stream window and the static IR drop of each release's delivered layout,
+from the release runs, are given in Packet-Trace Replay Injector:
+Integration, section 9, and the README's Targets and Results holds the
+power of releases 2.1 and later against their goals. Integration, section
+17, gives the share of the ``pipe_clk`` edges that each macro clock pin
+of release 2.1 takes over the window.
 
 Over a second window, from the end of arming (66,279.648 ns at 833 ps) to
 the start of the stream, the workload makes two lone injections 40 cycles
-apart and four lone lookups. Its figure is reported, not judged, and is
-listed beside the goal's figure. The end of arming is found by a probe
-beside the locked testbench and checked against the committed window
-(``make power-light-window``).
+apart and four lone lookups. Its figure is reported, not judged;
+Integration, section 17, gives it for releases 2.0 and 2.1. The end of
+arming is found by a probe beside the locked testbench and checked against
+the committed window (``make power-light-window``).
 
 18.5 Verification
 -----------------
@@ -2009,10 +1989,11 @@ T2, T3
 Bumps                                      14                    12
 =========================================  ====================  ====================
 
-The height is one row over the four-row floor, and the width is the
-widest step of 0.864 um that keeps the box under 48,000 um². The band
-split follows the measured use of release 2.1's global route: the centre
-band carried 73 nets on 800 tracks and gives up the most height, the south
+The height is one row over the four-row floor, and the width is the widest
+step of 0.864 um that keeps the box under 48,000 um². The band split
+follows the use of the bands that the global route of release 2.1's layout
+of Run 24: Floors of the Release 3.0 Slot measured: the centre band
+carried 73 nets on 800 tracks and gives up the most height, and the south
 band carried the most and keeps the most. The channel beside T0 and the
 middle channel stay at the 16.2 um floor, and the channel of T3 takes the
 rest. Its row pieces are under 16.2 um, so each must hold a tap, which the
@@ -2149,10 +2130,12 @@ Release 4.0, tag gate          12              48.3 to 49.6 ps
 =============================  ==============  ====================
 
 The leads are the mean clock arrival at each gate's registers less its own
-at SS in the tree stage (``make gate-leads``). The split adds eight clock
-gates and no register. Eight more gate clock pins toggle at the clock, a
-few tens of uW, while the subtrees behind the gates hold the same
-registers as before.
+at SS in the tree stage (``make gate-leads``), read on release 3.0's
+layout of Run 27: Release 3.0 at the 1.3 GHz Period and on release 4.0's
+layouts of Run 28: Release 4.0 Layout at 769 ps and Run 29: Release 4.0.
+The split adds eight clock gates and no register. Eight more gate clock
+pins toggle at the clock, a few tens of uW, while the subtrees behind the
+gates hold the same registers as before.
 
 20.4 Layout
 -----------
@@ -2191,29 +2174,15 @@ RELEASE=4.0``).
 20.5 Power
 ----------
 
-A placed netlist has no clock tree, macro gate drivers or hold cells. In
-release 3.0's layout at 769 ps these draw 4.4 mW (Run 27), so the power
-at placement is held to 80.8 less 4.4 mW, 76.4 mW, and the tree and
-hold repair stages to the goal (``make power-stages RELEASE=4.0``, at TT
-with the activity of the release's sign-off run). On release 3.0's layout
-at 769 ps sign-off reads 78.45 mW, and the drop 1.58% on VDD and 1.55% on
-VSS from its 12 bumps. The release run's figures are listed below (Run 29:
-Release 4.0); the stage figures come from the project's own analysis,
-which reads 0.4% above sign-off on the final layout.
-
-==========================  ==============  ==================
-Stage                       Power (mW)      Bar or goal (mW)
-==========================  ==============  ==================
-Placement                   74.52           76.4
-After the tree              78.52           80.8
-After hold repair           79.12           80.8
-Sign-off ``power_mw``       78.80           80.8
-==========================  ==============  ==================
-
-Sign-off's drop on the release's own layout is 1.34% on VDD and 1.45% on
-VSS, lower than on release 3.0's layout at the same clock. Its worst
-point is a leaf buffer of the tree (65.5, 168.8 um), where release 3.0's
-was a macro clock driver (54.3, 99.6 um).
+A placed netlist has no clock tree, macro gate drivers or hold cells. On
+release 3.0's layout of Run 27: Release 3.0 at the 1.3 GHz Period, timed
+at 769 ps, these drew 4.4 mW, so the power at placement is held to 80.8
+less 4.4 mW, 76.4 mW, and the tree and hold repair stages to the goal
+(``make power-stages RELEASE=4.0``, at TT with the activity of the
+release's sign-off run). The stage check is the project's own analysis,
+not sign-off's, and it runs in the release run. Sign-off's ``power_mw``
+and static IR drop of the delivered layout are given in Packet-Trace
+Replay Injector: Integration, section 9.
 
 20.6 Verification
 -----------------
@@ -2295,26 +2264,30 @@ GDS of releases 1.1 and 1.2 are written under ``build/release_1_1/pti``.
 
 Release 4.0's route stage keeps no reserve on M6. With the entry formed
 at acceptance, its global route left one M6 edge at slice 4's west side
-one track over the reserve of 0.1, with free tracks under it. The nets
+one track over the reserve of 0.1, with free tracks under it, in the
+first route of Run 30: Every Release Mended and Laid Out Anew. The nets
 there are the outputs of the debug input register on their way to the
 compare channel, which cross the west macros on M6 alone.
 
 Releases 2.0 and 3.0 time their hold repair on the routed layout on
 OpenRCX's parasitics of the route stage (``HOLD_ON_RCX``,
 ``flow/rcx_spef.tcl``), the extraction that sign-off times, in place of
-the router's own. The router's extraction read 13.96 ps of hold on the
-path into shadow way 1 of release 3.0 where sign-off read 9.71 ps, so a
-repair to 13 ps at ff on it left 9.7 ps for sign-off. Timed on OpenRCX's
-parasitics, release 3.0's repair also keeps 10% of each slew limit in
-hand (``eco_slew_margin``), since its hold cells beside the debug input
-ports reached their flip-flops over about 50 um of routed wire at up to
-332 ps. Release 2.0's repair first gives the scan enable buffer
-``scan_enable_0_183`` the size BUFx12f (``eco_cell_sizes``): it drives 24
-enables spread over 228 um, and sign-off read 330 ps of slew at the
-farthest clock gate enable, against 237 ps with the larger buffer, where
-the router's own timer read 203 ps. The other releases keep the repair on
-the router's extraction; sign-off reads at least 12.1 ps of hold at ff on
-each of them (Run 31: Hold on the Sign-off Extraction).
+the router's own. On release 3.0's layout of Run 30, the router's
+extraction read 13.96 ps of hold on the path into shadow way 1 where
+sign-off read 9.71 ps, so a repair to 13 ps at ff on it left 9.7 ps for
+sign-off (Run 31: Hold on the Sign-off Extraction). Timed on OpenRCX's
+parasitics, release 3.0's repair also keeps 10% of each slew limit in hand
+(``eco_slew_margin``), since after its first repair on those parasitics
+(Run 31) its hold cells beside the debug input ports reached their
+flip-flops over about 50 um of routed wire at up to 323.1 ps. Release
+2.0's repair first gives the scan enable buffer ``scan_enable_0_183`` the
+size BUFx12f (``eco_cell_sizes``): it drives 24 enables spread over
+228 um, and on release 2.0's layout of Run 30 OpenSTA read 330 ps of slew at
+the farthest clock gate enable on sign-off's parasitics, against 237 ps
+with the larger buffer, where the router's own timer read 203 ps (Run 31).
+The other releases keep the repair on the router's extraction, and
+Packet-Trace Replay Injector: Integration, section 4.2, gives the hold
+that sign-off reads on each.
 
 The scripts of the changes in metal that once made releases 1.1 and 1.2
 (``mk/eco.mk``, ``mk/eco_1_2.mk``, ``mk/release_1_2_equiv.mk``,
@@ -2333,7 +2306,6 @@ its row and register forms are listed in section 15.4, and the checks of
 the release runs of releases 1.0 to 1.2 in section 17.2. The grade's RTL
 proof (``make equiv-grade``) lists no difference, and the proof of the
 release 1.2 RTL against release 1.1 is retired, since the two are one
-RTL. Run 30 records the release runs of the new layouts, and Run 31 the
-repair of releases 2.0 and 3.0 on OpenRCX's parasitics and the release
-runs of all seven releases from one clean checkout, each of which ended
-with SIGNOFF PASS.
+RTL. Run 31: Hold on the Sign-off Extraction records the release runs of
+the delivered layouts of all seven releases from one clean checkout, each
+of which ended with SIGNOFF PASS.

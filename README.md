@@ -92,8 +92,7 @@ change documents, run records, pictures, `runs/signoff.csv` and the
 runner of the release 4.0 capture gate proof only, none of them a release
 input.
 CI of `4057204`, from a fresh clone with an empty HOME, passed all 82
-steps in about 24 minutes (run record 32, which also gives the mend of
-the release 4.0 capture gate proof's runner that it follows).
+steps in about 24 minutes (run record 32).
 
 The figures that the [Integration notes](doc/integration.rst) give the
 chip top for each release (clock insertion, skew and slew, slacks, model
@@ -227,9 +226,8 @@ rest runs in four lanes side by side, each in output folders of its own:
   RTL against release 2.1 and the proofs of its nine capture gates, each
   with its failure cases.
 
-From a fresh clone of commit `015fd46` with an empty HOME, it passed all
-82 steps in about 18 minutes (clone at 01:01:42, last line at 01:19:58). Release 1.1's layout through placement
-and its early sign-off are new steps of the first lane.
+Its latest run from a fresh clone with an empty HOME is given under
+Status.
 
 Other targets:
 
