@@ -91,8 +91,8 @@ record 30, and their views equal those committed from it. Later commits
 change documents, run records, pictures, `runs/signoff.csv` and the
 runner of the release 4.0 capture gate proof only, none of them a release
 input.
-CI of `4057204`, from a fresh clone with an empty HOME, passed all 82
-steps in about 24 minutes (run record 32).
+CI of `2ff5895`, from a fresh clone with an empty HOME, passed all 82
+steps in about 20 minutes (07:04 to 07:25 on 29 December 2026).
 
 The figures that the [Integration notes](doc/integration.rst) give the
 chip top for each release (clock insertion, skew and slew, slacks, model
